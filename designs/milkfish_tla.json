@@ -1,0 +1,53 @@
+{
+  "top": "milkfish_tla",
+  "files": [
+    "rtl/common/milkfish_pkg.sv",
+    "rtl/common/mf_sram_256x64.sv",
+    "rtl/common/mf_regfile_32x46.sv",
+    "rtl/common/mf_clock_gate.sv",
+    "rtl/common/mf_sync.sv",
+    "rtl/common/mf_reset_sync.sv",
+    "rtl/bank/milkfish_bank.sv",
+    "rtl/top/mf_front.sv",
+    "rtl/top/mf_memside.sv",
+    "rtl/top/mf_ring_regs.sv",
+    "rtl/top/milkfish_tla.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "milkfish_tla_tb",
+    "files": [
+      "model/milkfish_ref_pkg.sv",
+      "tb/mf_tb_pkg.sv",
+      "tb/milkfish_tla_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=maint +seed=2",
+      "+test=copy +seed=3",
+      "+test=hazard +seed=4",
+      "+test=bounds +seed=5",
+      "+test=errors +seed=6",
+      "+test=ring +seed=7 +node=6",
+      "+test=reset +seed=8 +node=11",
+      "+test=random +seed=9 +node=3",
+      "+test=random +seed=10 +node=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/milkfish_ref_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/milkfish_tla.func.sdc"]},
+  "goal": {"figure": "hit_beat_rate", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
