@@ -112,7 +112,7 @@ A tile is stored in memory in bit-interleaved order. Inside the tile, the byte a
 
 A writeback writes only the dirty 64 B blocks of a tile. Block ``b`` covers offsets ``64b`` to ``64b+63`` and is two beats. Each run of consecutive dirty blocks is one burst of up to 128 beats (``awlen`` is twice the run length less one). At most 32 write bursts are outstanding, on at most 4 AWIDs, and B responses of one ID return in order.
 
-A fill beat with an SLVERR or DECERR response fails the fill. Every access that waits for that tile then completes with SLVERR (read beats with undefined data, write beats dropped), the tile is never resident, the ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. A writeback burst with an error response sets ``wb_error`` and records the tile in ``WB_ERROR_TILE``, and a clean that included it reports failed. The blocks of that burst are not written again.
+A fill beat with an SLVERR or DECERR response fails the fill. Every access that was already waiting for that tile then completes with SLVERR (read beats with undefined data, write beats dropped), the tile is never resident, the ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. An access to the tile that arrives after the failure misses and starts a new fill. A writeback burst with an error response sets ``wb_error`` and records the tile in ``WB_ERROR_TILE``, and a clean that included it reports failed. The tile stays resident with its dirty blocks, so no data is lost, and the next clean or eviction of the tile writes them back again.
 
 Register ring
 -------------
@@ -242,7 +242,7 @@ A burst reads its descriptor once, when it is accepted. A descriptor write whose
 Maintenance
 -----------
 
-A MAINT write starts one operation on all resident tiles, or on the tiles of one descriptor. A tile belongs to descriptor d when ``off = tile - base_tile`` (modulo 2^28) gives ``off / row_pitch_tiles < height_tiles`` and ``off mod row_pitch_tiles < width_tiles``. This is by address, so two descriptors that alias one surface share its tiles, and a descriptor that covers part of a larger buffer does not reach the tiles outside its columns.
+A MAINT write starts one operation on all resident tiles, or on the tiles of one descriptor. A tile belongs to descriptor d when ``off = tile - base_tile`` (modulo 2^28) gives ``off / row_pitch_tiles < height_tiles`` and ``off mod row_pitch_tiles < width_tiles``. This is by address, so two descriptors that alias one surface share its tiles, and a descriptor that covers part of a larger buffer does not reach the tiles outside its columns. The test matches the surface only when ``row_pitch_tiles`` is at least ``width_tiles``, which software must keep for every descriptor. A row pitch of zero selects no tile.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ A MAINT write starts one operation on all resident tiles, or on the tiles of one
    * - clean and invalidate
      - Dirty blocks are written back and the tile is dropped.
 
-An operation waits for accesses that are using a selected tile, and for writebacks and fills that are in progress. When ``maint_done`` is set, every write whose B response was sent before the MAINT write is in memory (for a clean), or no longer resident (for an invalidate). Accesses continue during maintenance, and a tile that they bring in after the operation has passed its slot is not affected.
+A clean waits for writes that are using a selected tile, and lets reads of it continue. An invalidate, or a clean and invalidate, waits for every access that is using the tile. Every operation waits for writebacks and fills of the tile that are in progress. When ``maint_done`` is set, every write whose B response was sent before the MAINT write is in memory (for a clean), or no longer resident (for an invalidate). Accesses continue during maintenance, and a tile that they bring in after the operation has passed its slot is not affected.
 
 Quiesce stops the acceptance of new bursts on AR and AW. Accepted bursts complete on both ports, including their W beats. ``quiesced`` then reads 1. Clearing ``quiesce`` lets bursts in again.
 
@@ -291,7 +291,9 @@ Where requests meet
    * - A ring write to a descriptor in use by a burst
      - The burst keeps the fields it read when it was accepted.
    * - Maintenance and accesses to the same tile
-     - The operation waits until the tile is not in use, then acts. Later accesses miss and refill.
+     - A clean waits until no write uses the tile, an invalidate until no access uses it, then each acts. After an invalidate, later accesses miss and refill.
+   * - A fill that fails while a second access to the tile arrives
+     - Accesses that were waiting get SLVERR. A later access misses and fills the tile again.
    * - A core reset in mid-traffic
      - Outstanding transfers on both AXI ports are abandoned. A pending ring access gets an error response.
    * - A ring reset in mid-traffic

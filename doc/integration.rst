@@ -1,0 +1,117 @@
+Integration notes
+=================
+
+The chip carries two instances of ``milkfish_tla``, one for the display and one for the camera. Each sits between a fabric node on its north edge, which drives the linear port, and the system cache interconnect, which its memory port reaches from the south edge. Both hang on one register ring that enters and leaves on the west edge. The ports, registers and their behaviour are given in the Milkfish-TLA interface, and the floorplan, budgets and power grid in the Milkfish-TLA specification. This note lists what chip integration has to do.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Connects to
+     - Timing
+   * - ``s_axi_`` (linear port)
+     - north, M5 and M7, west of the keep-out
+     - Fabric node, adjacent
+     - 400 ps input and output delay on ``core_clk``
+   * - ``m_axi_`` (memory port)
+     - south, M7
+     - System cache interconnect, across the die
+     - 550 ps input and output delay on ``core_clk``
+   * - ``ring_in_``, ``ring_out_``
+     - west
+     - Previous and next ring node
+     - 5 ns input and output delay on ``ring_clk``
+   * - ``ring_node_id[3:0]``
+     - west
+     - Tie-off
+     - static
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - Clock and reset controllers
+     -
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - west
+     - Test controller
+     - 100 MHz in shift
+
+Tie-offs
+--------
+
+``ring_node_id`` is tied to a constant at integration. The display and camera apertures must get different numbers, and neither may share its number with any other node on the ring, because a node consumes every request that carries its number. ``scan_en`` is driven low by the test controller in functional operation.
+
+Clocks
+------
+
+``core_clk`` runs at 1.0 GHz in function and at 100 MHz in scan shift. Both AXI ports are synchronous to it, so the fabric node and the interconnect port must run on the same clock, and any crossing to another clock lies outside the aperture. ``ring_clk`` runs at 100 MHz and is asynchronous to ``core_clk``. The aperture crosses between the two internally. No port uses a divided clock.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and may assert asynchronously. Each is synchronized inside, so it may also be released asynchronously. Either domain can be reset alone.
+
+A reset cannot finish an AXI transfer. Before a core reset, software must set ``quiesce`` in CONTROL and wait for ``quiesced`` in STATUS, or the fabric node and the interconnect port must be reset together with the aperture. While the core reset is asserted, and in the cycle in which it ends, every valid and ready of both AXI ports is low, and transfers outstanding when it asserted are never answered. A core reset also drops every resident tile, dirty or not, and the descriptor valid bits. Surfaces that must survive it are cleaned first, and software sets up the descriptors again afterwards.
+
+A ring reset drops the packet that the node holds, and a request that had already crossed into the core completes there without a response. The ring controller should therefore be reset with the ring, because it would otherwise wait for that response. AXI traffic continues through a ring reset.
+
+Register ring
+-------------
+
+The ring controller keeps one request outstanding on the whole ring, and sends the next one only after the response has come back to it. A node answers a request with an error while the core is in reset, so the controller must treat an error as a normal response and retry after the reset if it needs to.
+
+Writes and memory
+-----------------
+
+A B response on the linear port means that the write is visible to every access accepted through the aperture afterwards. It does not mean that the data is in memory, because dirty tiles stay in the aperture until they are evicted or cleaned. To make a surface visible in memory, for example before another master reads it, software writes MAINT with op 1 (clean), ``by_descriptor`` set and the surface's descriptor, then waits for ``maint_done``. A ``maint_failed`` or ``wb_error`` in STATUS means that a writeback failed, and ``WB_ERROR_TILE`` names the tile. The data stays dirty in the aperture, and a later clean tries again. Before another master writes a surface in memory, or before a descriptor is moved, software runs a clean and invalidate of that descriptor, so that the aperture holds no old copy.
+
+Keep-out
+--------
+
+A 30 x 30 um region at the north-east corner of the top is kept free for the SoC's process and thermal monitor. It holds no cell, macro or pin of the aperture, and no signal route below M6. The top's signal routes on M6 and M7 and its M8 and M9 supply mesh may cross it, and the monitor and its connections may use M1 to M5 inside the region.
+
+Power
+-----
+
+VDD and VSS are fed to the top's M8 and M9 mesh at its bump sites. The block's static IR drop is held within 3% per rail from those sites, 2.0% at the top and 1.0% inside each partition, with 1.5 mW per 256x64 macro and 0.4 mW per 32x46 macro at full activity.
+
+Hand-off views
+--------------
+
+Each level is handed over as the views below. The Makefile will build them from a clean checkout with these targets, which it does not contain yet. Until it does, no view is handed over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - ``milkfish_bank``
+     - ``milkfish_tla``
+   * - GDS
+     - ``make gds``
+     - Routed partition
+     - Routed top with the four partitions merged
+   * - LEF
+     - ``make lef``
+     - Abstract with pins on M3 and M5 and obstructions up to M5
+     - Abstract with pins and the keep-out
+   * - Liberty
+     - ``make liberty``
+     - Timing model at SS and FF
+     - Timing model at SS and FF
+   * - Netlist
+     - ``make netlist``
+     - Routed netlist with scan chains
+     - Routed netlist with scan chains, partitions as instances
+   * - SPEF
+     - ``make spef``
+     - Extracted parasitics
+     - Extracted parasitics of the top
+   * - SDC
+     - ``make sdc``
+     - ``func`` and ``shift`` constraints with the partition port budgets
+     - ``func`` and ``shift`` constraints
+
+``make handoff`` builds every view of both levels into ``build/handoff/``.
