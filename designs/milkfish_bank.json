@@ -3,23 +3,51 @@
   "files": [
     "rtl/common/milkfish_pkg.sv",
     "rtl/common/mf_sram_256x64.sv",
-    "rtl/common/mf_clock_gate.sv",
+    "rtl/bank/mf_bank_lane.sv",
+    "rtl/bank/mf_bank_control.sv",
     "rtl/bank/milkfish_bank.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "milkfish_tla_tb",
     "files": [
+      "rtl/top/mf_front_pkg.sv",
+      "rtl/common/mf_clock_gate.sv",
       "rtl/common/mf_regfile_32x46.sv",
-      "rtl/common/mf_sync.sv",
       "rtl/common/mf_reset_sync.sv",
+      "rtl/common/mf_sync.sv",
+      "rtl/top/mf_addr_gen.sv",
+      "rtl/top/mf_bank_issue.sv",
+      "rtl/top/mf_desc_store.sv",
+      "rtl/top/mf_dir_lru.sv",
+      "rtl/top/mf_dir_table.sv",
+      "rtl/top/mf_fill_engine.sv",
       "rtl/top/mf_front.sv",
+      "rtl/top/mf_front_addr_queue.sv",
+      "rtl/top/mf_front_walk.sv",
+      "rtl/top/mf_maint.sv",
       "rtl/top/mf_memside.sv",
+      "rtl/top/mf_rbuf.sv",
+      "rtl/top/mf_read_ctx.sv",
+      "rtl/top/mf_regs.sv",
+      "rtl/top/mf_ring_node.sv",
       "rtl/top/mf_ring_regs.sv",
+      "rtl/top/mf_wb_engine.sv",
+      "rtl/top/mf_wbuf.sv",
+      "rtl/top/mf_write_ctx.sv",
+      "rtl/top/mf_xbar.sv",
       "rtl/top/milkfish_tla.sv",
       "model/milkfish_ref_pkg.sv",
       "tb/mf_tb_pkg.sv",
@@ -44,9 +72,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/milkfish_ref_pkg.sv",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bank/config.tcl", "sdc": ["constraints/milkfish_bank.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bank/config.mk",
+    "sdc": [
+      "constraints/milkfish_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2175 @@
+// Self-checking testbench of milkfish_tla against the reference model
+
+module milkfish_tla_tb;
+  import milkfish_pkg::*;
+  import milkfish_ref_pkg::*;
+  import mf_tb_pkg::*;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  int node_id = 6;
+  real period_ns = 1.0;
+  longint cycle_limit = 300000;
+  longint trace_tile = -1;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // linear port
+  logic [5:0] s_axi_awid = '0;
+  logic [31:0] s_axi_awaddr = '0;
+  logic [7:0] s_axi_awlen = '0;
+  logic [2:0] s_axi_awsize = '0;
+  logic [1:0] s_axi_awburst = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [511:0] s_axi_wdata = '0;
+  logic [63:0] s_axi_wstrb = '0;
+  logic s_axi_wlast = 1'b0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [5:0] s_axi_bid;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [5:0] s_axi_arid = '0;
+  logic [31:0] s_axi_araddr = '0;
+  logic [7:0] s_axi_arlen = '0;
+  logic [2:0] s_axi_arsize = '0;
+  logic [1:0] s_axi_arburst = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [5:0] s_axi_rid;
+  logic [511:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rlast;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+
+  // memory port
+  logic [1:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic m_axi_arvalid;
+  logic m_axi_arready = 1'b0;
+  logic [1:0] m_axi_rid = '0;
+  logic [255:0] m_axi_rdata = '0;
+  logic [1:0] m_axi_rresp = '0;
+  logic m_axi_rlast = 1'b0;
+  logic m_axi_rvalid = 1'b0;
+  logic m_axi_rready;
+  logic [1:0] m_axi_awid;
+  logic [39:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic m_axi_awvalid;
+  logic m_axi_awready = 1'b0;
+  logic [255:0] m_axi_wdata;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready = 1'b0;
+  logic [1:0] m_axi_bid = '0;
+  logic [1:0] m_axi_bresp = '0;
+  logic m_axi_bvalid = 1'b0;
+  logic m_axi_bready;
+
+  // register ring
+  logic [3:0] ring_node_id;
+  logic ring_in_valid = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  assign ring_node_id = 4'(node_id);
+
+  milkfish_tla dut (.*);
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  always #5.0 ring_clk = ~ring_clk;
+
+  longint cyc = 0;
+  longint ring_cyc = 0;
+  longint last_progress = 0;
+  longint master_hold_until = 0;
+  longint ring_release_at = 0;
+
+  // reset drivers: released on a clock edge, asserted on an edge or at any time
+  bit core_reset_want = 1'b1;
+  bit core_async_low = 1'b0;
+  logic core_rst_drive = 1'b0;
+  bit ring_reset_want = 1'b1;
+  bit ring_async_low = 1'b0;
+  logic ring_rst_drive = 1'b0;
+
+  assign core_rst_n = core_rst_drive & ~core_async_low;
+  assign ring_rst_n = ring_rst_drive & ~ring_async_low;
+
+  // a held master presents its first request in the first cycle after the synchronized reset ends
+  always @(posedge core_clk) begin
+    if (core_reset_want) begin
+      core_rst_drive <= 1'b0;
+    end else if (!core_rst_drive) begin
+      core_rst_drive <= 1'b1;
+      if (master_hold_until > cyc + 2) begin
+        master_hold_until = cyc + 2;
+      end
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_reset_want) begin
+      ring_rst_drive <= 1'b0;
+    end else if (!ring_rst_drive) begin
+      ring_rst_drive <= 1'b1;
+      ring_release_at = ring_cyc + 2;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cyc <= ring_cyc + 1;
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (cyc > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d core cycles in test %s", cycle_limit, test_name));
+      finish_run();
+    end
+    if (cyc - last_progress > 20000 && outstanding() != 0) begin
+      fail($sformatf("watchdog: no progress for 20000 cycles at cycle %0d with %0d bursts outstanding", cyc, outstanding()));
+      $display("waiting: %0d AR, %0d AW, %0d W, %0d reads, %0d writes; memory %0d fills, %0d AW, %0d B",
+        ar_q.size() + (ar_cur != null), aw_q.size() + (aw_cur != null), w_q.size(), rd_q.size(), wr_q.size(),
+        fills.size() + (r_sel != null), aws.size(), bs.size() + (b_sel != null));
+      finish_run();
+    end
+  end
+
+  function automatic void finish_run();
+    $display("test %s ran %0d core cycles with %0d model errors", test_name, cyc, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reset checks seen from the ports
+
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+  int ring_low_edges = 0;
+  int ring_high_edges = 100;
+
+  always @(posedge core_clk) begin
+    logic busy_port;
+    if (core_rst_n === 1'b0) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges < 100) begin
+      core_high_edges++;
+    end
+    busy_port = s_axi_awready | s_axi_wready | s_axi_bvalid | s_axi_arready | s_axi_rvalid
+              | m_axi_arvalid | m_axi_rready | m_axi_awvalid | m_axi_wvalid | m_axi_bready;
+    if ((core_rst_n === 1'b0 && core_low_edges >= 2) || (core_rst_n === 1'b1 && core_high_edges <= 3)) begin
+      if (busy_port !== 1'b0) begin
+        fail($sformatf("valid or ready output high during core reset at cycle %0d (%0d edges after release)", cyc, core_high_edges));
+      end
+    end
+    if (core_rst_n === 1'b1) begin
+      core_low_edges = 0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n === 1'b0) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+    end else if (ring_high_edges < 100) begin
+      ring_high_edges++;
+    end
+    if ((ring_rst_n === 1'b0 && ring_low_edges >= 2) || (ring_rst_n === 1'b1 && ring_high_edges <= 2)) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail($sformatf("ring_out_valid high during ring reset at ring cycle %0d", ring_cyc));
+      end
+    end
+    if (ring_rst_n === 1'b1) begin
+      ring_low_edges = 0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // linear-port master
+
+  burst_c ar_q [$];
+  burst_c aw_q [$];
+  burst_c w_q [$];
+  burst_c rd_q [$];
+  burst_c wr_q [$];
+  burst_c ar_cur;
+  burst_c aw_cur;
+  bit [511:0] copy_fifo [$];
+  int burst_count = 0;
+  bit master_reset = 1'b0;
+  bit accept_forbidden = 1'b0;
+
+  // ready and gap patterns
+  int rready_mode = 0;
+  int rready_pct = 100;
+  int bready_pct = 100;
+  int gap_pct = 0;
+  int copy_window = 16;
+
+  // measurement
+  bit measure_hit = 1'b0;
+  longint hit_first = -1;
+  longint hit_last = -1;
+  longint hit_beats = 0;
+  int hit_gaps = 0;
+  longint r_beats_total = 0;
+  longint w_beats_total = 0;
+
+  function automatic int outstanding();
+    return ar_q.size() + aw_q.size() + w_q.size() + rd_q.size() + wr_q.size()
+         + (ar_cur != null ? 1 : 0) + (aw_cur != null ? 1 : 0) + mem_outstanding();
+  endfunction
+
+  function automatic bit [511:0] byte_mask(bit [63:0] lanes);
+    bit [511:0] mask;
+    for (int i = 0; i < 64; i++) begin
+      mask[i*8 +: 8] = {8{lanes[i]}};
+    end
+    return mask;
+  endfunction
+
+  function automatic bit [1:0] worst(bit [1:0] a, bit [1:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  // expectations of a write at its AW handshake
+  function automatic void accept_write(burst_c b);
+    desc_t d = desc[b.addr[30:26]];
+    bit incr = b.kind == 2'b01;
+    b.accepted = 1'b1;
+    b.t_accept = cyc;
+    b.bresp = OKAY;
+    for (int n = 0; n < b.len; n++) begin
+      bit [31:0] a = incr ? beat_address(b.addr, b.size, n) : b.addr;
+      beat_decode_t dec = decode(d, a, 1'b1, incr);
+      bit [63:0] lanes = beat_lanes(b.addr, b.size, n);
+      b.resp.push_back(dec.resp);
+      b.key.push_back(dec.key);
+      b.lanes.push_back(lanes);
+      b.bresp = worst(b.bresp, dec.resp);
+      if (longint'(dec.tile) == trace_tile && dec.resp == OKAY) begin
+        $display("trace %0d: write %0d beat %0d accepted, word %0d, strobes %016h", cyc, b.number, n,
+          dec.key[6:0], lanes & (b.copy_target ? '1 : b.wstrb[n]));
+      end
+      if (dec.resp == OKAY) begin
+        bit [63:0] strobes = lanes & (b.copy_target ? '1 : b.wstrb[n]);
+        for (int h = 0; h < 2; h++) begin
+          longint key = longint'(dec.key) | (h << 1);
+          if (strobes[h*32 +: 32] != 0) begin
+            pend(key, 1);
+            written_block[key >> 1] = 1'b1;
+            // an outstanding read of these bytes may see either value
+            foreach (rd_q[i]) begin
+              for (int m = rd_q[i].beats_done; m < rd_q[i].len; m++) begin
+                for (int g = 0; g < 2; g++) begin
+                  if ((longint'(rd_q[i].key[m]) | (g << 1)) == key) begin
+                    rd_q[i].lanes[m][g*32 +: 32] = '0;
+                  end
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // expectations of a read at its AR handshake
+  function automatic void accept_read(burst_c b);
+    desc_t d = desc[b.addr[30:26]];
+    bit incr = b.kind == 2'b01;
+    b.accepted = 1'b1;
+    b.t_accept = cyc;
+    for (int n = 0; n < b.len; n++) begin
+      bit [31:0] a = incr ? beat_address(b.addr, b.size, n) : b.addr;
+      beat_decode_t dec = decode(d, a, 1'b0, incr);
+      bit [63:0] lanes = beat_lanes(b.addr, b.size, n);
+      bit [511:0] data = '0;
+      if (dec.resp == OKAY) begin
+        for (int h = 0; h < 2; h++) begin
+          longint key = longint'(dec.key) | (h << 1);
+          data[h*256 +: 256] = visible_word(key);
+          if (is_pending(key)) begin
+            lanes[h*32 +: 32] = '0;
+          end
+        end
+      end
+      b.resp.push_back(dec.resp);
+      b.key.push_back(dec.key);
+      b.lanes.push_back(lanes);
+      b.expect_data.push_back(data);
+      if (longint'(dec.tile) == trace_tile && dec.resp == OKAY) begin
+        $display("trace %0d: read %0d beat %0d accepted, word %0d, compared lanes %016h", cyc, b.number, n,
+          dec.key[6:0], lanes);
+      end
+    end
+  endfunction
+
+  // a write lands in the model at its B response
+  function automatic void apply_write(burst_c b);
+    for (int n = 0; n < b.len; n++) begin
+      if (b.resp[n] == OKAY) begin
+        bit [63:0] strobes = b.lanes[n] & b.wstrb[n];
+        for (int h = 0; h < 2; h++) begin
+          longint key = longint'(b.key[n]) | (h << 1);
+          if (strobes[h*32 +: 32] != 0) begin
+            write_half(key, b.wdata[n][h*256 +: 256], strobes[h*32 +: 32]);
+            pend(key, -1);
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_r_beat(burst_c b);
+    int n = b.beats_done;
+    if (s_axi_rid !== b.id) begin
+      fail($sformatf("R beat %0d of read %0d: rid %0h, expected %0h", n, b.number, s_axi_rid, b.id));
+    end
+    if (s_axi_rlast !== (n == b.len - 1)) begin
+      fail($sformatf("R beat %0d of read %0d (len %0d): rlast %0b", n, b.number, b.len, s_axi_rlast));
+    end
+    if (s_axi_rresp !== b.resp[n]) begin
+      fail($sformatf("R beat %0d of read %0d at %08h: rresp %0d, expected %0d", n, b.number,
+        b.kind == 2'b01 ? beat_address(b.addr, b.size, n) : b.addr, s_axi_rresp, b.resp[n]));
+    end else if (b.resp[n] == OKAY) begin
+      bit [511:0] mask = byte_mask(b.lanes[n]);
+      if (((s_axi_rdata ^ b.expect_data[n]) & mask) != 0) begin
+        int lane = 0;
+        for (int i = 63; i >= 0; i--) begin
+          if (((s_axi_rdata[i*8 +: 8] ^ b.expect_data[n][i*8 +: 8]) & mask[i*8 +: 8]) != 0) begin
+            lane = i;
+          end
+        end
+        fail($sformatf("R beat %0d of read %0d at %08h (size %0d): byte lane %0d is %02h, expected %02h (tile %07h)",
+          n, b.number, beat_address(b.addr, b.size, n), b.size, lane, s_axi_rdata[lane*8 +: 8],
+          b.expect_data[n][lane*8 +: 8], b.key[n] >> 7));
+      end
+    end
+  endfunction
+
+  function automatic void master_clear();
+    foreach (ar_q[i]) ar_q[i].abandoned = 1'b1;
+    foreach (aw_q[i]) aw_q[i].abandoned = 1'b1;
+    foreach (rd_q[i]) rd_q[i].abandoned = 1'b1;
+    foreach (wr_q[i]) wr_q[i].abandoned = 1'b1;
+    if (ar_cur != null) ar_cur.abandoned = 1'b1;
+    if (aw_cur != null) aw_cur.abandoned = 1'b1;
+    ar_q.delete();
+    aw_q.delete();
+    w_q.delete();
+    rd_q.delete();
+    wr_q.delete();
+    copy_fifo.delete();
+    ar_cur = null;
+    aw_cur = null;
+  endfunction
+
+  always @(posedge core_clk) begin
+    burst_c b;
+    if (master_reset) begin
+      master_clear();
+      s_axi_arvalid <= 1'b0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_rready <= 1'b0;
+      s_axi_bready <= 1'b0;
+    end else begin
+      // handshakes: AW ahead of AR so that a read accepted in the same cycle sees the write pending
+      if (s_axi_awvalid && s_axi_awready) begin
+        if (accept_forbidden) begin
+          fail($sformatf("AW accepted at cycle %0d while quiesced", cyc));
+        end
+        accept_write(aw_cur);
+        wr_q.push_back(aw_cur);
+        aw_cur = null;
+        last_progress = cyc;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        if (accept_forbidden) begin
+          fail($sformatf("AR accepted at cycle %0d while quiesced", cyc));
+        end
+        accept_read(ar_cur);
+        rd_q.push_back(ar_cur);
+        ar_cur = null;
+        last_progress = cyc;
+      end
+
+      if (s_axi_wvalid && s_axi_wready) begin
+        b = w_q[0];
+        if (!b.accepted) begin
+          fail($sformatf("W beat of write %0d accepted at cycle %0d before its AW handshake", b.number, cyc));
+        end
+        if (b.w_beats == 0) begin
+          b.t_w_first = cyc;
+        end
+        if (b.copy_target) begin
+          b.wdata.push_back(copy_fifo.pop_front());
+          b.wstrb.push_back('1);
+        end
+        b.w_beats++;
+        w_beats_total++;
+        if (b.w_beats == b.len) begin
+          b.t_w_last = cyc;
+          void'(w_q.pop_front());
+        end
+        last_progress = cyc;
+      end
+
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (rd_q.size() == 0) begin
+          fail($sformatf("R beat at cycle %0d with no read outstanding", cyc));
+        end else begin
+          b = rd_q[0];
+          check_r_beat(b);
+          if (b.beats_done == 0) begin
+            b.t_first = cyc;
+          end
+          if (b.copy_source) begin
+            copy_fifo.push_back(s_axi_rdata);
+          end
+          b.beats_done++;
+          r_beats_total++;
+          if (measure_hit) begin
+            if (hit_first < 0) begin
+              hit_first = cyc;
+            end else if (cyc != hit_last + 1) begin
+              if (hit_gaps < 4) begin
+                $display("hit stream: %0d idle cycles before beat %0d of read %0d (beat %0d of the stream)",
+                  cyc - hit_last - 1, b.beats_done, b.number, hit_beats);
+              end
+              hit_gaps++;
+            end
+            hit_last = cyc;
+            hit_beats++;
+          end
+          if (b.beats_done == b.len) begin
+            b.t_last = cyc;
+            b.done = 1'b1;
+            void'(rd_q.pop_front());
+          end
+        end
+        last_progress = cyc;
+      end
+
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (wr_q.size() == 0) begin
+          fail($sformatf("B at cycle %0d with no write outstanding", cyc));
+        end else begin
+          b = wr_q[0];
+          if (b.w_beats != b.len) begin
+            fail($sformatf("B of write %0d at cycle %0d before its last W beat", b.number, cyc));
+          end
+          if (s_axi_bid !== b.id || s_axi_bresp !== b.bresp) begin
+            fail($sformatf("B of write %0d at %08h: bid %0h bresp %0d, expected %0h %0d", b.number, b.addr,
+              s_axi_bid, s_axi_bresp, b.id, b.bresp));
+          end
+          apply_write(b);
+          if (trace_tile >= 0) begin
+            for (int n = 0; n < b.len; n++) begin
+              if (longint'(b.key[n] >> 7) == trace_tile && b.resp[n] == OKAY) begin
+                $display("trace %0d: write %0d B, beat %0d lands in word %0d", cyc, b.number, n, b.key[n][6:0]);
+              end
+            end
+          end
+          b.t_last = cyc;
+          b.done = 1'b1;
+          void'(wr_q.pop_front());
+        end
+        last_progress = cyc;
+      end
+
+      // next requests
+      if (cyc >= master_hold_until) begin
+        if (ar_cur == null && ar_q.size() > 0 && ($urandom % 100) >= gap_pct) begin
+          ar_cur = ar_q.pop_front();
+        end
+        if (aw_cur == null && aw_q.size() > 0 && ($urandom % 100) >= gap_pct) begin
+          aw_cur = aw_q.pop_front();
+          w_q.push_back(aw_cur);
+        end
+      end
+      s_axi_arvalid <= ar_cur != null;
+      if (ar_cur != null) begin
+        s_axi_arid <= ar_cur.id;
+        s_axi_araddr <= ar_cur.addr;
+        s_axi_arlen <= 8'(ar_cur.len - 1);
+        s_axi_arsize <= 3'(ar_cur.size);
+        s_axi_arburst <= ar_cur.kind;
+      end
+      s_axi_awvalid <= aw_cur != null;
+      if (aw_cur != null) begin
+        s_axi_awid <= aw_cur.id;
+        s_axi_awaddr <= aw_cur.addr;
+        s_axi_awlen <= 8'(aw_cur.len - 1);
+        s_axi_awsize <= 3'(aw_cur.size);
+        s_axi_awburst <= aw_cur.kind;
+      end
+
+      // W beats follow their AW request; a copy waits for read data
+      if (w_q.size() > 0 && cyc >= master_hold_until) begin
+        b = w_q[0];
+        if (b.copy_target) begin
+          s_axi_wvalid <= copy_fifo.size() > 0;
+          if (copy_fifo.size() > 0) begin
+            s_axi_wdata <= copy_fifo[0];
+          end
+          s_axi_wstrb <= '1;
+        end else begin
+          s_axi_wvalid <= ($urandom % 100) >= gap_pct || s_axi_wvalid;
+          s_axi_wdata <= b.wdata[b.w_beats];
+          s_axi_wstrb <= b.wstrb[b.w_beats];
+        end
+        s_axi_wlast <= b.w_beats == b.len - 1;
+      end else begin
+        s_axi_wvalid <= 1'b0;
+      end
+
+      case (rready_mode)
+        0: s_axi_rready <= 1'b1;
+        1: s_axi_rready <= ($urandom % 100) < rready_pct;
+        default: s_axi_rready <= copy_fifo.size() < copy_window;
+      endcase
+      s_axi_bready <= ($urandom % 100) < bready_pct;
+    end
+  end
+
+  // burst requests
+  function automatic burst_c new_burst(bit write, bit [31:0] addr, int len, int size, bit [1:0] kind = 2'b01);
+    burst_c b = new();
+    b.number = burst_count++;
+    b.write = write;
+    b.id = 6'($urandom);
+    b.addr = addr;
+    b.len = len;
+    b.size = size;
+    b.kind = kind;
+    return b;
+  endfunction
+
+  function automatic burst_c read(bit [31:0] addr, int len, int size = 6, bit [1:0] kind = 2'b01);
+    burst_c b = new_burst(1'b0, addr, len, size, kind);
+    ar_q.push_back(b);
+    return b;
+  endfunction
+
+  // strobe patterns: 0 full, 1 random, 2 low 32 lanes, 3 one lane in eight
+  function automatic burst_c write(bit [31:0] addr, int len, int size = 6, int strobe_mode = 0,
+                                   bit [1:0] kind = 2'b01, int data_mode = 0);
+    burst_c b = new_burst(1'b1, addr, len, size, kind);
+    for (int n = 0; n < len; n++) begin
+      bit [63:0] lanes = (kind == 2'b01) ? beat_lanes(addr, size, n) : '1;
+      bit [63:0] strobes;
+      bit [511:0] data;
+      for (int i = 0; i < 16; i++) begin
+        data[i*32 +: 32] = $urandom;
+      end
+      if (data_mode == 1) data = '1;
+      if (data_mode == 2) data = '0;
+      case (strobe_mode)
+        0: strobes = lanes;
+        1: strobes = lanes & {$urandom, $urandom};
+        2: strobes = lanes & 64'h0000_0000_FFFF_FFFF;
+        default: strobes = lanes & (64'h0101_0101_0101_0101 << (n % 8));
+      endcase
+      b.wdata.push_back(data);
+      b.wstrb.push_back(strobes);
+    end
+    aw_q.push_back(b);
+    return b;
+  endfunction
+
+  task automatic wait_burst(burst_c b);
+    while (!b.done && !b.abandoned) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_idle(int settle = 0);
+    while (outstanding() != 0) begin
+      @(posedge core_clk);
+    end
+    repeat (settle) @(posedge core_clk);
+  endtask
+
+  // linear address of byte (x, y) of descriptor d
+  function automatic bit [31:0] lin(int d, longint x, longint y);
+    return {1'b0, 5'(d), 26'((y << desc[d].pitch_log2) + x)};
+  endfunction
+
+  // ------------------------------------------------------------------
+  // memory-port slave
+
+  fill_c fills [$];
+  fill_c r_sel;
+  wb_c aws [$];
+  wb_c bs [$];
+  wb_c b_sel;
+  int wb_out [longint];
+  bit slave_reset = 1'b0;
+  int read_latency = 8;
+  int write_latency = 8;
+  bit latency_random = 1'b0;
+  int mem_ready_pct = 100;
+  bit aw_stall = 1'b0;
+  int r_gap_pct = 0;
+  bit interleave = 1'b0;
+  bit fills_in_flight [4];
+  int fill_error_beat [longint];
+  bit [1:0] fill_error_resp = SLVERR;
+  bit wb_error_tiles [longint];
+  bit check_full_victims = 1'b0;
+  bit check_written_blocks = 1'b1;
+  longint fill_done [$];
+  longint fill_start [$];
+  longint fill_ar [$];
+  int fills_total = 0;
+  int writebacks_total = 0;
+  bit track_allocation = 1'b0;
+  longint last_b [longint];
+  int refills_after_b = 0;
+  bit allowed_tiles [longint];
+
+  function automatic int mem_outstanding();
+    return fills.size() + aws.size() + bs.size() + (r_sel != null ? 1 : 0);
+  endfunction
+
+  function automatic int pick_latency(int base);
+    return latency_random ? 1 + int'($urandom % 64) : base;
+  endfunction
+
+  function automatic void slave_clear();
+    fills.delete();
+    aws.delete();
+    bs.delete();
+    r_sel = null;
+    b_sel = null;
+    wb_out.delete();
+    for (int i = 0; i < 4; i++) fills_in_flight[i] = 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    fill_c f;
+    wb_c w;
+    longint tile;
+    int first;
+    int blocks;
+    int pick;
+    bit w_open;
+    if (slave_reset) begin
+      slave_clear();
+      m_axi_arready <= 1'b0;
+      m_axi_awready <= 1'b0;
+      m_axi_wready <= 1'b0;
+      m_axi_rvalid <= 1'b0;
+      m_axi_bvalid <= 1'b0;
+    end else begin
+      // AR: one fill per ID, whole tile, never ahead of that tile's writeback
+      if (m_axi_arvalid && m_axi_arready) begin
+        f = new();
+        f.id = m_axi_arid;
+        f.tile = m_axi_araddr[39:12];
+        f.t_ready = cyc + pick_latency(read_latency);
+        f.beat = 0;
+        f.error_beat = -1;
+        if (m_axi_araddr[11:0] != 0) begin
+          fail($sformatf("fill address %010h is not a tile base", m_axi_araddr));
+        end
+        if (fills_in_flight[f.id]) begin
+          fail($sformatf("fill of tile %07h reuses ARID %0d while it is outstanding", f.tile, f.id));
+        end
+        if (wb_out.exists(longint'(f.tile))) begin
+          fail($sformatf("fill of tile %07h requested at cycle %0d before the last B of its writeback", f.tile, cyc));
+        end else if (last_b.exists(longint'(f.tile)) && cyc - last_b[longint'(f.tile)] < 16) begin
+          refills_after_b++;
+        end
+        if (track_allocation && !allowed_tiles.exists(longint'(f.tile))) begin
+          fail($sformatf("fill of tile %07h, which no access may allocate", f.tile));
+        end
+        if (fill_error_beat.exists(longint'(f.tile))) begin
+          f.error_beat = fill_error_beat[longint'(f.tile)];
+          fill_error_beat.delete(longint'(f.tile));
+        end
+        fills_in_flight[f.id] = 1'b1;
+        if (longint'(f.tile) == trace_tile) begin
+          $display("trace %0d: fill AR, ARID %0d", cyc, f.id);
+        end
+        fills.push_back(f);
+        fill_ar.push_back(cyc);
+        fills_total++;
+        last_progress = cyc;
+      end
+
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (r_sel.beat == 0) begin
+          r_sel.t_first = cyc;
+          fill_start.push_back(cyc);
+        end
+        r_sel.beat++;
+        if (r_sel.beat == 128) begin
+          if (longint'(r_sel.tile) == trace_tile) begin
+            $display("trace %0d: fill last beat", cyc);
+          end
+          fill_done.push_back(cyc);
+          fills_in_flight[r_sel.id] = 1'b0;
+          r_sel = null;
+        end else if (interleave) begin
+          fills.push_back(r_sel);
+          r_sel = null;
+        end
+        last_progress = cyc;
+      end
+
+      // AW: writebacks of dirty blocks inside one tile
+      if (m_axi_awvalid && m_axi_awready) begin
+        tile = longint'(m_axi_awaddr[39:12]);
+        first = int'(m_axi_awaddr[11:6]);
+        blocks = (int'(m_axi_awlen) + 1) / 2;
+        w = new();
+        w.id = m_axi_awid;
+        w.addr = m_axi_awaddr;
+        w.len = int'(m_axi_awlen) + 1;
+        w.beats = 0;
+        w.error = wb_error_tiles.exists(tile);
+        if (m_axi_awaddr[5:0] != 0 || m_axi_awlen[0] != 1'b1 || first + blocks > 64) begin
+          fail($sformatf("writeback burst at %010h with awlen %0d is not a run of whole blocks in one tile",
+            m_axi_awaddr, m_axi_awlen));
+        end
+        if (check_full_victims && m_axi_awlen != 8'd127) begin
+          fail($sformatf("writeback of a fully dirty tile %07h sent as a burst of %0d beats", tile, w.len));
+        end
+        if (check_written_blocks) begin
+          for (int k = 0; k < blocks; k++) begin
+            if (!written_block.exists((tile << 6) | (first + k))) begin
+              fail($sformatf("writeback of block %0d of tile %07h, which no write has touched", first + k, tile));
+              break;
+            end
+          end
+        end
+        if (wb_out.exists(tile)) begin
+          wb_out[tile]++;
+        end else begin
+          wb_out[tile] = 1;
+        end
+        if (aws.size() + bs.size() >= 32) begin
+          fail("more than 32 writeback bursts outstanding");
+        end
+        aws.push_back(w);
+        writebacks_total++;
+        if (tile == trace_tile) begin
+          $display("trace %0d: writeback AW blocks %0d to %0d, AWID %0d", cyc, first, first + blocks - 1, w.id);
+        end
+        last_progress = cyc;
+      end
+
+      if (m_axi_wvalid && m_axi_wready) begin
+        w = aws[0];
+        w.data.push_back(m_axi_wdata);
+        w.beats++;
+        if (m_axi_wlast !== (w.beats == w.len)) begin
+          fail($sformatf("wlast %0b on beat %0d of a %0d-beat writeback", m_axi_wlast, w.beats, w.len));
+        end
+        if (w.beats == w.len) begin
+          w.t_ready = cyc + pick_latency(write_latency);
+          bs.push_back(w);
+          void'(aws.pop_front());
+        end
+        last_progress = cyc;
+      end
+
+      if (m_axi_bvalid && m_axi_bready) begin
+        tile = longint'(b_sel.addr[39:12]);
+        last_b[tile] = cyc;
+        if (wb_out[tile] <= 1) begin
+          wb_out.delete(tile);
+        end else begin
+          wb_out[tile]--;
+        end
+        b_sel = null;
+        last_progress = cyc;
+      end
+
+      // next R beat
+      if (r_sel == null) begin
+        pick = -1;
+        foreach (fills[i]) begin
+          if (fills[i].t_ready <= cyc && (pick < 0 || (interleave && ($urandom % 2) == 0))) begin
+            pick = i;
+          end
+          if (!interleave && pick >= 0) break;
+        end
+        if (pick >= 0 && ($urandom % 100) >= r_gap_pct) begin
+          r_sel = fills[pick];
+          fills.delete(pick);
+        end
+      end
+      m_axi_rvalid <= r_sel != null;
+      if (r_sel != null) begin
+        m_axi_rid <= r_sel.id;
+        m_axi_rdata <= memory_word({r_sel.tile, 7'(r_sel.beat)});
+        m_axi_rresp <= (r_sel.error_beat == r_sel.beat) ? fill_error_resp : OKAY;
+        m_axi_rlast <= r_sel.beat == 127;
+      end
+
+      // next B: the data lands in memory when the response is sent
+      if (b_sel == null && bs.size() > 0 && bs[0].t_ready <= cyc) begin
+        b_sel = bs.pop_front();
+        if (longint'(b_sel.addr[39:12]) == trace_tile) begin
+          $display("trace %0d: writeback B, %0d beats land in memory", cyc, b_sel.len);
+        end
+        if (!b_sel.error) begin
+          for (int k = 0; k < b_sel.len; k++) begin
+            memory[longint'(b_sel.addr[39:5]) + longint'(k)] = b_sel.data[k];
+          end
+        end
+      end
+      m_axi_bvalid <= b_sel != null;
+      if (b_sel != null) begin
+        m_axi_bid <= b_sel.id;
+        m_axi_bresp <= b_sel.error ? SLVERR : OKAY;
+      end
+
+      m_axi_arready <= ($urandom % 100) < mem_ready_pct;
+      m_axi_awready <= !aw_stall && ($urandom % 100) < mem_ready_pct;
+      begin
+        w_open = 1'b0;
+        foreach (aws[i]) begin
+          if (aws[i].beats < aws[i].len) w_open = 1'b1;
+        end
+        // one beat may arrive on the edge that completes the last open burst
+        m_axi_wready <= w_open && (($urandom % 100) < mem_ready_pct);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // register-ring controller, which also plays the other nodes
+
+  bit [55:0] ring_tx_q [$];
+  bit [55:0] ring_rx_q [$];
+  longint ring_tx_time [$];
+  longint ring_rx_time [$];
+  bit [55:0] ring_tx_cur;
+  int ring_tx_byte = -1;
+  bit [55:0] ring_rx_cur;
+  int ring_rx_count = 0;
+  longint ring_rx_first;
+  bit ring_bench_reset = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_bench_reset) begin
+      ring_tx_q.delete();
+      ring_tx_byte = -1;
+      ring_rx_count = 0;
+      ring_in_valid <= 1'b0;
+    end else begin
+      if (ring_out_valid === 1'b1) begin
+        if (ring_rx_count == 0) begin
+          ring_rx_first = ring_cyc;
+        end
+        ring_rx_cur = {ring_rx_cur[47:0], ring_out_data};
+        ring_rx_count++;
+        if (ring_rx_count == 7) begin
+          ring_rx_q.push_back(ring_rx_cur);
+          ring_rx_time.push_back(ring_rx_first);
+          ring_rx_count = 0;
+        end
+      end
+
+      if (ring_tx_byte < 0 && ring_tx_q.size() > 0 && ring_cyc >= ring_release_at) begin
+        ring_tx_cur = ring_tx_q.pop_front();
+        ring_tx_byte = 0;
+        ring_tx_time.push_back(ring_cyc);
+      end
+      if (ring_tx_byte >= 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_tx_cur[55 - 8*ring_tx_byte -: 8];
+        ring_tx_byte++;
+        if (ring_tx_byte == 7) begin
+          ring_tx_byte = -1;
+        end
+      end else begin
+        ring_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  function automatic bit [55:0] packet(int kind, int node, bit [15:0] addr, bit [31:0] data, int status = 0);
+    return {2'(kind), 4'(node), 2'(status), addr, data};
+  endfunction
+
+  // waits for the next packet to come round, up to a number of ring cycles
+  task automatic ring_receive(int timeout, output bit got, output bit [55:0] pkt, output longint t);
+    int waited = 0;
+    got = 1'b0;
+    while (ring_rx_q.size() == 0 && waited < timeout) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_rx_q.size() > 0) begin
+      got = 1'b1;
+      pkt = ring_rx_q.pop_front();
+      t = ring_rx_time.pop_front();
+    end
+  endtask
+
+  // one request to this node and its response
+  task automatic ring_access(bit write, bit [15:0] addr, bit [31:0] data, output bit got,
+                             output bit [1:0] status, output bit [31:0] rdata, input int timeout = 400);
+    bit [55:0] pkt;
+    longint t;
+    ring_tx_q.push_back(packet(write ? 1 : 2, node_id, addr, data));
+    ring_receive(timeout, got, pkt, t);
+    status = 2'b10;
+    rdata = '0;
+    if (got) begin
+      if (pkt[55:54] != 2'b11 || pkt[53:50] != 4'(node_id) || pkt[47:32] != addr) begin
+        fail($sformatf("ring response %014h to request at %04h is malformed", pkt, addr));
+      end
+      status = pkt[49:48];
+      rdata = pkt[31:0];
+      if (status != 2'b00 && rdata != 0) begin
+        fail($sformatf("ring error response at %04h carries data %08h", addr, rdata));
+      end
+      if (status == 2'b00 && write && rdata != data) begin
+        fail($sformatf("ring write response at %04h echoes %08h, expected %08h", addr, rdata, data));
+      end
+      last_progress = cyc;
+    end
+  endtask
+
+  task automatic reg_write(bit [15:0] addr, bit [31:0] data, bit expect_error = 1'b0);
+    bit got;
+    bit [1:0] status;
+    bit [31:0] rdata;
+    ring_access(1'b1, addr, data, got, status, rdata);
+    if (!got) begin
+      fail($sformatf("no ring response to a write at %04h", addr));
+    end else if ((status != 0) != expect_error) begin
+      fail($sformatf("ring write at %04h: status %0d, expected %s", addr, status, expect_error ? "error" : "OKAY"));
+    end
+    if (got && status == 0 && addr >= REG_DESC && addr < REG_DESC + 16'h400 && addr[4:2] < 5) begin
+      set_desc_register(int'((addr - REG_DESC) >> 5), int'(addr[4:2]), data);
+    end
+  endtask
+
+  task automatic reg_read(bit [15:0] addr, output bit [31:0] rdata, input bit expect_error = 1'b0);
+    bit got;
+    bit [1:0] status;
+    ring_access(1'b0, addr, 32'h0, got, status, rdata);
+    if (!got) begin
+      fail($sformatf("no ring response to a read at %04h", addr));
+    end else if ((status != 0) != expect_error) begin
+      fail($sformatf("ring read at %04h: status %0d, expected %s", addr, status, expect_error ? "error" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_expect(bit [15:0] addr, bit [31:0] value, bit [31:0] mask = '1);
+    bit [31:0] rdata;
+    reg_read(addr, rdata);
+    if ((rdata & mask) != (value & mask)) begin
+      fail($sformatf("register %04h reads %08h, expected %08h (mask %08h)", addr, rdata, value, mask));
+    end
+  endtask
+
+  function automatic bit [15:0] desc_addr(int d, int field);
+    return REG_DESC + 16'(d * 32) + 16'(field * 4);
+  endfunction
+
+  task automatic set_desc(int d, bit [27:0] base, bit [27:0] limit, bit [27:0] row_pitch, int width, int height,
+                          int pitch_log2, bit re = 1'b1, bit we = 1'b1, bit valid = 1'b1);
+    reg_write(desc_addr(d, 0), {4'd0, base});
+    reg_write(desc_addr(d, 1), {4'd0, limit});
+    reg_write(desc_addr(d, 2), {4'd0, row_pitch});
+    reg_write(desc_addr(d, 3), {16'(height), 16'(width)});
+    reg_write(desc_addr(d, 4), {21'd0, we, re, valid, 3'd0, 5'(pitch_log2)});
+  endtask
+
+  // maintenance and its completion
+  bit maint_skip [longint];
+
+  task automatic maint(int op, bit all, int d, bit expect_failed = 1'b0, bit check_memory = 1'b1);
+    bit [31:0] status;
+    int polls = 0;
+    reg_write(REG_MAINT, {11'd0, 5'(d), 7'd0, !all, 6'd0, 2'(op)});
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[1] && polls < 400);
+    if (!status[1]) begin
+      fail($sformatf("maintenance op %0d did not finish", op));
+    end
+    if (status[0]) begin
+      fail("maint_busy still set with maint_done");
+    end
+    if (status[2] != expect_failed) begin
+      fail($sformatf("maintenance op %0d: maint_failed %0b, expected %0b", op, status[2], expect_failed));
+    end
+    if (op[0] && check_memory) begin
+      void'(check_clean(all, d, maint_skip));
+    end
+    if (op[1]) begin
+      invalidate(all, d);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+
+  task automatic core_reset(int cycles, bit reset_models);
+    @(posedge core_clk);
+    core_reset_want = 1'b1;
+    if (reset_models) begin
+      master_hold_until = 64'h7FFF_FFFF_FFFF;
+      master_reset = 1'b1;
+      slave_reset = 1'b1;
+    end
+    while (core_rst_n !== 1'b0) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk);
+    milkfish_ref_pkg::core_reset();
+    master_reset = 1'b0;
+    slave_reset = 1'b0;
+    core_reset_want = 1'b0;
+    while (core_rst_n !== 1'b1) @(posedge core_clk);
+  endtask
+
+  // the first byte after a ring reset goes out in the first cycle after the synchronized reset ends
+  task automatic ring_release();
+    ring_reset_want = 1'b1;
+    @(posedge ring_clk);
+    ring_async_low = 1'b0;
+    ring_bench_reset = 1'b0;
+    ring_rx_q.delete();
+    ring_rx_time.delete();
+    ring_tx_time.delete();
+    ring_reset_want = 1'b0;
+    while (ring_rst_n !== 1'b1) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_reset(int cycles);
+    @(posedge ring_clk);
+    ring_reset_want = 1'b1;
+    ring_bench_reset = 1'b1;
+    ring_release_at = 64'h7FFF_FFFF_FFFF;
+    while (ring_rst_n !== 1'b0) @(posedge ring_clk);
+    repeat (cycles) @(posedge ring_clk);
+    ring_release();
+  endtask
+
+  // ------------------------------------------------------------------
+  // common pieces of the tests
+
+  // one tile of a surface whose rows are 128 B (pitch_log2 7): 64 full beats
+  function automatic bit [31:0] tile_addr(int d, int ty);
+    return lin(d, 0, ty * 32);
+  endfunction
+
+  function automatic void read_tile(int d, int ty);
+    void'(read(tile_addr(d, ty), 64));
+  endfunction
+
+  function automatic void write_tile(int d, int ty, int strobe_mode = 0, int data_mode = 0);
+    void'(write(tile_addr(d, ty), 64, 6, strobe_mode, 2'b01, data_mode));
+  endfunction
+
+  function automatic longint ceil_div(longint a, longint b);
+    return (a + b - 1) / b;
+  endfunction
+
+  // steady-state fill spacing over the fills from index first on
+  function automatic longint fill_spacing(int first);
+    int last = fill_done.size() - 1;
+    if (last - first < 2) return -1;
+    return ceil_div(fill_done[last] - fill_done[first], longint'(last - first));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // tests
+
+  longint latency_min = 1000;
+  longint latency_max = -1;
+
+  task automatic hit_latency(bit [31:0] addr, int size);
+    burst_c b;
+    longint latency;
+    b = read(addr, 1, size);
+    wait_burst(b);
+    latency = b.t_first - b.t_accept;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency != 9) begin
+      fail($sformatf("hit latency %0d cycles at %08h (size %0d), expected 9", latency, addr, size));
+    end
+    repeat (12) @(posedge core_clk);
+  endtask
+
+  // rows of a surface, one burst per row
+  task automatic read_surface(int d);
+    int beats = int'(desc[d].width_tiles) * 2;
+    for (int y = 0; y < int'(desc[d].height_tiles) * 32; y++) begin
+      void'(read(lin(d, 0, y), beats));
+    end
+  endtask
+
+  task automatic write_surface(int d, int strobe_mode);
+    int beats = int'(desc[d].width_tiles) * 2;
+    for (int y = 0; y < int'(desc[d].height_tiles) * 32; y++) begin
+      void'(write(lin(d, 0, y), beats, 6, strobe_mode));
+      while (outstanding() > 24) @(posedge core_clk);
+    end
+  endtask
+
+  task automatic throttle(int limit);
+    while (outstanding() > limit) @(posedge core_clk);
+  endtask
+
+  // random INCR burst inside one 4 KiB page, now and then past the surface
+  function automatic burst_c random_burst(int d, bit is_write);
+    int size = ($urandom % 3 == 0) ? int'($urandom % 7) : 6;
+    int rows = int'(desc[d].height_tiles) * 32 + (($urandom % 16 == 0) ? 2 : 0);
+    int width = int'(desc[d].width_tiles) * 128 + (($urandom % 16 == 0) ? 64 : 0);
+    longint x = longint'($urandom % width);
+    longint y = longint'($urandom % rows);
+    bit [31:0] a = lin(d, x, y);
+    bit [31:0] aligned = a & ~((32'd1 << size) - 1);
+    int room = int'((((a | 32'hFFF) + 1) - aligned) >> size);
+    int len;
+    if ($urandom % 4 == 0) begin
+      a = aligned;
+    end
+    len = ($urandom % 8 == 0) ? 1 + int'($urandom % 256) : 1 + int'($urandom % 8);
+    if (len > room) len = room;
+    if (is_write) begin
+      return write(a, len, size, int'($urandom % 4));
+    end
+    return read(a, len, size);
+  endfunction
+
+  task automatic test_workload();
+    longint spacing;
+    bit [31:0] status;
+    set_desc(0, 28'h0100, 28'h0140, 1, 1, 64, 7);
+    set_desc(1, 28'h0800, 28'h0840, 8, 8, 2, 12);
+    read_latency = 16;
+    write_latency = 16;
+
+    // hit latency for every bank, half and sub-bank
+    read_tile(0, 0);
+    read_tile(0, 1);
+    wait_idle(30);
+    for (int ty = 0; ty < 2; ty++) begin
+      for (int combo = 0; combo < 16; combo++) begin
+        int x = ((combo >> 3) & 1) * 64 + ((combo >> 2) & 1) * 32;
+        int y = ty * 32 + ((combo >> 1) & 1) * 2 + (combo & 1);
+        hit_latency(lin(0, x, y), 5);
+      end
+      for (int combo = 0; combo < 8; combo++) begin
+        hit_latency(lin(0, ((combo >> 2) & 1) * 64, ty * 32 + ((combo >> 1) & 1) * 2 + (combo & 1)), 6);
+      end
+    end
+    $display("FIGURE hit_latency_min_cycles %0d", latency_min);
+    $display("FIGURE hit_latency_max_cycles %0d", latency_max);
+
+    // full-strobe write bursts on resident tiles take one W beat per cycle
+    for (int ty = 2; ty < 8; ty++) begin
+      read_tile(0, ty);
+    end
+    wait_idle(20);
+    for (int ty = 0; ty < 8; ty++) begin
+      burst_c b = write(tile_addr(0, ty), 64, 6, 0);
+      wait_burst(b);
+      if (b.t_w_last - b.t_w_first + 1 != 64) begin
+        fail($sformatf("full-strobe write burst on a resident tile took %0d cycles for 64 W beats",
+          b.t_w_last - b.t_w_first + 1));
+      end
+    end
+    wait_idle(20);
+
+    // sustained hits over eight resident tiles
+    begin
+      int fills_before = fills_total;
+      int writebacks_before = writebacks_total;
+      measure_hit = 1'b1;
+      for (int i = 0; i < 32; i++) begin
+        read_tile(0, (i * 3) % 8);
+      end
+      wait_idle();
+      measure_hit = 1'b0;
+      $display("hit window: %0d fills and %0d writeback bursts on the memory port",
+        fills_total - fills_before, writebacks_total - writebacks_before);
+    end
+    $display("FIGURE hit_beats %0d", hit_beats);
+    $display("FIGURE hit_cycles %0d", hit_last - hit_first + 1);
+    if (hit_last - hit_first + 1 != hit_beats) begin
+      fail($sformatf("hit stream of %0d beats took %0d cycles", hit_beats, hit_last - hit_first + 1));
+    end
+
+    // miss stream whose victims are fully dirty, memory answering in 64 cycles
+    maint(3, 1'b1, 0);
+    read_latency = 64;
+    write_latency = 64;
+    for (int ty = 8; ty < 24; ty++) begin
+      write_tile(0, ty);
+    end
+    wait_idle(10);
+    begin
+      int first = fill_done.size();
+      check_full_victims = 1'b1;
+      for (int ty = 24; ty < 56; ty++) begin
+        write_tile(0, ty);
+      end
+      wait_idle(10);
+      check_full_victims = 1'b0;
+      spacing = fill_spacing(first + 8);
+      $display("FIGURE fill_cycles_per_tile %0d", spacing);
+    end
+
+    // victims with alternate blocks dirty
+    maint(3, 1'b1, 0);
+    for (int ty = 0; ty < 16; ty++) begin
+      write_tile(0, ty, 2);
+    end
+    wait_idle(10);
+    begin
+      int first = fill_done.size();
+      for (int ty = 16; ty < 40; ty++) begin
+        write_tile(0, ty, 2);
+      end
+      wait_idle(10);
+      $display("alternate-block dirty victims: %0d cycles per tile fill", fill_spacing(first + 8));
+    end
+
+    // mixed traffic: reads over misses and hits, narrow writes on a second surface
+    read_latency = 24;
+    write_latency = 24;
+    for (int i = 0; i < 48; i++) begin
+      read_tile(0, (i * 7) % 48);
+      void'(random_burst(1, 1'b1));
+      void'(random_burst(1, 1'b0));
+      throttle(12);
+    end
+    wait_idle(10);
+    maint(1, 1'b1, 0);
+    reg_read(REG_STATUS, status);
+  endtask
+
+  task automatic test_maint();
+    bit [31:0] value;
+    read_latency = 12;
+    write_latency = 20;
+    set_desc(2, 28'h2000, 28'h2008, 4, 4, 2, 9);
+    set_desc(3, 28'h2000, 28'h2008, 4, 2, 2, 8);
+    set_desc(4, 28'h2002, 28'h2008, 4, 2, 2, 8);
+    set_desc(5, 28'h2000, 28'h2008, 4, 4, 2, 10);
+    set_desc(6, 28'h3000, 28'h3004, 2, 2, 2, 8);
+
+    // a clean of the descriptor puts the surface in memory
+    write_surface(2, 1);
+    wait_idle(5);
+    maint(1, 1'b0, 2);
+    write_surface(2, 3);
+    wait_idle(5);
+    maint(3, 1'b0, 2);
+    read_surface(2);
+    wait_idle(5);
+
+    // an invalidate drops dirty data, and reads come back from memory
+    write_surface(2, 1);
+    wait_idle(5);
+    maint(2, 1'b0, 2);
+    read_surface(2);
+    wait_idle(5);
+
+    // halves of one buffer: invalidating the left leaves the right dirty
+    write_surface(3, 0);
+    write_surface(4, 1);
+    wait_idle(5);
+    maint(2, 1'b0, 3);
+    read_surface(2);
+    wait_idle(5);
+    maint(1, 1'b0, 4);
+    maint(3, 1'b0, 3);
+    read_surface(4);
+    wait_idle(5);
+
+    // aliased descriptors share tiles by address
+    write_surface(5, 1);
+    wait_idle(5);
+    maint(1, 1'b0, 2);
+    read_surface(5);
+    wait_idle(5);
+
+    // another surface is left alone by a descriptor's operation
+    write_surface(6, 1);
+    write_surface(2, 3);
+    wait_idle(5);
+    maint(2, 1'b0, 2);
+    read_surface(6);
+    read_surface(2);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+    maint(2, 1'b1, 0);
+    read_surface(6);
+    wait_idle(5);
+
+    // accesses continue during a clean of everything
+    write_surface(6, 0);
+    write_surface(3, 1);
+    wait_idle(5);
+    for (int i = 0; i < 40; i++) begin
+      void'(random_burst(6, 1'b0));
+    end
+    maint(1, 1'b1, 0, 1'b0, 1'b0);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+
+    // a MAINT write while maintenance is busy is refused; writebacks are held off so that the clean has work
+    set_desc(7, 28'h4000, 28'h4010, 1, 1, 16, 7);
+    aw_stall = 1'b1;
+    for (int ty = 0; ty < 16; ty++) begin
+      write_tile(7, ty);
+    end
+    while (wr_q.size() + aw_q.size() + w_q.size() != 0 || aw_cur != null) @(posedge core_clk);
+    read_latency = 64;
+    write_latency = 64;
+    reg_write(REG_MAINT, 32'h0000_0001);
+    reg_write(REG_MAINT, 32'h0000_0003, 1'b1);
+    reg_read(REG_STATUS, value);
+    if (!value[0] || value[1]) begin
+      fail($sformatf("STATUS %08h during a clean held by the memory, expected maint_busy", value));
+    end
+    aw_stall = 1'b0;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (!value[1] && cyc < cycle_limit - 1000);
+    void'(check_clean(1'b1, 0, maint_skip));
+
+    // the next MAINT write clears maint_done, and MAINT reads back
+    reg_write(REG_MAINT, 32'h001F_0100);
+    reg_expect(REG_STATUS, 32'h0, 32'h7);
+    reg_expect(REG_MAINT, 32'h001F_0100, 32'h001F_0103);
+    read_latency = 12;
+    write_latency = 12;
+    for (int ty = 0; ty < 16; ty++) begin
+      read_tile(7, ty);
+    end
+    wait_idle(5);
+    maint(3, 1'b0, 7);
+    read_surface(3);
+    read_surface(4);
+    wait_idle(5);
+  endtask
+
+  task automatic test_copy();
+    burst_c b;
+    read_latency = 16;
+    write_latency = 16;
+    set_desc(8, 28'h5000, 28'h5020, 16, 16, 2, 11);
+    set_desc(9, 28'h5100, 28'h5110, 8, 8, 2, 10);
+
+    // each read touches 16 tiles while its R beats wait for the writes
+    rready_mode = 2;
+    copy_window = 16;
+    for (int r = 0; r < 2; r++) begin
+      b = read(lin(8, 0, r), 32);
+      b.copy_source = 1'b1;
+      b = new_burst(1'b1, lin(8, 0, 32 + r), 32, 6);
+      b.copy_target = 1'b1;
+      aw_q.push_back(b);
+    end
+    wait_idle(5);
+
+    // eight tiles a burst, more than a context may pin
+    copy_window = 4;
+    for (int r = 0; r < 8; r++) begin
+      b = read(lin(9, 0, r * 3), 16);
+      b.copy_source = 1'b1;
+      b = new_burst(1'b1, lin(9, 0, 32 + r * 3), 16, 6);
+      b.copy_target = 1'b1;
+      aw_q.push_back(b);
+    end
+    wait_idle(5);
+    rready_mode = 0;
+    for (int r = 0; r < 2; r++) begin
+      void'(read(lin(8, 0, 32 + r), 32));
+    end
+    for (int r = 0; r < 8; r++) begin
+      void'(read(lin(9, 0, 32 + r * 3), 16));
+    end
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+  endtask
+
+  // a fill beside a read stream on one sub-bank completes within 160 cycles
+  task automatic stream_fill(int first);
+    longint beats_before;
+    longint span;
+    longint kept;
+    while (fill_start.size() == first) @(posedge core_clk);
+    beats_before = r_beats_total;
+    while (fill_done.size() == first) @(posedge core_clk);
+    span = fill_done[first] - fill_start[first] + 1;
+    kept = r_beats_total - beats_before;
+    $display("fill beside a one-sub-bank read stream: %0d cycles, stream kept %0d beats", span, kept);
+    if (span > 160) begin
+      fail($sformatf("fill took %0d cycles beside a read stream on one sub-bank", span));
+    end
+    if (kept * 4 < span * 3) begin
+      fail($sformatf("read stream kept only %0d beats in the %0d cycles of a fill", kept, span));
+    end
+  endtask
+
+  task automatic test_hazard();
+    int first;
+    set_desc(10, 28'h6000, 28'h6040, 1, 1, 64, 7);
+    set_desc(11, 28'h6032, 28'h6033, 1, 1, 1, 9);
+
+    // a refill waits for the last B of its writeback: victims stay dirty while AW is held, then writebacks
+    // go with a slow B while the victims are read again
+    read_latency = 2;
+    write_latency = 64;
+    aw_stall = 1'b1;
+    for (int ty = 0; ty < 16; ty++) begin
+      write_tile(10, ty, 1);
+    end
+    while (wr_q.size() + aw_q.size() + w_q.size() != 0 || aw_cur != null) @(posedge core_clk);
+    for (int i = 0; i < 8; i++) begin
+      void'(write(tile_addr(10, 16 + i), 1, 6, 1));
+      read_tile(10, i);
+    end
+    repeat (100) @(posedge core_clk);
+    aw_stall = 1'b0;
+    wait_idle(5);
+    for (int i = 0; i < 16; i++) begin
+      read_tile(10, 24 + i);
+      read_tile(10, i);
+    end
+    wait_idle(5);
+    $display("refills requested within 16 cycles of their writeback's last B: %0d", refills_after_b);
+    read_latency = 8;
+    write_latency = 8;
+
+    // ones overwritten by zeros in every lane, on a resident and on a refilled tile
+    for (int ty = 40; ty < 42; ty++) begin
+      write_tile(10, ty, 0, 1);
+      read_tile(10, ty);
+      write_tile(10, ty, 0, 2);
+      read_tile(10, ty);
+      write_tile(10, ty, 0, 1);
+      write_tile(10, ty, 3, 2);
+      read_tile(10, ty);
+      for (int lane = 0; lane < 64; lane++) begin
+        void'(write(lin(10, 64 * (lane % 2) + lane, ty * 32 + lane % 32), 1, 0, 0, 2'b01, 2));
+      end
+      read_tile(10, ty);
+    end
+    wait_idle(5);
+    write_tile(10, 42, 0, 1);
+    wait_idle(5);
+    maint(3, 1'b1, 0);
+    write_tile(10, 42, 3, 2);
+    read_tile(10, 42);
+    wait_idle(5);
+
+    // a whole tile through two pitches, then from memory
+    write_tile(10, 50, 0);
+    wait_idle(5);
+    for (int y = 0; y < 32; y++) begin
+      void'(read(lin(11, 0, y), 2));
+    end
+    wait_idle(5);
+    maint(3, 1'b1, 0);
+    for (int y = 0; y < 32; y++) begin
+      void'(read(lin(11, 0, y), 2));
+    end
+    read_tile(10, 50);
+    wait_idle(5);
+
+    // a fill while reads hit one sub-bank every cycle
+    maint(3, 1'b1, 0);
+    read_tile(10, 0);
+    wait_idle(5);
+    for (int i = 0; i < 700; i++) begin
+      void'(read(lin(10, 0, 0), 1));
+    end
+    repeat (150) @(posedge core_clk);
+    first = fill_done.size();
+    void'(write(tile_addr(10, 60), 1, 6, 1));
+    stream_fill(first);
+    wait_idle(5);
+    read_tile(10, 60);
+    wait_idle(5);
+
+    // the same with the fill first and the stream starting on top of it
+    for (int i = 0; i < 400; i++) begin
+      void'(read(lin(10, 32, 1), 1));
+    end
+    first = fill_done.size();
+    void'(write(tile_addr(10, 61), 1, 6, 1));
+    stream_fill(first);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+  endtask
+
+  task automatic test_bounds();
+    int lengths [$];
+    bit [31:0] value;
+    read_latency = 10;
+    write_latency = 10;
+    set_desc(12, 28'h7000, 28'h7100, 4, 3, 2, 9);
+    set_desc(13, 28'h7000, 28'h7005, 4, 3, 2, 9);
+    set_desc(14, 28'h7000, 28'h7100, 4, 3, 2, 9, 1'b1, 1'b0);
+    set_desc(15, 28'h7000, 28'h7100, 4, 3, 2, 9, 1'b0, 1'b1);
+    set_desc(16, 28'h7200, 28'h7201, 1, 1, 1, 26);
+    set_desc(17, 28'h7300, 28'h7310, 1, 1, 16, 7);
+    set_desc(18, 28'h7000, 28'h7100, 4, 3, 2, 6);
+    set_desc(19, 28'h7000, 28'h7100, 4, 3, 2, 27);
+
+    // edges of the surface, reads and writes, with no allocation outside
+    track_allocation = 1'b1;
+    for (int ty = 0; ty < 2; ty++) begin
+      for (int tx = 0; tx < 3; tx++) begin
+        allowed_tiles[longint'(28'h7000 + ty * 4 + tx)] = 1'b1;
+      end
+    end
+    allowed_tiles[longint'(28'h7200)] = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      allowed_tiles[longint'(28'h7300 + i)] = 1'b1;
+    end
+    void'(write(lin(12, 383, 63), 1, 0, 0));
+    void'(write(lin(12, 384, 63), 1, 0, 0));
+    void'(write(lin(12, 384, 0), 1, 0, 0));
+    void'(write(lin(12, 0, 64), 1, 0, 0));
+    void'(write(lin(12, 383, 64), 1, 0, 0));
+    void'(write(lin(12, 320, 63), 1, 6, 1));
+    void'(write(lin(12, 384, 62), 1, 6, 1));
+    void'(write(lin(12, 256, 5), 4, 6, 0));
+    void'(read(lin(12, 383, 63), 1, 0));
+    void'(read(lin(12, 384, 63), 1, 0));
+    void'(read(lin(12, 384, 0), 1, 0));
+    void'(read(lin(12, 0, 64), 1, 0));
+    void'(read(lin(12, 383, 64), 1, 0));
+    void'(read(lin(12, 320, 63), 1, 6));
+    void'(read(lin(12, 384, 62), 1, 6));
+    void'(read(lin(12, 256, 5), 4, 6));
+    void'(read(lin(12, 448, 30), 3, 6));
+
+    // limit, DECERR, enables, pitch range
+    void'(read(lin(13, 128, 32), 2, 6));
+    void'(read(lin(13, 0, 32), 2, 6));
+    void'(write(lin(13, 256, 40), 1, 6, 1));
+    void'(read(lin(12, 0, 0) | 32'h8000_0000, 2, 6));
+    void'(write(lin(12, 0, 0) | 32'h8000_0000, 2, 6, 1));
+    void'(read(lin(20, 0, 0), 2, 6));
+    void'(write(lin(20, 0, 0), 2, 6, 1));
+    void'(write(lin(14, 0, 1), 2, 6, 1));
+    void'(read(lin(14, 0, 1), 2, 6));
+    void'(read(lin(15, 0, 2), 2, 6));
+    void'(write(lin(15, 0, 2), 2, 6, 1));
+    void'(read(lin(12, 0, 2), 2, 6));
+    void'(read(lin(18, 0, 0), 2, 6));
+    void'(write(lin(18, 0, 0), 2, 6, 1));
+    void'(read(lin(19, 0, 0), 2, 6));
+    void'(write(lin(19, 0, 0), 2, 6, 1));
+    void'(write(lin(16, 64, 0), 1, 6, 1));
+    void'(read(lin(16, 0, 0), 2, 6));
+    void'(read(lin(16, 128, 0), 1, 6));
+
+    // FIXED and WRAP bursts move no data
+    void'(write(lin(12, 0, 3), 4, 6, 0, 2'b00));
+    void'(write(lin(12, 0, 4), 4, 6, 0, 2'b10));
+    void'(read(lin(12, 0, 3), 4, 6, 2'b00));
+    void'(read(lin(12, 0, 4), 4, 6, 2'b10));
+    void'(read(lin(12, 0, 3), 2, 6));
+    void'(read(lin(12, 0, 4), 2, 6));
+    wait_idle(5);
+    track_allocation = 1'b0;
+
+    // lengths, sizes and starts inside one 4 KiB page of a 128 B pitch surface
+    for (int l = 1; l <= 16; l++) lengths.push_back(l);
+    lengths.push_back(31);
+    lengths.push_back(32);
+    lengths.push_back(33);
+    lengths.push_back(63);
+    lengths.push_back(64);
+    lengths.push_back(65);
+    lengths.push_back(127);
+    lengths.push_back(128);
+    lengths.push_back(129);
+    lengths.push_back(255);
+    lengths.push_back(256);
+    for (int i = 0; i < 24; i++) lengths.push_back(17 + int'($urandom % 240));
+    foreach (lengths[i]) begin
+      int len = lengths[i];
+      int size_max = 6;
+      int size;
+      int page = int'($urandom % 16);
+      int start;
+      while ((len << size_max) > 4096) size_max--;
+      size = size_max - int'($urandom % (size_max + 1 > 3 ? 3 : size_max + 1));
+      start = int'($urandom % (4096 - (len << size) + 1));
+      if (($urandom % 2) == 0) start = start & ~((1 << size) - 1);
+      void'(write(lin(17, start, page * 32), len, size, int'($urandom % 4)));
+      void'(read(lin(17, start & ~63, page * 32), len, size));
+      void'(read(lin(17, start, page * 32), len, size));
+      throttle(8);
+    end
+
+    // 256-beat narrow bursts
+    void'(write(lin(17, 0, 5 * 32), 256, 4, 1));
+    void'(read(lin(17, 0, 5 * 32), 256, 4));
+    void'(write(lin(17, 1000, 6 * 32), 256, 0, 0));
+    void'(read(lin(17, 990, 6 * 32), 256, 1));
+    void'(read(lin(17, 3, 6 * 32), 256, 2));
+    wait_idle(5);
+    for (int ty = 0; ty < 16; ty++) begin
+      read_tile(17, ty);
+    end
+    read_surface(12);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+    reg_read(REG_STATUS, value);
+    if (value[9:8] != 0) begin
+      fail($sformatf("STATUS %08h shows a memory error with none injected", value));
+    end
+  endtask
+
+  task automatic test_errors();
+    read_latency = 40;
+    write_latency = 16;
+    set_desc(21, 28'h8000, 28'h8020, 1, 1, 32, 7);
+
+    // reads and a write waiting on a failed fill get SLVERR
+    fill_error_beat[longint'(28'h8000)] = 50;
+    poisoned[longint'(28'h8000)] = 1'b1;
+    read_tile(21, 0);
+    void'(write(lin(21, 0, 5), 2, 6, 0));
+    wait_idle(5);
+    poisoned.delete();
+    reg_expect(REG_STATUS, 32'h200, 32'h300);
+    reg_expect(REG_FILL_ERROR_TILE, 32'h8000);
+
+    // a second failure keeps the first tile, and later reads refill
+    fill_error_resp = DECERR;
+    fill_error_beat[longint'(28'h8001)] = 0;
+    poisoned[longint'(28'h8001)] = 1'b1;
+    read_tile(21, 1);
+    wait_idle(5);
+    poisoned.delete();
+    reg_expect(REG_FILL_ERROR_TILE, 32'h8000);
+    read_tile(21, 0);
+    read_tile(21, 1);
+    void'(write(lin(21, 0, 5), 2, 6, 0));
+    wait_idle(5);
+    read_tile(21, 0);
+    wait_idle(5);
+    reg_write(REG_STATUS, 32'h200);
+    reg_expect(REG_STATUS, 32'h0, 32'h300);
+    fill_error_resp = SLVERR;
+    fill_error_beat[longint'(28'h8002)] = 127;
+    poisoned[longint'(28'h8002)] = 1'b1;
+    void'(write(lin(21, 0, 64), 64, 6, 1));
+    wait_idle(5);
+    poisoned.delete();
+    reg_expect(REG_STATUS, 32'h200, 32'h300);
+    reg_expect(REG_FILL_ERROR_TILE, 32'h8002);
+    read_tile(21, 2);
+    wait_idle(5);
+
+    // a writeback error fails the clean and records the tile; writebacks wait until the clean has started
+    wb_error_tiles[longint'(28'h8004)] = 1'b1;
+    maint_skip[longint'(28'h8004)] = 1'b1;
+    aw_stall = 1'b1;
+    write_tile(21, 4, 1);
+    write_tile(21, 5, 0);
+    while (wr_q.size() + aw_q.size() + w_q.size() != 0 || aw_cur != null) @(posedge core_clk);
+    fork
+      begin
+        repeat (400) @(posedge core_clk);
+        aw_stall = 1'b0;
+      end
+    join_none
+    maint(1, 1'b0, 21, 1'b1);
+    reg_expect(REG_STATUS, 32'h100, 32'h100);
+    reg_expect(REG_WB_ERROR_TILE, 32'h8004);
+    wb_error_tiles.delete();
+    write_tile(21, 6, 1);
+    wait_idle(5);
+    maint(1, 1'b0, 21, 1'b0);
+    reg_expect(REG_WB_ERROR_TILE, 32'h8004);
+    reg_write(REG_STATUS, 32'h100);
+    reg_expect(REG_STATUS, 32'h200, 32'h300);
+    read_tile(21, 5);
+    read_tile(21, 6);
+    wait_idle(5);
+  endtask
+
+  // one packet of another node passes through unchanged
+  task automatic ring_forward(bit [55:0] pkt);
+    bit got;
+    bit [55:0] seen;
+    longint t;
+    longint t_sent;
+    int sent_index = ring_tx_time.size();
+    ring_tx_q.push_back(pkt);
+    ring_receive(100, got, seen, t);
+    t_sent = ring_tx_time[sent_index];
+    if (!got) begin
+      fail($sformatf("packet %014h for another node was not forwarded", pkt));
+    end else begin
+      if (seen != pkt) begin
+        fail($sformatf("packet %014h forwarded as %014h", pkt, seen));
+      end
+      if (t - t_sent != 2) begin
+        fail($sformatf("packet forwarded %0d ring cycles after it arrived, expected one", t - t_sent - 1));
+      end
+    end
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] value;
+    bit got;
+    bit [1:0] status;
+    bit [55:0] pkt;
+    longint t;
+    burst_c b;
+    read_latency = 10;
+    write_latency = 10;
+
+    // register map
+    reg_expect(REG_ID, ID_VALUE);
+    reg_write(REG_ID, 32'h1234_5678, 1'b1);
+    reg_write(REG_WB_ERROR_TILE, 32'h1, 1'b1);
+    reg_write(REG_FILL_ERROR_TILE, 32'h1, 1'b1);
+    reg_read(16'h0018, value, 1'b1);
+    reg_read(16'h0002, value, 1'b1);
+    reg_read(16'h0FFC, value, 1'b1);
+    reg_read(16'h1014, value, 1'b1);
+    reg_read(16'h101C, value, 1'b1);
+    reg_read(16'h1400, value, 1'b1);
+    reg_read(16'hFFFC, value, 1'b1);
+    reg_write(16'h0018, 32'h1, 1'b1);
+    reg_write(16'h1014, 32'h1, 1'b1);
+    reg_write(16'h1401, 32'h1, 1'b1);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(REG_STATUS, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    for (int field = 0; field < 5; field++) begin
+      reg_write(desc_addr(31, field), 32'hFFFF_FFFF);
+      reg_expect(desc_addr(31, field), desc_register(31, field));
+      reg_write(desc_addr(30, field), 32'hA5C3_5A3C ^ (field << 4));
+      reg_expect(desc_addr(30, field), desc_register(30, field));
+    end
+    reg_expect(desc_addr(31, 4), 32'h0000_071F);
+    reg_write(desc_addr(31, 4), 32'h0);
+    reg_write(desc_addr(30, 4), 32'h0);
+    reg_write(REG_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'h0);
+
+    // packets of other nodes pass unchanged, and so do responses bearing this node's number
+    for (int i = 0; i < 3; i++) begin
+      int other = (i == 0) ? (node_id ^ 1) : (i == 1) ? (node_id ^ 8) : ((node_id + 3) % 16);
+      ring_forward(packet(2, other, REG_ID, 32'h0));
+      ring_forward(packet(3, other, REG_ID, ID_VALUE, 0));
+      ring_forward(packet(1, other, REG_CONTROL, 32'h1));
+      ring_forward(packet(3, other, REG_CONTROL, 32'h1, 0));
+    end
+    ring_forward(packet(3, node_id, REG_CONTROL, 32'h1, 2));
+    reg_expect(REG_CONTROL, 32'h0);
+
+    // two foreign packets with no gap
+    ring_tx_q.push_back(packet(2, node_id ^ 2, 16'h0004, 32'h0));
+    ring_tx_q.push_back(packet(3, node_id ^ 2, 16'h0004, 32'h0, 0));
+    for (int i = 0; i < 2; i++) begin
+      ring_receive(100, got, pkt, t);
+      if (!got || pkt[53:50] != 4'(node_id ^ 2)) begin
+        fail($sformatf("back-to-back packet %0d for another node lost or changed: %014h", i, pkt));
+      end
+    end
+
+    // a packet arriving while the node sends its response is held and forwarded after it
+    for (int gap = 0; gap < 40; gap += 3) begin
+      bit seen_response = 1'b0;
+      bit seen_forward = 1'b0;
+      bit [55:0] foreign = packet(3, node_id ^ 4, 16'(gap), 32'hC0DE_0000 | gap, 0);
+      ring_tx_q.push_back(packet(2, node_id, REG_ID, 32'h0));
+      repeat (7 + gap) @(posedge ring_clk);
+      ring_tx_q.push_back(foreign);
+      for (int i = 0; i < 2; i++) begin
+        ring_receive(200, got, pkt, t);
+        if (!got) begin
+          fail($sformatf("packet lost when a foreign packet arrived %0d cycles after a request", gap));
+        end else if (pkt == foreign) begin
+          seen_forward = 1'b1;
+        end else if (pkt == packet(3, node_id, REG_ID, ID_VALUE, 0)) begin
+          seen_response = 1'b1;
+        end else begin
+          fail($sformatf("packet %014h corrupted when a foreign packet arrived %0d cycles after a request", pkt, gap));
+        end
+      end
+      if (!seen_response || !seen_forward) begin
+        fail($sformatf("response or forwarded packet missing with a gap of %0d", gap));
+      end
+    end
+
+    // a ring reset in mid-traffic leaves AXI running, and the next request is answered
+    set_desc(0, 28'h9000, 28'h9010, 1, 1, 16, 7);
+    for (int i = 0; i < 12; i++) begin
+      void'(random_burst(0, i % 2 == 0));
+      read_tile(0, i);
+    end
+    repeat (300) @(posedge core_clk);
+    ring_reset(4);
+    reg_expect(REG_ID, ID_VALUE);
+    wait_idle(5);
+
+    // a descriptor rewritten while a burst uses it
+    read_tile(0, 0);
+    wait_idle(5);
+    rready_mode = 1;
+    rready_pct = 10;
+    b = read(lin(0, 0, 0), 256, 4);
+    while (!b.accepted) @(posedge core_clk);
+    reg_write(desc_addr(0, 0), 32'h9008);
+    reg_write(desc_addr(0, 4), {21'd0, 1'b1, 1'b0, 1'b1, 3'd0, 5'd7});
+    wait_burst(b);
+    rready_mode = 0;
+    void'(read(lin(0, 0, 0), 4));
+    reg_write(desc_addr(0, 4), {21'd0, 1'b1, 1'b1, 1'b1, 3'd0, 5'd7});
+    void'(read(lin(0, 0, 0), 4));
+    wait_idle(5);
+
+    // core reset at each phase of a ring read
+    for (int k = 0; k < 36; k++) begin
+      bit done = 1'b0;
+      bit [1:0] rstatus;
+      bit [31:0] rdata;
+      bit rgot;
+      reg_write(desc_addr(3, 4), {21'd0, 1'b1, 1'b1, 1'b1, 3'd0, 5'd7});
+      @(posedge ring_clk);
+      fork
+        begin
+          ring_access(1'b0, desc_addr(3, 4), 32'h0, rgot, rstatus, rdata, 600);
+          done = 1'b1;
+        end
+      join_none
+      #(7.0 * k + 0.3);
+      master_hold_until = 64'h7FFF_FFFF_FFFF;
+      core_async_low = 1'b1;
+      #(400.0);
+      milkfish_ref_pkg::core_reset();
+      core_async_low = 1'b0;
+      master_hold_until = 0;
+      while (!done) @(posedge ring_clk);
+      if (!rgot) begin
+        fail($sformatf("no response to a ring read cut by a core reset %0d ns in", 7 * k));
+      end else if (rstatus == 2'b00 && rdata[8] != 1'b1) begin
+        fail($sformatf("ring read cut by a core reset %0d ns in returned OKAY with cleared data %08h", 7 * k, rdata));
+      end
+      repeat (4) @(posedge ring_clk);
+    end
+    reg_expect(desc_addr(3, 4), {21'd0, 1'b1, 1'b1, 1'b0, 3'd0, 5'd7});
+
+    // during a core reset the node forwards, and answers its own requests with an error
+    master_hold_until = 64'h7FFF_FFFF_FFFF;
+    core_async_low = 1'b1;
+    repeat (10) @(posedge ring_clk);
+    ring_forward(packet(2, node_id ^ 5, REG_ID, 32'h0));
+    ring_forward(packet(3, node_id ^ 5, REG_ID, ID_VALUE, 0));
+    reg_read(REG_ID, value, 1'b1);
+    reg_write(REG_CONTROL, 32'h1, 1'b1);
+    milkfish_ref_pkg::core_reset();
+    core_async_low = 1'b0;
+    master_hold_until = 0;
+    repeat (4) @(posedge ring_clk);
+    reg_expect(REG_CONTROL, 32'h0);
+
+    // ring reset at each phase of a ring write
+    for (int k = 0; k < 36; k++) begin
+      bit [31:0] old_value = 32'h0123_4000 + k;
+      bit [31:0] new_value = 32'h0ABC_8000 + k;
+      bit responded = 1'b0;
+      bit [31:0] first_read;
+      reg_write(desc_addr(2, 0), old_value);
+      @(posedge ring_clk);
+      ring_tx_q.push_back(packet(1, node_id, desc_addr(2, 0), new_value));
+      fork
+        begin
+          #(7.0 * k + 0.7);
+          ring_async_low = 1'b1;
+          ring_bench_reset = 1'b1;
+          ring_release_at = 64'h7FFF_FFFF_FFFF;
+        end
+      join_none
+      while (ring_rst_n === 1'b1) begin
+        @(posedge ring_clk);
+        if (ring_rx_q.size() > 0) begin
+          pkt = ring_rx_q.pop_front();
+          void'(ring_rx_time.pop_front());
+          if (pkt[49:48] == 2'b00 && pkt[31:0] == new_value) begin
+            responded = 1'b1;
+          end else begin
+            fail($sformatf("unexpected packet %014h before a ring reset", pkt));
+          end
+        end
+      end
+      repeat (3) @(posedge ring_clk);
+      ring_release();
+      reg_read(desc_addr(2, 0), first_read);
+      if (first_read != old_value && first_read != new_value) begin
+        fail($sformatf("DESC_BASE %08h after a ring reset cut its write, expected %08h or %08h",
+          first_read, old_value, new_value));
+      end
+      if (responded && first_read != new_value) begin
+        fail("ring write answered OKAY before a ring reset is not in the register");
+      end
+      reg_expect(desc_addr(2, 0), first_read);
+      set_desc_register(2, 0, first_read);
+    end
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic revalidate(int d);
+    reg_write(desc_addr(d, 4), {21'd0, desc[d].write_enable, desc[d].read_enable, 1'b1, 3'd0, desc[d].pitch_log2});
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] value;
+    burst_c early_read;
+    burst_c early_write;
+    read_latency = 20;
+    write_latency = 20;
+    set_desc(0, 28'hA000, 28'hA040, 1, 1, 64, 7);
+    set_desc(1, 28'hA100, 28'hA110, 2, 2, 8, 8);
+
+    // quiesce completes accepted bursts and stops new ones
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+    for (int i = 0; i < 30; i++) begin
+      void'(random_burst(i % 2, i % 3 == 0));
+      read_tile(0, i);
+    end
+    repeat (200) @(posedge core_clk);
+    reg_write(REG_CONTROL, 32'h1);
+    accept_forbidden = 1'b1;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (!value[3] && cyc < cycle_limit - 1000);
+    if (rd_q.size() != 0 || wr_q.size() != 0 || mem_outstanding() != 0) begin
+      fail($sformatf("quiesced with %0d reads, %0d writes and %0d memory bursts outstanding",
+        rd_q.size(), wr_q.size(), mem_outstanding()));
+    end
+    repeat (300) @(posedge core_clk);
+    reg_expect(REG_STATUS, 32'h8, 32'h8);
+    accept_forbidden = 1'b0;
+    reg_write(REG_CONTROL, 32'h0);
+    wait_idle(5);
+    reg_expect(REG_STATUS, 32'h0, 32'h8);
+
+    // quiesce, then a core reset with the waiting requests presented through it
+    for (int i = 0; i < 20; i++) begin
+      void'(random_burst(i % 2, i % 2 == 0));
+    end
+    repeat (100) @(posedge core_clk);
+    reg_write(REG_CONTROL, 32'h1);
+    accept_forbidden = 1'b1;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (!value[3] && cyc < cycle_limit - 1000);
+    void'(read(lin(0, 0, 0), 2));
+    void'(write(lin(0, 0, 1), 2, 6, 1));
+    repeat (20) @(posedge core_clk);
+    accept_forbidden = 1'b0;
+    core_reset(8, 1'b0);
+    wait_idle(5);
+    reg_expect(REG_CONTROL, 32'h0);
+    reg_expect(desc_addr(0, 0), 32'hA000);
+    reg_expect(desc_addr(0, 4), 32'h0000_0607);
+    revalidate(0);
+    revalidate(1);
+    read_surface(1);
+    for (int ty = 0; ty < 8; ty++) read_tile(0, ty);
+    wait_idle(5);
+
+    // bare core resets in mid-traffic with the bench's AXI models reset too
+    for (int k = 0; k < 5; k++) begin
+      bit rdone = 1'b0;
+      bit rgot;
+      bit [1:0] rstatus;
+      bit [31:0] rdata;
+      for (int i = 0; i < 24; i++) begin
+        void'(random_burst(i % 2, i % 2 == 1));
+        if (i % 4 == 0) read_tile(0, 8 * k + i / 4);
+      end
+      repeat (100 + 173 * k) @(posedge core_clk);
+      fork
+        begin
+          ring_access(1'b0, desc_addr(1, 4), 32'h0, rgot, rstatus, rdata, 600);
+          rdone = 1'b1;
+        end
+      join_none
+      repeat (10 * k) @(posedge core_clk);
+      core_reset(400 + 7 * k, 1'b1);
+      early_read = read(lin(0, 64, 2), 1);
+      early_write = write(lin(1, 0, 2), 1, 6, 1);
+      while (!rdone) @(posedge core_clk);
+      if (!rgot) begin
+        fail("no ring response to a read cut by a core reset");
+      end else if (rstatus == 2'b00 && rdata[8] != 1'b1) begin
+        fail($sformatf("ring read cut by a core reset returned OKAY with cleared data %08h", rdata));
+      end
+      wait_idle(5);
+      revalidate(0);
+      revalidate(1);
+      for (int ty = 0; ty < 4; ty++) read_tile(0, 8 * k + ty);
+      read_surface(1);
+      wait_idle(5);
+    end
+
+    // a ring reset alone in mid-traffic
+    for (int i = 0; i < 24; i++) begin
+      void'(random_burst(i % 2, i % 2 == 1));
+    end
+    repeat (200) @(posedge core_clk);
+    ring_reset(5);
+    reg_expect(REG_ID, ID_VALUE);
+    wait_idle(5);
+    read_surface(1);
+    wait_idle(5);
+
+    // a quiesced port accepts nothing until quiesce is cleared
+    reg_write(REG_CONTROL, 32'h1);
+    accept_forbidden = 1'b1;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (!value[3] && cyc < cycle_limit - 1000);
+    early_read = read(lin(0, 0, 3), 2);
+    early_write = write(lin(0, 0, 4), 2, 6, 1);
+    repeat (300) @(posedge core_clk);
+    accept_forbidden = 1'b0;
+    reg_write(REG_CONTROL, 32'h0);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+  endtask
+
+  task automatic test_random();
+    int ops = 600;
+    void'($value$plusargs("ops=%d", ops));
+    set_desc(5, 28'hB200, 28'hB208, 4, 4, 2, 11);
+    set_desc(0, 28'hB000, 28'hB008, 2, 2, 4, 8);
+    set_desc(1, 28'hB000, 28'hB008, 2, 2, 4, 9);
+    set_desc(2, 28'hB000, 28'hB008, 2, 1, 4, 7);
+    set_desc(3, 28'hB100, 28'hB108, 4, 4, 2, 10);
+    set_desc(4, 28'hB001, 28'hB008, 2, 1, 4, 7);
+    latency_random = 1'b1;
+    interleave = seed % 2 == 1;
+    mem_ready_pct = 60 + int'($urandom % 40);
+    r_gap_pct = int'($urandom % 20);
+    rready_mode = 1;
+    rready_pct = 50 + int'($urandom % 50);
+    bready_pct = 50 + int'($urandom % 50);
+    gap_pct = int'($urandom % 30);
+    for (int i = 0; i < ops; i++) begin
+      int d = int'($urandom % 6);
+      int pick = int'($urandom % 100);
+      if (pick < 46) begin
+        void'(random_burst(d, 1'b0));
+      end else if (pick < 94) begin
+        void'(random_burst(d, 1'b1));
+      end else if (pick < 97) begin
+        maint(1, $urandom % 2 == 0, d, 1'b0, 1'b0);
+      end else begin
+        int op = 1 + int'($urandom % 3);
+        bit all = $urandom % 3 == 0;
+        wait_idle(2);
+        maint(op, all, d);
+      end
+      throttle(10);
+    end
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+    maint(2, 1'b1, 0);
+    rready_mode = 0;
+    read_surface(0);
+    read_surface(3);
+    read_surface(5);
+    wait_idle(5);
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("node=%d", node_id));
+    void'($value$plusargs("cycles=%d", cycle_limit));
+    void'($value$plusargs("trace_tile=%h", trace_tile));
+    void'($urandom(seed));
+    for (int d = 0; d < 32; d++) begin
+      desc[d] = '{default: '0};
+    end
+    if (check_mapping() != 0) begin
+      fail("bank mapping table of the model is inconsistent");
+    end
+
+    // both domains start in reset
+    master_reset = 1'b1;
+    slave_reset = 1'b1;
+    repeat (5) @(posedge ring_clk);
+    master_reset = 1'b0;
+    slave_reset = 1'b0;
+    core_reset_want = 1'b0;
+    ring_reset_want = 1'b0;
+    repeat (4) @(posedge ring_clk);
+
+    case (test_name)
+      "workload": test_workload();
+      "maint": test_maint();
+      "copy": test_copy();
+      "hazard": test_hazard();
+      "bounds": test_bounds();
+      "errors": test_errors();
+      "ring": test_ring();
+      "reset": test_reset();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(20);
+    finish_run();
+  end
+
+endmodule
