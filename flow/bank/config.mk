@@ -1,0 +1,59 @@
+# milkfish_bank settings by stage
+
+BANK_BUILD ?= build/milkfish_bank
+
+# synthesis
+# The design description lists the files. Modules of rtl/bank that it does
+# not list yet are read as well. BANK_RTL can point at another copy of
+# rtl/bank for a trial run.
+BANK_RTL ?= rtl/bank
+BANK_DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/milkfish_bank.json"))["files"])')
+BANK_SOURCES := $(patsubst rtl/bank/%,$(BANK_RTL)/%,$(BANK_DESIGN_FILES))
+BANK_SOURCES += $(filter-out $(BANK_SOURCES),$(wildcard $(BANK_RTL)/*.sv))
+BANK_MACRO := fakeram_256x64
+BANK_MACRO_LEF := $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef
+BANK_MACRO_LIB := $(KIT_LIB_DIR)/$(BANK_MACRO).lib
+CLOCK_PERIOD_PS := 1000
+
+# constraints: the flow times the functional mode
+BANK_SDC := constraints/milkfish_bank.func.sdc
+BANK_MODE_SDCS := constraints/milkfish_bank.func.sdc constraints/milkfish_bank.shift.sdc
+
+# floorplan
+CORE_UTILIZATION := 0.52
+ASPECT_MAX := 1.4
+CORE_MARGIN := 0.54
+MACRO_LIFT := 4.0
+MACRO_CHANNEL := 5.0
+MACRO_HALO := 1.0
+CONTROL_PIN_SPAN := 8.0
+PIN_LAYERS := M3 M5
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M5
+
+# routing room: rows end below the SRAM row, and a density screen covers
+# the channel mouths
+MOUTH_DEPTH := 5.0
+MOUTH_DENSITY := 25
+
+# placement
+PLACE_DENSITY := 0.62
+
+# clock tree and repair (margins in ps)
+MACRO_CLOCK_PIN := clk
+CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 19
+SRAM_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+SETUP_MARGIN := 10
+HOLD_MARGIN := 15
+
+# routing
+MIN_CLOCK_LAYER := M4
+ROUTING_ADJUSTMENTS := M2 0.30 M3 0.20 M4 0.15 M5 0.10
+
+# scan: swap after the floorplan, stitch after the first global placement
+FLOP := DFFHQNx1_ASAP7_75t_L
+SCAN_FLOP := SDFHx1_ASAP7_75t_L
+SCAN_CHAINS := 2

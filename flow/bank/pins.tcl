@@ -1,0 +1,31 @@
+# North-edge pins: each lane's data above its column, control at the east end
+set die [[ord::get_db_block] getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set pin_core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set pin_column [expr {($die_width - 2 * $pin_core_x) / 4}]
+set control_x [expr {$die_width - $pin_core_x - $::env(CONTROL_PIN_SPAN)}]
+
+for {set lane 0} {$lane < 4} {incr lane} {
+  set names {}
+  for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+    lappend names "rd_data\[$bit\]" "wr_data\[$bit\]" "fill_data\[$bit\]"
+  }
+  for {set bit [expr {8 * $lane}]} {$bit < 8 * ($lane + 1)} {incr bit} {
+    lappend names "wr_strb\[$bit\]"
+  }
+  set start [expr {$pin_core_x + $lane * $pin_column}]
+  set end [expr {min($start + $pin_column, $control_x)}]
+  set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $start $end]
+}
+
+set control {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![regexp {^(rd|wr|fill)_(data|strb)\[} $name]} {
+    lappend control $name
+  }
+}
+set_io_pin_constraint -pin_names $control \
+  -region [format "top:%.3f-%.3f" $control_x [expr {$die_width - $pin_core_x}]]
+
+place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS)

@@ -1,0 +1,65 @@
+# Yosys synthesis to the ASAP7 LVT library
+yosys -import
+
+set top $::env(DESIGN)
+set out $::env(OUT_DIR)
+set libs $::env(SYNTH_LIBS)
+set dff_lib $::env(SYNTH_DFF_LIB)
+
+# macros and cells instantiated by the wrappers stay black boxes
+foreach lib [concat $::env(MACRO_LIBS) [list $dff_lib]] {
+  read_liberty -lib $lib
+}
+
+read_slang --top $top {*}$::env(SOURCES)
+hierarchy -check -top $top
+
+synth -flatten -top $top -run :fine
+synth -flatten -top $top -run fine:check -noabc
+opt -purge
+
+# register names from the RTL
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Cell views for mapping and checks. Synthesis dropped the unused ones.
+foreach lib [concat $libs [list $dff_lib] $::env(MACRO_LIBS)] {
+  read_liberty -lib -overwrite $lib
+}
+
+# Every flop goes to DFFHQNx1, the one cell with a scan twin (SDFHx1) that
+# keeps the footprint small. The others are barred, DFFHQx4 in particular.
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+  lappend dont_use -dont_use $pattern
+}
+dfflibmap -liberty $dff_lib {*}$dont_use
+opt
+
+setundef -zero
+
+# delay-driven mapping at the clock period
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+set constr [open $out/abc.constr w]
+puts $constr "set_driving_cell $::env(ABC_DRIVER)"
+puts $constr "set_load $::env(ABC_LOAD)"
+close $constr
+abc -D $::env(CLOCK_PERIOD_PS) -constr $out/abc.constr {*}$lib_args {*}$dont_use
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI) -locell {*}$::env(TIELO)
+insbuf -buf {*}$::env(MIN_BUF)
+
+tee -o $out/synth_check.rpt check
+set stat_args [concat $lib_args [list -liberty $dff_lib]]
+foreach lib $::env(MACRO_LIBS) {
+  lappend stat_args -liberty $lib
+}
+tee -o $out/synth_stat.rpt stat {*}$stat_args
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
