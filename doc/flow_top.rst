@@ -1,0 +1,251 @@
+Top-level flow
+==============
+
+The top level ``milkfish_tla`` holds its own logic in a band along the north edge and the four hardened ``milkfish_bank`` partitions in a two-by-two array below it. The partitions enter the top as macros, each described by an abstract that the top writes from the partition's placed database: a LEF view and one Liberty view for each corner. The flow has one Yosys or OpenROAD script for each stage under ``flow/top``, and each stage reads the checkpoint of the stage before it from ``build/milkfish_tla`` and writes its own. Stamps work as in the partition flow. OpenROAD runs with 4 threads.
+
+.. image:: ../runs/top_place.png
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+     - Work
+   * - ``top-abstract``
+     - ``flow/top/abstract.tcl``
+     - ``abstract/milkfish_bank.lef``, ``milkfish_bank_slow.lib``, ``milkfish_bank_fast.lib``
+     - Partition views from ``build/milkfish_bank/placed.odb`` (its floorplan until that exists), one session for each corner
+   * - ``top-synth``
+     - ``flow/top/synth.tcl``, ``flow/top/abc_speed.script``
+     - ``synth.v``, ``synth_stat.rpt``
+     - Yosys on the top's RTL with the partitions as black boxes, mapped to LVT at SS
+   * - ``top-floorplan``
+     - ``flow/top/floorplan.tcl``, ``flow/top/pins.tcl``
+     - ``floorplan.odb``
+     - Outline from the cell area, partition array, descriptor macros, keep-out, pins, rows and taps
+   * - ``top-power``
+     - ``flow/top/power.tcl``
+     - ``power.odb``, ``bump_sites.txt``
+     - Grid from M1 to M9 and the bump sites
+   * - ``top-global-place``
+     - ``flow/top/global_place.tcl``
+     - ``global_place.odb``
+     - Global placement, pins again, timing-driven global placement
+   * - ``top-place``
+     - ``flow/top/place.tcl``
+     - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
+     - Tie cells, port buffers, ``repair_design``, detailed placement, timing at SS
+   * - ``top-picture``
+     - ``flow/top/picture.tcl``, ``flow/top/picture.py``
+     - ``runs/top_place.png``
+     - Picture of the placed top
+   * - ``top-check``
+     - ``scripts/check_top_floorplan.py``
+     - log
+     - Floorplan, keep-out and pin targets on the placed top
+
+The top's RTL is read from the list in ``designs/milkfish_tla.json``, less the partition's own files. ``make top-place TOP_SOURCES="..."`` reads another list, which serves a trial run on a copy.
+
+Synthesis
+---------
+
+The rules are the partition's: LVT cells, every flop mapped to ``DFFHQNx1`` so that scan can swap it for ``SDFHx1``, and register names kept. The reset synchronizers are the exception, because they need an asynchronous reset, so ``DFFASRHQNx1`` is allowed at the top and at no other place. The R and W buffers are register arrays that are written on one gated clock for each entry. Yosys would infer memories from them and then fail to map them, so memory inference is turned off.
+
+ABC runs a delay script of our own (``strash``, ``dch``, ``map`` and ``topo``, then buffering and sizing) with a target of 700 ps, which leaves room for the setup uncertainty, the flops and about 200 ps of wire. With the default script, area recovery turned the address adders into ripple chains and the slowest path reached 1,180 ps after placement (see the run record ``top_place_1``).
+
+Floorplan
+---------
+
+The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and the synthesized cell area. For the run recorded in ``top_place_2`` they are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Partition
+     - 155.304 x 111.240 um
+     - from its LEF
+   * - West and south margins
+     - 0.432 and 0.540 um
+     - 8 sites and 2 rows. A partition edge on a multiple of 0.144 um puts its M3 and M5 pins on the top's tracks.
+   * - Channel between columns
+     - 9.990 um
+     - 10 um, moved so that the mirrored partitions keep their M3 pins on track
+   * - Channel between rows
+     - 9.990 um
+     - 37 rows
+   * - Core width
+     - 320.598 um
+     - two partitions and a channel, 5,937 sites
+   * - Band
+     - 39.150 um
+     - (5,878 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row
+   * - Die
+     - 321.462 x 272.700 um
+     - core plus margins
+
+With the directory and memory side in the RTL, synthesis gives 9,887 um2 of cells, the band grows to 63.180 um and the die to 321.462 x 296.730 um (run record ``top_place_3``), so the plan's band of about 36 um no longer holds.
+
+Mirroring cannot keep both pin layers of a partition on track, because the mirrored M3 tracks fall half a pitch off. The east partitions keep M3, which carries most of their pins, and their M5 pins sit 12 nm off the top's M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Place
+   * - ``u_bank0``
+     - 0.432, 121.770
+     - R0
+     - north-west, top edge on the band
+   * - ``u_bank1``
+     - 165.726, 121.770
+     - MY
+     - north-east, top edge on the band
+   * - ``u_bank2``
+     - 0.432, 0.540
+     - R0
+     - south-west, below ``u_bank0``
+   * - ``u_bank3``
+     - 165.726, 0.540
+     - MY
+     - south-east, below ``u_bank1``
+
+The three ``fakeregfile_32x46`` descriptor macros stand in a row at the band's west end, 2 um from the edge and 4 um apart, mirrored so that their M4 pins face east into the gaps. The ring node and the reset synchronizers are placed next to them by the placer, since the ring and reset pins are on the west edge beside the band.
+
+The keep-out is the 30 x 30 um square at the die's north-east corner. Its rows are removed, and it carries a hard placement blockage, routing obstructions on M1 to M5 and a pin exclusion. The top's supply straps from M6 upwards cross it.
+
+The channels and the strips beside the partitions keep their rows for repeaters and the clock tree, but soft blockages keep the global placer out of them. Repair buffers may land there, and so do the memory port's port buffers, because the south edge below banks 2 and 3 has no rows. They sit in the row channel, about 110 um from their pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Layers
+     - Place
+   * - ``s_axi_wdata``, ``s_axi_rdata``, ``s_axi_wstrb``, low half
+     - north
+     - M5, M7
+     - lane p above lane p of ``u_bank0``, in four equal spans from 0.4 to 149.7 um
+   * - the same, high half
+     - north
+     - M5, M7
+     - lanes 3 to 0 from west to east, in four equal spans from 171.7 to 290.5 um, since ``u_bank1`` is mirrored
+   * - other ``s_axi_*``
+     - north
+     - M5, M7
+     - over the centre line, 149.7 to 171.7 um
+   * - ``m_axi_*``
+     - south
+     - M7
+     - read data below ``u_bank2``, write data below ``u_bank3`` and the rest between them, about 0.51 um apart, on M7 tracks and fixed
+   * - ``ring_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
+     - west
+     - M4, M6
+     - beside the band
+
+No pin lies in the keep-out or on the east edge.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width and pitch (um)
+     - Covers
+   * - M1, M2
+     - rails on every row
+     - band, channels and margins
+   * - M5
+     - 0.12, 5.4
+     - the same, cut at the partitions and the keep-out
+   * - M6
+     - 0.288, 10.8
+     - the whole die, landing on the partitions' M5 supply pins
+   * - M7
+     - 0.544, 10.8
+     - the whole die
+   * - M8, M9
+     - 1.6, 25.0
+     - the whole die, with the supply pins on M9
+
+The descriptor macros have their own M5 straps over their M4 supply pins. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which keeps pdngen's via arrays within the deck's spacing. The platform gives M8 and M9 no resistance, so the power stage sets the extraction rules' 8.4e-3 and 8.9e-3 ohm per square for its own checks.
+
+The bump sites are the supply sources for the drop analysis. Each M9 strap pair gets a VDD source every 50 um from 12.5 um and a VSS source every 50 um from 37.5 um, so the two rails alternate every 25 um along a strap and every 25 um across. The power stage writes the list as ``build/milkfish_tla/bump_sites.txt`` (net, layer, x, y): 78 VDD and 65 VSS sites on this die, VDD at x = 8.632 + 25k um and VSS at x = 5.432 + 25k um.
+
+Budgets at the top
+------------------
+
+The constraints are ``constraints/milkfish_tla.func.sdc`` and ``constraints/milkfish_tla.shift.sdc``, in ps and fF. Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), with a ``BUFx4`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay, max and min (ps)
+   * - ``s_axi_*``
+     - ``core_clk``
+     - 400, 0
+   * - ``m_axi_*``
+     - ``core_clk``
+     - 550, 0
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - ``ring_clk``
+     - 5000, 0
+   * - ``scan_in``, ``scan_out``, function
+     - ``core_clk``
+     - 550, 0
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, shift
+     - ``core_clk``
+     - 5000, 0
+   * - ``scan_in[8]``, ``scan_out[8]``, shift
+     - ``ring_clk``
+     - 5000, 0
+
+``core_clk`` runs at 1000 ps in function and 10,000 ps in shift, and ``ring_clk`` at 10,000 ps in both. ``scan_en`` is held at 0 in function and at 1 in shift. The ring node number is tied at integration and read only in the ring domain, so it takes the ring budget and needs no exception.
+
+The two clocks are asynchronous. Every path between them, and every path from a reset port, has a bound of its own, and none is cut by a clock group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound (ps)
+     - Reason
+   * - ``core_rst_n``, ``ring_rst_n``
+     - reset synchronizers
+     - 1000
+     - asynchronous assertion, release timed by the synchronizer
+   * - ``ring_clk``
+     - first stage of ``u_request_sync``
+     - 1000
+     - three-stage synchronizer
+   * - request fields of the ring node
+     - ``core_clk``
+     - 1000
+     - held by the handshake for at least two core cycles before they are read
+   * - ``core_clk``
+     - first stage of ``u_acknowledge_sync``
+     - 1000
+     - two-stage synchronizer
+   * - response fields of the register block
+     - ``ring_clk``
+     - 1000
+     - held by the handshake for at least one ring cycle before they are read
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. The partitions' pins are timed against their Liberty views, which hold the partition's own input and output registers, so the top needs no budget of its own at those pins.

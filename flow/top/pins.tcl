@@ -1,0 +1,88 @@
+# Top pins: linear port north, memory port south, ring, scan, clock and
+# reset west, none in the keep-out
+set pin_block [ord::get_db_block]
+set pin_die [$pin_block getDieArea]
+set pin_die_width [ord::dbu_to_microns [$pin_die dx]]
+set pin_die_height [ord::dbu_to_microns [$pin_die dy]]
+set pin_keepout_x [expr {$pin_die_width - $::env(KEEPOUT)}]
+set pin_keepout_y [expr {$pin_die_height - $::env(KEEPOUT)}]
+
+proc bank_span {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+}
+lassign [bank_span u_bank0] west_start west_end
+lassign [bank_span u_bank1] east_start east_end
+lassign [bank_span u_bank2] south_start
+lassign [bank_span u_bank3] -> south_end
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# Memory port on M7 along the south edge under banks 2 and 3, read data
+# under bank 2, write data under bank 3 and the rest between them. Each pin
+# goes on an M7 track, and place_pin fixes it, so place_pins leaves it.
+set memory_ports [ports_matching m_axi_*]
+set memory_order {}
+foreach pattern {{^m_axi_rdata} {^m_axi_r[^d]} {^m_axi_ar} {^m_axi_aw} {^m_axi_b} {^m_axi_w[^d]} {^m_axi_wdata}} {
+  lappend memory_order {*}[lsearch -all -inline -regexp $memory_ports $pattern]
+}
+set memory_pitch [expr {($south_end - $south_start - 2.0) / [llength $memory_order]}]
+set position 0
+foreach name $memory_order {
+  set x [expr {$south_start + 1.0 + ($position + 0.5) * $memory_pitch}]
+  set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+  place_pin -pin_name $name -layer M7 -location [list $x 0.1] -pin_size {0.032 0.2} -force_to_die_boundary
+  incr position
+}
+
+# Linear port data on the north edge, each lane above its column. Bank 1 is
+# mirrored, so the high half's lanes run east to west, and they are packed
+# west of the keep-out.
+set control_span 6.0
+set low_end [expr {$west_end - $control_span}]
+set high_start [expr {$east_start + $control_span}]
+set high_end [expr {$pin_keepout_x - 1.0}]
+for {set half 0} {$half < 2} {incr half} {
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set names {}
+    for {set bit [expr {256 * $half + 64 * $lane}]} {$bit < 256 * $half + 64 * ($lane + 1)} {incr bit} {
+      lappend names "s_axi_wdata\[$bit\]" "s_axi_rdata\[$bit\]"
+    }
+    for {set byte [expr {32 * $half + 8 * $lane}]} {$byte < 32 * $half + 8 * ($lane + 1)} {incr byte} {
+      lappend names "s_axi_wstrb\[$byte\]"
+    }
+    if {$half == 0} {
+      set width [expr {($low_end - $west_start) / 4}]
+      set start [expr {$west_start + $lane * $width}]
+    } else {
+      set width [expr {($high_end - $high_start) / 4}]
+      set start [expr {$high_end - ($lane + 1) * $width}]
+    }
+    set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $start [expr {$start + $width}]]
+  }
+}
+
+# Linear port control over the centre line, where the address generator
+# and the directory sit
+set control {}
+foreach name [ports_matching s_axi_*] {
+  if {![regexp {^s_axi_(wdata|rdata|wstrb)\[} $name]} {
+    lappend control $name
+  }
+}
+set_io_pin_constraint -pin_names $control -region [format "top:%.3f-%.3f" $low_end $high_start]
+
+# Ring, scan, clocks and resets on the west edge beside the band
+set band_bottom [ord::dbu_to_microns [[[$pin_block findInst u_bank0] getBBox] yMax]]
+set west [concat [ports_matching ring_*] [ports_matching scan_*] [ports_matching core_*]]
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$band_bottom + 1.0}] [expr {$pin_die_height - 1.0}]]
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} \
+  -exclude [format "top:%.3f-%.3f" $pin_keepout_x $pin_die_width] \
+  -exclude [format "right:%.3f-%.3f" $pin_keepout_y $pin_die_height]

@@ -1,0 +1,47 @@
+# milkfish_tla repair and detailed placement, with the slow-corner report
+source flow/common/setup.tcl
+load_stage global_place
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_stage_dont_use
+set_wire_rc -signal -layer M6
+
+# Synthesis leaves one tie cell for each constant, which drives every
+# tied pin in the band. Each load gets its own tie before repair.
+repair_tie_fanout -separation 0.5 [lindex $::env(TIELO) 0]/[lindex $::env(TIELO) 1]
+repair_tie_fanout -separation 0.5 [lindex $::env(TIEHI) 0]/[lindex $::env(TIEHI) 1]
+estimate_parasitics -placement
+
+# Port buffers and electrical repair. The case analysis on scan_en hides
+# its net from repair, and the clock gates' test enables then saw 600 ps of
+# slew, so it is lifted for repair_design and set again after.
+buffer_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+
+# reports at SS with derates
+set reports [file join $::env(OUT_DIR) reports]
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -format end \
+  -digits 1 > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area > $reports/place_area.rpt
+
+write_db [stage_db placed]
+write_def [file join $::env(OUT_DIR) placed.def]

@@ -1,0 +1,156 @@
+# milkfish_tla settings and targets, included by the root Makefile after the
+# partition's config.mk
+
+.PHONY: top-abstract top-synth top-floorplan top-power top-global-place \
+  top-place top-picture top-check
+
+T := build/milkfish_tla
+TOP_THREADS := 4
+
+# partition abstract: LEF and one Liberty view a corner, from the placed
+# partition once it exists and from its floorplan until then
+BANK_ABSTRACT_SOURCE ?= $(firstword $(wildcard $(B)/placed.odb) $(B)/floorplan.odb)
+BANK_ABSTRACT_DIR := $(T)/abstract
+BANK_ABSTRACT_LEF := $(BANK_ABSTRACT_DIR)/milkfish_bank.lef
+BANK_ABSTRACT_SLOW := $(BANK_ABSTRACT_DIR)/milkfish_bank_slow.lib
+BANK_ABSTRACT_FAST := $(BANK_ABSTRACT_DIR)/milkfish_bank_fast.lib
+
+fast_libs = $(foreach group,AO_$(1)_FF_nldm_211120 INVBUF_$(1)_FF_nldm_220122 \
+  OA_$(1)_FF_nldm_211120 SIMPLE_$(1)_FF_nldm_211120,$(LIB_BUILD)/asap7sc7p5t_$(group).lib)
+FAST_LVT_LIBS := $(call fast_libs,LVT)
+FAST_LVT_SEQ := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+FAST_SLVT_LIBS := $(call fast_libs,SLVT)
+FAST_SLVT_SEQ := $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+
+# synthesis
+TOP_DESIGN_FILES := $(shell python3 -c 'import json; print(*json.load(open("designs/milkfish_tla.json"))["files"])')
+TOP_SOURCES ?= $(filter-out rtl/bank/%,$(TOP_DESIGN_FILES))
+TOP_MACRO := fakeregfile_32x46
+TOP_MACRO_LEF := $(PLATFORM_DIR)/lef/$(TOP_MACRO).lef
+TOP_MACRO_LIB := $(KIT_LIB_DIR)/$(TOP_MACRO).lib
+
+# ABC's delay target is the period less the setup uncertainty, the flops'
+# own delay and about 200 ps of wire, which it does not see.
+TOP_ABC_TARGET_PS := 700
+TOP_ABC_SCRIPT := flow/top/abc_speed.script
+
+# The reset synchronizers need the asynchronous-reset flop that the
+# partition bars.
+TOP_DONT_USE := $(filter-out DFFASRHQNx1*,$(DONT_USE))
+
+# constraints
+TOP_SDC := constraints/milkfish_tla.func.sdc
+
+# floorplan
+TOP_CHANNEL := 10.0
+TOP_BAND_UTILIZATION := 0.52
+TOP_KEEPOUT := 30.0
+TOP_MIN_ROUTING_LAYER := M2
+TOP_MAX_ROUTING_LAYER := M7
+
+# placement
+TOP_PLACE_DENSITY := 0.60
+
+TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
+  SOURCES="$(TOP_SOURCES)" MACRO_NAME=$(TOP_MACRO) \
+  MACRO_LIBS="$(TOP_MACRO_LIB) $(BANK_ABSTRACT_SLOW)" \
+  SYNTH_LIBS="$(SLOW_LVT_LIBS)" SYNTH_DFF_LIB=$(SLOW_LVT_SEQ) DONT_USE="$(TOP_DONT_USE)" \
+  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(BANK_ABSTRACT_SLOW)" \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_ABSTRACT_LEF)" \
+  CHANNEL=$(TOP_CHANNEL) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
+  KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF)
+
+define top_stage
+@mkdir -p $(T)/logs
+start=$$SECONDS
+if ! $(TOP_ENV) $(2) openroad -no_init -no_splash -exit $(1) > $(T)/logs/$(basename $(@F)).log 2>&1; then
+  tail -n 40 $(T)/logs/$(basename $(@F)).log
+  exit 1
+fi
+echo "$(basename $(@F)): $$((SECONDS - start)) s" | tee -a $(T)/logs/times.log
+endef
+
+# partition abstract
+top-abstract: $(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_FAST)
+
+# The partition's database is hashed, not made a prerequisite, so that no top
+# target ever starts the partition's own flow.
+$(T)/abstract.stamp: FORCE $(BANK_SDC) flow/top/abstract.tcl
+	$(call stamp,$(BANK_ABSTRACT_SOURCE) $(shell sha256sum < $(BANK_ABSTRACT_SOURCE)))
+
+$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF) &: $(T)/abstract.stamp $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS)
+	$(call top_stage,flow/top/abstract.tcl,CORNER=slow BANK_DB=$(BANK_ABSTRACT_SOURCE) BANK_SDC=$(BANK_SDC) \
+	  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(BANK_MACRO_LIB)")
+
+# One session a corner, so the fast view keeps its own clock-to-output
+$(BANK_ABSTRACT_FAST): $(T)/abstract.stamp $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(BANK_ABSTRACT_SLOW)
+	$(call top_stage,flow/top/abstract.tcl,CORNER=fast BANK_DB=$(BANK_ABSTRACT_SOURCE) BANK_SDC=$(BANK_SDC) \
+	  LIB_FILES="$(FAST_LVT_LIBS) $(FAST_LVT_SEQ) $(FAST_SLVT_LIBS) $(FAST_SLVT_SEQ) $(BANK_MACRO_LIB)")
+
+# synthesis
+top-synth: $(T)/synth.v
+
+$(T)/synth.stamp: FORCE $(TOP_SOURCES) flow/top/synth.tcl $(TOP_ABC_SCRIPT) $(SLOW_LVT_LIBS) $(BANK_ABSTRACT_SLOW)
+	$(call stamp,$(TOP_ABC_TARGET_PS) $(TOP_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD))
+
+$(T)/synth.v: $(T)/synth.stamp
+	@mkdir -p $(T)/logs
+	start=$$SECONDS
+	$(TOP_ENV) ABC_TARGET_PS=$(TOP_ABC_TARGET_PS) ABC_SCRIPT=$(TOP_ABC_SCRIPT) TMPDIR=/tmp \
+	  yosys -q -l $(T)/logs/synth.log -c flow/top/synth.tcl
+	echo "synth: $$((SECONDS - start)) s" | tee -a $(T)/logs/times.log
+	grep -A3 "Chip area" $(T)/synth_stat.rpt | head -n 4
+
+# floorplan: outline, partitions, macros, keep-out, pins, rows and taps
+top-floorplan: $(T)/floorplan.odb
+
+$(T)/floorplan.stamp: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_CHANNEL) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
+	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_THREADS))
+
+$(T)/floorplan.odb: $(T)/floorplan.stamp
+	$(call top_stage,flow/top/floorplan.tcl)
+
+# power grid
+top-power: $(T)/power.odb
+
+$(T)/power.stamp: FORCE $(T)/floorplan.odb flow/top/power.tcl $(TOP_COMMON)
+	$(call stamp,$(TOP_THREADS))
+
+$(T)/power.odb: $(T)/power.stamp
+	$(call top_stage,flow/top/power.tcl)
+
+# global placement
+top-global-place: $(T)/global_place.odb
+
+$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
+
+$(T)/global_place.odb: $(T)/global_place.stamp
+	$(call top_stage,flow/top/global_place.tcl)
+
+# repair and detailed placement
+top-place: $(T)/placed.odb
+
+$(T)/place.stamp: FORCE $(T)/global_place.odb flow/top/place.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_DONT_USE) $(TOP_THREADS))
+
+$(T)/placed.odb: $(T)/place.stamp
+	$(call top_stage,flow/top/place.tcl)
+
+# layout picture of the placed top
+top-picture: runs/top_place.png
+
+runs/top_place.png: $(T)/placed.odb flow/top/picture.tcl flow/top/picture.py
+	@$(TOP_ENV) openroad -no_init -no_splash -exit flow/top/picture.tcl > $(T)/logs/picture.log 2>&1
+	$(TOP_ENV) PICTURE=$@ klayout -b -r flow/top/picture.py
+	ls -l $@
+
+# floorplan targets on the placed top
+TOP_CHECK_DB ?= $(T)/placed.odb
+
+top-check: $(TOP_CHECK_DB)
+	@openroad -python -no_splash -exit scripts/check_top_floorplan.py --db $(TOP_CHECK_DB) --config flow/top/top.mk
