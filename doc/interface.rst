@@ -280,8 +280,8 @@ Where requests meet
      - They wait until the whole tile is in the banks, then proceed in order.
    * - A miss to a tile whose writeback has not had its last B
      - It waits for that B before the fill is requested.
-   * - A fill word and an earlier partial write to the same bank word
-     - The fill lands after the partial write.
+   * - A fill word and an earlier write to the same bank word
+     - The fill lands after the write, whether the write was partial or full. Writes and reads never meet a fill still in a bank, because beats issue to a tile only once every word of its fill is in the macros.
    * - A fill that meets a stream of reads on one sub-bank
      - The bank asks for a gap in reads (``bank_hold``). The fill completes, and the read stream loses about one beat in eight.
    * - Two lookups for the last free slot
