@@ -41,9 +41,9 @@ export THREADS PLATFORM_DIR CLOCK_PERIOD_PS DONT_USE TIEHI TIELO MIN_BUF \
   ABC_DRIVER ABC_LOAD TAP_CELL CORE_UTILIZATION ASPECT_MAX \
   CORE_MARGIN MACRO_LIFT MACRO_CHANNEL MACRO_HALO CONTROL_PIN_SPAN PIN_LAYERS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY FLOP SCAN_FLOP SCAN_CHAINS \
-  MOUTH_DEPTH MOUTH_DENSITY MACRO_CLOCK_PIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+  MOUTH_DEPTH MOUTH_SIDE MACRO_CLOCK_PIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN MIN_CLOCK_LAYER \
-  ROUTING_ADJUSTMENTS FILL_CELLS RCX_RULES
+  ROUTE_OVERFLOW_LIMIT FILL_CELLS RCX_RULES
 export DESIGN := milkfish_bank
 export OUT_DIR := $(B)
 export SDC := $(BANK_SDC)
@@ -80,7 +80,7 @@ $(B)/synth.v: $(B)/synth.stamp
 floorplan: $(B)/floorplan.odb
 
 $(B)/floorplan.stamp: FORCE $(B)/synth.v flow/bank/floorplan.tcl flow/bank/pins.tcl flow/bank/scan_swap.tcl $(OPENROAD_COMMON)
-	$(call stamp,$(CORE_UTILIZATION) $(ASPECT_MAX) $(CORE_MARGIN) $(MACRO_LIFT) $(MOUTH_DEPTH) $(MOUTH_DENSITY) \
+	$(call stamp,$(CORE_UTILIZATION) $(ASPECT_MAX) $(CORE_MARGIN) $(MACRO_LIFT) $(MOUTH_DEPTH) $(MOUTH_SIDE) \
 	  $(MACRO_CHANNEL) $(MACRO_HALO) $(CONTROL_PIN_SPAN) $(PIN_LAYERS) $(MIN_ROUTING_LAYER) \
 	  $(MAX_ROUTING_LAYER) $(TAP_CELL) $(FLOP) $(SCAN_FLOP) $(THREADS))
 
@@ -128,7 +128,7 @@ $(B)/cts.odb: $(B)/cts.stamp
 global_route: $(B)/global_route.odb
 
 $(B)/global_route.stamp: FORCE $(B)/cts.odb flow/bank/global_route.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
-	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENTS) \
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_OVERFLOW_LIMIT) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(THREADS))
 
 $(B)/global_route.odb: $(B)/global_route.stamp
@@ -138,7 +138,7 @@ $(B)/global_route.odb: $(B)/global_route.stamp
 detail_route: $(B)/routed.odb
 
 $(B)/routed.stamp: FORCE $(B)/global_route.odb flow/bank/detail_route.tcl $(OPENROAD_COMMON)
-	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(THREADS))
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_OVERFLOW_LIMIT) $(THREADS))
 
 $(B)/routed.odb: $(B)/routed.stamp
 	$(call openroad_stage,flow/bank/detail_route.tcl)
@@ -194,12 +194,12 @@ $(V)/scan_chains.tsv: $(B)/final.odb flow/bank/scan_order.tcl
 bank-pictures: runs/bank_congestion.png runs/bank_route.png
 
 CONGESTION_DB ?= $(B)/global_route.odb
-CONGESTION_REPORT ?= $(B)/reports/congestion.rpt
+CONGESTION_GUIDES ?= $(B)/route.guide
 CONGESTION_PICTURE ?= runs/bank_congestion.png
 
-runs/bank_congestion.png: $(B)/global_route.odb flow/bank/congestion.tcl flow/bank/congestion_picture.py
-	@CONGESTION_DB=$(CONGESTION_DB) CONGESTION_REPORT=$(CONGESTION_REPORT) SHAPES=$(B)/congestion.shapes \
-	  openroad -no_init -no_splash -exit flow/bank/congestion.tcl > $(B)/logs/congestion.log 2>&1
+runs/bank_congestion.png: $(B)/global_route.odb flow/bank/congestion.py flow/bank/congestion_picture.py
+	@CONGESTION_DB=$(CONGESTION_DB) GUIDES=$(CONGESTION_GUIDES) SHAPES=$(B)/congestion.shapes \
+	  openroad -python -no_splash -exit flow/bank/congestion.py 2>&1 | grep "^congestion"
 	SHAPES=$(B)/congestion.shapes PICTURE=$(CONGESTION_PICTURE) klayout -b -r flow/bank/congestion_picture.py
 	ls -l $(CONGESTION_PICTURE)
 
@@ -253,5 +253,8 @@ clean-bank:
 
 # the top level's targets
 include flow/top/top.mk
+
+# CI and the protocol models
+include flow/ci.mk
 
 FORCE:

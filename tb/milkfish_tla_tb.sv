@@ -1119,6 +1119,9 @@ module milkfish_tla_tb;
   // ------------------------------------------------------------------
   // tests
 
+  // uncontended hit latency, AR handshake edge to first R handshake edge
+  localparam int HIT_LATENCY = 10;
+
   longint latency_min = 1000;
   longint latency_max = -1;
 
@@ -1130,8 +1133,8 @@ module milkfish_tla_tb;
     latency = b.t_first - b.t_accept;
     if (latency < latency_min) latency_min = latency;
     if (latency > latency_max) latency_max = latency;
-    if (latency != 9) begin
-      fail($sformatf("hit latency %0d cycles at %08h (size %0d), expected 9", latency, addr, size));
+    if (latency != HIT_LATENCY) begin
+      fail($sformatf("hit latency %0d cycles at %08h (size %0d), expected %0d", latency, addr, size, HIT_LATENCY));
     end
     repeat (12) @(posedge core_clk);
   endtask

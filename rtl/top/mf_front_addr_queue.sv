@@ -1,0 +1,53 @@
+// Two-entry address channel queue with a registered ready
+module mf_front_addr_queue
+  import mf_front_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       in_valid,
+  input  addr_req_t  in_data,
+  output logic       in_ready,
+  input  logic       block,
+
+  output logic       out_valid,
+  output addr_req_t  out_data,
+  input  logic       out_pop
+);
+
+  addr_req_t entry [2];
+  logic [1:0] count;
+  logic       head;
+  logic       ready_q;
+  logic       push;
+  logic [1:0] count_next;
+
+  assign in_ready = ready_q & ~block;
+  assign push = in_valid & in_ready;
+  assign count_next = count + {1'b0, push} - {1'b0, out_pop};
+
+  assign out_valid = count != 2'd0;
+  assign out_data = entry[head];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      head <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      count <= count_next;
+      ready_q <= count_next != 2'd2;
+      if (out_pop) begin
+        head <= ~head;
+      end
+    end
+  end
+
+  // tail is head plus count
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[head ^ count[0]] <= in_data;
+    end
+  end
+
+endmodule
