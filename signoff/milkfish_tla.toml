@@ -11,6 +11,9 @@ name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
 [[macro]]
+name = "milkfish_bank"
+
+[[macro]]
 name = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
 
@@ -21,3 +24,13 @@ sdc = ["constraints/milkfish_tla.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/milkfish_tla.shift.sdc"]
+
+# Every port is driven by a BUFx4 and loaded with 10 fF. Ports without an
+# entry of their own, and every port in shift mode, are held to the linear
+# port's budget, the tightest of the three.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
