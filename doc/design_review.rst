@@ -22,7 +22,7 @@ First review
      - Writeback happened only on eviction, so after the last frame the ISP's dirty tiles stayed in the aperture and a reader of memory got stale data.
      - serious
      - Clean, invalidate and clean-and-invalidate of all tiles or of one descriptor's tiles, ended by a done bit. A B response means visible through the aperture, not in memory.
-     - ``test=maintenance``: write a surface, clean its descriptor, compare memory with the reference model, then invalidate and read back from memory
+     - ``test=maint``: write a surface, clean its descriptor, compare memory with the reference model, then invalidate and read back from memory
      - not yet run
    * - R2
      - A DMA copying within one surface reads a 64-beat burst over 32 tiles and holds ``s_axi_rready`` low until its writes drain. The read lookahead pinned all 16 slots, and the write never got one.
@@ -40,19 +40,19 @@ First review
      - A dirty tile is evicted and read again at once. The slot left the writing-back state before the B, and the refill read memory before the writeback had landed.
      - serious
      - The slot stays in the writing-back state until the last B, and a lookup of that tile waits.
-     - ``test=evict`` with B delayed by the memory model, and the directory model for data
+     - ``test=hazard`` with B delayed by the memory model, and the directory model for data
      - not yet run
    * - R5
      - A core reset alone in mid-traffic left half-written bursts on the memory port and W beats still arriving on the linear port, which landed at wrong addresses afterwards.
      - serious
      - Quiesce with a done bit. A core reset abandons outstanding transfers, and the connected ports are quiesced first or reset with it. No valid or ready is high during reset.
-     - ``test=core_reset``: reset after quiesce, and a bare reset with the bench's AXI models reset too, each followed by an access in the first cycle after reset
+     - ``test=reset``: reset after quiesce, and a bare reset with the bench's AXI models reset too, each followed by an access in the first cycle after reset
      - not yet run
    * - R6
      - A 1920-pixel surface at 4 B has an 8 KiB pitch. Byte 7,680 of row y mapped onto row y + 32 of the next tile row, and rows past the height reached 60 MiB of other memory.
      - serious
      - tx and ty are checked against the width and height in tiles. An access outside gets SLVERR and allocates nothing.
-     - ``test=errors``: last byte inside, first byte outside in x and first row outside in y, for reads and writes
+     - ``test=bounds``: last byte inside, first byte outside in x and first row outside in y, for reads and writes
      - not yet run
    * - R7
      - Eight 16.72 um macros in a 154 um row left 5 um channels, each with 277 nets and only 246 tracks out of its north end.
@@ -76,25 +76,25 @@ First review
      - The shipped 256x64 model ORs write data into the old word, so the first refill of a slot fails.
      - minor
      - The project has its own model of both macro kinds.
-     - ``test=basic``: zeros written over ones in every lane
+     - ``test=hazard``: zeros written over ones in every lane
      - not yet run
    * - m2
      - The text said that consecutive rows alternate bank pairs, but the pair changes every second row.
      - minor
      - Text corrected.
-     - ``test=basic``: the reference model's mapping, checked by the bench
+     - ``test=hazard``: a whole tile written and read through two pitches and from memory, against the reference model's mapping, checked by the bench
      - not yet run
    * - m3
      - With ``WMB_DEPTH`` of 2 or 3 the credit loop cannot carry a write burst at one beat per cycle.
      - minor
      - The depth is chosen between 4 and 6.
-     - ``test=bursts``: a full-strobe write burst at one beat per cycle
+     - ``test=workload``: a full-strobe write burst at one beat per cycle
      - not yet run
    * - m4
      - A core reset during a ring read could return cleared data with an OKAY.
      - minor
      - An access cut by a core reset gets an error response.
-     - ``test=core_reset``: a core reset at each phase of a ring read handshake
+     - ``test=ring``: a core reset at each phase of a ring read handshake
      - not yet run
    * - m5
      - A ring reset cannot drop a request that the core has already seen.
@@ -106,13 +106,13 @@ First review
      - Narrow INCR bursts of more than 64 beats are legal and were not walked.
      - minor
      - Every AXI4 length is served.
-     - ``test=bursts``: a narrow burst of 256 beats
+     - ``test=bounds``: a narrow burst of 256 beats
      - not yet run
    * - m7
      - A read stream that took one sub-bank in every cycle starved a concurrent fill to 272 cycles.
      - minor
      - ``bank_hold`` after 4 cycles of waiting. The stream then loses about one beat in eight.
-     - ``test=contention``: the fill completes within 160 cycles
+     - ``test=hazard``: the fill completes within 160 cycles
      - not yet run
 
 Review of the revised plan
@@ -138,19 +138,19 @@ Review of the revised plan
      - A fill word waits in a bank behind an earlier write to its word while the tile is already marked resident. A read, which does not look at waiting fill words, returns stale bytes.
      - serious
      - ``fill_credit`` pulses only after the macro write, and a tile becomes resident only when every fill credit of it has returned.
-     - ``test=contention``, and the bank model
+     - ``test=hazard`` and ``test=random``, and the bank model
      - bank model without error (Bank pipeline model, section Runs), bench not yet run
    * - S3
      - Two surfaces share one buffer side by side, so one descriptor's row pitch spans both. Selecting a descriptor's tiles as a range of addresses takes the neighbour's tiles too, and an invalidate drops its dirty data.
      - serious
      - Membership is by address, with a serial division. The quotient must be below the height and the remainder below the width.
-     - ``test=maintenance``: a descriptor over part of a larger buffer, and two aliasing descriptors
+     - ``test=maint``: a descriptor over part of a larger buffer, and two aliasing descriptors
      - not yet run
    * - S4
      - A victim with every second block dirty goes back as 32 bursts of 2 beats. With 4 bursts outstanding that takes over 500 cycles, and the fill rate falls to a quarter.
      - serious
      - Up to 32 writeback bursts outstanding on 4 IDs, with B counted per ID. The slot writes back until its last B, and a refill waits for it.
-     - ``test=evict``: the fill rate with alternate blocks dirty
+     - ``test=workload``: the fill rate with alternate blocks dirty
      - not yet run
    * - S5
      - A fill or writeback burst answered with SLVERR or DECERR had no defined outcome. Accesses waiting for the tile could wait forever, or the tile could become resident with bad data.
