@@ -41,9 +41,9 @@ export THREADS PLATFORM_DIR CLOCK_PERIOD_PS DONT_USE TIEHI TIELO MIN_BUF \
   ABC_DRIVER ABC_LOAD TAP_CELL CORE_UTILIZATION ASPECT_MAX \
   CORE_MARGIN MACRO_LIFT MACRO_CHANNEL MACRO_HALO CONTROL_PIN_SPAN PIN_LAYERS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY FLOP SCAN_FLOP SCAN_CHAINS \
-  MOUTH_DEPTH MOUTH_SIDE MACRO_CLOCK_PIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+  MOUTH_DEPTH MOUTH_SIDE PIN_EDGE_STRIP MACRO_CLOCK_PIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN MIN_CLOCK_LAYER \
-  ROUTE_OVERFLOW_LIMIT FILL_CELLS RCX_RULES
+  ROUTE_OVERFLOW_LIMIT DETAIL_ROUTE_ITERATIONS ELECTRICAL_MARGIN FILL_CELLS RCX_RULES
 export DESIGN := milkfish_bank
 export OUT_DIR := $(B)
 export SDC := $(BANK_SDC)
@@ -91,7 +91,7 @@ $(B)/floorplan.odb: $(B)/floorplan.stamp
 power: $(B)/power.odb
 
 $(B)/power.stamp: FORCE $(B)/floorplan.odb flow/bank/power.tcl $(OPENROAD_COMMON)
-	$(call stamp,$(THREADS))
+	$(call stamp,$(PIN_EDGE_STRIP) $(THREADS))
 
 $(B)/power.odb: $(B)/power.stamp
 	$(call openroad_stage,flow/bank/power.tcl)
@@ -129,7 +129,7 @@ global_route: $(B)/global_route.odb
 
 $(B)/global_route.stamp: FORCE $(B)/cts.odb flow/bank/global_route.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
 	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_OVERFLOW_LIMIT) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(THREADS))
+	  $(ELECTRICAL_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(THREADS))
 
 $(B)/global_route.odb: $(B)/global_route.stamp
 	$(call openroad_stage,flow/bank/global_route.tcl,$(TWO_CORNERS))
@@ -138,7 +138,8 @@ $(B)/global_route.odb: $(B)/global_route.stamp
 detail_route: $(B)/routed.odb
 
 $(B)/routed.stamp: FORCE $(B)/global_route.odb flow/bank/detail_route.tcl $(OPENROAD_COMMON)
-	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_OVERFLOW_LIMIT) $(THREADS))
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_OVERFLOW_LIMIT) \
+	  $(DETAIL_ROUTE_ITERATIONS) $(THREADS))
 
 $(B)/routed.odb: $(B)/routed.stamp
 	$(call openroad_stage,flow/bank/detail_route.tcl)
@@ -256,5 +257,6 @@ include flow/top/top.mk
 
 # CI and the protocol models
 include flow/ci.mk
+include flow/checks.mk
 
 FORCE:

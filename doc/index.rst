@@ -13,3 +13,5 @@ Milkfish-TLA is the tiled-to-linear surface aperture of the display and camera f
    model_directory
    model_bank
    flow
+   flow_top
+   checks

@@ -77,7 +77,7 @@ A B response means that the write is visible to every access that is accepted th
 Hit latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 9 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A write burst on resident tiles accepts one W beat per cycle.
+The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 10 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A write burst on resident tiles accepts one W beat per cycle.
 
 When a tile is missing, its beats wait for the fill, and beats of other resident tiles in later bursts still wait behind them, since bursts complete in order.
 
@@ -109,6 +109,8 @@ The memory port is an AXI4 master with 256-bit data on the ``m_axi_`` prefix, 2-
      -
 
 A tile is stored in memory in bit-interleaved order. Inside the tile, the byte at ``(x, y)`` (``x`` from 0 to 127, ``y`` from 0 to 31) is at offset ``{y[4:2], x[6], y[1], x[5], y[0], x[4:0]}``. A fill reads the whole tile as one burst of 128 beats from the tile's base address, with ``araddr[11:0]`` zero. At most 4 fills are outstanding, one for each ARID. Read data may return interleaved across IDs.
+
+A miss takes a free slot when there is one. Otherwise it replaces the least recently used tile among the clean tiles that no access is using, where a lookup by an access counts as a use. Only when no such clean tile exists is a dirty tile written back to free its slot. While a fill is in flight, the least recently used dirty tile that no access is using may be written back ahead of need, and stays resident and clean.
 
 A writeback writes only the dirty 64 B blocks of a tile. Block ``b`` covers offsets ``64b`` to ``64b+63`` and is two beats. Each run of consecutive dirty blocks is one burst of up to 128 beats (``awlen`` is twice the run length less one). At most 32 write bursts are outstanding, on at most 4 AWIDs, and B responses of one ID return in order.
 
@@ -214,7 +216,7 @@ Registers are 32 bits wide at byte addresses that are multiples of 4. Bits that 
      - RW
      - [4:0] pitch_log2, [8] valid, [9] read_enable, [10] write_enable
 
-``d`` is the descriptor from 0 to 31. ``maint_done`` is set when an operation ends and cleared by the next MAINT write. ``maint_failed`` is set with it when a writeback of that operation got an error response. ``quiesced`` is set when ``quiesce`` is 1, no accepted burst remains on the linear port and no transfer is outstanding on the memory port.
+``d`` is the descriptor from 0 to 31. ``maint_done`` is set when an operation ends and cleared by the next MAINT write. ``maint_failed`` is set with it when a writeback of that operation got an error response. ``quiesced`` is set when ``quiesce`` is 1, no accepted burst remains on the linear port, no transfer is outstanding on the memory port and no maintenance operation is in progress.
 
 Descriptors
 ~~~~~~~~~~~

@@ -1,0 +1,111 @@
+Reset and scan checks
+=====================
+
+Two short simulations of our own cover what the sign-off command does not: a four-state simulation of the reset, and a scan shift through every chain of the partition. Both are driven by ``make`` and both fail when they cannot run. Each has a bad input under ``tests/cases`` and a target of its own that expects the check to catch it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Run time
+   * - ``make xstate-check``
+     - Four-state reset of ``milkfish_tla`` and of ``milkfish_bank`` alone, in Icarus
+     - 1 s, or about 10 s with Yosys elaboration
+   * - ``make test-xstate-check``
+     - The partition's check on a copy of its RTL whose write credit counter has no reset
+     - 1 s
+   * - ``make scan-shift``
+     - Shift simulation of the partition's placed netlist, both chains
+     - 105 s
+   * - ``make test-scan-shift``
+     - The same on a netlist copy with one chain cut
+     - 90 s
+
+``make checks`` runs the first and the third. The results go to ``build/checks``.
+
+Four-state reset
+----------------
+
+The testbench starts the design with no state initialized, so Icarus begins every register and memory word at X. Every input is held at a known value (valids low, ``s_axi_bready`` and ``s_axi_rready`` high, the memory port's readies high, data and scan inputs zero, ``scan_en`` low). Both clocks run, ``core_clk`` at 1 ns and ``ring_clk`` at 10 ns. ``core_rst_n`` and ``ring_rst_n`` are held low for 20 ring cycles and released together, off the clock edges. The check starts 4 ring cycles later, when both synchronized resets have ended, and samples the outputs below on every falling edge of ``core_clk`` for 30 ring cycles. Each output that is ever unknown is printed once by name, with the time, and the check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outputs that must be 0 or 1
+   * - ``milkfish_tla``
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_bresp``, ``s_axi_arready``, ``s_axi_rvalid``, ``s_axi_rresp``, ``s_axi_rlast``, ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wlast``, ``m_axi_bready``, ``ring_out_valid``, ``scan_out``
+   * - ``milkfish_bank``
+     - ``rd_data_valid``, ``wr_credit``, ``fill_credit``, ``bank_hold``, ``scan_out``
+
+The partition receives ``rst_n`` already synchronized, so its testbench holds it low for 20 cycles, releases it on a falling edge and checks for 200 cycles. ``scan_out`` is tied low in the RTL at both levels, since the chains are stitched after placement, so it is held to the same rule. The wrapper ``mf_clock_gate`` instantiates the kit cell ``ICGx1_ASAP7_75t_L``. Its model is taken at run time from the kit's RVT Verilog model of the same cell, with its latch primitive, and renamed to the LVT cell. The copy is written to ``build/checks`` only.
+
+Icarus 13 cannot elaborate this RTL with ``-g2012``, and ``-g2009``, ``-g2005-sv``, ``-gxtypes``, ``-gno-strict-expr-width`` and ``-gno-io-range-error`` give the same errors. The check then prints each place once and fails. There are 17 places in ``rtl/bank`` and 17 more in ``rtl/top``, of three kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Construct
+     - Example
+     - Places
+   * - A variable index on an outer dimension of a packed array of more than one dimension, read or written
+     - ``older[f][e] <= ...`` in ``mf_bank_control``
+     - ``mf_bank_lane.sv``, ``mf_bank_control.sv``, ``mf_dir_lru.sv``, ``mf_dir_table.sv``, ``mf_fill_engine.sv``
+   * - An unpacked array assigned whole
+     - ``s2_tree <= level3`` in ``mf_addr_gen``
+     - ``mf_addr_gen.sv``
+   * - A conditional expression assigned to an enumerated variable
+     - ``step <= ... ? DRAIN : SELECT`` in ``mf_maint``
+     - ``mf_maint.sv``
+
+Icarus stops after elaboration errors, so more places may appear once these are gone. No command-line option of Icarus avoids them. With ``XSTATE_ELABORATION=yosys`` the check simulates the RTL as Yosys elaborates it with ``read_slang`` and writes it back as Verilog. Note that this is stricter than the RTL, because a multiplexer whose select is unknown gives X wherever its inputs differ, where an ``if`` in the RTL takes one branch. With that option the results are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Unknown outputs
+   * - ``milkfish_tla``
+     - fail
+     - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rlast``
+   * - ``milkfish_bank``
+     - pass
+     -
+
+The three outputs of the top come from registers that have no reset. ``s_axi_rresp`` and ``s_axi_rlast`` are bits of the R output register in ``mf_rbuf``, which is loaded only through its clock gate, and ``s_axi_bresp`` is read from the B response store of ``mf_write_ctx``. They stay unknown until the first beat or response passes.
+
+The bad input ``tests/cases/xstate_no_reset.patch`` takes the reset off the write credit counter ``owed`` in ``mf_bank_control``. ``make test-xstate-check`` applies it to a copy of ``rtl`` in ``build/checks`` and passes only when the check fails and names ``wr_credit``. It therefore passes only with ``XSTATE_ELABORATION=yosys``, because Icarus cannot reach the simulation otherwise.
+
+Scan shift
+----------
+
+The check takes the latest database of the partition from ``global_place`` onwards (``SCAN_DB`` selects another) and writes its netlist. The chain order is the ``scan_chains.tsv`` that ``make scan-order`` writes for ``final.odb``. For an earlier stage the same tracer, ``flow/bank/scan_order.tcl``, reads the database, so the check works before the partition is routed. A database without scan flops, or whose chains do not reach ``scan_out``, fails the check with a message saying so.
+
+The netlist is simulated in Icarus with the kit's Verilog cell models. These exist only as RVT, so a run-time copy in ``build/checks`` renames them to the LVT and SLVT cells. The flops' outputs get 10 ps of delay in that copy because the models have no delay otherwise, and a flop behind a deeper branch of the clock tree would take the new value of the flop before it. The SRAMs use the project's own macro model.
+
+The testbench holds ``scan_en`` high, runs ``core_clk`` at 10 ns and feeds one stream into both ``scan_in`` bits: ``0011`` repeated for the longest chain plus 16 cycles, then a single one followed by zeros for as long again. Every SDFHx1 stage inverts, since the cell has only ``QN``, so a chain with an odd parity of inversions from its input to ``scan_out`` delivers the stream inverted. For each chain the check compares ``scan_out`` from cycle L on with the stream delayed by L cycles, where L is the length from the chain order, inverted by that parity. Any difference fails. The delay at which the whole output matches the stream is reported as the measured length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in the order
+     - Measured length
+     - Output
+     - Result
+   * - 0
+     - 1731
+     - 1731
+     - inverted
+     - pass
+   * - 1
+     - 1730
+     - 1730
+     - true
+     - pass
+
+These figures are the same for the partition's ``global_route.odb``, ``routed.odb`` and ``final.odb``. The order of flops within a chain cannot be seen from the ports, so two flops swapped in a chain give the same stream and only the lengths and the inversion are compared with the order.
+
+``tests/cases/scan_cut.py`` writes a copy of the netlist in which the ``SI`` pin of the middle flop of chain 0 is tied low. ``make test-scan-shift`` passes only when the check fails on that copy and names chain 0. On ``global_route.odb`` and on ``final.odb`` the check reports chain 0 with no measured length and 890 wrong bits.
