@@ -78,14 +78,17 @@
       "+test=ring +seed=7 +node=6",
       "+test=reset +seed=8 +node=11",
       "+test=random +seed=9 +node=3",
-      "+test=random +seed=10 +node=12"
+      "+test=random +seed=10 +node=12",
+      "+test=forward +seed=11",
+      "+test=policy +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/milkfish_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_32x46"
+    "fakeregfile_32x46",
+    "milkfish_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,7 +1,7 @@
 Milkfish-TLA specification
 ==========================
 
-Milkfish-TLA lets the display controller, the ISP and the CPUs read and write tiled surfaces as if they were linear. A client sees each surface through a 64 MiB linear window on a 512-bit AXI4 slave (the linear port), while the surface itself stays in memory as 4 KiB tiles. The aperture keeps up to 16 tiles resident in four bank partitions, fills a missing tile over a 256-bit AXI4 master (the memory port) and writes dirty blocks back. On resident tiles it returns one 64 B beat per cycle at a fixed latency of 9 cycles, and on a miss stream it fills one tile per 128 cycles. The chip carries two apertures on one register ring, one for the display and one for the camera.
+Milkfish-TLA lets the display controller, the ISP and the CPUs read and write tiled surfaces as if they were linear. A client sees each surface through a 64 MiB linear window on a 512-bit AXI4 slave (the linear port), while the surface itself stays in memory as 4 KiB tiles. The aperture keeps up to 16 tiles resident in four bank partitions, fills a missing tile over a 256-bit AXI4 master (the memory port) and writes dirty blocks back. On resident tiles it returns one 64 B beat per cycle at a fixed latency of 10 cycles, and on a miss stream it fills one tile per 128 cycles. The chip carries two apertures on one register ring, one for the display and one for the camera.
 
 The design is built in ASAP7 for a 1.0 GHz core clock as one top level, ``milkfish_tla``, holding four instances of one hardened partition, ``milkfish_bank``. Everything seen at the ports and registers is given in the Milkfish-TLA interface, and this document describes how the design delivers it.
 
@@ -142,7 +142,7 @@ Each aperture is one node on the register ring and answers only requests whose n
 Hit pipeline
 ------------
 
-The hit latency counts ``core_clk`` edges from the AR handshake to the first R handshake with ``s_axi_rready`` held high. It is exactly 9 cycles for every bank and for both halves of the beat.
+The hit latency counts ``core_clk`` edges from the AR handshake to the first R handshake with ``s_axi_rready`` held high. It is exactly 10 cycles for every bank and for both halves of the beat.
 
 .. list-table::
    :header-rows: 1
@@ -163,27 +163,34 @@ The hit latency counts ``core_clk`` edges from the AR handshake to the first R h
      - Tile index multiply and base add, width and height checks
      - top
    * - 4
-     - Directory compare and slot select, registered as the bank request (``rd_valid``)
+     - Directory compare and slot select, registered as the lookup answer with the pin and the slot state
      - top
    * - 5
+     - Bank request (``rd_valid``), issued from the answer when the slot is resident
+     - top
+   * - 6
      - Bank input register
      - partition
-   * - 6
+   * - 7
      - Macro samples the address
      - partition
-   * - 7
+   * - 8
      - Bank output register, forwarded bytes merged
      - partition
-   * - 8
+   * - 9
      - North or south select into the R return buffer, R valid
      - top
-   * - 9
+   * - 10
      - First beat accepted
      - port
 
-All partition ports are registered inside the partition, and the top registers both ends of the crossing, so the stage count cannot depend on where a bank sits. The far banks pay their wire delay inside the cycles from edge 4 to edge 5 and from edge 7 to edge 8, which carry no logic besides the north or south select. The requirement allows 10 cycles, so one cycle is spare and is kept for the stage that trial placement shows to be worst. The round trip from the top's request register to the farthest bank and back spans edges 4 to 8, and flat timing must show it closed for bank 2 and bank 3.
+All partition ports are registered inside the partition, and the top registers both ends of the crossing, so the stage count cannot depend on where a bank sits. The far banks pay their wire delay inside the cycles from edge 5 to edge 6 and from edge 8 to edge 9, which carry no logic besides the north or south select. The round trip from the top's request register to the farthest bank and back spans edges 5 to 9, and flat timing must show it closed for bank 2 and bank 3.
 
-Later beats of a burst on resident tiles follow one per cycle. The contexts look up a burst's tiles ahead of its beats, so a burst along a row, which changes tile every second beat, never waits for a lookup.
+The requirement allows 10 cycles, and the plan's spare cycle went to the directory. The 28-bit compare against 16 tags takes about 500 ps at SS on its own, and with the grant, the victim's state and the walk's issue decision behind it the single cycle failed by over 400 ps at placement. The registered answer also carries the slot state of the same edge. When a miss takes a resident victim, the slot reads as filling in the answer cycle, so the first beat waits for the fill and never reaches the victim's words.
+
+Later beats of a burst on resident tiles follow one per cycle. The contexts look up a burst's tiles ahead of its beats, so a burst along a row, which changes tile every second beat, never waits for a lookup. A context can send a lookup in every cycle, because the run that waits for its answer sits in a register of its own while the next run asks. A denied lookup asks again two cycles later, and the runs behind it wait, so runs keep their order. A stream of single-beat bursts therefore also keeps one beat per cycle.
+
+A read context reserves R return buffer entries for the first two beats of a run before it looks the run up. Later beats of a long run take entries one at a time, and a new run may reserve only when the pool holds its reservation as well as the entries still owed to the runs in front. The loop from the issue of a beat to the return of its entry is 6 cycles, so the R buffer has 8 entries: 6 for the loop and 2 for the next run's reservation, which lets a column walk of 64 beats run into the next burst without a gap.
 
 Tile directory
 --------------
@@ -212,7 +219,7 @@ The directory holds 16 slots. Each slot has a 28-bit tag (the tile address, bits
 Lookups and pins
 ~~~~~~~~~~~~~~~~
 
-The front has two contexts, one for reads and one for writes. Each presents one tile address at a time, and the directory compares it with all 16 tags and selects the slot in one cycle. A granted lookup pins the slot once for that context. The context drops the pin after the last beat that used it has been issued to the banks. A write context reports the dirty blocks of those beats no later than the unpin, because until the report the slot holds the only newest copy of the block with its dirty bit still clear, and only the pin keeps eviction and cleaning away.
+The front has two contexts, one for reads and one for writes. Each presents one tile address a cycle, and the directory compares it with all 16 tags, selects the slot, pins or allocates it and registers the answer, which the context sees in the next cycle. A granted lookup pins the slot once for that context. Beats issue only while the slot reads resident, which a freshly allocated slot does not until its fill is in. The context drops the pin after the last beat that used it has been issued to the banks. A write context reports the dirty blocks of those beats no later than the unpin, because until the report the slot holds the only newest copy of the block with its dirty bit still clear, and only the pin keeps eviction and cleaning away. A 64 B beat along a row covers one half of each of two blocks (x[5] is a block bit), so the report carries two blocks a cycle that differ only in x[5], and the unpin goes in the same cycle as the last report of its run.
 
 Each context holds at most 6 pins. A read context pins a tile only when it has reserved R buffer space for the beats that it will issue under that pin. Its pins are therefore always released in bounded time, even when ``s_axi_rready`` is held low, because the beats can leave the banks into reserved space. At most 12 of the 16 slots are pinned, and the write context always finds slots that reads cannot hold. When both contexts want the last free slot, they are served in turn. The directory allocates at most one slot per cycle.
 
@@ -299,7 +306,7 @@ Fill words wait in a queue of ``FILL_DEPTH`` entries and are written in arrival 
 
 When accesses to one word meet in one cycle at the pins, a read is ordered before a write, so it returns the word without that write, and a write is ordered before a fill, so the word ends as the fill data.
 
-When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``bank_hold`` once, and not again until that sub-bank grants a drain or a fill. Within 3 cycles of seeing the pulse the top leaves one cycle without a read to that bank. A read stream that takes one sub-bank in every cycle then loses one beat in about eight (4 cycles of waiting, up to 3 of reaction and the gap itself), and a concurrent fill still completes. A partial write needs two such gaps, one for its read and one for its write, and reaches the macro within 28 cycles of entering the buffer. That loss is contention and lies outside the hit latency and rate targets.
+When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``bank_hold`` once, and not again until that sub-bank grants a drain or a fill. Within 3 cycles of seeing the pulse the top leaves one cycle without a read to that bank. The top blocks reads in the cycle that the pulse arrives, so the gap reaches the bank in the next cycle. A read stream that takes one sub-bank in every cycle then loses one beat in about eight (4 cycles of waiting, the reaction and the gap itself), and a concurrent fill still completes within 160 cycles. A partial write needs two such gaps, one for its read and one for its write, and reaches the macro within 28 cycles of entering the buffer. That loss is contention and lies outside the hit latency and rate targets.
 
 Write-merge depth
 ~~~~~~~~~~~~~~~~~
@@ -490,7 +497,7 @@ Sizes and margins
 
 The top's R and W buffers, directory and port registers alone come to about 9,600 scan flops, which points to 21,000 to 23,000 cells rather than 18,000. The band is sized for about 9,000 um2 at 52%, which with the keep-out and the descriptor macros needs about 10,200 um2, a height of about 32 um. We plan 36 um, which leaves over 10% spare, because the count is uncertain. Trial synthesis counts the cells of each level, and the planned sizes are corrected from those counts rather than padded or cut. The measured figures are in the run records.
 
-The main margins are these. The hit latency is 9 cycles against 10. The fill rate is one tile per 128 cycles against a memory port that can carry no more. Each channel between macros uses about 56% of its track ends. The pins use 11% to 13% of their tracks on every edge. The partition port budgets keep more than 300 ps on each side.
+The main margins are these. The hit latency is 10 cycles, exactly the requirement, because the spare cycle went to the directory compare. The fill rate is one tile per 128 cycles against a memory port that can carry no more. Each channel between macros uses about 56% of its track ends. The pins use 11% to 13% of their tracks on every edge. The partition port budgets keep more than 300 ps on each side.
 
 Protocol models
 ---------------
@@ -530,7 +537,7 @@ The workload run of the testbench prints these lines, which the top's limits hol
      - equal to the greatest
    * - ``FIGURE hit_latency_max_cycles N``
      - Greatest such latency
-     - at most 10, and 9 by design
+     - at most 10, and 10 by design
    * - ``FIGURE fill_cycles_per_tile N``
      - Steady-state cycles between tile fill completions on a miss stream whose victims are fully dirty
      - at most 128

@@ -10,6 +10,7 @@ module mf_addr_gen
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        ar_valid,
   input  addr_req_t                   ar_data,
@@ -85,11 +86,27 @@ module mf_addr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_rd_valid) begin
-      s1_write <= grant_write;
-      s1_req <= grant_read ? ar_data : aw_data;
-    end
+  // stage registers load through clock gates
+  logic s1_clk;
+  logic s2_clk;
+
+  mf_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (desc_rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  mf_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_write <= grant_write;
+    s1_req <= grant_read ? ar_data : aw_data;
   end
 
   // split stage
@@ -186,23 +203,21 @@ module mf_addr_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      s2_write <= s1_write;
-      s2_id <= s1_req.id;
-      s2_beats <= {1'b0, s1_req.len} + 9'd1;
-      s2_size <= s1_req.size;
-      s2_start <= s1_req.addr[11:0];
-      s2_resp <= resp;
-      s2_pitch_log2 <= pitch_log2;
-      s2_ty <= ty;
-      s2_tx <= tx;
-      s2_y <= y;
-      s2_width <= desc.width_tiles;
-      s2_height <= desc.height_tiles;
-      s2_limit <= desc.limit_tile;
-      s2_tree <= level3;
-    end
+  always_ff @(posedge s2_clk) begin
+    s2_write <= s1_write;
+    s2_id <= s1_req.id;
+    s2_beats <= {1'b0, s1_req.len} + 9'd1;
+    s2_size <= s1_req.size;
+    s2_start <= s1_req.addr[11:0];
+    s2_resp <= resp;
+    s2_pitch_log2 <= pitch_log2;
+    s2_ty <= ty;
+    s2_tx <= tx;
+    s2_y <= y;
+    s2_width <= desc.width_tiles;
+    s2_height <= desc.height_tiles;
+    s2_limit <= desc.limit_tile;
+    s2_tree <= level3;
   end
 
   // multiply stage

@@ -60,25 +60,26 @@ module mf_bank_issue
   localparam int CREDIT_BITS = $clog2(WMB_DEPTH + 1);
 
   // hold and writeback priority
-  logic [BANKS-1:0] hold_seen;
   logic             wb_force;
   logic [BANKS-1:0] front_may;
 
+  // The hold pulse blocks reads in the cycle it arrives, so the gap reaches the
+  // bank one cycle after the pulse. A fill beside a read stream waits for one
+  // such gap per word, and a registered pulse would stretch that fill past its
+  // 160 cycles.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       front_may[b] = rd_maybe & (rd_maybe_side == b[1]);
-      read_block[b] = hold_seen[b] | (wb_force & wb_rd_valid & (wb_rd_bank == 2'(b)));
+      read_block[b] = bank_hold[b] | (wb_force & wb_rd_valid & (wb_rd_bank == 2'(b)));
     end
   end
 
-  assign wb_rd_ready = wb_rd_valid & ~hold_seen[wb_rd_bank] & (wb_force | ~front_may[wb_rd_bank]);
+  assign wb_rd_ready = wb_rd_valid & ~bank_hold[wb_rd_bank] & (wb_force | ~front_may[wb_rd_bank]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_seen <= '0;
       wb_force <= 1'b0;
     end else begin
-      hold_seen <= bank_hold;
       wb_force <= wb_rd_valid & ~wb_rd_ready;
     end
   end
@@ -139,23 +140,19 @@ module mf_bank_issue
     end
   end
 
-  // write data, one register per half shared by its north and south bank
+  // Write data comes from the W buffer entry of the beat sent in the previous
+  // cycle, one half for each bank column.
   logic [WORD_ADDR_BITS-1:0] write_addr;
-  logic [1:0][WORD_BITS-1:0] write_data;
-  logic [1:0][WORD_BYTES-1:0] write_strb;
 
-  // loaded every cycle from the W buffer head, which moves only on issue
   always_ff @(posedge clk) begin
     write_addr <= wr_addr;
-    write_data <= wr_data;
-    write_strb <= wr_strb;
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_wr_addr[b] = write_addr;
-      bank_wr_data[b] = write_data[b % 2];
-      bank_wr_strb[b] = write_strb[b % 2];
+      bank_wr_data[b] = wr_data[(b % 2) * WORD_BITS +: WORD_BITS];
+      bank_wr_strb[b] = wr_strb[(b % 2) * WORD_BYTES +: WORD_BYTES];
     end
   end
 

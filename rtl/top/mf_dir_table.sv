@@ -1,6 +1,8 @@
 // Tile directory: 16 fully associative slots with tag, state, dirty blocks and pins.
-// A lookup compares its tile against every tag in parallel and answers in the
-// same cycle, pinning a hit or allocating the victim chosen in the cycle before.
+// A lookup compares its tile against every tag in parallel, pins a hit or
+// allocates the victim chosen in the cycle before, and registers its answer, so
+// the context sees the slot one cycle after the request together with the new
+// slot state.
 // The table also decides which dirty slot goes to the writeback engine next:
 // a maintenance request first, then an eviction for a waiting miss, then a
 // clean of the least recently used dirty slot while fills are in flight.
@@ -20,9 +22,9 @@ module mf_dir_table
   output logic [SLOTS-1:0]                slot_error,
   input  logic [1:0]                      unpin_valid,
   input  logic [1:0][SLOT_BITS-1:0]       unpin_slot,
-  input  logic                            dirty_valid,
+  input  logic [1:0]                      dirty_valid,
   input  logic [SLOT_BITS-1:0]            dirty_slot,
-  input  logic [5:0]                      dirty_block,
+  input  logic [5:1]                      dirty_block,
 
   // fill engine
   input  logic                            fill_free,
@@ -69,18 +71,18 @@ module mf_dir_table
 
   logic [SLOTS-1:0][1:0]            state;
   logic [SLOTS-1:0][TILE_BITS-1:0]  tag;
-  logic [SLOTS-1:0][BLOCKS-1:0]     dirty;
+  logic [SLOTS-1:0][BLOCKS-1:0]     clean;
   logic [1:0][SLOTS-1:0][2:0]       pins;
   logic [SLOTS-1:0]                 fill_failed;
   logic [SLOTS-1:0]                 cleaning;
   logic [SLOTS-1:0]                 wb_failed;
+  logic [SLOTS-1:0]                 dirty_any;
 
   // slot views
   logic [SLOTS-1:0] invalid;
   logic [SLOTS-1:0] filling;
   logic [SLOTS-1:0] resident;
   logic [SLOTS-1:0] matchable;
-  logic [SLOTS-1:0] dirty_any;
   logic [SLOTS-1:0] pinned;
   logic [SLOTS-1:0] clean_candidate;
   logic [SLOTS-1:0] resident_clean;
@@ -93,7 +95,6 @@ module mf_dir_table
       filling[s] = state[s] == ST_FILLING;
       resident[s] = state[s] == ST_RESIDENT;
       matchable[s] = !invalid[s] && !fill_failed[s];
-      dirty_any[s] = |dirty[s];
       pinned[s] = (|pins[0][s]) || (|pins[1][s]);
       resident_clean[s] = resident[s] && !dirty_any[s] && !pinned[s] && !cleaning[s] && !maint_hold[s];
       clean_candidate[s] = (invalid[s] && !maint_hold[s]) || resident_clean[s];
@@ -144,7 +145,7 @@ module mf_dir_table
       if (wb_select[s]) begin
         wb_start_slot = wb_start_slot | SLOT_BITS'(s);
         wb_start_tile = wb_start_tile | tag[s];
-        wb_start_dirty = wb_start_dirty | dirty[s];
+        wb_start_dirty = wb_start_dirty | ~clean[s];
       end
     end
   end
@@ -200,10 +201,21 @@ module mf_dir_table
   assign alloc[0] = miss[0] && victim_usable && !other_takes_victim[0] && !(miss[1] && alloc_priority);
   assign alloc[1] = miss[1] && victim_usable && !other_takes_victim[1] && !(miss[0] && !alloc_priority);
 
-  always_comb begin
+  logic [1:0] granted;
+
+  assign granted = lkp_valid & (hit_ok | alloc);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lkp_ready <= '0;
+    end else begin
+      lkp_ready <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int c = 0; c < 2; c++) begin
-      lkp_ready[c] = lkp_valid[c] && (hit_ok[c] || alloc[c]);
-      lkp_slot[c] = hit_any[c] ? hit_slot[c] : victim_index;
+      lkp_slot[c] <= hit_any[c] ? hit_slot[c] : victim_index;
     end
   end
 
@@ -276,7 +288,7 @@ module mf_dir_table
       end
       dirty_victim <= dirty_oldest;
       preclean_victim <= preclean_oldest;
-      miss_waiting <= miss & ~lkp_ready;
+      miss_waiting <= miss & ~granted;
       no_clean_victim <= !(|clean_candidate);
       touch <= grant;
       if (|alloc) begin
@@ -301,7 +313,7 @@ module mf_dir_table
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n) begin
         state[s] <= ST_INVALID;
-        dirty[s] <= '0;
+        dirty_any[s] <= 1'b0;
         fill_failed[s] <= 1'b0;
         cleaning[s] <= 1'b0;
         wb_failed[s] <= 1'b0;
@@ -325,8 +337,8 @@ module mf_dir_table
           fill_failed[s] <= 1'b0;
         end
 
-        if (dirty_valid && dirty_slot == SLOT_BITS'(s)) begin
-          dirty[s][dirty_block] <= 1'b1;
+        if ((|dirty_valid) && dirty_slot == SLOT_BITS'(s)) begin
+          dirty_any[s] <= 1'b1;
         end
 
         if (wb_start_valid && wb_select[s]) begin
@@ -343,7 +355,7 @@ module mf_dir_table
             state[s] <= ST_RESIDENT;
             wb_failed[s] <= 1'b1;
           end else begin
-            dirty[s] <= '0;
+            dirty_any[s] <= 1'b0;
             wb_failed[s] <= 1'b0;
             if (wb_done_evict) begin
               state[s] <= ST_INVALID;
@@ -354,11 +366,46 @@ module mf_dir_table
         // maintenance acts only on the one slot that it holds
         if (maint_drop_valid && maint_hold[s]) begin
           state[s] <= ST_INVALID;
-          dirty[s] <= '0;
+          dirty_any[s] <= 1'b0;
           wb_failed[s] <= 1'b0;
           fill_failed[s] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Dirty blocks load through one clock gate per slot. A mark sets the two
+  // blocks of one beat, and a successful writeback or a drop clears them all.
+  // The flops hold clean bits, so that their inverting outputs give the dirty
+  // mask for the writeback select without an inverter on each of 1,024 bits.
+  logic [BLOCKS-1:0] mark;
+  logic [SLOTS-1:0]  dirty_set;
+  logic [SLOTS-1:0]  dirty_clear;
+
+  always_comb begin
+    mark = '0;
+    for (int h = 0; h < 2; h++) begin
+      mark[{dirty_block, 1'(h)}] = dirty_valid[h];
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      dirty_set[s] = (|dirty_valid) && dirty_slot == SLOT_BITS'(s);
+      dirty_clear[s] = !rst_n || (wb_done_valid && wb_done_slot == SLOT_BITS'(s) && !wb_done_failed)
+                       || (maint_drop_valid && maint_hold[s]);
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_dirty
+    logic dirty_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (dirty_set[s] || dirty_clear[s]),
+      .test_enable (scan_en),
+      .gated_clk   (dirty_clk)
+    );
+
+    always_ff @(posedge dirty_clk) begin
+      clean[s] <= dirty_clear[s] ? '1 : clean[s] & ~mark;
     end
   end
 

@@ -190,7 +190,7 @@ module mf_fill_engine
   assign pop = queue_count != 2'd0 && credit_available[head_bank];
 
   logic [WORD_ADDR_BITS-1:0] fill_addr;
-  logic [WORD_BITS-1:0]      fill_data;
+  logic [1:0]                fill_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,14 +213,16 @@ module mf_fill_engine
 
   always_ff @(posedge fill_clk) begin
     fill_addr <= {slot[head_id], head_beat[6:4], head_beat[2], head_beat[0]};
-    fill_data <= queue_data[queue_read];
+    fill_entry <= {queue_read, !queue_read};
   end
 
-  // one fill bus drives all four banks
+  // One fill bus drives all four banks. The data comes straight from the queue
+  // entry that was popped, selected one-hot, and no beat can overwrite that
+  // entry in the next cycle because rready was low if the queue was full.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_fill_addr[b] = fill_addr;
-      bank_fill_data[b] = fill_data;
+      bank_fill_data[b] = (queue_data[0] & {WORD_BITS{fill_entry[0]}}) | (queue_data[1] & {WORD_BITS{fill_entry[1]}});
     end
   end
 
@@ -271,22 +273,35 @@ module mf_fill_engine
     end
   end
 
+  // slot and tile of each engine, through clock gates
+  for (genvar i = 0; i < ENGINES; i++) begin : g_engine
+    logic engine_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (engine_clk)
+    );
+
+    always_ff @(posedge engine_clk) begin
+      slot[i] <= start_slot;
+      tile[i] <= start_tile;
+    end
+  end
+
   // engine bookkeeping
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENGINES; e++) begin
       if (!rst_n) begin
         busy[e] <= 1'b0;
         ar_pending[e] <= 1'b0;
-        slot[e] <= '0;
-        tile[e] <= '0;
         received[e] <= '0;
         written[e] <= '0;
         failed[e] <= 1'b0;
       end else if (start_onehot[e]) begin
         busy[e] <= 1'b1;
         ar_pending[e] <= 1'b1;
-        slot[e] <= start_slot;
-        tile[e] <= start_tile;
         received[e] <= '0;
         written[e] <= '0;
         failed[e] <= 1'b0;

@@ -54,9 +54,9 @@ module mf_front
   input  logic [SLOTS-1:0]                       slot_error,
   output logic [1:0]                             unpin_valid,
   output logic [1:0][SLOT_BITS-1:0]              unpin_slot,
-  output logic                                   dirty_valid,
+  output logic [1:0]                             dirty_valid,
   output logic [SLOT_BITS-1:0]                   dirty_slot,
-  output logic [5:0]                             dirty_block,
+  output logic [5:1]                             dirty_block,
 
   // writeback reads through the bank read ports
   input  logic                                   wb_rd_valid,
@@ -105,6 +105,7 @@ module mf_front
   mf_front_addr_queue u_ar_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (s_axi_arvalid),
     .in_data   (ar_in),
     .in_ready  (s_axi_arready),
@@ -117,6 +118,7 @@ module mf_front
   mf_front_addr_queue u_aw_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (s_axi_awvalid),
     .in_data   (aw_in),
     .in_ready  (s_axi_awready),
@@ -136,6 +138,7 @@ module mf_front
   mf_addr_gen u_addr_gen (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .ar_valid        (ar_head_valid),
     .ar_data         (ar_head),
     .ar_pop          (ar_pop),
@@ -169,6 +172,7 @@ module mf_front
   mf_read_ctx u_read_ctx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (gen_valid & ~gen_write),
     .in_burst      (gen_burst),
     .release_burst (release_burst[0]),
@@ -219,16 +223,17 @@ module mf_front
     .s_axi_wvalid (s_axi_wvalid),
     .s_axi_wready (s_axi_wready),
     .head_valid   (w_valid),
-    .head_data    (w_data),
-    .head_strb    (w_strb),
     .head_halves  (w_halves),
     .pop          (w_pop),
+    .sent_data    (w_data),
+    .sent_strb    (w_strb),
     .idle         (wbuf_idle)
   );
 
   mf_write_ctx u_write_ctx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (gen_valid & gen_write),
     .in_burst      (gen_burst),
     .release_burst (release_burst[1]),

@@ -4,6 +4,7 @@ module mf_front_addr_queue
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   input  logic       in_valid,
   input  addr_req_t  in_data,
@@ -43,10 +44,19 @@ module mf_front_addr_queue
     end
   end
 
-  // tail is head plus count
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[head ^ count[0]] <= in_data;
+  // tail is head plus count, and each entry loads through a clock gate
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push & ((head ^ count[0]) == 1'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[i] <= in_data;
     end
   end
 

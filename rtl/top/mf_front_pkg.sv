@@ -3,10 +3,10 @@ package mf_front_pkg;
   import milkfish_pkg::*;
 
   // linear port sizing
-  localparam int RBUF_DEPTH = 7;
+  localparam int RBUF_DEPTH = 8;
   localparam int WBUF_DEPTH = 5;
   localparam int BURST_QUEUE_DEPTH = 3;
-  localparam int RUN_QUEUE_DEPTH = 8;
+  localparam int RUN_QUEUE_DEPTH = 4;
   localparam int CONTEXT_PINS = 6;
 
   // read runs reserve R buffer entries for up to this many beats at lookup

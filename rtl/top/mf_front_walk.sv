@@ -1,10 +1,11 @@
 // Burst walker of one context. Bursts from the address generator are cut
-// into runs, one per tile: the run register looks up its tile and pins the
-// slot, and the run queue holds pinned runs until their beats issue, so the
-// lookups run ahead of the beats. The head register walks the beats of the
-// oldest run, and with an empty queue a run that is looked up issues its
-// first beat in the same cycle when the context has the bypass. Read contexts
-// reserve R buffer entries from a pool before they pin.
+// into runs, one per tile. The run register asks the directory for its tile
+// and moves on into the flight register, which takes the registered answer in
+// the next cycle, so a context can look up one run every cycle. A denied run
+// asks again from the flight register. Pinned runs wait in the run queue and
+// the head register walks the beats of the oldest. With an empty queue a
+// granted run issues its first beat in its answer cycle when the context has
+// the bypass. Read contexts reserve R buffer entries from a pool before they pin.
 module mf_front_walk
   import milkfish_pkg::*;
   import mf_front_pkg::*;
@@ -14,6 +15,7 @@ module mf_front_walk
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // bursts from the address generator
   input  logic                  in_valid,
@@ -138,7 +140,6 @@ module mf_front_walk
   logic [1:0]           run_base_resp;
   logic                 run_limit_sum;
   logic                 run_limit_wrap;
-  logic                 run_reserved;
   logic [8:0]           run_beats;
   logic [11:0]          run_addr;
   logic [4:0]           run_y;
@@ -172,55 +173,68 @@ module mf_front_walk
   logic                rq_pop;
 
   assign rq_empty = rq_count == '0;
-  assign rq_space = rq_count != (RQ_BITS + 1)'(RUN_QUEUE_DEPTH);
+  assign rq_space = rq_count < (RQ_BITS + 1)'(RUN_QUEUE_DEPTH - 1);
 
   // head register
   logic                 head_valid;
   run_t                 head;
 
+  // flight register, answered by the directory one cycle after its request
+  logic                 flight_valid;
+  logic                 flight_retry;
+  logic [TILE_BITS-1:0] flight_tile;
+  run_t                 flight;
+  run_t                 flight_fields;
+  logic                 flight_answer;
+  logic                 flight_done;
+  logic                 flight_denied;
+  logic                 flight_free;
+
+  assign flight_answer = flight_valid & ~flight_retry;
+  assign flight_done = flight_answer & (~flight.pinned | lkp_ready);
+  assign flight_denied = flight_answer & flight.pinned & ~lkp_ready;
+  assign flight_free = ~flight_valid | flight_done;
+
+  always_comb begin
+    flight_fields = flight;
+    flight_fields.slot = lkp_slot;
+  end
+
   // pins and R buffer pool
   logic [2:0]           pins;
+  logic                 pins_ok;
   logic [POOL_BITS-1:0] pool;
   logic                 pool_ok;
-  logic                 may_take;
+  logic [9:0]           owed;
   logic [1:0]           take_lookup;
   logic                 take_beat;
 
-  always_comb begin
-    may_take = 1'b0;
-    if (head_valid & (head.beats > 9'(head.reserved))) begin
-      may_take = 1'b1;
-    end
-    if (!rq_empty & (rq_entry[rq_head].beats > 9'(rq_entry[rq_head].reserved))) begin
-      may_take = 1'b1;
-    end
-  end
+  // a run in flight holds a pin once granted, so it counts already
+  assign pins_ok = (pins + 3'(flight_valid & flight.pinned)) < 3'(CONTEXT_PINS);
 
-  // While an earlier run still takes entries beat by beat, the next run waits
-  // and is looked up in the cycle its first beat can issue. Reserving ahead
-  // of such a run would starve the issue loop of the run in front.
-  assign pool_ok = (RESERVE == 0) | run_reserved | (~may_take & (pool >= POOL_BITS'(run_need)));
+  // Owed counts the beats of earlier runs that still take pool entries one by
+  // one. A new run reserves only when those beats fit into the pool beside its
+  // own reservation, so that lookahead never starves the run in front.
+  assign pool_ok = (RESERVE == 0) | ((owed < 10'd2) & ({1'b0, pool} >= (POOL_BITS + 1)'(run_need) + (POOL_BITS + 1)'(owed)));
 
-  // lookup
-  logic lkp_fire;
-  logic run_present;
+  // lookup: a retry first, else the run register moving into flight
+  logic run_move;
 
-  assign lkp_valid = run_valid & run_ok & (pins != 3'(CONTEXT_PINS)) & rq_space & pool_ok;
-  assign lkp_tile = run_tile;
-  assign lkp_fire = lkp_valid & lkp_ready;
-  assign run_present = run_valid & (~run_ok | lkp_fire);
+  assign run_move = run_valid & flight_free & rq_space & (~run_ok | (pins_ok & pool_ok));
+  assign lkp_valid = flight_retry | (run_move & run_ok);
+  assign lkp_tile = flight_retry ? flight_tile : run_tile;
 
-  // current beat: head register, else queue head, else the run just looked up
+  // current beat: head register, else queue head, else the run just granted
   logic        from_head;
   logic        from_queue;
-  logic        from_run;
+  logic        from_flight;
   run_t        current;
   logic        current_ready;
   logic        current_error;
 
   assign from_head = head_valid;
   assign from_queue = ~head_valid & ~rq_empty;
-  assign from_run = BYPASS & ~head_valid & rq_empty & run_present;
+  assign from_flight = BYPASS & ~head_valid & rq_empty & flight_done;
 
   always_comb begin
     if (head_valid) begin
@@ -228,15 +242,15 @@ module mf_front_walk
     end else if (!rq_empty) begin
       current = rq_entry[rq_head];
     end else begin
-      current = run_fields;
+      current = flight_fields;
     end
   end
 
   assign current_ready = slot_ready[current.slot];
   assign current_error = slot_error[current.slot];
 
-  assign beat_valid = from_head | from_queue | from_run;
-  assign beat_maybe = head_valid | ~rq_empty | run_valid;
+  assign beat_valid = from_head | from_queue | from_flight;
+  assign beat_maybe = head_valid | ~rq_empty | flight_valid;
   assign beat_go = ~current.pinned | current_ready | current_error;
   assign beat_credit = (RESERVE == 0) | (current.reserved != 2'd0) | (pool != '0);
   assign beat_error = ~current.pinned | current_error;
@@ -263,17 +277,15 @@ module mf_front_walk
   end
 
   // run register load
-  logic run_consumed;
   logic run_free;
   logic load_from_gen;
   logic load_new;
 
-  assign run_consumed = run_valid & (run_ok ? lkp_fire : (from_run | rq_space));
-  assign run_free = ~run_valid | run_consumed;
+  assign run_free = ~run_valid | run_move;
   assign load_from_gen = run_free & gen_valid & ~gen_advance;
   assign load_new = run_free & ~gen_valid & (~bq_empty | in_valid);
 
-  assign rq_push = run_consumed & ~from_run;
+  assign rq_push = flight_done & ~from_flight;
   assign rq_pop = from_queue;
   assign bq_pop = load_new & ~bq_empty;
   assign bq_push = in_valid & ~(load_new & bq_empty);
@@ -357,7 +369,7 @@ module mf_front_walk
     end
   end
 
-  assign take_lookup = (lkp_valid & ~run_reserved) ? run_need : 2'd0;
+  assign take_lookup = run_move ? run_need : 2'd0;
   assign take_beat = beat_issue & (current.reserved == 2'd0);
 
   always_ff @(posedge clk) begin
@@ -371,10 +383,12 @@ module mf_front_walk
       gen_valid <= 1'b0;
       gen_advance <= 1'b0;
       run_valid <= 1'b0;
-      run_reserved <= 1'b0;
+      flight_valid <= 1'b0;
+      flight_retry <= 1'b0;
       head_valid <= 1'b0;
       pins <= '0;
       pool <= POOL_BITS'(RBUF_DEPTH);
+      owed <= '0;
     end else begin
       // burst queue
       if (bq_push) begin
@@ -407,73 +421,141 @@ module mf_front_walk
       // run register
       if (load_new | load_from_gen) begin
         run_valid <= 1'b1;
-        run_reserved <= 1'b0;
-      end else if (run_consumed) begin
+      end else if (run_move) begin
         run_valid <= 1'b0;
-      end else if (lkp_valid) begin
-        run_reserved <= 1'b1;
+      end
+
+      // flight register
+      if (run_move) begin
+        flight_valid <= 1'b1;
+        flight_retry <= 1'b0;
+      end else if (flight_done) begin
+        flight_valid <= 1'b0;
+      end else if (flight_denied) begin
+        flight_retry <= 1'b1;
+      end else begin
+        flight_retry <= 1'b0;
       end
 
       // head
       head_valid <= beat_valid & ~(beat_issue & beat_run_end);
 
-      pins <= pins + 3'(lkp_fire) - 3'(unpin_done);
+      pins <= pins + 3'(flight_done & flight.pinned) - 3'(unpin_done);
       if (RESERVE > 0) begin
         pool <= pool - POOL_BITS'(take_lookup) - POOL_BITS'(take_beat) + POOL_BITS'(pool_return);
+        owed <= owed + (run_move ? 10'(run_beats) - 10'(run_need) : 10'd0) - 10'(take_beat);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bq_push) begin
-      bq_entry[bq_tail] <= in_burst;
+  // The wide queue entries and walk registers load through clock gates
+  // instead of enable muxes.
+  for (genvar i = 0; i < BURST_QUEUE_DEPTH; i++) begin : g_burst
+    logic entry_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (bq_push & (bq_tail == BQ_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bq_entry[i] <= in_burst;
     end
-    if (rq_push) begin
-      rq_entry[rq_tail] <= run_fields;
+  end
+
+  for (genvar i = 0; i < RUN_QUEUE_DEPTH; i++) begin : g_run
+    logic entry_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rq_push & (rq_tail == RQ_BITS'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      rq_entry[i] <= flight_fields;
     end
+  end
+
+  logic flight_clk;
+  logic gen_clk;
+  logic burst_clk;
+  logic run_clk;
+
+  mf_clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (run_move),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
+
+  mf_clock_gate u_gen_gate (
+    .clk         (clk),
+    .enable      (gen_load),
+    .test_enable (scan_en),
+    .gated_clk   (gen_clk)
+  );
+
+  mf_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (load_new),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  mf_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (load_new | load_from_gen),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
+    flight <= run_fields;
+    flight_tile <= run_tile;
   end
 
   // generator fields
-  always_ff @(posedge clk) begin
-    if (gen_load) begin
-      gen_tile <= gen_tile_next;
-      gen_tx <= gen_tx_next;
-      gen_y <= gen_y_next;
-      gen_addr <= gen_addr_next;
-      gen_left <= gen_left_next;
-    end
-    if (load_new) begin
-      gen_size <= new_burst.size;
-      gen_pitch_log2 <= new_burst.pitch_log2;
-      gen_id <= new_burst.id;
-      gen_resp <= new_burst.resp;
-      gen_single <= new_burst.single;
-      gen_limit <= new_burst.limit;
-      gen_width <= new_burst.width;
-    end
+  always_ff @(posedge gen_clk) begin
+    gen_tile <= gen_tile_next;
+    gen_tx <= gen_tx_next;
+    gen_y <= gen_y_next;
+    gen_addr <= gen_addr_next;
+    gen_left <= gen_left_next;
+  end
+
+  always_ff @(posedge burst_clk) begin
+    gen_size <= new_burst.size;
+    gen_pitch_log2 <= new_burst.pitch_log2;
+    gen_id <= new_burst.id;
+    gen_resp <= new_burst.resp;
+    gen_single <= new_burst.single;
+    gen_limit <= new_burst.limit;
+    gen_width <= new_burst.width;
   end
 
   // run register fields
-  always_ff @(posedge clk) begin
-    if (load_new | load_from_gen) begin
-      run_tile <= run_tile_next;
-      run_base_resp <= run_base_resp_next;
-      run_limit_sum <= run_limit_sum_next;
-      run_limit_wrap <= run_limit_wrap_next;
-      run_beats <= run_beats_next;
-      run_addr <= run_addr_next;
-      run_y <= run_y_next;
-      run_row_per_chunk <= run_row_per_chunk_next;
-      run_size <= run_size_next;
-      run_id <= run_id_next;
-      run_last <= run_last_next;
-    end
+  always_ff @(posedge run_clk) begin
+    run_tile <= run_tile_next;
+    run_base_resp <= run_base_resp_next;
+    run_limit_sum <= run_limit_sum_next;
+    run_limit_wrap <= run_limit_wrap_next;
+    run_beats <= run_beats_next;
+    run_addr <= run_addr_next;
+    run_y <= run_y_next;
+    run_row_per_chunk <= run_row_per_chunk_next;
+    run_size <= run_size_next;
+    run_id <= run_id_next;
+    run_last <= run_last_next;
   end
 
   always_comb begin
     run_fields.resp = run_resp;
     run_fields.pinned = run_ok;
-    run_fields.slot = lkp_slot;
+    run_fields.slot = '0;
     run_fields.beats = run_beats;
     run_fields.addr = run_addr;
     run_fields.y = run_y;
@@ -489,6 +571,6 @@ module mf_front_walk
     head <= beat_issue ? advanced : current;
   end
 
-  assign idle = bq_empty & ~gen_valid & ~run_valid & rq_empty & ~head_valid & (pins == 3'd0);
+  assign idle = bq_empty & ~gen_valid & ~run_valid & ~flight_valid & rq_empty & ~head_valid & (pins == 3'd0);
 
 endmodule

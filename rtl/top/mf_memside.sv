@@ -40,9 +40,9 @@ module mf_memside
   output logic [SLOTS-1:0]                       slot_error,
   input  logic [1:0]                             unpin_valid,
   input  logic [1:0][SLOT_BITS-1:0]              unpin_slot,
-  input  logic                                   dirty_valid,
+  input  logic [1:0]                             dirty_valid,
   input  logic [SLOT_BITS-1:0]                   dirty_slot,
-  input  logic [5:0]                             dirty_block,
+  input  logic [5:1]                             dirty_block,
 
   // writeback reads through the bank read ports
   output logic                                   wb_rd_valid,

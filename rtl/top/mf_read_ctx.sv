@@ -8,6 +8,7 @@ module mf_read_ctx
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  in_valid,
   input  burst_t                in_burst,
@@ -62,6 +63,7 @@ module mf_read_ctx
   ) u_walk (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_burst      (in_burst),
     .release_burst (release_burst),

@@ -54,7 +54,9 @@ module mf_wb_engine
   localparam int CONTEXTS = 4;
   localparam int AW_LIMIT = 32;
   localparam int JOB_DEPTH = 4;
-  localparam int W_DEPTH = 8;
+  // A beat's entry is reserved from its request until it leaves for the W
+  // channel, 7 cycles when the bank is free, so 7 entries keep one beat a cycle.
+  localparam int W_DEPTH = 7;
 
   // contexts
   logic [CONTEXTS-1:0]                 busy;
@@ -120,8 +122,8 @@ module mf_wb_engine
   logic [1:0]  b_id;
   logic        b_error;
 
-  // nothing dirty is left beyond the pointer, so the walk can stop
-  assign plan_end = plan_mask == '0;
+  // Nothing dirty is left beyond the pointer, so the walk can stop. The flag
+  // is a register beside the mask, which keeps the wide reduction off the step.
   // a burst goes out only into an empty AW register, which keeps awready off the planner path
   assign emit_room = !m_axi_awvalid && job_count != 3'(JOB_DEPTH) && aw_count != 6'(AW_LIMIT);
   assign emit = plan_busy && run_open && (!plan_mask[0] || plan_end) && emit_room;
@@ -132,6 +134,7 @@ module mf_wb_engine
       plan_busy <= 1'b0;
       plan_context <= '0;
       plan_mask <= '0;
+      plan_end <= 1'b1;
       plan_block <= '0;
       run_open <= 1'b0;
       run_start <= '0;
@@ -144,10 +147,12 @@ module mf_wb_engine
         end
       end
       plan_mask <= start_dirty;
+      plan_end <= start_dirty == '0;
       plan_block <= '0;
       run_open <= 1'b0;
     end else if (plan_step) begin
       plan_mask <= plan_mask >> 1;
+      plan_end <= plan_mask[BLOCKS-1:1] == '0;
       plan_block <= plan_block + 6'd1;
       if (plan_end && !run_open) begin
         plan_busy <= 1'b0;
@@ -201,17 +206,28 @@ module mf_wb_engine
     end
   end
 
+  // W buffer occupancy as thermometer codes, bit i set above i entries. The
+  // code after a pop and the code without one are formed from early signals,
+  // so the late m_axi_wready only picks one of them.
+  function automatic logic [W_DEPTH-1:0] occupancy_hold(logic [W_DEPTH-1:0] code, logic up);
+    return up ? {code[W_DEPTH-2:0], 1'b1} : code;
+  endfunction
+
+  function automatic logic [W_DEPTH-1:0] occupancy_pop(logic [W_DEPTH-1:0] code, logic up);
+    return up ? code : {1'b0, code[W_DEPTH-1:1]};
+  endfunction
+
   // streamer: two beats per block, beat k = {block, y[0]}
   logic [7:0]  stream_beat;
   logic [6:0]  beat;
   logic        beat_last;
   logic        request_load;
-  logic [3:0]  reserved;
+  logic [W_DEPTH-1:0] reserved;
   logic        w_pop;
 
   assign beat = {job_start[job_head], 1'b0} + stream_beat[6:0];
   assign beat_last = stream_beat == {job_length[job_head], 1'b0} - 8'd1;
-  assign request_load = job_count != 3'd0 && (!wb_rd_valid || wb_rd_ready) && reserved != 4'(W_DEPTH);
+  assign request_load = job_count != 3'd0 && (!wb_rd_valid || wb_rd_ready) && !reserved[W_DEPTH-1];
   assign job_pop = request_load && beat_last;
 
   always_ff @(posedge clk) begin
@@ -222,7 +238,7 @@ module mf_wb_engine
       wb_rd_addr <= '0;
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(request_load) - 4'(w_pop);
+      reserved <= w_pop ? occupancy_pop(reserved, request_load) : occupancy_hold(reserved, request_load);
       if (request_load) begin
         stream_beat <= beat_last ? 8'd0 : stream_beat + 8'd1;
         wb_rd_valid <= 1'b1;
@@ -239,27 +255,32 @@ module mf_wb_engine
   logic [W_DEPTH-1:0]                w_last;
   logic [2:0]                        data_tail;
   logic [2:0]                        last_tail;
-  logic [2:0]                        w_head;
-  logic [3:0]                        w_count;
+  logic [W_DEPTH-1:0]                w_head;
+  logic [WORD_BITS-1:0]              w_head_data;
+  logic [W_DEPTH-1:0]                w_count;
 
-  assign w_pop = w_count != 4'd0 && (!m_axi_wvalid || m_axi_wready);
+  function automatic logic [2:0] w_next(logic [2:0] pointer);
+    return (pointer == 3'(W_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
+  endfunction
+
+  assign w_pop = w_count[0] && (!m_axi_wvalid || m_axi_wready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_tail <= '0;
       last_tail <= '0;
-      w_head <= '0;
+      w_head <= W_DEPTH'(1);
       w_count <= '0;
     end else begin
-      w_count <= w_count + 4'(wb_rd_data_valid) - 4'(w_pop);
+      w_count <= w_pop ? occupancy_pop(w_count, wb_rd_data_valid) : occupancy_hold(w_count, wb_rd_data_valid);
       if (wb_rd_data_valid) begin
-        data_tail <= data_tail + 3'd1;
+        data_tail <= w_next(data_tail);
       end
       if (request_load) begin
-        last_tail <= last_tail + 3'd1;
+        last_tail <= w_next(last_tail);
       end
       if (w_pop) begin
-        w_head <= w_head + 3'd1;
+        w_head <= {w_head[W_DEPTH-2:0], w_head[W_DEPTH-1]};
       end
     end
   end
@@ -292,9 +313,17 @@ module mf_wb_engine
       m_axi_wlast <= 1'b0;
     end else if (w_pop) begin
       m_axi_wvalid <= 1'b1;
-      m_axi_wlast <= w_last[w_head];
+      m_axi_wlast <= |(w_last & w_head);
     end else if (m_axi_wready) begin
       m_axi_wvalid <= 1'b0;
+    end
+  end
+
+  // one-hot head, so the read is a flat AND-OR over the entries
+  always_comb begin
+    w_head_data = '0;
+    for (int i = 0; i < W_DEPTH; i++) begin
+      w_head_data |= w_data[i] & {WORD_BITS{w_head[i]}};
     end
   end
 
@@ -307,9 +336,16 @@ module mf_wb_engine
     .gated_clk   (wdata_clk)
   );
 
+  // The data is held inverted, so the flop's inverting output drives the
+  // port straight. That path crosses the die to the south edge and has no
+  // time for an inverter.
+  logic [M_DATA_BITS-1:0] wdata_inverted;
+
   always_ff @(posedge wdata_clk) begin
-    m_axi_wdata <= w_data[w_head];
+    wdata_inverted <= ~w_head_data;
   end
+
+  assign m_axi_wdata = ~wdata_inverted;
 
   // write responses, registered at the port; bready is low only in reset
   always_ff @(posedge clk) begin
@@ -334,14 +370,29 @@ module mf_wb_engine
     end
   end
 
+  // slot and tile of each context, through clock gates
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
+    logic context_clk;
+
+    mf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (start_onehot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      slot[i] <= start_slot;
+      tile[i] <= start_tile;
+    end
+  end
+
   // context bookkeeping
   always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
       if (!rst_n) begin
         busy[c] <= 1'b0;
         planned[c] <= 1'b0;
-        slot[c] <= '0;
-        tile[c] <= '0;
         evict[c] <= 1'b0;
         maint[c] <= 1'b0;
         failed[c] <= 1'b0;
@@ -349,8 +400,6 @@ module mf_wb_engine
       end else if (start_onehot[c]) begin
         busy[c] <= 1'b1;
         planned[c] <= 1'b0;
-        slot[c] <= start_slot;
-        tile[c] <= start_tile;
         evict[c] <= start_evict;
         maint[c] <= start_maint;
         failed[c] <= 1'b0;
@@ -396,7 +445,7 @@ module mf_wb_engine
       end
       error_valid <= b_seen && b_error;
       error_tile <= tile[b_id];
-      idle <= !(|busy) && !m_axi_awvalid && job_count == 3'd0 && reserved == 4'd0
+      idle <= !(|busy) && !m_axi_awvalid && job_count == 3'd0 && !reserved[0]
               && !m_axi_wvalid && aw_count == 6'd0;
     end
   end

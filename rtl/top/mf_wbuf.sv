@@ -1,4 +1,6 @@
-// W buffer. W beats are taken only for bursts whose AW has been accepted.
+// W buffer. W beats are taken only for bursts whose AW has been accepted. The
+// entry of the beat issued last stays selected for a cycle and drives the bank
+// write data, so the banks need no data register of their own at the top.
 module mf_wbuf
   import milkfish_pkg::*;
   import mf_front_pkg::*;
@@ -16,10 +18,10 @@ module mf_wbuf
   output logic                    s_axi_wready,
 
   output logic                    head_valid,
-  output logic [S_DATA_BITS-1:0]  head_data,
-  output logic [S_STRB_BITS-1:0]  head_strb,
   output logic [1:0]              head_halves,
   input  logic                    pop,
+  output logic [S_DATA_BITS-1:0]  sent_data,
+  output logic [S_STRB_BITS-1:0]  sent_strb,
 
   output logic                    idle
 );
@@ -29,7 +31,7 @@ module mf_wbuf
   logic [S_DATA_BITS-1:0] data [WBUF_DEPTH];
   logic [S_STRB_BITS-1:0] strb [WBUF_DEPTH];
   logic [1:0]             halves [WBUF_DEPTH];
-  logic [PTR_BITS-1:0]    head;
+  logic [WBUF_DEPTH-1:0]  head;
   logic [PTR_BITS-1:0]    tail;
   logic [PTR_BITS:0]      count;
   logic [PTR_BITS:0]      count_next;
@@ -43,7 +45,7 @@ module mf_wbuf
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head <= '0;
+      head <= WBUF_DEPTH'(1);
       tail <= '0;
       count <= '0;
       bursts <= '0;
@@ -53,7 +55,7 @@ module mf_wbuf
         tail <= (tail == PTR_BITS'(WBUF_DEPTH - 1)) ? '0 : tail + 1'b1;
       end
       if (pop) begin
-        head <= (head == PTR_BITS'(WBUF_DEPTH - 1)) ? '0 : head + 1'b1;
+        head <= {head[WBUF_DEPTH-2:0], head[WBUF_DEPTH-1]};
       end
       count <= count_next;
       bursts <= bursts_next;
@@ -87,10 +89,29 @@ module mf_wbuf
     assign halves[i] = entry_halves;
   end
 
+  // A popped entry cannot be written again in the next cycle, because wready
+  // was low if the buffer was full. Head and sent are one-hot, so the reads
+  // are flat AND-OR over the entries.
+  logic [WBUF_DEPTH-1:0] sent;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      sent <= head;
+    end
+  end
+
+  always_comb begin
+    sent_data = '0;
+    sent_strb = '0;
+    head_halves = '0;
+    for (int i = 0; i < WBUF_DEPTH; i++) begin
+      sent_data |= data[i] & {S_DATA_BITS{sent[i]}};
+      sent_strb |= strb[i] & {S_STRB_BITS{sent[i]}};
+      head_halves |= halves[i] & {2{head[i]}};
+    end
+  end
+
   assign head_valid = count != '0;
-  assign head_data = data[head];
-  assign head_strb = strb[head];
-  assign head_halves = halves[head];
   assign idle = (count == '0) & (bursts == '0);
 
 endmodule

@@ -1,14 +1,15 @@
 // Write context: walks write bursts and pairs each beat with the W buffer
 // head. A beat goes to the banks of its pair whose half has strobes, each
 // with a credit, and a beat that fails a check or whose fill failed is
-// dropped. Issued beats queue their dirty blocks and the run's unpin, which
-// leave one block per cycle with the unpin behind the run's last block.
+// dropped. An issued beat marks its two blocks dirty in the next cycle, and
+// the unpin of its run goes in the same cycle as its last marks.
 module mf_write_ctx
   import milkfish_pkg::*;
   import mf_front_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  in_valid,
   input  burst_t                in_burst,
@@ -22,9 +23,9 @@ module mf_write_ctx
   input  logic [SLOTS-1:0]      slot_error,
   output logic                  unpin_valid,
   output logic [SLOT_BITS-1:0]  unpin_slot,
-  output logic                  dirty_valid,
+  output logic [1:0]            dirty_valid,
   output logic [SLOT_BITS-1:0]  dirty_slot,
-  output logic [5:0]            dirty_block,
+  output logic [5:1]            dirty_block,
 
   // W buffer head
   input  logic                  w_valid,
@@ -47,8 +48,6 @@ module mf_write_ctx
   output logic                  idle
 );
 
-  localparam int DONE_DEPTH = 4;
-
   logic                 beat_valid;
   logic                 beat_go;
   logic                 beat_error;
@@ -65,14 +64,13 @@ module mf_write_ctx
   logic                 walk_idle;
   logic                 unpin_done;
 
-  // Writes have no latency target, so their first beat issues a cycle after
-  // the lookup and the directory answer drives no write request directly.
   mf_front_walk #(
     .RESERVE (0),
-    .BYPASS  (1'b0)
+    .BYPASS  (1'b1)
   ) u_walk (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_burst      (in_burst),
     .release_burst (release_burst),
@@ -102,28 +100,6 @@ module mf_write_ctx
     .idle          (walk_idle)
   );
 
-  // done queue of dirty blocks and unpins
-  typedef struct packed {
-    logic [SLOT_BITS-1:0] slot;
-    logic [2:0]           y_high;
-    logic                 x6;
-    logic                 y1;
-    logic [1:0]           halves;
-    logic                 unpin;
-  } done_t;
-
-  done_t      done_entry [DONE_DEPTH];
-  logic [1:0] done_head;
-  logic [1:0] done_tail;
-  logic [2:0] done_count;
-  logic       done_space;
-  logic       done_push;
-  logic       done_pop;
-  done_t      done_in;
-
-  // one entry stays free for the beat in the filter stage
-  assign done_space = done_count < 3'(DONE_DEPTH - 1);
-
   // B queue
   logic [1:0]           b_count;
   logic                 b_space;
@@ -142,7 +118,7 @@ module mf_write_ctx
 
   assign halves = beat_error ? 2'b00 : w_halves;
   assign credits = (~halves[0] | credit_ok[{beat_side, 1'b0}]) & (~halves[1] | credit_ok[{beat_side, 1'b1}]);
-  assign beat_issue = beat_valid & beat_go & w_valid & done_space & (~beat_last | b_space) & credits;
+  assign beat_issue = beat_valid & beat_go & w_valid & (~beat_last | b_space) & credits;
 
   assign w_pop = beat_issue;
   assign issue_valid = beat_issue & (halves != 2'b00);
@@ -150,25 +126,23 @@ module mf_write_ctx
   assign issue_halves = halves;
   assign issue_addr = {beat_slot, beat_y};
 
-  // issued beat, filtered a cycle later
-  logic  issued_valid;
-  done_t issued;
-
+  // dirty marks and unpin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued_valid <= 1'b0;
+      dirty_valid <= '0;
+      unpin_valid <= 1'b0;
     end else begin
-      issued_valid <= beat_issue & ((halves != 2'b00) | (beat_run_end & beat_pinned));
+      dirty_valid <= beat_issue ? halves : 2'b00;
+      unpin_valid <= beat_issue & beat_run_end & beat_pinned;
     end
   end
 
   always_ff @(posedge clk) begin
-    issued.slot <= beat_slot;
-    issued.y_high <= beat_y[4:2];
-    issued.x6 <= beat_x6;
-    issued.y1 <= beat_y[1];
-    issued.halves <= halves;
-    issued.unpin <= beat_run_end & beat_pinned;
+    if (beat_issue) begin
+      dirty_slot <= beat_slot;
+      dirty_block <= {beat_y[4:2], beat_x6, beat_y[1]};
+      unpin_slot <= beat_slot;
+    end
   end
 
   // worst response of the burst
@@ -183,88 +157,12 @@ module mf_write_ctx
     end
   end
 
-  // Blocks already queued in this pin period are dropped, so that a column
-  // walk, whose two rows of a block follow each other, needs one block per
-  // beat. Every unpin clears the filter because a writeback can clean the
-  // block once the slot is unpinned.
-  localparam int RECENT = 4;
-
-  logic [RECENT-1:0]         recent_valid;
-  logic [SLOT_BITS+5:0]      recent [RECENT];
-  logic [1:0][SLOT_BITS+5:0] mark;
-  logic [1:0]                fresh;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      mark[h] = {issued.slot, issued.y_high, issued.x6, issued.y1, 1'(h)};
-      fresh[h] = issued.halves[h];
-      for (int r = 0; r < RECENT; r++) begin
-        if (recent_valid[r] & (recent[r] == mark[h])) begin
-          fresh[h] = 1'b0;
-        end
-      end
-    end
-    done_in = issued;
-    done_in.halves = fresh;
-  end
-
-  assign done_push = issued_valid & ((fresh != 2'b00) | issued.unpin);
-
-  // dirty and unpin ports, one block per cycle
-  done_t      head;
-  logic [1:0] sent;
-  logic [1:0] left;
-  logic       pick;
-  logic       send;
-  logic       finish;
-
-  assign head = done_entry[done_head];
-  assign left = head.halves & ~sent;
-  assign pick = ~left[0];
-  assign send = (done_count != '0) & (left != 2'b00);
-  assign finish = (done_count != '0) & (left != 2'b11);
-  assign done_pop = finish;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      done_head <= '0;
-      done_tail <= '0;
-      done_count <= '0;
-      sent <= '0;
-      recent_valid <= '0;
-      dirty_valid <= 1'b0;
-      unpin_valid <= 1'b0;
       b_count <= '0;
       b_head <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      if (done_push) begin
-        done_tail <= done_tail + 1'b1;
-      end
-      if (done_pop) begin
-        done_head <= done_head + 1'b1;
-      end
-      done_count <= done_count + 3'(done_push) - 3'(done_pop);
-
-      if (finish) begin
-        sent <= '0;
-      end else if (send) begin
-        sent[pick] <= 1'b1;
-      end
-
-      dirty_valid <= send;
-      unpin_valid <= finish & head.unpin;
-
-      if (issued_valid & issued.unpin) begin
-        recent_valid <= '0;
-      end else if (issued_valid) begin
-        case (fresh)
-          2'b01, 2'b10: recent_valid <= {recent_valid[RECENT-2:0], 1'b1};
-          2'b11: recent_valid <= {recent_valid[RECENT-3:0], 2'b11};
-          default: ;
-        endcase
-      end
-
       b_count <= b_count + 2'(b_push) - 2'(s_axi_bvalid & s_axi_bready);
       if (s_axi_bvalid & s_axi_bready) begin
         b_head <= ~b_head;
@@ -274,42 +172,16 @@ module mf_write_ctx
   end
 
   always_ff @(posedge clk) begin
-    if (done_push) begin
-      done_entry[done_tail] <= done_in;
-    end
-    if (send) begin
-      dirty_slot <= head.slot;
-      dirty_block <= {head.y_high, head.x6, head.y1, pick};
-    end
-    if (finish & head.unpin) begin
-      unpin_slot <= head.slot;
-    end
-    if (issued_valid) begin
-      case (fresh)
-        2'b01: begin
-          recent[0] <= mark[0];
-          for (int r = 1; r < RECENT; r++) begin
-            recent[r] <= recent[r - 1];
-          end
-        end
-        2'b10: begin
-          recent[0] <= mark[1];
-          for (int r = 1; r < RECENT; r++) begin
-            recent[r] <= recent[r - 1];
-          end
-        end
-        2'b11: begin
-          recent[1] <= mark[0];
-          recent[0] <= mark[1];
-          for (int r = 2; r < RECENT; r++) begin
-            recent[r] <= recent[r - 2];
-          end
-        end
-        default: ;
-      endcase
-    end
     if (b_push) begin
       b_id[b_head ^ b_count[0]] <= beat_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_resp[0] <= RESP_OKAY;
+      b_resp[1] <= RESP_OKAY;
+    end else if (b_push) begin
       b_resp[b_head ^ b_count[0]] <= beat_worst;
     end
   end
@@ -318,6 +190,6 @@ module mf_write_ctx
   assign s_axi_bresp = b_resp[b_head];
 
   assign unpin_done = unpin_valid;
-  assign idle = walk_idle & ~issued_valid & (done_count == '0) & ~unpin_valid & (b_count == '0);
+  assign idle = walk_idle & (dirty_valid == 2'b00) & ~unpin_valid & (b_count == '0);
 
 endmodule

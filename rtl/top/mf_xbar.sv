@@ -61,23 +61,20 @@ module mf_xbar
 
   // north or south per half
   assign beat_valid = valid[DEPTH-1];
-  assign beat_data[WORD_BITS-1:0] = side[DEPTH-1] ? bank_rd_data[2] : bank_rd_data[0];
-  assign beat_data[S_DATA_BITS-1:WORD_BITS] = side[DEPTH-1] ? bank_rd_data[3] : bank_rd_data[1];
+  assign beat_data[WORD_BITS-1:0] = (bank_rd_data[0] & {WORD_BITS{~side[DEPTH-1]}})
+                                    | (bank_rd_data[2] & {WORD_BITS{side[DEPTH-1]}});
+  assign beat_data[S_DATA_BITS-1:WORD_BITS] = (bank_rd_data[1] & {WORD_BITS{~side[DEPTH-1]}})
+                                              | (bank_rd_data[3] & {WORD_BITS{side[DEPTH-1]}});
   assign beat_id = id[DEPTH-1];
   assign beat_resp = resp[DEPTH-1];
   assign beat_last = last[DEPTH-1];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wb_rd_data_valid <= 1'b0;
-    end else begin
-      wb_rd_data_valid <= wb[DEPTH-1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (wb[DEPTH-1]) begin
-      wb_rd_data <= bank_rd_data[wb_bank[DEPTH-1]];
+  // writeback data goes straight into the writeback W buffer
+  assign wb_rd_data_valid = wb[DEPTH-1];
+  always_comb begin
+    wb_rd_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      wb_rd_data |= bank_rd_data[b] & {WORD_BITS{wb_bank[DEPTH-1] == 2'(b)}};
     end
   end
 

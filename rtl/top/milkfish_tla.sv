@@ -107,9 +107,9 @@ module milkfish_tla
   logic [SLOTS-1:0]                     slot_error;
   logic [1:0]                           unpin_valid;
   logic [1:0][SLOT_BITS-1:0]            unpin_slot;
-  logic                                 dirty_valid;
+  logic [1:0]                           dirty_valid;
   logic [SLOT_BITS-1:0]                 dirty_slot;
-  logic [5:0]                           dirty_block;
+  logic [5:1]                           dirty_block;
   logic                                 wb_rd_valid;
   logic [1:0]                           wb_rd_bank;
   logic [WORD_ADDR_BITS-1:0]            wb_rd_addr;
