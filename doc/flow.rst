@@ -1,7 +1,7 @@
 Partition flow
 ==============
 
-The bank partition ``milkfish_bank`` is built by its own Yosys and OpenROAD scripts, one for each stage. Each stage reads the checkpoint of the stage before it from ``build/milkfish_bank`` and writes its own, and ``make`` runs them in order. A stage starts from a stamp file that holds a hash of its inputs (scripts, constraints, the previous checkpoint and the settings in ``flow/bank/config.mk``). The stamp is rewritten only when that hash changes, so ``make`` reruns a stage when the content of an input changes and never because of a file date alone. OpenROAD runs with 8 threads, so a run repeats exactly.
+The bank partition ``milkfish_bank`` is built by its own Yosys and OpenROAD scripts, one for each stage. Each stage reads the checkpoint of the stage before it from ``build/milkfish_bank`` and writes its own, and ``make`` runs them in order. ``make all`` runs every stage to the GDS, the views and the scan chain order. A stage starts from a stamp file that holds a hash of its inputs (scripts, constraints, the previous checkpoint and the settings in ``flow/bank/config.mk``). The stamp is rewritten only when that hash changes, so ``make`` reruns a stage when the content of an input changes and never because of a file date alone. OpenROAD runs with 8 threads, so a run repeats exactly.
 
 Stages
 ------
@@ -33,10 +33,38 @@ Stages
      - ``flow/bank/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
      - Port buffers, ``repair_design``, detailed placement, timing at SS
-   * - ``picture``
-     - ``flow/bank/picture.tcl``, ``flow/bank/picture.py``
-     - ``runs/bank_place.png``
-     - Picture of the placed partition
+   * - ``cts``
+     - ``flow/bank/cts.tcl``
+     - ``cts.odb``, ``reports/cts_*.rpt``
+     - Register tree, SRAM clock branch, SDC read again with the tree, repair at SS and FF, detailed placement
+   * - ``global_route``
+     - ``flow/bank/global_route.tcl``
+     - ``global_route.odb``, ``reports/global_route_*.rpt``
+     - Global route, repair on its wires at SS and FF
+   * - ``detail_route``
+     - ``flow/bank/detail_route.tcl``
+     - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
+     - Global route of the repaired netlist, antenna check, detailed route
+   * - ``final``
+     - ``flow/bank/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``reports/final_*.rpt``
+     - Filler cells, extraction and the timing report at SS and FF
+   * - ``gds``
+     - ``flow/bank/stream.py``
+     - ``final.gds``
+     - GDS with the platform's layer map and the kit's cell layouts
+   * - ``views``
+     - ``flow/bank/views.tcl``
+     - ``views/milkfish_bank.lef``, ``views/milkfish_bank_{slow,fast,typical}.lib``, ``.v``, ``.spef``, ``.sdc``
+     - Views for the top, one OpenROAD session a corner
+   * - ``scan-order``
+     - ``flow/bank/scan_order.tcl``
+     - ``views/scan_chains.tsv``
+     - Order of the flops in each chain, for the shift simulation
+   * - ``picture``, ``bank-pictures``
+     - ``flow/bank/picture.*``, ``congestion.py``, ``congestion_picture.py``, ``route_picture.py``
+     - ``runs/bank_place.png``, ``runs/bank_congestion.png``, ``runs/bank_route.png``
+     - Pictures of the placed partition, of the guide demand at global route and of the routed partition
    * - ``ci-flow``
      - the stages up to ``global_place``, ``flow/bank/check_mode.tcl``, ``scripts/check_floorplan.py``
      - logs
@@ -70,6 +98,18 @@ For the estimated 2,900 um2 of cells this gives 106.2 um, so the aspect limit of
 
 The macros are found by query, as the instances of master fakeram_256x64, and sorted by hierarchical name. The lane is the index after ``lane`` in the name and the sub-bank is its last number, so ``g_lane[1].u_lane.g_macro[0].u_sram.u_macro`` is lane 1, sub-bank 0. The row stands 4.02 um above the core's south edge (4 um rounded up to the grid), so nets can leave the channels through the south end as well. Rows are cut 1 um around each macro and taps (TAPCELL_ASAP7_75t_R) are placed every 25 um.
 
+Routing room
+------------
+
+Each channel carries 278 nets (64 read data, 64 write data, 8 address bits, enable, write enable and clock of each of its two macros). Its 5 um hold about 139 vertical tracks on M3 and 104 on M5, so not every net can leave through the north end, and about half must leave south, run under the macros on M2 and M4 and climb over them on M5, which the macros leave free. The floorplan and the grid keep that path open:
+
+- Every row below the top of the SRAM row plus the 1 um halo is removed, so the channels and the band below the row hold no cells. Their M2 tracks and pin access stay free for the nets.
+- The rows are also cut over each channel mouth, 8 um deep and 6 um to either side of the channel. Every SRAM net turns there towards its logic, and the placer packed its registers right at the turn before.
+- After the power grid, M5 is kept off a 1.2 um strip along each macro's pin edge, on the macro side, and the pins are reached on M4 from the channel. Without it the detailed router dropped vias on the 24 nm pins at the edge, or brought nets down from M5 over the macro, and their M4 metal lay in the macro's obstruction and on its supply rails, which start 48 nm inside the edge. A strip of 0.3 um stopped the vias on the pins but not the descents. The 1.2 um strip pushes the descents further inside without stopping them, and they are the 85 markers that the routed partition still has (run record bank_route_2).
+- The pins on the north edge keep 0.1 um from the M5 straps, which reach the die boundary.
+
+Global placement runs at a target density of 0.40. The cells take only about 27% of the core beside the macros, and the lower target spreads the lane logic over the whole area above the row instead of packing it towards the channels.
+
 Pins
 ----
 
@@ -100,7 +140,32 @@ OpenROAD has no usable scan replacement for ASAP7, so the flow swaps flops itsel
 Placement
 ---------
 
-Global placement runs first without the pins, then with the chains and pins in place and timing-driven at a target density of 0.62. The placement stage then buffers every port, repairs slew, capacitance and fanout (``repair_design``), places in detail and mirrors cells for wire length. Timing is reported at SS with the functional SDC, its 5% derates on cells and nets and 10% on the macros, and ideal clocks. Routing layers are M2 to M5 for signals and clocks.
+Global placement runs first without the pins, then with the chains and pins in place and timing-driven at a target density of 0.40. The placement stage then buffers every port, repairs slew, capacitance and fanout (``repair_design``), places in detail and mirrors cells for wire length. Timing is reported at SS with the functional SDC, its 5% derates on cells and nets and 10% on the macros, and ideal clocks. Routing layers are M2 to M5 for signals. From the global route on, the clock is routed on M4 and M5.
+
+Clock tree
+----------
+
+The registers get a tree of LVT buffers (BUFx16f at the root, BUFx4, BUFx8 and BUFx12 below) built by ``clock_tree_synthesis`` with sink clusters of 20 and at most 19 um across, half a lane column, so a cluster never reaches over a channel mouth. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) because the platform's estimate of 51 ohm/um is M2's, and M5 has 19 ohm/um. The tree is routed on M4 and M5.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since the tree builder would balance them with the registers. The two macros of a lane have their clock pins side by side at the top of the shared channel, so one BUFx4 at the mouth serves both, and the four lane buffers hang on the net after the tree's root buffer. In the routed partition the macros are clocked about 70 ps ahead of the registers' mean arrival at SS (172 against 244 ps) and about 50 ps ahead at FF (108 against 157 ps). The macros' 50 ps hold on address, data and enables is met by that lead plus the registers' clock-to-output, and no hold buffer drives a macro pin in the routed partition. The price is setup time on the register to macro paths, which are one register and a short wire and keep several hundred ps. The macro's read data is launched early by the same amount, which helps the read path into the output register.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the registers' mean clock arrival, and timing is repaired at SS and FF together with SLVT and the HB delay cells allowed. Scan enable is released for the repair, so the shift paths of the chains (one QN to the next SI) get hold repair at FF as well. It is static in functional operation and shifts at 10 ns, so its own setup paths are left out of the 1 ns repair with a false path that exists in the flow session only. The repair margins are 10 ps for setup and 15 ps for hold.
+
+Routing
+-------
+
+Global routing uses CUGR (``global_route -use_cugr``). FastRoute, the default router, takes M5 over the macros as blocked although their LEF obstructs only M1 to M4, so in its model the channel nets can only leave north and the channels overflow. With the macros present FastRoute counts 396,716 M5 resources, and 592,219 with them removed, the 32% of the die that they cover. CUGR routes the partition in a few seconds and puts about 190 nets onto M5 over the macros and about 210 into the band below them. It runs once per session, because a second run in one session lost the guides of some nets (GRT-0076). Layer and region adjustments have no effect on CUGR and are not set.
+
+The ``global_route`` stage routes the tree's result, repairs timing on the routed wires at SS and FF and legalizes. The ``detail_route`` stage then routes the repaired netlist again, checks antennas and runs the detailed router on 8 threads for 20 iterations. The router settles within about 15 iterations here, and the later ones, with their wider windows, take minutes each without gain. Both stages stop when CUGR reports more total wire overflow than ``ROUTE_OVERFLOW_LIMIT`` (0). CUGR reports some overflow on this partition even with the macros removed, so the limit is not met yet, and runs that go on to detailed routing set it on the command line and say so in their record. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` can only confirm that nothing is found.
+
+The ``final`` stage fills every gap in the rows with FILLER and FILLERxp5 cells, writes the database, the DEF and the netlist before extraction (which drops the router's patches), extracts with the platform's RCX rules and reports timing at SS and FF with the SPEF read for each corner. The GDS is streamed by KLayout from the DEF with the platform's layer map and the flow's own LEF files, and the kit's cell layouts are merged in. The SRAMs have no layout and stay empty cells, which sign-off takes as black boxes.
+
+Views for the top
+-----------------
+
+``make views`` writes the partition's views to ``build/milkfish_bank/views``. Each Liberty view (``slow``, ``fast`` and ``typical``) is written by ``write_timing_model`` in an OpenROAD session that loads only that corner's libraries, since with several corners loaded the fast view would get the slow clock-to-output. The SDC for the views is the functional one without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and scan enable is left free so that the model keeps the shift arcs of ``scan_in``. The slow session also writes the LEF abstract (``write_abstract_lef``) and the netlist, and the SPEF of the final extraction is copied beside them.
+
+``make scan-order`` writes ``views/scan_chains.tsv``. It follows each chain from ``scan_in[c]`` through buffers and inverters to every SI pin in turn and on to ``scan_out[c]``, and fails if a chain is broken or if the chains do not hold every scan flop once. For each flop it gives the chain, the position from ``scan_in`` (0 first), the instance and whether the data at its SI is inverted with respect to ``scan_in``. SDFHx1 inverts again on QN.
 
 Port budgets
 ------------

@@ -2,3 +2,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit
 bank_place_1,milkfish_bank,place,104.1,0.0,10.9,,,2956.1,19860,uncommitted
 top_place_1,milkfish_tla,place,-226.7,-10171.7,8.3,,,,,uncommitted
 top_place_2,milkfish_tla,place,4.9,0.0,10.2,,,6035.0,41922,uncommitted
+top_place_3,milkfish_tla,place,-425.8,-223188.5,9.4,,,10511.3,73582,uncommitted
+bank_route_1,milkfish_bank,detail_route,91.3,0.0,14.4,130,218,,,uncommitted
+bank_route_2,milkfish_bank,final,19.4,0.0,11.9,404,94,3134.4,17995,uncommitted
+top_place_4,milkfish_tla,place,-146.9,-1876.9,8.2,,,8701.4,55849,uncommitted

@@ -10,6 +10,11 @@ gds = "build/milkfish_bank/final.gds"
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# The top's descriptor store, which the top's testbench around the partition needs
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/milkfish_bank.func.sdc"]

@@ -31,13 +31,15 @@ PIN_LAYERS := M3 M5
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M5
 
-# routing room: rows end below the SRAM row, and a density screen covers
-# the channel mouths
-MOUTH_DEPTH := 5.0
-MOUTH_DENSITY := 25
+# rows cut over each channel mouth: depth above the row, reach beside the channel
+MOUTH_DEPTH := 8.0
+MOUTH_SIDE := 6.0
+
+# M5 kept off the SRAM pin edges, over the macro
+PIN_EDGE_STRIP := 1.2
 
 # placement
-PLACE_DENSITY := 0.62
+PLACE_DENSITY := 0.40
 
 # clock tree and repair (margins in ps)
 MACRO_CLOCK_PIN := clk
@@ -51,7 +53,8 @@ HOLD_MARGIN := 15
 
 # routing
 MIN_CLOCK_LAYER := M4
-ROUTING_ADJUSTMENTS := M2 0.30 M3 0.20 M4 0.15 M5 0.10
+ROUTE_OVERFLOW_LIMIT := 0
+DETAIL_ROUTE_ITERATIONS := 20
 
 # scan: swap after the floorplan, stitch after the first global placement
 FLOP := DFFHQNx1_ASAP7_75t_L

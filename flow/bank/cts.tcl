@@ -93,9 +93,12 @@ report_corner_slack "cts: before repair,"
 
 # Repair at both corners with SLVT and the hold cells free. Scan enable is
 # released so that the shift paths of the chains get their hold repair too.
+# It is static in functional operation and shifts at 10 ns, so its own setup
+# paths are left out of this 1 ns repair.
 set_stage_dont_use 1
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0

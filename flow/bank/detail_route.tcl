@@ -1,15 +1,21 @@
-# milkfish_bank detailed route
+# milkfish_bank final global route, antennas and detailed route
 source flow/common/setup.tcl
 read_db [stage_db global_route]
-if {![grt::have_routes]} {
-  error "detail_route: the database has no global route"
-}
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+route_with_cugr "detail_route: repaired netlist"
+write_guides $::env(OUT_DIR)/route.guide
+
+# ASAP7's technology LEF has no antenna rules, so this stays a check.
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
+check_antennas -report_file $reports/global_route_antenna.rpt
+
+# The router settles in about 15 iterations here, and the later ones, with
+# their wider windows, take minutes each without gain.
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 
 check_antennas -report_file $reports/route_antenna.rpt
 if {![design_is_routed]} {

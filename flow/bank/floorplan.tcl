@@ -127,7 +127,7 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 # through the south end, runs under the macros on M2 and M4 and climbs over
 # them on M5. Cells in the channels or in the band below the row would take
 # the M2 tracks and pin access that this needs, so those rows are removed.
-set row_top [expr {[[lindex $macros 0 1] getBBox] yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+set row_top [expr {[[[lindex $macros 0 1] getBBox] yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
 set removed 0
 foreach row [$block getRows] {
   if {[[$row getBBox] yMin] < $row_top} {
@@ -137,16 +137,58 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $removed row segments removed below [ord::dbu_to_microns $row_top] um"
 
-# The placer packs the channel mouths, where every SRAM net turns towards its
-# logic. A partial blockage keeps the cells there below the set density.
-set mouth_bottom [ord::dbu_to_microns $row_top]
-set mouth_top [expr {$mouth_bottom + $::env(MOUTH_DEPTH)}]
+# Every SRAM net turns at its channel's north end towards its logic, and the
+# placer packs those registers right there. The rows are cut over each mouth,
+# so the turns get M2 and M4 free of cell pins.
+set mouth_top [expr {$row_top + [ord::microns_to_dbu $::env(MOUTH_DEPTH)]}]
+set mouth_side [ord::microns_to_dbu $::env(MOUTH_SIDE)]
+set mouths {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set west [[dict get $sram_slots $lane 0] getBBox]
-  set east [[dict get $sram_slots $lane 1] getBBox]
-  set x1 [expr {[ord::dbu_to_microns [$west xMax]] - $::env(MOUTH_DEPTH)}]
-  set x2 [expr {[ord::dbu_to_microns [$east xMin]] + $::env(MOUTH_DEPTH)}]
-  create_blockage -region [list $x1 $mouth_bottom $x2 $mouth_top] -max_density $::env(MOUTH_DENSITY)
+  lappend mouths [list [expr {[[[dict get $sram_slots $lane 0] getBBox] xMax] - $mouth_side}] \
+    [expr {[[[dict get $sram_slots $lane 1] getBBox] xMin] + $mouth_side}]]
+}
+set site_dbu [ord::microns_to_dbu $site_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $mouth_top} {
+    continue
+  }
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach mouth $mouths {
+    lassign $mouth west east
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$east <= $left || $west >= $right} {
+        lappend kept $piece
+        continue
+      }
+      if {$west > $left} {
+        lappend kept [list $left [expr {$left + ($west - $left) / $site_dbu * $site_dbu}]]
+      }
+      if {$east < $right} {
+        lappend kept [list [expr {$right - ($right - $east) / $site_dbu * $site_dbu}] $right]
+      }
+    }
+    set pieces $kept
+  }
+  if {[llength $pieces] == 1} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set part 0
+  foreach piece $pieces {
+    lassign $piece left right
+    set sites [expr {($right - $left) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $left $y $orient HORIZONTAL $sites $site_dbu
+      incr part
+    }
+  }
 }
 
 # taps

@@ -28,4 +28,18 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $control \
   -region [format "top:%.3f-%.3f" $control_x [expr {$die_width - $pin_core_x}]]
 
-place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS)
+# Once the grid exists, no pin lands within 0.1 um of an M5 strap at the
+# north edge, where the straps reach the die boundary.
+set exclude {}
+foreach net [[ord::get_db_block] getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire yMax] >= [$die yMax]} {
+        lappend exclude -exclude [format "top:%.3f-%.3f" \
+          [expr {[ord::dbu_to_microns [$wire xMin]] - 0.1}] [expr {[ord::dbu_to_microns [$wire xMax]] + 0.1}]]
+      }
+    }
+  }
+}
+
+place_pins -hor_layers M4 -ver_layers $::env(PIN_LAYERS) {*}$exclude

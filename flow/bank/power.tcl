@@ -40,4 +40,34 @@ if {$unconnected} {
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# M5 is kept off a strip along each SRAM's pin edge, two routing cells wide,
+# so its pins are reached on M4 from the channel. Otherwise the router drops
+# vias on the 24 nm pins, or brings nets down from M5 over the macro, and the
+# M4 metal then lies in the macro's obstruction and on its supply rails, which
+# start 48 nm inside the edge. The strips come after the grid, whose straps
+# stay.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip [ord::microns_to_dbu $::env(PIN_EDGE_STRIP)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lassign [$iterm getAvgXY] found x y
+      incr pin_x $x
+      incr pins
+    }
+  }
+  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 write_db [stage_db power]

@@ -34,7 +34,7 @@ MIN_BUF := BUFx2_ASAP7_75t_L A Y
 ABC_DRIVER := BUFx2_ASAP7_75t_L
 ABC_LOAD := 3.898
 TAP_CELL := TAPCELL_ASAP7_75t_R
-FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+FILL_CELLS := $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # layout of the cells of every flavour that the flow places, and the layer map
 CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -69,3 +69,17 @@ proc report_corner_slack {label} {
       [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
   }
 }
+
+# Global route with CUGR. The stage fails when the router's overflow is
+# above the limit that the level sets.
+proc route_with_cugr {label} {
+  tee -variable route_log {global_route -use_cugr -allow_congestion -verbose}
+  if {![regexp {Total wire overflow:\s+(\d+)} $route_log -> overflow]} {
+    error "$label: no overflow figure in the router's report"
+  }
+  regexp {Bottleneck:\s+(\([^)]*\))} $route_log -> bottleneck
+  puts "$label: total wire overflow $overflow, bottleneck $bottleneck"
+  if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    error "$label: overflow $overflow is above $::env(ROUTE_OVERFLOW_LIMIT)"
+  }
+}
