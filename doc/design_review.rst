@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work began by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Only faults shown with a failing case were kept. The revised plan was reviewed again in the same way. Every fix below is part of the Milkfish-TLA specification and the Milkfish-TLA interface.
 
-Bench runs are named by their ``test=`` argument, and flow runs by their record in ``runs/``. A row reads "not yet run" until its run has passed.
+Bench runs are named by their ``test=`` argument, and flow runs by their record in ``runs/``. The results are those of the bench and flow runs of the current design, as recorded in ``runs/``.
 
 First review
 ------------
@@ -23,97 +23,97 @@ First review
      - serious
      - Clean, invalidate and clean-and-invalidate of all tiles or of one descriptor's tiles, ended by a done bit. A B response means visible through the aperture, not in memory.
      - ``test=maint``: write a surface, clean its descriptor, compare memory with the reference model, then invalidate and read back from memory
-     - not yet run
+     - passes in ``test=maint``
    * - R2
      - A DMA copying within one surface reads a 64-beat burst over 32 tiles and holds ``s_axi_rready`` low until its writes drain. The read lookahead pinned all 16 slots, and the write never got one.
      - serious
      - Separate read and write contexts with at most 6 pins each. A read pins a tile only with R buffer space reserved.
      - ``test=copy`` with ``s_axi_rready`` tied to the write progress, under the watchdog, and the directory model for deadlock
-     - not yet run
+     - passes in ``test=copy``; the directory model finds no deadlock
    * - R3
      - Four outstanding writebacks of 2 beats drain a fully dirty victim at 8 beats per round trip, so at 32 cycles of memory latency a fill took 512 cycles.
      - serious
      - Each run of consecutive dirty blocks is one burst of up to 128 beats (``m_axi_awlen``), with several bursts outstanding, for a memory that answers within 64 cycles.
      - ``test=workload``: ``fill_cycles_per_tile`` with fully dirty victims and 64 cycles of memory latency
-     - not yet run
+     - 128 cycles per tile in ``test=workload``
    * - R4
      - A dirty tile is evicted and read again at once. The slot left the writing-back state before the B, and the refill read memory before the writeback had landed.
      - serious
      - The slot stays in the writing-back state until the last B, and a lookup of that tile waits.
      - ``test=hazard`` with B delayed by the memory model, and the directory model for data
-     - not yet run
+     - the directory model finds no refill before the last B; the bench case runs, but on this design the re-read hits the victim, which stays resident until its last B, so the bench never sees a refill follow a writeback closely
    * - R5
      - A core reset alone in mid-traffic left half-written bursts on the memory port and W beats still arriving on the linear port, which landed at wrong addresses afterwards.
      - serious
      - Quiesce with a done bit. A core reset abandons outstanding transfers, and the connected ports are quiesced first or reset with it. No valid or ready is high during reset.
      - ``test=reset``: reset after quiesce, and a bare reset with the bench's AXI models reset too, each followed by an access in the first cycle after reset
-     - not yet run
+     - passes in ``test=reset``
    * - R6
      - A 1920-pixel surface at 4 B has an 8 KiB pitch. Byte 7,680 of row y mapped onto row y + 32 of the next tile row, and rows past the height reached 60 MiB of other memory.
      - serious
      - tx and ty are checked against the width and height in tiles. An access outside gets SLVERR and allocates nothing.
      - ``test=bounds``: last byte inside, first byte outside in x and first row outside in y, for reads and writes
-     - not yet run
+     - passes in ``test=bounds``
    * - R7
      - Eight 16.72 um macros in a 154 um row left 5 um channels, each with 277 nets and only 246 tracks out of its north end.
      - serious
      - The macro row sits about 4 um above the south edge, so nets also leave south and climb over the macros on M5.
      - ``runs/bank_place_*``: the first global route shows no overflow at the channels, with the congestion map kept
-     - not yet run
+     - open: ``runs/bank_route_1`` and ``bank_route_2`` moved the overflow from 4,118 to about 400 (CUGR), and detailed routing leaves 85 shorts inside the SRAM outlines
    * - R8
      - The top's logic strip between the partition rows was 48 um wide on the west and 20 um on the east, and not plain, against a limit of 12 um.
      - serious
      - The top's logic moves to a band along the north edge. The two-by-two array keeps plain 10 um channels, and the keep-out falls inside the band.
      - ``runs/top_place_*``: the floorplan check measures every channel and the contents of the keep-out
-     - not yet run
+     - channels of 9.99 um, floorplan check passes (``runs/top_place_2``)
    * - R9
      - The top's R and W buffers, directory and port registers alone imply about 9,600 scan flops, so 21,000 to 23,000 cells against the 18,000 planned.
      - serious
      - The band is sized for about 9,000 um2 at 52%, and the planned size is corrected from the count of trial synthesis.
      - ``runs/bank_place_*`` and ``runs/top_place_*``: the cell count of each level
-     - partition counted in ``runs/bank_place_1``, top not yet run
+     - partition 19,860 cells placed (``runs/bank_place_1``); the top's own logic 49,994 cells after synthesis and 55,849 placed (``runs/top_place_4``), about three times the plan's 18,000
    * - m1
      - The shipped 256x64 model ORs write data into the old word, so the first refill of a slot fails.
      - minor
      - The project has its own model of both macro kinds.
      - ``test=hazard``: zeros written over ones in every lane
-     - not yet run
+     - passes in ``test=hazard``
    * - m2
      - The text said that consecutive rows alternate bank pairs, but the pair changes every second row.
      - minor
      - Text corrected.
      - ``test=hazard``: a whole tile written and read through two pitches and from memory, against the reference model's mapping, checked by the bench
-     - not yet run
+     - passes in ``test=hazard``
    * - m3
      - With ``WMB_DEPTH`` of 2 or 3 the credit loop cannot carry a write burst at one beat per cycle.
      - minor
      - The depth is chosen between 4 and 6.
      - ``test=workload``: a full-strobe write burst at one beat per cycle
-     - not yet run
+     - passes in ``test=workload``
    * - m4
      - A core reset during a ring read could return cleared data with an OKAY.
      - minor
      - An access cut by a core reset gets an error response.
      - ``test=ring``: a core reset at each phase of a ring read handshake
-     - not yet run
+     - passes in ``test=ring``
    * - m5
      - A ring reset cannot drop a request that the core has already seen.
      - minor
      - Such a request completes in the core without a response.
      - ``test=ring``: a ring reset at each phase of a ring write handshake
-     - not yet run
+     - passes in ``test=ring``
    * - m6
      - Narrow INCR bursts of more than 64 beats are legal and were not walked.
      - minor
      - Every AXI4 length is served.
      - ``test=bounds``: a narrow burst of 256 beats
-     - not yet run
+     - passes in ``test=bounds``
    * - m7
      - A read stream that took one sub-bank in every cycle starved a concurrent fill to 272 cycles.
      - minor
      - ``bank_hold`` after 4 cycles of waiting. The stream then loses about one beat in eight.
      - ``test=hazard``: the fill completes within 160 cycles
-     - not yet run
+     - the fill takes 152 cycles in ``test=hazard``
 
 Review of the revised plan
 --------------------------
@@ -133,28 +133,69 @@ Review of the revised plan
      - serious
      - A node number on ``ring_node_id[3:0]``, tied at integration. A node answers only requests that carry its number and forwards every other packet.
      - ``test=ring``: requests to another node number pass through unchanged and unanswered
-     - not yet run
+     - passes in ``test=ring``
    * - S2
      - A fill word waits in a bank behind an earlier write to its word while the tile is already marked resident. A read, which does not look at waiting fill words, returns stale bytes.
      - serious
      - ``fill_credit`` pulses only after the macro write, and a tile becomes resident only when every fill credit of it has returned.
      - ``test=hazard`` and ``test=random``, and the bank model
-     - bank model without error (Bank pipeline model, section Runs), bench not yet run
+     - bank model without error (Bank pipeline model, section Runs); passes in ``test=hazard`` and ``test=random``
    * - S3
      - Two surfaces share one buffer side by side, so one descriptor's row pitch spans both. Selecting a descriptor's tiles as a range of addresses takes the neighbour's tiles too, and an invalidate drops its dirty data.
      - serious
      - Membership is by address, with a serial division. The quotient must be below the height and the remainder below the width.
      - ``test=maint``: a descriptor over part of a larger buffer, and two aliasing descriptors
-     - not yet run
+     - passes in ``test=maint``
    * - S4
      - A victim with every second block dirty goes back as 32 bursts of 2 beats. With 4 bursts outstanding that takes over 500 cycles, and the fill rate falls to a quarter.
      - serious
      - Up to 32 writeback bursts outstanding on 4 IDs, with B counted per ID. The slot writes back until its last B, and a refill waits for it.
      - ``test=workload``: the fill rate with alternate blocks dirty
-     - not yet run
+     - 128 cycles per tile with alternate blocks dirty in ``test=workload``
    * - S5
      - A fill or writeback burst answered with SLVERR or DECERR had no defined outcome. Accesses waiting for the tile could wait forever, or the tile could become resident with bad data.
      - serious
      - A fill error gives SLVERR to the waiting accesses and invalidates the slot, with ``fill_error`` and ``FILL_ERROR_TILE``. A writeback error sets ``wb_error`` with ``WB_ERROR_TILE`` and makes the clean report failed.
      - ``test=errors``: error responses on fill beats and on writeback bursts
-     - not yet run
+     - passes in ``test=errors``
+
+Review of the registered directory answer
+-----------------------------------------
+
+Trial placement showed the directory compare and the walks in one cycle as the worst path, so the plan's spare cycle went there: the directory registers its answer at edge 4 and the bank request issues from it at edge 5, for a hit latency of 10. The change was reviewed from the specification alone in the same way. Each case below was then checked against the RTL by reading it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - A context's lookup is denied while the lookup behind it has already asked and been granted, so the second either pins twice or needs storage that is not there.
+     - serious
+     - None needed in the design: a context sends its next lookup only in the cycle in which the answer to the previous one arrives granted, and a denied lookup asks again before any later one. The specification now says so.
+     - reading of the walk's flight register; ``test=random`` and ``test=copy`` exercise denials
+     - holds
+   * - C2
+     - One context misses and takes a resident clean victim while the other context hits that victim's old tile in the same cycle.
+     - serious
+     - None needed: an allocation is refused while the other context matches the victim, and a slot whose writeback starts in a cycle grants no lookup in it.
+     - reading of the directory; no directed bench case
+     - holds
+   * - C3
+     - A writeback read takes the read gap that ``bank_hold`` asked for, so the waiting fill loses again.
+     - serious
+     - None needed: the hold pulse blocks writeback reads of that bank as well as the front's.
+     - reading of the bank issue; ``test=hazard`` measures the fill at 152 cycles
+     - holds
+   * - C4
+     - The interface said that a stalled read holds only slots with R buffer space, but only the first beats of a run are reserved.
+     - minor
+     - The interface row now states the rule as built.
+     - text
+     - fixed
+

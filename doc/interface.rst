@@ -289,7 +289,7 @@ Where requests meet
    * - Two lookups for the last free slot
      - The read context and the write context are served in turn. A context holds at most 6 slots, so neither can take all 16.
    * - A read stalled by ``s_axi_rready`` low
-     - It holds only the slots for which it has R buffer space, so writes keep their slots and complete.
+     - The read context holds at most 6 slots, counting a lookup still waiting for its answer, and pins a new tile only when R buffer space for the first beats of its run is reserved. Writes keep their own slots and complete.
    * - A ring write to a descriptor in use by a burst
      - The burst keeps the fields it read when it was accepted.
    * - Maintenance and accesses to the same tile

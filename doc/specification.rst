@@ -221,7 +221,7 @@ Lookups and pins
 
 The front has two contexts, one for reads and one for writes. Each presents one tile address a cycle, and the directory compares it with all 16 tags, selects the slot, pins or allocates it and registers the answer, which the context sees in the next cycle. A granted lookup pins the slot once for that context. Beats issue only while the slot reads resident, which a freshly allocated slot does not until its fill is in. The context drops the pin after the last beat that used it has been issued to the banks. A write context reports the dirty blocks of those beats no later than the unpin, because until the report the slot holds the only newest copy of the block with its dirty bit still clear, and only the pin keeps eviction and cleaning away. A 64 B beat along a row covers one half of each of two blocks (x[5] is a block bit), so the report carries two blocks a cycle that differ only in x[5], and the unpin goes in the same cycle as the last report of its run.
 
-Each context holds at most 6 pins. A read context pins a tile only when it has reserved R buffer space for the beats that it will issue under that pin. Its pins are therefore always released in bounded time, even when ``s_axi_rready`` is held low, because the beats can leave the banks into reserved space. At most 12 of the 16 slots are pinned, and the write context always finds slots that reads cannot hold. When both contexts want the last free slot, they are served in turn. The directory allocates at most one slot per cycle.
+Each context holds at most 6 pins, counting a lookup that is still waiting for its answer. A context sends its next lookup only in the cycle in which the answer to the previous one arrives granted, and a denied lookup asks again before any later one, so runs are pinned in order and never twice. A read context pins a tile only when it has reserved R buffer space for the first beats of the run, and later beats of a long run take an entry as they issue. A read stalled on ``s_axi_rready`` can keep its pins, but never more than 6, so at most 12 of the 16 slots are pinned and the write context always finds slots that reads cannot hold. When both contexts want the last free slot, they are served in turn. The directory allocates at most one slot per cycle.
 
 Allocation and replacement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
