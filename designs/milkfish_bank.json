@@ -67,7 +67,9 @@
       "+test=ring +seed=7 +node=6",
       "+test=reset +seed=8 +node=11",
       "+test=random +seed=9 +node=3",
-      "+test=random +seed=10 +node=12"
+      "+test=random +seed=10 +node=12",
+      "+test=forward +seed=11",
+      "+test=policy +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@
 
 CI_OUT := build/ci
 CI_LEVELS := milkfish_tla milkfish_bank
-CI_GROUPS ?= lock,design,bench
+CI_GROUPS ?= lock,design,bench,mutants
 
 ci:
 	@mkdir -p $(CI_OUT)

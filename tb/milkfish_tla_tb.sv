@@ -662,6 +662,8 @@ module milkfish_tla_tb;
   longint last_b [longint];
   int refills_after_b = 0;
   bit allowed_tiles [longint];
+  bit must_hit [longint];
+  bit [27:0] fill_order [$];
 
   function automatic int mem_outstanding();
     return fills.size() + aws.size() + bs.size() + (r_sel != null ? 1 : 0);
@@ -716,6 +718,9 @@ module milkfish_tla_tb;
         end else if (last_b.exists(longint'(f.tile)) && cyc - last_b[longint'(f.tile)] < 16) begin
           refills_after_b++;
         end
+        if (must_hit.exists(longint'(f.tile))) begin
+          fail($sformatf("fill of tile %07h at cycle %0d, which must still be resident", f.tile, cyc));
+        end
         if (track_allocation && !allowed_tiles.exists(longint'(f.tile))) begin
           fail($sformatf("fill of tile %07h, which no access may allocate", f.tile));
         end
@@ -729,6 +734,7 @@ module milkfish_tla_tb;
         end
         fills.push_back(f);
         fill_ar.push_back(cyc);
+        fill_order.push_back(f.tile);
         fills_total++;
         last_progress = cyc;
       end
@@ -2133,6 +2139,280 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // partial writes wait behind a read stream on their own sub-bank, and reads of the same words follow their B
+  task automatic forward_round(int d, int ty, int x6, int low, int size);
+    int words [4];
+    int lanes = 64 >> size;
+    for (int k = 0; k < 4; k++) begin
+      words[k] = ty * 32 + low + 4 * k;
+    end
+    for (int i = 0; i < 200; i++) begin
+      void'(read(lin(d, x6 * 64, words[i % 4]), 1));
+    end
+    repeat (20) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      void'(write(lin(d, x6 * 64 + (k % lanes) * (1 << size), words[k]), 1, size, 1));
+    end
+    repeat (40) @(posedge core_clk);
+    for (int k = 3; k >= 0; k--) begin
+      void'(write(lin(d, x6 * 64 + ((k + 1) % lanes) * (1 << size), words[k]), 1, size, 3));
+    end
+    repeat (30) @(posedge core_clk);
+    for (int k = 0; k < 8; k++) begin
+      void'(write(lin(d, x6 * 64 + ((k + 2) % lanes) * (1 << size), words[(k * 3) % 4]), 1, size, 1));
+    end
+    wait_idle(5);
+  endtask
+
+  task automatic test_forward();
+    set_desc(22, 28'hC000, 28'hC040, 1, 1, 64, 7);
+    read_latency = 8;
+    write_latency = 8;
+    for (int ty = 0; ty < 2; ty++) begin
+      read_tile(22, ty);
+    end
+    wait_idle(5);
+
+    // every bank pair, sub-bank and lane, full beats then single lanes
+    for (int ty = 0; ty < 2; ty++) begin
+      for (int x6 = 0; x6 < 2; x6++) begin
+        for (int low = 0; low < 4; low++) begin
+          forward_round(22, ty, x6, low, 6);
+        end
+      end
+    end
+    for (int x6 = 0; x6 < 2; x6++) begin
+      for (int low = 0; low < 4; low++) begin
+        forward_round(22, 1, x6, low, 3);
+      end
+    end
+
+    maint(1, 1'b1, 0);
+  endtask
+
+  // replacement order, clean victims, quiesce during maintenance, channel arbitration and descriptor reset
+  task automatic test_policy();
+    bit [27:0] resident [16];
+    int next_tile = 16;
+    int order [$];
+    int fills_before;
+    int polls;
+    int busy_seen = 0;
+    burst_c b;
+    burst_c last_write;
+    bit [31:0] value;
+    set_desc(23, 28'hD000, 28'hD100, 1, 1, 256, 7);
+    set_desc(24, 28'hD200, 28'hD210, 1, 1, 16, 7);
+    read_latency = 8;
+    write_latency = 8;
+    maint(2, 1'b1, 0);
+    for (int i = 0; i < 16; i++) begin
+      resident[i] = 28'(i);
+      b = read(tile_addr(23, i), 1);
+      wait_burst(b);
+    end
+
+    // each slot in turn is made least recently used by reads, then by writes and a clean
+    for (int r = 0; r < 32; r++) begin
+      int p = r % 16;
+      bit by_write = r >= 16;
+      order.delete();
+      for (int i = 0; i < 16; i++) begin
+        if (i != p) order.push_back(i);
+      end
+      order.shuffle();
+      order.push_front(p);
+      foreach (resident[i]) begin
+        must_hit[longint'(28'hD000 + resident[i])] = 1'b1;
+      end
+      foreach (order[i]) begin
+        if (by_write) begin
+          b = write(tile_addr(23, int'(resident[order[i]])) + 32'(64 * (r % 64)), 1, 6, 1);
+        end else begin
+          b = read(tile_addr(23, int'(resident[order[i]])), 1);
+        end
+        wait_burst(b);
+      end
+      if (by_write) begin
+        maint(1, 1'b1, 0);
+      end
+      must_hit.delete(longint'(28'hD000 + resident[p]));
+      fills_before = fills_total;
+      b = read(tile_addr(23, next_tile), 1);
+      wait_burst(b);
+      if (fills_total != fills_before + 1) begin
+        fail($sformatf("miss on tile %07h made %0d fills", 28'hD000 + next_tile, fills_total - fills_before));
+      end
+      resident[p] = 28'(next_tile);
+      next_tile++;
+    end
+    foreach (resident[i]) begin
+      void'(read(tile_addr(23, int'(resident[i])), 1));
+    end
+    wait_idle(5);
+
+    // misses that wait for a free fill engine take the oldest clean tiles and leave the dirty one, whose
+    // failed writeback keeps it out of early cleaning
+    foreach (resident[i]) begin
+      must_hit[longint'(28'hD000 + resident[i])] = 1'b1;
+      b = read(tile_addr(23, int'(resident[i])), 1);
+      wait_burst(b);
+    end
+    b = write(tile_addr(23, int'(resident[15])), 64, 6, 0);
+    wait_burst(b);
+    wb_error_tiles[longint'(28'hD000 + resident[15])] = 1'b1;
+    maint_skip[longint'(28'hD000 + resident[15])] = 1'b1;
+    maint(1, 1'b1, 0, 1'b1);
+    wb_error_tiles.delete();
+    maint_skip.delete();
+    reg_write(REG_STATUS, 32'h100);
+    read_latency = 300;
+    for (int i = 0; i < 5; i++) begin
+      must_hit.delete(longint'(28'hD000 + resident[i]));
+      void'(read(tile_addr(23, next_tile + i), 1));
+    end
+    wait_idle(5);
+    read_latency = 8;
+    for (int i = 5; i < 16; i++) begin
+      void'(read(tile_addr(23, int'(resident[i])), 2));
+    end
+    wait_idle(5);
+    must_hit.delete();
+    maint(1, 1'b1, 0);
+
+    // a failed fill in each slot in turn: the next free slot takes the failing tile, then a good one
+    maint(2, 1'b1, 0);
+    for (int i = 0; i < 16; i++) begin
+      fill_error_beat[longint'(28'hD0C0 + i)] = 5 * i;
+      poisoned[longint'(28'hD0C0 + i)] = 1'b1;
+      b = read(tile_addr(23, 192 + i), 2);
+      wait_burst(b);
+      poisoned.delete();
+      b = read(tile_addr(23, 208 + i), 1);
+      wait_burst(b);
+    end
+    reg_write(REG_STATUS, 32'h200);
+    for (int i = 0; i < 16; i++) begin
+      void'(read(tile_addr(23, 192 + i), 1));
+    end
+    wait_idle(5);
+
+    // quiesced waits for the end of a maintenance operation
+    for (int i = 0; i < 16; i++) begin
+      void'(read(tile_addr(23, 64 + i), 1));
+    end
+    wait_idle(5);
+    reg_write(REG_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (!value[3] && polls < 400);
+    if (!value[3]) begin
+      fail("quiesced not set on an idle aperture");
+    end
+    reg_write(REG_MAINT, {11'd0, 5'd23, 7'd0, 1'b1, 6'd0, 2'd2});
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (value[0]) busy_seen++;
+      if (value[0] && value[3]) begin
+        fail($sformatf("STATUS %08h: quiesced with maintenance in progress", value));
+      end
+      polls++;
+    end while (!value[1] && polls < 400);
+    invalidate(1'b0, 23);
+    $display("invalidate while quiesced: maint_busy read %0d times", busy_seen);
+    if (!value[3]) begin
+      fail($sformatf("STATUS %08h: quiesced not set after the maintenance operation ended", value));
+    end
+    reg_write(REG_CONTROL, 32'h0);
+
+    // a read among a stream of writes is answered before the stream ends, and each uses its own descriptor
+    for (int i = 0; i < 4; i++) begin
+      read_tile(23, 80 + i);
+      read_tile(24, i);
+    end
+    wait_idle(5);
+    for (int i = 0; i < 400; i++) begin
+      last_write = write(lin(24, 64 * (i % 2), (i / 2) % 128), 1, 6, 1);
+    end
+    repeat (40) @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      b = read(lin(23, 64 * (i % 2), 80 * 32 + i), 1);
+      wait_burst(b);
+      if (last_write.done) begin
+        fail($sformatf("read %0d waited %0d cycles for a stream of writes to end", b.number, b.t_first - b.t_accept));
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    wait_idle(5);
+    for (int i = 0; i < 64; i++) begin
+      void'(read(lin(23, 64 * (i % 2), 80 * 32 + i % 128), 1));
+      void'(write(lin(24, 64 * (i % 2), i % 128), 1, 6, 1));
+      void'(read(lin(24, 64 * (i % 2), (i * 5) % 128), 1));
+      void'(write(lin(23, 64 * (i % 2), 80 * 32 + (i * 3) % 128), 1, 6, 1));
+    end
+    wait_idle(5);
+
+    // read and write misses that wait together for fills are served in turn
+    maint(3, 1'b1, 0);
+    read_latency = 120;
+    fill_order.delete();
+    for (int i = 0; i < 24; i++) begin
+      void'(read(tile_addr(23, 128 + i), 1));
+      void'(write(tile_addr(23, 160 + i), 1, 6, 1));
+    end
+    wait_idle(5);
+    read_latency = 8;
+    begin
+      int run = 0;
+      int runs = 0;
+      int longest = 0;
+      int reads_left = 24;
+      int writes_left = 24;
+      string trail = "";
+      foreach (fill_order[i]) begin
+        bit is_read = fill_order[i] < 28'hD000 + 160;
+        if (i > 0 && is_read == (fill_order[i - 1] < 28'hD000 + 160)) begin
+          run++;
+        end else begin
+          run = 1;
+          runs++;
+        end
+        // the first run goes out before both contexts are waiting
+        if (runs > 1 && reads_left > 0 && writes_left > 0 && run > longest) begin
+          longest = run;
+        end
+        if (is_read) begin
+          reads_left--;
+        end else begin
+          writes_left--;
+        end
+        trail = {trail, is_read ? "r" : "w"};
+      end
+      $display("fill order of read and write misses: %s", trail);
+      if (longest > 3) begin
+        fail($sformatf("one context took %0d fills in a row while the other waited", longest));
+      end
+    end
+
+    // a core reset clears the valid bit of every descriptor
+    for (int d = 0; d < 32; d++) begin
+      reg_write(desc_addr(d, 4), {21'd0, 1'b1, 1'b1, 1'b1, 3'd0, 5'd7});
+      void'(read(lin(d, 0, 0), 1));
+    end
+    wait_idle(5);
+    maint(1, 1'b1, 0);
+    core_reset(8, 1'b0);
+    for (int d = 0; d < 32; d++) begin
+      reg_expect(desc_addr(d, 4), field_value(desc[d], 4));
+      void'(read(lin(d, 0, 0), 1));
+      void'(write(lin(d, 0, 1), 1, 6, 1));
+    end
+    wait_idle(5);
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -2169,6 +2449,8 @@ module milkfish_tla_tb;
       "ring": test_ring();
       "reset": test_reset();
       "random": test_random();
+      "forward": test_forward();
+      "policy": test_policy();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20);
