@@ -8,8 +8,7 @@ import sys
 
 import odb
 
-DIE = (316.0, 265.0)
-DIE_TOLERANCE = 0.05
+EDGE_MARGIN = 2.0
 BAND_UTILIZATION = 0.52
 CHANNEL = (8.0, 12.0)
 KEEPOUT = 30.0
@@ -89,10 +88,6 @@ bottom = settings.get("TOP_MIN_ROUTING_LAYER", "unset")
 report(layer_level(top) == TOP_LAYER and 1 <= layer_level(bottom) <= layer_level(top),
        "setting routing layers", bottom + " to " + top)
 
-# outline
-report(abs(width - DIE[0]) <= DIE_TOLERANCE * DIE[0] and abs(height - DIE[1]) <= DIE_TOLERANCE * DIE[1],
-       "die", f"{width:.3f} x {height:.3f} um against about {DIE[0]} x {DIE[1]} um")
-
 # partition array
 banks = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == BANK}
 report(sorted(banks) == sorted(BANK_PLACES), "partitions", ", ".join(sorted(banks)) or "none")
@@ -115,6 +110,11 @@ for label, gap in [("channel north row", boxes["u_bank1"][0] - boxes["u_bank0"][
     report(CHANNEL[0] <= gap <= CHANNEL[1], label, f"{gap:.3f} um")
 
 # logic band
+# outline: the array with its channel across, and nothing beside it but the edge margins
+array_width = boxes["u_bank1"][2] - boxes["u_bank0"][0]
+report(array_width <= width <= array_width + 2 * EDGE_MARGIN and boxes["u_bank2"][1] - die[1] <= EDGE_MARGIN,
+       "die", f"{width:.3f} x {height:.3f} um around an array {array_width:.3f} um wide")
+
 band = (die[0], max(boxes["u_bank0"][3], boxes["u_bank1"][3]), die[2], die[3])
 band_height = band[3] - band[1]
 report(band_height >= KEEPOUT, "band", f"{band_height:.3f} um tall above the partitions")

@@ -13,8 +13,6 @@ proc bank_span {name} {
 }
 lassign [bank_span u_bank0] west_start west_end
 lassign [bank_span u_bank1] east_start east_end
-lassign [bank_span u_bank2] south_start
-lassign [bank_span u_bank3] -> south_end
 
 proc ports_matching {pattern} {
   set names {}
@@ -24,18 +22,30 @@ proc ports_matching {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Memory port on M7 along the south edge under banks 2 and 3, read data
-# under bank 2, write data under bank 3 and the rest between them. Each pin
-# goes on an M7 track, and place_pin fixes it, so place_pins leaves it.
+# Memory port on M7 along the south edge under banks 2 and 3. The pins are
+# packed into 160 um around the channel between the two banks, because their
+# nets run north through and over the array to the band, and spread over the
+# whole edge the farthest took 560 um of wire and 430 ps (run top_place_5).
+# Write data leave from output registers with the least slack, so they take
+# the middle, with the read data split to either side. Each pin goes on an
+# M7 track, and place_pin fixes it, so place_pins leaves it.
 set memory_ports [ports_matching m_axi_*]
-set memory_order {}
-foreach pattern {{^m_axi_rdata} {^m_axi_r[^d]} {^m_axi_ar} {^m_axi_aw} {^m_axi_b} {^m_axi_w[^d]} {^m_axi_wdata}} {
+set read_data [lsearch -all -inline -regexp $memory_ports {^m_axi_rdata}]
+set read_half [expr {[llength $read_data] / 2}]
+set memory_order [lrange $read_data 0 [expr {$read_half - 1}]]
+foreach pattern {{^m_axi_r[^d]} {^m_axi_ar} {^m_axi_w[^d]} {^m_axi_wdata} {^m_axi_aw} {^m_axi_b}} {
   lappend memory_order {*}[lsearch -all -inline -regexp $memory_ports $pattern]
 }
-set memory_pitch [expr {($south_end - $south_start - 2.0) / [llength $memory_order]}]
+lappend memory_order {*}[lrange $read_data $read_half end]
+set south_west_end [lindex [bank_span u_bank2] 1]
+set south_east_start [lindex [bank_span u_bank3] 0]
+set memory_centre [expr {($south_west_end + $south_east_start) / 2.0}]
+set memory_span 160.0
+set memory_start [expr {$memory_centre - $memory_span / 2.0}]
+set memory_pitch [expr {$memory_span / [llength $memory_order]}]
 set position 0
 foreach name $memory_order {
-  set x [expr {$south_start + 1.0 + ($position + 0.5) * $memory_pitch}]
+  set x [expr {$memory_start + ($position + 0.5) * $memory_pitch}]
   set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
   place_pin -pin_name $name -layer M7 -location [list $x 0.1] -pin_size {0.032 0.2} -force_to_die_boundary
   incr position

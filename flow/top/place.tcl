@@ -21,6 +21,16 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC)
 
+# Setup repair on the placement estimate, before legalization. The only
+# failing paths are the memory port's outputs, 250 um of wire from the band
+# to the south edge, so repair may use SLVT cells, which stay a small share.
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells */$pattern]
+}
+repair_timing -setup -skip_last_gasp
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
