@@ -6,3 +6,7 @@ top_place_3,milkfish_tla,place,-425.8,-223188.5,9.4,,,10511.3,73582,uncommitted
 bank_route_1,milkfish_bank,detail_route,91.3,0.0,14.4,130,218,,,uncommitted
 bank_route_2,milkfish_bank,final,19.4,0.0,11.9,404,94,3134.4,17995,uncommitted
 top_place_4,milkfish_tla,place,-146.9,-1876.9,8.2,,,8701.4,55849,uncommitted
+top_place_5,milkfish_tla,place,-107.7,-609.4,8.3,,,,,203e332
+top_place_6,milkfish_tla,place,-68.7,-314.5,8.4,,,,,203e332
+top_place_7,milkfish_tla,place,-76.1,-233.3,8.5,,,,,203e332
+top_place_8,milkfish_tla,place,-38.8,-123.0,8.5,,,8744.6,55965,203e332
