@@ -84,13 +84,13 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
      - 320.598 um
      - two partitions and a channel, 5,937 sites
    * - Band
-     - 39.150 um
-     - (5,878 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row
+     - 53.730 um
+     - (8,239 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row
    * - Die
-     - 321.462 x 272.700 um
+     - 321.462 x 286.740 um
      - core plus margins
 
-With the directory and memory side in the RTL, synthesis gives 9,887 um2 of cells, the band grows to 63.180 um and the die to 321.462 x 296.730 um (run record ``top_place_3``), so the plan's band of about 36 um no longer holds.
+The band is sized from the synthesized cell area of the top's own logic, 8,239 um2 in run ``top_place_8``. That is 2.8 times the plan's estimate of the logic, so the plan's band of about 36 um and die of about 316 x 265 um no longer hold. An earlier netlist of 5,878 um2 gave a band of 39.150 um (run ``top_place_2``).
 
 Mirroring cannot keep both pin layers of a partition on track, because the mirrored M3 tracks fall half a pitch off. The east partitions keep M3, which carries most of their pins, and their M5 pins sit 12 nm off the top's M5 tracks.
 
