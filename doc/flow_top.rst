@@ -84,7 +84,7 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
      - 320.598 um
      - two partitions and a channel, 5,937 sites
    * - Band
-     - 53.730 um
+     - 53.190 um
      - (8,239 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row
    * - Die
      - 321.462 x 286.740 um
