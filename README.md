@@ -25,6 +25,7 @@ Figures name the run that made them (records in `runs/`) and the commit of its i
 | SLVT at most 35% of cells | partition 4.6% routed; top 0.04% placed | bank_route_2; top_place_8 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.35% (estimate); top not run | bank_route_2 ecdd2a9 |
 | Cells: about 21,000 per partition and 18,000 of the top's own, 35 macros | partition 19,860 placed (21,443 after routing); top 49,994 logic cells after synthesis and 55,965 placed, **2.8 times** the estimate; 32 + 3 macros | bank_place_1; top_place_8 |
+| Testbench coverage (90% of lines and branches; joins CI at RTL freeze) | 99.4% of lines, 98.8% of branches at the top | `signoff --only coverage`, 6cf64cb |
 | Sign-off | **not signed off**: partition SIGNOFF FAIL on routing, LVS, one slew pin and the record, all listed in `signoff/pending`; top not run whole | bank_route_2 ecdd2a9 |
 
 ## Status
