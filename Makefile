@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: FORCE all synth floorplan power global_place place picture ci-flow \
-  check-floorplan test-checks clean-bank cts global_route detail_route final gds \
+  check-floorplan test-checks clean-bank cts global_route detail_route eco_route final gds \
   views scan-order bank-pictures
 
 THREADS ?= 8
@@ -143,6 +143,17 @@ $(B)/routed.stamp: FORCE $(B)/global_route.odb flow/bank/detail_route.tcl $(OPEN
 
 $(B)/routed.odb: $(B)/routed.stamp
 	$(call openroad_stage,flow/bank/detail_route.tcl)
+
+# Reroute of the nets that detailed routing left with markers. It did not
+# remove the shorts (run bank_route_3), so the final stage still reads the
+# detailed route.
+eco_route: $(B)/eco_route.odb
+
+$(B)/eco_route.stamp: FORCE $(B)/routed.odb flow/bank/eco_route.tcl $(OPENROAD_COMMON)
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MACRO_NAME) $(THREADS))
+
+$(B)/eco_route.odb: $(B)/eco_route.stamp
+	$(call openroad_stage,flow/bank/eco_route.tcl)
 
 # fill, final database, netlist, parasitics and the final timing report
 final: $(B)/final.odb

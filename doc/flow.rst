@@ -158,6 +158,8 @@ Global routing uses CUGR (``global_route -use_cugr``). FastRoute, the default ro
 
 The ``global_route`` stage routes the tree's result, repairs timing on the routed wires at SS and FF and legalizes. The ``detail_route`` stage then routes the repaired netlist again, checks antennas and runs the detailed router on 8 threads for 20 iterations. The router settles within about 15 iterations here, and the later ones, with their wider windows, take minutes each without gain. Both stages stop when CUGR reports more total wire overflow than ``ROUTE_OVERFLOW_LIMIT`` (0). CUGR reports some overflow on this partition even with the macros removed, so the limit is not met yet, and runs that go on to detailed routing set it on the command line and say so in their record. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` can only confirm that nothing is found.
 
+``make eco_route`` is a repair stage on the routed database that is not in the chain. It reroutes only the nets that the router left with markers, with V4 blocked over the SRAMs, so that the SRAM nets must reach their pins from the channels. It did not remove the M4 shorts inside the SRAM outlines (run ``bank_route_3``), so ``final`` reads the detailed route directly.
+
 The ``final`` stage fills every gap in the rows with FILLER and FILLERxp5 cells, writes the database, the DEF and the netlist before extraction (which drops the router's patches), extracts with the platform's RCX rules and reports timing at SS and FF with the SPEF read for each corner. The GDS is streamed by KLayout from the DEF with the platform's layer map and the flow's own LEF files, and the kit's cell layouts are merged in. The SRAMs have no layout and stay empty cells, which sign-off takes as black boxes.
 
 Views for the top
