@@ -86,27 +86,34 @@ Every flop is mapped to DFFHQNx1. It is the flop whose scan twin, SDFHx1, has th
 Floorplan
 ---------
 
-The floorplan follows the Milkfish-TLA specification, section Floorplan. The width is set by the SRAM row and the height by the area.
+The floorplan follows the Milkfish-TLA specification, section Floorplan. The width is set by the SRAM row and the height by the area or the aspect limit.
 
-Each of the four lanes takes a column of two fakeram_256x64 macros (16.72 x 42.0 um). The sub-bank 0 macro is mirrored (MY) on the west and the sub-bank 1 macro is unmirrored on the east, so the pins of both, which lie on M4 along the macro's west edge in R0, face a shared channel of 5 um. Columns abut back to back, where the macros have no pins. Macro origins are kept on a 0.048 um grid, which puts every macro pin on an M4 track, so the columns step by 38.496 or 38.448 um and the row is 154.224 um long once the core is rounded to 8 sites (0.432 um).
+Each of the four lanes takes a column of two fakeram_256x64 macros (16.72 x 42.0 um). The sub-bank 0 macro is mirrored (MY) on the west and the sub-bank 1 macro is unmirrored on the east, so the pins of both, which lie on M4 along the macro's west edge in R0, face a shared channel of 5 um. Macro origins are kept on a 0.048 um grid, which puts every macro pin on an M4 track.
+
+The macros are also placed on the global router's grid. CUGR routes on cells of 0.57 um counted from the die's lower left corner, and it ignores ``-grid_origin``. Every pin edge is put 0.024 to 0.072 um inside the macro from a cell boundary, so the column of cells that holds a macro's pins lies in the channel and the next column lies wholly over the macro. The floorplan walks from west to east and takes, for each macro, the first origin on the 0.048 um grid that meets this rule, with at least ``MACRO_CHANNEL`` (5.0 um) between the pin edges of a lane. This gives channels of 5.024 and 5.072 um and a gap of 0.272 um between the back-to-back columns, and the row runs from 0.432 to 155.2 um. The core therefore reaches to one site (0.054 um) from the die's west and east edges, while the north and south margins stay at 0.54 um.
 
 The core area counts cells and macros at 52% utilization, as the specification and sign-off's placement figure do::
 
-    core height = (cell area + 8 x 702.24 um2) / 0.52 / 154.224 um
+    core height = (cell area + 8 x 702.24 um2) / 0.52 / 155.196 um
 
-For the estimated 2,900 um2 of cells this gives 106.2 um, so the aspect limit of 1.4 binds first. It raises the core to 110.16 um (408 rows of 0.27 um), where utilization starts at 50.1%. A netlist of more than about 3,220 um2 of cells makes the core taller than that limit, and the core then grows with the cells at exactly 52%. The first complete bank netlist has 2,653.7 um2 of cells, which asks for 103.4 um, so its core is also held at 110.16 um and utilization starts at 48.7%. The die adds a margin of 0.54 um on every side, which makes it 155.304 x 111.240 um.
+The aspect limit of 1.4 applies to the die, which is the partition's outline, so the die must be at least 155.304 / 1.4 = 110.93 um tall. The core is then at least 109.89 um (407 rows of 0.27 um). For the estimated 2,900 um2 of cells the formula gives 105.5 um, so the aspect limit binds first and utilization starts at 49.9%. A netlist of more than about 3,250 um2 of cells makes the core taller than that, and it then grows with the cells at exactly 52%. The first complete bank netlist has 2,653.7 um2 of cells, which asks for 102.6 um, so its core is 155.196 x 109.890 um, the die is 155.304 x 110.970 um and utilization starts at 48.5%.
 
-The macros are found by query, as the instances of master fakeram_256x64, and sorted by hierarchical name. The lane is the index after ``lane`` in the name and the sub-bank is its last number, so ``g_lane[1].u_lane.g_macro[0].u_sram.u_macro`` is lane 1, sub-bank 0. The row stands 4.02 um above the core's south edge (4 um rounded up to the grid), so nets can leave the channels through the south end as well. Rows are cut 1 um around each macro and taps (TAPCELL_ASAP7_75t_R) are placed every 25 um.
+The macros are found by query, as the instances of master fakeram_256x64, and sorted by hierarchical name. The lane is the index after ``lane`` in the name and the sub-bank is its last number, so ``g_lane[1].u_lane.g_macro[0].u_sram.u_macro`` is lane 1, sub-bank 0. The row stands 4.02 um above the core's south edge (4 um rounded up to the grid), so nets can leave the channels through the south end as well. Its south edge (4.56 um) is also a cell boundary. Rows are cut 1 um around each macro and taps (TAPCELL_ASAP7_75t_R) are placed every 25 um.
 
 Routing room
 ------------
 
-Each channel carries 278 nets (64 read data, 64 write data, 8 address bits, enable, write enable and clock of each of its two macros). Its 5 um hold about 139 vertical tracks on M3 and 104 on M5, so not every net can leave through the north end, and about half must leave south, run under the macros on M2 and M4 and climb over them on M5, which the macros leave free. The floorplan and the grid keep that path open:
+Each channel carries 278 nets (64 read data, 64 write data, 8 address bits, enable, write enable and clock of each of its two macros). Its 5 um hold about 139 vertical tracks on M3 and 104 on M5, so not every net can leave through the north end, and some must leave south, run under the macros on M2 and M4 and climb over them on M5, which the macros leave free. The floorplan and the grid keep that path open:
 
 - Every row below the top of the SRAM row plus the 1 um halo is removed, so the channels and the band below the row hold no cells. Their M2 tracks and pin access stay free for the nets.
 - The rows are also cut over each channel mouth, 8 um deep and 6 um to either side of the channel. Every SRAM net turns there towards its logic, and the placer packed its registers right at the turn before.
-- After the power grid, M5 is kept off a 1.2 um strip along each macro's pin edge, on the macro side, and the pins are reached on M4 from the channel. Without it the detailed router dropped vias on the 24 nm pins at the edge, or brought nets down from M5 over the macro, and their M4 metal lay in the macro's obstruction and on its supply rails, which start 48 nm inside the edge. A strip of 0.3 um stopped the vias on the pins but not the descents. The 1.2 um strip pushes the descents further inside without stopping them, and they are the 85 markers that the routed partition still has (run record bank_route_2).
+- The M5 straps stay out of the channels. Their pitch is a seventh of the lane column's (5.536 um), and the first pair ends 0.09 um west of the first channel, so every pair lies over a macro or the logic and each channel keeps all its M5 tracks.
+- The detailed router may put vias only on M1 pins. A via on a macro's 24 nm M4 pin puts its enclosure into the macro's obstruction and onto its first supply rail, which starts 48 nm inside the edge, so the macro pins are reached on M4 from the channel.
 - The pins on the north edge keep 0.1 um from the M5 straps, which reach the die boundary.
+
+Before the macros were put on the router's grid, the cell that held a macro's pins could lie mostly over the macro (0.53 um of its 0.57 um for lane 0, sub-bank 1). The global route then gave those nets M5 in a column that was mostly over the macro, and the detailed router came down there and ran M4 through the obstruction to the pin. M5 was kept off a strip of 1.2 um along each pin edge for a while, which only moved the descents further in and raised the overflow (run records bank_route_2 and bank_route_4).
+
+CUGR still takes about 20 nets, most of them read data, up the pin column of the channel and then across one or two cells of a macro's M4, which it sees as a zero capacity that costs but does not forbid, to reach free M5 over the macro. Near the top of each channel it already counts 80 to 88% of the vertical tracks in use. These crossings are most of the overflow and of the markers that the routed partition still has.
 
 Global placement runs at a target density of 0.40. The cells take only about 27% of the core beside the macros, and the lower target spreads the lane logic over the whole area above the row instead of packing it towards the channels.
 
@@ -130,7 +137,7 @@ The pins are placed once in the floorplan and again after the first global place
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row and M5 straps of 0.12 um at a pitch of 5.4 um across the whole block. The straps run over the macros, which block only M1 to M4, and a macro grid with ``add_pdn_connect`` puts vias from the straps to the macros' M4 supply pins. The straps are the partition's supply pins (VDD and VSS on M5), and nothing of the grid goes above M5. The stage fails if any supply pin of a cell or macro has no net, and ``check_power_grid`` must find both nets whole.
+The grid has M1 and M2 rails on every row and M5 straps of 0.12 um at a pitch of 5.536 um across the whole block, placed so that none falls in a channel (see Routing room). The straps run over the macros, which block only M1 to M4, and a macro grid with ``add_pdn_connect`` puts vias from the straps to the macros' M4 supply pins. The straps are the partition's supply pins (VDD and VSS on M5), and nothing of the grid goes above M5. The stage fails if any supply pin of a cell or macro has no net, and ``check_power_grid`` must find both nets whole.
 
 Scan
 ----
@@ -154,7 +161,7 @@ After the tree the SDC is read again with ``::clock_tree_built`` set, so the por
 Routing
 -------
 
-Global routing uses CUGR (``global_route -use_cugr``). FastRoute, the default router, takes M5 over the macros as blocked although their LEF obstructs only M1 to M4, so in its model the channel nets can only leave north and the channels overflow. With the macros present FastRoute counts 396,716 M5 resources, and 592,219 with them removed, the 32% of the die that they cover. CUGR routes the partition in a few seconds and puts about 190 nets onto M5 over the macros and about 210 into the band below them. It runs once per session, because a second run in one session lost the guides of some nets (GRT-0076). Layer and region adjustments have no effect on CUGR and are not set.
+Global routing uses CUGR (``global_route -use_cugr``). FastRoute, the default router, takes M5 over the macros as blocked although their LEF obstructs only M1 to M4, so in its model the channel nets can only leave north and the channels overflow. With the macros present FastRoute counts 396,716 M5 resources, and 592,219 with them removed, the 32% of the die that they cover. CUGR routes the partition in a few seconds and puts about 190 nets onto M5 over the macros and about 210 into the band below them. It runs once per session, because a second run in one session lost the guides of some nets (GRT-0076). Region adjustments have no effect on CUGR. Layer adjustments do change its result, but none is set.
 
 The ``global_route`` stage routes the tree's result, repairs timing on the routed wires at SS and FF and legalizes. The ``detail_route`` stage then routes the repaired netlist again, checks antennas and runs the detailed router on 8 threads for 20 iterations. The router settles within about 15 iterations here, and the later ones, with their wider windows, take minutes each without gain. Both stages stop when CUGR reports more total wire overflow than ``ROUTE_OVERFLOW_LIMIT`` (0). CUGR reports some overflow on this partition even with the macros removed, so the limit is not met yet, and runs that go on to detailed routing set it on the command line and say so in their record. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` can only confirm that nothing is found.
 

@@ -11,3 +11,4 @@ top_place_6,milkfish_tla,place,-68.7,-314.5,8.4,,,,,203e332
 top_place_7,milkfish_tla,place,-76.1,-233.3,8.5,,,,,203e332
 top_place_8,milkfish_tla,place,-38.8,-123.0,8.5,,,8744.6,55965,203e332
 bank_route_3,milkfish_bank,eco_route,,,,,200,,,uncommitted
+bank_route_4,milkfish_bank,final,24.0,0.0,2.5,107,29,3174.4,21831,uncommitted

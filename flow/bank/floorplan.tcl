@@ -60,28 +60,60 @@ proc snap_up {value step} {
 }
 
 # The row is four lane columns of two macros whose pins face a shared
-# channel. Columns abut back to back. Offsets are on the 0.048 um grid.
-set offset 0.0
-set sram_offsets {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  set right [expr {round(($offset + $macro_width + $::env(MACRO_CHANNEL)) / $grid) * $grid}]
-  dict set sram_offsets $lane [list $offset $right]
-  set offset [snap_up [expr {$right + $macro_width}] $grid]
+# channel. Macro origins are on the 0.048 um grid.
+#
+# CUGR routes on cells of 0.57 um (15 M2 tracks of 38 nm on average) counted
+# from the die's lower left corner, and it ignores -grid_origin. Each pin edge
+# is put 0.024 to 0.072 um inside the macro from a cell boundary, so the
+# column of cells that holds the pins lies in the channel and the next column
+# lies wholly over the macro. A column that straddles the edge gives the
+# router M5 over the macro in the pin's own cell, and the detailed router then
+# comes down there and runs M4 through the obstruction to the pin.
+set gcell 0.57
+proc cell_depth {x gcell} {
+  return [expr {$x - floor($x / $gcell + 1e-9) * $gcell}]
 }
-set core_width [snap_up $offset [expr {8 * $site_width}]]
+proc west_edge_fits {edge gcell} {
+  set depth [cell_depth $edge $gcell]
+  return [expr {$depth >= 0.024 - 1e-6 && $depth <= 0.072 + 1e-6}]
+}
+proc east_edge_fits {edge gcell} {
+  set depth [expr {$gcell - [cell_depth $edge $gcell]}]
+  return [expr {$depth >= 0.024 - 1e-6 && $depth <= 0.072 + 1e-6}]
+}
+
+# The row needs all but one site of the width on each side to keep every
+# edge on the grid and the channels at 5 um, so the core reaches to one site
+# from the die's west and east edges. North and south keep the usual margin.
+set margin_x $site_width
+set margin_y $::env(CORE_MARGIN)
+set x [snap_up $margin_x $grid]
+set sram_x {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  while {![west_edge_fits [expr {$x + $macro_width}] $gcell]} {
+    set x [expr {$x + $grid}]
+  }
+  set right [snap_up [expr {$x + $macro_width + $::env(MACRO_CHANNEL)}] $grid]
+  while {![east_edge_fits $right $gcell]} {
+    set right [expr {$right + $grid}]
+  }
+  dict set sram_x $lane [list $x $right]
+  set x [snap_up [expr {$right + $macro_width}] $grid]
+}
+set core_width [snap_up [expr {$x - $margin_x}] $site_width]
+set die_width [expr {$core_width + 2 * $margin_x}]
+
+# The aspect limit holds for the die, which is the partition's outline
 set core_height [snap_up [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION) / $core_width}] $row_height]
-set min_height [snap_up [expr {$core_width / $::env(ASPECT_MAX)}] $row_height]
+set min_height [snap_up [expr {$die_width / $::env(ASPECT_MAX) - 2 * $margin_y}] $row_height]
 if {$core_height < $min_height} {
   puts "floorplan: core height $core_height um is raised to $min_height um for the aspect limit"
   set core_height $min_height
 }
-
-set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -92,23 +124,21 @@ set core_height [ord::dbu_to_microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $cell_area $core_width $core_height [ord::dbu_to_microns [[$block getDieArea] dx]] \
-  [ord::dbu_to_microns [[$block getDieArea] dy]] [expr {$core_width / $core_height}]]
+  [ord::dbu_to_microns [[$block getDieArea] dy]] [expr {double([[$block getDieArea] dx]) / [[$block getDieArea] dy]}]]
 puts [format "floorplan: utilization %.3f of the core (cells and macros), %.3f of the core beside the macros" \
   [expr {($cell_area + $macro_area) / $core_area}] [expr {$cell_area / ($core_area - $macro_area)}]]
 
 # SRAM row. Its pins lie on M4 at 0.060 um above the macro origin, so an
 # origin on the 0.048 um grid puts each pin on an M4 track.
 set row_y [snap_up [expr {$core_y + $::env(MACRO_LIFT)}] $grid]
-set row_x [snap_up $core_x $grid]
 for {set lane 0} {$lane < 4} {incr lane} {
-  lassign [dict get $sram_offsets $lane] left right
+  lassign [dict get $sram_x $lane] left right
   set left_inst [dict get $sram_slots $lane 0]
   set right_inst [dict get $sram_slots $lane 1]
-  place_macro -macro_name [$left_inst getName] -location [list [expr {$row_x + $left}] $row_y] -orientation MY
-  place_macro -macro_name [$right_inst getName] -location [list [expr {$row_x + $right}] $row_y] -orientation R0
+  place_macro -macro_name [$left_inst getName] -location [list $left $row_y] -orientation MY
+  place_macro -macro_name [$right_inst getName] -location [list $right $row_y] -orientation R0
   puts [format "floorplan: lane %d, sub-bank 0 %s MY at x %.3f, sub-bank 1 %s R0 at x %.3f, channel %.3f um" \
-    $lane [$left_inst getName] [expr {$row_x + $left}] [$right_inst getName] [expr {$row_x + $right}] \
-    [expr {$right - $left - $macro_width}]]
+    $lane [$left_inst getName] $left [$right_inst getName] $right [expr {$right - $left - $macro_width}]]
 }
 foreach entry $macros {
   [lindex $entry 1] setPlacementStatus FIRM

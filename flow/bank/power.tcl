@@ -8,11 +8,32 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps run over the whole block, SRAMs included, and are the
-# partition's supply pins. Nothing of the grid goes above M5.
+# partition's supply pins. Nothing of the grid goes above M5. Every SRAM net
+# climbs or leaves its channel on M3 or M5, so no strap may fall in a channel.
+# Seven pairs a lane column (about 5.5 um apart) and one pair ending 0.09 um
+# west of the first channel keep them all over the macros and the logic. The
+# offset counts to the first strap's centre.
+set block [ord::get_db_block]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME) && [$inst getOrient] eq "MY"} {
+    lappend pin_edges [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  }
+}
+set pin_edges [lsort -real $pin_edges]
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch [expr {round(1000 * ([lindex $pin_edges end] - [lindex $pin_edges 0]) / (7 * ([llength $pin_edges] - 1))) / 1000.0}]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set first_pair [expr {[lindex $pin_edges 0] - 0.09 - 1.5 * $strap_width - $strap_spacing - $core_x}]
+set strap_offset [expr {round(1000 * ($first_pair - floor($first_pair / $strap_pitch) * $strap_pitch)) / 1000.0}]
+puts "power: M5 straps at a pitch of $strap_pitch um from $strap_offset um"
+
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset $strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -25,7 +46,7 @@ pdngen
 
 # every supply pin on its net, every net whole
 set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
     if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
@@ -39,35 +60,5 @@ if {$unconnected} {
 }
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
-
-# M5 is kept off a strip along each SRAM's pin edge, two routing cells wide,
-# so its pins are reached on M4 from the channel. Otherwise the router drops
-# vias on the 24 nm pins, or brings nets down from M5 over the macro, and the
-# M4 metal then lies in the macro's obstruction and on its supply rails, which
-# start 48 nm inside the edge. The strips come after the grid, whose straps
-# stay.
-set block [ord::get_db_block]
-set m5 [[ord::get_db_tech] findLayer M5]
-set strip [ord::microns_to_dbu $::env(PIN_EDGE_STRIP)]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
-    continue
-  }
-  set box [$inst getBBox]
-  set pin_x 0
-  set pins 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      lassign [$iterm getAvgXY] found x y
-      incr pin_x $x
-      incr pins
-    }
-  }
-  if {$pin_x / $pins < ([$box xMin] + [$box xMax]) / 2} {
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
-  } else {
-    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
-  }
-}
 
 write_db [stage_db power]
