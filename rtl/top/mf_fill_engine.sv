@@ -152,13 +152,17 @@ module mf_fill_engine
     end
   end
 
-  // the wide registers load through clock gates instead of enable muxes
+  // The wide registers load through clock gates instead of enable muxes.
+  // The entry under the write pointer is free whenever rready is high, so
+  // its gate opens on rready alone and m_axi_rvalid, which arrives late
+  // from the far edge, stays off the gate's enable. A load without rvalid
+  // is overwritten by the next beat.
   logic [1:0] entry_clk;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry
     mf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && queue_write_pointer == 1'(i)),
+      .enable      (m_axi_rready && (|busy) && queue_write_pointer == 1'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );

@@ -327,22 +327,17 @@ module mf_wb_engine
     end
   end
 
-  logic wdata_clk;
-
-  mf_clock_gate u_wdata_gate (
-    .clk         (clk),
-    .enable      (w_pop),
-    .test_enable (scan_en),
-    .gated_clk   (wdata_clk)
-  );
-
   // The data is held inverted, so the flop's inverting output drives the
   // port straight. That path crosses the die to the south edge and has no
-  // time for an inverter.
+  // time for an inverter. The register loads through an enable and not a
+  // clock gate, because w_pop follows m_axi_wready from the far edge, and a
+  // clock gate is clocked about 190 ps ahead of the registers.
   logic [M_DATA_BITS-1:0] wdata_inverted;
 
-  always_ff @(posedge wdata_clk) begin
-    wdata_inverted <= ~w_head_data;
+  always_ff @(posedge clk) begin
+    if (w_pop) begin
+      wdata_inverted <= ~w_head_data;
+    end
   end
 
   assign m_axi_wdata = ~wdata_inverted;
