@@ -46,11 +46,16 @@ set_input_delay {*}$core_outside -min 0 $memory_inputs
 set_output_delay {*}$core_outside -max 550 $memory_outputs
 set_output_delay {*}$core_outside -min 0 $memory_outputs
 
-# scan ports, which carry no data in this mode
-set_input_delay {*}$core_outside -max 550 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 550 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# scan ports, which carry no data in this mode. The specification gives
+# them no budget, so chains 0 to 7 take 400 ps, the budget that sign-off
+# holds every port without an entry of its own to. Chain 8 is on the ring
+# clock.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # register ring
 # The node number is tied at integration and read only in the ring domain,
@@ -62,6 +67,12 @@ set_input_delay {*}$ring_outside -max 5000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# scan chain 8, on the ring clock
+set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
 # asynchronous resets
 # Each reset asserts through the asynchronous pins of its synchronizer only.

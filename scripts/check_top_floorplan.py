@@ -112,8 +112,11 @@ for label, gap in [("channel north row", boxes["u_bank1"][0] - boxes["u_bank0"][
 # logic band
 # outline: the array with its channel across, and nothing beside it but the edge margins
 array_width = boxes["u_bank1"][2] - boxes["u_bank0"][0]
-report(array_width <= width <= array_width + 2 * EDGE_MARGIN and boxes["u_bank2"][1] - die[1] <= EDGE_MARGIN,
-       "die", f"{width:.3f} x {height:.3f} um around an array {array_width:.3f} um wide")
+south_strip = float(settings["TOP_SOUTH_STRIP"])
+report(array_width <= width <= array_width + 2 * EDGE_MARGIN
+       and boxes["u_bank2"][1] - die[1] <= south_strip + EDGE_MARGIN,
+       "die", f"{width:.3f} x {height:.3f} um around an array {array_width:.3f} um wide, "
+       f"{boxes['u_bank2'][1] - die[1]:.3f} um above the south edge")
 
 band = (die[0], max(boxes["u_bank0"][3], boxes["u_bank1"][3]), die[2], die[3])
 band_height = band[3] - band[1]

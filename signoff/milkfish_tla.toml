@@ -1,4 +1,4 @@
-include = "signoff/milkfish_tla.limits.toml"
+include = ["signoff/milkfish_tla.limits.toml", "signoff/milkfish_tla.sources.toml"]
 design = "designs/milkfish_tla.json"
 
 [files]
@@ -10,8 +10,13 @@ gds = "build/milkfish_tla/final.gds"
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# The partition's views from its routed database, a Liberty view a corner
 [[macro]]
 name = "milkfish_bank"
+lef = "build/milkfish_bank/views/milkfish_bank.lef"
+gds = "build/milkfish_bank/final.gds"
+lib = { slow = "build/milkfish_bank/views/milkfish_bank_slow.lib", typical = "build/milkfish_bank/views/milkfish_bank_typical.lib", fast = "build/milkfish_bank/views/milkfish_bank_fast.lib" }
+report = "build/signoff/milkfish_bank/report.json"
 
 [[macro]]
 name = "fakeregfile_32x46"

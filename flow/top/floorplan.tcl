@@ -78,7 +78,10 @@ if {$band_height < $band_floor} {
   puts "floorplan: band height $band_height um is raised to $band_floor um to clear the keep-out"
   set band_height $band_floor
 }
-set core_height [expr {2 * $bank_height + $channel_y + $band_height}]
+# The strip along the south edge holds the memory port's port buffers,
+# which otherwise sat in the row channel 110 um from their pins.
+set south_strip [snap_up $::env(SOUTH_STRIP) $row_height]
+set core_height [expr {$south_strip + 2 * $bank_height + $channel_y + $band_height}]
 
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -87,7 +90,7 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-set band_y [expr {$margin_y + 2 * $bank_height + $channel_y}]
+set band_y [expr {$margin_y + $south_strip + 2 * $bank_height + $channel_y}]
 set top_y [expr {$margin_y + $core_height}]
 puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um, band %.3f um tall (%.1f um2), channels %.3f and %.3f um" \
   $cell_area $die_width $die_height $band_height [expr {$band_height * $core_width}] $channel_x $channel_y]
@@ -96,7 +99,7 @@ puts [format "floorplan: band utilization %.3f" \
 
 # partition array
 set north_y [expr {$band_y - $bank_height}]
-set south_y $margin_y
+set south_y [expr {$margin_y + $south_strip}]
 set placements [list \
   u_bank0 $west_x $north_y R0 \
   u_bank1 $east_x $north_y MY \
@@ -151,17 +154,20 @@ foreach level {1 2 3 4 5} {
   odb::dbObstruction_create $block $layer {*}[lmap value $keepout_box {ord::microns_to_dbu $value}]
 }
 
-# The channels and the edges beside the partitions are for repeaters and the
-# clock only. Soft blockages keep the global placer out, while repair
-# buffers may still land there.
+# The channels, the edges beside the partitions and the south strip are for
+# repeaters, port buffers and the clock only. Soft blockages keep the global
+# placer out, while buffers may still land there.
 set soft_boxes [list \
   [list [expr {$west_x + $bank_width}] $margin_y $east_x $band_y] \
   [list $margin_x [expr {$south_y + $bank_height}] [expr {$margin_x + $core_width}] $north_y] \
-  [list [expr {$east_x + $bank_width}] $margin_y [expr {$margin_x + $core_width}] $band_y]]
+  [list [expr {$east_x + $bank_width}] $margin_y [expr {$margin_x + $core_width}] $band_y] \
+  [list $margin_x $margin_y [expr {$margin_x + $core_width}] $south_y]]
 foreach box $soft_boxes {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
   $blockage setSoft
 }
+
+source flow/bank/scan_swap.tcl
 
 # pins
 source flow/top/pins.tcl

@@ -17,6 +17,7 @@ set_wire_rc -signal -layer M6
 
 # Cells first, then the pins next to their logic, then the timing-driven pass
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+source flow/top/scan_stitch.tcl
 source flow/top/pins.tcl
 
 tee -variable setup_log {check_setup -verbose}

@@ -31,7 +31,9 @@ foreach pattern $::env(DONT_USE) {
 }
 repair_timing -setup -skip_last_gasp
 
-detailed_placement
+# Repair buffers on wires across the array can land over a partition, up to
+# 56 um from the nearest row, so the legalizer searches that far.
+detailed_placement -max_displacement {200 120}
 optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD

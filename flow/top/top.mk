@@ -2,7 +2,7 @@
 # partition's config.mk
 
 .PHONY: top-abstract top-synth top-floorplan top-power top-global-place \
-  top-place top-picture top-check
+  top-place top-cts top-global-route top-detail-route top-final top-gds top-sources top-picture top-check
 
 T := build/milkfish_tla
 TOP_THREADS := 4
@@ -14,6 +14,15 @@ BANK_ABSTRACT_DIR := $(T)/abstract
 BANK_ABSTRACT_LEF := $(BANK_ABSTRACT_DIR)/milkfish_bank.lef
 BANK_ABSTRACT_SLOW := $(BANK_ABSTRACT_DIR)/milkfish_bank_slow.lib
 BANK_ABSTRACT_FAST := $(BANK_ABSTRACT_DIR)/milkfish_bank_fast.lib
+
+# The top takes the routed partition's views once they exist, and the
+# abstract until then. They are hashed into the stamps, never made
+# prerequisites, so that no top target starts the partition's flow.
+BANK_VIEWS_READY := $(wildcard $(V)/milkfish_bank_fast.lib)
+BANK_TOP_LEF := $(if $(BANK_VIEWS_READY),$(V)/milkfish_bank.lef,$(BANK_ABSTRACT_LEF))
+BANK_TOP_SLOW := $(if $(BANK_VIEWS_READY),$(V)/milkfish_bank_slow.lib,$(BANK_ABSTRACT_SLOW))
+BANK_TOP_FAST := $(if $(BANK_VIEWS_READY),$(V)/milkfish_bank_fast.lib,$(BANK_ABSTRACT_FAST))
+BANK_TOP_HASH = $(if $(BANK_VIEWS_READY),$(shell cat $(BANK_TOP_LEF) $(BANK_TOP_SLOW) $(BANK_TOP_FAST) | sha256sum))
 
 fast_libs = $(foreach group,AO_$(1)_FF_nldm_211120 INVBUF_$(1)_FF_nldm_220122 \
   OA_$(1)_FF_nldm_211120 SIMPLE_$(1)_FF_nldm_211120,$(LIB_BUILD)/asap7sc7p5t_$(group).lib)
@@ -43,6 +52,7 @@ TOP_SDC := constraints/milkfish_tla.func.sdc
 
 # floorplan
 TOP_CHANNEL := 10.0
+TOP_SOUTH_STRIP := 4.32
 TOP_BAND_UTILIZATION := 0.52
 TOP_KEEPOUT := 30.0
 TOP_MIN_ROUTING_LAYER := M2
@@ -51,17 +61,29 @@ TOP_MAX_ROUTING_LAYER := M7
 # placement
 TOP_PLACE_DENSITY := 0.60
 
+# clock tree and repair (margins in ps)
+TOP_MIN_CLOCK_LAYER := M4
+TOP_BRANCH_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+
+# routing
+TOP_ROUTE_OVERFLOW_LIMIT := 0
+TOP_DETAIL_ROUTE_ITERATIONS := 20
+
 TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
   SOURCES="$(TOP_SOURCES)" MACRO_NAME=$(TOP_MACRO) \
-  MACRO_LIBS="$(TOP_MACRO_LIB) $(BANK_ABSTRACT_SLOW)" \
+  MACRO_LIBS="$(TOP_MACRO_LIB) $(BANK_TOP_SLOW)" \
   SYNTH_LIBS="$(SLOW_LVT_LIBS)" SYNTH_DFF_LIB=$(SLOW_LVT_SEQ) DONT_USE="$(TOP_DONT_USE)" \
-  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(BANK_ABSTRACT_SLOW)" \
-  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_ABSTRACT_LEF)" \
-  CHANNEL=$(TOP_CHANNEL) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
+  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(BANK_TOP_SLOW)" \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
+  CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
+  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
+TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
 
-TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF)
+TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF))
+TOP_CLOCKED := $(TOP_COMMON) $(FAST_CELL_LIBS)
 
 define top_stage
 @mkdir -p $(T)/logs
@@ -93,8 +115,8 @@ $(BANK_ABSTRACT_FAST): $(T)/abstract.stamp $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(
 # synthesis
 top-synth: $(T)/synth.v
 
-$(T)/synth.stamp: FORCE $(TOP_SOURCES) flow/top/synth.tcl $(TOP_ABC_SCRIPT) $(SLOW_LVT_LIBS) $(BANK_ABSTRACT_SLOW)
-	$(call stamp,$(TOP_ABC_TARGET_PS) $(TOP_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD))
+$(T)/synth.stamp: FORCE $(TOP_SOURCES) flow/top/synth.tcl $(TOP_ABC_SCRIPT) $(SLOW_LVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW))
+	$(call stamp,$(TOP_ABC_TARGET_PS) $(TOP_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD) $(BANK_TOP_HASH))
 
 $(T)/synth.v: $(T)/synth.stamp
 	@mkdir -p $(T)/logs
@@ -107,8 +129,8 @@ $(T)/synth.v: $(T)/synth.stamp
 # floorplan: outline, partitions, macros, keep-out, pins, rows and taps
 top-floorplan: $(T)/floorplan.odb
 
-$(T)/floorplan.stamp: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(TOP_CHANNEL) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
+$(T)/floorplan.stamp: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/top/pins.tcl flow/bank/scan_swap.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(BANK_TOP_HASH) $(FLOP) $(SCAN_FLOP) $(TOP_CHANNEL) $(TOP_SOUTH_STRIP) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
 	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_THREADS))
 
 $(T)/floorplan.odb: $(T)/floorplan.stamp
@@ -126,7 +148,7 @@ $(T)/power.odb: $(T)/power.stamp
 # global placement
 top-global-place: $(T)/global_place.odb
 
-$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl $(TOP_SDC) $(TOP_COMMON)
+$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/global_place.odb: $(T)/global_place.stamp
@@ -140,6 +162,62 @@ $(T)/place.stamp: FORCE $(T)/global_place.odb flow/top/place.tcl $(TOP_SDC) $(TO
 
 $(T)/placed.odb: $(T)/place.stamp
 	$(call top_stage,flow/top/place.tcl)
+
+# clock trees, repair at both corners
+top-cts: $(T)/cts.odb
+
+$(T)/cts.stamp: FORCE $(T)/placed.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+	  $(TOP_BRANCH_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+
+$(T)/cts.odb: $(T)/cts.stamp
+	$(call top_stage,flow/top/cts.tcl,$(TOP_TWO_CORNERS))
+
+# global route, repair on its wires
+top-global-route: $(T)/global_route.odb
+
+$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(TOP_DONT_USE) $(TOP_THREADS))
+
+$(T)/global_route.odb: $(T)/global_route.stamp
+	$(call top_stage,flow/top/global_route.tcl,$(TOP_TWO_CORNERS))
+
+# detailed route
+top-detail-route: $(T)/routed.odb
+
+$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl $(TOP_COMMON)
+	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_THREADS))
+
+$(T)/routed.odb: $(T)/routed.stamp
+	$(call top_stage,flow/top/detail_route.tcl)
+
+# fill, final database, netlist, parasitics and the final timing report
+top-final: $(T)/final.odb
+
+$(T)/final.stamp: FORCE $(T)/routed.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
+
+$(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
+	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS))
+
+# GDS with the partition's own GDS merged. The descriptor macros and the
+# partitions' SRAMs have no layout and stay empty cells.
+top-gds: $(T)/final.gds
+
+$(T)/final.gds: $(T)/final.def flow/bank/stream.py
+	@start=$$SECONDS
+	DEF=$< GDS=$@ TECH=$(KLAYOUT_TECH) LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
+	  CELL_GDS="$(CELL_GDS) $(B)/final.gds" ALLOW_EMPTY="$(TOP_MACRO)|$(BANK_MACRO)" \
+	  klayout -b -r flow/bank/stream.py > $(T)/logs/gds.log 2>&1 || { tail -n 20 $(T)/logs/gds.log; exit 1; }
+	echo "gds: $$((SECONDS - start)) s" | tee -a $(T)/logs/times.log
+
+# Power sources of the top's sign-off configuration, from the bump sites.
+# The file is committed, so that sign-off reads it on a clean checkout.
+top-sources: signoff/milkfish_tla.sources.toml
+
+signoff/milkfish_tla.sources.toml: $(T)/power.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(T)/bump_sites.txt $@
 
 # layout picture of the placed top
 top-picture: runs/top_place.png

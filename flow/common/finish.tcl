@@ -1,4 +1,4 @@
-# milkfish_bank fill, final database, netlist, parasitics and timing at SS and FF
+# Fill, final database, netlist, parasitics and timing at SS and FF
 source flow/common/setup.tcl
 read_db [stage_db routed]
 set block [ord::get_db_block]
