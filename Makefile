@@ -158,11 +158,11 @@ $(B)/eco_route.odb: $(B)/eco_route.stamp
 # fill, final database, netlist, parasitics and the final timing report
 final: $(B)/final.odb
 
-$(B)/final.stamp: FORCE $(B)/routed.odb flow/bank/finish.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
+$(B)/final.stamp: FORCE $(B)/routed.odb flow/common/finish.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
 	$(call stamp,$(FILL_CELLS) $(RCX_RULES) $(THREADS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.stamp
-	$(call openroad_stage,flow/bank/finish.tcl,$(TWO_CORNERS))
+	$(call openroad_stage,flow/common/finish.tcl,$(TWO_CORNERS))
 
 # GDS with the platform's layer map. The SRAMs have no layout and stay
 # empty cells, so sign-off takes them as black boxes.
@@ -269,5 +269,7 @@ include flow/top/top.mk
 # CI and the protocol models
 include flow/ci.mk
 include flow/checks.mk
+include flow/targets.mk
+include flow/signoff.mk
 
 FORCE:

@@ -1,7 +1,7 @@
-Reset and scan checks
-=====================
+Own checks
+==========
 
-Two short simulations of our own cover what the sign-off command does not: a four-state simulation of the reset, and a scan shift through every chain of the partition. Both are driven by ``make`` and both fail when they cannot run. Each has a bad input under ``tests/cases`` and a target of its own that expects the check to catch it.
+Two short simulations of our own cover what the sign-off command does not: a four-state simulation of the reset, and a scan shift through every chain of the partition and of the whole design. Both are driven by ``make`` and both fail when they cannot run. Each has a bad input under ``tests/cases`` and a target of its own that expects the check to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,14 @@ Two short simulations of our own cover what the sign-off command does not: a fou
    * - ``make test-scan-shift``
      - The same on a netlist copy with one chain cut
      - 90 s
+   * - ``make top-scan-shift``
+     - Shift simulation of the top's latest stitched netlist with the final partition in every instance, all nine chains, in Verilator
+     - 240 s
+   * - ``make test-top-scan-shift``
+     - The same on a copy with chain 5 cut in the top's own segment
+     - 240 s
 
-``make checks`` runs the first and the third. The results go to ``build/checks``.
+``make checks`` runs ``xstate-check``, ``scan-shift`` and ``top-scan-shift``. The results go to ``build/checks``.
 
 Four-state reset
 ----------------
@@ -109,3 +115,64 @@ The testbench holds ``scan_en`` high, runs ``core_clk`` at 10 ns and feeds one s
 These figures are the same for the partition's ``global_route.odb``, ``routed.odb`` and ``final.odb``. The order of flops within a chain cannot be seen from the ports, so two flops swapped in a chain give the same stream and only the lengths and the inversion are compared with the order.
 
 ``tests/cases/scan_cut.py`` writes a copy of the netlist in which the ``SI`` pin of the middle flop of chain 0 is tied low. ``make test-scan-shift`` passes only when the check fails on that copy and names chain 0. On ``global_route.odb`` and on ``final.odb`` the check reports chain 0 with no measured length and 890 wrong bits.
+
+Scan shift of the top
+---------------------
+
+The top's check takes the latest stitched database of ``milkfish_tla`` (``TOP_SCAN_DB`` selects another) and the partition's ``final.odb``, and writes a netlist of each. ``flow/top/scan_order.tcl`` follows every chain from ``scan_in[k]`` through buffers and inverters, counting inversions, to the next ``SI`` pin. When it reaches the ``scan_in[j]`` pin of a partition instance, it inserts that partition chain from the partition's own order, with the instance name before a slash, and goes on from the ``scan_out[j]`` pin of the same instance. The last row of each chain is its ``scan_out`` port with the inversion seen there. The tracer fails when a chain does not reach its port, or when the chains do not hold every scan flop of the top and every partition chain exactly once.
+
+The testbench is the partition's, with the top's ports. Functional inputs are held at zero, both resets are released and ``scan_en`` is high, which also opens every ICG through its ``SE`` pin. ``core_clk`` and ``ring_clk`` both run at 10 ns, in phase, so one falling edge serves all nine chains. The stream and the comparison are the same as for the partition.
+
+Icarus took 44 minutes on the whole design, so the top runs in Verilator (``TOP_SCAN_SIMULATOR=icarus`` selects Icarus). Verilator cannot read the kit's primitives, so the cell models are written by Yosys from the functions in the slow LVT and SLVT Liberty views. Liberty gives the clock gates no function, so they get a small latch model, and the tap and filler cells are empty. The C++ is compiled without optimization. The build then takes about 3.5 minutes and the run about a second. Note that Verilator is two-state, so an undriven ``SI`` reads as 0 rather than X. Such a chain still fails, because the stream never matches a constant. On the partition alone, Verilator gives the same result as Icarus, and Icarus gave the same nine results as the table below on the top's placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops of the top
+     - Partition chain
+     - Measured length
+     - Output
+   * - 0, 2, 4, 6
+     - 1921
+     - chain 0 of ``u_bank0`` to ``u_bank3``, 1731 flops
+     - 3652
+     - true
+   * - 1, 3, 5
+     - 1921
+     - chain 1 of ``u_bank0`` to ``u_bank2``, 1730 flops
+     - 3651
+     - inverted
+   * - 7
+     - 1917
+     - chain 1 of ``u_bank3``, 1730 flops
+     - 3647
+     - inverted
+   * - 8
+     - 135 (``ring_clk``)
+     -
+     - 135
+     - inverted
+
+These figures are from a trial of the top before its last floorplan change (placed and clock tree databases), with the partition of run bank_route_2. ``make test-top-scan-shift`` ties low the ``SI`` pin of the middle flop of the top's own segment of chain 5 (``tests/cases/scan_cut.py --chain 5``). It passes only when chain 5 fails and the other eight chains pass. On that database chain 5 had no measured length and 1835 wrong bits.
+
+Targets across both levels
+--------------------------
+
+``make target-check`` holds both levels to the targets that sign-off does not add up across the hierarchy. It reads the final database of each level and the ``report.json`` of each level's sign-off run. ``TARGET_BANK_DB``, ``TARGET_TOP_DB``, ``TARGET_BANK_REPORT`` and ``TARGET_TOP_REPORT`` select other files. The cell limits come from the locked limits. A cell is any instance except a macro, a partition, a filler or decap (LEF class ``CORE SPACER``), a tap or an end cap, which is the rule of sign-off's ``placed_cells`` figure. A cell is SLVT when its master name ends in ``_ASAP7_75t_SL``. The whole design counts the partition's database once for each partition instance at the top, and adds the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - ``cells``
+     - At most 42,000 in the partition, 36,000 of the top's own and 204,000 in all, the planned counts of the locked limits
+   * - ``SLVT``
+     - At most 35% of cells at each level and in all
+   * - ``macros``
+     - 8 ``fakeram_256x64`` in the partition, 3 ``fakeregfile_32x46`` and four partitions at the top, 35 in all
+   * - ``ir drop sum``
+     - At most 3% on each rail for the partition's drop and the top's added
+
+Each level's own share of the drop (1% in the partition, 2% at the top) is sign-off's bar at that level, so the check only prints it. The drop of each rail is read from the ``drop/VDD`` and ``drop/VSS`` items of the report's ``ir`` check, because its figures give only the worse rail. A report counts only if it lists, by hash, the database that the check reads, and the two drops are added only when both levels were run at one supply. A missing or unreadable database or report fails its items, so the top fails until it has been routed and signed off. ``make test-target-check`` runs the check with the two reports in ``tests/cases``, where the partition drops 1.4% on VDD and the top 1.7%, and passes only when the check fails on the sum of 3.1%.

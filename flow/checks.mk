@@ -1,11 +1,11 @@
 # The project's own checks: four-state reset and scan shift
 
-.PHONY: checks xstate-check test-xstate-check scan-shift test-scan-shift
+.PHONY: checks xstate-check test-xstate-check scan-shift test-scan-shift top-scan-shift test-top-scan-shift
 
 CHECK_OUT := build/checks
 CHECK_THREADS := 2
 
-checks: xstate-check scan-shift
+checks: xstate-check scan-shift top-scan-shift
 
 # four-state reset of the top and of the partition alone. Icarus 13 cannot
 # elaborate parts of the RTL, so the check fails there. XSTATE_ELABORATION
@@ -92,3 +92,67 @@ test-scan-shift:
 	  exit 1
 	fi
 	echo "test-scan-shift: PASS, the cut chain was caught"
+
+# Scan shift through the top's latest stitched database, with the final
+# partition's netlist in every instance. The top's order is traced through
+# each instance by the partition's own order.
+TOP_SCAN_DB ?= $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(T)/$(stage).odb)))
+
+# Icarus took 44 minutes on the whole design, so the top runs in Verilator
+# with cells built from the Liberty functions.
+TOP_SCAN_SIMULATOR ?= verilator
+
+define top_scan_prepare
+mkdir -p $(2)
+if [ -z "$(1)" ]; then
+  echo "scan_shift: FAIL, $(T) has no placed database"
+  exit 1
+fi
+if [ ! -f $(B)/final.odb ]; then
+  echo "scan_shift: FAIL, the top needs the partition's final.odb"
+  exit 1
+fi
+$(call scan_prepare,$(B)/final.odb,$(2)/partition)
+echo "scan_shift: $(1)"
+SCAN_DB=$(1) SCAN_NETLIST=$(2)/milkfish_tla.v openroad -no_init -no_splash -exit scripts/scan_shift.tcl > $(2)/netlist.log 2>&1 \
+  || { tail -n 3 $(2)/netlist.log; echo "scan_shift: FAIL, no netlist"; exit 1; }
+SCAN_DB=$(1) SCAN_PARTITION_ORDER=$(2)/partition/scan_chains.tsv SCAN_ORDER=$(2)/scan_chains.tsv \
+  openroad -no_init -no_splash -exit flow/top/scan_order.tcl > $(2)/order.log 2>&1 \
+  || { grep -h "Error" $(2)/order.log; echo "scan_shift: FAIL, the chains of $(1) are not stitched"; exit 1; }
+grep "^scan_order: chain" $(2)/order.log
+endef
+
+top_scan_shift = python3 scripts/scan_shift.py --design milkfish_tla --simulator $(TOP_SCAN_SIMULATOR) \
+  --jobs $(CHECK_THREADS) --liberty $(SLOW_CELL_LIBS) --netlist $(1) $(2)/partition/milkfish_bank.v \
+  --order $(2)/scan_chains.tsv --out $(2)
+
+top-scan-shift: $(SLOW_CELL_LIBS)
+	@start=$$SECONDS
+	$(call top_scan_prepare,$(TOP_SCAN_DB),$(CHECK_OUT)/top_scan)
+	$(call top_scan_shift,$(CHECK_OUT)/top_scan/milkfish_tla.v,$(CHECK_OUT)/top_scan)
+	echo "top-scan-shift: $$((SECONDS - start)) s"
+
+# The middle flop of the top's own segment of chain 5 with its SI tied low
+# must be caught, and every other chain must still pass.
+test-top-scan-shift: $(SLOW_CELL_LIBS)
+	@start=$$SECONDS
+	$(call top_scan_prepare,$(TOP_SCAN_DB),$(CHECK_OUT)/top_scan_cut)
+	python3 tests/cases/scan_cut.py --chain 5 $(CHECK_OUT)/top_scan_cut/milkfish_tla.v \
+	  $(CHECK_OUT)/top_scan_cut/scan_chains.tsv $(CHECK_OUT)/top_scan_cut/milkfish_tla_cut.v
+	if $(call top_scan_shift,$(CHECK_OUT)/top_scan_cut/milkfish_tla_cut.v,$(CHECK_OUT)/top_scan_cut) \
+	  > $(CHECK_OUT)/top_scan_cut/check.log 2>&1; then
+	  cat $(CHECK_OUT)/top_scan_cut/check.log
+	  echo "test-top-scan-shift: FAIL, the check passed a cut chain"
+	  exit 1
+	fi
+	if ! grep "chain 5: .* FAIL" $(CHECK_OUT)/top_scan_cut/check.log; then
+	  tail -n 12 $(CHECK_OUT)/top_scan_cut/check.log
+	  echo "test-top-scan-shift: FAIL, the check failed without naming chain 5"
+	  exit 1
+	fi
+	if [ "$$(grep -c "chain [0-9]: .* PASS" $(CHECK_OUT)/top_scan_cut/check.log)" != 8 ]; then
+	  grep "chain [0-9]: " $(CHECK_OUT)/top_scan_cut/check.log
+	  echo "test-top-scan-shift: FAIL, a chain other than 5 failed too"
+	  exit 1
+	fi
+	echo "test-top-scan-shift: PASS, the cut chain was caught ($$((SECONDS - start)) s)"
