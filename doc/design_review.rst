@@ -59,7 +59,7 @@ First review
      - serious
      - The macro row sits about 4 um above the south edge, so nets also leave south and climb over the macros on M5.
      - ``runs/bank_place_*``: the first global route shows no overflow at the channels, with the congestion map kept
-     - open: ``runs/bank_route_1`` and ``bank_route_2`` moved the overflow from 4,118 to about 400 (CUGR), and detailed routing leaves 85 shorts inside the SRAM outlines
+     - fixed by L1: with 7.3 um channels on the router's grid the detailed route has no marker (``runs/bank_route_5``). CUGR still reports an overflow of 99 above the row, which the detailed router clears.
    * - R8
      - The top's logic strip between the partition rows was 48 um wide on the west and 20 um on the east, and not plain, against a limit of 12 um.
      - serious
@@ -198,4 +198,38 @@ Trial placement showed the directory compare and the walks in one cycle as the w
      - The interface row now states the rule as built.
      - text
      - fixed
+
+Changes from the layout work
+----------------------------
+
+The first full pass through the layout changed the plan in the three places below. Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - L1
+     - With 5 um channels the router took about 20 SRAM read data nets across a macro's obstruction, and 29 shorts stayed after detailed routing.
+     - serious
+     - Channels of 7.3 um, with every pin edge on the global router's grid. The partition grows to 164.430 x 117.450 um and starts at 43.3% utilization, and the top to 339.714 x 301.050 um.
+     - ``runs/bank_route_4``, ``runs/bank_route_5``
+     - no marker in the partition
+   * - L2
+     - The memory port's write data register sat in the band. Its enable follows ``m_axi_wready`` from the south edge, and the path missed by 78 ps after the clock tree.
+     - serious
+     - The register loads through an enable instead of a clock gate (the gate is clocked about 190 ps early), and its 256 flops are placed in the south strip beside their pins.
+     - ``runs/top_cts_1``, ``runs/top_route_1``
+     - see the run records
+   * - L3
+     - With the partitions' clock pins as sinks, the tree builder put them and the clock gates on one macro tree, and the top's registers spread from 226 to 644 ps.
+     - serious
+     - The partitions and descriptor macros hang on the root net after the tree, one buffer each, and the registers behind the gates follow the ungated ones.
+     - ``runs/top_cts_1``
+     - registers at a median of 423 to 443 ps
 

@@ -46,7 +46,7 @@ Stages
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
      - Global route of the repaired netlist, antenna check, detailed route
    * - ``final``
-     - ``flow/bank/finish.tcl``
+     - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``reports/final_*.rpt``
      - Filler cells, extraction and the timing report at SS and FF
    * - ``gds``
@@ -88,32 +88,34 @@ Floorplan
 
 The floorplan follows the Milkfish-TLA specification, section Floorplan. The width is set by the SRAM row and the height by the area or the aspect limit.
 
-Each of the four lanes takes a column of two fakeram_256x64 macros (16.72 x 42.0 um). The sub-bank 0 macro is mirrored (MY) on the west and the sub-bank 1 macro is unmirrored on the east, so the pins of both, which lie on M4 along the macro's west edge in R0, face a shared channel of 5 um. Macro origins are kept on a 0.048 um grid, which puts every macro pin on an M4 track.
+Each of the four lanes takes a column of two fakeram_256x64 macros (16.72 x 42.0 um). The sub-bank 0 macro is mirrored (MY) on the west and the sub-bank 1 macro is unmirrored on the east, so the pins of both, which lie on M4 along the macro's west edge in R0, face a shared channel of 7.3 um. Macro origins are kept on a 0.048 um grid, which puts every macro pin on an M4 track.
 
-The macros are also placed on the global router's grid. CUGR routes on cells of 0.57 um counted from the die's lower left corner, and it ignores ``-grid_origin``. Every pin edge is put 0.024 to 0.072 um inside the macro from a cell boundary, so the column of cells that holds a macro's pins lies in the channel and the next column lies wholly over the macro. The floorplan walks from west to east and takes, for each macro, the first origin on the 0.048 um grid that meets this rule, with at least ``MACRO_CHANNEL`` (5.0 um) between the pin edges of a lane. This gives channels of 5.024 and 5.072 um and a gap of 0.272 um between the back-to-back columns, and the row runs from 0.432 to 155.2 um. The core therefore reaches to one site (0.054 um) from the die's west and east edges, while the north and south margins stay at 0.54 um.
+The macros are also placed on the global router's grid. CUGR routes on cells of 0.57 um counted from the die's lower left corner, and it ignores ``-grid_origin``. Every pin edge is put 0.024 to 0.072 um inside the macro from a cell boundary, so the column of cells that holds a macro's pins lies in the channel and the next column lies wholly over the macro. The floorplan walks from west to east and takes, for each macro, the first origin on the 0.048 um grid that meets this rule, with at least ``MACRO_CHANNEL`` (7.0 um) between the pin edges of a lane. This gives channels of 7.328 um, the next step of the grid, and the row runs from 0.432 to about 164.3 um. The core therefore reaches to one site (0.054 um) from the die's west and east edges, while the north and south margins stay at 0.54 um.
 
 The core area counts cells and macros at 52% utilization, as the specification and sign-off's placement figure do::
 
-    core height = (cell area + 8 x 702.24 um2) / 0.52 / 155.196 um
+    core height = (cell area + 8 x 702.24 um2) / 0.52 / 164.322 um
 
-The aspect limit of 1.4 applies to the die, which is the partition's outline, so the die must be at least 155.304 / 1.4 = 110.93 um tall. The core is then at least 109.89 um (407 rows of 0.27 um). For the estimated 2,900 um2 of cells the formula gives 105.5 um, so the aspect limit binds first and utilization starts at 49.9%. A netlist of more than about 3,250 um2 of cells makes the core taller than that, and it then grows with the cells at exactly 52%. The first complete bank netlist has 2,653.7 um2 of cells, which asks for 102.6 um, so its core is 155.196 x 109.890 um, the die is 155.304 x 110.970 um and utilization starts at 48.5%.
+The aspect limit of 1.4 applies to the die, which is the partition's outline, so the die must be at least 164.430 / 1.4 = 117.45 um tall, and the core 116.37 um (431 rows of 0.27 um). The first complete bank netlist has 2,653.7 um2 of cells, which asks for a core of only 96.9 um, so the aspect limit binds: the core is 164.322 x 116.370 um, the die is 164.430 x 117.450 um and utilization starts at 43.3%, against the specification's 52%. A netlist would need about 4,300 um2 of cells, 60% more than the function calls for, to reach 52% in this outline. With 5 um channels the die was 155.304 x 110.970 um and utilization 48.5%, still short of 52%, and the router left 29 markers (run records bank_route_4 and bank_route_5).
 
 The macros are found by query, as the instances of master fakeram_256x64, and sorted by hierarchical name. The lane is the index after ``lane`` in the name and the sub-bank is its last number, so ``g_lane[1].u_lane.g_macro[0].u_sram.u_macro`` is lane 1, sub-bank 0. The row stands 4.02 um above the core's south edge (4 um rounded up to the grid), so nets can leave the channels through the south end as well. Its south edge (4.56 um) is also a cell boundary. Rows are cut 1 um around each macro and taps (TAPCELL_ASAP7_75t_R) are placed every 25 um.
 
 Routing room
 ------------
 
-Each channel carries 278 nets (64 read data, 64 write data, 8 address bits, enable, write enable and clock of each of its two macros). Its 5 um hold about 139 vertical tracks on M3 and 104 on M5, so not every net can leave through the north end, and some must leave south, run under the macros on M2 and M4 and climb over them on M5, which the macros leave free. The floorplan and the grid keep that path open:
+Each channel carries 278 nets (64 read data, 64 write data, 8 address bits, enable, write enable and clock of each of its two macros). At 5 um it held about 139 vertical tracks on M3 and 104 on M5, so not every net could leave through the north end. At 7.3 um it holds about 203 and 152, and some nets still leave south, run under the macros on M2 and M4 and climb over them on M5, which the macros leave free. The floorplan and the grid keep that path open:
 
 - Every row below the top of the SRAM row plus the 1 um halo is removed, so the channels and the band below the row hold no cells. Their M2 tracks and pin access stay free for the nets.
 - The rows are also cut over each channel mouth, 8 um deep and 6 um to either side of the channel. Every SRAM net turns there towards its logic, and the placer packed its registers right at the turn before.
-- The M5 straps stay out of the channels. Their pitch is a seventh of the lane column's (5.536 um), and the first pair ends 0.09 um west of the first channel, so every pair lies over a macro or the logic and each channel keeps all its M5 tracks.
+- The M5 straps have seven pairs to a lane column. With 5 um channels their pitch (5.536 um) kept every pair out of the channels. With 7.3 um channels the pitch is 5.863 um and one pair falls in each channel, where it takes about 8 of the channel's 152 M5 tracks. The route is clean with it.
 - The detailed router may put vias only on M1 pins. A via on a macro's 24 nm M4 pin puts its enclosure into the macro's obstruction and onto its first supply rail, which starts 48 nm inside the edge, so the macro pins are reached on M4 from the channel.
 - The pins on the north edge keep 0.1 um from the M5 straps, which reach the die boundary.
 
 Before the macros were put on the router's grid, the cell that held a macro's pins could lie mostly over the macro (0.53 um of its 0.57 um for lane 0, sub-bank 1). The global route then gave those nets M5 in a column that was mostly over the macro, and the detailed router came down there and ran M4 through the obstruction to the pin. M5 was kept off a strip of 1.2 um along each pin edge for a while, which only moved the descents further in and raised the overflow (run records bank_route_2 and bank_route_4).
 
-CUGR still takes about 20 nets, most of them read data, up the pin column of the channel and then across one or two cells of a macro's M4, which it sees as a zero capacity that costs but does not forbid, to reach free M5 over the macro. Near the top of each channel it already counts 80 to 88% of the vertical tracks in use. These crossings are most of the overflow and of the markers that the routed partition still has.
+With 5 um channels, CUGR still took about 20 nets, most of them read data, up the pin column of the channel and then across one or two cells of a macro's M4, which it sees as a zero capacity that costs but does not forbid, to reach free M5 over the macro. Near the top of each channel it counted 80 to 88% of the vertical tracks in use. These crossings were most of the overflow and all of the 29 markers of run bank_route_4.
+
+A wider channel removes them. With ``MACRO_CHANNEL`` at 7.0 the channels are 7.328 um (the next step of the grid after 6.752 um), and only 2 nets still reach past a pin cell into a macro. The detailed route then has no marker, and timing holds after extraction at SS and FF (run record bank_route_5). CUGR still reports an overflow of 99, most of it on M4 in the row of cells just above the macros' halo, which the detailed router clears. The price is a die of 164.430 x 117.450 um, exactly at the aspect limit, with utilization starting at 43.3%, and one M5 strap pair in every channel, because seven pairs a lane column are then closer together than the channel is wide. The settings now take the 7 um channel, and the floorplan check allows 7.0 to 7.9 um.
 
 Global placement runs at a target density of 0.40. The cells take only about 27% of the core beside the macros, and the lower target spreads the lane logic over the whole area above the row instead of packing it towards the channels.
 

@@ -11,7 +11,8 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT = (1.0, 1.4)
 MACRO = "fakeram_256x64"
 MACRO_LIFT = (3.5, 4.5)
-CHANNEL = (4.5, 5.5)
+# the flow's 7 um, taken up to the next pin edge on the router's 0.57 um cells
+CHANNEL = (7.0, 7.9)
 GRID = 0.048
 TOP_LAYER = 5
 PIN_LAYERS = {"M3", "M5"}
@@ -67,7 +68,7 @@ report(pin_layers and pin_layers <= PIN_LAYERS, "setting pin layers", " ".join(s
 # outline
 width = die.dx() / um
 height = die.dy() / um
-aspect = max(width, height) / min(width, height)
+aspect = round(max(width, height) / min(width, height), 6)
 report(ASPECT[0] <= aspect <= ASPECT[1], "aspect", f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f}")
 
 # SRAM row
