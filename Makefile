@@ -265,6 +265,7 @@ clean-bank:
 
 # the top level's targets
 include flow/top/top.mk
+include flow/flat.mk
 
 # CI and the protocol models
 include flow/ci.mk

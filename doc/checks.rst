@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Two short simulations of our own cover what the sign-off command does not: a four-state simulation of the reset, and a scan shift through every chain of the partition and of the whole design. Both are driven by ``make`` and both fail when they cannot run. Each has a bad input under ``tests/cases`` and a target of its own that expects the check to catch it.
+Our own checks cover what the sign-off command does not: a four-state simulation of the reset, a scan shift through every chain of the partition and of the whole design, flat timing across both levels, and the targets that add up across the levels. Both are driven by ``make`` and both fail when they cannot run. Each has a bad input under ``tests/cases`` and a target of its own that expects the check to catch it.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,18 @@ Two short simulations of our own cover what the sign-off command does not: a fou
    * - ``make test-top-scan-shift``
      - The same on a copy with chain 5 cut in the top's own segment
      - 240 s
+   * - ``make flat-timing``
+     - Flat timing of both levels with extracted parasitics, both modes at SS and FF
+     - about 11 min
+   * - ``make test-flat-timing``
+     - The slow functional session with an unextracted SPEF for ``u_bank3``
+     - about 35 s
+   * - ``make target-check``
+     - Cells, SLVT share, macros and the IR drop of both levels added
+     - 3 s
+   * - ``make test-target-check``
+     - The same with drops of 1.4% and 1.7% from two report files
+     - 3 s
 
 ``make checks`` runs ``xstate-check``, ``scan-shift`` and ``top-scan-shift``. The results go to ``build/checks``.
 
@@ -155,6 +167,41 @@ Icarus took 44 minutes on the whole design, so the top runs in Verilator (``TOP_
      - inverted
 
 These figures are from a trial of the top before its last floorplan change (placed and clock tree databases), with the partition of run bank_route_2. ``make test-top-scan-shift`` ties low the ``SI`` pin of the middle flop of the top's own segment of chain 5 (``tests/cases/scan_cut.py --chain 5``). It passes only when chain 5 fails and the other eight chains pass. On that database chain 5 had no measured length and 1835 wrong bits.
+
+Flat timing
+-----------
+
+The sign-off command times the top with each partition as its Liberty view, so a path that crosses a partition pin is never timed on its real wires. ``make flat-timing`` times the whole design flat in OpenSTA instead. Each session links ``milkfish_tla`` with ``u_bank0`` to ``u_bank3`` from the routed netlists of both levels and reads the top's SPEF and the partition's SPEF once for each instance. There is one session for each mode and corner, with the LVT and SLVT cells of that corner only (SS at 0.63 V and 100 C, FF at 0.77 V and 0 C). ``fakeram_256x64`` and ``fakeregfile_32x46`` have only a typical view, so every figure through them is an estimate.
+
+The top's SDC for the mode is read once the clock tree counts as built, so ``at_mean_arrival`` propagates every clock. Note that in OpenSTA this mean covers every register and macro clock pin of both levels, and the report also gives the mean over the top's own registers. The SPEF files are read again after the SDC, because a load set after them is timed wrongly. Of the partition's SDC only its derates on library cells still apply flat. Its clock, case analysis, drivers, loads and port delays give way to the top's clock and the real paths, and its port delays, period and setup uncertainty are kept as the budgets. A command there that the script does not know fails the check, so a new constraint must be sorted into one group or the other.
+
+In shift mode the scan enable is held at 1 on the scan flops' ``SE`` pins rather than on the port. OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so with the port held every register behind a gate went untimed (3,156 endpoints).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Sessions
+     - Contents
+   * - Slack
+     - all
+     - Setup and hold WNS, TNS and violating endpoints in each mode at both corners
+   * - Clock
+     - ``func``
+     - Earliest and latest ``core_clk`` arrival, and the skew of the latest, at the top's registers, the descriptor macros, and each partition's registers and SRAM clock pins
+   * - Read round trip
+     - ``func``
+     - For each partition, four legs with data delay and slack (setup at SS, hold at FF): request register to input register, input register to SRAM, SRAM to output register, output register to the top's capture register
+   * - Placement
+     - ``func`` at SS
+     - The partition whose request and return legs take longest, and the places of each partition, its legs' registers and pins, from the top's DEF and the partition's LEF
+   * - Budgets
+     - ``func`` at SS
+     - The worst path into and out of each instance, and the path that uses most of a budget, split at the partition pin
+
+The budgets are the partition's own: 550 ps outside, and the period less 550 ps and the setup uncertainty inside (420 ps), both from the mean clock arrival at the partition's registers. For an input the outside part ends at the first pin inside the partition. For an output the inside part ends at the last pin inside. The net that crosses the pin counts as outside, and the two margins add up to the path's slack.
+
+The check fails, with a line that starts with FAIL and gives the reason, on a missing input, a cell or module that does not link (fill and tap cells aside), a loaded net without full parasitics, a warning while reading the SPEF files or the top's SDC, a clock that is not propagated, any warning of ``check_setup``, negative slack in any mode at either corner, or a report part that cannot be made. A session takes about 3 minutes in ``func`` and 2.5 in ``shift`` and uses about 3 GB. ``tests/cases/flat_unextracted.spef`` is a partition SPEF that holds one net of its port. ``make test-flat-timing`` reads it for ``u_bank3`` and passes only when the check fails and names the parasitics of ``u_bank3``. It takes about 35 s and needs the routed top.
 
 Targets across both levels
 --------------------------
