@@ -60,6 +60,7 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # placement
 TOP_PLACE_DENSITY := 0.60
+TOP_PORT_REGISTER_ROWS := 6
 
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
@@ -77,7 +78,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
   CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PORT_REGISTER_ROWS=$(TOP_PORT_REGISTER_ROWS) \
   MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
@@ -148,8 +149,8 @@ $(T)/power.odb: $(T)/power.stamp
 # global placement
 top-global-place: $(T)/global_place.odb
 
-$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
+$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/port_registers.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_PORT_REGISTER_ROWS) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/global_place.odb: $(T)/global_place.stamp
 	$(call top_stage,flow/top/global_place.tcl)
