@@ -2397,8 +2397,13 @@ module milkfish_tla_tb;
       end
     end
 
-    // a core reset clears the valid bit of every descriptor
+    // A core reset clears the valid bit of every descriptor. Words 0 to 3
+    // are not reset and hold whatever the macros powered up with, so each
+    // descriptor gets the model's values before it is made valid.
     for (int d = 0; d < 32; d++) begin
+      for (int w = 0; w < 4; w++) begin
+        reg_write(desc_addr(d, w), field_value(desc[d], w));
+      end
       reg_write(desc_addr(d, 4), {21'd0, 1'b1, 1'b1, 1'b1, 3'd0, 5'd7});
       void'(read(lin(d, 0, 0), 1));
     end
