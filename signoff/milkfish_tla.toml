@@ -1,6 +1,10 @@
 include = ["signoff/milkfish_tla.limits.toml", "signoff/milkfish_tla.sources.toml"]
 design = "designs/milkfish_tla.json"
 
+# The whole design is about 150,000 cells, so every tool gets three times
+# its usual time.
+patience = 3
+
 [files]
 synth = "build/milkfish_tla/synth.v"
 odb = "build/milkfish_tla/final.odb"

@@ -15,11 +15,10 @@ set_stage_dont_use
 # and M7, so the estimate uses M6 for signals.
 set_wire_rc -signal -layer M6
 
-# Cells first, then the pins next to their logic, the memory port's write
-# registers beside their pins and the scan stitch, then the timing-driven pass
+# Cells first, then the pins next to their logic and the scan stitch, then
+# the timing-driven pass
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/top/pins.tcl
-source flow/top/port_registers.tcl
 source flow/top/scan_stitch.tcl
 
 tee -variable setup_log {check_setup -verbose}

@@ -7,6 +7,10 @@
 T := build/milkfish_tla
 TOP_THREADS := 4
 
+# Detailed routing is most of the top's run time and runs alone, so it
+# takes more threads. Each count is fixed, so a run repeats exactly.
+TOP_ROUTE_THREADS := 8
+
 # partition abstract: LEF and one Liberty view a corner, from the placed
 # partition once it exists and from its floorplan until then
 BANK_ABSTRACT_SOURCE ?= $(firstword $(wildcard $(B)/placed.odb) $(B)/floorplan.odb)
@@ -60,7 +64,6 @@ TOP_MAX_ROUTING_LAYER := M7
 
 # placement
 TOP_PLACE_DENSITY := 0.60
-TOP_PORT_REGISTER_ROWS := 6
 
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
@@ -78,7 +81,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
   CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
-  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) PORT_REGISTER_ROWS=$(TOP_PORT_REGISTER_ROWS) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
@@ -149,8 +152,8 @@ $(T)/power.odb: $(T)/power.stamp
 # global placement
 top-global-place: $(T)/global_place.odb
 
-$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/port_registers.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_PORT_REGISTER_ROWS) $(TOP_DONT_USE) $(TOP_THREADS))
+$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/global_place.odb: $(T)/global_place.stamp
 	$(call top_stage,flow/top/global_place.tcl)
@@ -188,10 +191,10 @@ $(T)/global_route.odb: $(T)/global_route.stamp
 top-detail-route: $(T)/routed.odb
 
 $(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl $(TOP_COMMON)
-	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_THREADS))
+	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(T)/routed.odb: $(T)/routed.stamp
-	$(call top_stage,flow/top/detail_route.tcl)
+	$(call top_stage,flow/top/detail_route.tcl,THREADS=$(TOP_ROUTE_THREADS))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
