@@ -223,9 +223,9 @@ The first full pass through the layout changed the plan in the three places belo
    * - L2
      - The memory port's write data register sat in the band. Its enable follows ``m_axi_wready`` from the south edge, and the path missed by 78 ps after the clock tree.
      - serious
-     - The register loads through an enable instead of a clock gate (the gate is clocked about 190 ps early), and its 256 flops are placed in the south strip beside their pins.
+     - The register loads through an enable instead of a clock gate, which is clocked about 190 ps early. Placing its 256 flops in the south strip beside their pins was tried and drew the whole clock tree down to them, so they stay in the band.
      - ``runs/top_cts_1``, ``runs/top_route_1``
-     - see the run records
+     - open: the path still misses after the clock tree (see the run records)
    * - L3
      - With the partitions' clock pins as sinks, the tree builder put them and the clock gates on one macro tree, and the top's registers spread from 226 to 644 ps.
      - serious

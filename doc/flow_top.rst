@@ -1,7 +1,7 @@
 Top-level flow
 ==============
 
-The top level ``milkfish_tla`` holds its own logic in a band along the north edge and the four hardened ``milkfish_bank`` partitions in a two-by-two array below it. The partitions enter the top as macros, each described by an abstract that the top writes from the partition's placed database: a LEF view and one Liberty view for each corner. The flow has one Yosys or OpenROAD script for each stage under ``flow/top``, and each stage reads the checkpoint of the stage before it from ``build/milkfish_tla`` and writes its own. Stamps work as in the partition flow. OpenROAD runs with 4 threads.
+The top level ``milkfish_tla`` holds its own logic in a band along the north edge and the four hardened ``milkfish_bank`` partitions in a two-by-two array below it. The partitions enter the top as macros, each described by an abstract that the top writes from the partition's placed database: a LEF view and one Liberty view for each corner. The flow has one Yosys or OpenROAD script for each stage under ``flow/top``, and each stage reads the checkpoint of the stage before it from ``build/milkfish_tla`` and writes its own. Stamps work as in the partition flow. OpenROAD runs with 4 threads, and detailed routing, which runs alone, with 8.
 
 .. image:: ../runs/top_place.png
 
@@ -39,6 +39,30 @@ Stages
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
      - Tie cells, port buffers, ``repair_design``, detailed placement, timing at SS
+   * - ``top-cts``
+     - ``flow/top/cts.tcl``, ``flow/top/scan_stitch.tcl``, ``flow/top/scan_order.tcl``
+     - ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
+     - Scan swap and stitch of chains 0 to 8 one clock net at a time, register tree with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, repair at SS and FF with the SDC read again
+   * - ``top-global-route``
+     - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
+     - ``global_route.odb``, ``reports/global_route_*.rpt``
+     - FastRoute on M2 to M7 (clock M4 to M7), stopped at any overflow, then repair at both corners on the routed wires
+   * - ``top-detail-route``
+     - ``flow/top/detail_route.tcl``
+     - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
+     - Global route of the repaired netlist, antenna check, detailed route with 8 threads
+   * - ``top-final``
+     - ``flow/common/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
+     - Fill, extraction, final timing at both corners
+   * - ``top-gds``
+     - ``flow/bank/stream.py``
+     - ``final.gds``
+     - GDS with the cell layouts and the partition's own GDS merged; the SRAM and descriptor macros stay empty cells
+   * - ``top-sources``
+     - ``scripts/power_sources.py``
+     - ``signoff/milkfish_tla.sources.toml``
+     - Power sources of sign-off from the bump sites of the power stage (committed)
    * - ``top-picture``
      - ``flow/top/picture.tcl``, ``flow/top/picture.py``
      - ``runs/top_place.png``
@@ -206,9 +230,12 @@ The constraints are ``constraints/milkfish_tla.func.sdc`` and ``constraints/milk
    * - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
      - ``ring_clk``
      - 5000, 0
-   * - ``scan_in``, ``scan_out``, function
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, function
      - ``core_clk``
-     - 550, 0
+     - 400, 0
+   * - ``scan_in[8]``, ``scan_out[8]``, function
+     - ``ring_clk``
+     - 5000, 0
    * - ``scan_in[7:0]``, ``scan_out[7:0]``, shift
      - ``core_clk``
      - 5000, 0
@@ -216,7 +243,7 @@ The constraints are ``constraints/milkfish_tla.func.sdc`` and ``constraints/milk
      - ``ring_clk``
      - 5000, 0
 
-``core_clk`` runs at 1000 ps in function and 10,000 ps in shift, and ``ring_clk`` at 10,000 ps in both. ``scan_en`` is held at 0 in function and at 1 in shift. The ring node number is tied at integration and read only in the ring domain, so it takes the ring budget and needs no exception.
+``core_clk`` runs at 1000 ps in function and 10,000 ps in shift, and ``ring_clk`` at 10,000 ps in both. The specification gives the scan ports no budget, so in function they take the 400 ps that sign-off holds every port without an entry of its own to. ``scan_en`` is held at 0 in function and at 1 in shift. The ring node number is tied at integration and read only in the ring domain, so it takes the ring budget and needs no exception.
 
 The two clocks are asynchronous. Every path between them, and every path from a reset port, has a bound of its own, and none is cut by a clock group.
 

@@ -1,10 +1,11 @@
 # milkfish_tla final global route, antenna check and detailed route
 source flow/common/setup.tcl
+source flow/top/fastroute.tcl
 read_db [stage_db global_route]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-route_with_cugr "detail_route: repaired netlist"
+route_with_fastroute "detail_route: repaired netlist"
 write_guides $::env(OUT_DIR)/route.guide
 
 set reports $::env(OUT_DIR)/reports

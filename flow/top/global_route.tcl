@@ -1,5 +1,6 @@
 # milkfish_tla global route and repair on its wires at both corners
 source flow/common/setup.tcl
+source flow/top/fastroute.tcl
 load_clocked_stage cts -placement
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -9,7 +10,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
-route_with_cugr "global_route: after the tree"
+route_with_fastroute "global_route: after the tree"
 estimate_parasitics -global_routing
 report_corner_slack "global_route: before repair,"
 

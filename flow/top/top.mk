@@ -180,7 +180,7 @@ $(T)/cts.odb: $(T)/cts.stamp
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl flow/top/fastroute.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
@@ -190,7 +190,7 @@ $(T)/global_route.odb: $(T)/global_route.stamp
 # detailed route
 top-detail-route: $(T)/routed.odb
 
-$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl $(TOP_COMMON)
+$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl flow/top/fastroute.tcl $(TOP_COMMON)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(T)/routed.odb: $(T)/routed.stamp
