@@ -35,5 +35,6 @@ signoff:
 	for check in check-floorplan top-check xstate-check scan-shift top-scan-shift flat-timing target-check; do
 	  step $$check $(MAKE) --no-print-directory $$check CHECK_DB=$(B)/final.odb TOP_CHECK_DB=$(T)/final.odb || true
 	done
+	step xstate-check-yosys $(MAKE) --no-print-directory xstate-check XSTATE_ELABORATION=yosys || true
 	echo "$$passed passed, $$failed failed"
 	test $$failed -eq 0

@@ -13,3 +13,6 @@ top_place_8,milkfish_tla,place,-38.8,-123.0,8.5,,,8744.6,55965,203e332
 bank_route_3,milkfish_bank,eco_route,,,,,200,,,uncommitted
 bank_route_4,milkfish_bank,final,24.0,0.0,2.5,107,29,3174.4,21831,uncommitted
 bank_route_5,milkfish_bank,final,108.9,0.0,0.8,99,0,3139.3,21489,uncommitted
+top_cts_1,milkfish_tla,cts,-65.2,-593.1,13.9,,,,,7b26d83
+top_route_1,milkfish_tla,global_route,-99.2,-7666.0,-7.0,0,,,,b0052b0
+top_route_1,milkfish_tla,detail_route,,,,0,,,,b0052b0

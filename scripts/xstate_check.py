@@ -17,7 +17,16 @@ os.makedirs(args.out, exist_ok=True)
 
 design = json.load(open(f"designs/{args.design}.json"))
 sources = [os.path.join(args.rtl, name) for name in design["files"]]
-macros = [f"tb/macros/{name}.v" for name in design["macros"]]
+# A macro is simulated from its model under tb/macros, or, for the hardened
+# partition, from its own RTL among the sources. One with neither fails.
+macros = []
+for name in design["macros"]:
+    model = f"tb/macros/{name}.v"
+    if os.path.exists(model):
+        macros.append(model)
+    elif not any(re.search(rf"^\s*module\s+{name}\b", open(path).read(), re.M) for path in sources):
+        print(f"XSTATE FAIL {args.design}: macro {name} has no model and no RTL")
+        sys.exit(1)
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7")
 
 # Run-time copy of the kit's clock gate model, with its latch primitive,

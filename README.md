@@ -4,48 +4,54 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database; the top `milkfish_tla` is routed globally but stops in detailed routing, so it has no GDS and no whole sign-off run. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and the partition's power and drop on the stated macro power, so those figures are estimates.
+Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and the partition's power and drop on the stated macro power, so those figures are estimates.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +19.4 ps routed and extracted; top -38.8 ps at placement (ideal clocks, placement estimate) | bank_route_2 ecdd2a9; top_place_8 203e332 |
-| Hold at FF, 8 ps uncertainty | partition +11.9 ps routed; top not run | bank_route_2 ecdd2a9 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; early sign-off runs pass at both levels | CI, ef67ba0 |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check) | top_place_8 203e332 |
-| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | bench `test=workload`, ef67ba0 |
-| One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | bench `test=workload`, ef67ba0 |
-| One tile fill per 128 cycles | 128 cycles with fully dirty victims, 128 with alternate blocks dirty | bench `test=workload`, ef67ba0 |
-| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 155.3 x 111.2 um die, aspect 1.40, **48.7%** utilization at the floorplan (not met, see status), M1 to M5, all pins north | bank_place_1, bank_wmb_depth |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | channels 9.99 um with no cells but repeaters, M2 to M7 set for signals, grid to M9; routing not run | top_place_8 203e332 |
-| Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 |
-| SLVT at most 35% of cells | partition 4.6% routed; top 0.04% placed | bank_route_2; top_place_8 |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.35% (estimate); top not run | bank_route_2 ecdd2a9 |
-| Cells: about 21,000 per partition and 18,000 of the top's own, 35 macros | partition 19,860 placed (21,443 after routing); top 49,994 logic cells after synthesis and 55,965 placed, **2.8 times** the estimate; 32 + 3 macros | bank_place_1; top_place_8 |
-| Testbench coverage (90% of lines and branches; joins CI at RTL freeze) | 99.4% of lines, 98.8% of branches at the top | `signoff --only coverage`, 6cf64cb |
-| Sign-off | **not signed off**: partition SIGNOFF FAIL on routing, LVS, one slew pin and the record, all listed in `signoff/pending`; top not run whole | bank_route_2 ecdd2a9 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +108.9 ps routed and extracted, and met in sign-off; top -99.2 ps at global route after repair (`m_axi_wdata`, `m_axi_wready` to the write data register), -65.2 ps after the clock tree | bank_route_5 78df34d; top_route_1 b0052b0; top_cts_1 7b26d83 |
+| Hold at FF, 8 ps uncertainty | partition +0.8 ps routed, met in sign-off; top +13.9 ps after the clock tree, -7.0 ps at global route before hold repair | bank_route_5; top_cts_1; top_route_1 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_5, f9d596c |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's write data misses (above) | top_route_1 b0052b0 |
+| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, f9d596c |
+| One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, f9d596c |
+| One tile fill per 128 cycles | 128 cycles per tile | sign-off bench, f9d596c |
+| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 164.430 x 117.450 um, aspect 1.40, **43.3%** utilization (not met, see status), M1 to M5, all pins north, SRAM channels 7.3 um | bank_route_5 78df34d |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | global route on M2 to M7 with no overflow (FastRoute); channels 10.0 um; grid to M9 fed at 168 bump sites; **detailed route not complete** | top_route_1 b0052b0 |
+| Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
+| SLVT at most 35% of cells | partition 4.6% (bank_route_2); bank_route_5 and the top not counted | bank_route_2 |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD (estimate); top not run | sign-off of bank_route_5 |
+| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,489 routed; top 55,965 placed, **over** the corrected count; 32 + 3 macros | bank_route_5; top_place_8 |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
+| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole** | bank_route_5 database, f9d596c |
+
+## RTL freeze
+
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only.
 
 ## Status
 
 What is done:
 
-- The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and the design review table, with every finding of the plan's reviews and of the review of the later latency change, and the test that covers it.
-- The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`, each configuration under five minutes.
-- The full RTL at size and the self-checking testbench of twelve runs, which pass at both levels; mutants are caught at 28 of 30 and 17 of 20 (bars 26 and 14).
-- Both levels placed on their designed floorplans with setup at SS within 50 ps of the period; the partition also routed to GDS with its views and one whole sign-off run.
-- Own checks: the floorplan checks of both levels, the scan shift through both partition chains, and the four-state reset check. Each is seen to fail on a bad input under `tests/cases/`.
+- The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and the design review table, with the findings of the first layout pass (section L of the design review).
+- The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
+- The full RTL and the self-checking testbench, which pass at both levels; coverage and mutants run in CI.
+- The partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, routing with no marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes.
+- The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay and global route with no overflow.
+- Own checks run on the routed partition: floorplan check and scan shift of both chains pass. The four-state reset check passes at both levels with Yosys elaboration and fails under Icarus elaboration, which cannot build the RTL (17 places a level, `doc/checks.rst`).
 
-What is open, each with its figure in `signoff/pending` or the run records:
+What is open:
 
-- Partition routing: 85 M4 shorts where SRAM nets reach their edge pins through the macros' obstruction, one LVS short from the same wires, and one slew pin at 335 ps against 320 ps. Global routing still shows an overflow of about 400 under CUGR (run bank_route_2).
-- Partition utilization: the macro row sets the width at 154.2 um and the aspect limit the height at 110.2 um, so the cells fill 48.7% and not 52% at the start. Reaching 52% would take about 560 um2 more cells, which the function does not call for.
-- The top's own logic is 2.8 times the estimate of 18,000 cells, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar of 54,000 logic cells.
-- The top has not been through clock tree, routing, GDS or a whole sign-off run, and the flat timing across both levels, including the round trip to the far banks, has not been run.
-- The four-state reset check simulates Yosys's elaboration of the RTL in Icarus, because Icarus cannot elaborate the RTL itself (`doc/checks.rst`).
-- The uncontended hit latency is 10 cycles, the requirement's limit: the plan's spare cycle went to the directory compare after trial placement.
+- **Top detailed route.** It stops in its first iteration (DRT-0255) on pins of the mirrored partitions `u_bank1` and `u_bank3`: their 315 M5 pins lie 6 nm off the top's M5 tracks. With the kit's track origins, a mirrored partition cannot have both its M3 and its M5 pins on track (run record top_route_1, which lists the ways out). The top's GDS, its whole sign-off run in both modes, the flat timing with extracted parasitics, the top's scan shift on the routed netlist and the targets check across both levels all wait on it and have not been run.
+- **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 65 ps after the tree and 99 ps at global route. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1). A clock branch of their own or a register stage at the edge is needed.
+- **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
+- **Top cell count.** The top's own logic is 55,965 cells placed against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
+- Partition hold at FF is met by 0.8 ps only, against the 4 to 6 ps by which flat timing can read it worse.
+- The uncontended hit latency is 10 cycles, the requirement's limit.
+- `signoff/pending` lists nothing, because the only sign-off run that completed, the partition's, passed.
 
 ## Layout of the repository
 
@@ -66,9 +72,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off groups `lock`, `design`, `bench` and `mutants` of both levels, the partition's flow through global placement with its floorplan check and the check's bad case, the early sign-off runs of both levels, and prints a closing line with the counts of passed and failed steps.
+It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the partition's flow through global placement with its floorplan check and the check's bad case, the top's synthesis, the early sign-off runs of both levels, and prints a closing line with the counts of passed and failed steps.
 
-Other targets: `make place` and `make top-place` (each level through placement), `make final gds views` (the partition to GDS and its abstracts), `make model` (the protocol models, outside CI, with the `rumur` package), `make xstate-check` and `make scan-shift` (own checks). Results go to `build/`, which can be a link to a cache folder. Stages rerun when the content of their inputs changes.
+Other targets: `make all` (the partition to GDS with its views and scan order), `make top-gds top-sources` (the top from synthesis to GDS and its power sources), `make signoff` (both levels from a clean checkout, `signoff run` of each level and every own check, with pinned thread counts), `make model` (the protocol models, outside CI, with the `rumur` package), and the own checks `check-floorplan`, `top-check`, `xstate-check`, `scan-shift`, `top-scan-shift`, `flat-timing` and `target-check` (`doc/checks.rst`). Results go to `build/`, which can be a link to a cache folder. Stages rerun when the content of their inputs changes.
 
 ## Tools
 
