@@ -57,7 +57,7 @@ The testbench starts the design with no state initialized, so Icarus begins ever
    * - ``milkfish_bank``
      - ``rd_data_valid``, ``wr_credit``, ``fill_credit``, ``bank_hold``, ``scan_out``
 
-The partition receives ``rst_n`` already synchronized, so its testbench holds it low for 20 cycles, releases it on a falling edge and checks for 200 cycles. ``scan_out`` is tied low in the RTL at both levels, since the chains are stitched after placement, so it is held to the same rule. The wrapper ``mf_clock_gate`` instantiates the kit cell ``ICGx1_ASAP7_75t_L``. Its model is taken at run time from the kit's RVT Verilog model of the same cell, with its latch primitive, and renamed to the LVT cell. The copy is written to ``build/checks`` only.
+The SRAM and descriptor macros are simulated from their models in ``tb/macros``, and the partitions inside the top from their RTL; a macro with neither fails the check. The partition receives ``rst_n`` already synchronized, so its testbench holds it low for 20 cycles, releases it on a falling edge and checks for 200 cycles. ``scan_out`` is tied low in the RTL at both levels, since the chains are stitched after placement, so it is held to the same rule. The wrapper ``mf_clock_gate`` instantiates the kit cell ``ICGx1_ASAP7_75t_L``. Its model is taken at run time from the kit's RVT Verilog model of the same cell, with its latch primitive, and renamed to the LVT cell. The copy is written to ``build/checks`` only.
 
 Icarus 13 cannot elaborate this RTL with ``-g2012``, and ``-g2009``, ``-g2005-sv``, ``-gxtypes``, ``-gno-strict-expr-width`` and ``-gno-io-range-error`` give the same errors. The check then prints each place once and fails. There are 17 places in ``rtl/bank`` and 17 more in ``rtl/top``, of three kinds.
 

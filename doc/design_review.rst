@@ -202,7 +202,7 @@ Trial placement showed the directory compare and the walks in one cycle as the w
 Changes from the layout work
 ----------------------------
 
-The first full pass through the layout changed the plan in the three places below. Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
+The first full pass through the layout changed the plan in the three places below and found a fourth fault that is still open. Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
 
 .. list-table::
    :header-rows: 1
@@ -232,4 +232,9 @@ The first full pass through the layout changed the plan in the three places belo
      - The partitions and descriptor macros hang on the root net after the tree, one buffer each, and the registers behind the gates follow the ungated ones.
      - ``runs/top_cts_1``
      - registers at a median of 423 to 443 ps
-
+   * - L4
+     - The plan mirrors the east partitions (MY). A mirrored partition's M5 pins lie 6 nm off the top's M5 tracks while its M3 pins are on track, and no left edge puts both on track, so the top's detailed route stopped on three of those pins (DRT-0255).
+     - serious
+     - not built; the choices are listed in the run record
+     - ``runs/top_route_1``
+     - open
