@@ -43,7 +43,7 @@ export THREADS PLATFORM_DIR CLOCK_PERIOD_PS DONT_USE TIEHI TIELO MIN_BUF \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY FLOP SCAN_FLOP SCAN_CHAINS \
   MOUTH_DEPTH MOUTH_SIDE PIN_EDGE_STRIP MACRO_CLOCK_PIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN MIN_CLOCK_LAYER \
-  ROUTE_OVERFLOW_LIMIT DETAIL_ROUTE_ITERATIONS FILL_CELLS RCX_RULES
+  ROUTE_OVERFLOW_LIMIT DETAIL_ROUTE_ITERATIONS ECO_SCOPE FILL_CELLS RCX_RULES
 export DESIGN := milkfish_bank
 export OUT_DIR := $(B)
 export SDC := $(BANK_SDC)
@@ -144,13 +144,14 @@ $(B)/routed.stamp: FORCE $(B)/global_route.odb flow/bank/detail_route.tcl $(OPEN
 $(B)/routed.odb: $(B)/routed.stamp
 	$(call openroad_stage,flow/bank/detail_route.tcl)
 
-# Reroute of the nets that detailed routing left with markers. It did not
-# remove the shorts (run bank_route_3), so the final stage still reads the
-# detailed route.
+# Reroute of the nets that detailed routing left with markers, as an ECO on
+# the routed database. With every SRAM net rerouted it did not remove the
+# shorts of run bank_route_3; with the marked nets alone it cleared the last
+# marker of run bank_route_6. The final stage reads its result.
 eco_route: $(B)/eco_route.odb
 
 $(B)/eco_route.stamp: FORCE $(B)/routed.odb flow/bank/eco_route.tcl $(OPENROAD_COMMON)
-	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MACRO_NAME) $(THREADS))
+	$(call stamp,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MACRO_NAME) $(ECO_SCOPE) $(THREADS))
 
 $(B)/eco_route.odb: $(B)/eco_route.stamp
 	$(call openroad_stage,flow/bank/eco_route.tcl)
@@ -158,11 +159,11 @@ $(B)/eco_route.odb: $(B)/eco_route.stamp
 # fill, final database, netlist, parasitics and the final timing report
 final: $(B)/final.odb
 
-$(B)/final.stamp: FORCE $(B)/routed.odb flow/common/finish.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
+$(B)/final.stamp: FORCE $(B)/eco_route.odb flow/common/finish.tcl $(BANK_SDC) $(OPENROAD_CLOCKED)
 	$(call stamp,$(FILL_CELLS) $(RCX_RULES) $(THREADS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/final.stamp
-	$(call openroad_stage,flow/common/finish.tcl,$(TWO_CORNERS))
+	$(call openroad_stage,flow/common/finish.tcl,$(TWO_CORNERS) FINISH_STAGE=eco_route)
 
 # GDS with the platform's layer map. The SRAMs have no layout and stay
 # empty cells, so sign-off takes them as black boxes.

@@ -235,6 +235,6 @@ The first full pass through the layout changed the plan in the three places belo
    * - L4
      - The plan mirrors the east partitions (MY). A mirrored partition's M5 pins lie 6 nm off the top's M5 tracks while its M3 pins are on track, and no left edge puts both on track, so the top's detailed route stopped on three of those pins (DRT-0255).
      - serious
-     - not built; the choices are listed in the run record
+     - The partition's signal pins are all on M3, and the east partitions' right edge puts their mirrored M3 pins on the top's tracks.
      - ``runs/top_route_1``
-     - open
+     - fixed in the flow; open until the top's detailed route passes

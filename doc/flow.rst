@@ -122,7 +122,7 @@ Global placement runs at a target density of 0.40. The cells take only about 27%
 Pins
 ----
 
-Every signal pin is on the north edge, on M3 or M5. Each lane's data pins sit above its column, and the control, clock and test pins at the east end.
+Every signal pin is on the north edge, on M3. The plan put them on M3 and M5, but the east partitions are mirrored at the top, and a mirrored partition cannot have pins on both layers on the top's tracks (see the top's flow, Floorplan). Each lane's data pins sit above its column, and the control, clock and test pins at the east end.
 
 .. list-table::
    :header-rows: 1
@@ -165,9 +165,9 @@ Routing
 
 Global routing uses CUGR (``global_route -use_cugr``). FastRoute, the default router, takes M5 over the macros as blocked although their LEF obstructs only M1 to M4, so in its model the channel nets can only leave north and the channels overflow. With the macros present FastRoute counts 396,716 M5 resources, and 592,219 with them removed, the 32% of the die that they cover. CUGR routes the partition in a few seconds and puts about 190 nets onto M5 over the macros and about 210 into the band below them. It runs once per session, because a second run in one session lost the guides of some nets (GRT-0076). Region adjustments have no effect on CUGR. Layer adjustments do change its result, but none is set.
 
-The ``global_route`` stage routes the tree's result, repairs timing on the routed wires at SS and FF and legalizes. The ``detail_route`` stage then routes the repaired netlist again, checks antennas and runs the detailed router on 8 threads for 20 iterations. The router settles within about 15 iterations here, and the later ones, with their wider windows, take minutes each without gain. Both stages stop when CUGR reports more total wire overflow than ``ROUTE_OVERFLOW_LIMIT`` (0). CUGR reports some overflow on this partition even with the macros removed, so the limit is not met yet, and runs that go on to detailed routing set it on the command line and say so in their record. ASAP7's technology LEF has no antenna rules, so ``check_antennas`` can only confirm that nothing is found.
+The ``global_route`` stage routes the tree's result, repairs timing on the routed wires at SS and FF and legalizes. The ``detail_route`` stage then routes the repaired netlist again, checks antennas and runs the detailed router on 8 threads for 20 iterations. The router settles within about 15 iterations here, and the later ones, with their wider windows, take minutes each without gain. Both stages stop when CUGR reports more total wire overflow than ``ROUTE_OVERFLOW_LIMIT`` (120). CUGR reports some overflow on this partition even with the macros removed, and the detailed router clears it (run ``bank_route_6``: 72 after the tree, 48 on the repaired netlist). ASAP7's technology LEF has no antenna rules, so ``check_antennas`` can only confirm that nothing is found.
 
-``make eco_route`` is a repair stage on the routed database that is not in the chain. It reroutes only the nets that the router left with markers, with V4 blocked over the SRAMs, so that the SRAM nets must reach their pins from the channels. It did not remove the M4 shorts inside the SRAM outlines (run ``bank_route_3``), so ``final`` reads the detailed route directly.
+The ``eco_route`` stage is an ECO on the routed database, and ``final`` reads its result. With ``ECO_SCOPE := marked`` it reroutes the nets of the detailed router's last report, with an obstruction over each marker on its layer and the next, 0.1 um larger all round, and with V4 blocked over the SRAMs; the obstructions hold for the reroute only. That cleared the one marker that run ``bank_route_6`` left. With ``ECO_SCOPE = sram`` every SRAM net is rerouted as well, which did not remove the M4 shorts inside the SRAM outlines of run ``bank_route_3``.
 
 The ``final`` stage fills every gap in the rows with FILLER and FILLERxp5 cells, writes the database, the DEF and the netlist before extraction (which drops the router's patches), extracts with the platform's RCX rules and reports timing at SS and FF with the SPEF read for each corner. The GDS is streamed by KLayout from the DEF with the platform's layer map and the flow's own LEF files, and the kit's cell layouts are merged in. The SRAMs have no layout and stay empty cells, which sign-off takes as black boxes.
 

@@ -97,7 +97,7 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
      - from its LEF
    * - West and south margins
      - 0.432 and 0.540 um
-     - 8 sites and 2 rows. A partition edge on a multiple of 0.144 um puts its M3 and M5 pins on the top's tracks.
+     - 8 sites and 2 rows. A partition edge on a multiple of 0.144 um puts its M3 pins on the top's tracks.
    * - Channel between columns
      - 9.990 um
      - 10 um, moved so that the mirrored partitions keep their M3 pins on track
@@ -116,7 +116,7 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
 
 The band is sized from the synthesized cell area of the top's own logic, 8,239 um2 in run ``top_place_8``. That is 2.8 times the plan's estimate of the logic, so the plan's band of about 36 um and die of about 316 x 265 um no longer hold. An earlier netlist of 5,878 um2 gave a band of 39.150 um (run ``top_place_2``).
 
-Mirroring cannot keep both pin layers of a partition on track, because the mirrored M3 tracks fall half a pitch off. The east partitions keep M3, which carries most of their pins, and their M5 pins sit 12 nm off the top's M5 tracks.
+The partition's signal pins are all on M3. The east partitions are mirrored, and their right edge is placed so that their mirrored M3 pins fall on the top's M3 tracks as well. With pins on both M3 and M5, as the plan had them, no edge puts a mirrored partition's pins on track on both layers: the top's M3 tracks start at 0.009 um on a 0.036 um pitch and its M5 tracks at 0.012 um on 0.048 um, and the two origins differ by 3 nm modulo the 12 nm that both pitches share. The first top route stopped on such pins (run record ``top_route_1``).
 
 .. list-table::
    :header-rows: 1

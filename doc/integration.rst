@@ -95,7 +95,7 @@ Each level is handed over as the views below. The Makefile will build them from 
      - Routed top with the four partitions merged
    * - LEF
      - ``make lef``
-     - Abstract with pins on M3 and M5 and obstructions up to M5
+     - Abstract with signal pins on M3, supply pins on M5 and obstructions up to M5
      - Abstract with pins and the keep-out
    * - Liberty
      - ``make liberty``

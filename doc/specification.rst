@@ -372,7 +372,7 @@ In its own orientation a partition has its pins on the north edge and its eight 
 
 A channel carries 277 nets, two macros of 138 signal pins each and the clock they share. At 5 um it offers about 246 vertical tracks on M3 and M5 at each end, which is too few at the north end alone. The row therefore sits 4 um above the partition's south edge, so nets also leave through the south end, run along the gap below the row and climb over the macros on M5, which the macros leave free. With both ends open the channel uses about 56% of its track ends.
 
-Above each column sit that lane's write-merge slice, merge and forwarding muxes and port registers, and above those that lane's pins (``rd_data``, ``wr_data``, ``fill_data`` and ``wr_strb`` of the lane, 200 pins). Control for the write-merge buffer and hazard table sits in the middle, copied per lane where fanout costs time. The 41 control, clock and test pins sit at the east end. Pins use M3 and M5 along the north edge. The 841 pins there use about 11% of the tracks on those two layers. Signals and supplies stay on M1 to M5.
+Above each column sit that lane's write-merge slice, merge and forwarding muxes and port registers, and above those that lane's pins (``rd_data``, ``wr_data``, ``fill_data`` and ``wr_strb`` of the lane, 200 pins). Control for the write-merge buffer and hazard table sits in the middle, copied per lane where fanout costs time. The 41 control, clock and test pins sit at the east end. Pins use M3 along the north edge. The 841 pins there use about 18% of the M3 tracks. The plan put them on M3 and M5, but the east partitions are mirrored at the top, and no placement of a mirrored partition keeps pins on both layers on the top's tracks. Signals and supplies stay on M1 to M5.
 
 Top
 ~~~

@@ -4,15 +4,15 @@ milkfish_bank,bench_hit_beats,2048
 milkfish_bank,bench_hit_cycles,2048
 milkfish_bank,bench_hit_latency_max_cycles,10
 milkfish_bank,bench_hit_latency_min_cycles,10
-milkfish_bank,cell_area_um2,3139.34
+milkfish_bank,cell_area_um2,3131.94
 milkfish_bank,core_area_um2,19122.2
 milkfish_bank,die_area_um2,19312.3
 milkfish_bank,excepted_endpoints,0
 milkfish_bank,exceptions,2
-milkfish_bank,hold_slack_ns,0.000848
+milkfish_bank,hold_slack_ns,0.009291
 milkfish_bank,period_ns,1
-milkfish_bank,power_mw,43.1706
-milkfish_bank,setup_slack_ns,0.108901
+milkfish_bank,power_mw,43.1695
+milkfish_bank,setup_slack_ns,0.061862
 milkfish_bank,synth_cells,19714
 milkfish_bank,timed_endpoints,15552
-milkfish_bank,wire_length_um,243580
+milkfish_bank,wire_length_um,245372

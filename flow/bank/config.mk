@@ -27,7 +27,10 @@ MACRO_LIFT := 4.0
 MACRO_CHANNEL := 7.0
 MACRO_HALO := 1.0
 CONTROL_PIN_SPAN := 8.0
-PIN_LAYERS := M3 M5
+# Pins on M3 alone: the east partitions are mirrored at the top, and no
+# left edge puts a mirrored partition's M3 and M5 pins both on the top's
+# tracks (M3 pitch 0.036 um from 0.009, M5 pitch 0.048 um from 0.012).
+PIN_LAYERS := M3
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M5
 
@@ -55,6 +58,9 @@ MIN_CLOCK_LAYER := M4
 # on anything above that.
 ROUTE_OVERFLOW_LIMIT := 120
 DETAIL_ROUTE_ITERATIONS := 20
+# The ECO after detailed routing reroutes the nets of the router's last
+# markers (marked) or every SRAM net as well (sram)
+ECO_SCOPE := marked
 
 # scan: swap after the floorplan, stitch after the first global placement
 FLOP := DFFHQNx1_ASAP7_75t_L

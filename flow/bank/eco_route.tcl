@@ -31,7 +31,52 @@ proc marker_nets {label} {
   return $nets
 }
 
-set nets [marker_nets before]
+# The whole-block check loads the design into the router, which then keeps
+# it, so obstructions made after it are not seen by the reroute. With
+# ECO_SCOPE=marked it runs only after the reroute.
+set scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "sram"}]
+set nets [expr {$scope eq "marked" ? {} : [marker_nets before]}]
+
+# With ECO_SCOPE=marked the nets are those of the detailed router's own last
+# report, which sign-off's routing check follows. Each marker gets an
+# obstruction 0.1 um larger all round, on its layer and the routing layer
+# above, for this reroute only. With the marker's layer alone blocked, the
+# router took the same place again (run bank_route_6): an M2 jog to an M3
+# track beside an SRAM's edge, whose M2 end lies 13 nm from the SRAM.
+if {$scope ni {sram marked}} {
+  error "eco_route: ECO_SCOPE must be sram or marked, not $scope"
+}
+set marker_blocks {}
+if {$scope eq "marked"} {
+  set file [open $reports/route_drc.rpt]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match names x1 y1 x2 y2 layer} [regexp -all -inline -- \
+      {srcs:([^\n]*)\n\s*bbox = \(\s*(\S+),\s*(\S+)\) - \(\s*(\S+),\s*(\S+)\) on Layer (\S+)} $text] {
+    foreach name [regexp -all -inline -- {net:\S+} $names] {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        error "eco_route: no net [string range $name 4 end] in the database"
+      }
+      if {![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+    set grow 0.1
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set above [[ord::get_db_tech] findRoutingLayer [expr {[$tech_layer getRoutingLevel] + 1}]]
+    foreach blocked [list $tech_layer $above] {
+      lappend marker_blocks [odb::dbObstruction_create $block $blocked \
+        [ord::microns_to_dbu [expr {$x1 - $grow}]] [ord::microns_to_dbu [expr {$y1 - $grow}]] \
+        [ord::microns_to_dbu [expr {$x2 + $grow}]] [ord::microns_to_dbu [expr {$y2 + $grow}]]]
+    }
+  }
+  if {[llength $marker_blocks] == 0} {
+    error "eco_route: no marker in $reports/route_drc.rpt"
+  }
+  puts "eco_route: [expr {[llength $marker_blocks] / 2}] markers of the detailed route on [llength [lsort -unique $nets]] signal nets"
+}
 
 # V4 kept out of the SRAM outlines
 # Every V4 inside an outline puts M4 into the macro's obstruction and onto its
@@ -48,11 +93,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every SRAM net goes as well
-# With only the marked nets free, the router still ended at 95 markers in
-# channels that the other SRAM nets kept filled. Freeing all of them lets it
-# share the channel tracks out again.
-foreach inst [$block getInsts] {
+# With ECO_SCOPE=sram every SRAM net goes as well. With only the marked
+# nets free, the router still ended at 95 markers in channels that the other
+# SRAM nets kept filled, and freeing all of them lets it share the channel
+# tracks out again. ECO_SCOPE=marked serves a route that ends with a few
+# markers.
+foreach inst [expr {$scope eq "sram" ? [$block getInsts] : {}}] {
   if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -77,7 +123,8 @@ foreach net $nets {
 # Its wire is destroyed too and the route started again.
 foreach attempt {1 2 3} {
   set failed [catch {tee -file $reports/eco_route_detail.log [list \
-    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1]} message]
+    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]
   if {!$failed} {
     break
   }
@@ -96,7 +143,7 @@ foreach attempt {1 2 3} {
   }
 }
 
-foreach keepout $keepouts {
+foreach keepout [concat $keepouts $marker_blocks] {
   odb::dbObstruction_destroy $keepout
 }
 set nets [marker_nets after]

@@ -1,6 +1,7 @@
 # Fill, final database, netlist, parasitics and timing at SS and FF
 source flow/common/setup.tcl
-read_db [stage_db routed]
+# The routed database, or the ECO's where a level has one (FINISH_STAGE)
+read_db [stage_db [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "routed"}]]
 set block [ord::get_db_block]
 
 # Filler cells in every gap of the rows. Decap cells would need spacing

@@ -57,9 +57,10 @@ set keepout $::env(KEEPOUT)
 set margin_x 0.432
 set margin_y [expr {2 * $row_height}]
 
-# Mirroring cannot keep both pin layers on track, because the mirrored M3
-# tracks fall half a pitch off. The east partitions keep M3, which carries
-# most of the pins, and their M5 pins sit 12 nm off track.
+# The partition's pins are all on M3. The east partitions are mirrored, so
+# their right edge is moved to put their mirrored M3 pins on the top's M3
+# tracks too. With pins on M5 as well, no edge would do: the M3 and M5
+# track origins differ by 3 nm modulo their common 12 nm.
 set west_x $margin_x
 set east_x [expr {$west_x + $bank_width + $::env(CHANNEL)}]
 set east_x [expr {0.018 + [snap_near [expr {$east_x + $bank_width - 0.018}] 0.036] - $bank_width}]
