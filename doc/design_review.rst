@@ -202,7 +202,7 @@ Trial placement showed the directory compare and the walks in one cycle as the w
 Changes from the layout work
 ----------------------------
 
-The first full pass through the layout changed the plan in the three places below and found a fourth fault that is still open. Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
+The first full pass through the layout changed the plan in the places below (L1, L3 and L4) and found faults that are still open (L2 and L5). Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
 
 .. list-table::
    :header-rows: 1
@@ -236,5 +236,11 @@ The first full pass through the layout changed the plan in the three places belo
      - The plan mirrors the east partitions (MY). A mirrored partition's M5 pins lie 6 nm off the top's M5 tracks while its M3 pins are on track, and no left edge puts both on track, so the top's detailed route stopped on three of those pins (DRT-0255).
      - serious
      - The partition's signal pins are all on M3, and the east partitions' right edge puts their mirrored M3 pins on the top's tracks.
-     - ``runs/top_route_1``
-     - fixed in the flow; open until the top's detailed route passes
+     - ``runs/top_route_1``, ``runs/top_route_2``
+     - fixed: the top's detailed route gave no off-track pin warning and no DRT-0255 (``top_route_2``)
+   * - L5
+     - FastRoute reported no overflow on the top, but the detailed router left 7,277 markers after six iterations, nearly all in the band's lowest 20 um about the centre line, above the north partitions' control pins and the top of the column channel, and converged too slowly to finish.
+     - serious
+     - not built; the choices are listed in the run record
+     - ``runs/top_route_2``
+     - open

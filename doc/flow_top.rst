@@ -116,6 +116,8 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
 
 The band is sized from the synthesized cell area of the top's own logic, 8,239 um2 in run ``top_place_8``. That is 2.8 times the plan's estimate of the logic, so the plan's band of about 36 um and die of about 316 x 265 um no longer hold. An earlier netlist of 5,878 um2 gave a band of 39.150 um (run ``top_place_2``).
 
+In run ``top_route_2``, on the partition of run ``bank_route_6`` (164.430 x 117.450 um) and 8,285.2 um2 of the top's cells, the same derivation gave a die of 339.714 x 301.050 um, a band of 50.760 um at 0.517 utilization, channels of 9.990 um, and the partitions' lower left corners at (0.432, 132.300) and (174.852, 132.300) for ``u_bank0`` and ``u_bank1``, and (0.432, 4.860) and (174.852, 4.860) for ``u_bank2`` and ``u_bank3``. The tables here are those of ``top_place_2``.
+
 The partition's signal pins are all on M3. The east partitions are mirrored, and their right edge is placed so that their mirrored M3 pins fall on the top's M3 tracks as well. With pins on both M3 and M5, as the plan had them, no edge puts a mirrored partition's pins on track on both layers: the top's M3 tracks start at 0.009 um on a 0.036 um pitch and its M5 tracks at 0.012 um on 0.048 um, and the two origins differ by 3 nm modulo the 12 nm that both pitches share. The first top route stopped on such pins (run record ``top_route_1``).
 
 .. list-table::

@@ -16,3 +16,9 @@ bank_route_5,milkfish_bank,final,108.9,0.0,0.8,99,0,3139.3,21489,uncommitted
 top_cts_1,milkfish_tla,cts,-65.2,-593.1,13.9,,,,,7b26d83
 top_route_1,milkfish_tla,global_route,-99.2,-7666.0,-7.0,0,,,,b0052b0
 top_route_1,milkfish_tla,detail_route,,,,0,,,,b0052b0
+bank_route_6,milkfish_bank,detail_route,,,,48,1,,,fa34015
+bank_route_6,milkfish_bank,final,61.9,0.0,9.2,48,0,3131.9,21426,fa34015
+top_route_2,milkfish_tla,cts,-84.4,-16569.0,11.2,,,,,fa34015
+top_route_2,milkfish_tla,global_route,-98.6,-8167.4,-20.0,0,,,,fa34015
+top_wstrip_1,milkfish_tla,cts,-157.8,-90489.5,-59.9,,,,,not adopted
+top_route_2,milkfish_tla,detail_route,,,,0,7277,,,fa34015

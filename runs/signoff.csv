@@ -11,8 +11,8 @@ milkfish_bank,excepted_endpoints,0
 milkfish_bank,exceptions,2
 milkfish_bank,hold_slack_ns,0.009291
 milkfish_bank,period_ns,1
-milkfish_bank,power_mw,43.1695
+milkfish_bank,power_mw,43.1697
 milkfish_bank,setup_slack_ns,0.061862
 milkfish_bank,synth_cells,19714
 milkfish_bank,timed_endpoints,15552
-milkfish_bank,wire_length_um,245372
+milkfish_bank,wire_length_um,245374

@@ -36,4 +36,4 @@ The worst path shows a second cause. The external delay of 550 ps counts from th
 Decision
 --------
 
-Not adopted. The next step is in the write channel's structure: a select by ``m_axi_wready`` as the last gate before each register, with both candidate values formed from registered signals, as the RTL already does for the W buffer's occupancy. That is an RTL change after the freeze and needs this record as its reason.
+Not adopted. The next step is in the write channel's structure: a select by ``m_axi_wready`` as the last gate before each register, with both candidate values formed from registered signals, as the RTL already does for the W buffer's occupancy. Writing it so in the RTL may not be enough, because the top's synthesis maps with ABC against a delay target and gives ABC no input arrival times, so ABC is free to sink a late input deep into a cone again; the select would have to stay a boundary that ABC cannot restructure, such as a module kept in the hierarchy. That is an RTL change after the freeze and needs this record as its reason. It was not made or tried here.

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database; the top `milkfish_tla` is routed globally but stops in detailed routing, so it has no GDS and no whole sign-off run. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6); the top `milkfish_tla` is routed globally, and its detailed route did not finish within the session that started it, so it has no GDS and no whole sign-off run. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,21 +12,21 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +108.9 ps routed and extracted, and met in sign-off; top -99.2 ps at global route after repair (`m_axi_wdata`, `m_axi_wready` to the write data register), -65.2 ps after the clock tree | bank_route_5 78df34d; top_route_1 b0052b0; top_cts_1 7b26d83 |
-| Hold at FF, 8 ps uncertainty | partition +0.8 ps routed, met in sign-off; top +13.9 ps after the clock tree, -7.0 ps at global route before hold repair | bank_route_5; top_cts_1; top_route_1 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_5, f9d596c |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's write data misses (above) | top_route_1 b0052b0 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +61.9 ps routed and extracted, and met in sign-off; top -98.6 ps at global route after repair (`m_axi_wdata`, `m_axi_wready` to the write data register), -84.4 ps after the clock tree | bank_route_6 fa34015; top_route_2 fa34015 |
+| Hold at FF, 8 ps uncertainty | partition +9.2 ps routed, met in sign-off; top +11.2 ps after the clock tree, -20.0 ps at global route before hold repair | bank_route_6; top_route_2 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_6, fa34015 |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's write data misses (above) | top_route_2 fa34015 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, f9d596c |
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, f9d596c |
 | One tile fill per 128 cycles | 128 cycles per tile | sign-off bench, f9d596c |
-| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 164.430 x 117.450 um, aspect 1.40, **43.3%** utilization (not met, see status), M1 to M5, all pins north, SRAM channels 7.3 um | bank_route_5 78df34d |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | global route on M2 to M7 with no overflow (FastRoute); channels 10.0 um; grid to M9 fed at 168 bump sites; **detailed route not complete** | top_route_1 b0052b0 |
+| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 164.430 x 117.450 um, aspect 1.40, **43.3%** utilization (not met, see status), M1 to M5, all signal pins north on M3, SRAM channels 7.3 um | bank_route_6 fa34015 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | global route on M2 to M7 with no overflow (FastRoute); channels 10.0 um; grid to M9 fed at 168 bump sites; **detailed route not complete** | top_route_2 fa34015 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
-| SLVT at most 35% of cells | partition 4.6% (bank_route_2); bank_route_5 and the top not counted | bank_route_2 |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.26% on VDD (estimate); top not run | sign-off of bank_route_5 |
-| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,489 routed; top 55,965 placed, **over** the corrected count; 32 + 3 macros | bank_route_5; top_place_8 |
+| SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros, counted from the final cell report); the top not counted | bank_route_6 |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top not run | sign-off of bank_route_6 |
+| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 58,159 placed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_2 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole** | bank_route_5 database, f9d596c |
+| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole** | bank_route_6 database (after its ECO), fa34015 |
 
 ## RTL freeze
 
@@ -39,17 +39,19 @@ What is done:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and the design review table, with the findings of the first layout pass (section L of the design review).
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The full RTL and the self-checking testbench, which pass at both levels; coverage and mutants run in CI.
-- The partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, routing with no marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes.
-- The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay and global route with no overflow.
-- Own checks run on the routed partition: floorplan check and scan shift of both chains pass. The four-state reset check passes at both levels with Yosys elaboration and fails under Icarus elaboration, which cannot build the RTL (17 places a level, `doc/checks.rst`).
+- The partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, signal pins on M3 alone, routing, an ECO that reroutes the net of the router's last marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes (run bank_route_6).
+- The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay and global route with no overflow, and into detailed routing, where the mirrored partitions' pins are now on the top's tracks (run top_route_2).
+- Own checks run on the routed partition of bank_route_6: the floorplan check and the scan shift of both chains (1,731 and 1,730 flops) pass. The four-state reset check passes at both levels with Yosys elaboration and fails under Icarus elaboration, which cannot build the RTL (17 places a level, `doc/checks.rst`).
 
 What is open:
 
-- **Top detailed route.** It stops in its first iteration (DRT-0255) on pins of the mirrored partitions `u_bank1` and `u_bank3`: their 315 M5 pins lie 6 nm off the top's M5 tracks. With the kit's track origins, a mirrored partition cannot have both its M3 and its M5 pins on track (run record top_route_1, which lists the ways out). The top's GDS, its whole sign-off run in both modes, the flat timing with extracted parasitics, the top's scan shift on the routed netlist and the targets check across both levels all wait on it and have not been run.
-- **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 65 ps after the tree and 99 ps at global route. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1). A clock branch of their own or a register stage at the edge is needed.
+- **Top detailed route.** It no longer stops on the mirrored partitions' pins, but it does not converge: 68,157 markers after its first iteration and 7,277 after its sixth, when it was stopped about 2 h 50 min in. Nearly all lie in the band's lowest 20 um about the centre line, which FastRoute's model showed as free (run record top_route_2, which lists what comes next). The top's GDS, its whole sign-off run in both modes, the flat timing with extracted parasitics, the top's scan shift on the routed netlist and the targets check across both levels all wait on it and have not been run.
+- **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2). Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
-- **Top cell count.** The top's own logic is 55,965 cells placed against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
-- Partition hold at FF is met by 0.8 ps only, against the 4 to 6 ps by which flat timing can read it worse.
+- **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
+- Partition hold at FF is met by 9.2 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on it. The partition's setup margin fell from 108.9 ps (bank_route_5) to 61.9 ps (bank_route_6), a rebuild whose only change was the pins on M3 alone.
+- After the partition's ECO the router's whole-block check (`drt::check_drc`) still counts 146 markers on 73 nets, mostly end-of-line rules, which the router's own report and sign-off's routing check do not list.
+- The top was placed and routed against the partition's views written before its ECO; those written after it, which sign-off reads, differ by at most 0.004 ps in their arcs (run record bank_route_6).
 - The uncontended hit latency is 10 cycles, the requirement's limit.
 - `signoff/pending` lists nothing, because the only sign-off run that completed, the partition's, passed.
 
