@@ -9,7 +9,7 @@ import sys
 import odb
 
 EDGE_MARGIN = 2.0
-BAND_UTILIZATION = 0.52
+BAND_UTILIZATION = 0.35
 CHANNEL = (8.0, 12.0)
 KEEPOUT = 30.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]

@@ -26,7 +26,9 @@ if {[string trim $setup_log] ne ""} {
   error "global_place: check_setup is not clean"
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Routability-driven as well: the placer inflates cells where its wire
+# estimate crowds, which is the band's lowest rows about the centre line
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 estimate_parasitics -placement
 report_design_area

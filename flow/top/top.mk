@@ -5,11 +5,11 @@
   top-place top-cts top-global-route top-detail-route top-final top-gds top-sources top-picture top-check
 
 T := build/milkfish_tla
-TOP_THREADS := 4
+TOP_THREADS := 8
 
 # Detailed routing is most of the top's run time and runs alone, so it
 # takes more threads. Each count is fixed, so a run repeats exactly.
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 
 # partition abstract: LEF and one Liberty view a corner, from the placed
 # partition once it exists and from its floorplan until then
@@ -57,13 +57,20 @@ TOP_SDC := constraints/milkfish_tla.func.sdc
 # floorplan
 TOP_CHANNEL := 10.0
 TOP_SOUTH_STRIP := 4.32
-TOP_BAND_UTILIZATION := 0.52
+# The band is sized from the synthesized cell area. At 0.52 (run
+# top_route_2) repair and the tree had grown the cells by half, the band
+# stood at 65 to 85% in every 10 um bin, and detailed routing did not
+# converge in its lowest rows, where the partitions' pins land. At 0.35 the
+# band is about 77 um tall and the repaired cells fill a little over half.
+TOP_BAND_UTILIZATION := 0.35
 TOP_KEEPOUT := 30.0
 TOP_MIN_ROUTING_LAYER := M2
 TOP_MAX_ROUTING_LAYER := M7
 
 # placement
-TOP_PLACE_DENSITY := 0.60
+# Uniform, with routability-driven inflation where the partitions' pins
+# crowd the band's lowest rows
+TOP_PLACE_DENSITY := 0.50
 
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
