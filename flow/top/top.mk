@@ -2,7 +2,7 @@
 # partition's config.mk
 
 .PHONY: top-abstract top-synth top-floorplan top-power top-global-place \
-  top-place top-cts top-global-route top-detail-route top-final top-gds top-sources top-picture top-check
+  top-place top-cts top-global-route top-detail-route top-eco-route top-final top-gds top-sources top-picture top-check
 
 T := build/milkfish_tla
 TOP_THREADS := 8
@@ -203,14 +203,24 @@ $(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl flow/to
 $(T)/routed.odb: $(T)/routed.stamp
 	$(call top_stage,flow/top/detail_route.tcl,THREADS=$(TOP_ROUTE_THREADS))
 
+# ECO: the nets of the router's last markers routed again under temporary
+# obstructions, as in the partition
+top-eco-route: $(T)/eco_route.odb
+
+$(T)/eco_route.stamp: FORCE $(T)/routed.odb flow/top/eco_route.tcl flow/bank/eco_route.tcl $(TOP_COMMON)
+	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_THREADS))
+
+$(T)/eco_route.odb: $(T)/eco_route.stamp
+	$(call top_stage,flow/top/eco_route.tcl,THREADS=$(TOP_ROUTE_THREADS))
+
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
 
-$(T)/final.stamp: FORCE $(T)/routed.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/final.stamp: FORCE $(T)/eco_route.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
 
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
-	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS))
+	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS) FINISH_STAGE=eco_route)
 
 # GDS with the partition's own GDS merged. The descriptor macros and the
 # partitions' SRAMs have no layout and stay empty cells.
