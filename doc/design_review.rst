@@ -202,7 +202,7 @@ Trial placement showed the directory compare and the walks in one cycle as the w
 Changes from the layout work
 ----------------------------
 
-The first full pass through the layout changed the plan in the places below (L1, L3 and L4) and found faults that are still open (L2 and L5). Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
+The first full pass through the layout changed the plan in the places below (L1, L3 and L4) and found faults that are still open (L2, L5 and L6). Each row gives the case that failed and the run that covers the change. These changes have not had the independent review that the plan had.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,12 @@ The first full pass through the layout changed the plan in the places below (L1,
    * - L5
      - FastRoute reported no overflow on the top, but the detailed router left 7,277 markers after six iterations, nearly all in the band's lowest 20 um about the centre line, above the north partitions' control pins and the top of the column channel, and converged too slowly to finish.
      - serious
-     - not built; the choices are listed in the run record
-     - ``runs/top_route_2``
-     - open
+     - The band is sized at 0.35 of the synthesized cell area in place of 0.52 (73.4 um in place of 50.8), and global placement spreads the cells at a uniform 0.50 with routability-driven inflation. The router stops after six iterations and an ECO stage reroutes the nets of its last markers.
+     - ``runs/top_route_3``
+     - fixed in the band: the router's count fell from 37,981 to 159 in six iterations and to 16 in twenty, none of them in the band (``top_route_3``; 68,157 and 7,277 in ``top_route_2``). The route with six iterations and the ECO has not been run.
+   * - L6
+     - The top's M6 and M7 straps ran to the die's edge, and the pin placer put pins on those layers beside or against them: all 16 markers that the router left after twenty iterations, 15 at the linear port's M7 pins on the north edge and one at ``ring_rst_n`` on M6 on the west edge.
+     - serious
+     - The M6 and M7 straps end at the core's edge.
+     - ``runs/top_route_3``
+     - not yet run

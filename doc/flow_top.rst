@@ -1,7 +1,7 @@
 Top-level flow
 ==============
 
-The top level ``milkfish_tla`` holds its own logic in a band along the north edge and the four hardened ``milkfish_bank`` partitions in a two-by-two array below it. The partitions enter the top as macros, each described by an abstract that the top writes from the partition's placed database: a LEF view and one Liberty view for each corner. The flow has one Yosys or OpenROAD script for each stage under ``flow/top``, and each stage reads the checkpoint of the stage before it from ``build/milkfish_tla`` and writes its own. Stamps work as in the partition flow. OpenROAD runs with 4 threads, and detailed routing, which runs alone, with 8.
+The top level ``milkfish_tla`` holds its own logic in a band along the north edge and the four hardened ``milkfish_bank`` partitions in a two-by-two array below it. The partitions enter the top as macros, each described by an abstract that the top writes from the partition's placed database: a LEF view and one Liberty view for each corner. The flow has one Yosys or OpenROAD script for each stage under ``flow/top``, and each stage reads the checkpoint of the stage before it from ``build/milkfish_tla`` and writes its own. Stamps work as in the partition flow. OpenROAD runs with 8 threads, and detailed routing, which runs alone, with 12.
 
 .. image:: ../runs/top_place.png
 
@@ -34,7 +34,7 @@ Stages
    * - ``top-global-place``
      - ``flow/top/global_place.tcl``
      - ``global_place.odb``
-     - Global placement, pins again, timing-driven global placement
+     - Global placement at a uniform density of 0.50, pins again, timing-driven and routability-driven global placement
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
@@ -50,7 +50,11 @@ Stages
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
-     - Global route of the repaired netlist, antenna check, detailed route with 8 threads
+     - Global route of the repaired netlist, antenna check, detailed route with 12 threads
+   * - ``top-eco-route``
+     - ``flow/top/eco_route.tcl``, ``flow/bank/eco_route.tcl``
+     - ``eco_route.odb``, ``reports/eco_route_*.rpt``
+     - The partition's ECO with ``ECO_SCOPE=marked``: the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -109,7 +113,7 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
      - two partitions and a channel, 5,937 sites
    * - Band
      - 53.190 um
-     - (8,239 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row
+     - (8,239 um2 / 0.52 + 306 um2 of descriptor macros + 871 um2 of keep-out in the core) / 320.598 um, rounded up to a row. The band's utilization has since been lowered to 0.35 (below).
    * - Die
      - 321.462 x 286.740 um
      - core plus margins
@@ -117,6 +121,8 @@ The sizes are derived in ``flow/top/floorplan.tcl`` from the partition's LEF and
 The band is sized from the synthesized cell area of the top's own logic, 8,239 um2 in run ``top_place_8``. That is 2.8 times the plan's estimate of the logic, so the plan's band of about 36 um and die of about 316 x 265 um no longer hold. An earlier netlist of 5,878 um2 gave a band of 39.150 um (run ``top_place_2``).
 
 In run ``top_route_2``, on the partition of run ``bank_route_6`` (164.430 x 117.450 um) and 8,285.2 um2 of the top's cells, the same derivation gave a die of 339.714 x 301.050 um, a band of 50.760 um at 0.517 utilization, channels of 9.990 um, and the partitions' lower left corners at (0.432, 132.300) and (174.852, 132.300) for ``u_bank0`` and ``u_bank1``, and (0.432, 4.860) and (174.852, 4.860) for ``u_bank2`` and ``u_bank3``. The tables here are those of ``top_place_2``.
+
+That band was too small. After the tree and repair the top's cells had grown by about half, every 10 um bin of the band stood at 65 to 85% of cell area, and detailed routing did not converge in its lowest rows, where the partitions' pins land (run record ``top_route_2``). The band is therefore sized at 0.35 of the synthesized cell area, and global placement spreads the cells at a uniform density of 0.50, with routability-driven inflation. In run ``top_route_3`` (commit 34ef3b4) that gave a band of 73.440 um and a die of 339.714 x 323.730 um; after placement the band's bins stood at 45 to 55%, and at 14 to 38% in its lowest 10 um, least about the centre line. The partitions keep their places, since the band grows northward.
 
 The partition's signal pins are all on M3. The east partitions are mirrored, and their right edge is placed so that their mirrored M3 pins fall on the top's M3 tracks as well. With pins on both M3 and M5, as the plan had them, no edge puts a mirrored partition's pins on track on both layers: the top's M3 tracks start at 0.009 um on a 0.036 um pitch and its M5 tracks at 0.012 um on 0.048 um, and the two origins differ by 3 nm modulo the 12 nm that both pitches share. The first top route stopped on such pins (run record ``top_route_1``).
 

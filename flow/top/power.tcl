@@ -15,11 +15,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0 -extend_to_boundary
-# The M7 straps end at the core's edge. Carried to the die's edge they met
-# the linear port's M7 pins on the north edge, which the pin placer put
-# beside or against them, and left 15 of the router's 51 markers after ten
-# iterations (run top_route_3).
+# The M6 and M7 straps end at the core's edge. Carried to the die's edge
+# they met the pins on those layers, which the pin placer put beside or
+# against them: all 16 markers that the router left after its last
+# iteration, 15 at the linear port's M7 pins on the north edge and one at
+# ring_rst_n on M6 on the west edge (run top_route_3).
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary

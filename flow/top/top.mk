@@ -80,8 +80,8 @@ TOP_BRANCH_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 TOP_ROUTE_OVERFLOW_LIMIT := 0
 # Six iterations, then the ECO stage. In run top_route_3 the router's count
 # fell from 37,981 to 159 in its first six iterations (about 70 minutes at
-# 12 threads), and then took 10 to 25 minutes an iteration, on one thread,
-# for 159 to 39.
+# 12 threads). The next fourteen took about 2 h 10 min, mostly on one thread,
+# for 159 to 16, and those 16 lay at straps carried to the die's edge.
 TOP_DETAIL_ROUTE_ITERATIONS := 6
 
 TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
