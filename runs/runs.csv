@@ -22,3 +22,10 @@ top_route_2,milkfish_tla,cts,-84.4,-16569.0,11.2,,,,,fa34015
 top_route_2,milkfish_tla,global_route,-98.6,-8167.4,-20.0,0,,,,fa34015
 top_wstrip_1,milkfish_tla,cts,-157.8,-90489.5,-59.9,,,,,not adopted
 top_route_2,milkfish_tla,detail_route,,,,0,7277,,,fa34015
+top_route_3,milkfish_tla,place,-1.5,-1.5,12.9,,,,57891,34ef3b4
+top_route_3,milkfish_tla,cts,-65.1,-13662.5,12.5,,,,,34ef3b4
+top_route_3,milkfish_tla,global_route,-99.1,-5245.3,-25.1,0,,,,34ef3b4
+top_route_3,milkfish_tla,detail_route,,,,0,16,,,34ef3b4
+top_band_1,milkfish_tla,cts,-36.6,-7086.4,12.5,,,,,not adopted
+top_band_1,milkfish_tla,global_route,-65.9,-4440.1,-8.6,0,,,,not adopted
+top_band_1,milkfish_tla,detail_route,,,,0,2235,,,not adopted

@@ -49,3 +49,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after global placement, replacing the RTL's tied scan outputs"
+
+# Fills read whole 4 KiB tiles, so their addresses are tile-aligned, and
+# writebacks write whole 64 B blocks (the interface, Memory port).
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]", "m_axi_araddr[7]", "m_axi_araddr[8]", "m_axi_araddr[9]", "m_axi_araddr[10]", "m_axi_araddr[11]"]
+reason = "a fill reads one whole 4 KiB tile from its base address, so araddr[11:0] is zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]"]
+reason = "a writeback burst starts on a 64 B block, so awaddr[5:0] is zero"
+
+# Only the error bit of a response and the burst's own beat count are used
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]", "m_axi_bresp[0]"]
+reason = "SLVERR and DECERR both set resp[1], which alone marks an error; EXOKAY is never requested, since the port issues no exclusive access"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "every fill is one burst of 128 beats, and the fill engine counts its beats by ARID"

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6); the top `milkfish_tla` is routed globally, and its detailed route did not finish within the session that started it, so it has no GDS and no whole sign-off run. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6). The top `milkfish_tla` is routed (run top_route_3) with 16 router markers left, all where a pin stands against a power strap at the die's edge, and has had no whole sign-off run. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,19 +12,19 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +61.9 ps routed and extracted, and met in sign-off; top -98.6 ps at global route after repair (`m_axi_wdata`, `m_axi_wready` to the write data register), -84.4 ps after the clock tree | bank_route_6 fa34015; top_route_2 fa34015 |
-| Hold at FF, 8 ps uncertainty | partition +9.2 ps routed, met in sign-off; top +11.2 ps after the clock tree, -20.0 ps at global route before hold repair | bank_route_6; top_route_2 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +61.9 ps routed and extracted, and met in sign-off; top -99.1 ps at global route after repair (`m_axi_wready` to the write data registers), -65.1 ps after the clock tree | bank_route_6 fa34015; top_route_3 34ef3b4 |
+| Hold at FF, 8 ps uncertainty | partition +9.2 ps routed, met in sign-off; top +12.5 ps after the clock tree, -25.1 ps at global route before hold repair, none left after it | bank_route_6; top_route_3 |
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_6, fa34015 |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's write data misses (above) | top_route_2 fa34015 |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's write channel misses (above) | top_route_3 34ef3b4 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, f9d596c |
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, f9d596c |
 | One tile fill per 128 cycles | 128 cycles per tile | sign-off bench, f9d596c |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 164.430 x 117.450 um, aspect 1.40, **43.3%** utilization (not met, see status), M1 to M5, all signal pins north on M3, SRAM channels 7.3 um | bank_route_6 fa34015 |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | global route on M2 to M7 with no overflow (FastRoute); channels 10.0 um; grid to M9 fed at 168 bump sites; **detailed route not complete** | top_route_2 fa34015 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7, **16 router markers** at pins against M6 and M7 straps at the die's edge; channels 10.0 um; grid to M9 fed at 182 bump sites | top_route_3 34ef3b4 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros, counted from the final cell report); the top not counted | bank_route_6 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top not run | sign-off of bank_route_6 |
-| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 58,159 placed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_2 |
+| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 57,891 placed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_3 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
 | Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole** | bank_route_6 database (after its ECO), fa34015 |
 
@@ -40,12 +40,14 @@ What is done:
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The full RTL and the self-checking testbench, which pass at both levels; coverage and mutants run in CI.
 - The partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, signal pins on M3 alone, routing, an ECO that reroutes the net of the router's last marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes (run bank_route_6).
-- The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay and global route with no overflow, and into detailed routing, where the mirrored partitions' pins are now on the top's tracks (run top_route_2).
+- The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay, global route with no overflow and detailed route, which converged once the band was sized at 0.35 of the synthesized cells and placed for routability (run top_route_3: 37,981 markers after the first iteration, 16 after the last).
+- The top's scan shift passes on all nine chains of its global-route database (run top_route_3; chains of 135 to 3,652 flops).
 - Own checks run on the routed partition of bank_route_6: the floorplan check and the scan shift of both chains (1,731 and 1,730 flops) pass. The four-state reset check passes at both levels with Yosys elaboration and fails under Icarus elaboration, which cannot build the RTL (17 places a level, `doc/checks.rst`).
 
 What is open:
 
-- **Top detailed route.** It no longer stops on the mirrored partitions' pins, but it does not converge: 68,157 markers after its first iteration and 7,277 after its sixth, when it was stopped about 2 h 50 min in. Nearly all lie in the band's lowest 20 um about the centre line, which FastRoute's model showed as free (run record top_route_2, which lists what comes next). The top's GDS, its whole sign-off run in both modes, the flat timing with extracted parasitics, the top's scan shift on the routed netlist and the targets check across both levels all wait on it and have not been run.
+- **Top route markers.** The route of top_route_3 ended with 16 markers, all where the pin placer put a pin beside or against an M6 or M7 strap carried to the die's edge (15 linear-port pins on M7 at the north edge, `ring_rst_n` on M6 at the west edge). The ECO stage stopped three times with DRT-1231 (pins without an access point on nets it had not touched) and wrote nothing, so the final stage read the routed database. The straps now end at the core's edge and the route stops after six iterations before the ECO (commits 3fac784 and 3bcc433); that flow has not been run.
+- **Top sign-off.** No whole sign-off run of the top has been made; the top's flat timing with extracted parasitics and the targets check across both levels have not been run either (see the run record top_route_3 for what was).
 - **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2). Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
 - **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
