@@ -230,11 +230,14 @@ $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
 # partitions' SRAMs have no layout and stay empty cells.
 top-gds: $(T)/final.gds
 
-$(T)/final.gds: $(T)/final.def flow/bank/stream.py
+$(T)/final.gds: $(T)/final.def flow/bank/stream.py flow/top/gds_place.py
 	@start=$$SECONDS
 	DEF=$< GDS=$@ TECH=$(KLAYOUT_TECH) LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
 	  CELL_GDS="$(CELL_GDS) $(B)/final.gds" ALLOW_EMPTY="$(TOP_MACRO)|$(BANK_MACRO)" \
 	  klayout -b -r flow/bank/stream.py > $(T)/logs/gds.log 2>&1 || { tail -n 20 $(T)/logs/gds.log; exit 1; }
+	DEF=$< GDS=$@ BLOCK=milkfish_bank klayout -b -r flow/top/gds_place.py >> $(T)/logs/gds.log 2>&1 \
+	  || { rm -f $@; tail -n 5 $(T)/logs/gds.log; exit 1; }
+	grep "^gds_place:" $(T)/logs/gds.log
 	echo "gds: $$((SECONDS - start)) s" | tee -a $(T)/logs/times.log
 
 # Power sources of the top's sign-off configuration, from the bump sites.

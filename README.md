@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6). The top `milkfish_tla` is routed (run top_route_3) with 16 router markers left, all where a pin stands against a power strap at the die's edge, and has had no whole sign-off run. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6). The top `milkfish_tla` is routed (run top_route_3) with 16 router markers left, all where a pin stands against a power strap at the die's edge, and has a GDS but no whole sign-off run. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top not run | sign-off of bank_route_6 |
 | Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 57,891 placed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_3 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole** | bank_route_6 database (after its ECO), fa34015 |
+| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **not run whole**; a partial run fails slack, electrical and lvs (status) | bank_route_6 database (after its ECO), fa34015; top_route_3 34ef3b4 |
 
 ## RTL freeze
 
@@ -47,15 +47,15 @@ What is done:
 What is open:
 
 - **Top route markers.** The route of top_route_3 ended with 16 markers, all where the pin placer put a pin beside or against an M6 or M7 strap carried to the die's edge (15 linear-port pins on M7 at the north edge, `ring_rst_n` on M6 at the west edge). The ECO stage stopped three times with DRT-1231 (pins without an access point on nets it had not touched) and wrote nothing, so the final stage read the routed database. The straps now end at the core's edge and the route stops after six iterations before the ECO (commits 3fac784 and 3bcc433); that flow has not been run.
-- **Top sign-off.** No whole sign-off run of the top has been made; the top's flat timing with extracted parasitics and the targets check across both levels have not been run either (see the run record top_route_3 for what was).
-- **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2). Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
+- **Top sign-off and timing.** The top has a GDS (run top_route_3), but no whole sign-off run. A partial run (timing, placement, macros, grid, routing, antenna, lvs, structure, size, levels; no drc, ir, power or function groups) passed size, placement, grid, macros, parasitics and corners and failed slack, electrical, structure and lvs. The structure items are the memory port's tied address bits and unused response inputs, now allowed with the interface's reasons. The lvs failure was the GDS's: KLayout's DEF reader placed the mirrored partitions over their western neighbours, which `flow/top/gds_place.py` now corrects. Setup at SS misses by 234.9 ps (`m_axi_rdata` through hold delay cells at the pins) and 97.5 ps (`m_axi_wdata`), hold at FF by 8.1 ps, and slews and loads on those cells break their limits; all stand in `signoff/pending`. `make flat-timing` gave -286.5 ps at SS in func, positive slack on every leg of the read round trip (81.1 ps on the return from the farthest partition, `u_bank2`), and failed the shift sessions' constraints check. The targets check across both levels has not been run (run record top_route_3).
+- **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2), and by 65 and 99 ps in run top_route_3. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
 - **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
 - Partition hold at FF is met by 9.2 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on it. The partition's setup margin fell from 108.9 ps (bank_route_5) to 61.9 ps (bank_route_6), a rebuild whose only change was the pins on M3 alone.
 - After the partition's ECO the router's whole-block check (`drt::check_drc`) still counts 146 markers on 73 nets, mostly end-of-line rules, which the router's own report and sign-off's routing check do not list.
 - The top was placed and routed against the partition's views written before its ECO; those written after it, which sign-off reads, differ by at most 0.004 ps in their arcs (run record bank_route_6).
 - The uncontended hit latency is 10 cycles, the requirement's limit.
-- `signoff/pending` lists nothing, because the only sign-off run that completed, the partition's, passed.
+- `signoff/pending` lists the top's misses from its partial sign-off run; the partition's whole run passed.
 
 ## Layout of the repository
 
