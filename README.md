@@ -47,7 +47,7 @@ What is done:
 What is open:
 
 - **Top route markers.** The route of top_route_3 ended with 16 markers, all where the pin placer put a pin beside or against an M6 or M7 strap carried to the die's edge (15 linear-port pins on M7 at the north edge, `ring_rst_n` on M6 at the west edge). The ECO stage stopped three times with DRT-1231 (pins without an access point on nets it had not touched) and wrote nothing, so the final stage read the routed database. The straps now end at the core's edge and the route stops after six iterations before the ECO (commits 3fac784 and 3bcc433); that flow has not been run.
-- **Top sign-off and timing.** The top has a GDS (run top_route_3), but no whole sign-off run. A partial run (timing, placement, macros, grid, routing, antenna, lvs, structure, size, levels; no drc, ir, power or function groups) passed size, placement, grid, macros, parasitics and corners and failed slack, electrical, structure and lvs. The structure items are the memory port's tied address bits and unused response inputs, now allowed with the interface's reasons. The lvs failure was the GDS's: KLayout's DEF reader placed the mirrored partitions over their western neighbours, which `flow/top/gds_place.py` now corrects. Setup at SS misses by 234.9 ps (`m_axi_rdata` through hold delay cells at the pins) and 97.5 ps (`m_axi_wdata`), hold at FF by 8.1 ps, and slews and loads on those cells break their limits; all stand in `signoff/pending`. `make flat-timing` gave -286.5 ps at SS in func, positive slack on every leg of the read round trip (81.1 ps on the return from the farthest partition, `u_bank2`), and failed the shift sessions' constraints check. The targets check across both levels has not been run (run record top_route_3).
+- **Top sign-off and timing.** The top has a GDS (run top_route_3), but no whole sign-off run. A partial run (timing, placement, macros, grid, routing, antenna, lvs, structure, size, levels; no drc, ir, power or function groups) passed size, placement, grid, macros, parasitics and corners and failed slack, electrical, structure and lvs. The structure items are the memory port's tied address bits and unused response inputs, now allowed with the interface's reasons. The lvs failure was the GDS's: KLayout's DEF reader placed the mirrored partitions over their western neighbours, which `flow/top/gds_place.py` now corrects; on the corrected GDS lvs passes 6 of 7 items and fails on two shorts, the router's pins against straps. Setup at SS misses by 234.9 ps (`m_axi_rdata` through hold delay cells at the pins) and 97.5 ps (`m_axi_wdata`), hold at FF by 8.1 ps, and slews and loads on those cells break their limits; all stand in `signoff/pending`. `make flat-timing` gave -286.5 ps at SS in func, positive slack on every leg of the read round trip (81.1 ps on the return from the farthest partition, `u_bank2`), and failed the shift sessions' constraints check. The targets check across both levels has not been run (run record top_route_3).
 - **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2), and by 65 and 99 ps in run top_route_3. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
 - **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
