@@ -97,6 +97,6 @@ From the partial run (before the structure allowances were added to the configur
                        output_setup/func/SS -0.0975 ns, u_memside.u_wb.wdata_inverted[80]_reg/QN to m_axi_wdata[80], 55 of 888
                        hold/func/FF -0.0081 ns, m_axi_rdata[72] to u_memside.u_fill.queue_data[72]_reg/D, 1 endpoint
 
-The structure items are the memory port's tied address bits and unused response inputs, which the interface specifies; they are now listed under ``[[allow]]`` with their reasons, and the run of ``lvs`` and ``structure`` alone passed ``structure``; its ``lvs`` traced the GDS and passed 6 of 7 items, failing ``shorts`` on the router's M7 shorts of pins against straps (VSS to ``s_axi_rdata[440]`` and ``s_axi_wdata[151]``, VDD to ``s_axi_awaddr[28]`` and ``s_axi_rdata[305]``). The rest stands in ``signoff/pending``. ``drc``, ``ir``, ``power`` and the function and project groups were left out of the partial run for time; the top's whole run has not been made.
+The groups ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and ``levels`` of that run had not finished when the session ended, and have no result. The structure items are the memory port's tied address bits and unused response inputs, which the interface specifies; they are now listed under ``[[allow]]`` with their reasons, and the run of ``lvs`` and ``structure`` alone passed ``structure``; its ``lvs`` traced the GDS and passed 6 of 7 items, failing ``shorts`` on the router's M7 shorts of pins against straps (VSS to ``s_axi_rdata[440]`` and ``s_axi_wdata[151]``, VDD to ``s_axi_awaddr[28]`` and ``s_axi_rdata[305]``). The rest stands in ``signoff/pending``. ``drc``, ``ir``, ``power`` and the function and project groups were left out of the partial run for time; the top's whole run has not been made.
 
 ``make flat-timing`` on this run's final netlist and SPEF with the partition's (``build/flat``): slow func setup WNS -286.5 ps on 1,048 endpoints; fast func setup WNS -15.3 ps on 4 endpoints; both shift sessions failed their constraints check (one input without an input delay, 91 unconstrained endpoints), which the script treats as a failure, so ``make flat-timing`` failed as a whole. The read round trip from the top's request registers through each partition's SRAM and back has positive slack on every leg; the farthest partition is ``u_bank2``, with 1,197.2 ps on its request and return legs together and 81.1 ps of slack on its return leg. The clock arrives at the top's registers from 333.1 to 517.2 ps and at the partitions' registers from 384.4 to 496.0 ps (198.6 ps of skew over all levels, slow corner).
