@@ -234,6 +234,13 @@ if {$mode eq "shift"} {
   }
   set_case_analysis 1 [get_pins $scan_enables]
   say "shift: scan enable held at 1 on [llength $scan_enables] scan flop SE pins, clock gates free"
+  # With its case analysis moved to the flops, scan_en still drives the
+  # clock gates' SE pins, which check_setup found unconstrained (91 pins
+  # and the port, in the run of top_route_3). The port is static in shift
+  # and takes the budget that the shift constraints give the scan ports.
+  set_input_delay {*}[at_mean_arrival core_clk] -max 5000 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+  say "shift: scan_en given the scan ports' shift budget, 5000 ps max and 0 ps min"
 }
 
 # Partition constraints, read apart. Flat, only its derates on library cells

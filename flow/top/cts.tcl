@@ -129,6 +129,12 @@ set_false_path -setup -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# In run top_route_3 hold repair left delay cells driving 29 fF of wire at
+# 0.57 ns of slew, and 1,096 pins over the slew limit after extraction.
+# Electrical repair after hold repair buffers those wires; hold is then
+# repaired again for what the new buffers changed.
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement -max_displacement {200 120}

@@ -1,7 +1,7 @@
 # milkfish_tla final global route, antenna check and detailed route
 source flow/common/setup.tcl
 source flow/top/fastroute.tcl
-read_db [stage_db global_route]
+load_clocked_stage global_route -placement
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

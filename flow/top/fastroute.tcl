@@ -3,8 +3,16 @@
 # top's database after the tree, CUGR reported a wire overflow of 46,675
 # (bottleneck on M3 at the north edge), while FastRoute with the same layers
 # and no adjustment reported none and at most 41% use of any layer.
+#
+# Layers are assigned with the wires' resistance in view. Without it the
+# router put the 250 um nets between the band and the memory port on M2 and
+# M3, and the extracted route of run top_route_3 had 1,096 pins over the
+# slew limit. On that run's database after the tree, the routed estimate
+# before repair was -142.1 ps at SS without it and -60.4 ps with it, for
+# 563 s of routing in place of 137 s. It reads the timing, so the SDC is
+# loaded first.
 proc route_with_fastroute {label} {
-  tee -variable route_log {global_route -allow_congestion -verbose}
+  tee -variable route_log {global_route -allow_congestion -verbose -resistance_aware}
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "$label: no overflow figure in the router's report"
   }

@@ -15,19 +15,28 @@ estimate_parasitics -global_routing
 report_corner_slack "global_route: before repair,"
 
 # Repair on the routed wires at both corners, with scan enable released as
-# after the tree. The repaired netlist is routed again by detail_route.
+# after the tree. Electrical repair runs again after hold repair, whose
+# delay cells drove long wires over the slew limit in run top_route_3.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+repair_design
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+
+# The moved and new cells' nets are routed again, so that the report below
+# reads routed wires. In run top_route_3 it read the placement estimate,
+# -214 ps where the extracted route came to -236 ps.
+global_route -start_incremental
 detailed_placement -max_displacement {200 120}
 optimize_mirroring
 check_placement -verbose
+global_route -end_incremental
 set_case_analysis 0 [get_ports scan_en]
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
-report_corner_slack "global_route: after repair, placement estimate,"
+report_corner_slack "global_route: after repair, routed estimate,"
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt

@@ -201,7 +201,7 @@ $(T)/global_route.odb: $(T)/global_route.stamp
 # detailed route
 top-detail-route: $(T)/routed.odb
 
-$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl flow/top/fastroute.tcl $(TOP_COMMON)
+$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl flow/top/fastroute.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(T)/routed.odb: $(T)/routed.stamp
