@@ -120,21 +120,27 @@ set count [llength $arrivals]
 puts [format "cts: %d core_clk registers, arrival %.1f to %.1f ps, median %.1f ps" $count \
   [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]]]
 
-# Repair at both corners with SLVT and the hold cells free. Scan enable is
-# released so that the shift paths of the chains get their hold repair too.
+# Repair at both corners with SLVT. Scan enable is released so that the
+# shift paths of the chains get their hold repair too. The hold delay cells
+# are free only for hold repair: in run top_route_4, free during setup
+# repair as well, that repair ended at -200.6 ps at SS with an HB3xp67 in
+# the m_axi_wready path, from -66.8 ps in its previous pass.
 set_stage_dont_use 1
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 # In run top_route_3 hold repair left delay cells driving 29 fF of wire at
 # 0.57 ns of slew, and 1,096 pins over the slew limit after extraction.
 # Electrical repair after hold repair buffers those wires; hold is then
 # repaired again for what the new buffers changed.
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement -max_displacement {200 120}

@@ -6,7 +6,6 @@ load_clocked_stage cts -placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_stage_dont_use 1
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
@@ -19,11 +18,16 @@ report_corner_slack "global_route: before repair,"
 # delay cells drove long wires over the slew limit in run top_route_3.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+# The hold delay cells are free only for hold repair, as after the tree.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # The moved and new cells' nets are routed again, so that the report below
 # reads routed wires. In run top_route_3 it read the placement estimate,
