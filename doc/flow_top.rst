@@ -42,35 +42,35 @@ Stages
    * - ``top-cts``
      - ``flow/top/cts.tcl``, ``flow/top/scan_stitch.tcl``, ``flow/top/scan_order.tcl``
      - ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Scan swap and stitch of chains 0 to 8 one clock net at a time, register tree with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, repair at SS and FF with the SDC read again
+     - Scan swap and stitch of chains 0 to 8 one clock net at a time, register tree with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7), stopped at any overflow, then repair at both corners on the routed wires
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment, stopped at any overflow, then repair at both corners on the routed wires in the order of the tree stage, legalization inside an incremental global route, and the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
-     - Global route of the repaired netlist, antenna check, detailed route with 12 threads
+     - Global route of the repaired netlist with its timing read (resistance-aware), antenna check, detailed route with 12 threads for six iterations
    * - ``top-eco-route``
      - ``flow/top/eco_route.tcl``, ``flow/bank/eco_route.tcl``
      - ``eco_route.odb``, ``reports/eco_route_*.rpt``
-     - The partition's ECO with ``ECO_SCOPE=marked``: the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged
+     - The partition's ECO with ``ECO_SCOPE=marked``, its router run with the top's pin access (no via-in-pin layers): the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
      - Fill, extraction, final timing at both corners
    * - ``top-gds``
-     - ``flow/bank/stream.py``
+     - ``flow/bank/stream.py``, ``flow/top/gds_place.py``
      - ``final.gds``
-     - GDS with the cell layouts and the partition's own GDS merged; the SRAM and descriptor macros stay empty cells
+     - GDS with the cell layouts and the partition's own GDS merged, then each partition moved to its DEF place, since KLayout's DEF reader misplaces the mirrored ones; the SRAM and descriptor macros stay empty cells
    * - ``top-sources``
      - ``scripts/power_sources.py``
      - ``signoff/milkfish_tla.sources.toml``
      - Power sources of sign-off from the bump sites of the power stage (committed)
    * - ``top-picture``
-     - ``flow/top/picture.tcl``, ``flow/top/picture.py``
-     - ``runs/top_place.png``
-     - Picture of the placed top
+     - ``flow/top/picture.tcl``, ``flow/top/picture.py``, ``flow/bank/route_picture.py``
+     - ``runs/top_place.png``, ``runs/top_route.png``
+     - Pictures of the placed top, and of the routed top's partitions and M5 to M7
    * - ``top-check``
      - ``scripts/check_top_floorplan.py``
      - log

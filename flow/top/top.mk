@@ -248,11 +248,18 @@ signoff/milkfish_tla.sources.toml: $(T)/power.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(T)/bump_sites.txt $@
 
 # layout picture of the placed top
-top-picture: runs/top_place.png
+top-picture: runs/top_place.png runs/top_route.png
 
 runs/top_place.png: $(T)/placed.odb flow/top/picture.tcl flow/top/picture.py
 	@$(TOP_ENV) openroad -no_init -no_splash -exit flow/top/picture.tcl > $(T)/logs/picture.log 2>&1
 	$(TOP_ENV) PICTURE=$@ klayout -b -r flow/top/picture.py
+	ls -l $@
+
+# the routed top: partitions and M5 to M7
+runs/top_route.png: $(T)/final.def flow/bank/route_picture.py
+	@DEF=$< PICTURE=$@ LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" TECH=$(KLAYOUT_TECH) \
+	  PICTURE_MACRO=milkfish_bank PICTURE_LAYERS="M5 M6 M7" PICTURE_WIDTH=800 PICTURE_HEIGHT=760 \
+	  klayout -b -r flow/bank/route_picture.py > $(T)/logs/route_picture.log 2>&1
 	ls -l $@
 
 # floorplan targets on the placed top
