@@ -243,10 +243,10 @@ The first full pass through the layout changed the plan in the places below (L1,
      - serious
      - The band is sized at 0.35 of the synthesized cell area in place of 0.52 (73.4 um in place of 50.8), and global placement spreads the cells at a uniform 0.50 with routability-driven inflation. The router stops after six iterations and an ECO stage reroutes the nets of its last markers.
      - ``runs/top_route_3``
-     - fixed in the band: the router's count fell from 37,981 to 159 in six iterations and to 16 in twenty, none of them in the band (``top_route_3``; 68,157 and 7,277 in ``top_route_2``). The route with six iterations and the ECO has not been run.
+     - fixed in the band: the router's count fell from 37,981 to 159 in six iterations and to 16 in twenty, none of them in the band (``top_route_3``; 68,157 and 7,277 in ``top_route_2``). With resistance-aware layer assignment (``top_route_4``) the same place held 2,532 of 2,559 markers after six iterations, so L5 is open again.
    * - L6
      - The top's M6 and M7 straps ran to the die's edge, and the pin placer put pins on those layers beside or against them: all 16 markers that the router left after twenty iterations, 15 at the linear port's M7 pins on the north edge and one at ``ring_rst_n`` on M6 on the west edge.
      - serious
      - The M6 and M7 straps end at the core's edge.
-     - ``runs/top_route_3``
-     - not yet run
+     - ``runs/top_route_3``, ``runs/top_route_4``
+     - fixed: no marker at the die's edge in ``top_route_4``, whose 2,559 markers after six iterations all lie in the band above the column channel (L5)

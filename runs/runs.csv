@@ -29,3 +29,9 @@ top_route_3,milkfish_tla,detail_route,,,,0,16,,,34ef3b4
 top_band_1,milkfish_tla,cts,-36.6,-7086.4,12.5,,,,,not adopted
 top_band_1,milkfish_tla,global_route,-65.9,-4440.1,-8.6,0,,,,not adopted
 top_band_1,milkfish_tla,detail_route,,,,0,2235,,,not adopted
+top_route_3,milkfish_tla,final,-236.1,-53585.0,-8.6,,16,,,34ef3b4
+top_route_4,milkfish_tla,place,6.9,0.0,13.1,,,,57871,3979a11
+top_route_4,milkfish_tla,cts,-47.3,-9403.3,12.7,,,,,3979a11
+top_route_4,milkfish_tla,global_route,-32.8,-2661.8,10.3,0,,,,3979a11
+top_route_4,milkfish_tla,detail_route,,,,0,2559,,,3979a11
+top_route_4,milkfish_tla,final,-116.8,-8501.5,-6.0,,2559,11100.9,65022,3979a11

@@ -16,3 +16,23 @@ milkfish_bank,setup_slack_ns,0.061862
 milkfish_bank,synth_cells,19714
 milkfish_bank,timed_endpoints,15552
 milkfish_bank,wire_length_um,245374
+milkfish_tla,bench_fill_cycles_per_tile,128
+milkfish_tla,bench_hit_beats,2048
+milkfish_tla,bench_hit_cycles,2048
+milkfish_tla,bench_hit_latency_max_cycles,10
+milkfish_tla,bench_hit_latency_min_cycles,10
+milkfish_tla,cell_area_um2,11100.9
+milkfish_tla,core_area_um2,109330
+milkfish_tla,die_area_um2,109976
+milkfish_tla,excepted_endpoints,360
+milkfish_tla,exceptions,26
+milkfish_tla,hit_beat_rate,1
+milkfish_tla,hit_latency_spread_cycles,0
+milkfish_tla,hold_slack_ns,-0.00621
+milkfish_tla,max_delays_ns,1
+milkfish_tla,period_ns,1
+milkfish_tla,power_mw,205.377
+milkfish_tla,setup_slack_ns,-0.117002
+milkfish_tla,synth_cells,54782
+milkfish_tla,timed_endpoints,69156
+milkfish_tla,wire_length_um,1.08617e+06

@@ -72,3 +72,35 @@ reason = "SLVERR and DECERR both set resp[1], which alone marks an error; EXOKAY
 what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "every fill is one burst of 128 beats, and the fill engine counts its beats by ARID"
+
+# Clock-domain crossings between ring_clk and core_clk (the specification,
+# Clocks and resets): a four-phase request and acknowledge, the request
+# through three mf_sync stages into core_clk and the acknowledge through two
+# into ring_clk. Address and data are registered before the request rises
+# and held until the acknowledge falls.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.ring_request_reg", "u_ring_regs.core_acknowledge_reg"]
+reason = "the ring request and the core acknowledge of the four-phase handshake, each through an mf_sync chain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_rst_sync_n_reg", "u_ring_reset.stage[*]_reg"]
+reason = "the ring reset, asserted asynchronously and released through the ring domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["core_rst_ring_n_reg", "core_rst_sync_n_reg", "u_core_reset.stage[*]_reg", "u_core_ring_reset.stage[*]_reg"]
+reason = "the core reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.request_write_reg", "u_ring_regs.request_addr[*]_reg", "u_ring_regs.request_data[*]_reg"]
+reason = "request fields held by the ring node from before the request rises until the acknowledge falls, taken in the core domain after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.response_error_reg", "u_ring_regs.response_data[*]_reg"]
+reason = "response fields held by the register block from before the acknowledge rises until the request falls, taken in the ring domain after the synchronized acknowledge"
