@@ -16,7 +16,7 @@ module mf_front_addr_queue
   input  logic       out_pop
 );
 
-  addr_req_t entry [2];
+  addr_req_t [1:0] entry;
   logic [1:0] count;
   logic       head;
   logic       ready_q;

@@ -72,7 +72,7 @@ module mf_front_walk
   endfunction
 
   // burst queue
-  burst_t              bq_entry [BURST_QUEUE_DEPTH];
+  burst_t [BURST_QUEUE_DEPTH-1:0] bq_entry;
   logic [BQ_BITS-1:0]  bq_head;
   logic [BQ_BITS-1:0]  bq_tail;
   logic [BQ_BITS:0]    bq_count;
@@ -163,7 +163,7 @@ module mf_front_walk
   end
 
   // run queue
-  run_t                rq_entry [RUN_QUEUE_DEPTH];
+  run_t [RUN_QUEUE_DEPTH-1:0] rq_entry;
   logic [RQ_BITS-1:0]  rq_head;
   logic [RQ_BITS-1:0]  rq_tail;
   logic [RQ_BITS:0]    rq_count;

@@ -32,7 +32,7 @@ module mf_rbuf
 
   typedef logic [BEAT_BITS-1:0] beat_t;
 
-  beat_t               queue [QUEUE_DEPTH];
+  beat_t [QUEUE_DEPTH-1:0] queue;
   beat_t               push_beat;
   beat_t               out_beat;
   beat_t               out_next;
