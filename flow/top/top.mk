@@ -78,11 +78,12 @@ TOP_BRANCH_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
-# Six iterations, then the ECO stage. In run top_route_3 the router's count
+# Ten iterations, then the ECO stage. In run top_route_3 the router's count
 # fell from 37,981 to 159 in its first six iterations (about 70 minutes at
 # 12 threads). The next fourteen took about 2 h 10 min, mostly on one thread,
-# for 159 to 16, and those 16 lay at straps carried to the die's edge.
-TOP_DETAIL_ROUTE_ITERATIONS := 6
+# for 159 to 16, and those 16 lay at straps carried to the die's edge. In
+# run top_route_4 six iterations left 2,559, too many for the ECO stage.
+TOP_DETAIL_ROUTE_ITERATIONS := 10
 
 TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
   SOURCES="$(TOP_SOURCES)" MACRO_NAME=$(TOP_MACRO) \
@@ -201,7 +202,7 @@ $(T)/global_route.odb: $(T)/global_route.stamp
 # detailed route
 top-detail-route: $(T)/routed.odb
 
-$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl flow/top/fastroute.tcl $(TOP_SDC) $(TOP_COMMON)
+$(T)/routed.stamp: FORCE $(T)/global_route.odb flow/top/detail_route.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(TOP_DETAIL_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(T)/routed.odb: $(T)/routed.stamp
