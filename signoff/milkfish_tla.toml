@@ -45,10 +45,10 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "milkfish_bank/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after global placement, replacing the RTL's tied scan outputs"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into chains after global placement, replacing the RTL's tied scan outputs; the stitch also drives the partitions' scan inputs, which the RTL ties low, from the chains 0 to 7. A partition reads its scan inputs only while scan_en is high, so with scan_en held low they are held low as in the RTL"
 
 # Fills read whole 4 KiB tiles, so their addresses are tile-aligned, and
 # writebacks write whole 64 B blocks (the interface, Memory port).
