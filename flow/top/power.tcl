@@ -20,10 +20,19 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # against them: all 16 markers that the router left after its last
 # iteration, 15 at the linear port's M7 pins on the north edge and one at
 # ring_rst_n on M6 on the west edge (run top_route_3).
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M6 every 5.4 um: each crossing with a partition's M5 supply pins is a
+# feed, and with M6 every 10.8 um the north partitions' VSS read 2.8% in the
+# trial analyses with the grid above, 1.3% with 5.4 um.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0 -extend_to_boundary
+# M8 and M9 carry only the supplies. Straps of 2.0 um, the deck's widest,
+# every 12.5 um: with straps of 1.6 um every 25 um and a single feed point
+# for each bump, the static drop of run top_route_4 was 7.37% on VDD, 4 to 5%
+# over the partitions. This grid and the bump pads below read 3.30% on that
+# run's cells and currents, 1.4% over the partitions, and the descriptor
+# macros' own grid takes the rest (trial drop analyses on its final database).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,11 +47,19 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells milkfish_ban
 add_pdn_connect -grid partition -layers {M5 M6}
 
 # Descriptor macros have M4 supply pins, crossed by M5 straps of their own
+# and M6 straps above those. Each macro is 6.1 x 16.8 um and its Liberty
+# draws 5.5 mW in the workload, and with M5 straps every 2.4 um and only
+# the core's M6 every 10.8 um above it, its current ran up to 16 um along
+# 0.12 um of M5: the worst drop of run top_route_4 was at these macros.
+# M5 every 1.2 um and M6 every 2.16 um took their drop from 3.30% to 2.48%
+# in the trial analyses.
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+add_pdn_stripe -grid regfile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
@@ -68,24 +85,44 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# Bump sites: one VDD and one VSS source on each M9 strap pair every 50 um
-# of height, staggered by 25 um. They are written for the power sources of
-# sign-off.
+# Bump sites: a checkerboard of VDD and VSS bumps 25 um apart, on every
+# other M9 strap of their net, so that each net has a bump every 50 um up
+# each column and both nets reach the top and bottom rows. A bump is a
+# 16 um pad over its strap and feeds it along 16 um, written as five feed
+# points 4 um apart for the power sources of sign-off. In trial analyses on
+# the final database of run top_route_4, one point for each bump read about
+# twice the drop of a pad, and VDD bumps only in the rows of 12.5 + 50k um
+# left the descriptor macros' corner 25 um from the nearest VSS bump.
 set sites [open [file join $::env(OUT_DIR) bump_sites.txt] w]
 set block [ord::get_db_block]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set stagger [expr {$net_name eq "VDD" ? 0.0 : 25.0}]
+  set first_row [expr {$net_name eq "VDD" ? 0 : 1}]
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
-      set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
-      set y_min [ord::dbu_to_microns [$box yMin]]
-      set y_max [ord::dbu_to_microns [$box yMax]]
-      for {set y [expr {$y_min + 12.5 + $stagger}]} {$y < $y_max} {set y [expr {$y + 50.0}]} {
-        puts $sites [format "%s M9 %.3f %.3f" $net_name $x $y]
+      lappend straps [list [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}] \
+        [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set straps [lsort -real -index 0 -unique $straps]
+  if {[llength $straps] < 2} {
+    error "power: $net_name has [llength $straps] M9 straps"
+  }
+  set index 0
+  foreach strap $straps {
+    lassign $strap x y_min y_max
+    if {[incr index] % 2 == 0} {
+      continue
+    }
+    set column [expr {($index - 1) / 2}]
+    for {set row [expr {($column + $first_row) % 2}]} {$y_min + 12.5 + 25.0 * $row + 8.0 < $y_max} {incr row 2} {
+      set y [expr {$y_min + 12.5 + 25.0 * $row}]
+      foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+        puts $sites [format "%s M9 %.3f %.3f" $net_name $x [expr {$y + $offset}]]
       }
     }
   }
