@@ -205,18 +205,18 @@ Power grid
      - 0.12, 5.4
      - the same, cut at the partitions and the keep-out
    * - M6
-     - 0.288, 10.8
+     - 0.288, 5.4
      - the whole die, landing on the partitions' M5 supply pins
    * - M7
      - 0.544, 10.8
      - the whole die
    * - M8, M9
-     - 1.6, 25.0
+     - 2.0, 12.5
      - the whole die, with the supply pins on M9
 
-The descriptor macros have their own M5 straps over their M4 supply pins. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which keeps pdngen's via arrays within the deck's spacing. The platform gives M8 and M9 no resistance, so the power stage sets the extraction rules' 8.4e-3 and 8.9e-3 ohm per square for its own checks.
+The descriptor macros have their own M5 straps every 1.2 um over their M4 supply pins, and M6 straps every 2.16 um above those. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which keeps pdngen's via arrays within the deck's spacing. The platform gives M8 and M9 no resistance, so the power stage sets the extraction rules' 8.4e-3 and 8.9e-3 ohm per square for its own checks.
 
-The bump sites are the supply sources for the drop analysis. Each M9 strap pair gets a VDD source every 50 um from 12.5 um and a VSS source every 50 um from 37.5 um, so the two rails alternate every 25 um along a strap and every 25 um across. The power stage writes the list as ``build/milkfish_tla/bump_sites.txt`` (net, layer, x, y): 78 VDD and 65 VSS sites on this die, VDD at x = 8.632 + 25k um and VSS at x = 5.432 + 25k um.
+The bump sites are the supply sources for the drop analysis. They form a checkerboard of VDD and VSS bumps 25 um apart, each on every other M9 strap of its net, so that each net has a bump every 50 um up each column and both nets reach the top and bottom rows. A bump is a 16 um pad over its strap; it feeds the strap along 16 um and is written as five feed points 4 um apart. The power stage writes the list as ``build/milkfish_tla/bump_sites.txt`` (net, layer, x, y), 91 bumps of each net on this die, and ``make top-sources`` turns it into ``signoff/milkfish_tla.sources.toml``. The grid and the bumps follow the trial drop analyses of ``runs/top_grid_1.rst``.
 
 Budgets at the top
 ------------------

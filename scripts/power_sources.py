@@ -24,4 +24,4 @@ with open(output, "w") as out:
         for point in points[net]:
             out.write(f"  {point},\n")
         out.write("]\n")
-print(f"power_sources: {output} written, {len(points['VDD'])} VDD and {len(points['VSS'])} VSS sites")
+print(f"power_sources: {output} written, {len(points['VDD'])} VDD and {len(points['VSS'])} VSS feed points")
