@@ -11,7 +11,17 @@
 # before repair was -142.1 ps at SS without it and -60.4 ps with it, for
 # 563 s of routing in place of 137 s. It reads the timing, so the SDC is
 # loaded first.
+#
+# Every layer's capacity is cut by a quarter, the platform's own setting.
+# With none, the detailed route of run top_route_4 left 2,559 markers, 2,032
+# of them in one 20 um square at the column channel's mouth in the band,
+# where the global route had packed the far partitions' nets and the memory
+# side's clock leaves. On that run's repaired database, the first pass of a
+# detailed route on guides made with the cut counted 14,207 markers at 80%
+# of its work, against 25,279 on the guides made without it; the global
+# route then needed extra iterations and ended with no overflow.
 proc route_with_fastroute {label} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   tee -variable route_log {global_route -allow_congestion -verbose -resistance_aware}
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "$label: no overflow figure in the router's report"
