@@ -35,3 +35,7 @@ top_route_4,milkfish_tla,cts,-47.3,-9403.3,12.7,,,,,3979a11
 top_route_4,milkfish_tla,global_route,-32.8,-2661.8,10.3,0,,,,3979a11
 top_route_4,milkfish_tla,detail_route,,,,0,2559,,,3979a11
 top_route_4,milkfish_tla,final,-116.8,-8501.5,-6.0,,2559,11100.9,65022,3979a11
+top_route_5,milkfish_tla,detail_route,,,,,10535,,,not adopted
+top_route_5b,milkfish_tla,global_route,-18.8,,,0,,,,not adopted
+top_route_5b,milkfish_tla,detail_route,,,,0,5,,,not adopted
+top_route_5b,milkfish_tla,final,-78.7,-13736.1,5.9,,5,,,not adopted
