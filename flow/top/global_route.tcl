@@ -20,7 +20,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 # The hold delay cells are free only for hold repair, as after the tree.
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+# Each move reroutes its nets on the global route, and with the quarter cut
+# of capacity the router runs its congestion passes each time: in run
+# top_route_6 the setup repair made fewer than 1,400 moves in 40 minutes
+# and was stopped. The passes are therefore bounded.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 300
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
