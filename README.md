@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6). The top `milkfish_tla` is routed (run top_route_4) with 2,559 router markers left in the band's lowest rows above the column channel, has a GDS, and has had its first whole sign-off run, which fails (status). The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` has SIGNOFF PASS on its routed database (run bank_route_6). The top `milkfish_tla` is routed (run top_route_4) with 2,559 router markers left in the band's lowest rows above the column channel, has a GDS, and has had its first whole sign-off run, which fails (status). A second run from synthesis (top_route_6) with the changes that that run called for, among them a new power grid, was started and has not reached its detailed route. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -23,10 +23,10 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7, **2,559 router markers** in the band above the column channel; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros); top 8.4% (5,435 of 65,022); whole 6.1% (9,215 of 150,726), `make target-check` | bank_route_6; top_route_4 |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end | sign-off of bank_route_6; of top_route_4 |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates) | sign-off of bank_route_6; of top_route_4; trials for 5e3423d |
 | Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 65,022 routed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **SIGNOFF FAIL** in its first whole run: 19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open (in `signoff/pending`) routing, lvs, slack, electrical (status) | bank_route_6 database (after its ECO), fa34015; top_route_4 3979a11 |
+| Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **SIGNOFF FAIL** in its first whole run: 19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open (in `signoff/pending`) routing, lvs, slack, electrical (status). Since then `crossings` and `equiv` pass in runs of their own on the same database | bank_route_6 database (after its ECO), fa34015; top_route_4 3979a11; crossings b93c362, equiv 2acf35b |
 
 ## RTL freeze
 
@@ -46,9 +46,9 @@ What is done:
 
 What is open:
 
-- **Top sign-off.** The first whole run of `signoff run signoff/milkfish_tla.toml`, on the GDS and database of run top_route_4 (commit 3979a11, `runs/top_route_4.rst`), fails. It fails `crossings` because the configuration listed no `[[crossing]]`; the entries are now written from the specification's handshake and reset schemes (see the run record for their own run). It fails `equiv` on the partitions' `scan_in` pins, which the top's scan stitch rewires after synthesis and which `[[inserted]]` does not name yet. It fails `ir` with 7.37% on VDD and 8.86% on VSS against 2%, worst at the descriptor macro at the band's west end, not yet analysed. Slack (-117.0 ps setup, -106.4 ps at `m_axi_wdata`, -6.2 ps hold), electrical (1,022 slew misses at SS), routing and lvs (40 shorts from the router's markers) stand in `signoff/pending`. Other groups, among them bench, coverage, mutants, gatesim, structure, placement, grid, power and macros, pass; the record lists each.
-- **Top route markers.** Run top_route_4 stopped its detailed route after six iterations with 2,559 markers, 2,532 of them in the band's lowest 20 um above the column channel between the north partitions, where more of the far partitions' nets now climb to upper layers; the ECO stage was not run on so many, and the final database is the router's. None lies at the die's edge any more: ending the M6 and M7 straps at the core's edge removed the 16 of top_route_3.
-- **Top timing.** The worst setup paths are the memory port's. The placement stage's electrical repair estimates every wire on M6, so 250 um nets from the south edge keep one buffer and then run on M2 and M3 (0.73 ns of slew); the router's resistance-aware pass did not lift them. `make flat-timing` on run top_route_4 fails func at SS (-210.7 ps) and FF (-36.5 ps) and passes both shift sessions; the read round trip to the farthest partition (`u_bank2`) takes 1,181.5 ps on its two legs.
+- **Top sign-off.** The first whole run of `signoff run signoff/milkfish_tla.toml`, on the GDS and database of run top_route_4 (commit 3979a11, `runs/top_route_4.rst`), fails. Its `crossings` failure (no `[[crossing]]` entries) and its `equiv` failure (the partitions' `scan_in` pins, which the stitch drives from the chains) are mended in the configuration, and each passes in a run of its own on that database. `rtl` stopped because sign-off's read of the RTL left seven queues as memories with write ports on different clocks; they are packed arrays since commit 696dfec, but no final netlist of that RTL has had the check. `ir` read 7.37% on VDD and 8.86% on VSS against 2%; the grid is rebuilt (commit 5e3423d) and reads 2.45% and 1.64% in trial analyses, the rest at the descriptor macros, whose Liberty draws 5.5 mW each where the specification takes 0.4 mW (`runs/top_grid_1.rst`). Slack, electrical, routing, lvs, drc and clocks (three fill queue registers hang on a tree net with 30 fF of wire, 80 ps of slew at SS) stand in `signoff/pending`.
+- **Top route markers.** Run top_route_4 stopped its detailed route after six iterations with 2,559 markers, 2,032 of them in one 20 um square at the column channel's mouth in the band. A trial on that run's repaired database with a quarter cut of every layer's capacity in the global route converged to 5 markers in four iterations (`runs/top_route_5.rst`); the cut is in the flow. With the cut in place, setup repair at global route did not progress (each move reran the router's congestion passes), so the stage now repairs on an uncut route and routes the repaired netlist again with the cut (`runs/top_route_6.rst`); that stage has not yet completed.
+- **Top timing.** The worst setup paths are the memory port's. In run top_route_4 the detailed-route stage routed globally a second time, on the repaired netlist, and put nets that the global route stage had on M7 onto M2 and M3 (0.73 ns of slew), so the extracted slack (-116.8 ps) fell far below the stage's estimate (-32.8 ps). The detailed route now follows the global route stage's own guides (commit 45d2de3). `make flat-timing` on run top_route_4 fails func at SS (-210.7 ps) and FF (-36.5 ps) and passes both shift sessions; the read round trip to the farthest partition (`u_bank2`) takes 1,181.5 ps on its two legs.
 - **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2), and by 65 and 99 ps in run top_route_3. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
 - **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
