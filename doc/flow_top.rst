@@ -46,11 +46,11 @@ Stages
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment, stopped at any overflow, then repair at both corners on the routed wires in the order of the tree stage, legalization inside an incremental global route, and the reports on the routed estimate
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment, stopped at any overflow; repair at both corners on that route in the order of the tree stage; the repaired netlist routed again with every layer's capacity cut by a quarter, then electrical and hold repair, legalization inside an incremental global route, and the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
-     - Global route of the repaired netlist with its timing read (resistance-aware), antenna check, detailed route with 12 threads for six iterations
+     - Detailed route on the global route stage's guides (the stage fails if a signal net has none), 12 threads, ten iterations, antenna check
    * - ``top-eco-route``
      - ``flow/top/eco_route.tcl``, ``flow/bank/eco_route.tcl``
      - ``eco_route.odb``, ``reports/eco_route_*.rpt``
