@@ -32,4 +32,11 @@ With the cut the router needed 15 extra congestion iterations and then had no ov
 The stage as changed
 --------------------
 
-Setup and hold repair cannot run on the cut route move by move. The stage now repairs on an uncut global route, as in ``top_route_4``, and then routes the repaired netlist again with the cut, followed only by electrical and hold repair, so that the guides that the detailed route follows are those that the last repair and the report read. The run was started again at its global route with that stage; its results are not in this record.
+Setup and hold repair cannot run on the cut route move by move. The stage now repairs on an uncut global route, as in ``top_route_4``, and then routes the repaired netlist again with the cut, followed only by electrical and hold repair, so that the guides that the detailed route follows are those that the last repair and the report read. The run was started again at its global route with that stage (commit 64107cd)::
+
+    global_route: after the tree, uncut: total wire overflow 0
+    global_route: before repair, slow: setup WNS -82.5 ps, TNS -17447.0 ps, hold WNS 12.9 ps
+    global_route: before repair, fast: setup WNS 83.1 ps, TNS 0.0 ps, hold WNS 4.6 ps
+    setup repair on the uncut route: WNS -82.5 ps to -45.7 ps, TNS -17.4 ns to -9.5 ns, 366 resized, 6 buffers, 4 clones
+
+The uncut route took about 8 minutes and the setup repair about 20. The route with the cut, the last repair and the detailed route had not run when this record was written.
