@@ -39,5 +39,5 @@ top_route_5,milkfish_tla,detail_route,,,,,10535,,,not adopted
 top_route_5b,milkfish_tla,global_route,-18.8,,,0,,,,not adopted
 top_route_5b,milkfish_tla,detail_route,,,,0,5,,,not adopted
 top_route_5b,milkfish_tla,final,-78.7,-13736.1,5.9,,5,,,not adopted
-top_route_6,milkfish_tla,place,1.1,0.0,13.0,,,,,674ecd8
-top_route_6,milkfish_tla,cts,-73.4,-16335.2,13.1,,,,,674ecd8
+top_route_6,milkfish_tla,place,1.1,0.0,13.0,,,,,5e3423d
+top_route_6,milkfish_tla,cts,-73.4,-16335.2,13.1,,,,,5e3423d
