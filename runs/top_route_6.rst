@@ -39,4 +39,4 @@ Setup and hold repair cannot run on the cut route move by move. The stage now re
     global_route: before repair, fast: setup WNS 83.1 ps, TNS 0.0 ps, hold WNS 4.6 ps
     setup repair on the uncut route: WNS -82.5 ps to -45.7 ps, TNS -17.4 ns to -9.5 ns, 366 resized, 6 buffers, 4 clones
 
-The uncut route took about 8 minutes and the setup repair about 20. The hold repair that follows had printed only its first line (worst hold 4.6 ps against the margin, at ``u_memside.u_fill.queue_data[46]_reg/D``) after 20 minutes; in ``top_route_4`` the same repair at global route inserted 223 delay cells. The route with the cut, the last repair and the detailed route had not run when this record was written, and the run ended with the session, so the stage's database was not written.
+The uncut route took about 8 minutes and the setup repair about 20. The hold repair that follows had printed only its first line (worst hold 4.6 ps against the margin, at ``u_memside.u_fill.queue_data[46]_reg/D``) after 20 minutes; in ``top_route_4`` the same repair at global route inserted 223 delay cells. Its stack showed the same cause as above, on the uncut route too: each delay cell's nets were rerouted (``RepairHold::makeHoldDelay``, ``updateDirtyRoutes``) with the router's congestion passes over the whole grid (``getOverflow2Dmaze``). The route with the cut, the last repair and the detailed route had not run when this record was written, and the run ended with the session, so the stage's database was not written.
