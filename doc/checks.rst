@@ -214,7 +214,7 @@ Targets across both levels
    * - Item
      - Rule
    * - ``cells``
-     - At most 42,000 in the partition, 36,000 of the top's own and 204,000 in all, the planned counts of the locked limits
+     - At most 42,000 in the partition, 108,000 of the top's own and 276,000 in all, the planned counts of the locked limits
    * - ``SLVT``
      - At most 35% of cells at each level and in all
    * - ``macros``

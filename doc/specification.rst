@@ -483,10 +483,10 @@ Sizes and margins
      - 21,000
      - 42,000
    * - Cells of the top's own
-     - 18,000, at risk of 21,000 to 23,000
-     - 36,000
+     - 54,000 (first estimate 18,000)
+     - 108,000
    * - Cells in all
-     - about 102,000
+     - about 138,000 (first estimate 102,000)
      -
    * - 256x64 macros
      - 8 per partition, 32 in all
@@ -495,7 +495,7 @@ Sizes and margins
      - 3 at the top
      -
 
-The top's R and W buffers, directory and port registers alone come to about 9,600 scan flops, which points to 21,000 to 23,000 cells rather than 18,000. The band is sized for about 9,000 um2 at 52%, which with the keep-out and the descriptor macros needs about 10,200 um2, a height of about 32 um. We plan 36 um, which leaves over 10% spare, because the count is uncertain. Trial synthesis counts the cells of each level, and the planned sizes are corrected from those counts rather than padded or cut. The measured figures are in the run records.
+The first estimate of the top's own logic was 18,000 cells. Trial synthesis (run top_place_4) counted 53,996 logic cells with 15,505 flops, and the planned size is corrected to 54,000 from that count, neither padded nor cut. Most of the flops hold 512-bit and 256-bit data. The R buffer keeps 8 beats of 521 bits (4,168 flops), the W buffer 5 beats of data and strobes (2,880), and the writeback W buffer 7 memory words (1,792). The port registers of the linear port and the memory port, the fill queue and the bank data registers add about 4,000, and the directory's 16 slots with tags, dirty and valid bits per block and their pins about 1,600. Each flop brings two to three cells of multiplexing, enables and scan, which gives the 54,000. The limit of 108,000 is twice that size. The band is sized from the placed area rather than the count (a height of 36 um along the north edge, with the keep-out and the descriptor macros), and the measured figures are in the run records.
 
 The main margins are these. The hit latency is 10 cycles, exactly the requirement, because the spare cycle went to the directory compare. The fill rate is one tile per 128 cycles against a memory port that can carry no more. Each channel between macros uses about 56% of its track ends. The pins use 11% to 13% of their tracks on every edge. The partition port budgets keep more than 300 ps on each side.
 

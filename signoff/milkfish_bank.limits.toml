@@ -24,3 +24,10 @@ uncertainty_ns = [0.008, 0.030]
 
 [power]
 macro_mw.fakeram_256x64 = 1.5
+
+# The outline at 52% starting utilization, counting cells and macros against
+# the core: (2,654 um2 of synthesized cells at RTL freeze + 8 x 702 um2 of
+# macros) / 0.52, with the die's margins.
+[[goal]]
+figure = "die_area_um2"
+max = 16100

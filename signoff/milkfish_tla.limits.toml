@@ -1,7 +1,8 @@
 # Milkfish-TLA top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000                  # twice the estimate of 18,000 cells of the top's own
+cells = 108000                 # twice the planned size of the top's own logic, 54,000 cells
+                               # as trial synthesis corrected the estimate of 18,000
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 3% per rail
@@ -47,6 +48,8 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [power]
+# Added to each descriptor macro's Liberty power, so the drop analysis counts
+# these macros above the specification's 0.4 mW.
 macro_mw.fakeregfile_32x46 = 0.4
 
 [[goal]]

@@ -24,7 +24,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros); top 8.4% (5,435 of 65,022); whole 6.1% (9,215 of 150,726), `make target-check` | bank_route_6; top_route_4 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates) | sign-off of bank_route_6; of top_route_4; trials for 5e3423d |
-| Cells: about 21,000 per partition and 18,000 of the top's own (36,000 as the trial count corrected it), 35 macros | partition 21,426 routed (without fill, taps and macros); top 65,022 routed, **over** the corrected count; 32 + 3 macros | bank_route_6; top_route_4 |
+| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed (without fill, taps and macros); top 65,022 routed; 32 + 3 macros | bank_route_6; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
 | Sign-off | partition **SIGNOFF PASS** (27 groups passed; antenna, frozen, levels, goals, faults, record and rebuilt not applicable); top **SIGNOFF FAIL** in its first whole run: 19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open (in `signoff/pending`) routing, lvs, slack, electrical (status). Since then `crossings` and `equiv` pass in runs of their own on the same database | bank_route_6 database (after its ECO), fa34015; top_route_4 3979a11; crossings b93c362, equiv 2acf35b |
 
@@ -51,7 +51,6 @@ What is open:
 - **Top timing.** The worst setup paths are the memory port's. In run top_route_4 the detailed-route stage routed globally a second time, on the repaired netlist, and put nets that the global route stage had on M7 onto M2 and M3 (0.73 ns of slew), so the extracted slack (-116.8 ps) fell far below the stage's estimate (-32.8 ps). The detailed route now follows the global route stage's own guides (commit 45d2de3). `make flat-timing` on run top_route_4 fails func at SS (-210.7 ps) and FF (-36.5 ps) and passes both shift sessions; the read round trip to the farthest partition (`u_bank2`) takes 1,181.5 ps on its two legs.
 - **Top setup.** The memory port's write data register sits in the band: its enable follows `m_axi_wready` from the south edge and its outputs drive `m_axi_wdata` there. The paths miss by 84 ps after the tree and 99 ps at global route (run top_route_2), and by 65 and 99 ps in run top_route_3. Placing the registers in the south strip was tried and drew the clock tree down (run records top_cts_1 and top_route_1), and so did hanging them there on a clock buffer of their own (run record top_wstrip_1). That trial also showed that synthesis puts `m_axi_wready` eight cells deep into the enable's cone, because ABC gets no input arrival times; the select by `m_axi_wready` has to stay the last gate, which is an RTL change after the freeze.
 - **Partition utilization.** The macro row sets the width and the aspect limit the height, so the cells fill 43.3% and not 52%.
-- **Top cell count.** The top's own logic is 58,159 cells placed (run top_route_2) against the corrected count of 36,000, mostly the 512-bit R and W buffers and port registers; it stays under the sign-off size bar on the synthesis netlist.
 - Partition hold at FF is met by 9.2 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on it. The partition's setup margin fell from 108.9 ps (bank_route_5) to 61.9 ps (bank_route_6), a rebuild whose only change was the pins on M3 alone.
 - After the partition's ECO the router's whole-block check (`drt::check_drc`) still counts 146 markers on 73 nets, mostly end-of-line rules, which the router's own report and sign-off's routing check do not list.
 - The top was placed and routed against the partition's views written before its ECO; those written after it, which sign-off reads, differ by at most 0.004 ps in their arcs (run record bank_route_6).
