@@ -29,6 +29,7 @@
       "rtl/common/mf_reset_sync.sv",
       "rtl/common/mf_sync.sv",
       "rtl/top/mf_addr_gen.sv",
+      "rtl/top/mf_axi_slice.sv",
       "rtl/top/mf_bank_issue.sv",
       "rtl/top/mf_desc_store.sv",
       "rtl/top/mf_dir_lru.sv",
@@ -39,6 +40,7 @@
       "rtl/top/mf_front_walk.sv",
       "rtl/top/mf_maint.sv",
       "rtl/top/mf_memside.sv",
+      "rtl/top/mf_memport.sv",
       "rtl/top/mf_rbuf.sv",
       "rtl/top/mf_read_ctx.sv",
       "rtl/top/mf_regs.sv",

@@ -120,7 +120,7 @@ module mf_fill_engine
     end
   end
 
-  // R input queue; rready comes from a register because of the port budget
+  // R input queue, with rready from a register
   logic [1:0][M_ID_BITS-1:0]    queue_id;
   logic [1:0][M_DATA_BITS-1:0]  queue_data;
   logic [1:0]                   queue_error;
@@ -154,9 +154,9 @@ module mf_fill_engine
 
   // The wide registers load through clock gates instead of enable muxes.
   // The entry under the write pointer is free whenever rready is high, so
-  // its gate opens on rready alone and m_axi_rvalid, which arrives late
-  // from the far edge, stays off the gate's enable. A load without rvalid
-  // is overwritten by the next beat.
+  // its gate opens on rready alone and m_axi_rvalid, which arrives late from
+  // the R slice at the south edge, stays off the gate's enable. A load
+  // without rvalid is overwritten by the next beat.
   logic [1:0] entry_clk;
 
   for (genvar i = 0; i < 2; i++) begin : g_entry

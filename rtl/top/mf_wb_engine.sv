@@ -327,20 +327,14 @@ module mf_wb_engine
     end
   end
 
-  // The data is held inverted, so the flop's inverting output drives the
-  // port straight. That path crosses the die to the south edge and has no
-  // time for an inverter. The register loads through an enable and not a
-  // clock gate, because w_pop follows m_axi_wready from the far edge, and a
-  // clock gate is clocked about 190 ps ahead of the registers.
-  logic [M_DATA_BITS-1:0] wdata_inverted;
-
+  // The register loads through an enable and not a clock gate, because w_pop
+  // follows the ready of the W slice at the south edge, and a clock gate is
+  // clocked about 190 ps ahead of the registers.
   always_ff @(posedge clk) begin
     if (w_pop) begin
-      wdata_inverted <= ~w_head_data;
+      m_axi_wdata <= w_head_data;
     end
   end
-
-  assign m_axi_wdata = ~wdata_inverted;
 
   // write responses, registered at the port; bready is low only in reset
   always_ff @(posedge clk) begin

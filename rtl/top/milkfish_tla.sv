@@ -117,6 +117,30 @@ module milkfish_tla
   logic                                 wb_rd_data_valid;
   logic [WORD_BITS-1:0]                 wb_rd_data;
 
+  logic [M_ID_BITS-1:0]                 memside_arid;
+  logic [M_ADDR_BITS-1:0]               memside_araddr;
+  logic                                 memside_arvalid;
+  logic                                 memside_arready;
+  logic [M_ID_BITS-1:0]                 memside_rid;
+  logic [M_DATA_BITS-1:0]               memside_rdata;
+  logic [1:0]                           memside_rresp;
+  logic                                 memside_rlast;
+  logic                                 memside_rvalid;
+  logic                                 memside_rready;
+  logic [M_ID_BITS-1:0]                 memside_awid;
+  logic [M_ADDR_BITS-1:0]               memside_awaddr;
+  logic [7:0]                           memside_awlen;
+  logic                                 memside_awvalid;
+  logic                                 memside_awready;
+  logic [M_DATA_BITS-1:0]               memside_wdata;
+  logic                                 memside_wlast;
+  logic                                 memside_wvalid;
+  logic                                 memside_wready;
+  logic [M_ID_BITS-1:0]                 memside_bid;
+  logic [1:0]                           memside_bresp;
+  logic                                 memside_bvalid;
+  logic                                 memside_bready;
+
   logic [BANKS-1:0]                     bank_rd_valid;
   logic [BANKS-1:0][WORD_ADDR_BITS-1:0] bank_rd_addr;
   logic [BANKS-1:0][WORD_BITS-1:0]      bank_rd_data;
@@ -263,29 +287,29 @@ module milkfish_tla
     .clk                   (core_clk),
     .rst_n                 (core_rst_sync_n),
     .scan_en               (scan_en),
-    .m_axi_arid            (m_axi_arid),
-    .m_axi_araddr          (m_axi_araddr),
-    .m_axi_arvalid         (m_axi_arvalid),
-    .m_axi_arready         (m_axi_arready),
-    .m_axi_rid             (m_axi_rid),
-    .m_axi_rdata           (m_axi_rdata),
-    .m_axi_rresp           (m_axi_rresp),
-    .m_axi_rlast           (m_axi_rlast),
-    .m_axi_rvalid          (m_axi_rvalid),
-    .m_axi_rready          (m_axi_rready),
-    .m_axi_awid            (m_axi_awid),
-    .m_axi_awaddr          (m_axi_awaddr),
-    .m_axi_awlen           (m_axi_awlen),
-    .m_axi_awvalid         (m_axi_awvalid),
-    .m_axi_awready         (m_axi_awready),
-    .m_axi_wdata           (m_axi_wdata),
-    .m_axi_wlast           (m_axi_wlast),
-    .m_axi_wvalid          (m_axi_wvalid),
-    .m_axi_wready          (m_axi_wready),
-    .m_axi_bid             (m_axi_bid),
-    .m_axi_bresp           (m_axi_bresp),
-    .m_axi_bvalid          (m_axi_bvalid),
-    .m_axi_bready          (m_axi_bready),
+    .m_axi_arid            (memside_arid),
+    .m_axi_araddr          (memside_araddr),
+    .m_axi_arvalid         (memside_arvalid),
+    .m_axi_arready         (memside_arready),
+    .m_axi_rid             (memside_rid),
+    .m_axi_rdata           (memside_rdata),
+    .m_axi_rresp           (memside_rresp),
+    .m_axi_rlast           (memside_rlast),
+    .m_axi_rvalid          (memside_rvalid),
+    .m_axi_rready          (memside_rready),
+    .m_axi_awid            (memside_awid),
+    .m_axi_awaddr          (memside_awaddr),
+    .m_axi_awlen           (memside_awlen),
+    .m_axi_awvalid         (memside_awvalid),
+    .m_axi_awready         (memside_awready),
+    .m_axi_wdata           (memside_wdata),
+    .m_axi_wlast           (memside_wlast),
+    .m_axi_wvalid          (memside_wvalid),
+    .m_axi_wready          (memside_wready),
+    .m_axi_bid             (memside_bid),
+    .m_axi_bresp           (memside_bresp),
+    .m_axi_bvalid          (memside_bvalid),
+    .m_axi_bready          (memside_bready),
     .lkp_valid             (lkp_valid),
     .lkp_tile              (lkp_tile),
     .lkp_ready             (lkp_ready),
@@ -321,6 +345,58 @@ module milkfish_tla
     .wb_error_tile         (wb_error_tile),
     .fill_error_valid      (fill_error_valid),
     .fill_error_tile       (fill_error_tile)
+  );
+
+  // register slices of the memory port
+  mf_memport u_memport (
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .memside_arid    (memside_arid),
+    .memside_araddr  (memside_araddr),
+    .memside_arvalid (memside_arvalid),
+    .memside_arready (memside_arready),
+    .memside_rid     (memside_rid),
+    .memside_rdata   (memside_rdata),
+    .memside_rresp   (memside_rresp),
+    .memside_rlast   (memside_rlast),
+    .memside_rvalid  (memside_rvalid),
+    .memside_rready  (memside_rready),
+    .memside_awid    (memside_awid),
+    .memside_awaddr  (memside_awaddr),
+    .memside_awlen   (memside_awlen),
+    .memside_awvalid (memside_awvalid),
+    .memside_awready (memside_awready),
+    .memside_wdata   (memside_wdata),
+    .memside_wlast   (memside_wlast),
+    .memside_wvalid  (memside_wvalid),
+    .memside_wready  (memside_wready),
+    .memside_bid     (memside_bid),
+    .memside_bresp   (memside_bresp),
+    .memside_bvalid  (memside_bvalid),
+    .memside_bready  (memside_bready),
+    .m_axi_arid      (m_axi_arid),
+    .m_axi_araddr    (m_axi_araddr),
+    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arready   (m_axi_arready),
+    .m_axi_rid       (m_axi_rid),
+    .m_axi_rdata     (m_axi_rdata),
+    .m_axi_rresp     (m_axi_rresp),
+    .m_axi_rlast     (m_axi_rlast),
+    .m_axi_rvalid    (m_axi_rvalid),
+    .m_axi_rready    (m_axi_rready),
+    .m_axi_awid      (m_axi_awid),
+    .m_axi_awaddr    (m_axi_awaddr),
+    .m_axi_awlen     (m_axi_awlen),
+    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awready   (m_axi_awready),
+    .m_axi_wdata     (m_axi_wdata),
+    .m_axi_wlast     (m_axi_wlast),
+    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wready    (m_axi_wready),
+    .m_axi_bid       (m_axi_bid),
+    .m_axi_bresp     (m_axi_bresp),
+    .m_axi_bvalid    (m_axi_bvalid),
+    .m_axi_bready    (m_axi_bready)
   );
 
   // bank partitions, fills from memside and the rest from the front
