@@ -128,6 +128,9 @@ Units
    * - Maintenance
      - ``mf_memside``
      - Clean, invalidate and clean-and-invalidate of all tiles or of one descriptor's tiles, and the memory side of quiesce
+   * - Memory port slices
+     - ``mf_memport``
+     - A register slice on each channel of the memory port, beside its pins on the south edge
    * - Register ring node and register block
      - ``mf_ring_regs``
      - Ring packets on ``ring_clk``, the crossing into ``core_clk``, the registers, the descriptor store and the descriptor valid bits
@@ -238,7 +241,7 @@ Fills and writebacks
 Fills
 ~~~~~
 
-A fill reads the whole tile as one 128-beat burst from the tile's base address, with one of four ARIDs, one for each fill engine. Each R beat is one bank word, sent on that bank's fill port when the engine holds a fill credit for the bank. Every bank starts with ``FILL_DEPTH`` (4) fill credits, and ``m_axi_rready`` is low while the bank of the next beat has none.
+A fill reads the whole tile as one 128-beat burst from the tile's base address, with one of four ARIDs, one for each fill engine. Each R beat is one bank word, sent on that bank's fill port when the engine holds a fill credit for the bank. Every bank starts with ``FILL_DEPTH`` (4) fill credits, and the fill queue takes no beat while the bank of its next beat has none. The R slice then holds two more beats before ``m_axi_rready`` falls.
 
 A bank returns a fill credit only after the word has been written into its macro, and the slot becomes resident only when all 128 credits of its fill have returned. Reads never look at fill words that still wait in a bank, so a tile marked resident while a fill word waited behind an earlier write to its word would return stale bytes. A bank writes its fill words in the order they arrive, so the engine can match each returning credit to the fill that spent it.
 
@@ -251,10 +254,19 @@ There are two kinds. A clean leaves the slot resident and marks it as being clea
 
 Four writeback contexts each serve one slot on an AWID of their own. Up to 32 bursts are outstanding in all, and one context may use every one of them. B responses are counted per ID, and because the B responses of one ID return in order, a context has had the last B of its slot when it has issued every burst and its count falls to zero.
 
+Memory port slices
+~~~~~~~~~~~~~~~~~~
+
+Each of the five channels of the memory port passes a register slice (``mf_axi_slice``, all five in ``mf_memport``), which is placed in the strip along the south edge beside the port's pins. A slice is a two-entry skid buffer. Its valid, its payload and the ready that it returns all come from flops. The ready from the far side only selects the output register's load and sets the valid flops, and the second entry takes the transfer that arrives in the cycle in which the output stalls. A slice passes one transfer per cycle for as long as the far side is ready, and no path runs through it from one side to the other without a flop. Its valid and ready flops are cleared by the core reset, so the port stays quiet during a reset and in the cycle after it, as the interface requires.
+
+We added the slices after the RTL freeze because of the sign-off of run top_route_4. Every register of the fill and writeback engines sat in the band, 250 to 290 um from the pins, and the 550 ps budget leaves 420 ps inside the die, of which the crossing alone took about 100 ps of wire. Setup missed by 117.0 ps from ``m_axi_rdata`` to the fill queue and by 106.4 ps to ``m_axi_wdata``, whose register enable had ``m_axi_wready`` eight cells deep. With the slices, an input pin reaches only the slice's own flops and the select of their load, an output pin is driven straight from a flop, and the crossing to the band runs from flop to flop in a whole cycle.
+
+Each slice costs one cycle in its direction. An AR or an AW reaches memory one cycle later, and so does every W beat. R beats and B responses reach the engines one cycle later. A fill or a writeback therefore ends two cycles later than it would without the slices. Nothing else changes for the engines, which count beats and B responses as before. An engine reports idle only after the last beat or B of its transfers has passed its slice, so the aperture never reports quiesced while a slice holds a transfer.
+
 Rates
 ~~~~~
 
-The memory port moves one 32 B beat per cycle, so a tile of 128 beats takes 128 cycles on the R channel, which sets the fill rate. We assume a memory that answers a read burst and a write burst within 64 cycles each. A fill then completes within about 64 + 128 = 192 cycles, so two fills in flight already keep the R channel busy and four leave room for bank back-pressure.
+The memory port moves one 32 B beat per cycle, so a tile of 128 beats takes 128 cycles on the R channel, which sets the fill rate. We assume a memory that answers a read burst and a write burst within 64 cycles each. A fill then completes within about 64 + 128 = 192 cycles, so two fills in flight already keep the R channel busy and four leave room for bank back-pressure. The two cycles of the slices fall inside that room, and the slices carry a beat a cycle, so the rate holds with them.
 
 Dirty victims go back on the W channel, which runs beside the R channel, and the cleaning ahead of need takes them off the path of the miss. A fully dirty victim is one 128-beat burst and takes 128 cycles of W. A victim with every second block dirty is 32 bursts of 2 beats, 64 beats of W. With 32 bursts outstanding all of them leave before the first B returns, and the last B arrives about 64 + 64 = 128 cycles after the first AW. With only 4 bursts outstanding the same victim would take 8 round trips of about 66 cycles, over 500 cycles, and the fill rate would fall to a quarter. The workload run measures the fill rate with fully dirty victims, and the evict run measures it with alternate blocks dirty. Both must hold 128 cycles per tile.
 
@@ -430,7 +442,7 @@ The 30 x 30 um keep-out at the north-east corner lies inside the band and clears
      - West
      - 45
 
-The memory port reaches the band over all four partitions on M7, about 240 um, which costs about 100 ps of unbuffered wire inside the 420 ps that its budget leaves.
+The memory port's pins end at its register slices in the south strip, so the 420 ps that its budget leaves inside the die hold only a short wire and the slices' load selects. From the slices to the band the port's signals cross all four partitions on M7, about 240 um, from flop to flop in a whole cycle.
 
 Power grid and IR drop
 ----------------------
@@ -495,7 +507,7 @@ Sizes and margins
      - 3 at the top
      -
 
-The first estimate of the top's own logic was 18,000 cells. Trial synthesis (run top_place_4) counted 53,996 logic cells with 15,505 flops, and the planned size is corrected to 54,000 from that count, neither padded nor cut. Most of the flops hold 512-bit and 256-bit data. The R buffer keeps 8 beats of 521 bits (4,168 flops), the W buffer 5 beats of data and strobes (2,880), and the writeback W buffer 7 memory words (1,792). The port registers of the linear port and the memory port, the fill queue and the bank data registers add about 4,000, and the directory's 16 slots with tags, dirty and valid bits per block and their pins about 1,600. Each flop brings two to three cells of multiplexing, enables and scan, which gives the 54,000. The limit of 108,000 is twice that size. The band is sized from the placed area rather than the count (a height of 36 um along the north edge, with the keep-out and the descriptor macros), and the measured figures are in the run records.
+The first estimate of the top's own logic was 18,000 cells. Trial synthesis (run top_place_4) counted 53,996 logic cells with 15,505 flops, and the planned size is corrected to 54,000 from that count, neither padded nor cut. Most of the flops hold 512-bit and 256-bit data. The R buffer keeps 8 beats of 521 bits (4,168 flops), the W buffer 5 beats of data and strobes (2,880), and the writeback W buffer 7 memory words (1,792). The port registers of the linear port and the memory port, the fill queue and the bank data registers add about 4,000, and the directory's 16 slots with tags, dirty and valid bits per block and their pins about 1,600. Each flop brings two to three cells of multiplexing, enables and scan, which gives the 54,000. The limit of 108,000 is twice that size. The register slices of the memory port, added after the RTL freeze, hold 1,201 flops, and synthesis then counts 60,243 cells of the top's own against 54,807 without them. The band is sized from the placed area rather than the count (a height of 36 um along the north edge, with the keep-out and the descriptor macros), and the measured figures are in the run records.
 
 The main margins are these. The hit latency is 10 cycles, exactly the requirement, because the spare cycle went to the directory compare. The fill rate is one tile per 128 cycles against a memory port that can carry no more. Each channel between macros uses about 56% of its track ends. The pins use 11% to 13% of their tracks on every edge. The partition port budgets keep more than 300 ps on each side.
 
