@@ -380,11 +380,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-In its own orientation a partition has its pins on the north edge and its eight macros in one row along the south edge. Lane p takes one column of two macros, the sub-bank 0 macro mirrored (MY) and the sub-bank 1 macro unmirrored, so that the pins of both, which lie on M4 along one vertical side of each macro, face one shared channel of 5 um. The width follows from that row. Four columns of two 16.72 um macros and a 5 um channel make 153.8 um, and 154.2 um once the macros sit on the M4 track grid and the core is rounded to whole sites. The area at 52% utilization, counting macros and cells against the core, is (8 x 702 + 2,900) / 0.52, about 16,400 um2 for the estimated 2,900 um2 of cells. Area alone would give about 151 x 108.5 um at an aspect of 1.39, but that is narrower than the row. At the row's width the area gives a height of 106 um and an aspect of 1.45, so the aspect limit of 1.4 sets the height to 110.2 um. The core is therefore about 154 x 110 um, and utilization starts near 50%. Above about 3,200 um2 of cells the height grows with the area at 52%. Trial synthesis gives the cell area and sets the final outline.
+In its own orientation a partition has its pins on the north edge and its eight macros in two groups of four, one at each south corner, with the lane logic between the groups and in a band along the north edge. The outline follows from the area. At 52% utilization, counting macros and cells against the core, the core takes (8 x 702.2 + 2,654) / 0.52 = 15,906 um2 for the 2,654 um2 of cells that synthesis gives, and the die with its margins about 16,050 um2.
 
-A channel carries 277 nets, two macros of 138 signal pins each and the clock they share. At 5 um it offers about 246 vertical tracks on M3 and M5 at each end, which is too few at the north end alone. The row therefore sits 4 um above the partition's south edge, so nets also leave through the south end, run along the gap below the row and climb over the macros on M5, which the macros leave free. With both ends open the channel uses about 56% of its track ends.
+A macro is 16.72 x 42 um and has all its pins on M4 along one long side, and its obstruction covers M1 to M4. Over a macro only M5 is free, which runs north to south, so a net can cross a macro only north to south, and every east-west run must go around it. A group is two columns of two macros. In the west group every macro is mirrored (MY) so its pins face east, and in the east group none is, so its pins face west. The inner column's pins face the logic directly. The outer column's pins face a channel of about 7.2 um between the two columns, and those nets leave the channel at its ends and turn towards the logic below the lower macro (a 4 um lift off the south edge), through the 10 um gap between the two rows and above the upper macro. No rows are placed over a group, so these runs have M2 and M4 to themselves. Lane 1 and lane 2 take the lower rows, lanes 0 and 3 the upper rows, and sub-bank 1 of each lane is the inner macro.
 
-Above each column sit that lane's write-merge slice, merge and forwarding muxes and port registers, and above those that lane's pins (``rd_data``, ``wr_data``, ``fill_data`` and ``wr_strb`` of the lane, 200 pins). Control for the write-merge buffer and hazard table sits in the middle, copied per lane where fanout costs time. The 41 control, clock and test pins sit at the east end. Pins use M3 along the north edge. The 841 pins there use about 18% of the M3 tracks. The plan put them on M3 and M5, but the east partitions are mirrored at the top, and no placement of a mirrored partition keeps pins on both layers on the top's tracks. Signals and supplies stay on M1 to M5.
+The band along the north edge is what makes the partition routable on M1 to M5. The 841 pins and the port registers behind them need east-west tracks that the narrow space between the groups does not have. In trial global routes with the same cells (``runs/bank_outline.rst``) the overflow fell from 24,126 with each lane's two macros facing one shared channel, to 5,538 with all pins facing the logic, and then to 499 with a 34 um band. The core is therefore 4 + 2 x 42 + 10 + 34 = 132 um tall, and the width that gives 52% is 120.5 um. The die is 120.58 x 133.11 um, an aspect of 1.10.
+
+Each lane's data pins (``rd_data``, ``wr_data``, ``fill_data`` and ``wr_strb`` of the lane, 200 pins) take a quarter of a 100 um span about the middle of the north edge, lanes in order from the west. The 41 control, clock and test pins sit at the east end. Pins use M3, which is about 29% of its tracks in the data span. The plan put them on M3 and M5, but the east partitions are mirrored at the top, and no placement of a mirrored partition keeps pins on both layers on the top's tracks. Signals and supplies stay on M1 to M5.
 
 Top
 ~~~

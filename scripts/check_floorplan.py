@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT = (1.0, 1.4)
 MACRO = "fakeram_256x64"
 MACRO_LIFT = (3.5, 4.5)
+# the two lane pairs of a group: the gap between them
+MACRO_GAP = (10.0, 14.0)
 # the flow's 7 um, taken up to the next pin edge on the router's 0.57 um cells
 CHANNEL = (7.0, 7.9)
 GRID = 0.048
@@ -81,10 +83,15 @@ for position, inst in enumerate(sorted(macros, key=lambda inst: inst.getName()))
     key = (int(lane.group(1)), int(indices[-1])) if lane else (position // 2, position % 2)
     slots[key] = inst
 
-row_y = set()
+# Lanes 0 and 1 form the group at the south-west corner and lanes 2 and 3
+# the one at the south-east. All pins of a group face the middle, so the
+# west group is mirrored (MY) and the east one is not (R0). Each lane's two
+# macros stand in one row, sub-bank 1 inner, with a channel between them.
+SIDES = {0: "west", 1: "west", 2: "east", 3: "east"}
+rows = {}
 for (lane, sub), inst in sorted(slots.items()):
     box = inst.getBBox()
-    want = "MY" if sub == 0 else "R0"
+    want = "MY" if SIDES.get(lane) == "west" else "R0"
     report(inst.getOrient() == want, "orientation",
            f"lane {lane} sub-bank {sub} {inst.getName()} is {inst.getOrient()}, wants {want}")
     report(inst.getPlacementStatus() in ("FIRM", "LOCKED"), "macro fixed",
@@ -94,19 +101,31 @@ for (lane, sub), inst in sorted(slots.items()):
     inside = (box.xMin() >= core.xMin() and box.xMax() <= core.xMax()
               and box.yMin() >= core.yMin() and box.yMax() <= core.yMax())
     report(inside, "macro inside core", inst.getName())
-    row_y.add(box.yMin())
+
+groups = {"west": [], "east": []}
 for lane in range(4):
     if (lane, 0) not in slots or (lane, 1) not in slots:
-        report(False, "lane column", f"lane {lane} lacks a sub-bank")
+        report(False, "lane pair", f"lane {lane} lacks a sub-bank")
         continue
-    left = slots[(lane, 0)].getBBox()
-    right = slots[(lane, 1)].getBBox()
-    channel = (right.xMin() - left.xMax()) / um
-    report(CHANNEL[0] <= channel <= CHANNEL[1], "lane column",
-           f"lane {lane}: sub-bank 0 west of sub-bank 1, channel {channel:.3f} um")
-lift = (min(row_y) - core.yMin()) / um if row_y else -1
-report(len(row_y) == 1 and MACRO_LIFT[0] <= lift <= MACRO_LIFT[1], "macro row",
-       f"{len(row_y)} row(s), {lift:.3f} um above the core's south edge")
+    outer = slots[(lane, 0)].getBBox()
+    inner = slots[(lane, 1)].getBBox()
+    west = SIDES[lane] == "west"
+    channel = (inner.xMin() - outer.xMax() if west else outer.xMin() - inner.xMax()) / um
+    report(CHANNEL[0] <= channel <= CHANNEL[1] and outer.yMin() == inner.yMin(), "lane pair",
+           f"lane {lane}: sub-bank 1 inner, one row, channel {channel:.3f} um")
+    groups[SIDES[lane]].append((outer.yMin(), outer.yMax(), outer, inner))
+for side, pairs in groups.items():
+    pairs.sort(key=lambda pair: pair[0])
+    ok = len(pairs) == 2
+    lift = (pairs[0][0] - core.yMin()) / um if pairs else -1
+    gap = (pairs[1][0] - pairs[0][1]) / um if ok else -1
+    ok = ok and MACRO_LIFT[0] <= lift <= MACRO_LIFT[1] and MACRO_GAP[0] <= gap <= MACRO_GAP[1]
+    if ok:
+        edge = (min(pair[2].xMin() for pair in pairs) - core.xMin() if side == "west"
+                else core.xMax() - max(pair[2].xMax() for pair in pairs))
+        ok = 0 <= edge < CHANNEL[1] * um
+    report(ok, "macro group", f"{side}: {len(pairs)} pairs, the lower {lift:.3f} um above the core's south edge, "
+           f"gap {gap:.3f} um, at the core's {side} edge")
 boxes = [inst.getBBox() for inst in macros]
 overlaps = sum(1 for i, a in enumerate(boxes) for b in boxes[i + 1:]
                if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax())
@@ -128,20 +147,17 @@ for line in open(synth):
 macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / um / um
 core_area = core.dx() * core.dy() / um / um
 utilization = (cell_area + macro_area) / core_area
-# Below 52% the core must be held up by the aspect limit alone.
-at_aspect_limit = aspect >= ASPECT[1] - 0.01
-ok = (abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE
-      or (utilization < UTILIZATION and at_aspect_limit))
-report(ok, "utilization",
+report(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
        f"{cell_area:.1f} um2 of synthesized cells and {macro_area:.1f} um2 of macros in {core_area:.1f} um2 of core, "
-       f"{100 * utilization:.1f}% ({100 * cell_area / (core_area - macro_area):.1f}% of the core beside the macros)"
-       + (", core height set by the aspect limit" if at_aspect_limit else ""))
+       f"{100 * utilization:.1f}% ({100 * cell_area / (core_area - macro_area):.1f}% of the core beside the macros)")
 
 # pins
-lane_spans = {}
-for lane in range(4):
-    if (lane, 0) in slots and (lane, 1) in slots:
-        lane_spans[lane] = (slots[(lane, 0)].getBBox().xMin(), slots[(lane, 1)].getBBox().xMax())
+# Each lane's data pins take a quarter of a span about the middle, lanes in
+# order from the west.
+span = float(settings.get("LANE_PIN_SPAN", 0)) * um
+column = span / 4
+first = die.xMin() + (die.dx() - span) / 2
+lane_spans = {lane: (first + lane * column, first + (lane + 1) * column) for lane in range(4)}
 off_edge = []
 wrong_layer = []
 off_column = []

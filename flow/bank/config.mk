@@ -25,8 +25,12 @@ ASPECT_MAX := 1.4
 CORE_MARGIN := 0.54
 MACRO_LIFT := 4.0
 MACRO_CHANNEL := 7.0
+# groups: gap between a group's two lane pairs, logic strip above them
+MACRO_GAP := 10.0
+NORTH_STRIP := 34.0
 MACRO_HALO := 1.0
 CONTROL_PIN_SPAN := 8.0
+LANE_PIN_SPAN := 100.0
 # Pins on M3 alone: the east partitions are mirrored at the top, and no
 # left edge puts a mirrored partition's M3 and M5 pins both on the top's
 # tracks (M3 pitch 0.036 um from 0.009, M5 pitch 0.048 um from 0.012).
@@ -37,6 +41,8 @@ MAX_ROUTING_LAYER := M5
 # rows cut over each channel mouth: depth above the row, reach beside the channel
 MOUTH_DEPTH := 8.0
 MOUTH_SIDE := 6.0
+# rows cleared along the inner macros' pin edges
+PIN_EDGE_STRIP := 2.0
 
 # placement
 PLACE_DENSITY := 0.40

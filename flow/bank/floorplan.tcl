@@ -59,8 +59,7 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# The row is four lane columns of two macros whose pins face a shared
-# channel. Macro origins are on the 0.048 um grid.
+# Macro origins are on the 0.048 um grid.
 #
 # CUGR routes on cells of 0.57 um (15 M2 tracks of 38 nm on average) counted
 # from the die's lower left corner, and it ignores -grid_origin. Each pin edge
@@ -82,35 +81,53 @@ proc east_edge_fits {edge gcell} {
   return [expr {$depth >= 0.024 - 1e-6 && $depth <= 0.072 + 1e-6}]
 }
 
-# The row needs all but one site of the width on each side to keep every
-# edge on the grid and the channels at 5 um, so the core reaches to one site
-# from the die's west and east edges. North and south keep the usual margin.
-set margin_x $site_width
-set margin_y $::env(CORE_MARGIN)
-set x [snap_up $margin_x $grid]
-set sram_x {}
-for {set lane 0} {$lane < 4} {incr lane} {
+# Two groups of two lanes, one at each south corner, with the lane logic
+# between them. Every macro's pins face east in the west group and west in
+# the east group. The inner column's pins face the logic, and the outer
+# column's pins a channel whose nets leave at its ends and run below, between
+# and above the inner macros. In each group the lane whose pins lie nearer
+# the middle sits below, the outer lane (0 or 3) above. Sub-bank 1 of a lane
+# is the inner macro.
+set lane_places {0 {west upper} 1 {west lower} 2 {east lower} 3 {east upper}}
+
+proc fit_west {x gcell grid macro_width} {
   while {![west_edge_fits [expr {$x + $macro_width}] $gcell]} {
     set x [expr {$x + $grid}]
   }
-  set right [snap_up [expr {$x + $macro_width + $::env(MACRO_CHANNEL)}] $grid]
-  while {![east_edge_fits $right $gcell]} {
-    set right [expr {$right + $grid}]
+  return $x
+}
+proc fit_east {x gcell grid} {
+  while {![east_edge_fits $x $gcell]} {
+    set x [expr {$x - $grid}]
   }
-  dict set sram_x $lane [list $x $right]
-  set x [snap_up [expr {$right + $macro_width}] $grid]
+  return $x
 }
-set core_width [snap_up [expr {$x - $margin_x}] $site_width]
-set die_width [expr {$core_width + 2 * $margin_x}]
 
-# The aspect limit holds for the die, which is the partition's outline
-set core_height [snap_up [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION) / $core_width}] $row_height]
-set min_height [snap_up [expr {$die_width / $::env(ASPECT_MAX) - 2 * $margin_y}] $row_height]
-if {$core_height < $min_height} {
-  puts "floorplan: core height $core_height um is raised to $min_height um for the aspect limit"
-  set core_height $min_height
-}
+# Core height: both pairs of a group, the gap between them and the strip
+# above for the outer lanes' logic. The width then gives the utilization.
+set margin_x $site_width
+set margin_y $::env(CORE_MARGIN)
+set group_height [expr {$::env(MACRO_LIFT) + 2 * $macro_height + $::env(MACRO_GAP) + $::env(NORTH_STRIP)}]
+set core_height [snap_up $group_height $row_height]
+set core_width [expr {floor(($cell_area + $macro_area) / $::env(CORE_UTILIZATION) / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
+if {$aspect > $::env(ASPECT_MAX)} {
+  error "floorplan: aspect $aspect over $::env(ASPECT_MAX)"
+}
+
+# Columns: west outer and inner from the core's west edge, east inner and
+# outer ending at its east edge, each outer channel at least MACRO_CHANNEL
+set core_east [expr {$margin_x + $core_width}]
+set west_outer [fit_west [snap_up $margin_x $grid] $gcell $grid $macro_width]
+set west_inner [fit_west [snap_up [expr {$west_outer + $macro_width + $::env(MACRO_CHANNEL)}] $grid] $gcell $grid $macro_width]
+set east_outer [fit_east [expr {floor(($core_east - $macro_width) / $grid) * $grid}] $gcell $grid]
+set east_inner [fit_east [expr {floor(($east_outer - $::env(MACRO_CHANNEL) - $macro_width) / $grid) * $grid}] $gcell $grid]
+set columns [dict create west [list $west_outer $west_inner MY] east [list $east_outer $east_inner R0]]
+if {$west_inner + $macro_width + 20.0 > $east_inner} {
+  error "floorplan: core width $core_width um leaves no room between the groups"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -128,17 +145,20 @@ puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um
 puts [format "floorplan: utilization %.3f of the core (cells and macros), %.3f of the core beside the macros" \
   [expr {($cell_area + $macro_area) / $core_area}] [expr {$cell_area / ($core_area - $macro_area)}]]
 
-# SRAM row. Its pins lie on M4 at 0.060 um above the macro origin, so an
-# origin on the 0.048 um grid puts each pin on an M4 track.
-set row_y [snap_up [expr {$core_y + $::env(MACRO_LIFT)}] $grid]
+# Pins lie on M4 at 0.060 um above the macro origin, so an origin on the
+# 0.048 um grid puts each pin on an M4 track.
+set lower_y [snap_up [expr {$core_y + $::env(MACRO_LIFT)}] $grid]
+set upper_y [snap_up [expr {$lower_y + $macro_height + $::env(MACRO_GAP)}] $grid]
 for {set lane 0} {$lane < 4} {incr lane} {
-  lassign [dict get $sram_x $lane] left right
-  set left_inst [dict get $sram_slots $lane 0]
-  set right_inst [dict get $sram_slots $lane 1]
-  place_macro -macro_name [$left_inst getName] -location [list $left $row_y] -orientation MY
-  place_macro -macro_name [$right_inst getName] -location [list $right $row_y] -orientation R0
-  puts [format "floorplan: lane %d, sub-bank 0 %s MY at x %.3f, sub-bank 1 %s R0 at x %.3f, channel %.3f um" \
-    $lane [$left_inst getName] $left [$right_inst getName] $right [expr {$right - $left - $macro_width}]]
+  lassign [dict get $lane_places $lane] side level
+  lassign [dict get $columns $side] outer inner orientation
+  set row_y [expr {$level eq "lower" ? $lower_y : $upper_y}]
+  set outer_inst [dict get $sram_slots $lane 0]
+  set inner_inst [dict get $sram_slots $lane 1]
+  place_macro -macro_name [$outer_inst getName] -location [list $outer $row_y] -orientation $orientation
+  place_macro -macro_name [$inner_inst getName] -location [list $inner $row_y] -orientation $orientation
+  puts [format "floorplan: lane %d %s %s at y %.3f, sub-bank 0 %s at x %.3f, sub-bank 1 at x %.3f" \
+    $lane $side $level $row_y $orientation $outer $inner]
 }
 foreach entry $macros {
   [lindex $entry 1] setPlacementStatus FIRM
@@ -152,73 +172,65 @@ source flow/bank/pins.tcl
 # rows around the macros
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Only wires below the top of the SRAM row. The channels carry 278 nets each
-# and have about 240 vertical tracks on M3 and M5, so the read data leaves
-# through the south end, runs under the macros on M2 and M4 and climbs over
-# them on M5. Cells in the channels or in the band below the row would take
-# the M2 tracks and pin access that this needs, so those rows are removed.
-set row_top [expr {[[[lindex $macros 0 1] getBBox] yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
-set removed 0
-foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < $row_top} {
-    odb::dbRow_destroy $row
-    incr removed
-  }
-}
-puts "floorplan: $removed row segments removed below [ord::dbu_to_microns $row_top] um"
-
-# Every SRAM net turns at its channel's north end towards its logic, and the
-# placer packs those registers right there. The rows are cut over each mouth,
-# so the turns get M2 and M4 free of cell pins.
-set mouth_top [expr {$row_top + [ord::microns_to_dbu $::env(MOUTH_DEPTH)]}]
-set mouth_side [ord::microns_to_dbu $::env(MOUTH_SIDE)]
-set mouths {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  lappend mouths [list [expr {[[[dict get $sram_slots $lane 0] getBBox] xMax] - $mouth_side}] \
-    [expr {[[[dict get $sram_slots $lane 1] getBBox] xMin] + $mouth_side}]]
-}
+# Rows are cleared over each group, where the outer channels' nets run
+# below, between and above the inner macros, at the mouth of each outer
+# channel, where the placer would pack registers right where the nets turn,
+# and along the inner pin edges, so that the pins are reached on M4 free of
+# cell pins.
 set site_dbu [ord::microns_to_dbu $site_width]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $mouth_top} {
-    continue
-  }
-  set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach mouth $mouths {
-    lassign $mouth west east
-    set kept {}
+proc clear_rows {block site_dbu x0 y0 x1 y1} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set pieces {}
+    if {$x0 > [$box xMin]} {
+      lappend pieces [list [$box xMin] [expr {[$box xMin] + ($x0 - [$box xMin]) / $site_dbu * $site_dbu}]]
+    }
+    if {$x1 < [$box xMax]} {
+      lappend pieces [list [expr {[$box xMax] - ([$box xMax] - $x1) / $site_dbu * $site_dbu}] [$box xMax]]
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
     foreach piece $pieces {
       lassign $piece left right
-      if {$east <= $left || $west >= $right} {
-        lappend kept $piece
-        continue
-      }
-      if {$west > $left} {
-        lappend kept [list $left [expr {$left + ($west - $left) / $site_dbu * $site_dbu}]]
-      }
-      if {$east < $right} {
-        lappend kept [list [expr {$right - ($right - $east) / $site_dbu * $site_dbu}] $right]
+      set sites [expr {($right - $left) / $site_dbu}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$part $site $left $y $orient HORIZONTAL $sites $site_dbu
+        incr part
       }
     }
-    set pieces $kept
   }
-  if {[llength $pieces] == 1} {
-    continue
-  }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  set part 0
-  foreach piece $pieces {
-    lassign $piece left right
-    set sites [expr {($right - $left) / $site_dbu}]
-    if {$sites > 0} {
-      odb::dbRow_create $block ${name}_$part $site $left $y $orient HORIZONTAL $sites $site_dbu
-      incr part
+}
+
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set mouth_depth [ord::microns_to_dbu $::env(MOUTH_DEPTH)]
+set mouth_side [ord::microns_to_dbu $::env(MOUTH_SIDE)]
+foreach side {west east} {
+  set boxes {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    if {[lindex [dict get $lane_places $lane] 0] eq $side} {
+      lappend boxes [[dict get $sram_slots $lane 0] getBBox] [[dict get $sram_slots $lane 1] getBBox]
     }
   }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  clear_rows $block $site_dbu [expr {$x0 - $halo}] [$core yMin] [expr {$x1 + $halo}] [expr {$y1 + $halo}]
+  # the outer channel's north mouth
+  set outer [expr {$side eq "west" ? $x0 : $x1}]
+  set channel_x0 [expr {$side eq "west" ? $x0 + [ord::microns_to_dbu $macro_width] : $x1 - [ord::microns_to_dbu $macro_width] - [ord::microns_to_dbu $::env(MACRO_CHANNEL)]}]
+  set channel_x1 [expr {$channel_x0 + [ord::microns_to_dbu $::env(MACRO_CHANNEL)]}]
+  clear_rows $block $site_dbu [expr {$channel_x0 - $mouth_side}] $y1 [expr {$channel_x1 + $mouth_side}] [expr {$y1 + $halo + $mouth_depth}]
+  # a strip along the inner pin edge for pin access on M4
+  set edge [expr {$side eq "west" ? $x1 : $x0}]
+  set strip [ord::microns_to_dbu $::env(PIN_EDGE_STRIP)]
+  clear_rows $block $site_dbu [expr {$edge - $strip}] [$core yMin] [expr {$edge + $strip}] [expr {$y1 + $halo}]
 }
 
 # taps

@@ -1,9 +1,12 @@
-# North-edge pins: each lane's data above its column, control at the east end
+# North-edge pins: each lane's data in its column, control at the east end
 set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set pin_core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
-set pin_column [expr {($die_width - 2 * $pin_core_x) / 4}]
 set control_x [expr {$die_width - $pin_core_x - $::env(CONTROL_PIN_SPAN)}]
+# The lanes' logic sits between the macro groups, so the data pins are held
+# to a span about the middle rather than spread over the groups.
+set pin_span_x [expr {($die_width - $::env(LANE_PIN_SPAN)) / 2}]
+set pin_column [expr {$::env(LANE_PIN_SPAN) / 4}]
 
 for {set lane 0} {$lane < 4} {incr lane} {
   set names {}
@@ -13,7 +16,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   for {set bit [expr {8 * $lane}]} {$bit < 8 * ($lane + 1)} {incr bit} {
     lappend names "wr_strb\[$bit\]"
   }
-  set start [expr {$pin_core_x + $lane * $pin_column}]
+  set start [expr {$pin_span_x + $lane * $pin_column}]
   set end [expr {min($start + $pin_column, $control_x)}]
   set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $start $end]
 }

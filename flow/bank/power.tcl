@@ -10,24 +10,39 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 straps run over the whole block, SRAMs included, and are the
 # partition's supply pins. Nothing of the grid goes above M5. Every SRAM net
 # climbs or leaves its channel on M3 or M5, so no strap may fall in a channel.
-# Seven pairs a lane column (about 5.5 um apart) and one pair ending 0.09 um
-# west of the first channel keep them all over the macros and the logic. The
-# offset counts to the first strap's centre.
+# The two groups' channels are a whole number of pitches apart, with one pair
+# ending 0.09 um west of each channel and the next one east of it. The offset
+# counts to the first strap's centre.
 set block [ord::get_db_block]
-set pin_edges {}
+set columns {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME) && [$inst getOrient] eq "MY"} {
-    lappend pin_edges [ord::dbu_to_microns [[$inst getBBox] xMax]]
+  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+    lappend columns [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
   }
 }
-set pin_edges [lsort -real $pin_edges]
+set columns [lsort -unique -real -index 0 $columns]
+set channels {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  set width [expr {[lindex $right 0] - [lindex $left 1]}]
+  if {$width < 2 * $::env(MACRO_CHANNEL)} {
+    lappend channels [list [lindex $left 1] $width]
+  }
+}
+if {[llength $channels] != 2} {
+  error "power: expected two channels between macro columns, found $channels"
+}
+set pin_edges [lmap channel $channels {lindex $channel 0}]
+set channel [tcl::mathfunc::max {*}[lmap channel $channels {lindex $channel 1}]]
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch [expr {round(1000 * ([lindex $pin_edges end] - [lindex $pin_edges 0]) / (7 * ([llength $pin_edges] - 1))) / 1000.0}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set span [expr {[lindex $pin_edges end] - [lindex $pin_edges 0]}]
+set steps [expr {int(floor($span / ($channel + 0.09 + $pair_width + 0.1)))}]
+set strap_pitch [expr {round(1000 * $span / $steps) / 1000.0}]
 set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set first_pair [expr {[lindex $pin_edges 0] - 0.09 - 1.5 * $strap_width - $strap_spacing - $core_x}]
 set strap_offset [expr {round(1000 * ($first_pair - floor($first_pair / $strap_pitch) * $strap_pitch)) / 1000.0}]
-puts "power: M5 straps at a pitch of $strap_pitch um from $strap_offset um"
+puts "power: M5 straps at a pitch of $strap_pitch um from $strap_offset um, channels of $channel um"
 
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
