@@ -18,23 +18,25 @@ B := $(BANK_BUILD)
 
 # Each stage starts from a stamp that holds the hash of its inputs and
 # settings. The stamp is rewritten only when that hash changes, so a stage
-# reruns on a change of content and never on a new file date alone.
+# reruns on a change of content and never on a new file date alone. The
+# second argument names files that are hashed without being prerequisites.
 define stamp
 @mkdir -p $(@D)
-{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+{ sha256sum $(filter-out FORCE,$^) $(2); echo '$(strip $(1))'; } > $@.new
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # One OpenROAD session a stage, logged and timed. The second argument adds
-# settings for that session alone.
+# settings for that session alone, and the third names the folder of the
+# logs where it is not the partition's.
 define openroad_stage
-@mkdir -p $(B)/logs
+@mkdir -p $(or $(3),$(B))/logs
 start=$$SECONDS
-if ! $(2) openroad -no_init -no_splash -exit $(1) > $(B)/logs/$(basename $(@F)).log 2>&1; then
-  tail -n 40 $(B)/logs/$(basename $(@F)).log
+if ! $(2) openroad -no_init -no_splash -exit $(1) > $(or $(3),$(B))/logs/$(basename $(@F)).log 2>&1; then
+  tail -n 40 $(or $(3),$(B))/logs/$(basename $(@F)).log
   exit 1
 fi
-echo "$(basename $(@F)): $$((SECONDS - start)) s" | tee -a $(B)/logs/times.log
+echo "$(basename $(@F)): $$((SECONDS - start)) s" | tee -a $(or $(3),$(B))/logs/times.log
 endef
 
 export THREADS PLATFORM_DIR CLOCK_PERIOD_PS DONT_USE TIEHI TIELO MIN_BUF \
@@ -186,13 +188,16 @@ view_libs_slow := $(SLOW_CELL_LIBS) $(BANK_MACRO_LIB)
 view_libs_fast := $(FAST_CELL_LIBS) $(BANK_MACRO_LIB)
 view_libs_typical := $(TYPICAL_CELL_LIBS) $(BANK_MACRO_LIB)
 
-$(V)/milkfish_bank_%.lib: $(B)/final.odb $(B)/final.spef flow/bank/views.tcl $(BANK_SDC) \
+$(V)/milkfish_bank_%.lib: $(B)/final.odb $(B)/final.spef flow/common/views.tcl $(BANK_SDC) \
   $(SLOW_CELL_LIBS) $(FAST_CELL_LIBS) $(TYPICAL_CELL_LIBS)
-	@mkdir -p $(V)
-	$(call openroad_stage,flow/bank/views.tcl,VIEW_CORNER=$* VIEW_DIR=$(V) LIB_FILES="$(view_libs_$*)")
+	$(call openroad_stage,flow/common/views.tcl,VIEW_CORNER=$* VIEW_DB=$(B)/final.odb VIEW_SPEF=$(B)/final.spef \
+	  VIEW_DIR=$(V) LIB_FILES="$(view_libs_$*)")
 
-$(V)/milkfish_bank.lef $(V)/milkfish_bank.v $(V)/milkfish_bank.spef &: $(V)/milkfish_bank_slow.lib
-	@test -s $(V)/milkfish_bank.lef && test -s $(V)/milkfish_bank.v
+$(V)/milkfish_bank.lef: $(B)/final.odb flow/common/abstract_lef.tcl
+	$(call openroad_stage,flow/common/abstract_lef.tcl,VIEW_DB=$< VIEW_DIR=$(V))
+
+$(V)/milkfish_bank.v $(V)/milkfish_bank.spef &: $(V)/milkfish_bank_slow.lib
+	@test -s $(V)/milkfish_bank.v
 	cp $(B)/final.spef $(V)/milkfish_bank.spef
 
 # scan chain order for the shift simulation

@@ -49,6 +49,21 @@ proc load_clocked_stage {name parasitics} {
   estimate_parasitics $parasitics
 }
 
+# The SDC of a timing view, without its driving cells. write_timing_model
+# would count the clock's driving cell into every arc, and the level above
+# drives the pins itself.
+proc write_view_sdc {source target} {
+  set input [open $source]
+  set output [open $target w]
+  foreach line [split [read $input] \n] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+}
+
 # SLVT is kept for timing repair after the clock tree
 proc set_stage_dont_use {{allow_slvt 0}} {
   foreach pattern $::env(DONT_USE) {

@@ -6,18 +6,8 @@ set corner $::env(CORNER)
 set out [file join $::env(OUT_DIR) abstract]
 file mkdir $out
 
-# The partition's own SDC without its driving cell. write_timing_model would
-# count that cell into every arc, and the top drives the pins itself.
-set source_sdc [open $::env(BANK_SDC)]
 set abstract_sdc [file join $out milkfish_bank.$corner.sdc]
-set sdc [open $abstract_sdc w]
-foreach line [split [read $source_sdc] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $sdc $line
-  }
-}
-close $source_sdc
-close $sdc
+write_view_sdc $::env(BANK_SDC) $abstract_sdc
 read_sdc $abstract_sdc
 
 # Wires count once the cells are placed. A floorplan gives ideal nets.
