@@ -278,5 +278,6 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/targets.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 FORCE:

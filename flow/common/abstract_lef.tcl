@@ -35,8 +35,9 @@ foreach row [lsort -dictionary -index 0 $rows] {
 close $pin_list
 puts "abstract: [llength $rows] signal pins"
 
-# The power stage makes pins of the top straps' ends alone. Every strap on
-# these layers joins its supply pin, so that the abstract shows the mesh.
+# The top's power stage makes pins of its M9 straps but only of the ends of
+# its M8 straps. Every strap on these layers joins its supply pin, so that
+# the abstract shows the whole mesh.
 if {[info exists ::env(LEF_SUPPLY_LAYERS)]} {
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -79,13 +80,17 @@ set bump_ports {}
 if {[info exists ::env(BUMP_SITES)]} {
   set sites {}
   set input [open $::env(BUMP_SITES)]
-  foreach line [split [read $input] \n] {
-    if {[llength $line] == 4} {
-      lassign $line net layer x y
-      lappend sites [list $net $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+  foreach line [split [string trim [read $input]] \n] {
+    if {[llength $line] != 4} {
+      error "abstract: $::env(BUMP_SITES) has a line that is not net, layer, x and y: $line"
     }
+    lassign $line net layer x y
+    lappend sites [list $net $layer [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
   }
   close $input
+  if {![llength $sites]} {
+    error "abstract: $::env(BUMP_SITES) holds no bump site"
+  }
   set bumps {}
   foreach site [lsort -index 0 [lsort -integer -index 2 [lsort -integer -index 3 $sites]]] {
     lassign $site net layer x y
