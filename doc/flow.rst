@@ -54,8 +54,8 @@ Stages
      - ``final.gds``
      - GDS with the platform's layer map and the kit's cell layouts
    * - ``views``
-     - ``flow/bank/views.tcl``
-     - ``views/milkfish_bank.lef``, ``views/milkfish_bank_{slow,fast,typical}.lib``, ``.v``, ``.spef``, ``.sdc``
+     - ``flow/common/views.tcl``, ``flow/common/abstract_lef.tcl``
+     - ``views/milkfish_bank.lef``, ``views/milkfish_bank_{slow,fast,typical}.lib``, ``.v``, ``.spef``, ``.sdc``, ``.pins.tsv``
      - Views for the top, one OpenROAD session a corner
    * - ``scan-order``
      - ``flow/bank/scan_order.tcl``
@@ -174,9 +174,50 @@ The ``final`` stage fills every gap in the rows with FILLER and FILLERxp5 cells,
 Views for the top
 -----------------
 
-``make views`` writes the partition's views to ``build/milkfish_bank/views``. Each Liberty view (``slow``, ``fast`` and ``typical``) is written by ``write_timing_model`` in an OpenROAD session that loads only that corner's libraries, since with several corners loaded the fast view would get the slow clock-to-output. The SDC for the views is the functional one without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and scan enable is left free so that the model keeps the shift arcs of ``scan_in``. The slow session also writes the LEF abstract (``write_abstract_lef``) and the netlist, and the SPEF of the final extraction is copied beside them.
+``make views`` writes the partition's views to ``build/milkfish_bank/views``. Each Liberty view (``slow``, ``fast`` and ``typical``) is written by ``write_timing_model`` in an OpenROAD session that loads only that corner's libraries, since with several corners loaded the fast view would get the slow clock-to-output. The SDC for the views is the functional one without ``set_driving_cell``, which ``write_timing_model`` would otherwise count into every arc, and scan enable is left free so that the model keeps the shift arcs of ``scan_in``. The slow session also writes the netlist. The LEF abstract (``write_abstract_lef``) and the pin list are written in a session of their own, and the SPEF of the final extraction is copied beside them.
 
 ``make scan-order`` writes ``views/scan_chains.tsv``. It follows each chain from ``scan_in[c]`` through buffers and inverters to every SI pin in turn and on to ``scan_out[c]``, and fails if a chain is broken or if the chains do not hold every scan flop once. For each flop it gives the chain, the position from ``scan_in`` (0 first), the instance and whether the data at its SI is inverted with respect to ``scan_in``. SDFHx1 inverts again on QN.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration takes for both levels into ``build/handoff/milkfish_bank`` and ``build/handoff/milkfish_tla``. It reads each level's ``final.odb`` and, from the same folder, ``final.gds``, ``final.spef`` and the top's ``bump_sites.txt``. By default these are the final files of ``build/milkfish_bank`` and ``build/milkfish_tla``, and ``HANDOFF_BANK_DB`` and ``HANDOFF_TOP_DB`` can name another final database. The files are hashed into the stamps and are no prerequisites, so the target never starts a level's flow, and a missing file stops it. The Liberty and LEF views are written by the same scripts as the partition's views for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File (``LEVEL`` is ``milkfish_bank`` or ``milkfish_tla``)
+     - Written by
+   * - GDS
+     - ``LEVEL.gds``
+     - copy of ``final.gds``
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``flow/common/abstract_lef.tcl``
+   * - Pin list (name, edge, layer, x, y in um, tab separated)
+     - ``LEVEL.pins.tsv``
+     - ``flow/common/abstract_lef.tcl``
+   * - Liberty at SS, TT and FF
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``flow/common/views.tcl``, one session a corner
+   * - Netlist
+     - ``LEVEL.v``
+     - ``flow/common/views.tcl``, slow session
+   * - SPEF
+     - ``LEVEL.spef``
+     - copy of ``final.spef``
+   * - SDC of the ``func`` and ``shift`` modes
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``flow/common/mode_sdc.tcl``
+
+Beside them each Liberty session leaves the SDC that it wrote the view with (``LEVEL.slow.sdc`` and so on) and the clock latency at its corner (``clock_latency_slow.rpt`` and so on). The top's Liberty at each corner times the partitions by their own hand-off view of that corner. The platform has one set of extraction rules, so one SPEF serves every corner. The netlist holds the fill and tap cells, which have no Liberty view.
+
+The SDC of a mode is the committed one as the timer holds it on the final database with SS and FF loaded, written by ``write_sdc``. Every name in it is resolved and each port budget counts from the register that ``at_mean_arrival`` chose, named by ``-reference_pin``, so the file reads in any OpenSTA session without the sign-off's procedures. Its units are ps and fF. Note that ``write_sdc`` drops the comments, so the reason of each timing exception stands only in the committed constraints.
+
+Every layer that a level uses is obstructed whole in its LEF. The partition's supply pins are its M5 straps. The power stage of the top makes pins of its M9 straps and only of the M8 straps' ends, so the hand-off adds every M8 strap to the supply pins, and each bump site becomes a port of class BUMP on its M9 strap, as wide as the strap and as long as the span of the bump's feed points. On each layer up to M5 the top's obstruction is split so that the 30 x 30 um keep-out is a rectangle of its own, with a comment that reserves it for the SoC's monitor. It stays obstructed (Integration notes, section Keep-out). The script stops if the block's routing obstructions are not exactly that square at the north-east corner, or if a cell or a signal pin lies in it.
+
+``make handoff-check`` reads the views back in fresh sessions and builds nothing. Each LEF is read into OpenROAD with the technology LEF. Its signal pins must match the pin list, its supply pins must have shapes on M5 (partition) or on M8 and M9 (top), and the top's keep-out must be an obstruction of its own on M1 to M5 with no pin in it. Each Liberty view is read into OpenSTA with the level's netlist, the cell and macro views of its corner, the SPEF and the ``func`` SDC at every corner, and the ``shift`` SDC at SS. Every instance but the fill and tap cells must link, and the view's pins must match the netlist's ports in name and direction. VDD and VSS are the exception, because ``write_timing_model`` gives them as inputs without arcs and the netlist has no supply ports. ``report_checks`` then runs for setup and hold. The last line counts the sessions that passed and failed.
 
 Port budgets
 ------------

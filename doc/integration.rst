@@ -72,6 +72,8 @@ Keep-out
 
 A 30 x 30 um region at the north-east corner of the top is kept free for the SoC's process and thermal monitor. It holds no cell, macro or pin of the aperture, and no signal route below M6. The top's signal routes on M6 and M7 and its M8 and M9 supply mesh may cross it, and the monitor and its connections may use M1 to M5 inside the region.
 
+The top's LEF abstract keeps the region obstructed on M1 to M5, as a rectangle of its own on each of those layers with a comment that reserves it for the monitor. An abstract without an obstruction there would let the chip's router run its own nets through the region, and a chip placer keeps cells out of a block's outline in either case, so the monitor has to be placed into the region on purpose. The integrator does that by taking out exactly these rectangles for the monitor and its connections, and uses the region for nothing else.
+
 Power
 -----
 
@@ -80,38 +82,32 @@ VDD and VSS are fed to the top's M8 and M9 mesh at its bump sites. The block's s
 Hand-off views
 --------------
 
-Each level is handed over as the views below. The Makefile will build them from a clean checkout with these targets, which it does not contain yet. Until it does, no view is handed over.
+``make handoff`` builds the views of both levels into ``build/handoff/milkfish_bank`` and ``build/handoff/milkfish_tla`` from their final databases, and ``make handoff-check`` reads them back. The files and the way each is written are listed in Partition flow, section Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Make target
      - ``milkfish_bank``
      - ``milkfish_tla``
    * - GDS
-     - ``make gds``
      - Routed partition
      - Routed top with the four partitions merged
    * - LEF
-     - ``make lef``
      - Abstract with signal pins on M3, supply pins on M5 and obstructions up to M5
-     - Abstract with pins and the keep-out
+     - Abstract with signal pins on M4 to M7, supply pins on the M8 and M9 mesh with a port of class BUMP at each bump site, obstructions up to M9 and the keep-out as an obstruction of its own
+   * - Pin list
+     - Name, edge, layer and centre of each signal pin
+     - The same
    * - Liberty
-     - ``make liberty``
-     - Timing model at SS and FF
-     - Timing model at SS and FF
+     - Timing model at SS, TT and FF
+     - Timing model at SS, TT and FF, with the partitions timed by their own models
    * - Netlist
-     - ``make netlist``
      - Routed netlist with scan chains
      - Routed netlist with scan chains, partitions as instances
    * - SPEF
-     - ``make spef``
      - Extracted parasitics
      - Extracted parasitics of the top
    * - SDC
-     - ``make sdc``
      - ``func`` and ``shift`` constraints with the partition port budgets
      - ``func`` and ``shift`` constraints
-
-``make handoff`` builds every view of both levels into ``build/handoff/``.

@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration
 
-.PHONY: handoff
+.PHONY: handoff handoff-check
 
 HANDOFF := build/handoff
 HANDOFF_THREADS := 4
@@ -78,3 +78,41 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(level),$(corner)))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
 
+# Read-back in fresh sessions: each LEF in OpenROAD, and each Liberty with
+# its netlist in OpenSTA, in the func mode at every corner and in the shift
+# mode at SS. It reads what make handoff wrote and builds nothing, so a
+# missing view fails its session.
+HANDOFF_CHECK_SESSIONS := slow.func typical.func fast.func slow.shift
+handoff_check_lef_milkfish_bank := HANDOFF_SUPPLY_LAYERS=M5
+handoff_check_lef_milkfish_tla := HANDOFF_SUPPLY_LAYERS="M8 M9" KEEPOUT=$(TOP_KEEPOUT) HANDOFF_KEEPOUT_LAYERS="M1 M2 M3 M4 M5"
+
+handoff_check_lef = check lef.$(1) env DESIGN=$(1) TECH_LEF=$(TECH_LEF) HANDOFF_LEF=$(HANDOFF)/$(1)/$(1).lef \
+  HANDOFF_PINS=$(HANDOFF)/$(1)/$(1).pins.tsv $(handoff_check_lef_$(1)) \
+  openroad -no_init -no_splash -exit scripts/handoff_lef.tcl;
+
+handoff_check_timing = check timing.$(1).$(2) env DESIGN=$(1) HANDOFF_CORNER=$(basename $(2)) \
+  HANDOFF_MODE=$(subst .,,$(suffix $(2))) HANDOFF_LIBS="$(call handoff_libs_$(1),$(basename $(2)))" \
+  HANDOFF_LIB=$(HANDOFF)/$(1)/$(1)_$(basename $(2)).lib HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)$(suffix $(2)).sdc HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  sta -no_init -no_splash -exit scripts/handoff_timing.tcl;
+
+handoff-check: $(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS)
+	@mkdir -p $(HANDOFF)/logs
+	passed=0
+	failed=0
+	check() {
+	  local name=$$1 start=$$SECONDS
+	  shift
+	  echo "== $$name"
+	  if "$$@" > $(HANDOFF)/logs/check.$$name.log 2>&1; then
+	    passed=$$((passed + 1))
+	  else
+	    failed=$$((failed + 1))
+	  fi
+	  grep -E "^(read|FAIL|handoff_check)" $(HANDOFF)/logs/check.$$name.log || tail -n 5 $(HANDOFF)/logs/check.$$name.log
+	  echo "$$name: $$((SECONDS - start)) s"
+	}
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_check_lef,$(level)) \
+	  $(foreach session,$(HANDOFF_CHECK_SESSIONS),$(call handoff_check_timing,$(level),$(session))))
+	echo "handoff-check: $$passed passed, $$failed failed"
+	test $$failed -eq 0

@@ -78,7 +78,7 @@ The test command, which CI runs, is
 
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and `coverage` of both levels, the partition's flow through global placement with its floorplan check and the check's bad case, the top's synthesis, the early sign-off runs of both levels, and prints a closing line with the counts of passed and failed steps.
 
-Other targets: `make all` (the partition to GDS with its views and scan order), `make top-gds top-sources` (the top from synthesis to GDS and its power sources), `make signoff` (both levels from a clean checkout, `signoff run` of each level and every own check, with pinned thread counts), `make model` (the protocol models, outside CI, with the `rumur` package), and the own checks `check-floorplan`, `top-check`, `xstate-check`, `scan-shift`, `top-scan-shift`, `flat-timing` and `target-check` (`doc/checks.rst`). Results go to `build/`, which can be a link to a cache folder. Stages rerun when the content of their inputs changes.
+Other targets: `make all` (the partition to GDS with its views and scan order), `make top-gds top-sources` (the top from synthesis to GDS and its power sources), `make signoff` (both levels from a clean checkout, `signoff run` of each level and every own check, with pinned thread counts), `make model` (the protocol models, outside CI, with the `rumur` package), and the own checks `check-floorplan`, `top-check`, `xstate-check`, `scan-shift`, `top-scan-shift`, `flat-timing` and `target-check` (`doc/checks.rst`). `make handoff` writes the hand-off views of both levels (GDS, LEF, pin list, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode) from their final databases to `build/handoff/`, and `make handoff-check` reads them back in fresh OpenROAD and OpenSTA sessions (Partition flow, section Hand-off views). Results go to `build/`, which can be a link to a cache folder. Stages rerun when the content of their inputs changes.
 
 ## Tools
 
