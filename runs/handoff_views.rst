@@ -1,0 +1,110 @@
+handoff_views: hand-off views of both levels from bank_route_6 and top_route_4
+=============================================================================
+
+``make handoff`` and ``make handoff-check`` ran on the final databases of two older runs: the partition of run ``bank_route_6`` (commit fa34015, after its ECO) and the top of run ``top_route_4`` (commit 3979a11). Their ``final.odb``, ``final.gds``, ``final.spef``, ``final.v`` and the top's ``bump_sites.txt`` were copied into ``build/milkfish_bank`` and ``build/milkfish_tla``, so no stage of either flow ran. Both floorplans will change: the partition's outline goal is still open, and the top is being rebuilt with a new power grid (run ``top_route_6``). ``top_route_4`` fails its sign-off and still has 2,559 router markers. These views show that the targets work and are not the views to integrate. They must be built again from the next final databases.
+
+The database of ``top_route_4`` carries the older grid, with M8 and M9 straps of 1.6 um every 25 um and one feed point for each bump, so its LEF has 182 bump ports of 1.6 x 1.6 um (98 on VDD, 84 on VSS). The present power stage writes five feed points for each 16 um pad, which the LEF turns into ports of 2.0 x 16 um.
+
+The run
+-------
+
+Every session ran at 4 threads. The partition's views came out byte for byte as the views of ``bank_route_6`` that the top and sign-off read (LEF, slow Liberty, netlist and view SDC compared with ``cmp``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - ``milkfish_bank`` (s)
+     - ``milkfish_tla`` (s)
+   * - LEF abstract and pin list
+     - 6
+     - 59
+   * - Liberty, slow, typical, fast
+     - 66, 52, 56
+     - 230, 231, 230
+   * - SDC, func and shift
+     - 71, 68
+     - 180, 157
+
+The top's abstract session reported::
+
+    abstract: 1887 signal pins
+    abstract: VDD takes 13 straps on M8 M9
+    abstract: 182 bumps from 182 feed points
+    abstract: keep-out 309.714 293.730 339.714 323.730 on LVTN LVTP RVTN RVTP SLVTN SLVTP nwell pwell Gate Active V0 M1 V1 M2 V2 M3 V3 M4 V4 M5, no cell or pin in it
+
+A second ``make handoff`` with no change did nothing in 3 s. After a change to ``flow/common/abstract_lef.tcl`` it reran the LEF sessions and the GDS copies of both levels and nothing else, and wrote the same LEF files. With ``HANDOFF_TOP_DB`` pointing at a folder without a database it stopped at the top's stamp::
+
+    sha256sum: /tmp/ho/none/final.odb: No such file or directory
+    make: *** [flow/handoff.mk:77: build/handoff/milkfish_tla/layout.stamp] Error 1
+
+Read-back
+---------
+
+The first ``make handoff-check`` failed every Liberty session, because ``write_timing_model`` gives VDD and VSS as plain inputs without arcs and the netlists have no supply ports::
+
+    read 843 pins of milkfish_bank_slow/milkfish_bank, 841 ports of the netlist
+    FAIL timing milkfish_bank slow func: VDD is a pin of only one of the view and the netlist
+
+The check now names the two pins and passes them. Every other pin matches in name and direction. The second run passed all ten sessions::
+
+    read build/handoff/milkfish_tla/milkfish_tla.lef: milkfish_tla, class BLOCK, 339.714 x 323.730 um
+    read VDD: POWER, 99 ports, 179 rects on M8 M9
+    read signal pins by layer: M4 32 M6 13 M7 963 M5 879
+    read keep-out 309.714 293.730 339.714 323.730 on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5
+    read 681861 instances, 616832 fill and tap cells, 0 unlinked
+    read 1889 pins of milkfish_tla_slow/milkfish_tla, 1887 ports of the netlist
+    handoff-check: 10 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner, mode
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``milkfish_bank``
+     - SS, func
+     - 61.9
+     - 31.6
+   * - ``milkfish_bank``
+     - TT, func
+     - 206.9
+     - 20.6
+   * - ``milkfish_bank``
+     - FF, func
+     - 250.4
+     - 9.2
+   * - ``milkfish_bank``
+     - SS, shift
+     - 9,061.9
+     - 31.6
+   * - ``milkfish_tla``
+     - SS, func
+     - -116.8
+     - -6.0
+   * - ``milkfish_tla``
+     - TT, func
+     - -63.2
+     - 1.1
+   * - ``milkfish_tla``
+     - FF, func
+     - -23.1
+     - 0.7
+   * - ``milkfish_tla``
+     - SS, shift
+     - 588.3
+     - 23.1
+
+The top is timed here with the partitions' hand-off Liberty and the resolved SDC without the sign-off's procedures, and reads within 0.2 ps of its sign-off (-117.0 ps setup, -6.2 ps hold at SS). The worst setup path is the same, ``m_axi_rdata`` into the fill queue (``u_memside.u_fill.queue_data[427]_reg/D``, -116.8 ps). The partition reads as in its final report (+61.9 ps at SS, +9.2 ps hold at FF).
+
+A one-off scan of the top's database, outside the flow, decoded the wires of its 66,691 routed signal nets and found no wire point below M6 in the keep-out. The same scan, with every layer counted, finds one clock net on M6 and M7 there, which the rules allow.
+
+What was not checked
+--------------------
+
+- The top's own Liberty views are parsed and their pins compared with the netlist, but no path is timed through them, since there is no chip netlist to place them in. The partition's views are timed through the top's netlist.
+- The GDS files are copies and were not read back. The SPEF files are copies of the final extraction, and the platform has one set of rules, so the typical and fast views use the same parasitics as the slow one.
+- No chip-level tool placed or routed against the LEF files.
+- The hand-off SDC carries no comments, so the reason of each exception stands only in the committed constraints. Its reference registers were chosen with SS and FF loaded, while sign-off chooses one for each corner.
+- The Liberty views give VDD and VSS as signal inputs without a ``pg_pin`` group, as ``write_timing_model`` writes them.
