@@ -225,7 +225,7 @@ The first full pass through the layout changed the plan in the places below (L1,
      - serious
      - The register loads through an enable instead of a clock gate, which is clocked about 190 ps early. Placing its 256 flops in the south strip beside their pins was tried and drew the whole clock tree down to them, so they stay in the band.
      - ``runs/top_cts_1``, ``runs/top_route_1``
-     - open: the path still misses after the clock tree (see the run records)
+     - replaced by the memory port's register slices (M1 to M5 below)
    * - L3
      - With the partitions' clock pins as sinks, the tree builder put them and the clock gates on one macro tree, and the top's registers spread from 226 to 644 ps.
      - serious
@@ -250,3 +250,57 @@ The first full pass through the layout changed the plan in the places below (L1,
      - The M6 and M7 straps end at the core's edge.
      - ``runs/top_route_3``, ``runs/top_route_4``
      - fixed: no marker at the die's edge in ``top_route_4``, whose 2,559 markers after six iterations all lie in the band above the column channel (L5)
+   * - L7
+     - The one row of eight macros fixes the partition's width at 164.4 um, so at the 16,100 um2 of the 52% outline its aspect would be 1.68, and the aspect limit held the partition at 19,312 um2 and 43.3%.
+     - serious
+     - Two groups of four macros at the south corners with every macro's pins facing the logic between them, and a 34 um band under the pins. The partition is 120.58 x 133.11 um at 52.0%.
+     - ``runs/bank_outline``, run bank_route_7
+     - outline met; its routing is judged in bank_route_7
+
+Review of the memory port slices
+--------------------------------
+
+The sign-off run of top_route_4 missed setup by 117 ps from ``m_axi_rdata`` to the fill queue and by 106 ps to ``m_axi_wdata``, because the port's pins are on the south edge and its registers were in the band, 250 to 290 um away. Each channel of the memory port now passes a two-entry register slice placed beside the pins, so a fill or a writeback takes one more cycle each way. The changed specification was reviewed from the requirements alone in the same way, with bench runs on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - M1
+     - The top's outline left at most three rows below the array, about 960 um of row, and the 1,201 slice flops alone need 1,621 um.
+     - medium
+     - A strip of 10.8 um (40 rows) along the south edge, with the slices' flops held to the 200 um beside the pins by a placement region. The top grows to 252.0 x 395.3 um with the smaller partition.
+     - run top_route_7, placement and the top's floorplan check
+     - strip in the floorplan (top_route_7)
+   * - M2
+     - A branch of the tree built apart from the band's has no arrival target, and the one trial of such a branch (``runs/top_wstrip_1``) put the strip 91 ps after the band's median. Wire delay is the same at SS and FF while cells are about twice as fast at FF, so a branch balanced at SS lands late at FF.
+     - medium
+     - The strip gets a tree of its own from a buffer at its centre on the root's net. The tree stage logs the median arrival of the band and of the strip at both corners, and the port and band-to-strip budgets carry the skew.
+     - tree log of run top_route_7, sign-off ``clocks`` and hold at FF
+     - open until measured
+   * - M3
+     - With the slice flop beside the pin, an input from the memory port reaches it through one gate, and hold at FF misses by about 5 ps with ideal clocks and by about 25 ps with OCV on the strip's own insertion delay.
+     - low
+     - About one delay cell for each input beside the slices, from hold repair after the tree, counted in the strip's area. The band-to-strip setup budget has room for it.
+     - hold at FF in the tree stage and in sign-off on ``m_axi_r*`` and ``m_axi_b*``
+     - open until measured
+   * - M4
+     - The specification said that an output pin is driven straight from a flop, while every output gets a port buffer.
+     - low
+     - The text says that each output goes through a port buffer in the strip.
+     - sign-off ``electrical``
+     - fixed in the specification
+   * - M5
+     - The workload run prints the fill rate with alternate blocks dirty but fails only on the rate with every block dirty.
+     - low
+     - The rate with alternate blocks dirty becomes a checked figure that fails above 128 cycles a tile.
+     - ``test=workload``
+     - open
+
+Checked and found sound: the slice passes a transfer every cycle with no path through it that has no flop; ``m_axi_rready`` falls after two beats held and resumes without a gap; the limit of 32 bursts binds only beyond a memory round trip of about 59 cycles; error responses pass unchanged; valid and ready are low through the cycle after reset; the engines count whatever a slice still holds; the band-to-strip crossing takes about 464 of 1,000 ps at SS with OCV and uncertainty. The bench on the changed RTL gave a hit latency of 10, one beat a cycle and 128 cycles a tile with every block and with alternate blocks dirty.

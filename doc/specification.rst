@@ -259,7 +259,7 @@ Memory port slices
 
 Each of the five channels of the memory port passes a register slice (``mf_axi_slice``, all five in ``mf_memport``), which is placed in the strip along the south edge beside the port's pins. A slice is a two-entry skid buffer. Its valid, its payload and the ready that it returns all come from flops. The ready from the far side only selects the output register's load and sets the valid flops, and the second entry takes the transfer that arrives in the cycle in which the output stalls. A slice passes one transfer per cycle for as long as the far side is ready, and no path runs through it from one side to the other without a flop. Its valid and ready flops are cleared by the core reset, so the port stays quiet during a reset and in the cycle after it, as the interface requires.
 
-We added the slices after the RTL freeze because of the sign-off of run top_route_4. Every register of the fill and writeback engines sat in the band, 250 to 290 um from the pins, and the 550 ps budget leaves 420 ps inside the die, of which the crossing alone took about 100 ps of wire. Setup missed by 117.0 ps from ``m_axi_rdata`` to the fill queue and by 106.4 ps to ``m_axi_wdata``, whose register enable had ``m_axi_wready`` eight cells deep. With the slices, an input pin reaches only the slice's own flops and the select of their load, an output pin is driven straight from a flop, and the crossing to the band runs from flop to flop in a whole cycle.
+We added the slices after the RTL freeze because of the sign-off of run top_route_4. Every register of the fill and writeback engines sat in the band, 250 to 290 um from the pins, and the 550 ps budget leaves 420 ps inside the die, of which the crossing alone took about 100 ps of wire. Setup missed by 117.0 ps from ``m_axi_rdata`` to the fill queue and by 106.4 ps to ``m_axi_wdata``, whose register enable had ``m_axi_wready`` eight cells deep. With the slices, an input pin reaches only the slice's own flops and the select of their load, an output pin is driven from a flop through its port buffer in the strip, and the crossing to the band runs from flop to flop in a whole cycle.
 
 Each slice costs one cycle in its direction. An AR or an AW reaches memory one cycle later, and so does every W beat. R beats and B responses reach the engines one cycle later. A fill or a writeback therefore ends two cycles later than it would without the slices. Nothing else changes for the engines, which count beats and B responses as before. An engine reports idle only after the last beat or B of its transfers has passed its slice, so the aperture never reports quiesced while a slice holds a transfer.
 
@@ -391,7 +391,7 @@ Each lane's data pins (``rd_data``, ``wr_data``, ``fill_data`` and ``wr_strb`` o
 Top
 ~~~
 
-The top's own logic has a band about 36 um tall along the north edge, and the four partitions form a two-by-two array below it with plain 10 um channels between them, within the 12 um limit. The outline is two partitions and a channel wide, and two partitions, a channel and the band tall, with margins of under 1 um. With the partition of about 155 x 111 um above, the top is about 322 x 270 um (a 151 x 108.5 um partition would have given about 316 x 265 um with wider margins). The band holds the top's cells at 52% beside the descriptor macros and the keep-out, and is never lower than the keep-out plus 2 um.
+The top's own logic has a band along the north edge, and the four partitions form a two-by-two array below it with plain 10 um channels between them, within the 12 um limit. Below the array a strip along the south edge holds the memory port's register slices beside the port's pins. The outline is two partitions and a channel wide, and the strip, two partitions, a channel and the band tall, with margins of under 1 um. The band holds the top's cells at 35% beside the descriptor macros and the keep-out, which leaves room for the repeaters, hold cells and clock buffers that repair adds, and is never lower than the keep-out plus 2 um. With the partition of 120.58 x 133.11 um, the 9,000 um2 of the top's synthesized cells and a strip of 10.8 um, the top is 252.0 x 395.3 um with a band 107.2 um tall (run top_route_7).
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +422,9 @@ The top's own logic has a band about 36 um tall along the north edge, and the fo
      - MY
      - north, the row channel
 
-Banks 0 and 2 hold the low half of every beat and sit on the west, banks 1 and 3 the high half on the east. Bank 2 has the orientation of bank 0 and bank 3 that of bank 1, so each lane's pins in the south row line up with the same lane in the north row. Each lane's north or south select, R buffer slice, W buffer slice and port registers sit in the band directly above its column, with the linear port's data pins above them. No data bus crosses the die except the fill bus, the writeback path and the memory port. The mirrored east banks put all four groups of control pins near the centre line, where the address generator and directory sit. The descriptor macros, the ring node and the reset synchronizers sit at the west end of the band.
+Banks 0 and 2 hold the low half of every beat and sit on the west, banks 1 and 3 the high half on the east. Bank 2 has the orientation of bank 0 and bank 3 that of bank 1, so each lane's pins in the south row line up with the same lane in the north row. Each lane's north or south select, R buffer slice, W buffer slice and port registers sit in the band directly above its column, with the linear port's data pins above them. No data bus crosses the die except the fill bus, the writeback path and the memory port. The mirrored east banks put all four groups of control pins near the centre line, where the address generator and directory sit. The descriptor macros, the ring node and the reset synchronizers sit at the west end of the band. The three descriptor macros stand 21.6 um apart, about one bump pitch and exactly two M7 strap pitches, because sign-off draws 5.9 mW from each and, 4 um apart, they set the top's worst drop.
 
-Banks 2 and 3 are the far banks. Their pins face the row channel, where their signals climb to M6 and M7 and run north over banks 0 and 1, about 120 um (a partition height and the channel), to the band. A partition's 841 signals take about 35% of the 2,400 M7 tracks over the partition above, before the power straps. The row channel also holds power, the clock trunk and repeaters, and is the densest place on the die, so it is judged at the first global route of the top.
+Banks 2 and 3 are the far banks. Their pins face the row channel, where their signals climb to M6 and M7 and run north over banks 0 and 1, about 143 um (a partition height and the channel), to the band. A partition's 841 signals take about 56% of the 1,500 M7 tracks over the partition above, before the power straps. The row channel also holds power, the clock trunk and repeaters, and is the densest place on the die, so it is judged at the first global route of the top.
 
 The 30 x 30 um keep-out at the north-east corner lies inside the band and clears bank 1 by about 6 um, so the array stays symmetric and no partition moves for it. It is a placement blockage, a routing blockage on M1 to M5 and a pin exclusion, so no cell, macro, pin or signal route below M6 enters it.
 
@@ -444,7 +444,7 @@ The 30 x 30 um keep-out at the north-east corner lies inside the band and clears
      - West
      - 45
 
-The memory port's pins end at its register slices in the south strip, so the 420 ps that its budget leaves inside the die hold only a short wire and the slices' load selects. From the slices to the band the port's signals cross all four partitions on M7, about 240 um, from flop to flop in a whole cycle.
+The memory port's pins end at its register slices in the south strip, so the 420 ps that its budget leaves inside the die hold only a short wire and the slices' load selects. From the slices to the band the port's signals cross all four partitions on M7, about 280 um, from flop to flop in a whole cycle.
 
 Power grid and IR drop
 ----------------------
