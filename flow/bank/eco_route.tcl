@@ -72,73 +72,79 @@ if {$scope eq "marked"} {
         [ord::microns_to_dbu [expr {$x2 + $grow}]] [ord::microns_to_dbu [expr {$y2 + $grow}]]]
     }
   }
-  if {[llength $marker_blocks] == 0} {
-    error "eco_route: no marker in $reports/route_drc.rpt"
-  }
   puts "eco_route: [expr {[llength $marker_blocks] / 2}] markers of the detailed route on [llength [lsort -unique $nets]] signal nets"
 }
 
-# V4 kept out of the SRAM outlines
-# Every V4 inside an outline puts M4 into the macro's obstruction and onto its
-# supply rails, so with the cut blocked the router has to leave M5 in the
-# channel and reach the pin on M4 from there. The blockage holds for this
-# reroute only and is removed before the database is written.
-set v4 [[ord::get_db_tech] findLayer V4]
-set keepouts {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
-    set box [$inst getBBox]
-    lappend keepouts [odb::dbObstruction_create $block $v4 \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# A route that left no marker is passed on as it stands, and the whole-block
+# check below still reads it.
+set nets [lsort -unique $nets]
+if {![llength $nets] && $scope eq "marked"} {
+  puts "eco_route: no net to reroute, the routed database is passed on unchanged"
+  set keepouts {}
+  set marker_blocks {}
+} else {
+  # V4 kept out of the SRAM outlines
+  # Every V4 inside an outline puts M4 into the macro's obstruction and onto its
+  # supply rails, so with the cut blocked the router has to leave M5 in the
+  # channel and reach the pin on M4 from there. The blockage holds for this
+  # reroute only and is removed before the database is written.
+  set v4 [[ord::get_db_tech] findLayer V4]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+      set box [$inst getBBox]
+      lappend keepouts [odb::dbObstruction_create $block $v4 \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-}
 
-# With ECO_SCOPE=sram every SRAM net goes as well. With only the marked
-# nets free, the router still ended at 95 markers in channels that the other
-# SRAM nets kept filled, and freeing all of them lets it share the channel
-# tracks out again. ECO_SCOPE=marked serves a route that ends with a few
-# markers.
-foreach inst [expr {$scope eq "sram" ? [$block getInsts] : {}}] {
-  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+  # With ECO_SCOPE=sram every SRAM net goes as well. With only the marked
+  # nets free, the router still ended at 95 markers in channels that the other
+  # SRAM nets kept filled, and freeing all of them lets it share the channel
+  # tracks out again. ECO_SCOPE=marked serves a route that ends with a few
+  # markers.
+  foreach inst [expr {$scope eq "sram" ? [$block getInsts] : {}}] {
+    if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets $net
+        }
       }
     }
   }
-}
-set nets [lsort -unique $nets]
-puts "eco_route: [llength $nets] nets to reroute"
+  set nets [lsort -unique $nets]
+  puts "eco_route: [llength $nets] nets to reroute"
 
-# Destroy their wires and route them again on their own guides, with every
-# other net kept
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# The router can stop with DRT-1231 on a pin of a net that was not touched.
-# Its wire is destroyed too and the route started again.
-foreach attempt {1 2 3} {
-  set failed [catch {tee -file $reports/eco_route_detail.log [list \
-    detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1 \
-    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]
-  if {!$failed} {
-    break
-  }
-  set file [open $reports/eco_route_detail.log]
-  set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not} [read $file]]
-  close $file
-  if {$message ne "DRT-1231" || $attempt == 3} {
-    error "eco_route: $message"
-  }
-  foreach {line pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco_route: no access point on $pin, [$net getName] rerouted too"
+  # Destroy their wires and route them again on their own guides, with every
+  # other net kept
+  foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # The router can stop with DRT-1231 on a pin of a net that was not touched.
+  # Its wire is destroyed too and the route started again.
+  foreach attempt {1 2 3} {
+    set failed [catch {tee -file $reports/eco_route_detail.log [list \
+      detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 20 -verbose 1 \
+      -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1]} message]
+    if {!$failed} {
+      break
+    }
+    set file [open $reports/eco_route_detail.log]
+    set pins [regexp -all -inline -- {DRT-1231\] Pin (\S+) does not} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || $attempt == 3} {
+      error "eco_route: $message"
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      puts "eco_route: no access point on $pin, [$net getName] rerouted too"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
