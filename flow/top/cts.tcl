@@ -33,6 +33,26 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro and partition clock pins taken off [$core_net getName]"
 
+# The memory port's slices in the south strip get a tree of their own,
+# hung on the root after the band's. In one tree with the band, the builder
+# drew the band's branches down towards the strip (run top_cts_1).
+set strip_pins {}
+foreach inst [$block getInsts] {
+  if {![string match "u_memport.*" [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] eq $core_net} {
+      $iterm disconnect
+      lappend strip_pins $iterm
+    }
+  }
+}
+if {![llength $strip_pins]} {
+  error "cts: no clock pins of the memory port's slices"
+}
+puts "cts: [llength $strip_pins] slice clock pins taken off [$core_net getName]"
+
 # Register trees of both clocks
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -85,6 +105,28 @@ dict for {branch pins} $branches {
   $buffer setPlacementStatus PLACED
   puts "cts: branch $branch at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) on [$root_net getName]"
 }
+
+# Strip tree from a buffer at the strip's centre on the root's net
+set strip_net [odb::dbNet_create $block strip_clk]
+$strip_net setSigType CLOCK
+set strip_buffer [odb::dbInst_create $block $branch_master strip_clkbuf]
+[$strip_buffer findITerm A] connect $root_net
+[$strip_buffer findITerm Y] connect $strip_net
+set x 0
+set y 0
+foreach pin $strip_pins {
+  $pin connect $strip_net
+  lassign [$pin getAvgXY] found px py
+  incr x $px
+  incr y $py
+}
+$strip_buffer setLocation [expr {$x / [llength $strip_pins]}] [expr {$y / [llength $strip_pins]}]
+$strip_buffer setPlacementStatus PLACED
+clock_tree_synthesis -clk_nets strip_clk -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
+repair_clock_nets
+
 detailed_placement -max_displacement {200 120}
 estimate_parasitics -placement
 write_db [stage_db cts_tree]
@@ -106,19 +148,27 @@ report_corner_slack "cts: before repair,"
 foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
   puts [format "cts: %s/core_clk arrival %.1f ps" $name [get_property [get_pins $name/core_clk] arrival_max_rise]]
 }
-puts [format "cts: descriptor macro clock arrival %.1f ps" \
-  [get_property [get_pins {u_ring_regs.u_desc_store.g_word[0].u_regfile.u_macro/wclk}] arrival_max_rise]]
-set arrivals {}
+set band_arrivals {}
+set strip_arrivals {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne "" && [get_name [get_property $pin clocks]] eq "core_clk"} {
-    lappend arrivals $arrival
+  if {$arrival eq "" || [get_name [get_property $pin clocks]] ne "core_clk"} {
+    continue
+  }
+  if {[string match "u_memport.*" [get_full_name $pin]]} {
+    lappend strip_arrivals $arrival
+  } else {
+    lappend band_arrivals $arrival
   }
 }
-set arrivals [lsort -real $arrivals]
-set count [llength $arrivals]
-puts [format "cts: %d core_clk registers, arrival %.1f to %.1f ps, median %.1f ps" $count \
-  [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]]]
+foreach {name arrivals} [list band $band_arrivals strip $strip_arrivals] {
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "cts: %s core_clk registers %d, arrival %.1f to %.1f ps, median %.1f ps" $name $count \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {$count / 2}]]]
+}
+puts [format "cts: descriptor macro clock arrival %.1f ps" \
+  [get_property [get_pins {u_ring_regs.u_desc_store.g_word[0].u_regfile.u_macro/wclk}] arrival_max_rise]]
 
 # Repair at both corners with SLVT. Scan enable is released so that the
 # shift paths of the chains get their hold repair too. The hold delay cells

@@ -79,8 +79,8 @@ if {$band_height < $band_floor} {
   puts "floorplan: band height $band_height um is raised to $band_floor um to clear the keep-out"
   set band_height $band_floor
 }
-# The strip along the south edge holds the memory port's port buffers,
-# which otherwise sat in the row channel 110 um from their pins.
+# The strip along the south edge holds the memory port's register slices
+# and port buffers.
 set south_strip [snap_up $::env(SOUTH_STRIP) $row_height]
 set core_height [expr {$south_strip + 2 * $bank_height + $channel_y + $band_height}]
 
@@ -117,8 +117,9 @@ foreach {name x y orientation} $placements {
 
 # Descriptor macros in a row at the band's west end, mirrored so that their
 # M4 pins face east into a channel. The origin on the 0.048 um grid puts
-# each pin on an M4 track.
-set regfile_gap 4.0
+# each pin on an M4 track. Sign-off draws 5.9 mW from each, and 4 um apart
+# they read the top's worst drop, so they stand about one bump pitch apart.
+set regfile_gap [expr {$::env(REGFILE_PITCH) - $regfile_width}]
 set regfile_x [expr {$margin_x + 2.0}]
 set regfile_y [snap_near [expr {$band_y + ($band_height - $regfile_height) / 2}] 0.048]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
@@ -155,6 +156,15 @@ foreach level {1 2 3 4 5} {
   odb::dbObstruction_create $block $layer {*}[lmap value $keepout_box {ord::microns_to_dbu $value}]
 }
 
+# The memory port's register slices sit in the south strip, within
+# STRIP_HALF_WIDTH of the pins' centre, so that the port's paths end at
+# registers beside the pins and the die crossing is a whole cycle between
+# registers. Global placement puts them there (flow/top/global_place.tcl),
+# and that part of the strip is left open to the placer for their logic.
+set strip_centre [expr {$west_x + $bank_width + $channel_x / 2.0}]
+set strip_west [snap_near [expr {$strip_centre - $::env(STRIP_HALF_WIDTH)}] $site_width]
+set strip_east [snap_near [expr {$strip_centre + $::env(STRIP_HALF_WIDTH)}] $site_width]
+
 # The channels, the edges beside the partitions and the south strip are for
 # repeaters, port buffers and the clock only. Soft blockages keep the global
 # placer out, while buffers may still land there.
@@ -162,7 +172,8 @@ set soft_boxes [list \
   [list [expr {$west_x + $bank_width}] $margin_y $east_x $band_y] \
   [list $margin_x [expr {$south_y + $bank_height}] [expr {$margin_x + $core_width}] $north_y] \
   [list [expr {$east_x + $bank_width}] $margin_y [expr {$margin_x + $core_width}] $band_y] \
-  [list $margin_x $margin_y [expr {$margin_x + $core_width}] $south_y]]
+  [list $margin_x $margin_y $strip_west $south_y] \
+  [list $strip_east $margin_y [expr {$margin_x + $core_width}] $south_y]]
 foreach box $soft_boxes {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
   $blockage setSoft

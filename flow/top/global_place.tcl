@@ -19,6 +19,80 @@ set_wire_rc -signal -layer M6
 # the timing-driven pass
 global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/top/pins.tcl
+
+# The memory port's slice registers go to the south strip under the pin
+# that each one serves, stacked up the strip's rows, and stay fixed through
+# the timing-driven pass. A placement region held them there as well, but
+# the placer diverged at its first iteration (GPL-0304) on the region.
+set block [ord::get_db_block]
+set strip_bottom [[$block getCoreArea] yMin]
+set strip_top [tcl::mathfunc::min [[[$block findInst u_bank2] getBBox] yMin] [[[$block findInst u_bank3] getBBox] yMin]]
+set row_height [ord::microns_to_dbu 0.270]
+set strip_rows [expr {($strip_top - $strip_bottom) / $row_height}]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[string match "u_memport.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend slices $inst
+  }
+}
+if {![llength $slices]} {
+  error "global_place: no registers of the memory port's slices (u_memport)"
+}
+proc pin_x_of {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+proc neighbour_pin_x {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set x [pin_x_of [$other getInst]]
+      if {$x ne ""} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+set stack [dict create]
+set centre [expr {([[[$block findInst u_bank2] getBBox] xMax] + [[[$block findInst u_bank3] getBBox] xMin]) / 2}]
+set unplaced 0
+foreach inst $slices {
+  set x [pin_x_of $inst]
+  if {$x eq ""} {
+    set x [neighbour_pin_x $inst]
+  }
+  if {$x eq ""} {
+    set x $centre
+    incr unplaced
+  }
+  set column [expr {$x / [ord::microns_to_dbu 2.0]}]
+  set level [expr {[dict exists $stack $column] ? [dict get $stack $column] : 0}]
+  dict set stack $column [expr {$level + 1}]
+  set y [expr {$strip_bottom + ($level % $strip_rows) * $row_height}]
+  $inst setLocation [expr {$column * [ord::microns_to_dbu 2.0]}] $y
+  $inst setPlacementStatus PLACED
+}
+puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre"
+detailed_placement -max_displacement {60 20}
+foreach inst $slices {
+  $inst setPlacementStatus FIRM
+}
+
 source flow/top/scan_stitch.tcl
 
 tee -variable setup_log {check_setup -verbose}
@@ -29,6 +103,9 @@ if {[string trim $setup_log] ne ""} {
 # Routability-driven as well: the placer inflates cells where its wire
 # estimate crowds, which is the band's lowest rows about the centre line
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst $slices {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_design_area

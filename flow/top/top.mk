@@ -56,7 +56,14 @@ TOP_SDC := constraints/milkfish_tla.func.sdc
 
 # floorplan
 TOP_CHANNEL := 10.0
-TOP_SOUTH_STRIP := 4.32
+# south strip for the memory port's slices: about 1,300 flops and their
+# muxes, under half of the strip's rows within 100 um of the pins' centre
+TOP_SOUTH_STRIP := 10.8
+TOP_STRIP_HALF_WIDTH := 100.0
+# Descriptor macros about one bump pitch apart, and exactly two M7 strap
+# pitches, so that each macro's own M6 straps meet the core's M7 straps as
+# the first one's do. At 25 um the second macro met no M7 VDD strap.
+TOP_REGFILE_PITCH := 21.6
 # The band is sized from the synthesized cell area. At 0.52 (run
 # top_route_2) repair and the tree had grown the cells by half, the band
 # stood at 65 to 85% in every 10 um bin, and detailed routing did not
@@ -91,7 +98,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   SYNTH_LIBS="$(SLOW_LVT_LIBS)" SYNTH_DFF_LIB=$(SLOW_LVT_SEQ) DONT_USE="$(TOP_DONT_USE)" \
   LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(BANK_TOP_SLOW)" \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
-  CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
+  CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) STRIP_HALF_WIDTH=$(TOP_STRIP_HALF_WIDTH) REGFILE_PITCH=$(TOP_REGFILE_PITCH) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
@@ -146,7 +153,7 @@ $(T)/synth.v: $(T)/synth.stamp
 top-floorplan: $(T)/floorplan.odb
 
 $(T)/floorplan.stamp: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/top/pins.tcl flow/bank/scan_swap.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(BANK_TOP_HASH) $(FLOP) $(SCAN_FLOP) $(TOP_CHANNEL) $(TOP_SOUTH_STRIP) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
+	$(call stamp,$(BANK_TOP_HASH) $(FLOP) $(SCAN_FLOP) $(TOP_CHANNEL) $(TOP_SOUTH_STRIP) $(TOP_STRIP_HALF_WIDTH) $(TOP_REGFILE_PITCH) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
 	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_THREADS))
 
 $(T)/floorplan.odb: $(T)/floorplan.stamp
