@@ -118,12 +118,15 @@ module milkfish_tla_tb;
   assign core_rst_n = core_rst_drive & ~core_async_low;
   assign ring_rst_n = ring_rst_drive & ~ring_async_low;
 
+  longint core_release_cyc = 0;
+
   // a held master presents its first request in the first cycle after the synchronized reset ends
   always @(posedge core_clk) begin
     if (core_reset_want) begin
       core_rst_drive <= 1'b0;
     end else if (!core_rst_drive) begin
       core_rst_drive <= 1'b1;
+      core_release_cyc = cyc;
       if (master_hold_until > cyc + 2) begin
         master_hold_until = cyc + 2;
       end
@@ -179,20 +182,49 @@ module milkfish_tla_tb;
   int core_high_edges = 100;
   int ring_low_edges = 0;
   int ring_high_edges = 100;
+  longint ring_low_first = 0;
+
+  // Outputs are unknown until the power-on reset has acted, so only a later ring reset is
+  // checked from its first edge. The reset test checks the first edge of a core reset.
+  bit ring_was_released = 1'b0;
+
+  function automatic string high_output(string name, logic value, logic partner);
+    if (value === 1'b0) return "";
+    if (value === 1'b1 && partner === 1'b1) return {" ", name, " (handshake)"};
+    return {" ", name};
+  endfunction
+
+  // AXI valid and ready outputs left high
+  function automatic string busy_outputs();
+    return {high_output("s_axi_arready", s_axi_arready, s_axi_arvalid),
+            high_output("s_axi_awready", s_axi_awready, s_axi_awvalid),
+            high_output("s_axi_wready", s_axi_wready, s_axi_wvalid),
+            high_output("s_axi_rvalid", s_axi_rvalid, s_axi_rready),
+            high_output("s_axi_bvalid", s_axi_bvalid, s_axi_bready),
+            high_output("m_axi_arvalid", m_axi_arvalid, m_axi_arready),
+            high_output("m_axi_awvalid", m_axi_awvalid, m_axi_awready),
+            high_output("m_axi_wvalid", m_axi_wvalid, m_axi_wready),
+            high_output("m_axi_rready", m_axi_rready, m_axi_rvalid),
+            high_output("m_axi_bready", m_axi_bready, m_axi_bvalid)};
+  endfunction
 
   always @(posedge core_clk) begin
-    logic busy_port;
+    string busy;
     if (core_rst_n === 1'b0) begin
       core_low_edges++;
       core_high_edges = 0;
     end else if (core_high_edges < 100) begin
       core_high_edges++;
     end
-    busy_port = s_axi_awready | s_axi_wready | s_axi_bvalid | s_axi_arready | s_axi_rvalid
-              | m_axi_arvalid | m_axi_rready | m_axi_awvalid | m_axi_wvalid | m_axi_bready;
     if ((core_rst_n === 1'b0 && core_low_edges >= 2) || (core_rst_n === 1'b1 && core_high_edges <= 3)) begin
-      if (busy_port !== 1'b0) begin
-        fail($sformatf("valid or ready output high during core reset at cycle %0d (%0d edges after release)", cyc, core_high_edges));
+      busy = busy_outputs();
+      if (busy != "") begin
+        if (core_rst_n === 1'b0) begin
+          fail($sformatf("AXI output high at cycle %0d, edge %0d of the core reset:%s", cyc, core_low_edges, busy));
+        end else begin
+          fail($sformatf("AXI output high at cycle %0d, edge %0d after the core reset pin rose:%s", cyc,
+            core_high_edges, busy));
+        end
       end
     end
     if (core_rst_n === 1'b1) begin
@@ -204,16 +236,45 @@ module milkfish_tla_tb;
     if (ring_rst_n === 1'b0) begin
       ring_low_edges++;
       ring_high_edges = 0;
+      if (ring_low_edges == 1) begin
+        ring_low_first = ring_cyc;
+      end
     end else if (ring_high_edges < 100) begin
       ring_high_edges++;
     end
-    if ((ring_rst_n === 1'b0 && ring_low_edges >= 2) || (ring_rst_n === 1'b1 && ring_high_edges <= 2)) begin
+    if ((ring_rst_n === 1'b0 && ring_low_edges >= (ring_was_released ? 1 : 2))
+        || (ring_rst_n === 1'b1 && ring_high_edges <= 2)) begin
       if (ring_out_valid !== 1'b0) begin
-        fail($sformatf("ring_out_valid high during ring reset at ring cycle %0d", ring_cyc));
+        fail($sformatf("ring_out_valid high at ring cycle %0d, edge %0d %s the ring reset", ring_cyc,
+          ring_rst_n === 1'b0 ? ring_low_edges : ring_high_edges, ring_rst_n === 1'b0 ? "of" : "after"));
       end
     end
     if (ring_rst_n === 1'b1) begin
       ring_low_edges = 0;
+      ring_was_released = 1'b1;
+    end
+  end
+
+  // handshake counts per port
+  longint linear_handshakes = 0;
+  longint memory_handshakes = 0;
+
+  always @(posedge core_clk) begin
+    linear_handshakes <= linear_handshakes + longint'(s_axi_arvalid && s_axi_arready) + longint'(s_axi_awvalid && s_axi_awready)
+                       + longint'(s_axi_wvalid && s_axi_wready) + longint'(s_axi_rvalid && s_axi_rready)
+                       + longint'(s_axi_bvalid && s_axi_bready);
+    memory_handshakes <= memory_handshakes + longint'(m_axi_arvalid && m_axi_arready) + longint'(m_axi_awvalid && m_axi_awready)
+                       + longint'(m_axi_wvalid && m_axi_wready) + longint'(m_axi_rvalid && m_axi_rready)
+                       + longint'(m_axi_bvalid && m_axi_bready);
+  end
+
+  // After a core reset the directory is empty, so the memory port stays idle until an access can miss.
+  bit memory_quiet = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (memory_quiet && (m_axi_arvalid !== 1'b0 || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0)) begin
+      fail($sformatf("memory port request at cycle %0d after a core reset, before any access could miss", cyc));
+      memory_quiet = 1'b0;
     end
   end
 
@@ -231,6 +292,10 @@ module milkfish_tla_tb;
   int burst_count = 0;
   bit master_reset = 1'b0;
   bit accept_forbidden = 1'b0;
+
+  // Both AXI models keep driving through a core reset and take no handshake, so every
+  // channel into the aperture stays offered while it is in reset.
+  bit offer_in_reset = 1'b0;
 
   // ready and gap patterns
   int rready_mode = 0;
@@ -280,6 +345,9 @@ module milkfish_tla_tb;
       b.key.push_back(dec.key);
       b.lanes.push_back(lanes);
       b.bresp = worst(b.bresp, dec.resp);
+      if (dec.resp == OKAY) begin
+        memory_quiet = 1'b0;
+      end
       if (longint'(dec.tile) == trace_tile && dec.resp == OKAY) begin
         $display("trace %0d: write %0d beat %0d accepted, word %0d, strobes %016h", cyc, b.number, n,
           dec.key[6:0], lanes & (b.copy_target ? '1 : b.wstrb[n]));
@@ -331,6 +399,9 @@ module milkfish_tla_tb;
       b.key.push_back(dec.key);
       b.lanes.push_back(lanes);
       b.expect_data.push_back(data);
+      if (dec.resp == OKAY) begin
+        memory_quiet = 1'b0;
+      end
       if (longint'(dec.tile) == trace_tile && dec.resp == OKAY) begin
         $display("trace %0d: read %0d beat %0d accepted, word %0d, compared lanes %016h", cyc, b.number, n,
           dec.key[6:0], lanes);
@@ -398,6 +469,22 @@ module milkfish_tla_tb;
     aw_cur = null;
   endfunction
 
+  // accepted bursts abandoned, waiting requests kept
+  function automatic void master_abandon();
+    burst_c waiting [$];
+    foreach (rd_q[i]) rd_q[i].abandoned = 1'b1;
+    foreach (wr_q[i]) wr_q[i].abandoned = 1'b1;
+    foreach (w_q[i]) begin
+      if (!w_q[i].accepted) begin
+        waiting.push_back(w_q[i]);
+      end
+    end
+    rd_q.delete();
+    wr_q.delete();
+    copy_fifo.delete();
+    w_q = waiting;
+  endfunction
+
   always @(posedge core_clk) begin
     burst_c b;
     if (master_reset) begin
@@ -409,7 +496,7 @@ module milkfish_tla_tb;
       s_axi_bready <= 1'b0;
     end else begin
       // handshakes: AW ahead of AR so that a read accepted in the same cycle sees the write pending
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (s_axi_awvalid && s_axi_awready && !offer_in_reset) begin
         if (accept_forbidden) begin
           fail($sformatf("AW accepted at cycle %0d while quiesced", cyc));
         end
@@ -418,7 +505,7 @@ module milkfish_tla_tb;
         aw_cur = null;
         last_progress = cyc;
       end
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (s_axi_arvalid && s_axi_arready && !offer_in_reset) begin
         if (accept_forbidden) begin
           fail($sformatf("AR accepted at cycle %0d while quiesced", cyc));
         end
@@ -428,7 +515,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (s_axi_wvalid && s_axi_wready) begin
+      if (s_axi_wvalid && s_axi_wready && !offer_in_reset) begin
         b = w_q[0];
         if (!b.accepted) begin
           fail($sformatf("W beat of write %0d accepted at cycle %0d before its AW handshake", b.number, cyc));
@@ -449,7 +536,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (s_axi_rvalid && s_axi_rready) begin
+      if (s_axi_rvalid && s_axi_rready && !offer_in_reset) begin
         if (rd_q.size() == 0) begin
           fail($sformatf("R beat at cycle %0d with no read outstanding", cyc));
         end else begin
@@ -485,7 +572,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (s_axi_bvalid && s_axi_bready) begin
+      if (s_axi_bvalid && s_axi_bready && !offer_in_reset) begin
         if (wr_q.size() == 0) begin
           fail($sformatf("B at cycle %0d with no write outstanding", cyc));
         end else begin
@@ -700,7 +787,7 @@ module milkfish_tla_tb;
       m_axi_bvalid <= 1'b0;
     end else begin
       // AR: one fill per ID, whole tile, never ahead of that tile's writeback
-      if (m_axi_arvalid && m_axi_arready) begin
+      if (m_axi_arvalid && m_axi_arready && !offer_in_reset) begin
         f = new();
         f.id = m_axi_arid;
         f.tile = m_axi_araddr[39:12];
@@ -739,7 +826,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (m_axi_rvalid && m_axi_rready) begin
+      if (m_axi_rvalid && m_axi_rready && !offer_in_reset) begin
         if (r_sel.beat == 0) begin
           r_sel.t_first = cyc;
           fill_start.push_back(cyc);
@@ -760,7 +847,7 @@ module milkfish_tla_tb;
       end
 
       // AW: writebacks of dirty blocks inside one tile
-      if (m_axi_awvalid && m_axi_awready) begin
+      if (m_axi_awvalid && m_axi_awready && !offer_in_reset) begin
         tile = longint'(m_axi_awaddr[39:12]);
         first = int'(m_axi_awaddr[11:6]);
         blocks = (int'(m_axi_awlen) + 1) / 2;
@@ -801,7 +888,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (m_axi_wvalid && m_axi_wready) begin
+      if (m_axi_wvalid && m_axi_wready && !offer_in_reset) begin
         w = aws[0];
         w.data.push_back(m_axi_wdata);
         w.beats++;
@@ -816,7 +903,7 @@ module milkfish_tla_tb;
         last_progress = cyc;
       end
 
-      if (m_axi_bvalid && m_axi_bready) begin
+      if (m_axi_bvalid && m_axi_bready && !offer_in_reset) begin
         tile = longint'(b_sel.addr[39:12]);
         last_b[tile] = cyc;
         if (wb_out[tile] <= 1) begin
@@ -895,14 +982,19 @@ module milkfish_tla_tb;
   longint ring_rx_first;
   bit ring_bench_reset = 1'b0;
 
+  // controller sends through a ring reset
+  bit ring_offer = 1'b0;
+
   always @(posedge ring_clk) begin
-    if (ring_bench_reset) begin
+    if (ring_bench_reset && !ring_offer) begin
       ring_tx_q.delete();
       ring_tx_byte = -1;
       ring_rx_count = 0;
       ring_in_valid <= 1'b0;
     end else begin
-      if (ring_out_valid === 1'b1) begin
+      if (ring_bench_reset) begin
+        ring_rx_count = 0;
+      end else if (ring_out_valid === 1'b1) begin
         if (ring_rx_count == 0) begin
           ring_rx_first = ring_cyc;
         end
@@ -1070,6 +1162,49 @@ module milkfish_tla_tb;
     slave_reset = 1'b0;
     core_reset_want = 1'b0;
     while (core_rst_n !== 1'b1) @(posedge core_clk);
+    memory_quiet = 1'b1;
+  endtask
+
+  // The pin falls part-way through a cycle, as an asynchronous reset may, and the driver
+  // holds it low from the next edge.
+  task automatic core_reset_assert(bit offered, real offset_ns);
+    string busy;
+    @(posedge core_clk);
+    #(offset_ns);
+    core_async_low = 1'b1;
+    core_reset_want = 1'b1;
+    if (offered) begin
+      offer_in_reset = 1'b1;
+    end else begin
+      master_hold_until = 64'h7FFF_FFFF_FFFF;
+      master_reset = 1'b1;
+      slave_reset = 1'b1;
+    end
+
+    // first edge of the reset
+    @(posedge core_clk);
+    busy = busy_outputs();
+    if (busy != "") begin
+      fail($sformatf("AXI output high at cycle %0d, edge 1 of the core reset, %0.1f ns after the pin fell:%s", cyc,
+        period_ns - offset_ns, busy));
+    end
+  endtask
+
+  task automatic core_reset_release(bit offered);
+    while (core_rst_drive !== 1'b0) @(posedge core_clk);
+    @(posedge core_clk);
+    milkfish_ref_pkg::core_reset();
+    core_async_low = 1'b0;
+    if (offered) begin
+      master_abandon();
+      slave_clear();
+      offer_in_reset = 1'b0;
+    end
+    master_reset = 1'b0;
+    slave_reset = 1'b0;
+    core_reset_want = 1'b0;
+    while (core_rst_n !== 1'b1) @(posedge core_clk);
+    memory_quiet = 1'b1;
   endtask
 
   // the first byte after a ring reset goes out in the first cycle after the synchronized reset ends
@@ -2034,34 +2169,69 @@ module milkfish_tla_tb;
     for (int ty = 0; ty < 8; ty++) read_tile(0, ty);
     wait_idle(5);
 
-    // bare core resets in mid-traffic with the bench's AXI models reset too
+    // Core resets in mid-traffic on all three ports. In even rounds the AXI models are reset
+    // with the core, and in odd rounds they keep every channel offered through the reset.
     for (int k = 0; k < 5; k++) begin
+      bit offered = k % 2 == 1;
       bit rdone = 1'b0;
       bit rgot;
       bit [1:0] rstatus;
       bit [31:0] rdata;
+      burst_c first_read;
+      burst_c first_write;
       for (int i = 0; i < 24; i++) begin
         void'(random_burst(i % 2, i % 2 == 1));
         if (i % 4 == 0) read_tile(0, 8 * k + i / 4);
       end
-      repeat (100 + 173 * k) @(posedge core_clk);
+      repeat (100 + 97 * k) @(posedge core_clk);
       fork
         begin
           ring_access(1'b0, desc_addr(1, 4), 32'h0, rgot, rstatus, rdata, 600);
           rdone = 1'b1;
         end
       join_none
-      repeat (10 * k) @(posedge core_clk);
-      core_reset(400 + 7 * k, 1'b1);
-      early_read = read(lin(0, 64, 2), 1);
-      early_write = write(lin(1, 0, 2), 1, 6, 1);
-      while (!rdone) @(posedge core_clk);
+      repeat (38 * k) @(posedge core_clk);
+      if (rd_q.size() + wr_q.size() == 0 || mem_outstanding() == 0 || rdone) begin
+        fail($sformatf("core reset %0d met no traffic on some port: %0d bursts, %0d memory transfers, ring read %s",
+          k, rd_q.size() + wr_q.size(), mem_outstanding(), rdone ? "answered" : "pending"));
+      end
+      core_reset_assert(offered, 0.1 + 0.2 * k);
+      if (offered) begin
+        void'(read(lin(0, 64, 2), 1));
+        void'(write(lin(1, 0, 2), 1, 6, 1));
+      end
+
+      // the node answers the cut read, forwards, and refuses requests while the core is in reset
+      while (!rdone) @(posedge ring_clk);
       if (!rgot) begin
         fail("no ring response to a read cut by a core reset");
       end else if (rstatus == 2'b00 && rdata[8] != 1'b1) begin
         fail($sformatf("ring read cut by a core reset returned OKAY with cleared data %08h", rdata));
       end
+      ring_forward(packet(2, node_id ^ 9, REG_CONTROL, 32'h0));
+      reg_write(REG_CONTROL, 32'h1, 1'b1);
+
+      // the first accesses come in the first cycle in which the port may take them
+      if (offered) begin
+        if (s_axi_arvalid !== 1'b1 || s_axi_awvalid !== 1'b1 || s_axi_wvalid !== 1'b1) begin
+          fail($sformatf("core reset %0d: AR, AW and W were not all offered through the reset", k));
+        end
+        first_read = ar_cur;
+        first_write = aw_cur;
+      end
+      core_reset_release(offered);
+      if (!offered) begin
+        first_read = read(lin(0, 64, 2), 1);
+        first_write = write(lin(1, 0, 2), 1, 6, 1);
+      end
+      repeat (2) @(posedge core_clk);
+      reg_expect(desc_addr(0, 0), 32'hA000);
+      reg_expect(REG_CONTROL, 32'h0);
       wait_idle(5);
+      if (first_read != null && first_write != null) begin
+        $display("core reset %0d: first AR taken %0d and first AW %0d edges after the release edge (4 at the earliest)",
+          k, first_read.t_accept - core_release_cyc, first_write.t_accept - core_release_cyc);
+      end
       revalidate(0);
       revalidate(1);
       for (int ty = 0; ty < 4; ty++) read_tile(0, 8 * k + ty);
@@ -2069,16 +2239,94 @@ module milkfish_tla_tb;
       wait_idle(5);
     end
 
-    // a ring reset alone in mid-traffic
-    for (int i = 0; i < 24; i++) begin
-      void'(random_burst(i % 2, i % 2 == 1));
+    // Ring resets in mid-traffic, each cutting a ring write at another phase. The controller
+    // goes on sending through the reset, and what it sends then must be dropped.
+    for (int k = 0; k < 5; k++) begin
+      bit [31:0] old_value = 32'h0155_0000 + k;
+      bit [31:0] new_value = 32'h02AA_0000 + k;
+      bit [31:0] kept = 32'h0033_0000 + k;
+      bit responded = 1'b0;
+      bit [55:0] pkt;
+      longint linear_before;
+      longint memory_before;
+      longint sent;
+      int sent_index;
+      reg_write(desc_addr(5, 0), old_value);
+      reg_write(desc_addr(5, 1), kept);
+      for (int i = 0; i < 16; i++) begin
+        void'(random_burst(i % 2, i % 2 == 1));
+        if (i % 4 == 0) read_tile(0, 40 + 5 * k + i / 4);
+      end
+      repeat (150) @(posedge core_clk);
+      @(posedge ring_clk);
+      sent_index = ring_tx_time.size();
+      ring_tx_q.push_back(packet(1, node_id, desc_addr(5, 0), new_value));
+      #(35.0 * k + 0.7);
+      if (rd_q.size() + wr_q.size() == 0 || mem_outstanding() == 0) begin
+        fail($sformatf("ring reset %0d met no AXI traffic: %0d bursts, %0d memory transfers",
+          k, rd_q.size() + wr_q.size(), mem_outstanding()));
+      end
+      ring_async_low = 1'b1;
+      ring_reset_want = 1'b1;
+      ring_bench_reset = 1'b1;
+      ring_offer = 1'b1;
+      linear_before = linear_handshakes;
+      memory_before = memory_handshakes;
+
+      // a foreign packet and a request for this node, both wholly inside the reset
+      ring_tx_q.push_back(packet(2, node_id ^ 3, REG_ID, 32'h0));
+      ring_tx_q.push_back(packet(1, node_id, desc_addr(5, 1), ~kept));
+      do begin
+        @(posedge ring_clk);
+      end while (ring_tx_q.size() > 0 || ring_tx_byte >= 0);
+      ring_release_at = 64'h7FFF_FFFF_FFFF;
+      repeat (2) @(posedge ring_clk);
+      if (linear_handshakes == linear_before || memory_handshakes == memory_before) begin
+        fail($sformatf("ring reset %0d: %0d linear and %0d memory handshakes during the reset", k,
+          linear_handshakes - linear_before, memory_handshakes - memory_before));
+      end
+      while (ring_rx_q.size() > 0) begin
+        pkt = ring_rx_q.pop_front();
+        void'(ring_rx_time.pop_front());
+        if (pkt == packet(3, node_id, desc_addr(5, 0), new_value, 0)) begin
+          responded = 1'b1;
+        end else begin
+          fail($sformatf("unexpected packet %014h before ring reset %0d", pkt, k));
+        end
+      end
+      sent = ring_tx_time[sent_index];
+      ring_offer = 1'b0;
+      ring_release();
+
+      // first request in the first cycle after the synchronized ring reset ends
+      void'(read(lin(1, 0, 5), 2));
+      void'(write(lin(1, 128, 5), 2, 6, 1));
+      reg_read(desc_addr(5, 1), value);
+      if (value != kept) begin
+        fail($sformatf("DESC_LIMIT of descriptor 5 is %08h after a write sent during ring reset %0d, expected %08h",
+          value, k, kept));
+      end
+      reg_read(desc_addr(5, 0), value);
+      if (value != old_value && value != new_value) begin
+        fail($sformatf("DESC_BASE %08h after ring reset %0d cut its write, expected %08h or %08h",
+          value, k, old_value, new_value));
+      end
+      if (responded && value != new_value) begin
+        fail($sformatf("ring write answered OKAY before ring reset %0d is not in the register", k));
+      end
+      if (ring_low_first <= sent + 7 && value != old_value) begin
+        fail($sformatf("ring write whose last byte met ring reset %0d changed the register", k));
+      end
+      $display("ring reset %0d: pin low %0d ring edges after the cut write's first byte, %s, %s", k,
+        ring_low_first - sent - 1, responded ? string'("response received") : string'("no response"),
+        value == new_value ? string'("register written") : string'("register unchanged"));
+      set_desc_register(5, 0, value);
+      repeat (30) @(posedge ring_clk);
+      if (ring_rx_q.size() != 0) begin
+        fail($sformatf("packet %014h after ring reset %0d, which no request asked for", ring_rx_q[0], k));
+      end
+      wait_idle(5);
     end
-    repeat (200) @(posedge core_clk);
-    ring_reset(5);
-    reg_expect(REG_ID, ID_VALUE);
-    wait_idle(5);
-    read_surface(1);
-    wait_idle(5);
 
     // a quiesced port accepts nothing until quiesce is cleared
     reg_write(REG_CONTROL, 32'h1);
