@@ -157,6 +157,31 @@ module milkfish_tla
   logic [BANKS-1:0]                     bank_hold;
 
   // reset synchronizers
+  // Handshake outputs are held low from the moment a core reset asserts.
+  // Their registers clear only on the next edge, and without the gate a
+  // transfer could complete on that edge while the logic is in reset.
+  logic s_axi_awready_q;
+  logic s_axi_wready_q;
+  logic s_axi_bvalid_q;
+  logic s_axi_arready_q;
+  logic s_axi_rvalid_q;
+  logic m_axi_arvalid_q;
+  logic m_axi_rready_q;
+  logic m_axi_awvalid_q;
+  logic m_axi_wvalid_q;
+  logic m_axi_bready_q;
+
+  assign s_axi_awready = s_axi_awready_q && core_rst_sync_n;
+  assign s_axi_wready = s_axi_wready_q && core_rst_sync_n;
+  assign s_axi_bvalid = s_axi_bvalid_q && core_rst_sync_n;
+  assign s_axi_arready = s_axi_arready_q && core_rst_sync_n;
+  assign s_axi_rvalid = s_axi_rvalid_q && core_rst_sync_n;
+  assign m_axi_arvalid = m_axi_arvalid_q && core_rst_sync_n;
+  assign m_axi_rready = m_axi_rready_q && core_rst_sync_n;
+  assign m_axi_awvalid = m_axi_awvalid_q && core_rst_sync_n;
+  assign m_axi_wvalid = m_axi_wvalid_q && core_rst_sync_n;
+  assign m_axi_bready = m_axi_bready_q && core_rst_sync_n;
+
   mf_reset_sync #(
     .STAGES (2)
   ) u_core_reset (
@@ -225,15 +250,15 @@ module milkfish_tla
     .s_axi_awsize       (s_axi_awsize),
     .s_axi_awburst      (s_axi_awburst),
     .s_axi_awvalid      (s_axi_awvalid),
-    .s_axi_awready      (s_axi_awready),
+    .s_axi_awready      (s_axi_awready_q),
     .s_axi_wdata        (s_axi_wdata),
     .s_axi_wstrb        (s_axi_wstrb),
     .s_axi_wlast        (s_axi_wlast),
     .s_axi_wvalid       (s_axi_wvalid),
-    .s_axi_wready       (s_axi_wready),
+    .s_axi_wready       (s_axi_wready_q),
     .s_axi_bid          (s_axi_bid),
     .s_axi_bresp        (s_axi_bresp),
-    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bvalid       (s_axi_bvalid_q),
     .s_axi_bready       (s_axi_bready),
     .s_axi_arid         (s_axi_arid),
     .s_axi_araddr       (s_axi_araddr),
@@ -241,12 +266,12 @@ module milkfish_tla
     .s_axi_arsize       (s_axi_arsize),
     .s_axi_arburst      (s_axi_arburst),
     .s_axi_arvalid      (s_axi_arvalid),
-    .s_axi_arready      (s_axi_arready),
+    .s_axi_arready      (s_axi_arready_q),
     .s_axi_rid          (s_axi_rid),
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
     .s_axi_rlast        (s_axi_rlast),
-    .s_axi_rvalid       (s_axi_rvalid),
+    .s_axi_rvalid       (s_axi_rvalid_q),
     .s_axi_rready       (s_axi_rready),
     .desc_rd_valid      (desc_rd_valid),
     .desc_rd_index      (desc_rd_index),
@@ -376,27 +401,27 @@ module milkfish_tla
     .memside_bready  (memside_bready),
     .m_axi_arid      (m_axi_arid),
     .m_axi_araddr    (m_axi_araddr),
-    .m_axi_arvalid   (m_axi_arvalid),
+    .m_axi_arvalid   (m_axi_arvalid_q),
     .m_axi_arready   (m_axi_arready),
     .m_axi_rid       (m_axi_rid),
     .m_axi_rdata     (m_axi_rdata),
     .m_axi_rresp     (m_axi_rresp),
     .m_axi_rlast     (m_axi_rlast),
     .m_axi_rvalid    (m_axi_rvalid),
-    .m_axi_rready    (m_axi_rready),
+    .m_axi_rready    (m_axi_rready_q),
     .m_axi_awid      (m_axi_awid),
     .m_axi_awaddr    (m_axi_awaddr),
     .m_axi_awlen     (m_axi_awlen),
-    .m_axi_awvalid   (m_axi_awvalid),
+    .m_axi_awvalid   (m_axi_awvalid_q),
     .m_axi_awready   (m_axi_awready),
     .m_axi_wdata     (m_axi_wdata),
     .m_axi_wlast     (m_axi_wlast),
-    .m_axi_wvalid    (m_axi_wvalid),
+    .m_axi_wvalid    (m_axi_wvalid_q),
     .m_axi_wready    (m_axi_wready),
     .m_axi_bid       (m_axi_bid),
     .m_axi_bresp     (m_axi_bresp),
     .m_axi_bvalid    (m_axi_bvalid),
-    .m_axi_bready    (m_axi_bready)
+    .m_axi_bready    (m_axi_bready_q)
   );
 
   // bank partitions, fills from memside and the rest from the front

@@ -38,7 +38,7 @@ What is done:
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and the design review table, with the findings of the first layout pass (section L of the design review).
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
-- The full RTL and the self-checking testbench, whose runs all pass at both levels but the reset run, on the first edge of a core reset (below).
+- The full RTL and the self-checking testbench, which pass at both levels; coverage and mutants run in CI.
 - The partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, signal pins on M3 alone, routing, an ECO that reroutes the net of the router's last marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes (run bank_route_6).
 - The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay, global route with no overflow and detailed route. Run top_route_3 converged to 16 markers in twenty iterations; run top_route_4 (resistance-aware layer assignment, electrical repair after hold repair) halved the setup miss and ends with 2,559 markers after six iterations (status).
 - The top's scan shift passes on all nine chains of its final database (run top_route_4; chains of 135 to 3,652 flops), and its floorplan check passes on the placed database of run top_route_4.
@@ -55,7 +55,6 @@ What is open:
 - After the partition's ECO the router's whole-block check (`drt::check_drc`) still counts 146 markers on 73 nets, mostly end-of-line rules, which the router's own report and sign-off's routing check do not list.
 - The top was placed and routed against the partition's views written before its ECO; those written after it, which sign-off reads, differ by at most 0.004 ps in their arcs (run record bank_route_6).
 - The uncontended hit latency is 10 cycles, the requirement's limit.
-- **AXI outputs at a core reset.** The AXI valid and ready outputs are registers with a synchronous reset, so they stay high until the first `core_clk` edge after `core_rst_n` falls, although the synchronized reset asserts at once and the interface wants them low from then on. The reset run checks every edge of its mid-traffic core resets and fails on that first edge, at which the memory port takes an R beat in each of the five. Coverage and mutants at both levels, whose bench this is, are not measured until every run passes.
 - `signoff/pending` lists the top's misses from its whole sign-off run of top_route_4; the partition's whole run passed.
 
 ## Layout of the repository
