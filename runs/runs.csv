@@ -41,3 +41,11 @@ top_route_5b,milkfish_tla,detail_route,,,,0,5,,,not adopted
 top_route_5b,milkfish_tla,final,-78.7,-13736.1,5.9,,5,,,not adopted
 top_route_6,milkfish_tla,place,1.1,0.0,13.0,,,,,5e3423d
 top_route_6,milkfish_tla,cts,-73.4,-16335.2,13.1,,,,,5e3423d
+bank_route_7,milkfish_bank,place,95.6,0.0,10.8,,,,,63d2be3
+bank_route_7,milkfish_bank,cts,55.9,0.0,13.7,,,,,63d2be3
+bank_route_7,milkfish_bank,global_route,20.7,0.0,-4.3,499,,,,63d2be3
+bank_route_7,milkfish_bank,detail_route,,,,669,0,,,63d2be3
+bank_route_7,milkfish_bank,final,17.2,0.0,10.8,,0,,,63d2be3
+bank_route_7b,milkfish_bank,global_route,,,,499,,,,
+bank_route_7b,milkfish_bank,detail_route,,,,,0,,,
+bank_route_7b,milkfish_bank,final,15.6,0.0,9.3,,0,,,

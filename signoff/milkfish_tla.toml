@@ -104,3 +104,9 @@ reason = "request fields held by the ring node from before the request rises unt
 scheme = "qualified"
 from = ["u_ring_regs.response_error_reg", "u_ring_regs.response_data[*]_reg"]
 reason = "response fields held by the register block from before the acknowledge rises until the request falls, taken in the ring domain after the synchronized acknowledge"
+
+# The workload's fill rate with alternate blocks of each victim dirty, which
+# the specification holds to the same 128 cycles a tile
+[[goal]]
+figure = "bench_fill_cycles_per_tile_alternate"
+max = 128

@@ -1409,11 +1409,16 @@ module milkfish_tla_tb;
     wait_idle(10);
     begin
       int first = fill_done.size();
+      longint alternate;
       for (int ty = 16; ty < 40; ty++) begin
         write_tile(0, ty, 2);
       end
       wait_idle(10);
-      $display("alternate-block dirty victims: %0d cycles per tile fill", fill_spacing(first + 8));
+      alternate = fill_spacing(first + 8);
+      $display("FIGURE fill_cycles_per_tile_alternate %0d", alternate);
+      if (alternate > 128) begin
+        fail($sformatf("alternate-block dirty victims: %0d cycles per tile fill, more than 128", alternate));
+      end
     end
 
     // mixed traffic: reads over misses and hits, narrow writes on a second surface

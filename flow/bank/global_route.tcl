@@ -21,7 +21,11 @@ report_corner_slack "global_route: before repair,"
 # after the tree. The repaired netlist is routed again by detail_route.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_design
+# The repair reads the placement estimate, and the routed wires came out
+# longer: in run bank_route_7 a NAND2x1 drove 90 um of routed wire to six
+# buffers at 0.336 ns against the 0.32 ns limit. Slew is repaired with a
+# margin of a fifth for that.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 detailed_placement

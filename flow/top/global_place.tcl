@@ -88,7 +88,9 @@ foreach inst $slices {
   $inst setPlacementStatus PLACED
 }
 puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre"
-detailed_placement -max_displacement {60 20}
+# They are not legalized here. Started from a legalized placement, the
+# timing-driven pass diverged (overflow rising from 0.66 to 0.80 after 3,800
+# iterations, run top_route_7), and the place stage legalizes them.
 foreach inst $slices {
   $inst setPlacementStatus FIRM
 }
