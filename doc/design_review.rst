@@ -301,6 +301,6 @@ The sign-off run of top_route_4 missed setup by 117 ps from ``m_axi_rdata`` to t
      - low
      - The rate with alternate blocks dirty becomes a checked figure that fails above 128 cycles a tile.
      - ``test=workload``
-     - open
+     - fixed: the figure reads 128, and the check failed with its bound set to 127
 
 Checked and found sound: the slice passes a transfer every cycle with no path through it that has no flop; ``m_axi_rready`` falls after two beats held and resumes without a gap; the limit of 32 bursts binds only beyond a memory round trip of about 59 cycles; error responses pass unchanged; valid and ready are low through the cycle after reset; the engines count whatever a slice still holds; the band-to-strip crossing takes about 464 of 1,000 ps at SS with OCV and uncertainty. The bench on the changed RTL gave a hit latency of 10, one beat a cycle and 128 cycles a tile with every block and with alternate blocks dirty.

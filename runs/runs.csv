@@ -46,6 +46,6 @@ bank_route_7,milkfish_bank,cts,55.9,0.0,13.7,,,,,63d2be3
 bank_route_7,milkfish_bank,global_route,20.7,0.0,-4.3,499,,,,63d2be3
 bank_route_7,milkfish_bank,detail_route,,,,669,0,,,63d2be3
 bank_route_7,milkfish_bank,final,17.2,0.0,10.8,,0,,,63d2be3
-bank_route_7b,milkfish_bank,global_route,,,,499,,,,
-bank_route_7b,milkfish_bank,detail_route,,,,,0,,,
-bank_route_7b,milkfish_bank,final,15.6,0.0,9.3,,0,,,
+bank_route_7b,milkfish_bank,global_route,,,,499,,,,de15024
+bank_route_7b,milkfish_bank,detail_route,,,,,0,,,de15024
+bank_route_7b,milkfish_bank,final,15.6,0.0,9.3,,0,,,de15024
