@@ -49,3 +49,4 @@ bank_route_7,milkfish_bank,final,17.2,0.0,10.8,,0,,,63d2be3
 bank_route_7b,milkfish_bank,global_route,,,,499,,,,de15024
 bank_route_7b,milkfish_bank,detail_route,,,,,0,,,de15024
 bank_route_7b,milkfish_bank,final,15.6,0.0,9.3,,0,,,de15024
+top_route_7,milkfish_tla,global_place,-1218.0,-934095.7,,,,,,35be99d

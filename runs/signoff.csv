@@ -1,21 +1,22 @@
 name,figure,value
 milkfish_bank,bench_fill_cycles_per_tile,128
+milkfish_bank,bench_fill_cycles_per_tile_alternate,128
 milkfish_bank,bench_hit_beats,2048
 milkfish_bank,bench_hit_cycles,2048
 milkfish_bank,bench_hit_latency_max_cycles,10
 milkfish_bank,bench_hit_latency_min_cycles,10
-milkfish_bank,cell_area_um2,3131.94
-milkfish_bank,core_area_um2,19122.2
-milkfish_bank,die_area_um2,19312.3
+milkfish_bank,cell_area_um2,3140.43
+milkfish_bank,core_area_um2,15906.2
+milkfish_bank,die_area_um2,16050.7
 milkfish_bank,excepted_endpoints,0
 milkfish_bank,exceptions,2
-milkfish_bank,hold_slack_ns,0.009291
+milkfish_bank,hold_slack_ns,0.009188
 milkfish_bank,period_ns,1
-milkfish_bank,power_mw,43.1697
-milkfish_bank,setup_slack_ns,0.061862
+milkfish_bank,power_mw,43.3333
+milkfish_bank,setup_slack_ns,0.015613
 milkfish_bank,synth_cells,19714
 milkfish_bank,timed_endpoints,15552
-milkfish_bank,wire_length_um,245374
+milkfish_bank,wire_length_um,246543
 milkfish_tla,bench_fill_cycles_per_tile,128
 milkfish_tla,bench_hit_beats,2048
 milkfish_tla,bench_hit_cycles,2048

@@ -21,9 +21,12 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 source flow/top/pins.tcl
 
 # The memory port's slice registers go to the south strip under the pin
-# that each one serves, stacked up the strip's rows, and stay fixed through
-# the timing-driven pass. A placement region held them there as well, but
-# the placer diverged at its first iteration (GPL-0304) on the region.
+# that each one serves, stacked up the strip's rows, before the scan stitch
+# and again after the timing-driven pass. Held fixed through that pass, they
+# made it diverge (run top_route_7: overflow down to 0.28, then back up to
+# 0.6 with the wire length up twentyfold), and a placement region for them
+# made it diverge at its first iteration (GPL-0304). The place stage
+# legalizes them.
 set block [ord::get_db_block]
 set strip_bottom [[$block getCoreArea] yMin]
 set strip_top [tcl::mathfunc::min [[[$block findInst u_bank2] getBBox] yMin] [[[$block findInst u_bank3] getBBox] yMin]]
@@ -68,32 +71,28 @@ proc neighbour_pin_x {inst} {
   }
   return ""
 }
-set stack [dict create]
+proc move_slices {slices strip_bottom strip_rows row_height centre} {
+  set stack [dict create]
+  set unplaced 0
+  foreach inst $slices {
+    set x [pin_x_of $inst]
+    if {$x eq ""} {
+      set x [neighbour_pin_x $inst]
+    }
+    if {$x eq ""} {
+      set x $centre
+      incr unplaced
+    }
+    set column [expr {$x / [ord::microns_to_dbu 2.0]}]
+    set level [expr {[dict exists $stack $column] ? [dict get $stack $column] : 0}]
+    dict set stack $column [expr {$level + 1}]
+    $inst setLocation [expr {$column * [ord::microns_to_dbu 2.0]}] [expr {$strip_bottom + ($level % $strip_rows) * $row_height}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre"
+}
 set centre [expr {([[[$block findInst u_bank2] getBBox] xMax] + [[[$block findInst u_bank3] getBBox] xMin]) / 2}]
-set unplaced 0
-foreach inst $slices {
-  set x [pin_x_of $inst]
-  if {$x eq ""} {
-    set x [neighbour_pin_x $inst]
-  }
-  if {$x eq ""} {
-    set x $centre
-    incr unplaced
-  }
-  set column [expr {$x / [ord::microns_to_dbu 2.0]}]
-  set level [expr {[dict exists $stack $column] ? [dict get $stack $column] : 0}]
-  dict set stack $column [expr {$level + 1}]
-  set y [expr {$strip_bottom + ($level % $strip_rows) * $row_height}]
-  $inst setLocation [expr {$column * [ord::microns_to_dbu 2.0]}] $y
-  $inst setPlacementStatus PLACED
-}
-puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre"
-# They are not legalized here. Started from a legalized placement, the
-# timing-driven pass diverged (overflow rising from 0.66 to 0.80 after 3,800
-# iterations, run top_route_7), and the place stage legalizes them.
-foreach inst $slices {
-  $inst setPlacementStatus FIRM
-}
+move_slices $slices $strip_bottom $strip_rows $row_height $centre
 
 source flow/top/scan_stitch.tcl
 
@@ -105,9 +104,7 @@ if {[string trim $setup_log] ne ""} {
 # Routability-driven as well: the placer inflates cells where its wire
 # estimate crowds, which is the band's lowest rows about the centre line
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach inst $slices {
-  $inst setPlacementStatus PLACED
-}
+move_slices $slices $strip_bottom $strip_rows $row_height $centre
 
 estimate_parasitics -placement
 report_design_area
