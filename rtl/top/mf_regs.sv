@@ -94,6 +94,7 @@ module mf_regs
   logic [31:0]                desc_read;
   logic                       clear_wb_error;
   logic                       clear_fill_error;
+  logic                       request_cut;
 
   logic                       quiesce;
   logic [1:0]                 maint_op_q;
@@ -130,6 +131,19 @@ module mf_regs
     end
   end
 
+  // The ring node holds its request until the acknowledge, so the request falls before it only
+  // when a ring reset drops it. An access already under way then completes, and its effect
+  // stands, but it is not acknowledged: the node may by then have raised its next request, and
+  // an acknowledge would answer that one with this access's response. Once seen low, the cut
+  // is held to the end of the access, because the next request may rise again before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == IDLE)) begin
+      request_cut <= 1'b0;
+    end else if (!request) begin
+      request_cut <= 1'b1;
+    end
+  end
+
   // request sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,6 +170,8 @@ module mf_regs
             state <= READ;
           end else if (!error && maint_start) begin
             state <= READ;
+          end else if (!request) begin
+            state <= IDLE;
           end else begin
             state <= ACKNOWLEDGE;
             acknowledge <= 1'b1;
@@ -170,8 +186,12 @@ module mf_regs
         end
 
         DATA: begin
-          state <= ACKNOWLEDGE;
-          acknowledge <= 1'b1;
+          if (request_cut || !request) begin
+            state <= IDLE;
+          end else begin
+            state <= ACKNOWLEDGE;
+            acknowledge <= 1'b1;
+          end
         end
 
         ACKNOWLEDGE: begin
