@@ -1908,8 +1908,35 @@ module milkfish_tla_tb;
     end
   endtask
 
+  // Single-beat read hits on tile 0 of a surface, offered back to back until stream_on falls.
+  // Every AR reads its descriptor, so the stream keeps the descriptor read port from register
+  // reads, which the reference read in test_ring confirms from the ring.
+  bit stream_on = 1'b0;
+  longint stream_end = 0;
+
+  task automatic hit_stream(int d);
+    int n = 0;
+    stream_on = 1'b1;
+    while (stream_on) begin
+      if (ar_q.size() < 4) begin
+        void'(read(lin(d, 64 * (n % 2), n % 32), 1));
+        n++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // stream_end is the ring cycle of the last AR handshake
+  task automatic stop_stream();
+    stream_on = 1'b0;
+    while (ar_q.size() != 0 || ar_cur != null) @(posedge core_clk);
+    stream_end = ring_cyc;
+  endtask
+
   task automatic test_ring();
     bit [31:0] value;
+    bit [31:0] held = 32'h0A5A_1234;
+    bit [31:0] other = 32'h0C3C_5678;
     bit got;
     bit [1:0] status;
     bit [55:0] pkt;
@@ -2109,6 +2136,106 @@ module milkfish_tla_tb;
       end
       reg_expect(desc_addr(2, 0), first_read);
       set_desc_register(2, 0, first_read);
+    end
+
+    // Ring reset while a descriptor read waits for the port behind a stream of hits. The core
+    // finishes the cut read without a response, so the first request after the release must
+    // be answered with its own data and never with the cut read's.
+    set_desc(8, 28'h9400, 28'h9410, 1, 1, 16, 7);
+    reg_write(desc_addr(9, 1), held);
+    reg_write(desc_addr(10, 2), other);
+    read_tile(8, 0);
+    wait_idle(5);
+
+    // reference read, answered only after the stream
+    fork
+      hit_stream(8);
+    join_none
+    repeat (20) @(posedge core_clk);
+    @(posedge ring_clk);
+    ring_tx_q.push_back(packet(2, node_id, desc_addr(9, 1), 32'h0));
+    repeat (40) @(posedge ring_clk);
+    if (ring_rx_q.size() != 0) begin
+      fail("descriptor read answered while single-beat hits kept the descriptor read port busy");
+    end
+    stop_stream();
+    ring_receive(100, got, pkt, t);
+    if (!got || pkt != packet(3, node_id, desc_addr(9, 1), held, 0)) begin
+      fail($sformatf("descriptor read delayed by a stream of hits answered with %014h", got ? pkt : 56'h0));
+    end
+    wait_idle(5);
+
+    // Even steps read REG_ID next and odd steps another descriptor field, and the last step
+    // writes. REG_ID and the write never need the descriptor port, so an answer after the
+    // stream has stopped shows that the cut read was still waiting when they crossed.
+    for (int k = 0; k < 7; k++) begin
+      real cut_ns = 6.3 + 7.0 * k;
+      bit write_next = k == 6;
+      bit [15:0] next_addr = (k % 2 == 0 && !write_next) ? REG_ID : desc_addr(10, 2);
+      bit [31:0] next_value = write_next ? 32'h0E1E_9ABC : (k % 2 == 0) ? ID_VALUE : other;
+      longint answered;
+      fork
+        hit_stream(8);
+      join_none
+      repeat (20) @(posedge core_clk);
+      @(posedge ring_clk);
+      #1;
+      ring_tx_q.push_back(packet(2, node_id, desc_addr(9, 1), 32'h0));
+
+      // the request rises at the node 70 ns after the first byte leaves
+      @(posedge ring_clk);
+      #(70.0 + cut_ns);
+      if (ring_rx_q.size() != 0) begin
+        fail($sformatf("descriptor read answered within %0.1f ns of its request, before the ring reset", cut_ns));
+      end
+      ring_async_low = 1'b1;
+      ring_bench_reset = 1'b1;
+      ring_release_at = 64'h7FFF_FFFF_FFFF;
+      repeat (3) @(posedge ring_clk);
+      ring_release();
+
+      // first request, sent while the stream still holds the port
+      fork
+        begin
+          repeat (30) @(posedge ring_clk);
+          stop_stream();
+        end
+      join_none
+      ring_access(write_next, next_addr, next_value, got, status, value, 200);
+      answered = ring_cyc;
+      wait_idle(5);
+      if (!got) begin
+        fail($sformatf("no response to the %s of %04h after a ring reset %0.1f ns into a waiting descriptor read",
+          write_next ? string'("write") : string'("read"), next_addr, cut_ns));
+      end else if (status != 2'b00) begin
+        fail($sformatf("%s of %04h after a ring reset %0.1f ns into a waiting descriptor read: status %0d",
+          write_next ? string'("write") : string'("read"), next_addr, cut_ns, status));
+      end else if (!write_next && value == held) begin
+        fail($sformatf("read of %04h after a ring reset %0.1f ns into a waiting descriptor read returned %08h, the cut read's value",
+          next_addr, cut_ns, value));
+      end else if (!write_next && value != next_value) begin
+        fail($sformatf("read of %04h after a ring reset %0.1f ns into a waiting descriptor read returned %08h, expected %08h",
+          next_addr, cut_ns, value, next_value));
+      end
+      if (got && answered <= stream_end) begin
+        fail($sformatf("request after a ring reset %0.1f ns into a descriptor read answered before the stream stopped, so the read was not waiting",
+          cut_ns));
+      end
+      if (write_next) begin
+        reg_read(next_addr, value);
+        if (value != next_value) begin
+          fail($sformatf("write of %08h to %04h after a ring reset %0.1f ns into a waiting descriptor read was lost, the register reads %08h",
+            next_value, next_addr, cut_ns, value));
+        end
+        set_desc_register(10, 2, value);
+      end
+      $display("ring reset %0.1f ns into a waiting descriptor read: %s of %04h answered %0d ring cycles after the last AR",
+        cut_ns, write_next ? string'("write") : string'("read"), next_addr, answered - stream_end);
+      repeat (20) @(posedge ring_clk);
+      if (ring_rx_q.size() != 0) begin
+        fail($sformatf("packet %014h after a ring reset %0.1f ns into a descriptor read, which no request asked for",
+          ring_rx_q[0], cut_ns));
+      end
     end
     reg_expect(REG_ID, ID_VALUE);
   endtask
