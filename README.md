@@ -52,7 +52,7 @@ What is open:
 - **Top size.** 60,243 cells after synthesis with the slices, 12% over the planned 54,000 and within the limit of 108,000.
 - **Hand-off.** `make handoff` and `make handoff-check` ran on the older databases of bank_route_6 and top_route_4 (`runs/handoff_views.rst`), not on the current ones.
 - The uncontended hit latency is 10 cycles, the requirement's limit.
-- **Ring reset during a waiting register access.** A reset-run extension found that a ring reset drops the ring node's request while the register block keeps an access that still waits for the descriptor port (which the front always wins under a stream of single-beat hits). When that access finishes, its acknowledge answers the first request after the release: a read returns the cut read's data, and a write is answered OKAY but not made. This breaks the Milkfish-TLA interface, sections Clocks and resets and Register ring. The RTL is not yet fixed, and the test is not yet in the committed testbench.
+- **Ring reset during a waiting register access (fixed).** A ring reset dropped the ring node's request while the register block kept an access that still waited for the descriptor port, and that access's acknowledge then answered the first request after the release (a read returned the cut read's data, a write was answered OKAY but not made), against the Milkfish-TLA interface, sections Clocks and resets and Register ring. The register block now completes such an access without an acknowledge (commit 0ac9c97). The `ring` run resets the ring at seven instants while a read waits behind a stream of single-beat hits, and checks the first request after the release; it failed on the old RTL and passes now (commit 4206e4e). A maintenance start that waits for the port is not covered by that test.
 
 ## Layout of the repository
 
