@@ -41,33 +41,41 @@ foreach inst [$block getInsts] {
 if {![llength $slices]} {
   error "global_place: no registers of the memory port's slices (u_memport)"
 }
-proc pin_x_of {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach bterm [$net getBTerms] {
-      lassign [$bterm getFirstPinLocation] found x y
-      if {$found} {
-        return $x
+# The port that a slice register serves, found through its data pins within
+# five cells. Clock, scan, supply and wide nets are not followed, since the
+# clock's and the scan input's pins are on the west edge (run top_route_7
+# took core_clk's pin and stacked every register at the die's west end).
+proc port_x_of {inst} {
+  set seen [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 5} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+            || [[$iterm getMTerm] getName] in {CLK SE SI}
+            || [$net getName] in {core_clk scan_en} || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach bterm [$net getBTerms] {
+          if {[string match "m_axi_*" [$bterm getName]]} {
+            lassign [$bterm getFirstPinLocation] found x y
+            if {$found} {
+              return $x
+            }
+          }
+        }
+        foreach other [$net getITerms] {
+          set name [[$other getInst] getName]
+          if {![dict exists $seen $name]} {
+            dict set seen $name 1
+            lappend next [$other getInst]
+          }
+        }
       }
     }
-  }
-  return ""
-}
-proc neighbour_pin_x {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 16} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      set x [pin_x_of [$other getInst]]
-      if {$x ne ""} {
-        return $x
-      }
-    }
+    set frontier $next
   }
   return ""
 }
@@ -75,10 +83,7 @@ proc move_slices {slices strip_bottom strip_rows row_height centre} {
   set stack [dict create]
   set unplaced 0
   foreach inst $slices {
-    set x [pin_x_of $inst]
-    if {$x eq ""} {
-      set x [neighbour_pin_x $inst]
-    }
+    set x [port_x_of $inst]
     if {$x eq ""} {
       set x $centre
       incr unplaced
