@@ -79,9 +79,69 @@ proc port_x_of {inst} {
   }
   return ""
 }
+# A slice register's load select goes with it: the cell that drives its D
+# pin, and the cells behind that one which a slice register or a port feeds,
+# on nets of at most four pins. The band's own cells that drive the payload
+# stay where they are, since the crossing belongs between them and the slice. Moved alone, the registers
+# left their selects in the band, where the timing-driven pass had put them,
+# so that each register's hold loop crossed the die twice (run top_route_7b:
+# -263 ps at placement, ten buffers from out_data_n[250] to m_axi_wdata[249]).
+proc fed_by_slice {cell} {
+  foreach iterm [$cell getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match "u_memport.*" [[$other getInst] getName]]
+          && [[[$other getInst] getMaster] isSequential]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc move_input_cone {inst x y} {
+  set moved 0
+  set frontier [list $inst]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 4 || [llength [$net getBTerms]]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {![$other isOutputSignal] || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]
+              || [$driver getPlacementStatus] ni {PLACED UNPLACED}} {
+            continue
+          }
+          if {$depth > 0 && ![fed_by_slice $driver]} {
+            continue
+          }
+          $driver setLocation $x $y
+          $driver setPlacementStatus PLACED
+          incr moved
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $moved
+}
 proc move_slices {slices strip_bottom strip_rows row_height centre} {
   set stack [dict create]
   set unplaced 0
+  set moved_logic 0
   foreach inst $slices {
     set x [port_x_of $inst]
     if {$x eq ""} {
@@ -91,10 +151,13 @@ proc move_slices {slices strip_bottom strip_rows row_height centre} {
     set column [expr {$x / [ord::microns_to_dbu 2.0]}]
     set level [expr {[dict exists $stack $column] ? [dict get $stack $column] : 0}]
     dict set stack $column [expr {$level + 1}]
-    $inst setLocation [expr {$column * [ord::microns_to_dbu 2.0]}] [expr {$strip_bottom + ($level % $strip_rows) * $row_height}]
+    set x [expr {$column * [ord::microns_to_dbu 2.0]}]
+    set y [expr {$strip_bottom + ($level % $strip_rows) * $row_height}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    incr moved_logic [move_input_cone $inst $x $y]
   }
-  puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre"
+  puts "global_place: [llength $slices] slice registers moved to the strip, $unplaced of them to its centre, with $moved_logic cells of their load selects"
 }
 set centre [expr {([[[$block findInst u_bank2] getBBox] xMax] + [[[$block findInst u_bank3] getBBox] xMin]) / 2}]
 move_slices $slices $strip_bottom $strip_rows $row_height $centre
