@@ -79,25 +79,42 @@ proc port_x_of {inst} {
   }
   return ""
 }
+
 # A slice register's load select goes with it: the cell that drives its D
-# pin, and the cells behind that one which a slice register or a port feeds,
-# on nets of at most four pins. The band's own cells that drive the payload
-# stay where they are, since the crossing belongs between them and the slice. Moved alone, the registers
-# left their selects in the band, where the timing-driven pass had put them,
-# so that each register's hold loop crossed the die twice (run top_route_7b:
-# -263 ps at placement, ten buffers from out_data_n[250] to m_axi_wdata[249]).
-proc fed_by_slice {cell} {
+# pin, and the cells behind that one which a slice register or a port feeds
+# within three cells (buffers and inverters not counted), on nets of at most
+# four pins. The band's own cells that drive the payload stay where they
+# are, since the crossing belongs between them and the slice. Moved alone,
+# the registers left their selects in the band, where the timing-driven pass
+# had put them, so that each hold loop crossed the die twice (run
+# top_route_7b: -263 ps at placement, ten buffers from out_data_n[250] to
+# m_axi_wdata[249]). Synthesis also merges the port's ready into the
+# payload's select, an OA21 of the ready and two band nets behind the
+# placer's buffers, which the first version of this rule left in the band
+# (run top_route_7c: -29.0 ps at placement).
+proc fed_by_slice {cell {levels 3}} {
   foreach iterm [$cell getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    if {[llength [$net getBTerms]]} {
+    if {[llength [$net getBTerms]] && [$net getName] ni {core_clk scan_en}} {
       return 1
     }
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match "u_memport.*" [[$other getInst] getName]]
-          && [[[$other getInst] getMaster] isSequential]} {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      if {[[$driver getMaster] isSequential]} {
+        if {[string match "u_memport.*" [$driver getName]]} {
+          return 1
+        }
+      } elseif {[string match {[BI][UN][FV]*} [[$driver getMaster] getName]]} {
+        if {[fed_by_slice $driver $levels]} {
+          return 1
+        }
+      } elseif {$levels > 1 && [fed_by_slice $driver [expr {$levels - 1}]]} {
         return 1
       }
     }
