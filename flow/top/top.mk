@@ -189,9 +189,16 @@ $(T)/placed.odb: $(T)/place.stamp
 # clock trees, repair at both corners
 top-cts: $(T)/cts.odb
 
-$(T)/cts.stamp: FORCE $(T)/placed.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/clock_tree.stamp: FORCE $(T)/placed.odb flow/top/clock_tree.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-	  $(TOP_BRANCH_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+	  $(TOP_BRANCH_CLOCK_BUFFER) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+
+$(T)/clock_tree.odb: $(T)/clock_tree.stamp
+	$(call top_stage,flow/top/clock_tree.tcl,$(TOP_TWO_CORNERS))
+
+$(T)/cts.stamp: FORCE $(T)/clock_tree.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/cts.odb: $(T)/cts.stamp
 	$(call top_stage,flow/top/cts.tcl,$(TOP_TWO_CORNERS))
