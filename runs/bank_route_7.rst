@@ -65,3 +65,10 @@ The net is driven by a NAND2x1 at the band's top (y 113.7 um) and runs 90 um dow
      - 138 markers on 50 nets
 
 On the rebuilt database the floorplan check passes and the scan shift passes on both chains (1,731 and 1,730 flops). Its whole sign-off run is recorded in ``runs/signoff.csv``.
+
+Rebuilt again from the committed files
+--------------------------------------
+
+The partition was built once more from synthesis with ``make all`` on a freshly installed machine, at commit 1a7a426, whose partition files are those of commit de15024. Every figure came out as above: 0 violations after the seventh iteration, 138 markers on 50 nets in the whole-block check, +15.6 ps setup at SS and +9.3 ps hold at FF after extraction. The stages took less time on this machine (global placement 71 s, tree 53 s, global route 43 s, detailed route 469 s, final 56 s, each view about 30 s).
+
+The whole sign-off run on this database (``signoff run signoff/milkfish_bank.toml -j 4``, 2,743 s) gave ``SIGNOFF PASS milkfish_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the outline goal met (16,051 um2 against 16,100). The floorplan check, the scan shift of both chains and the four-state reset check with Yosys elaboration pass on it; the four-state check with Icarus elaboration fails as listed in the project's checks document.

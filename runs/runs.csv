@@ -50,3 +50,8 @@ bank_route_7b,milkfish_bank,global_route,,,,499,,,,de15024
 bank_route_7b,milkfish_bank,detail_route,,,,,0,,,de15024
 bank_route_7b,milkfish_bank,final,15.6,0.0,9.3,,0,,,de15024
 top_route_7,milkfish_tla,global_place,-1218.0,-934095.7,,,,,,35be99d
+top_route_7,milkfish_tla,place,-227.5,-70075.8,,,,,,ee41595
+top_route_7b,milkfish_tla,place,-263.4,-120616.3,13.2,,,,,68c1f8d
+top_route_7c,milkfish_tla,place,-29.0,-248.5,13.8,,,,,17b8982
+top_route_7d,milkfish_tla,place,-3.5,-5.0,14.0,,,,,dd329b1
+top_route_7d,milkfish_tla,cts,-4.5,-21.0,11.8,,,,,dee931d
