@@ -128,10 +128,13 @@ Every signal pin is on the north edge, on M3. The plan put them on M3 and M5, bu
    :header-rows: 1
 
    * - Pins
+     - Count
      - Region on the north edge (from the core's west edge)
    * - ``rd_data``, ``wr_data``, ``fill_data`` bits [64p+63:64p] and ``wr_strb`` bits [8p+7:8p] of lane p
+     - 200 a lane, 800 in all
      - 38.556 p to 38.556 (p + 1) um, lane 3 ending where the control pins start
    * - ``core_clk``, ``rst_n``, ``rd_valid``, ``rd_addr``, ``rd_data_valid``, ``wr_valid``, ``wr_addr``, ``wr_credit``, ``fill_valid``, ``fill_addr``, ``fill_credit``, ``bank_hold``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 41
      - the last 8 um before the core's east edge
 
 The pins are placed once in the floorplan and again after the first global placement, so that each pin lands next to its logic within its region.

@@ -159,33 +159,53 @@ The channels and the strips beside the partitions keep their rows for repeaters 
 Pins
 ----
 
+The pins are grouped by interface. Positions are from the placed database of run top_route_7d, x measured from the die's west edge.
+
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Edge
-     - Layers
-     - Place
-   * - ``s_axi_wdata``, ``s_axi_rdata``, ``s_axi_wstrb``, low half
-     - north
-     - M5, M7
-     - lane p above lane p of ``u_bank0``, in four equal spans from 0.4 to 149.7 um
+     - Count
+     - Edge and layers
+     - Order and span
+     - Reason
+   * - ``s_axi_wdata``, ``s_axi_rdata``, ``s_axi_wstrb``, low half (bits 0 to 255, strobes 0 to 31)
+     - 544
+     - north, M5 and M7
+     - lane p above lane p of ``u_bank0``, in four equal spans from the partition's west edge to 6 um short of the channel
+     - each lane's data go straight down to that lane's column of the partition
    * - the same, high half
-     - north
-     - M5, M7
-     - lanes 3 to 0 from west to east, in four equal spans from 171.7 to 290.5 um, since ``u_bank1`` is mirrored
+     - 544
+     - north, M5 and M7
+     - lanes 3 to 0 from west to east, in four equal spans from 6 um east of the channel to 1 um short of the keep-out (x up to 221.0 um)
+     - ``u_bank1`` is mirrored, so its lanes run east to west
    * - other ``s_axi_*``
-     - north
-     - M5, M7
-     - over the centre line, 149.7 to 171.7 um
-   * - ``m_axi_*``
-     - south
-     - M7
-     - read data below ``u_bank2``, write data below ``u_bank3`` and the rest between them, about 0.51 um apart, on M7 tracks and fixed
-   * - ``ring_*``, ``scan_*``, ``core_clk``, ``core_rst_n``
-     - west
-     - M4, M6
-     - beside the band
+     - 130
+     - north, M5 and M7
+     - over the centre line, x 115.0 to 137.0 um
+     - the address generator and the directory sit there
+   * - ``m_axi_rdata``
+     - 256
+     - south, M7
+     - low half west and high half east of the other memory port pins, x 46.1 to 205.9 um
+     - the read data reach only the R slice, whose registers spread along the strip
+   * - ``m_axi_wdata``, and the AR, AW, W, R and B control
+     - 368
+     - south, M7
+     - R control, AR, W control, write data, AW and B in that order from west to east, in the middle of the span
+     - the write data had the least slack of the port before the slices (run top_place_5), so they take the middle, next to the control
+   * - ``ring_*``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``
+     - 35
+     - west, M4
+     - beside the band, y 311.6 to 394.0 um
+     - the ring node, the reset synchronizers and the clock roots sit at the band's west end
+   * - ``scan_out``
+     - 9
+     - west, M6
+     - y 288.6 to 289.7 um, at the band's foot
+     - the chains end in the partitions below the band
+
+The memory port's 624 pins are packed into 160 um around the channel between ``u_bank2`` and ``u_bank3``, each on an M7 track about 0.256 um from the next and fixed. Spread over the whole edge, the farthest took 560 um of wire and 430 ps in run top_place_5. The register slices sit in the 10.8 um strip under them, within 100 um of the centre line. ``make handoff`` writes the full pin list of each level (name, edge, layer, x, y) from its final database.
 
 No pin lies in the keep-out or on the east edge.
 

@@ -67,6 +67,13 @@ Writes and memory
 
 A B response on the linear port means that the write is visible to every access accepted through the aperture afterwards. It does not mean that the data is in memory, because dirty tiles stay in the aperture until they are evicted or cleaned. To make a surface visible in memory, for example before another master reads it, software writes MAINT with op 1 (clean), ``by_descriptor`` set and the surface's descriptor, then waits for ``maint_done``. A ``maint_failed`` or ``wb_error`` in STATUS means that a writeback failed, and ``WB_ERROR_TILE`` names the tile. The data stays dirty in the aperture, and a later clean tries again. Before another master writes a surface in memory, or before a descriptor is moved, software runs a clean and invalidate of that descriptor, so that the aperture holds no old copy.
 
+Memory port
+-----------
+
+The memory port is an AXI manager with 256-bit data, one 32 B beat per cycle. Each of its five channels passes a two-entry register slice in a strip along the south edge beside the pins, so every output comes from a flop through one port buffer and every input goes to a flop or to the last select of a flop's load. The slices add one cycle in each direction. An AR, an AW or a W beat reaches the interconnect one cycle after the engine issues it, and an R beat or a B response reaches the engine one cycle after the interconnect sends it. The interconnect sees no change in protocol, and a burst is never split or merged by the slices.
+
+The aperture was sized for a memory that answers a read burst and a write burst within 64 cycles each. With that, a 128-beat fill takes 128 cycles of R and the rate is one tile per 128 cycles, with fully dirty and with alternately dirty victims alike. Up to 32 write bursts may be outstanding, each context on its own AWID, and B responses of one ID must return in order, as AXI requires.
+
 Keep-out
 --------
 
@@ -78,6 +85,16 @@ Power
 -----
 
 VDD and VSS are fed to the top's M8 and M9 mesh at its bump sites. The block's static IR drop is held within 3% per rail from those sites, 2.0% at the top and 1.0% inside each partition, with 1.5 mW per 256x64 macro and 0.4 mW per 32x46 macro at full activity.
+
+Scan
+----
+
+``scan_en`` high selects shift. In ``shift`` mode both clocks run at 100 MHz, and the test controller drives ``scan_in[8:0]`` and reads ``scan_out[8:0]``. Chains 0 to 7 each run through an eighth of the top's ``core_clk`` flops and then through one chain of a partition (chain c goes through chain c mod 2 of partition c / 2, rounded down). Chain 8 holds the ``ring_clk`` flops, so no chain crosses between the clocks. The SDFH flops have only an inverting output, so a chain with an odd number of flops inverts the pattern. The top's scan shift check (``make top-scan-shift``) prints the length and the inversion of each chain on the final database. In functional mode ``scan_en`` must be low.
+
+Constraints and budgets
+-----------------------
+
+The hand-off carries the SDC of both modes (``constraints/milkfish_tla.func.sdc`` and ``constraints/milkfish_tla.shift.sdc``), in ps and fF. Port delays count from the registers' mean clock arrival, so the chip's clock tree must deliver ``core_clk`` to the block's pin with the latency that the chip's own flops see, within the chip's skew budget. The budgets that the chip must meet outside the block are those in the table under Connections: 400 ps of the 1 ns cycle for the linear port, 550 ps for the memory port, and 5 ns of the 10 ns ``ring_clk`` cycle for the ring. The paths between ``core_clk`` and ``ring_clk`` inside the block are bounded by ``set_max_delay`` and need nothing from the chip. The partitions' own budgets are internal to the block and are given in the Milkfish-TLA specification, section Timing budgets.
 
 Hand-off views
 --------------
