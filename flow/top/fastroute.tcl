@@ -12,9 +12,13 @@
 # 563 s of routing in place of 137 s. It reads the timing, so the SDC is
 # loaded first.
 #
-# The detailed route's guides come from a route with every layer's capacity
-# cut by a quarter, the platform's own setting; the stage repairs timing on
-# a route without it (flow/top/global_route.tcl).
+# The detailed route's guides come from a route with the capacity of M2 to
+# M5 cut by a quarter, the platform's own setting; the stage repairs timing
+# on a route without it (flow/top/global_route.tcl). M6 and M7 keep their
+# whole capacity, because over the partitions they are the only layers, and
+# the far partitions' buses and the memory port's nets all cross there. With
+# every layer cut, the router of run top_route_7d was still in its extra
+# iterations after 21 of them (about 30 minutes).
 # With none, the detailed route of run top_route_4 left 2,559 markers, 2,032
 # of them in one 20 um square at the column channel's mouth in the band,
 # where the global route had packed the far partitions' nets and the memory
@@ -22,8 +26,10 @@
 # detailed route on guides made with the cut counted 14,207 markers at 80%
 # of its work, against 25,279 on the guides made without it; the global
 # route then needed extra iterations and ended with no overflow.
-proc route_with_fastroute {label adjustment} {
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $adjustment
+proc route_with_fastroute {label adjustments} {
+  foreach {layers adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
   tee -variable route_log {global_route -allow_congestion -verbose -resistance_aware}
   if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
     error "$label: no overflow figure in the router's report"

@@ -9,7 +9,8 @@
 # had not ended after 20 minutes on the uncut route (run top_route_6). Their
 # cells are short-wired, so the estimate serves them. The repaired netlist
 # is then routed again with the cut, which the detailed route needs, and its
-# guides are the detailed route's. What remains goes to the ECO stage.
+# guides are the detailed route's. The cut is on M2 to M5 only (see
+# flow/top/fastroute.tcl). What remains goes to the ECO stage.
 source flow/common/setup.tcl
 source flow/top/fastroute.tcl
 load_clocked_stage cts -placement
@@ -20,7 +21,7 @@ set_stage_dont_use 1
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
-route_with_fastroute "global_route: after the tree, uncut" 0.0
+route_with_fastroute "global_route: after the tree, uncut" [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0]
 estimate_parasitics -global_routing
 report_corner_slack "global_route: before repair,"
 
@@ -50,7 +51,7 @@ optimize_mirroring
 check_placement -verbose
 
 # The repaired netlist routed again, with the cut
-route_with_fastroute "global_route: repaired netlist, cut" 0.25
+route_with_fastroute "global_route: repaired netlist, cut" [list $::env(MIN_ROUTING_LAYER)-M5 0.25 M6-$::env(MAX_ROUTING_LAYER) 0.0]
 estimate_parasitics -global_routing
 
 report_corner_slack "global_route: after repair, routed estimate,"
