@@ -13,12 +13,16 @@
 # loaded first.
 #
 # The detailed route's guides come from a route with the capacity of M2 to
-# M5 cut by a quarter, the platform's own setting; the stage repairs timing
-# on a route without it (flow/top/global_route.tcl). M6 and M7 keep their
-# whole capacity, because over the partitions they are the only layers, and
-# the far partitions' buses and the memory port's nets all cross there. With
-# every layer cut, the router of run top_route_7d was still in its extra
-# iterations after 21 of them (about 30 minutes).
+# M5 cut by a quarter, the platform's own setting, in the band's lowest 20 um
+# only, where the markers of run top_route_4 lay; the stage repairs timing
+# on a route without it (flow/top/global_route.tcl). With every layer cut
+# over the whole die, the router of run top_route_7d was still in its extra
+# iterations after 21 of them (about 30 minutes), since over the partitions
+# M6 and M7 are the only layers and the far partitions' buses and the memory
+# port's nets all cross there. With M2 to M5 cut over the whole die, it
+# converged, but the strip's nets took detours, and setup at SS went from
+# +10.1 ps on the uncut route to -156.0 ps on the cut one, from m_axi_wready
+# to the W slice's output registers.
 # With none, the detailed route of run top_route_4 left 2,559 markers, 2,032
 # of them in one 20 um square at the column channel's mouth in the band,
 # where the global route had packed the far partitions' nets and the memory

@@ -9,8 +9,9 @@
 # had not ended after 20 minutes on the uncut route (run top_route_6). Their
 # cells are short-wired, so the estimate serves them. The repaired netlist
 # is then routed again with the cut, which the detailed route needs, and its
-# guides are the detailed route's. The cut is on M2 to M5 only (see
-# flow/top/fastroute.tcl). What remains goes to the ECO stage.
+# guides are the detailed route's. The cut is on M2 to M5 in the band's
+# lowest 20 um only (see flow/top/fastroute.tcl). What remains goes to the
+# ECO stage.
 source flow/common/setup.tcl
 source flow/top/fastroute.tcl
 load_clocked_stage cts -placement
@@ -51,7 +52,14 @@ optimize_mirroring
 check_placement -verbose
 
 # The repaired netlist routed again, with the cut
-route_with_fastroute "global_route: repaired netlist, cut" [list $::env(MIN_ROUTING_LAYER)-M5 0.25 M6-$::env(MAX_ROUTING_LAYER) 0.0]
+set block [ord::get_db_block]
+set band_bottom [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMax]]
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach layer {M2 M3 M4 M5} {
+  set_global_routing_region_adjustment [list 0 $band_bottom $die_width [expr {$band_bottom + 20.0}]] \
+    -layer $layer -adjustment 0.25
+}
+route_with_fastroute "global_route: repaired netlist, cut" [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0]
 estimate_parasitics -global_routing
 
 report_corner_slack "global_route: after repair, routed estimate,"
