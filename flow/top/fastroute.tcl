@@ -12,24 +12,15 @@
 # 563 s of routing in place of 137 s. It reads the timing, so the SDC is
 # loaded first.
 #
-# The detailed route's guides come from a route with the capacity of M2 to
-# M5 cut by a quarter, the platform's own setting, in the band's lowest 20 um
-# only, where the markers of run top_route_4 lay; the stage repairs timing
-# on a route without it (flow/top/global_route.tcl). With every layer cut
-# over the whole die, the router of run top_route_7d was still in its extra
-# iterations after 21 of them (about 30 minutes), since over the partitions
-# M6 and M7 are the only layers and the far partitions' buses and the memory
-# port's nets all cross there. With M2 to M5 cut over the whole die, it
-# converged, but the strip's nets took detours, and setup at SS went from
-# +10.1 ps on the uncut route to -156.0 ps on the cut one, from m_axi_wready
-# to the W slice's output registers.
-# With none, the detailed route of run top_route_4 left 2,559 markers, 2,032
-# of them in one 20 um square at the column channel's mouth in the band,
-# where the global route had packed the far partitions' nets and the memory
-# side's clock leaves. On that run's repaired database, the first pass of a
-# detailed route on guides made with the cut counted 14,207 markers at 80%
-# of its work, against 25,279 on the guides made without it; the global
-# route then needed extra iterations and ended with no overflow.
+# The detailed route's guides come from a route without a capacity cut.
+# Run top_route_4 routed its guides without one and left 2,559 markers in
+# the column channel's mouth in the band, and a quarter cut of every layer
+# brought them down in a trial on that run (top_route_5). In run
+# top_route_7d a cut of every layer kept the router in its extra iterations
+# after 21 of them, a cut of M2 to M5 in the band's lowest 20 um after 26,
+# and with no cut it converged after 4, so the cut is left out. Whether the
+# detailed route converges without it is judged on that run
+# (runs/top_route_7.rst).
 proc route_with_fastroute {label adjustments} {
   foreach {layers adjustment} $adjustments {
     set_global_routing_layer_adjustment $layers $adjustment

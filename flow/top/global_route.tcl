@@ -1,17 +1,15 @@
 # milkfish_tla global route and repair on its wires at both corners
 #
-# Two routes. Setup repair runs on a route without the capacity cut: each of
-# its moves reroutes its nets, and with the cut the router runs its
-# congestion passes over the whole grid each time, so that in run
-# top_route_6 the setup repair made fewer than 1,400 moves in 40 minutes.
+# Two routes, neither with a capacity cut. With the cut, each move of setup
+# repair rerouted its nets with the router's congestion passes over the
+# whole grid, so that in run top_route_6 the repair made fewer than 1,400
+# moves in 40 minutes.
 # Hold and electrical repair run on the placement estimate, because with the
 # routed estimate each delay cell was rerouted the same way, and that repair
 # had not ended after 20 minutes on the uncut route (run top_route_6). Their
 # cells are short-wired, so the estimate serves them. The repaired netlist
-# is then routed again with the cut, which the detailed route needs, and its
-# guides are the detailed route's. The cut is on M2 to M5 in the band's
-# lowest 20 um only (see flow/top/fastroute.tcl). What remains goes to the
-# ECO stage.
+# is then routed again, setup is repaired on that route, and its guides are
+# the detailed route's. What remains goes to the ECO stage.
 source flow/common/setup.tcl
 source flow/top/fastroute.tcl
 load_clocked_stage cts -placement
@@ -51,15 +49,21 @@ detailed_placement -max_displacement {200 120}
 optimize_mirroring
 check_placement -verbose
 
-# The repaired netlist routed again, with the cut
-set block [ord::get_db_block]
-set band_bottom [ord::dbu_to_microns [[[$block findInst u_bank0] getBBox] yMax]]
-set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-foreach layer {M2 M3 M4 M5} {
-  set_global_routing_region_adjustment [list 0 $band_bottom $die_width [expr {$band_bottom + 20.0}]] \
-    -layer $layer -adjustment 0.25
-}
-route_with_fastroute "global_route: repaired netlist, cut" [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0]
+# The repaired netlist routed again, and setup repaired once more on that
+# route. Hold repair on the placement estimate put a delay cell on the
+# m_axi_wready select tree in the strip, which read 163 ps on the routed
+# estimate, and setup fell from +10.1 ps to -157.0 ps at SS (trial of run
+# top_route_7d). Moved cells are rerouted incrementally.
+route_with_fastroute "global_route: repaired netlist" [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0]
+estimate_parasitics -global_routing
+report_corner_slack "global_route: after hold repair, routed estimate,"
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement -max_displacement {200 120}
+check_placement -verbose
+global_route -end_incremental
 estimate_parasitics -global_routing
 
 report_corner_slack "global_route: after repair, routed estimate,"
