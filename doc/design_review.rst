@@ -275,15 +275,15 @@ The sign-off run of top_route_4 missed setup by 117 ps from ``m_axi_rdata`` to t
    * - M1
      - The top's outline left at most three rows below the array, about 960 um of row, and the 1,201 slice flops alone need 1,621 um.
      - medium
-     - A strip of 10.8 um (40 rows) along the south edge, with the slices' flops held to the 200 um beside the pins by a placement region. The top grows to 252.0 x 395.3 um with the smaller partition.
+     - A strip of 10.8 um (40 rows) along the south edge. The slices' flops are moved under their pins after global placement, each with the cells of its load select, since a placement region made the placer diverge. The top grows to 252.0 x 395.3 um with the smaller partition.
      - run top_route_7, placement and the top's floorplan check
-     - strip in the floorplan (top_route_7)
+     - fixed: at placement the memory port's paths close (run top_route_7d, -3.5 ps before the tree on ``m_axi_awvalid`` only)
    * - M2
      - A branch of the tree built apart from the band's has no arrival target, and the one trial of such a branch (``runs/top_wstrip_1``) put the strip 91 ps after the band's median. Wire delay is the same at SS and FF while cells are about twice as fast at FF, so a branch balanced at SS lands late at FF.
      - medium
      - The strip gets a tree of its own from a buffer at its centre on the root's net. The tree stage logs the median arrival of the band and of the strip at both corners, and the port and band-to-strip budgets carry the skew.
      - tree log of run top_route_7, sign-off ``clocks`` and hold at FF
-     - open until measured
+     - measured at SS in the tree stage of run top_route_7d: strip 413.5 to 459.3 ps (median 452.0), band median 425.1 ps, so the strip lands 27 ps after the band; the fast corner and sign-off's ``clocks`` are not yet read
    * - M3
      - With the slice flop beside the pin, an input from the memory port reaches it through one gate, and hold at FF misses by about 5 ps with ideal clocks and by about 25 ps with OCV on the strip's own insertion delay.
      - low

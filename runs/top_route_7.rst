@@ -78,3 +78,30 @@ In a fresh session the characterization passed, and the builder then crashed whi
     cts: after repair, fast: setup WNS 147.0 ps, TNS 0.0 ps, hold WNS 11.8 ps
 
 The strip's registers are clocked 27 ps after the band's median and within 46 ps of each other, so the crossing from the band to the strip gains about that much and the way back loses it. The south partitions' pins are clocked 83 ps after the north ones', because their branch buffers hang on the root's net 143 um further south. Hold repair inserted 2,959 delay cells (5,045 in ``top_route_6``). The stage took 355 s.
+
+Global route
+------------
+
+The stage repairs setup on an uncut route, then hold and slew on the placement estimate, and routes the repaired netlist again for the detailed route's guides. On top_route_7d::
+
+    global_route: after the tree, uncut: total wire overflow 0
+    global_route: before repair, slow: setup WNS -37.8 ps, TNS -1401.3 ps, hold WNS 27.8 ps
+    global_route: before repair, fast: setup WNS 125.0 ps, TNS 0.0 ps, hold WNS 3.8 ps
+    global_route: after setup repair, routed estimate, slow: setup WNS 10.1 ps, TNS 0.0 ps, hold WNS 27.8 ps
+    [INFO RSZ-0032] Inserted 1136 hold buffers.
+
+The second route was tried three ways. With a quarter of every layer's capacity cut, the router was still in its extra iterations after 21 of them (about 30 minutes) and was stopped. With M2 to M5 cut over the whole die (commit 822b7ed) it converged after 7 and read -156.0 ps at SS, and with the cut only in the band's lowest 20 um, where the markers of top_route_4 lay, it was still iterating after 26. A trial with no cut converged after 4 and read -157.0 ps, so the loss was not the cut's. Hold repair on the placement estimate had put a delay cell on the ``m_axi_wready`` select tree in the strip, which the routed estimate reads at 163 ps::
+
+    m_axi_wready (in)                  977.8
+    input15331/Y (BUFx2)              1003.8
+    _78099_/Y (NOR2x1)                1029.0
+    _78105_/Y (INVx1)                 1067.2
+    place11640/Y (BUFx10)             1114.9
+    hold23896/Y (HB4xp67)             1278.1
+    place11633/Y (BUFx5)              1362.6
+    _78884_/Y (OA21x2)                1405.8
+    _78886_/Y (AOI22x1)               1428.5
+    hold20127/Y (HB4xp67)             1490.2
+    u_memport.u_w.out_data_n[29]_reg/D     required 1334.4, slack -156.0 ps
+
+The stage now routes the repaired netlist without a cut and repairs setup once more on that route, rerouting moved cells incrementally (commit 00a90d7).
