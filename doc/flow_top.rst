@@ -40,9 +40,9 @@ Stages
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
      - Tie cells, port buffers, ``repair_design``, detailed placement, timing at SS
    * - ``top-cts``
-     - ``flow/top/cts.tcl``, ``flow/top/scan_stitch.tcl``, ``flow/top/scan_order.tcl``
-     - ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Scan swap and stitch of chains 0 to 8 one clock net at a time, register tree with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
+     - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
+     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``

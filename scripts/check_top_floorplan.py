@@ -226,26 +226,32 @@ for pattern, side, layers in rules:
     report(not wrong, "pin side " + side, f"{len(wrong)} off" + (": " + ", ".join(wrong[:3]) if wrong else ""))
 report(not half_misplaced, "pin columns", f"{len(half_misplaced)} linear data pins outside their half's column")
 
-# the top's own cells in the band
+# the top's own cells in the band, and the memory port's slices with their
+# port buffers and clock tree in the strip under the partitions
+strip = (die[0], die[1], die[2], min(boxes["u_bank2"][1], boxes["u_bank3"][1]))
 cells = [inst for inst in block.getInsts()
          if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith(("CORE_WELLTAP", "ENDCAP"))]
 placed_cells = [inst for inst in cells if inst.isPlaced()]
 in_band = 0
+in_strip = 0
 cell_area = 0.0
 for inst in placed_cells:
     x0, y0, x1, y1 = box_um(inst.getBBox())
     cell_area += (x1 - x0) * (y1 - y0)
     if band[1] <= (y0 + y1) / 2 <= band[3]:
         in_band += 1
+    elif strip[1] <= (y0 + y1) / 2 <= strip[3]:
+        in_strip += 1
 if placed_cells:
-    share = in_band / len(placed_cells)
-    report(share >= BAND_SHARE, "cells in band", f"{in_band} of {len(placed_cells)} ({100 * share:.1f}%)")
+    share = (in_band + in_strip) / len(placed_cells)
+    report(share >= BAND_SHARE, "cells in band and strip",
+           f"{in_band} in the band and {in_strip} in the strip of {len(placed_cells)} ({100 * share:.1f}%)")
     band_area = (band[2] - band[0]) * band_height - sum(
         (box_um(inst.getBBox())[2] - box_um(inst.getBBox())[0]) * (box_um(inst.getBBox())[3] - box_um(inst.getBBox())[1])
         for inst in regfiles) - KEEPOUT * KEEPOUT
     print(f"INFO band utilization {cell_area / band_area:.3f} ({cell_area:.1f} um2 of cells, {band_area:.1f} um2 free)")
 else:
-    report(False, "cells in band", "no placed cells")
+    report(False, "cells in band and strip", "no placed cells")
 
 print("check_top_floorplan: " + ("all passed" if not failures else str(len(failures)) + " failed"))
 sys.exit(1 if failures else 0)
