@@ -2,7 +2,7 @@
 # partition's config.mk
 
 .PHONY: top-abstract top-synth top-floorplan top-power top-global-place \
-  top-place top-cts top-global-route top-detail-route top-eco-route top-final top-gds top-sources top-picture top-check
+  top-place top-cts top-global-route top-detail-route top-eco-route top-eco-timing top-final top-gds top-sources top-picture top-check
 
 T := build/milkfish_tla
 TOP_THREADS := 8
@@ -232,14 +232,24 @@ $(T)/eco_route.stamp: FORCE $(T)/routed.odb flow/top/eco_route.tcl flow/bank/eco
 $(T)/eco_route.odb: $(T)/eco_route.stamp
 	$(call top_stage,flow/top/eco_route.tcl,THREADS=$(TOP_ROUTE_THREADS))
 
+# ECO: hold and setup repaired on the extracted wires, with only the nets of
+# new and resized cells routed again
+top-eco-timing: $(T)/eco_timing.odb
+
+$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb flow/top/eco_timing.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_ROUTE_THREADS))
+
+$(T)/eco_timing.odb: $(T)/eco_timing.stamp
+	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS))
+
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
 
-$(T)/final.stamp: FORCE $(T)/eco_route.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/final.stamp: FORCE $(T)/eco_timing.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
 
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
-	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS) FINISH_STAGE=eco_route)
+	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS) FINISH_STAGE=eco_timing)
 
 # GDS with the partition's own GDS merged. The descriptor macros and the
 # partitions' SRAMs have no layout and stay empty cells.

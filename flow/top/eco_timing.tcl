@@ -1,0 +1,83 @@
+# milkfish_tla timing repair on the routed and extracted top
+#
+# Hold and setup are repaired at both corners on the extracted wires, and
+# only the nets of new and resized cells are routed again. The cells that
+# are kept are locked around the legalization, so that nothing else moves.
+source flow/common/setup.tcl
+read_db [stage_db eco_route]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# extracted parasitics at both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OUT_DIR)/eco_timing.spef
+write_spef $spef
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+report_corner_slack "eco_timing: extracted, before repair,"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+global_route -start_incremental
+set_stage_dont_use 1
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin 0
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells are legalized
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {200 120}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of those cells lose their wires and are routed again
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $rerouted [$net getName]]} {
+      dict set rerouted [$net getName] 1
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+}
+puts "eco_timing: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+global_route -end_incremental
+
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+if {![design_is_routed]} {
+  error "eco_timing: some nets are not routed"
+}
+
+write_db [stage_db eco_timing]

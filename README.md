@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` was re-arranged to its 52% outline (120.58 x 133.11 um, run bank_route_7) and routed to GDS and views; its whole sign-off is in the table below. The top `milkfish_tla` was last routed and signed off whole in run top_route_4, which fails. Its next run (top_route_7) carries the memory port's register slices, the smaller partition, the strip along the south edge and a new power grid, and had not reached its detailed route at the end of this work (status). The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_7d, carries the memory port's register slices in a strip along the south edge, the smaller partition and the new power grid; it misses setup by 3.5 ps on two endpoints at placement, reads +4.2 ps at SS and -4.1 ps hold at FF on three endpoints at its final global route (routed estimates), and was in its detailed route at the end of this work. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,8 +12,8 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +15.6 ps routed and extracted (sign-off below); top **-117.0 ps** in sign-off of top_route_4 (`m_axi_rdata` to the fill queue; -106.4 ps to `m_axi_wdata`), the paths that the memory port's register slices now end beside the pins; flat -210.7 ps on top_route_4 | bank_route_7 de15024; top_route_4 3979a11 |
-| Hold at FF, 8 ps uncertainty | partition +9.3 ps routed and extracted; top **-6.2 ps** in sign-off of top_route_4 (10 endpoints on `m_axi_rdata`, at SS); flat -0.8 ps at SS, +8.6 ps at FF on top_route_4 | bank_route_7 de15024; top_route_4 3979a11 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +15.6 ps routed and extracted (sign-off below); top **-117.0 ps** in sign-off of top_route_4 (`m_axi_rdata` to the fill queue; -106.4 ps to `m_axi_wdata`), the paths that the memory port's register slices now end beside the pins; flat -210.7 ps on top_route_4; top_route_7d +4.2 ps at SS on its final global route (routed estimate, no sign-off yet) | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7 |
+| Hold at FF, 8 ps uncertainty | partition +9.3 ps routed and extracted; top **-6.2 ps** in sign-off of top_route_4 (10 endpoints on `m_axi_rdata`, at SS); flat -0.8 ps at SS, +8.6 ps at FF on top_route_4; top_route_7d -4.1 ps at FF on three `m_axi_wready` paths at its final global route (routed estimate) | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7 |
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_6, fa34015 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 35be99d |
@@ -24,9 +24,9 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros); top 8.4% (5,435 of 65,022); whole 6.1% (9,215 of 150,726), `make target-check` | bank_route_6; top_route_4 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates) | sign-off of bank_route_6; of top_route_4; trials for 5e3423d |
-| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 60,243 after synthesis with the memory port slices (12% over the planned size, within the 108,000 limit), 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 128cdec; top_route_4 |
+| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 0ac9c97; top_route_7d; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | partition: every check passed on bank_route_7 (bench, coverage, mutants, gatesim, equiv, rtl, crossings, slack, electrical, clocks, ir, drc, lvs and the rest), the outline goal at 16,051 um2 within 16,100; the run's one failure was the pending row of that goal, which had nothing left to fail and is removed, so the run reads SIGNOFF FAIL and the partition is signed off only when it runs again without that row; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own | bank_route_7 de15024; top_route_4 3979a11; crossings b93c362, equiv 2acf35b |
+| Sign-off | partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; top_route_7d not yet signed off | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b |
 
 ## RTL freeze
 
@@ -39,17 +39,17 @@ What is done:
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes and the design review table, with the findings of the first layout pass (section L of the design review).
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The full RTL and the self-checking testbench, which pass at both levels; coverage and mutants run in CI.
-- The partition on its 52% outline (run bank_route_7, `runs/bank_outline.rst`): all its sign-off checks pass, its floorplan check and the scan shift of both chains (1,731 and 1,730 flops) pass. Earlier, the partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, signal pins on M3 alone, routing, an ECO that reroutes the net of the router's last marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes (run bank_route_6).
+- The partition on its 52% outline (run bank_route_7, `runs/bank_outline.rst`): its whole sign-off run reads SIGNOFF PASS on the database rebuilt from the committed files (commit 1a7a426, 2,743 s at 4 jobs), and its floorplan check, the scan shift of both chains (1,731 and 1,730 flops) and the four-state reset check with Yosys elaboration pass. Earlier, the partition from RTL to GDS: scan in two chains stitched by location, its own clock tree, timing repair after the tree at both corners, signal pins on M3 alone, routing, an ECO that reroutes the net of the router's last marker, fill, GDS, and views written one corner a session. Its whole sign-off run passes (run bank_route_6).
 - The top through synthesis, floorplan, power grid, placement, scan stitch of chains 0 to 8, clock tree balanced against the partitions' insertion delay, global route with no overflow and detailed route. Run top_route_3 converged to 16 markers in twenty iterations; run top_route_4 (resistance-aware layer assignment, electrical repair after hold repair) halved the setup miss and ends with 2,559 markers after six iterations (status).
 - The top's scan shift passes on all nine chains of its final database (run top_route_4; chains of 135 to 3,652 flops), and its floorplan check passes on the placed database of run top_route_4.
 - Own checks run on the routed partition of bank_route_6: the floorplan check and the scan shift of both chains (1,731 and 1,730 flops) pass. The four-state reset check passes at both levels with Yosys elaboration and fails under Icarus elaboration, which cannot build the RTL (17 places a level, `doc/checks.rst`).
 
 What is open:
 
-- **Top run top_route_7.** The top from synthesis of the current RTL, with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. Its timing-driven global placement diverged three times with the slice registers held fixed in the strip (overflow back up to 0.6 after falling to 0.2), and once with a placement region for them (GPL-0304). With the registers left movable and moved to the strip before the scan stitch and after the pass (commit of this status), placement converged in 948 s at -1,218 ps on the placement estimate before any buffering or repair (the slices' 280 um crossings and the band unbuffered); the run was stopped at the start of its place stage when the session's time ran out. Its clock tree, global route (now with hold and electrical repair on the placement estimate, because per-move rerouting stalled in run top_route_6), detailed route, GDS and whole sign-off are still to run, and so are flat timing, the top's scan shift and floorplan check, and the target check on it.
+- **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route was running when this was written; the ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
 - **Top sign-off of top_route_4.** The last whole run of the top, on the database of run top_route_4 (commit 3979a11), fails: slack (-117.0 ps setup, -6.2 ps hold, on the memory port's paths that the slices now register beside the pins), electrical (0.73 ns slew on 250 um nets on M2 and M3), routing (2,559 markers), lvs (40 shorts at those markers), drc (261), ir (7.37% on VDD, 8.86% on VSS against 2%; the rebuilt grid reads 2.45% and 1.64% in trial analyses, `runs/top_grid_1.rst`), clocks (fill queue registers on a gated-clock net with 29.8 fF of wire) and rtl (no final netlist of the current RTL yet). Each stands in `signoff/pending`.
-- **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
-- **Top size.** 60,243 cells after synthesis with the slices, 12% over the planned 54,000 and within the limit of 108,000.
+- **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6, and the partition signs off with these margins: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
+- **Top size.** 59,995 cells after synthesis with the slices, 11% over the planned 54,000 and within the limit of 108,000.
 - **Hand-off.** `make handoff` and `make handoff-check` ran on the older databases of bank_route_6 and top_route_4 (`runs/handoff_views.rst`), not on the current ones.
 - The uncontended hit latency is 10 cycles, the requirement's limit.
 - **Ring reset during a waiting register access (fixed).** A ring reset dropped the ring node's request while the register block kept an access that still waited for the descriptor port, and that access's acknowledge then answered the first request after the release (a read returned the cut read's data, a write was answered OKAY but not made), against the Milkfish-TLA interface, sections Clocks and resets and Register ring. The register block now completes such an access without an acknowledge (commit 0ac9c97). The `ring` run resets the ring at seven instants while a read waits behind a stream of single-beat hits, and checks the first request after the release; it failed on the old RTL and passes now (commit 4206e4e). A maintenance start that waits for the port is not covered by that test.
