@@ -108,3 +108,16 @@ What was not checked
 - No chip-level tool placed or routed against the LEF files.
 - The hand-off SDC carries no comments, so the reason of each exception stands only in the committed constraints. Its reference registers were chosen with SS and FF loaded, while sign-off chooses one for each corner.
 - The Liberty views give VDD and VSS as signal inputs without a ``pg_pin`` group, as ``write_timing_model`` writes them.
+
+The partition on its 52% outline
+--------------------------------
+
+The partition's views were written again from the final database of bank_route_7, rebuilt at commit 1a7a426, and read back with ``make handoff-check HANDOFF_LEVELS=milkfish_bank`` (5 passed, 0 failed)::
+
+    handoff_check lef milkfish_bank: PASS
+    handoff_check timing milkfish_bank slow func: setup WNS 15.6 ps, hold WNS 22.6 ps
+    handoff_check timing milkfish_bank typical func: setup WNS 162.3 ps, hold WNS 16.4 ps
+    handoff_check timing milkfish_bank fast func: setup WNS 217.9 ps, hold WNS 9.3 ps
+    handoff_check timing milkfish_bank slow shift: setup WNS 9015.6 ps, hold WNS 22.6 ps
+
+The slow and fast figures equal the partition's final report (+15.6 ps at SS, +9.3 ps hold at FF). The top's views were not written from run top_route_7d, which had no final database yet, so the figures above for the top are still those of run top_route_4.
