@@ -50,7 +50,7 @@ What is open:
 - **Top sign-off of top_route_4.** The last whole run of the top, on the database of run top_route_4 (commit 3979a11), fails: slack (-117.0 ps setup, -6.2 ps hold, on the memory port's paths that the slices now register beside the pins), electrical (0.73 ns slew on 250 um nets on M2 and M3), routing (2,559 markers), lvs (40 shorts at those markers), drc (261), ir (7.37% on VDD, 8.86% on VSS against 2%; the rebuilt grid reads 2.45% and 1.64% in trial analyses, `runs/top_grid_1.rst`), clocks (fill queue registers on a gated-clock net with 29.8 fF of wire) and rtl (no final netlist of the current RTL yet). Each stands in `signoff/pending`.
 - **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6, and the partition signs off with these margins: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
 - **Top size.** 59,995 cells after synthesis with the slices, 11% over the planned 54,000 and within the limit of 108,000.
-- **Hand-off.** `make handoff` and `make handoff-check` ran on the older databases of bank_route_6 and top_route_4 (`runs/handoff_views.rst`), not on the current ones.
+- **Hand-off.** The partition's views were written from the final database of bank_route_7 and read back (5 of 5 checks pass). The top's views were last written from top_route_4 and not yet from the current run (`runs/handoff_views.rst`). The pin plan of both levels is in the flow documents (sections Pins), and the integration notes cover the memory port's slices, scan and the SDC; the per-instance boundary slack table waits for flat timing on the current run.
 - The uncontended hit latency is 10 cycles, the requirement's limit.
 - **Ring reset during a waiting register access (fixed).** A ring reset dropped the ring node's request while the register block kept an access that still waited for the descriptor port, and that access's acknowledge then answered the first request after the release (a read returned the cut read's data, a write was answered OKAY but not made), against the Milkfish-TLA interface, sections Clocks and resets and Register ring. The register block now completes such an access without an acknowledge (commit 0ac9c97). The `ring` run resets the ring at seven instants while a read waits behind a stream of single-beat hits, and checks the first request after the release; it failed on the old RTL and passes now (commit 4206e4e). A maintenance start that waits for the port is not covered by that test.
 
