@@ -56,3 +56,4 @@ top_route_7c,milkfish_tla,place,-29.0,-248.5,13.8,,,,,17b8982
 top_route_7d,milkfish_tla,place,-3.5,-5.0,14.0,,,,,dd329b1
 top_route_7d,milkfish_tla,cts,-4.5,-21.0,11.8,,,,,dee931d
 top_route_7d,milkfish_tla,global_route,4.2,0.0,-4.1,0,,,,00a90d7
+top_route_7d,milkfish_tla,detail_route,,,,,560,,,00a90d7

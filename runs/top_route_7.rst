@@ -105,3 +105,32 @@ The second route was tried three ways. With a quarter of every layer's capacity 
     u_memport.u_w.out_data_n[29]_reg/D     required 1334.4, slack -156.0 ps
 
 The stage now routes the repaired netlist without a cut and repairs setup once more on that route, rerouting moved cells incrementally (commit 00a90d7).
+
+Detailed route
+--------------
+
+The detailed route on those guides took 3,801 s at 12 threads for its eleven iterations (0 to 10)::
+
+    38971 8837 8071 2945 2160 1792 1481 1322 1232 1005 560
+
+It did not converge. The 560 markers of the last report lie in two places, none at the die's edge and none in the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Markers
+     - Extent
+     - Layers
+   * - The band's foot above the partitions, about the column channel and the partitions' control pins
+     - 311
+     - x 124.8 to 175.4 um, y 287.4 to 300.0 um (the partitions' top edge is at 287.55 um)
+     - M2 177, M4 64, M3 44, V3 11
+   * - The north edge where the low half's lane 3 data pins end and the linear port's control pins begin
+     - 238
+     - x 111.2 to 116.8 um, y 387.2 to 394.9 um
+     - M2 97, M4 86, M3 34, V3 10
+
+By type they are 234 end-of-line keep-out, 181 shorts, 60 metal spacing, 53 end-of-line spacing, 27 cut spacing and 5 cut shorts. The first place is the funnel of run top_route_4 (2,532 of its 2,559 markers there), which the capacity cut was made for, now with an eighth of the markers. The second is new: the pin spans put the last lane's data pins and the control pins of the linear port edge to edge at x = 115.0 um, and the pins' own access on M2 to M4 crowds the rows under them.
+
+Neither was judged at global route, where the route had no overflow, so the causes above are read from the markers alone. The next run should spread the north pins over the 6 um that separate the data spans from the control span, and give the band's foot about the channel the cut in a region that the global router can still converge with, or move the partitions' control pins' drivers apart. The marker ECO, the timing ECO, the final extraction, the GDS and the sign-off of this run did not run in this session.

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_7d, carries the memory port's register slices in a strip along the south edge, the smaller partition and the new power grid; it misses setup by 3.5 ps on two endpoints at placement, reads +4.2 ps at SS and -4.1 ps hold at FF on three endpoints at its final global route (routed estimates), and was in its detailed route at the end of this work. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_7d, carries the memory port's register slices in a strip along the south edge, the smaller partition and the new power grid; it misses setup by 3.5 ps on two endpoints at placement, reads +4.2 ps at SS and -4.1 ps hold at FF on three endpoints at its final global route (routed estimates), and its detailed route ends with 560 markers after eleven iterations. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ What is done:
 
 What is open:
 
-- **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route was running when this was written; the ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
+- **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route took 63 minutes and ends with 560 markers, 311 at the band's foot about the column channel (the funnel of top_route_4, where that run had 2,532) and 238 at the north edge where the linear port's lane 3 data pins meet its control pins. The marker ECO, the timing ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
 - **Top sign-off of top_route_4.** The last whole run of the top, on the database of run top_route_4 (commit 3979a11), fails: slack (-117.0 ps setup, -6.2 ps hold, on the memory port's paths that the slices now register beside the pins), electrical (0.73 ns slew on 250 um nets on M2 and M3), routing (2,559 markers), lvs (40 shorts at those markers), drc (261), ir (7.37% on VDD, 8.86% on VSS against 2%; the rebuilt grid reads 2.45% and 1.64% in trial analyses, `runs/top_grid_1.rst`), clocks (fill queue registers on a gated-clock net with 29.8 fF of wire) and rtl (no final netlist of the current RTL yet). Each stands in `signoff/pending`.
 - **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6, and the partition signs off with these margins: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
 - **Top size.** 59,995 cells after synthesis with the slices, 11% over the planned 54,000 and within the limit of 108,000.
