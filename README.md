@@ -2,7 +2,7 @@
 
 Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fabric of a mobile application processor. Clients read and write tiled surfaces through linear 64 MiB windows on a 512-bit AXI4 slave, while the surfaces stay in memory as 4 KiB tiles. Up to 16 tiles are kept resident in four bank partitions, missing tiles are filled over a 256-bit AXI4 master, and dirty blocks are written back. It is built in ASAP7 for 1.0 GHz as one top level, `milkfish_tla`, with four instances of one hardened partition, `milkfish_bank`, and 35 SRAM macros.
 
-![The placed top level: band of the top logic along the north edge, the four partitions below, the keep-out at the north-east corner](runs/top_place.png)
+![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
 The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_7d, carries the memory port's register slices in a strip along the south edge, the smaller partition and the new power grid; it misses setup by 3.5 ps on two endpoints at placement, reads +4.2 ps at SS and -4.1 ps hold at FF on three endpoints at its final global route (routed estimates), and its detailed route ends with 560 markers after eleven iterations. The table and the status below say what is measured and what is still open.
 
@@ -20,7 +20,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, 35be99d |
 | One tile fill per 128 cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 120.582 x 133.110 um (16,050 um2, within the 16,100 of the outline goal), aspect 1.10, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_7 de15024 (`runs/bank_outline.rst`) |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7, **2,559 router markers** in the band above the column channel; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7, **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros); top 8.4% (5,435 of 65,022); whole 6.1% (9,215 of 150,726), `make target-check` | bank_route_6; top_route_4 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates) | sign-off of bank_route_6; of top_route_4; trials for 5e3423d |
