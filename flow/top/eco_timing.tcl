@@ -28,7 +28,17 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# Incremental routing records what repair changes, for the reroute below.
+# Repair's own estimate for the nets that it changes comes from placement:
+# with the router's as source, the first hold move stopped on the routed
+# database of run top_route_7d (RSZ-0074, "found route to 1 pins, expected
+# 3"). The placement estimate is set first and the extracted parasitics are
+# read over it, so that every net that repair leaves is timed as extracted.
 global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set_stage_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
@@ -37,6 +47,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin 0
 set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "eco_timing: after repair, unchanged wires extracted,"
 
 # Only new and resized cells are legalized
 set changed {}
@@ -49,6 +60,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+if {[llength $changed] == 0} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco_timing: repair changed no cell, the routed database is passed on unchanged"
+  global_route -end_incremental
+  write_db [stage_db eco_timing]
+  exit
 }
 detailed_placement -max_displacement {200 120}
 foreach inst $locked {

@@ -174,6 +174,14 @@ set soft_boxes [list \
   [list [expr {$east_x + $bank_width}] $margin_y [expr {$margin_x + $core_width}] $band_y] \
   [list $margin_x $margin_y $strip_west $south_y] \
   [list $strip_east $margin_y [expr {$margin_x + $core_width}] $south_y]]
+# The band's foot over the partitions' control pins and the channel between
+# the north partitions is kept free as well: each north partition has about
+# 90 control and fill pins on M3 within 20 um of the channel, the south
+# partitions' nets come up the channel there, and in run top_route_7d
+# detailed routing left 273 markers on M2 to M4 in the band's lowest 13 um
+# between x 120 and 180 um, where cells at 30 to 50% density stood among them.
+lappend soft_boxes [list [expr {$west_x + $bank_width - 15.0}] $band_y \
+  [expr {$east_x + 20.0}] [expr {$band_y + 8.0}]]
 foreach box $soft_boxes {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
   $blockage setSoft

@@ -13,6 +13,7 @@
 source flow/common/setup.tcl
 source flow/top/fastroute.tcl
 load_clocked_stage cts -placement
+source flow/top/layer_rc.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -57,10 +58,17 @@ check_placement -verbose
 route_with_fastroute "global_route: repaired netlist" [list $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.0]
 estimate_parasitics -global_routing
 report_corner_slack "global_route: after hold repair, routed estimate,"
+# The incremental route starts before this repair, so that every net that
+# it changes is routed again with the moved cells' nets. In run
+# top_route_7d it started after the repair, and on that run's routed
+# database repair on the extracted wires stopped on a net whose guides
+# reached one of its three pins (RSZ-0074, net13277 of the W slice's ready
+# buffer place13285), which points to a net that this repair changed and
+# the incremental route did not see.
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement -max_displacement {200 120}
 check_placement -verbose
 global_route -end_incremental

@@ -51,21 +51,49 @@ foreach name $memory_order {
   incr position
 }
 
-# Linear port data on the north edge, each lane above its column. Bank 1 is
+# Linear port on the north edge, each data lane above its column. Bank 1 is
 # mirrored, so the high half's lanes run east to west, and they are packed
-# west of the keep-out.
-set control_span 6.0
+# west of the keep-out. The control pins stand over the centre line, where
+# the address generator and the directory sit. Each pin is placed evenly
+# within its span, on M5 and M7 in turn, and place_pin fixes it. In run
+# top_route_7d place_pins put them beside the placed cells: lane 3's data
+# pins packed 11 to the micron on M5 just west of the control pins, the
+# cells under them stood at 66 to 81% in the band's top 10 um, and detailed
+# routing left 222 markers there, on M2 to M4 within 8 um of the edge.
+# The control span is 12 um each side of the channel (6 um in that run),
+# so that the 130 control pins stand 0.26 um apart, about the data pins'
+# 0.20 um.
+set control_span 12.0
 set low_end [expr {$west_end - $control_span}]
 set high_start [expr {$east_start + $control_span}]
 set high_end [expr {$pin_keepout_x - 1.0}]
+proc place_north_pins {names start end} {
+  set pitch [expr {($end - $start) / [llength $names]}]
+  set top [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]] - 0.1}]
+  set position 0
+  foreach name $names {
+    set x [expr {$start + ($position + 0.5) * $pitch}]
+    if {$position % 2 == 0} {
+      set layer M5
+      set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+      set size {0.024 0.2}
+    } else {
+      set layer M7
+      set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
+      set size {0.032 0.2}
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $top] -pin_size $size -force_to_die_boundary
+    incr position
+  }
+}
 for {set half 0} {$half < 2} {incr half} {
   for {set lane 0} {$lane < 4} {incr lane} {
     set names {}
     for {set bit [expr {256 * $half + 64 * $lane}]} {$bit < 256 * $half + 64 * ($lane + 1)} {incr bit} {
+      if {$bit % 8 == 0} {
+        lappend names "s_axi_wstrb\[[expr {$bit / 8}]\]"
+      }
       lappend names "s_axi_wdata\[$bit\]" "s_axi_rdata\[$bit\]"
-    }
-    for {set byte [expr {32 * $half + 8 * $lane}]} {$byte < 32 * $half + 8 * ($lane + 1)} {incr byte} {
-      lappend names "s_axi_wstrb\[$byte\]"
     }
     if {$half == 0} {
       set width [expr {($low_end - $west_start) / 4}]
@@ -73,20 +101,23 @@ for {set half 0} {$half < 2} {incr half} {
     } else {
       set width [expr {($high_end - $high_start) / 4}]
       set start [expr {$high_end - ($lane + 1) * $width}]
+      set names [lreverse $names]
     }
-    set_io_pin_constraint -pin_names $names -region [format "top:%.3f-%.3f" $start [expr {$start + $width}]]
+    place_north_pins $names $start [expr {$start + $width}]
   }
 }
 
-# Linear port control over the centre line, where the address generator
-# and the directory sit
+# Control pins by channel: read address, read data, write address, write
+# data and write response
 set control {}
-foreach name [ports_matching s_axi_*] {
-  if {![regexp {^s_axi_(wdata|rdata|wstrb)\[} $name]} {
-    lappend control $name
-  }
+foreach pattern {{^s_axi_ar} {^s_axi_r[^d]} {^s_axi_aw} {^s_axi_w[^ds]} {^s_axi_b}} {
+  lappend control {*}[lsearch -all -inline -regexp [ports_matching s_axi_*] $pattern]
 }
-set_io_pin_constraint -pin_names $control -region [format "top:%.3f-%.3f" $low_end $high_start]
+set control_count [llength [lsearch -all -inline -regexp [ports_matching s_axi_*] {^s_axi_(?!(wdata|rdata|wstrb)\[)}]]
+if {[llength $control] != $control_count} {
+  error "pins: [llength $control] of $control_count linear port control pins matched a channel"
+}
+place_north_pins $control $low_end $high_start
 
 # Ring, scan, clocks and resets on the west edge beside the band
 set band_bottom [ord::dbu_to_microns [[[$pin_block findInst u_bank0] getBBox] yMax]]

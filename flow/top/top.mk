@@ -82,6 +82,10 @@ TOP_PLACE_DENSITY := 0.50
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
 TOP_BRANCH_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+# The strip's median clock arrival is held this far after the mean of all
+# core_clk registers by delay buffers ahead of its root (flow/top/cts.tcl)
+TOP_STRIP_CLOCK_LEAD := 30
+TOP_STRIP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
@@ -90,7 +94,9 @@ TOP_ROUTE_OVERFLOW_LIMIT := 0
 # 12 threads). The next fourteen took about 2 h 10 min, mostly on one thread,
 # for 159 to 16, and those 16 lay at straps carried to the die's edge. In
 # run top_route_4 six iterations left 2,559, too many for the ECO stage.
-TOP_DETAIL_ROUTE_ITERATIONS := 10
+# In run top_route_7d the tenth still took the count from 1,005 to 560, so
+# the router now goes on to twenty; it stops early at no markers.
+TOP_DETAIL_ROUTE_ITERATIONS := 20
 
 TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
   SOURCES="$(TOP_SOURCES)" MACRO_NAME=$(TOP_MACRO) \
@@ -101,7 +107,8 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) STRIP_HALF_WIDTH=$(TOP_STRIP_HALF_WIDTH) REGFILE_PITCH=$(TOP_REGFILE_PITCH) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
+  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) \
+  STRIP_CLOCK_LEAD=$(TOP_STRIP_CLOCK_LEAD) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
 
@@ -198,7 +205,8 @@ $(T)/clock_tree.odb: $(T)/clock_tree.stamp
 
 $(T)/cts.stamp: FORCE $(T)/clock_tree.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS) \
+	  $(TOP_STRIP_CLOCK_LEAD) $(TOP_STRIP_DELAY_BUFFER))
 
 $(T)/cts.odb: $(T)/cts.stamp
 	$(call top_stage,flow/top/cts.tcl,$(TOP_TWO_CORNERS))
@@ -206,7 +214,7 @@ $(T)/cts.odb: $(T)/cts.stamp
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl flow/top/fastroute.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
