@@ -42,19 +42,23 @@ Stages
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads, and ``BUFx4`` delay cells ahead of that buffer until the strip's median arrival is 30 ps or more after the mean of all ``core_clk`` registers; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment, stopped at any overflow; repair at both corners on that route in the order of the tree stage; the repaired netlist routed again with every layer's capacity cut by a quarter, then electrical and hold repair, legalization inside an incremental global route, and the reports on the routed estimate
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and setup repaired on that route inside an incremental global route with legalization; the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
-     - Detailed route on the global route stage's guides (the stage fails if a signal net has none), 12 threads, ten iterations, antenna check
+     - Detailed route on the global route stage's guides (the stage fails if a signal net has none), 12 threads, up to twenty iterations, antenna check
    * - ``top-eco-route``
      - ``flow/top/eco_route.tcl``, ``flow/bank/eco_route.tcl``
      - ``eco_route.odb``, ``reports/eco_route_*.rpt``
      - The partition's ECO with ``ECO_SCOPE=marked``, its router run with the top's pin access (no via-in-pin layers): the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged
+   * - ``top-eco-timing``
+     - ``flow/top/eco_timing.tcl``
+     - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
+     - Extraction, then hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, their nets' wires removed and routed again (incremental global route, detailed route); a repair that changes no cell passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -154,7 +158,7 @@ The three ``fakeregfile_32x46`` descriptor macros stand in a row at the band's w
 
 The keep-out is the 30 x 30 um square at the die's north-east corner. Its rows are removed, and it carries a hard placement blockage, routing obstructions on M1 to M5 and a pin exclusion. The top's supply straps from M6 upwards cross it.
 
-The channels and the strips beside the partitions keep their rows for repeaters and the clock tree, but soft blockages keep the global placer out of them. Repair buffers may land there, and so do the memory port's port buffers, because the south edge below banks 2 and 3 has no rows. They sit in the row channel, about 110 um from their pins.
+The channels and the strips beside the partitions keep their rows for repeaters and the clock tree, but soft blockages keep the global placer out of them. Repair buffers may land there, and so do the memory port's port buffers, because the south edge below banks 2 and 3 has no rows. They sit in the row channel, about 110 um from their pins. A soft blockage also covers the band's lowest 8 um from 15 um west of the column channel to 20 um east of it, above the north partitions' control and fill pins and the channel's mouth, where run ``top_route_7d`` left 273 of its router's markers.
 
 Pins
 ----
@@ -172,17 +176,17 @@ The pins are grouped by interface. Positions are from the placed database of run
    * - ``s_axi_wdata``, ``s_axi_rdata``, ``s_axi_wstrb``, low half (bits 0 to 255, strobes 0 to 31)
      - 544
      - north, M5 and M7
-     - lane p above lane p of ``u_bank0``, in four equal spans from the partition's west edge to 6 um short of the channel
-     - each lane's data go straight down to that lane's column of the partition
+     - lane p above lane p of ``u_bank0``, in four equal spans from the partition's west edge to 12 um short of the channel; in each lane, for each byte its strobe and then each bit's write and read data, evenly spaced (about 0.20 um) and on M5 and M7 in turn
+     - each lane's data go straight down to that lane's column of the partition; even spacing keeps the cells under the pins apart (run ``top_route_8``)
    * - the same, high half
      - 544
      - north, M5 and M7
-     - lanes 3 to 0 from west to east, in four equal spans from 6 um east of the channel to 1 um short of the keep-out (x up to 221.0 um)
-     - ``u_bank1`` is mirrored, so its lanes run east to west
+     - lanes 3 to 0 from west to east, in four equal spans from 12 um east of the channel to 1 um short of the keep-out (x up to 221.0 um), each lane in the low half's order reversed
+     - ``u_bank1`` is mirrored, so its lanes and bits run east to west
    * - other ``s_axi_*``
      - 130
      - north, M5 and M7
-     - over the centre line, x 115.0 to 137.0 um
+     - over the centre line, x 109.0 to 143.0 um, read address, read response, write address, write data control and write response from west to east, evenly spaced (about 0.26 um) on M5 and M7 in turn
      - the address generator and the directory sit there
    * - ``m_axi_rdata``
      - 256

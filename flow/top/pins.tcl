@@ -67,25 +67,75 @@ set control_span 12.0
 set low_end [expr {$west_end - $control_span}]
 set high_start [expr {$east_start + $control_span}]
 set high_end [expr {$pin_keepout_x - 1.0}]
+# Once the grid exists (the pins are placed again after global placement),
+# no pin stands in the column of an M5 or M7 supply strap of its layer that
+# reaches within 1 um of the north edge, nor within 0.1 um of one: those
+# straps end 0.52 um short of the edge, and in run top_route_8, whose pins
+# were placed without this rule, 80 pins stood in such columns.
+set north_straps [dict create M5 {} M7 {}]
+foreach net [$pin_block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      if {[dict exists $north_straps $layer] && [ord::dbu_to_microns [$wire yMax]] > $pin_die_height - 1.0} {
+        dict lappend north_straps $layer [list [expr {[ord::dbu_to_microns [$wire xMin]] - 0.1}] \
+          [expr {[ord::dbu_to_microns [$wire xMax]] + 0.1}]]
+      }
+    }
+  }
+}
+proc north_track_free {layer x half_width} {
+  foreach span [dict get $::north_straps $layer] {
+    lassign $span low high
+    if {$x + $half_width > $low && $x - $half_width < $high} {
+      return 0
+    }
+  }
+  return 1
+}
 proc place_north_pins {names start end} {
   set pitch [expr {($end - $start) / [llength $names]}]
   set top [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]] - 0.1}]
+  set layers {M5 {0.012 0.048 0.024} M7 {0.016 0.064 0.032}}
   set position 0
   foreach name $names {
-    set x [expr {$start + ($position + 0.5) * $pitch}]
-    if {$position % 2 == 0} {
-      set layer M5
-      set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
-      set size {0.024 0.2}
-    } else {
-      set layer M7
-      set x [expr {0.016 + round(($x - 0.016) / 0.064) * 0.064}]
-      set size {0.032 0.2}
+    set wanted [expr {$position % 2 == 0 ? "M5" : "M7"}]
+    set centre [expr {$start + ($position + 0.5) * $pitch}]
+    # the pin's own layer first, then the other, then the nearest free
+    # track of its own layer, stepping outwards
+    set placed 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+      foreach layer [list $wanted [expr {$wanted eq "M5" ? "M7" : "M5"}]] {
+        if {$step != 0 && $layer ne $wanted} {
+          continue
+        }
+        lassign [dict get $layers $layer] origin track width
+        set x [expr {$origin + (round(($centre - $origin) / $track) + $step) * $track}]
+        if {[north_track_free $layer $x [expr {$width / 2.0}]] && ![dict exists $::north_used $layer,$x]} {
+          dict set ::north_used $layer,$x 1
+          place_pin -pin_name $name -layer $layer -location [list $x $top] \
+            -pin_size [list $width 0.2] -force_to_die_boundary
+          set placed 1
+          break
+        }
+      }
+      if {$placed} {
+        break
+      }
     }
-    place_pin -pin_name $name -layer $layer -location [list $x $top] -pin_size $size -force_to_die_boundary
+    if {!$placed} {
+      error "pins: no free M5 or M7 track near x $centre um for $name"
+    }
     incr position
   }
 }
+set north_used [dict create]
 for {set half 0} {$half < 2} {incr half} {
   for {set lane 0} {$lane < 4} {incr lane} {
     set names {}
