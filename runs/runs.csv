@@ -57,3 +57,7 @@ top_route_7d,milkfish_tla,place,-3.5,-5.0,14.0,,,,,dd329b1
 top_route_7d,milkfish_tla,cts,-4.5,-21.0,11.8,,,,,dee931d
 top_route_7d,milkfish_tla,global_route,4.2,0.0,-4.1,0,,,,00a90d7
 top_route_7d,milkfish_tla,detail_route,,,,,560,,,00a90d7
+top_route_8,milkfish_tla,place,-19.0,-168.0,12.8,,,,,36f1c45
+top_route_8,milkfish_tla,cts,-31.7,-1013.8,12.0,,,,,36f1c45
+top_route_8,milkfish_tla,global_route,-122.4,-1955.9,-17.9,0,,,,36f1c45
+top_route_8,milkfish_tla,detail_route,,,,,95,,,36f1c45
