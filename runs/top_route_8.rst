@@ -100,11 +100,33 @@ The marker ECO and the timing ECO stages were not run. The final database was ma
 - Electrical: 930 violations in the stage's report, the worst 475.5 ps of slew against 320 ps at ``_71774_/B2``.
 - Area: 76,753 um2 of cells, 78% of the core's rows.
 
+Sign-off checks
+---------------
+
+``signoff run signoff/milkfish_tla.toml -j 13 --only placement,grid,routing,power,ir,parasitics,corners,slack,clocks,electrical,structure,size --out ...`` on that final database, so no sign-off. Power and ir stopped at first because the partition's sign-off report was not at ``build/signoff/milkfish_bank/report.json``; the report of the partition's whole run at commit 1a7a426 (SIGNOFF PASS) was copied there and ``--only power,ir`` run again at 4 jobs::
+
+    PASS   size, structure, placement, grid, parasitics, corners, power (210.4 mW)
+    OPEN   slack        setup/func/SS -148.4 ps, m_axi_wready to u_memport.u_w.out_data_n[109], 106 of 36,088 endpoints;
+                        output_setup/func/SS -124.8 ps, u_memport.u_w.out_data_n[117] to m_axi_wdata[116], 34 of 888;
+                        hold/func/FF -67.0 ps, m_axi_rdata[151] to u_memport.u_r.out_data_n[154], 826 endpoints
+    OPEN   electrical   slew up to 0.4755 ns against 0.32, worst _71774_/B2, 693 to 846 pins by corner
+    OPEN   ir           2.60% on VDD, 2.63% on VSS (at most 2%), over u_bank1 at (190.9, 221.0) um
+    FAIL   clocks       port_skew 123.2 ps at SS (at most 50): 870 of 4,555 port registers, all in the slices,
+                        more than 50 ps after the mean arrival; slew 112.8 ps at TT (at most 60) on 9 pins,
+                        u_memside.u_fill.queue_data[152]_reg/CLK
+
+The routing check had not ended when the session's time ran out and is not reported here. Not run: drc, lvs, rtl, equiv, gatesim, crossings, the function and project groups.
+
+The clocks check binds the strip: registers at ports must be clocked within 50 ps of the mean arrival, so the lead of commit 36f1c45 is the wrong remedy for the ``m_axi_wready`` path, and the strip's tree, with its 208 um root wire and delay cells, stands 112 to 123 ps after the mean. The same lead costs the W slice's outputs and the R slice's input hold. The drop no longer peaks at the descriptor macros (top_route_4: 7.37%, there) but over ``u_bank1``.
+
 Open after this run
 -------------------
 
+- The strip's clock within 50 ps of the mean: no delay cells, and a root wire driven and measured with the correlated values.
+
 - The ``m_axi_wready`` path. The W slice's output registers load when the port takes a beat, so the ready is in the D cone of every output register. A slice whose output registers load through a clock gate enabled by the ready would leave the ready one gate's enable to reach; that is an RTL change to ``mf_axi_slice`` with this record as its reason, and it is not made here.
-- The strip's lead must be measured with the correlated values, in the tree stage as well.
+- The correlated values in the tree stage as well.
+- The drop over the partitions: 2.60% on VDD against 2%.
 - The band's foot east of x 151 um.
 - 80 of the north pins stand within 24 nm in x of an M5 or M7 supply strap of their layer, whose ends stop 0.32 um short of the pins (found on the power database after the run started). place_pins keeps pins off such tracks and place_pin does not; the router's report shows no marker at the north edge, but the next run should keep the pins off the straps' columns.
 - The timing ECO stage on the routed and extracted database. Tried on the routed database of top_route_7d, it stopped in repair with RSZ-0074 on a net whose guides reached one of its three pins, also after its estimate for changed nets was taken from placement.
