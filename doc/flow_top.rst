@@ -42,7 +42,7 @@ Stages
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads, and ``BUFx4`` delay cells ahead of that buffer until the strip's median arrival is 30 ps or more after the mean of all ``core_clk`` registers; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``

@@ -19,66 +19,17 @@ clock_tree_synthesis -clk_nets strip_clk -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
-
-# The strip's registers capture the memory port's inputs, whose budget
-# counts from the mean arrival of all core_clk registers, and each handshake
-# input fans out to the select of a whole slice (m_axi_wready to about 290
-# selects through four buffers). In run top_route_7d the strip's tree came
-# out 27 ps after the band's median and setup closed at -4.5 ps after repair;
-# in run top_route_8 the same tree on another placement came out 8 ps before
-# it, and repair left -70.8 ps at m_axi_wready. Delay buffers ahead of the
-# strip's root now hold its median at least STRIP_CLOCK_LEAD after the mean
-# of all registers, so that the port's inputs get the same share every run.
-# The crossings between band and strip are whole cycles between registers,
-# and repair below sees them with this skew.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-proc strip_lead {} {
-  estimate_parasitics -placement
-  set all {}
-  set strip {}
-  foreach pin [all_registers -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || [get_name [get_property $pin clocks]] ne "core_clk"} {
-      continue
-    }
-    lappend all $arrival
-    if {[string match "u_memport.*" [get_full_name $pin]]} {
-      lappend strip $arrival
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  set strip [lsort -real $strip]
-  set median [lindex $strip [expr {[llength $strip] / 2}]]
-  return [list $mean $median]
-}
-set strip_clkbuf [$block findInst strip_clkbuf]
-set strip_location [[$strip_clkbuf getBBox] xMin]
-set strip_y [[$strip_clkbuf getBBox] yMin]
-for {set delay 0} {1} {incr delay} {
-  lassign [strip_lead] mean median
-  puts [format "cts: strip delay buffers %d, registers' mean arrival %.1f ps, strip median %.1f ps" $delay $mean $median]
-  if {$median >= $mean + $::env(STRIP_CLOCK_LEAD)} {
-    break
-  }
-  if {$delay == 12} {
-    error "cts: twelve delay buffers left the strip's median [format %.1f [expr {$median - $mean}]] ps from the mean"
-  }
-  set input_net [[[$strip_clkbuf findITerm A] getNet] getName]
-  insert_buffer -buffer_cell $::env(STRIP_DELAY_BUFFER) -net $input_net \
-    -load_pins [get_pins strip_clkbuf/A] \
-    -location [list [ord::dbu_to_microns $strip_location] [ord::dbu_to_microns $strip_y]] \
-    -buffer_name strip_clkdelay_$delay -net_name strip_clkdelay_net_$delay
-  foreach net [list [$block findNet $input_net] [[$strip_clkbuf findITerm A] getNet]] {
-    $net setSigType CLOCK
-  }
-}
+# No delay cells ahead of the strip's root. In run top_route_8 two of them
+# held the strip's median 41 ps after the registers' mean on this stage's
+# estimate, and once extracted its port registers stood 112 to 123 ps after
+# the mean, where sign-off's clocks check allows 50 ps.
 
 detailed_placement -max_displacement {200 120}
 estimate_parasitics -placement
 write_db [stage_db cts_tree]
 
 # Port budgets follow the tree
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 
