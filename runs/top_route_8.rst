@@ -122,7 +122,7 @@ The clocks check binds the strip: registers at ports must be clocked within 50 p
 Open after this run
 -------------------
 
-- The strip's clock within 50 ps of the mean: no delay cells, and a root wire driven and measured with the correlated values.
+- The strip's clock within 50 ps of the mean: no delay cells (taken out again in commit 07c6af8), and a root wire driven and measured with the correlated values.
 
 - The ``m_axi_wready`` path. The W slice's output registers load when the port takes a beat, so the ready is in the D cone of every output register. A slice whose output registers load through a clock gate enabled by the ready would leave the ready one gate's enable to reach; that is an RTL change to ``mf_axi_slice`` with this record as its reason, and it is not made here.
 - The correlated values in the tree stage as well.
