@@ -115,7 +115,7 @@ Sign-off checks
                         more than 50 ps after the mean arrival; slew 112.8 ps at TT (at most 60) on 9 pins,
                         u_memside.u_fill.queue_data[152]_reg/CLK
 
-The routing check had not ended when the session's time ran out and is not reported here. Not run: drc, lvs, rtl, equiv, gatesim, crossings, the function and project groups.
+The routing check (1,758 s) left the item open: 95 rule misses, 4 of 18 items passed, all between x 157 and 163 um and y 289 and 300 um, the router's own markers (24 M2 shorts, 21 M2 and 12 M3 end-of-line keep-out, 8 M3 spacing, cut spacing on V3 and V4, among others). The first run's verdict line reads ``SIGNOFF FAIL milkfish_tla (not signed off): 6 passed; failed: power, ir, clocks; open: routing, slack, electrical``, power and ir failing there only for the missing partition report. Not run: drc, lvs, rtl, equiv, gatesim, crossings, the function and project groups.
 
 The clocks check binds the strip: registers at ports must be clocked within 50 ps of the mean arrival, so the lead of commit 36f1c45 is the wrong remedy for the ``m_axi_wready`` path, and the strip's tree, with its 208 um root wire and delay cells, stands 112 to 123 ps after the mean. The same lead costs the W slice's outputs and the R slice's input hold. The drop no longer peaks at the descriptor macros (top_route_4: 7.37%, there) but over ``u_bank1``.
 

@@ -26,7 +26,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 0ac9c97; top_route_7d; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); routing, drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
+| Sign-off | partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
 
