@@ -85,7 +85,7 @@ Detailed route
 
     33626 5091 3691 609 375 271 183 152 116 95 63
 
-after iterations 0 to 10 (top_route_7d: 38971 ... 1005 560). Iterations 0 to 9 took about 40 minutes at 12 threads; iteration 10 took 30 min 37 s, nearly all on one thread (CPU time 30 min 41 s), and the eleventh had reached 55 at 80% when the run was stopped, since twenty iterations at that pace would not have ended in the session. The stage was then run again with ``make top-detail-route TOP_DETAIL_ROUTE_ITERATIONS=9`` (iterations 0 to 9, the same 12 threads), which repeated the same counts to 95, and its database is the one finished below. The committed setting stays at twenty. Its last report holds 85 markers (the router counts 95): 39 end-of-line keep-out, 33 shorts, 8 end-of-line spacing and 5 cut spacing, on M2 (49), M3 (20), M4 (11), V3 (4) and V4 (1), all in x 150 to 170 um and y 280 to 300 um, at the band's foot above ``u_bank1``'s pins. The north edge has no marker left. Of the 49 markers of the tenth iteration's report, all lie at the band's foot in x 130 to 170 um and y 290 to 300 um, 48 of them east of x 150 um, just east of the new soft blockage (which ends at x 151.0 um), over ``u_bank1``'s fill and read data pins.
+after iterations 0 to 10 (top_route_7d: 38971 ... 1005 560). Iterations 0 to 9 took about 40 minutes at 12 threads; iteration 10 took 30 min 37 s, nearly all on one thread (CPU time 30 min 41 s), and the eleventh had reached 55 at 80% when the run was stopped, since twenty iterations at that pace would have taken several more hours. The stage was then run again with ``make top-detail-route TOP_DETAIL_ROUTE_ITERATIONS=9`` (iterations 0 to 9, the same 12 threads), which repeated the same counts to 95, and its database is the one finished below. The committed setting stays at twenty. Its last report holds 85 markers (the router counts 95): 39 end-of-line keep-out, 33 shorts, 8 end-of-line spacing and 5 cut spacing, on M2 (49), M3 (20), M4 (11), V3 (4) and V4 (1), all in x 150 to 170 um and y 280 to 300 um, at the band's foot above ``u_bank1``'s pins. The north edge has no marker left. Of the 49 markers of the tenth iteration's report, all lie at the band's foot in x 130 to 170 um and y 290 to 300 um, 48 of them east of x 150 um, just east of the new soft blockage (which ends at x 151.0 um), over ``u_bank1``'s fill and read data pins.
 
 Final database and GDS
 ----------------------

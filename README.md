@@ -47,7 +47,7 @@ What is done:
 What is open:
 
 - **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route took 63 minutes and ends with 560 markers, 311 at the band's foot about the column channel (the funnel of top_route_4, where that run had 2,532) and 238 at the north edge where the linear port's lane 3 data pins meet its control pins. The marker ECO, the timing ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
-- **Top run top_route_8** (`runs/top_route_8.rst`, commit 36f1c45). The top of top_route_7d from its floorplan again. The north pins are placed evenly within their spans on M5 and M7 in turn (place_pins had packed lane 3's data pins 11 to the micron beside the control pins, with the cells under them at 66 to 81%), and a soft blockage keeps the global placer out of the band's lowest 8 um over the north partitions' control pins and the column channel. The router's count fell to 95 after ten iterations (560 in top_route_7d) with no marker left at the north edge; the rest lie at the band's foot just east of the new blockage. An eleventh iteration took 31 minutes on one thread for 95 to 63, so the run was repeated to its tenth iteration at the same thread count to end in the session. The routed database of top_route_7d, extracted, read -215.0 ps at SS and -78.0 ps of hold at FF; per um of routed wire the extraction gives M6 and M7 27 to 32% more capacitance and 20 to 47% more resistance than the platform's values, which the estimates used. The global route stage now takes the correlated values, and with them reads -122.4 ps: every failing path runs from `m_axi_wready` through a nine-buffer chain that repair built to the W slice's output registers. The strip's clock is held 30 ps after the mean arrival of all registers by delay cells, measured on the tree stage's estimate, which still uses the platform's values. The timing ECO stage, tried on the routed database of top_route_7d, stopped in repair on a net whose guides reached one of its three pins (RSZ-0074); the global route stage now starts its incremental route before its last repair. Sign-off's checks on its final database (made from the routed one without the ECO stages, `--only`): setup -148.4 ps, output setup -124.8 ps, hold -67.0 ps at FF on the R slice's inputs, slew up to 0.48 ns, drop 2.60% and 2.63%, and the strip's registers clocked 123 ps after the mean, which the clocks check bars above 50 ps, so the strip's delay cells are the wrong remedy and were taken out again (commit 07c6af8). Next, in the slice: the W slice's output registers load through a clock gate enabled by the ready, so that the ready reaches one enable and not about 290 selects; the correlated values in the tree stage; the band's foot east of x 151 um.
+- **Top run top_route_8** (`runs/top_route_8.rst`, commit 36f1c45). The top of top_route_7d from its floorplan again. The north pins are placed evenly within their spans on M5 and M7 in turn (place_pins had packed lane 3's data pins 11 to the micron beside the control pins, with the cells under them at 66 to 81%), and a soft blockage keeps the global placer out of the band's lowest 8 um over the north partitions' control pins and the column channel. The router's count fell to 95 after ten iterations (560 in top_route_7d) with no marker left at the north edge; the rest lie at the band's foot just east of the new blockage. An eleventh iteration took 31 minutes on one thread for 95 to 63, so the stage was run again to its tenth iteration at the same thread count. The routed database of top_route_7d, extracted, read -215.0 ps at SS and -78.0 ps of hold at FF; per um of routed wire the extraction gives M6 and M7 27 to 32% more capacitance and 20 to 47% more resistance than the platform's values, which the estimates used. The global route stage now takes the correlated values, and with them reads -122.4 ps: every failing path runs from `m_axi_wready` through a nine-buffer chain that repair built to the W slice's output registers. The strip's clock is held 30 ps after the mean arrival of all registers by delay cells, measured on the tree stage's estimate, which still uses the platform's values. The timing ECO stage, tried on the routed database of top_route_7d, stopped in repair on a net whose guides reached one of its three pins (RSZ-0074); the global route stage now starts its incremental route before its last repair. Sign-off's checks on its final database (made from the routed one without the ECO stages, `--only`): setup -148.4 ps, output setup -124.8 ps, hold -67.0 ps at FF on the R slice's inputs, slew up to 0.48 ns, drop 2.60% and 2.63%, and the strip's registers clocked 123 ps after the mean, which the clocks check bars above 50 ps, so the strip's delay cells are the wrong remedy and were taken out again (commit 07c6af8). Next, in the slice: the W slice's output registers load through a clock gate enabled by the ready, so that the ready reaches one enable and not about 290 selects; the correlated values in the tree stage; the band's foot east of x 151 um.
 - **Top sign-off of top_route_4.** The last whole run of the top, on the database of run top_route_4 (commit 3979a11), fails: slack (-117.0 ps setup, -6.2 ps hold, on the memory port's paths that the slices now register beside the pins), electrical (0.73 ns slew on 250 um nets on M2 and M3), routing (2,559 markers), lvs (40 shorts at those markers), drc (261), ir (7.37% on VDD, 8.86% on VSS against 2%; the rebuilt grid reads 2.45% and 1.64% in trial analyses, `runs/top_grid_1.rst`), clocks (fill queue registers on a gated-clock net with 29.8 fF of wire) and rtl (no final netlist of the current RTL yet). Each stands in `signoff/pending`.
 - **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6, and the partition signs off with these margins: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
 - **Top size.** 59,995 cells after synthesis with the slices, 11% over the planned 54,000 and within the limit of 108,000.
