@@ -30,7 +30,7 @@ Stages
    * - ``top-power``
      - ``flow/top/power.tcl``
      - ``power.odb``, ``bump_sites.txt``
-     - Grid from M1 to M9 and the bump sites
+     - Grid from M1 to M9 and the bump sites, M6 straps aligned on the partition rows' middles
    * - ``top-global-place``
      - ``flow/top/global_place.tcl``
      - ``global_place.odb``
@@ -38,11 +38,11 @@ Stages
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-     - Tie cells, port buffers, ``repair_design``, detailed placement, timing at SS
+     - Global placement's buffers removed, tie cells, port buffers, two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Register trees of both clocks with the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, then in a session of its own the strip's tree from a ``BUFx12`` on the root net, without dummy loads; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - Register trees of both clocks, the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, clock wires repeated beyond 100 um, then in a session of its own the strip's tree from a ``BUFx12`` at the strip's centre, driven from the root buffer's input by a ``BUFx12`` of its own, without dummy loads, and delay buffers ahead of it until its median arrival is within 10 ps of the registers' mean; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
@@ -158,7 +158,7 @@ The three ``fakeregfile_32x46`` descriptor macros stand in a row at the band's w
 
 The keep-out is the 30 x 30 um square at the die's north-east corner. Its rows are removed, and it carries a hard placement blockage, routing obstructions on M1 to M5 and a pin exclusion. The top's supply straps from M6 upwards cross it.
 
-The channels and the strips beside the partitions keep their rows for repeaters and the clock tree, but soft blockages keep the global placer out of them. Repair buffers may land there, and so do the memory port's port buffers, because the south edge below banks 2 and 3 has no rows. They sit in the row channel, about 110 um from their pins. A soft blockage also covers the band's lowest 8 um from 15 um west of the column channel to 20 um east of it, above the north partitions' control and fill pins and the channel's mouth, where run ``top_route_7d`` left 273 of its router's markers.
+The channels and the strips beside the partitions keep their rows for repeaters and the clock tree, but soft blockages keep the global placer out of them. Repair buffers may land there, and so do the memory port's port buffers, because the south edge below banks 2 and 3 has no rows. They sit in the row channel, about 110 um from their pins. A soft blockage also covers the band's lowest 8 um from 15 um west of the column channel to 45 um east of it, above the north partitions' control and fill pins and the channel's mouth, where run ``top_route_7d`` left 273 of its router's markers. Its first extent, to 20 um east of the channel, moved the last 85 markers of run ``top_route_8`` to just east of its end, over ``u_bank1``'s fill and read pins.
 
 Pins
 ----
@@ -229,14 +229,19 @@ Power grid
      - 0.12, 5.4
      - the same, cut at the partitions and the keep-out
    * - M6
-     - 0.288, 5.4
-     - the whole die, landing on the partitions' M5 supply pins
+     - 0.288, 5.504
+     - the whole die, landing on the partitions' M5 supply pins, a pair centred on each partition row's middle
    * - M7
      - 0.544, 10.8
      - the whole die
-   * - M8, M9
+   * - M8
+     - 2.0, 6.25
+     - the whole die
+   * - M9
      - 2.0, 12.5
-     - the whole die, with the supply pins on M9
+     - the whole die, with the supply pins and bump sites
+
+The drop analysis loads each partition at the middle row of its M5 supply pins. With M6 every 5.4 um from the core's edge, the north partitions' middle lay 2.1 um from a VDD strap, and that length of 0.12 um M5 made 1.8 of the 2.60% of run ``top_route_8``. The M6 pitch is therefore stretched until a whole number of pitches (26, 5.504 um) spans the two partition rows' middles, with a VSS and VDD pair centred on each. M8 every 6.25 um, with 1.125 um between straps for the deck's wide-metal spacing, takes the descriptor macros' share down. Trial analyses with sign-off's solver on the cells and currents of run ``top_route_8`` read 1.65% on VDD and 1.39% on VSS with both changes, against 2.60% and 2.63% (estimates until a routed run confirms them).
 
 The descriptor macros have their own M5 straps every 1.2 um over their M4 supply pins, and M6 straps every 2.16 um above those. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, which keeps pdngen's via arrays within the deck's spacing. The platform gives M8 and M9 no resistance, so the power stage sets the extraction rules' 8.4e-3 and 8.9e-3 ohm per square for its own checks.
 

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_stage_dont_use
+source flow/top/layer_rc.tcl
 set_wire_rc -signal -layer M6
-set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 # The partitions and the descriptor macros leave the clock net for the
@@ -58,7 +58,6 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -balance_levels -apply_ndr none
-repair_clock_nets
 
 # Branches, one buffer next to the pins of each partition and one for the
 # descriptor macros, all on the net after the core tree's root buffer. A
@@ -106,11 +105,34 @@ dict for {branch pins} $branches {
   puts "cts: branch $branch at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) on [$root_net getName]"
 }
 
-# Strip tree from a buffer at the strip's centre on the root's net
+# Leaf nets behind the clock gates can span 80 um for ten registers, and one
+# of the fill queue's read 112.8 ps of slew at TT in run top_route_8, where
+# sign-off allows 60. Clock wires are cut at 100 um once the branches hang
+# on the root's net, which would otherwise be taken from a repeater on the
+# port's net, and before the strip's pins join their net, which would
+# otherwise be cut up ahead of its tree.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+
+# Strip tree from a buffer at the strip's centre, driven by one of its own
+# beside the root buffer and on the root's input. Hung on the root's own
+# net, the strip's buffer was reached through 161 ps of that net once
+# extracted (run top_route_7d), and the strip stood 112 to 123 ps after the
+# mean in run top_route_8.
+# The strip's root wire is repeated after its tree is built, and delay
+# buffers ahead of its root then bring it to the mean (flow/top/cts.tcl).
+set root_buffer [[$root_net getFirstOutput] getInst]
+set strip_driver [odb::dbInst_create $block $branch_master strip_clkdrv]
+set strip_root [odb::dbNet_create $block strip_root_clk]
+$strip_root setSigType CLOCK
+[$strip_driver findITerm A] connect [[$root_buffer findITerm A] getNet]
+[$strip_driver findITerm Y] connect $strip_root
+$strip_driver setLocation {*}[$root_buffer getLocation]
+$strip_driver setPlacementStatus PLACED
+
 set strip_net [odb::dbNet_create $block strip_clk]
 $strip_net setSigType CLOCK
 set strip_buffer [odb::dbInst_create $block $branch_master strip_clkbuf]
-[$strip_buffer findITerm A] connect $root_net
+[$strip_buffer findITerm A] connect $strip_root
 [$strip_buffer findITerm Y] connect $strip_net
 set x 0
 set y 0
@@ -122,5 +144,6 @@ foreach pin $strip_pins {
 }
 $strip_buffer setLocation [expr {$x / [llength $strip_pins]}] [expr {$y / [llength $strip_pins]}]
 $strip_buffer setPlacementStatus PLACED
+puts "cts: strip driver at ([ord::dbu_to_microns [lindex [$root_buffer getLocation] 0]], [ord::dbu_to_microns [lindex [$root_buffer getLocation] 1]]) beside [$root_buffer getName]"
 
 write_db [stage_db clock_tree]

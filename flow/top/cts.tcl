@@ -11,25 +11,72 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_stage_dont_use
+source flow/top/layer_rc.tcl
 set_wire_rc -signal -layer M6
-set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 clock_tree_synthesis -clk_nets strip_clk -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
-repair_clock_nets
-# No delay cells ahead of the strip's root. In run top_route_8 two of them
-# held the strip's median 41 ps after the registers' mean on this stage's
-# estimate, and once extracted its port registers stood 112 to 123 ps after
-# the mean, where sign-off's clocks check allows 50 ps.
+repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+
+# Sign-off holds every register at a port within 50 ps of the mean arrival
+# of all core_clk registers, at every corner. The strip's tree is built
+# early, and delay buffers ahead of its root bring its median to within
+# STRIP_CLOCK_WINDOW of the mean on the correlated estimate. In run
+# top_route_8, balanced on the platform's wire values, the strip stood 112
+# to 123 ps late once extracted.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+proc strip_offset {} {
+  estimate_parasitics -placement
+  set all {}
+  set strip {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || [get_name [get_property $pin clocks]] ne "core_clk"} {
+      continue
+    }
+    lappend all $arrival
+    if {[string match "u_memport.*" [get_full_name $pin]]} {
+      lappend strip $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set strip [lsort -real $strip]
+  set median [lindex $strip [expr {[llength $strip] / 2}]]
+  return [list $mean $median [lindex $strip 0] [lindex $strip end]]
+}
+set strip_clkbuf [$block findInst strip_clkbuf]
+lassign [$strip_clkbuf getLocation] strip_x strip_y
+for {set delay 0} {1} {incr delay} {
+  lassign [strip_offset] mean median first last
+  puts [format "cts: strip delay buffers %d, registers' mean arrival %.1f ps, strip %.1f to %.1f ps, median %.1f ps" \
+    $delay $mean $first $last $median]
+  if {$median >= $mean - $::env(STRIP_CLOCK_WINDOW)} {
+    break
+  }
+  if {$delay == 8} {
+    error "cts: eight delay buffers left the strip's median [format %.1f [expr {$mean - $median}]] ps ahead of the mean"
+  }
+  set input_net [[[$strip_clkbuf findITerm A] getNet] getName]
+  insert_buffer -buffer_cell $::env(STRIP_DELAY_BUFFER) -net $input_net \
+    -load_pins [get_pins strip_clkbuf/A] \
+    -location [list [ord::dbu_to_microns $strip_x] [ord::dbu_to_microns $strip_y]] \
+    -buffer_name strip_clkdelay_$delay -net_name strip_clkdelay_net_$delay
+  foreach net [list [$block findNet $input_net] [[$strip_clkbuf findITerm A] getNet]] {
+    $net setSigType CLOCK
+  }
+}
+if {$median > $mean + $::env(STRIP_CLOCK_WINDOW)} {
+  puts [format "cts: strip median %.1f ps after the mean, more than the window" [expr {$median - $mean}]]
+}
 
 detailed_placement -max_displacement {200 120}
 estimate_parasitics -placement
 write_db [stage_db cts_tree]
 
 # Port budgets follow the tree
-set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 

@@ -180,8 +180,11 @@ set soft_boxes [list \
 # partitions' nets come up the channel there, and in run top_route_7d
 # detailed routing left 273 markers on M2 to M4 in the band's lowest 13 um
 # between x 120 and 180 um, where cells at 30 to 50% density stood among them.
+# Ending 20 um into u_bank1 (run top_route_8), it moved the last 85 markers
+# to its east end, x 150 to 170 um, over u_bank1's fill and read pins, so
+# it reaches 45 um in.
 lappend soft_boxes [list [expr {$west_x + $bank_width - 15.0}] $band_y \
-  [expr {$east_x + 20.0}] [expr {$band_y + 8.0}]]
+  [expr {$east_x + 45.0}] [expr {$band_y + 8.0}]]
 foreach box $soft_boxes {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box {ord::microns_to_dbu $value}]]
   $blockage setSoft

@@ -5,6 +5,7 @@ load_stage global_place
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_stage_dont_use
+source flow/top/layer_rc.tcl
 set_wire_rc -signal -layer M6
 
 # Synthesis leaves one tie cell for each constant, which drives every
@@ -16,7 +17,22 @@ estimate_parasitics -placement
 # Port buffers and electrical repair. The case analysis on scan_en hides
 # its net from repair, and the clock gates' test enables then saw 600 ps of
 # slew, so it is lifted for repair_design and set again after.
+# The timing-driven global placement leaves its own buffers, and those on
+# the strip's selects stood in the column channel, up to 300 um north of the
+# registers they drove. They go, and repair_design buffers from the cells'
+# placed positions.
+set placement_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match place* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+
 buffer_ports
+source flow/top/strip_fanout.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC)

@@ -20,10 +20,28 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # against them: all 16 markers that the router left after its last
 # iteration, 15 at the linear port's M7 pins on the north edge and one at
 # ring_rst_n on M6 on the west edge (run top_route_3).
-# M6 every 5.4 um: each crossing with a partition's M5 supply pins is a
-# feed, and with M6 every 10.8 um the north partitions' VSS read 2.8% in the
-# trial analyses with the grid above, 1.3% with 5.4 um.
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+# M6 about every 5.4 um: each crossing with a partition's M5 supply pins is
+# a feed, and with M6 every 10.8 um the north partitions' VSS read 2.8% in
+# the trial analyses with the grid above, 1.3% with 5.4 um.
+# The drop analysis loads each partition at the middle of its M5 pins, so the
+# pitch is stretched until a whole number fits between the two bank rows'
+# middles, and a VSS and VDD pair is centred on each middle. At 5.4 um from
+# the core's edge the north middles lay 2.1 um from a VDD strap, and that
+# length of M5 made 1.8 of the 2.60% of run top_route_8.
+set block [ord::get_db_block]
+set core_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set bank_middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "milkfish_bank"} {
+    set box [$inst getBBox]
+    lappend bank_middles [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set bank_middles [lsort -real -unique $bank_middles]
+set row_distance [expr {[lindex $bank_middles end] - [lindex $bank_middles 0]}]
+set m6_pitch [expr {round(1000.0 * $row_distance / int($row_distance / 5.4)) / 1000.0}]
+set m6_offset [expr {fmod([lindex $bank_middles 0] - 0.192 - $core_y, $m6_pitch)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 # M8 and M9 carry only the supplies. Straps of 2.0 um, the deck's widest,
 # every 12.5 um: with straps of 1.6 um every 25 um and a single feed point
@@ -31,7 +49,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 # over the partitions. This grid and the bump pads below read 3.30% on that
 # run's cells and currents, 1.4% over the partitions, and the descriptor
 # macros' own grid takes the rest (trial drop analyses on its final database).
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0 -extend_to_boundary
+# M8 is doubled to every 6.25 um, with 1.125 um between straps to keep the
+# deck's 1.0 um for wide metal. It takes the descriptor macros from 2.08% to
+# 1.65% on VDD. M9 stays at 12.5 um because the bump sites sit on its straps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 12.5 -offset 5.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -94,7 +115,6 @@ check_power_grid -net VSS -floorplanning
 # twice the drop of a pad, and VDD bumps only in the rows of 12.5 + 50k um
 # left the descriptor macros' corner 25 um from the nearest VSS bump.
 set sites [open [file join $::env(OUT_DIR) bump_sites.txt] w]
-set block [ord::get_db_block]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set first_row [expr {$net_name eq "VDD" ? 0 : 1}]

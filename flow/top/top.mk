@@ -78,10 +78,23 @@ TOP_MAX_ROUTING_LAYER := M7
 # Uniform, with routability-driven inflation where the partitions' pins
 # crowd the band's lowest rows
 TOP_PLACE_DENSITY := 0.50
+# Nets in the strip with more loads than the limit get a two-level tree,
+# leaves of this many loads (flow/top/strip_fanout.tcl)
+TOP_STRIP_FANOUT_LIMIT := 64
+TOP_STRIP_FANOUT_LEAF := 24
+TOP_STRIP_FANOUT_LEAF_BUFFER := BUFx6f_ASAP7_75t_L
+TOP_STRIP_FANOUT_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
 TOP_BRANCH_CLOCK_BUFFER := BUFx12_ASAP7_75t_L
+# The strip's median clock arrival is brought within this window of the mean
+# of all core_clk registers by delay buffers ahead of its root
+TOP_STRIP_CLOCK_WINDOW := 10
+# Clock wires are repeated beyond this length (um). At 60 um the strip's
+# 330 um root took seven repeaters and 260 ps on the estimate.
+TOP_CLOCK_WIRE_LENGTH := 100
+TOP_STRIP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
@@ -103,7 +116,10 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) STRIP_HALF_WIDTH=$(TOP_STRIP_HALF_WIDTH) REGFILE_PITCH=$(TOP_REGFILE_PITCH) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
-  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
+  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) \
+  STRIP_FANOUT_LIMIT=$(TOP_STRIP_FANOUT_LIMIT) STRIP_FANOUT_LEAF=$(TOP_STRIP_FANOUT_LEAF) \
+  STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) \
+  STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
 
@@ -182,8 +198,9 @@ $(T)/global_place.odb: $(T)/global_place.stamp
 # repair and detailed placement
 top-place: $(T)/placed.odb
 
-$(T)/place.stamp: FORCE $(T)/global_place.odb flow/top/place.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(TOP_DONT_USE) $(TOP_THREADS))
+$(T)/place.stamp: FORCE $(T)/global_place.odb flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_STRIP_FANOUT_LIMIT) $(TOP_STRIP_FANOUT_LEAF) $(TOP_STRIP_FANOUT_LEAF_BUFFER) $(TOP_STRIP_FANOUT_ROOT_BUFFER) \
+	  $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/placed.odb: $(T)/place.stamp
 	$(call top_stage,flow/top/place.tcl)
@@ -191,15 +208,15 @@ $(T)/placed.odb: $(T)/place.stamp
 # clock trees, repair at both corners
 top-cts: $(T)/cts.odb
 
-$(T)/clock_tree.stamp: FORCE $(T)/placed.odb flow/top/clock_tree.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/clock_tree.stamp: FORCE $(T)/placed.odb flow/top/clock_tree.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-	  $(TOP_BRANCH_CLOCK_BUFFER) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+	  $(TOP_BRANCH_CLOCK_BUFFER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CLOCK_WIRE_LENGTH) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/clock_tree.odb: $(T)/clock_tree.stamp
 	$(call top_stage,flow/top/clock_tree.tcl,$(TOP_TWO_CORNERS))
 
-$(T)/cts.stamp: FORCE $(T)/clock_tree.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+$(T)/cts.stamp: FORCE $(T)/clock_tree.odb flow/top/cts.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(TOP_STRIP_CLOCK_WINDOW) $(TOP_STRIP_DELAY_BUFFER) $(TOP_CLOCK_WIRE_LENGTH) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/cts.odb: $(T)/cts.stamp
