@@ -61,3 +61,6 @@ top_route_8,milkfish_tla,place,-19.0,-168.0,12.8,,,,,36f1c45
 top_route_8,milkfish_tla,cts,-31.7,-1013.8,12.0,,,,,36f1c45
 top_route_8,milkfish_tla,global_route,-122.4,-1955.9,-17.9,0,,,,36f1c45
 top_route_8,milkfish_tla,detail_route,,,,,95,,,36f1c45
+top_route_9,milkfish_tla,place,-24.3,-267.0,13.2,,,,,0fc5e3a
+top_route_9,milkfish_tla,cts,-32.9,-3921.7,11.6,,,,,0fc5e3a
+top_route_9,milkfish_tla,global_route,-14.7,-51.0,-9.1,0,,,77566,0fc5e3a

@@ -42,6 +42,13 @@ foreach corner {slow fast} {
 set_stage_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# Electrical repair first. The global route stage repairs slew on the
+# placement estimate, and its routed wires left 81 pins over the limit
+# (run top_route_9, up to 760 ps at wire21467/A).
+repair_design
+report_corner_slack "eco_timing: after electrical repair,"
+
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -95,6 +102,7 @@ global_route -end_incremental
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.rpt
 detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 if {![design_is_routed]} {
   error "eco_timing: some nets are not routed"
