@@ -64,3 +64,5 @@ top_route_8,milkfish_tla,detail_route,,,,,95,,,36f1c45
 top_route_9,milkfish_tla,place,-24.3,-267.0,13.2,,,,,0fc5e3a
 top_route_9,milkfish_tla,cts,-32.9,-3921.7,11.6,,,,,0fc5e3a
 top_route_9,milkfish_tla,global_route,-14.7,-51.0,-9.1,0,,,77566,0fc5e3a
+top_route_9,milkfish_tla,detail_route,,,,,14,,,0fc5e3a
+top_route_9,milkfish_tla,final,-71.0,-1131.4,-44.1,,14,13668,,0fc5e3a
