@@ -58,7 +58,7 @@ Stages
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Extraction, then hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, their nets' wires removed and routed again (incremental global route, detailed route); a repair that changes no cell passes the database through
+     - Extraction; clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

@@ -43,6 +43,18 @@ set_stage_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Clock pins moved between nets of the tree, before any repair: registers
+# off the tree's inner nets onto leaves (clock slew), and the clock pins of
+# gates whose port registers come out late up their own path
+# (flow/top/clock_balance.tcl). In run top_route_9, sign-off read 84.6 ps of
+# clock slew on two fill queue registers on an inner net, and the AR queue's
+# gated entries 68.5 ps after the mean. The nets that change are routed again
+# below.
+source flow/top/clock_balance.tcl
+set clock_nets [clock_sinks_to_leaves]
+lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+report_corner_slack "eco_timing: after the clock pins moved,"
+
 # Electrical repair first. The global route stage repairs slew on the
 # placement estimate, and its routed wires left 81 pins over the limit
 # (run top_route_9, up to 760 ps at wire21467/A).
@@ -68,7 +80,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[llength $changed] == 0} {
+if {[llength $changed] == 0 && [llength $clock_nets] == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -97,7 +109,16 @@ foreach inst $changed {
     }
   }
 }
-puts "eco_timing: [llength $changed] new or resized cells, [dict size $rerouted] nets routed again"
+foreach net $clock_nets {
+  if {![dict exists $rerouted [$net getName]]} {
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco_timing: [llength $changed] new or resized cells, [llength $clock_nets] clock nets changed, [dict size $rerouted] nets routed again"
 global_route -end_incremental
 
 set reports $::env(OUT_DIR)/reports

@@ -95,6 +95,12 @@ TOP_STRIP_CLOCK_WINDOW := 10
 # 330 um root took seven repeaters and 260 ps on the estimate.
 TOP_CLOCK_WIRE_LENGTH := 100
 TOP_STRIP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+# In the timing ECO, a clock gate with a port register below it whose
+# registers' mean arrival lies more than this window (ps) after the mean of
+# all core_clk registers has its clock pin moved up the tree, to a net whose
+# driver stands within the distance (um) (flow/top/clock_balance.tcl)
+TOP_GATE_WINDOW := 25
+TOP_GATE_DISTANCE := 150
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
@@ -120,7 +126,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   STRIP_FANOUT_LIMIT=$(TOP_STRIP_FANOUT_LIMIT) STRIP_FANOUT_LEAF=$(TOP_STRIP_FANOUT_LEAF) \
   STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) \
   STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
-  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS)
+  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
 
 TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF))
@@ -255,8 +261,8 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 # new and resized cells routed again
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb flow/top/eco_timing.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_ROUTE_THREADS))
+$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS))
