@@ -4,7 +4,7 @@
 # only the nets of new and resized cells are routed again. The cells that
 # are kept are locked around the legalization, so that nothing else moves.
 source flow/common/setup.tcl
-read_db [stage_db eco_route]
+read_db [stage_db $::env(ECO_SOURCE)]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -258,14 +258,20 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 	$(call top_stage,flow/top/eco_route.tcl,THREADS=$(TOP_ROUTE_THREADS))
 
 # ECO: hold and setup repaired on the extracted wires, with only the nets of
-# new and resized cells routed again
+# new and resized cells routed again. It starts from the detailed route, and
+# its own detailed route works on the router's last markers as well. On run
+# top_route_9 the marker ECO's obstructions over the column channel's mouth
+# held the router at 213 to 225 violations from its fifth iteration to its
+# fourteenth, which alone took over 20 minutes, so it was stopped; it stays
+# a target of its own (TOP_ECO_SOURCE=eco_route).
+TOP_ECO_SOURCE := routed
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
-	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS))
+	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
