@@ -54,11 +54,11 @@ Stages
    * - ``top-eco-route``
      - ``flow/top/eco_route.tcl``, ``flow/bank/eco_route.tcl``
      - ``eco_route.odb``, ``reports/eco_route_*.rpt``
-     - The partition's ECO with ``ECO_SCOPE=marked``, its router run with the top's pin access (no via-in-pin layers): the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged
+     - The partition's ECO with ``ECO_SCOPE=marked``, its router run with the top's pin access (no via-in-pin layers): the nets of the router's last markers routed again under temporary obstructions; a route without markers passes through unchanged. Not in the chain to the final database: on run ``top_route_9`` its obstructions over the column channel's mouth held the router at 213 to 225 violations for ten iterations, and the timing ECO's own detailed route takes the last markers instead
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Extraction; clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
+     - Starts from ``routed.odb``. Extraction; clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
