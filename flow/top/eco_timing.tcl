@@ -35,25 +35,27 @@ foreach inst [$block getInsts] {
 # 3"). The placement estimate is set first and the extracted parasitics are
 # read over it, so that every net that repair leaves is timed as extracted.
 global_route -start_incremental
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-set_stage_dont_use 1
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-
 # Clock pins moved between nets of the tree, before any repair: registers
 # off the tree's inner nets onto leaves (clock slew), and the clock pins of
 # gates whose port registers come out late up their own path
 # (flow/top/clock_balance.tcl). In run top_route_9, sign-off read 84.6 ps of
 # clock slew on two fill queue registers on an inner net, and the AR queue's
 # gated entries 68.5 ps after the mean. The nets that change are routed again
-# below.
+# below. The moves come before the estimate and the extracted parasitics
+# are read: made after them, repair stopped with EST-0104 (inconsistent
+# parasitics state).
 source flow/top/clock_balance.tcl
 set clock_nets [clock_sinks_to_leaves]
 lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 report_corner_slack "eco_timing: after the clock pins moved,"
+set_stage_dont_use 1
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Electrical repair first. The global route stage repairs slew on the
 # placement estimate, and its routed wires left 81 pins over the limit
@@ -64,7 +66,10 @@ report_corner_slack "eco_timing: after electrical repair,"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 0
+# Buffer removal joins two nets whose routes the incremental router does
+# not hold: on run top_route_9 setup repair stopped at its first move with
+# GRT-0703 (no segment at a pin position).
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "eco_timing: after repair, unchanged wires extracted,"
 
