@@ -4,16 +4,17 @@
 # only the nets of new and resized cells are routed again. The cells that
 # are kept are locked around the legalization, so that nothing else moves.
 source flow/common/setup.tcl
+
+# Extraction runs in a session of its own. Its wire segmentation stays in
+# the database, and on run top_route_9 the ECO's detailed route then read
+# 3,866,627 violations after its first iteration, with 12,055 nets broken.
+set spef $::env(OUT_DIR)/eco_timing.spef
+exec env ECO_SPEF=$spef openroad -no_init -no_splash -exit flow/top/eco_extract.tcl >@ stdout 2>@ stderr
+
 read_db [stage_db $::env(ECO_SOURCE)]
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OUT_DIR)/eco_timing.spef
-write_spef $spef
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

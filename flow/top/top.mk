@@ -267,7 +267,7 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 TOP_ECO_SOURCE := routed
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
