@@ -313,6 +313,10 @@ module milkfish_tla_tb;
   longint r_beats_total = 0;
   longint w_beats_total = 0;
 
+  // R beats watched for hold gaps
+  bit watch_gaps = 1'b0;
+  longint gap_beats [$];
+
   function automatic int outstanding();
     return ar_q.size() + aw_q.size() + w_q.size() + rd_q.size() + wr_q.size()
          + (ar_cur != null ? 1 : 0) + (aw_cur != null ? 1 : 0) + mem_outstanding();
@@ -550,6 +554,9 @@ module milkfish_tla_tb;
           end
           b.beats_done++;
           r_beats_total++;
+          if (watch_gaps) begin
+            gap_beats.push_back(cyc);
+          end
           if (measure_hit) begin
             if (hit_first < 0) begin
               hit_first = cyc;
@@ -2544,6 +2551,71 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // A drain behind reads on its sub-bank loses 4 cycles in a row before the bank pulses bank_hold.
+  // The pulse leaves a register, and the gap that the top makes then passes its request register
+  // and the bank's input register, so two more reads reach the sub-bank and hold gaps in the
+  // stream are at least 6 beats apart. Idle cycles in a row count as one gap.
+  localparam int HOLD_SPACING = 6;
+
+  task automatic watch_start();
+    gap_beats.delete();
+    watch_gaps = 1'b1;
+  endtask
+
+  task automatic watch_end(string where);
+    int run = 1;
+    int gaps = 0;
+    int shortest = -1;
+    longint shortest_at = 0;
+    watch_gaps = 1'b0;
+    for (int i = 1; i < gap_beats.size(); i++) begin
+      if (gap_beats[i] == gap_beats[i - 1] + 1) begin
+        run++;
+      end else begin
+        if (gaps > 0 && (shortest < 0 || run < shortest)) begin
+          shortest = run;
+          shortest_at = gap_beats[i - 1];
+        end
+        gaps++;
+        run = 1;
+      end
+    end
+    $display("%s: %0d gaps in %0d beats, fewest beats between two gaps %0d", where, gaps, gap_beats.size(), shortest);
+    if (shortest < 0) begin
+      fail($sformatf("%s: the read stream showed no two hold gaps", where));
+    end else if (shortest < HOLD_SPACING) begin
+      fail($sformatf("%s: only %0d beats between two gaps of the read stream, ending at cycle %0d", where,
+        shortest, shortest_at));
+    end
+  endtask
+
+  // Partial writes to the low half of a beat reach bank 0 alone, so while they wait behind a read
+  // stream on their sub-bank every gap in the stream is one of bank 0's. Their AWs take the address
+  // generator from the single-beat reads for a cycle each, so the watch starts after those gaps.
+  task automatic hold_round(int d, int ty, int low);
+    int words [4];
+    burst_c last;
+    for (int k = 0; k < 4; k++) begin
+      words[k] = ty * 32 + low + 4 * k;
+    end
+    for (int i = 0; i < 320; i++) begin
+      void'(read(lin(d, 0, words[i % 4]), 1));
+    end
+    for (int batch = 0; batch < 2; batch++) begin
+      repeat (20) @(posedge core_clk);
+      for (int k = 0; k < 4; k++) begin
+        last = write(lin(d, 0, words[k]), 1, 5, 1);
+      end
+      while (!last.accepted) @(posedge core_clk);
+      repeat (24) @(posedge core_clk);
+      watch_start();
+      repeat (70) @(posedge core_clk);
+      watch_end($sformatf("partial writes in bank 0 behind reads of tile %0d, rows %0d mod 4, batch %0d", ty, low,
+        batch));
+    end
+    wait_idle(5);
+  endtask
+
   task automatic test_forward();
     set_desc(22, 28'hC000, 28'hC040, 1, 1, 64, 7);
     read_latency = 8;
@@ -2565,6 +2637,11 @@ module milkfish_tla_tb;
       for (int low = 0; low < 4; low++) begin
         forward_round(22, 1, x6, low, 3);
       end
+    end
+
+    // hold gaps of one bank, on each sub-bank
+    for (int low = 0; low < 2; low++) begin
+      hold_round(22, 0, low);
     end
 
     maint(1, 1'b1, 0);
@@ -2723,6 +2800,25 @@ module milkfish_tla_tb;
       wait_burst(b);
       if (last_write.done) begin
         fail($sformatf("read %0d waited %0d cycles for a stream of writes to end", b.number, b.t_first - b.t_accept));
+      end
+      repeat (20) @(posedge core_clk);
+    end
+    wait_idle(5);
+
+    // Full-strobe single-beat writes on resident tiles offer the address generator a burst in
+    // every cycle, so a read that only went when no write was waiting would wait for the last AW.
+    for (int i = 0; i < 400; i++) begin
+      last_write = write(lin(24, 64 * (i % 2), (i / 2) % 128), 1, 6, 0);
+    end
+    repeat (40) @(posedge core_clk);
+    for (int i = 0; i < 6; i++) begin
+      b = read(lin(23, 64 * (i % 2), 80 * 32 + 8 + i), 1);
+      wait_burst(b);
+      $display("read %0d among full-strobe writes: %0d cycles to its first beat", b.number, b.t_first - b.t_accept);
+      if (last_write.accepted) begin
+        fail($sformatf("read %0d was answered only after the last AW of a stream of writes, %0d cycles after its AR",
+          b.number, b.t_first - b.t_accept));
+        break;
       end
       repeat (20) @(posedge core_clk);
     end
