@@ -47,6 +47,13 @@ proc strip_offset {} {
   set median [lindex $strip [expr {[llength $strip] / 2}]]
   return [list $mean $median [lindex $strip 0] [lindex $strip end]]
 }
+# Registers off the tree's inner nets, and late gates with port registers
+# moved up their path, ahead of the strip's balance to the mean
+source flow/top/clock_balance.tcl
+estimate_parasitics -placement
+clock_sinks_to_leaves
+clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]
+
 set strip_clkbuf [$block findInst strip_clkbuf]
 lassign [$strip_clkbuf getLocation] strip_x strip_y
 for {set delay 0} {1} {incr delay} {

@@ -28,6 +28,13 @@ BANK_TOP_SLOW := $(if $(BANK_VIEWS_READY),$(V)/milkfish_bank_slow.lib,$(BANK_ABS
 BANK_TOP_FAST := $(if $(BANK_VIEWS_READY),$(V)/milkfish_bank_fast.lib,$(BANK_ABSTRACT_FAST))
 BANK_TOP_HASH = $(if $(BANK_VIEWS_READY),$(shell cat $(BANK_TOP_LEF) $(BANK_TOP_SLOW) $(BANK_TOP_FAST) | sha256sum))
 
+# Run-time copies of the views with a slew limit on every data input, so
+# that the top's repair buffers the nets into the partitions
+# (scripts/liberty_pin_slew.py). Limit in ps.
+TOP_PARTITION_PIN_SLEW := 80
+TOP_PIN_SLOW := $(T)/milkfish_bank_slow_pins.lib
+TOP_PIN_FAST := $(T)/milkfish_bank_fast_pins.lib
+
 fast_libs = $(foreach group,AO_$(1)_FF_nldm_211120 INVBUF_$(1)_FF_nldm_220122 \
   OA_$(1)_FF_nldm_211120 SIMPLE_$(1)_FF_nldm_211120,$(LIB_BUILD)/asap7sc7p5t_$(group).lib)
 FAST_LVT_LIBS := $(call fast_libs,LVT)
@@ -95,7 +102,7 @@ TOP_STRIP_CLOCK_WINDOW := 10
 # 330 um root took seven repeaters and 260 ps on the estimate.
 TOP_CLOCK_WIRE_LENGTH := 100
 TOP_STRIP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-# In the timing ECO, a clock gate with a port register below it whose
+# After the trees and in the timing ECO, a clock gate with a port register below it whose
 # registers' mean arrival lies more than this window (ps) after the mean of
 # all core_clk registers has its clock pin moved up the tree, to a net whose
 # driver stands within the distance (um) (flow/top/clock_balance.tcl)
@@ -115,9 +122,9 @@ TOP_DETAIL_ROUTE_ITERATIONS := 20
 
 TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC) \
   SOURCES="$(TOP_SOURCES)" MACRO_NAME=$(TOP_MACRO) \
-  MACRO_LIBS="$(TOP_MACRO_LIB) $(BANK_TOP_SLOW)" \
+  MACRO_LIBS="$(TOP_MACRO_LIB) $(TOP_PIN_SLOW)" \
   SYNTH_LIBS="$(SLOW_LVT_LIBS)" SYNTH_DFF_LIB=$(SLOW_LVT_SEQ) DONT_USE="$(TOP_DONT_USE)" \
-  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(BANK_TOP_SLOW)" \
+  LIB_FILES="$(SLOW_LVT_LIBS) $(SLOW_LVT_SEQ) $(SLOW_SLVT_LIBS) $(SLOW_SLVT_SEQ) $(TOP_MACRO_LIB) $(TOP_PIN_SLOW)" \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEF) $(BANK_TOP_LEF)" \
   CHANNEL=$(TOP_CHANNEL) SOUTH_STRIP=$(TOP_SOUTH_STRIP) STRIP_HALF_WIDTH=$(TOP_STRIP_HALF_WIDTH) REGFILE_PITCH=$(TOP_REGFILE_PITCH) BAND_UTILIZATION=$(TOP_BAND_UTILIZATION) \
   KEEPOUT=$(TOP_KEEPOUT) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
@@ -127,7 +134,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) \
   STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
-TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(BANK_TOP_FAST)"
+TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(TOP_PIN_FAST)"
 
 TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF))
 TOP_CLOCKED := $(TOP_COMMON) $(FAST_CELL_LIBS)
@@ -159,13 +166,21 @@ $(BANK_ABSTRACT_FAST): $(T)/abstract.stamp $(FAST_LVT_LIBS) $(FAST_SLVT_LIBS) $(
 	$(call top_stage,flow/top/abstract.tcl,CORNER=fast BANK_DB=$(BANK_ABSTRACT_SOURCE) BANK_SDC=$(BANK_SDC) \
 	  LIB_FILES="$(FAST_LVT_LIBS) $(FAST_LVT_SEQ) $(FAST_SLVT_LIBS) $(FAST_SLVT_SEQ) $(BANK_MACRO_LIB)")
 
+# partition views with limits on their inputs
+$(T)/pin_slew.stamp: FORCE scripts/liberty_pin_slew.py $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_FAST))
+	$(call stamp,$(BANK_TOP_HASH) $(TOP_PARTITION_PIN_SLEW))
+
+$(TOP_PIN_SLOW) $(TOP_PIN_FAST) &: $(T)/pin_slew.stamp
+	python3 scripts/liberty_pin_slew.py $(BANK_TOP_SLOW) $(TOP_PARTITION_PIN_SLEW) $(TOP_PIN_SLOW)
+	python3 scripts/liberty_pin_slew.py $(BANK_TOP_FAST) $(TOP_PARTITION_PIN_SLEW) $(TOP_PIN_FAST)
+
 # synthesis
 top-synth: $(T)/synth.v
 
 $(T)/synth.stamp: FORCE $(TOP_SOURCES) flow/top/synth.tcl $(TOP_ABC_SCRIPT) $(SLOW_LVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW))
 	$(call stamp,$(TOP_ABC_TARGET_PS) $(TOP_DONT_USE) $(ABC_DRIVER) $(ABC_LOAD) $(BANK_TOP_HASH))
 
-$(T)/synth.v: $(T)/synth.stamp
+$(T)/synth.v: $(T)/synth.stamp | $(TOP_PIN_SLOW) $(TOP_PIN_FAST)
 	@mkdir -p $(T)/logs
 	start=$$SECONDS
 	$(TOP_ENV) ABC_TARGET_PS=$(TOP_ABC_TARGET_PS) ABC_SCRIPT=$(TOP_ABC_SCRIPT) TMPDIR=/tmp \
@@ -180,7 +195,7 @@ $(T)/floorplan.stamp: FORCE $(T)/synth.v flow/top/floorplan.tcl flow/top/pins.tc
 	$(call stamp,$(BANK_TOP_HASH) $(FLOP) $(SCAN_FLOP) $(TOP_CHANNEL) $(TOP_SOUTH_STRIP) $(TOP_STRIP_HALF_WIDTH) $(TOP_REGFILE_PITCH) $(TOP_BAND_UTILIZATION) $(TOP_KEEPOUT) \
 	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_THREADS))
 
-$(T)/floorplan.odb: $(T)/floorplan.stamp
+$(T)/floorplan.odb: $(T)/floorplan.stamp | $(TOP_PIN_SLOW) $(TOP_PIN_FAST)
 	$(call top_stage,flow/top/floorplan.tcl)
 
 # power grid
@@ -189,7 +204,7 @@ top-power: $(T)/power.odb
 $(T)/power.stamp: FORCE $(T)/floorplan.odb flow/top/power.tcl $(TOP_COMMON)
 	$(call stamp,$(TOP_THREADS))
 
-$(T)/power.odb: $(T)/power.stamp
+$(T)/power.odb: $(T)/power.stamp | $(TOP_PIN_SLOW) $(TOP_PIN_FAST)
 	$(call top_stage,flow/top/power.tcl)
 
 # global placement
@@ -198,13 +213,13 @@ top-global-place: $(T)/global_place.odb
 $(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
 
-$(T)/global_place.odb: $(T)/global_place.stamp
+$(T)/global_place.odb: $(T)/global_place.stamp | $(TOP_PIN_SLOW) $(TOP_PIN_FAST)
 	$(call top_stage,flow/top/global_place.tcl)
 
 # repair and detailed placement
 top-place: $(T)/placed.odb
 
-$(T)/place.stamp: FORCE $(T)/global_place.odb flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl $(TOP_SDC) $(TOP_COMMON)
+$(T)/place.stamp: FORCE $(T)/global_place.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(TOP_STRIP_FANOUT_LIMIT) $(TOP_STRIP_FANOUT_LEAF) $(TOP_STRIP_FANOUT_LEAF_BUFFER) $(TOP_STRIP_FANOUT_ROOT_BUFFER) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
@@ -214,15 +229,15 @@ $(T)/placed.odb: $(T)/place.stamp
 # clock trees, repair at both corners
 top-cts: $(T)/cts.odb
 
-$(T)/clock_tree.stamp: FORCE $(T)/placed.odb flow/top/clock_tree.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/clock_tree.stamp: FORCE $(T)/placed.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/top/clock_tree.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
 	  $(TOP_BRANCH_CLOCK_BUFFER) $(TOP_MIN_CLOCK_LAYER) $(TOP_CLOCK_WIRE_LENGTH) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/clock_tree.odb: $(T)/clock_tree.stamp
 	$(call top_stage,flow/top/clock_tree.tcl,$(TOP_TWO_CORNERS))
 
-$(T)/cts.stamp: FORCE $(T)/clock_tree.odb flow/top/cts.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(TOP_STRIP_CLOCK_WINDOW) $(TOP_STRIP_DELAY_BUFFER) $(TOP_CLOCK_WIRE_LENGTH) \
+$(T)/cts.stamp: FORCE $(T)/clock_tree.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(TOP_STRIP_CLOCK_WINDOW) $(TOP_STRIP_DELAY_BUFFER) $(TOP_CLOCK_WIRE_LENGTH) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/cts.odb: $(T)/cts.stamp
@@ -231,7 +246,7 @@ $(T)/cts.odb: $(T)/cts.stamp
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
@@ -261,7 +276,7 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 # new and resized cells routed again
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/eco_timing.stamp: FORCE $(T)/eco_route.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/top/eco_timing.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
@@ -270,7 +285,7 @@ $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
 
-$(T)/final.stamp: FORCE $(T)/eco_timing.odb flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/final.stamp: FORCE $(T)/eco_timing.odb $(TOP_PIN_SLOW) $(TOP_PIN_FAST) flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
 
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
