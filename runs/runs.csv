@@ -66,3 +66,6 @@ top_route_9,milkfish_tla,cts,-32.9,-3921.7,11.6,,,,,0fc5e3a
 top_route_9,milkfish_tla,global_route,-14.7,-51.0,-9.1,0,,,77566,0fc5e3a
 top_route_9,milkfish_tla,detail_route,,,,,14,,,0fc5e3a
 top_route_9,milkfish_tla,final,-71.0,-1131.4,-44.1,,14,13668,,0fc5e3a
+top_route_9,milkfish_tla,eco_timing,-111.6,-5038.2,-50.1,,35,,,3e2d79d
+top_route_10,milkfish_tla,cts,-27.0,-2509.9,-9.3,,,,,0f81277
+top_route_10,milkfish_tla,global_route,,,,854,,,,0f81277

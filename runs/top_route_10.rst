@@ -56,4 +56,19 @@ Placement and clock trees
 Global route
 ------------
 
-GLOBAL_ROUTE_RESULT
+The global route stage stopped after its first route, which took 1 h 41 min and ended with an overflow of 854 (the stage allows none)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             1581312        704972           44.58%             0 /  1 /  8
+   M4             1202528        259585           21.59%             4 /  0 / 87
+   M5             1166091        164523           14.11%             0 /  1 /  7
+   M6             1480156        180762           12.21%             6 /  0 / 746
+   M7             2411930        529161           21.94%             0 /  1 /  6
+   Total          9004760       2220599           24.66%            10 /  3 / 854
+
+The same route of top_route_9 ended with no overflow, using 1.7 points less of M3 and 1.9 points less of M6. The repeaters that the slew limit added stand along the nets into the partitions, whose last legs lie in the channels and the band's foot, and each adds a climb from M1 to the layers above.
+
+Result
+------
+
+The run stopped at the global route; there is no routed database. The limit is left in the flow but off (``TOP_PARTITION_PIN_SLEW`` empty), and the clock pin moves after the trees stay on. What the run shows: an 80 ps limit met by small repeaters at placement costs the route more than it has in the channels. The nets into the far partitions need upper layers (M6 and M7 over the north partitions) by rule, with fewer and stronger repeaters, before a limit at the pins can be met; flat timing then judges the result.
