@@ -58,11 +58,11 @@ Stages
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Starts from ``routed.odb``. Extraction; clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
+     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``); clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - Fill, extraction, final timing at both corners
+     - Fill, extraction, final timing at both corners, on the detailed route (``TOP_FINAL_SOURCE``; the timing ECO's database made run ``top_route_9`` worse once extracted, so it is not in the chain)
    * - ``top-gds``
      - ``flow/bank/stream.py``, ``flow/top/gds_place.py``
      - ``final.gds``
@@ -312,4 +312,4 @@ The two clocks are asynchronous. Every path between them, and every path from a 
      - 1000
      - held by the handshake for at least one ring cycle before they are read
 
-Each bound is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. The partitions' pins are timed against their Liberty views, which hold the partition's own input and output registers, so the top needs no budget of its own at those pins.
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. The partitions' pins are timed against their Liberty views, which hold the partition's own input and output registers, so the top needs no budget of its own at those pins. Those views give each input a scalar setup and hold value, taken at the partition's own input slew, and no slew limit. On run ``top_route_9`` the top brought 165 ps of slew on average to the partitions' inputs and 510 ps to the worst of the fill inputs, where flat timing read -129.8 ps against -27.6 ps on the view. ``TOP_PARTITION_PIN_SLEW`` puts a limit on the inputs of run-time copies of the views (``scripts/liberty_pin_slew.py``); at 80 ps the global route overflowed (run ``top_route_10``), so it is off until the nets into the far partitions are held on the upper layers.

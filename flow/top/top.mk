@@ -296,11 +296,16 @@ $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
 
-$(T)/final.stamp: FORCE $(T)/eco_timing.odb $(TOP_PIN_LIBS) flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
+# The final stage takes the detailed route. On run top_route_9 the timing
+# ECO's reroute made every figure worse once extracted (runs/top_route_9_eco.rst);
+# TOP_FINAL_SOURCE=eco_timing takes the ECO's database.
+TOP_FINAL_SOURCE := routed
+
+$(T)/final.stamp: FORCE $(T)/$(TOP_FINAL_SOURCE).odb $(TOP_PIN_LIBS) flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
 
 $(T)/final.odb $(T)/final.def $(T)/final.v $(T)/final.spef &: $(T)/final.stamp
-	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS) FINISH_STAGE=eco_timing)
+	$(call top_stage,flow/common/finish.tcl,$(TOP_TWO_CORNERS) FINISH_STAGE=$(TOP_FINAL_SOURCE))
 
 # GDS with the partition's own GDS merged. The descriptor macros and the
 # partitions' SRAMs have no layout and stay empty cells.
