@@ -227,10 +227,12 @@ for pattern, side, layers in rules:
 report(not half_misplaced, "pin columns", f"{len(half_misplaced)} linear data pins outside their half's column")
 
 # the top's own cells in the band, and the memory port's slices with their
-# port buffers and clock tree in the strip under the partitions
+# port buffers and clock tree in the strip under the partitions; fill is not
+# counted, since it stands in every row
 strip = (die[0], die[1], die[2], min(boxes["u_bank2"][1], boxes["u_bank3"][1]))
 cells = [inst for inst in block.getInsts()
-         if not inst.getMaster().isBlock() and not inst.getMaster().getType().startswith(("CORE_WELLTAP", "ENDCAP"))]
+         if not inst.getMaster().isBlock()
+         and not inst.getMaster().getType().startswith(("CORE_WELLTAP", "CORE_SPACER", "ENDCAP"))]
 placed_cells = [inst for inst in cells if inst.isPlaced()]
 in_band = 0
 in_strip = 0
