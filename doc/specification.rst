@@ -479,6 +479,29 @@ The core clock is 1.0 ns at SS, 0.63 V, 100 C with 5% OCV, and hold is also chec
 
 One set of partition budgets holds in all four placements because it is derived from the far banks. Their crossing is about 120 um on M6 and M7. With the PDK's layer RC that is about 1.4 kohm and 21 fF, about 15 ps of wire and about 60 ps for the buffer that drives it at SS. Into a partition, the top's register adds about 70 ps of clock to output, so the outside path is about 145 ps against its 550 ps, and the partition has 970 - 550 = 420 ps for about 50 ps from pin to register. Out of a partition, the output register and its pin take about 100 ps against 420 ps, and the outside path of wire, north or south select and R buffer write is about 200 ps against 550 ps. Both sides keep more than 300 ps, and the near banks have less wire, so no placement needs a budget of its own. Flat timing with extracted parasitics checks the real paths across both levels.
 
+Flat timing of run ``top_route_9`` (final database made from its detailed route, partition of bank_route_7, func mode at SS) measured the budgets as follows. "Outside" runs from the mean clock arrival at the partition's registers to the first pin inside (inputs), or from the last pin inside to the capture (outputs); "inside" is the partition's part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Worst input: port, slack, outside, inside
+     - Worst output: port, slack, outside, inside
+   * - ``u_bank0``
+     - ``wr_data[33]``, -23.0 ps, 757.9 ps, 235.1 ps
+     - ``rd_data[109]``, +177.0 ps, 495.9 ps, 297.1 ps
+   * - ``u_bank1``
+     - ``fill_data[44]``, -30.3 ps, 767.2 ps, 233.1 ps
+     - ``scan_out[0]``, +197.2 ps, 508.6 ps, 264.2 ps
+   * - ``u_bank2``
+     - ``fill_data[142]``, -46.4 ps, 806.2 ps, 210.2 ps
+     - ``rd_data[175]``, +51.1 ps, 717.8 ps, 201.1 ps
+   * - ``u_bank3``
+     - ``fill_data[32]``, -129.8 ps, 857.0 ps, 242.7 ps
+     - ``scan_out[0]``, +55.0 ps, 655.9 ps, 259.1 ps
+
+The inside parts stay within 420 ps in all four placements, but every input's outside part runs over its 550 ps, in the near banks too, and the far banks' outputs do. The derivation above assumed about 145 ps outside; the routed top takes 750 to 860 ps, because the nets into the partitions reach their pins over M2 and M3 along the channels (146 um of M3 and 65 um of M2 into ``u_bank3``'s ``fill_data[32]``, with 510 ps of slew at the pin), and the partition's view, whose input constraints are scalars at its own input slew, does not show it to the top's flow. So the budgets do not yet hold in the routed top; the fix belongs to the top's routing of these nets, not to one instance's budget. The read round trip from the top's bank request register to ``u_bank3`` and back takes 1,302.8 ps on its request and return legs together at SS, with 380.1 ps of slack on the request leg and 118.3 ps on the return. At FF the boundary's worst hold is -33.2 ps on the top's own ``m_axi_arready`` paths; the round trip's legs keep 28.5 ps or more of hold.
+
 Threshold voltages
 ------------------
 
