@@ -121,3 +121,16 @@ The partition's views were written again from the final database of bank_route_7
     handoff_check timing milkfish_bank slow shift: setup WNS 9015.6 ps, hold WNS 22.6 ps
 
 The slow and fast figures equal the partition's final report (+15.6 ps at SS, +9.3 ps hold at FF). The top's views were not written from run top_route_7d, which had no final database yet, so the figures above for the top are still those of run top_route_4.
+
+The top of run top_route_9
+--------------------------
+
+``make handoff`` wrote both levels' views again, the top's from the final database of top_route_9 made from its detailed route (commit 70e12e8, same database as the run's record), the partition's from bank_route_7. Each Liberty view took 97 to 107 s in a session of its own, each SDC 82 to 92 s. ``make handoff-check`` read every view back (10 passed, 0 failed)::
+
+    handoff_check lef milkfish_tla: PASS
+    handoff_check timing milkfish_tla slow func: setup WNS -71.0 ps, hold WNS -23.8 ps
+    handoff_check timing milkfish_tla typical func: setup WNS 13.9 ps, hold WNS -37.8 ps
+    handoff_check timing milkfish_tla fast func: setup WNS 65.8 ps, hold WNS -44.1 ps
+    handoff_check timing milkfish_tla slow shift: setup WNS 502.0 ps, hold WNS -35.6 ps
+
+The slow and fast figures equal the final stage's report of that database (-71.0 ps, -44.1 ps at FF). They are the misses that ``signoff/pending`` lists: the views are written from a top that is not signed off. The LEF keeps the 30 x 30 um keep-out free below M6 and carries the M8 and M9 supply, as the check reads it.

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_9 (commit 0fc5e3a), puts the strip's wide selects on buffer trees, balances the strip's clock to the registers' mean and feeds the grid at the partition rows. Its detailed route ends with 14 markers, and sign-off's checks on its final database (run with --only, without the ECO stages) pass the static drop (1.65% and 1.39%) and leave setup at -46.2 ps, output setup at -69.8 ps, hold at -44.8 ps at FF, slew, port skew (68.5 ps against 50) and the 14 markers open. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_9 (commit 0fc5e3a), puts the strip's wide selects on buffer trees, balances the strip's clock to the registers' mean and feeds the grid at the partition rows. Its detailed route ends with 14 markers, and sign-off's checks on its final database (run with --only, without the ECO stages) pass the static drop (1.65% and 1.39%) and leave setup at -46.2 ps, output setup at -69.8 ps, hold at -44.8 ps at FF, slew, port skew (68.5 ps against 50) and the 14 markers open. The timing ECO on its routed database made every figure worse once extracted (setup -111.6 ps, 35 markers), because its reroute put nets, the strip's clock root among them, on M3 to M5, so the final stage takes the detailed route (`runs/top_route_9_eco.rst`). Flat timing of top_route_9 reads -129.8 ps at SS into `u_bank3`'s fill inputs, where the top on the partition's view reads -27.6 ps: the nets into the partitions run on M2 and M3 along the channels and bring up to 592 ps of slew to pins whose view has scalar constraints and no slew limit. A slew limit of 80 ps on those inputs (run top_route_10) overflowed the global route. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +15.6 ps routed and extracted (sign-off below); top_route_9 **-46.2 ps** in sign-off's slack check (B slice), output setup **-69.8 ps** (`m_axi_wdata`), -14.7 ps on its final global route (`runs/top_route_9.rst`); earlier, top **-117.0 ps** in sign-off of top_route_4 (`m_axi_rdata` to the fill queue; -106.4 ps to `m_axi_wdata`), the paths that the memory port's register slices now end beside the pins; flat -210.7 ps on top_route_4; top_route_7d +4.2 ps at SS on its final global route (routed estimate) and **-215.0 ps** once its routed database was extracted (strip to band, and the strip's 208 um root wire); top_route_8 **-122.4 ps** at SS on its final global route with wire values correlated with extraction, every failing path from `m_axi_wready` into the W slice (`runs/top_route_8.rst`) | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +15.6 ps routed and extracted (sign-off below); top_route_9 **-46.2 ps** in sign-off's slack check (B slice), output setup **-69.8 ps** (`m_axi_wdata`), -14.7 ps on its final global route (`runs/top_route_9.rst`); flat timing of top_route_9 **-129.8 ps** (into `u_bank3`'s `fill_data`, 163 endpoints), hold -33.2 ps at FF (`runs/top_route_9_eco.rst`); earlier, top **-117.0 ps** in sign-off of top_route_4 (`m_axi_rdata` to the fill queue; -106.4 ps to `m_axi_wdata`), the paths that the memory port's register slices now end beside the pins; flat -210.7 ps on top_route_4; top_route_7d +4.2 ps at SS on its final global route (routed estimate) and **-215.0 ps** once its routed database was extracted (strip to band, and the strip's 208 um root wire); top_route_8 **-122.4 ps** at SS on its final global route with wire values correlated with extraction, every failing path from `m_axi_wready` into the W slice (`runs/top_route_8.rst`) | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Hold at FF, 8 ps uncertainty | partition +9.3 ps routed and extracted; top_route_9 **-44.8 ps** at FF in sign-off's slack check (`m_axi_arready` into the AR slice, 86 endpoints); earlier, top **-6.2 ps** in sign-off of top_route_4 (10 endpoints on `m_axi_rdata`, at SS); flat -0.8 ps at SS, +8.6 ps at FF on top_route_4; top_route_7d -4.1 ps at FF on three `m_axi_wready` paths at its final global route (routed estimate) and -78.0 ps at FF once extracted; top_route_8 -17.9 ps at FF on its final global route | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_6, fa34015 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
@@ -22,11 +22,11 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 120.582 x 133.110 um (16,050 um2, within the 16,100 of the outline goal), aspect 1.10, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_7 de15024 (`runs/bank_outline.rst`) |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7, **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
-| SLVT at most 35% of cells | partition 4.4% (945 of 21,426 cells without fill, taps and macros); top 8.4% (5,435 of 65,022); whole 6.1% (9,215 of 150,726), `make target-check` | bank_route_6; top_route_4 |
+| SLVT at most 35% of cells | partition 4.8% (1,032 of 21,509 cells without fill, taps and macros); top 8.78% (6,810 of 77,566); whole 6.69% (10,938 of 163,602), `make target-check`, which also passes the drop over both levels (2.43% on VDD, 2.18% on VSS) | bank_route_7; top_route_9 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top_route_9 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only) at 214.88 mW, worst at the descriptor macros (estimate, 0fc5e3a); earlier, top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 0ac9c97; top_route_7d; top_route_4 |
-| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.4% of lines, 98.8% of branches at the top | sign-off `coverage`, 6cf64cb; in CI |
-| Sign-off | on top_route_9 (0fc5e3a) a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.27% of lines, 98.83% of branches at the top; mutants 29 of 30 and 19 of 20 caught | sign-off `coverage` and `mutants` on the bench of 7629102; in CI |
+| Sign-off | on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
 
@@ -46,13 +46,15 @@ What is done:
 
 What is open:
 
+- **Top run top_route_9, ECO and checks** (`runs/top_route_9_eco.rst`). The marker ECO held at 213 to 225 violations under its obstructions and was stopped. The timing ECO, after three fixes to its script (clock pin moves before the estimate, setup repair without buffer removal, extraction in a session of its own), repaired setup to -33.8 ps and hold to +15.1 ps on its own estimate, but its reroute of 2,677 nets ended at 35 markers and the extraction read -111.6 ps and -50.1 ps of hold at FF, with the strip's clock root moved from M7 to M3 to M5; the final stage therefore takes the detailed route. Flat timing fails (-129.8 ps at SS into the far partitions' inputs, -33.2 ps of hold at FF); the per-instance boundary table is in the specification (section Timing budgets). The top's floorplan check (after a fix that leaves fill cells out of its count), the target check and the hand-off views with their read-back pass on its final database, and its scan order stitches all nine chains (135 to 3,802 flops); the scan shift simulation of those chains was started and had not finished when this was written. Not run on it: drc, lvs.
+- **Top run top_route_10** (`runs/top_route_10.rst`). A slew limit of 80 ps on the partitions' inputs, through run-time copies of the views, and the clock pin moves after the trees: placement added 5,357 repeaters and the global route overflowed by 854 (746 on M6), so the limit is off again. The nets into the far partitions need the upper layers by rule.
 - **Top run top_route_9** (`runs/top_route_9.rst`, commit 0fc5e3a). The top of top_route_8 from its floorplan again. The place stage removes the timing-driven global placement's buffers, which had stood up to 300 um north of the strip's selects they drove, and builds a two-level buffer tree on each net in the strip with more than 64 loads; the `m_axi_wready` paths then meet. The correlated wire values serve placement and the clock trees too. The strip's tree is driven from the root buffer's input and checked against the registers' mean (its median 12 ps after it on the tree stage's estimate), clock wires are repeated beyond 100 um, the band's foot blockage reaches 45 um into `u_bank1`, and the grid's M6 straps are centred on the partition rows' middles with M8 doubled. The final global route reads -14.7 ps at SS, the detailed route ends with 14 markers after twenty iterations (7,738 s), and the extraction reads -71.0 ps at SS and -44.1 ps of hold at FF. Sign-off's checks with --only: the drop passes (1.65%, 1.39%); setup -46.2 ps, output setup -69.8 ps, hold -44.8 ps, slew 0.890 ns on 334 pins (repeater chains down the column channel), port skew 68.5 ps at SS (now the band's gated AR queue entries, not the strip), clock slew 84.6 ps on 3 pins and the 14 markers stay open. The marker ECO and the timing ECO (which now starts with electrical repair) did not run, nor did drc, lvs, rtl, the function groups, flat timing, the scan shift, the target check and the hand-off views.
 - **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route took 63 minutes and ends with 560 markers, 311 at the band's foot about the column channel (the funnel of top_route_4, where that run had 2,532) and 238 at the north edge where the linear port's lane 3 data pins meet its control pins. The marker ECO, the timing ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
 - **Top run top_route_8** (`runs/top_route_8.rst`, commit 36f1c45). The top of top_route_7d from its floorplan again. The north pins are placed evenly within their spans on M5 and M7 in turn (place_pins had packed lane 3's data pins 11 to the micron beside the control pins, with the cells under them at 66 to 81%), and a soft blockage keeps the global placer out of the band's lowest 8 um over the north partitions' control pins and the column channel. The router's count fell to 95 after ten iterations (560 in top_route_7d) with no marker left at the north edge; the rest lie at the band's foot just east of the new blockage. An eleventh iteration took 31 minutes on one thread for 95 to 63, so the stage was run again to its tenth iteration at the same thread count. The routed database of top_route_7d, extracted, read -215.0 ps at SS and -78.0 ps of hold at FF; per um of routed wire the extraction gives M6 and M7 27 to 32% more capacitance and 20 to 47% more resistance than the platform's values, which the estimates used. The global route stage now takes the correlated values, and with them reads -122.4 ps: every failing path runs from `m_axi_wready` through a nine-buffer chain that repair built to the W slice's output registers. The strip's clock is held 30 ps after the mean arrival of all registers by delay cells, measured on the tree stage's estimate, which still uses the platform's values. The timing ECO stage, tried on the routed database of top_route_7d, stopped in repair on a net whose guides reached one of its three pins (RSZ-0074); the global route stage now starts its incremental route before its last repair. Sign-off's checks on its final database (made from the routed one without the ECO stages, `--only`): setup -148.4 ps, output setup -124.8 ps, hold -67.0 ps at FF on the R slice's inputs, slew up to 0.48 ns, drop 2.60% and 2.63%, and the strip's registers clocked 123 ps after the mean, which the clocks check bars above 50 ps, so the strip's delay cells are the wrong remedy and were taken out again (commit 07c6af8). The `m_axi_wready` path was then fixed in the flow rather than in the slice, by buffer trees on the strip's selects (top_route_9).
 - **Top sign-off of top_route_4.** The last whole run of the top, on the database of run top_route_4 (commit 3979a11), fails: slack (-117.0 ps setup, -6.2 ps hold, on the memory port's paths that the slices now register beside the pins), electrical (0.73 ns slew on 250 um nets on M2 and M3), routing (2,559 markers), lvs (40 shorts at those markers), drc (261), ir (7.37% on VDD, 8.86% on VSS against 2%; the rebuilt grid reads 2.45% and 1.64% in trial analyses, `runs/top_grid_1.rst`), clocks (fill queue registers on a gated-clock net with 29.8 fF of wire) and rtl (no final netlist of the current RTL yet). Each stands in `signoff/pending`.
 - **Partition margins.** On the 52% outline the wires are about half again as dense as on bank_route_6, and the partition signs off with these margins: CUGR counts an overflow of 499 (the stage allows 800), the detailed route still ends with no marker, and setup at SS is +15.6 ps against +61.9 ps. Hold at FF is +9.3 ps; flat timing, which can read it 4 to 6 ps worse, has not been run on this partition. The router's whole-block check counts 138 markers on 50 nets that neither its own report nor sign-off's routing check lists.
 - **Top size.** 59,995 cells after synthesis with the slices, 11% over the planned 54,000 and within the limit of 108,000.
-- **Hand-off.** The partition's views were written from the final database of bank_route_7 and read back (5 of 5 checks pass). The top's views were last written from top_route_4 and not yet from the current run (`runs/handoff_views.rst`). The pin plan of both levels is in the flow documents (sections Pins), and the integration notes cover the memory port's slices, scan and the SDC; the per-instance boundary slack table waits for flat timing on the current run.
+- **Hand-off.** The partition's views were written from the final database of bank_route_7 and read back (5 of 5 checks pass). The top's views were written from the final database of top_route_9 and read back (10 of 10 checks for both levels pass, `runs/handoff_views.rst`); they carry that run's misses. The pin plan of both levels is in the flow documents (sections Pins), and the integration notes cover the memory port's slices, scan and the SDC; the per-instance boundary slack table waits for flat timing on the current run.
 - The uncontended hit latency is 10 cycles, the requirement's limit.
 - **Ring reset during a waiting register access (fixed).** A ring reset dropped the ring node's request while the register block kept an access that still waited for the descriptor port, and that access's acknowledge then answered the first request after the release (a read returned the cut read's data, a write was answered OKAY but not made), against the Milkfish-TLA interface, sections Clocks and resets and Register ring. The register block now completes such an access without an acknowledge (commit 0ac9c97). The `ring` run resets the ring at seven instants while a read waits behind a stream of single-beat hits, and checks the first request after the release; it failed on the old RTL and passes now (commit 4206e4e). A maintenance start that waits for the port is not covered by that test.
 
