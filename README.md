@@ -46,7 +46,7 @@ What is done:
 
 What is open:
 
-- **Top run top_route_9, ECO and checks** (`runs/top_route_9_eco.rst`). The marker ECO held at 213 to 225 violations under its obstructions and was stopped. The timing ECO, after three fixes to its script (clock pin moves before the estimate, setup repair without buffer removal, extraction in a session of its own), repaired setup to -33.8 ps and hold to +15.1 ps on its own estimate, but its reroute of 2,677 nets ended at 35 markers and the extraction read -111.6 ps and -50.1 ps of hold at FF, with the strip's clock root moved from M7 to M3 to M5; the final stage therefore takes the detailed route. Flat timing fails (-129.8 ps at SS into the far partitions' inputs, -33.2 ps of hold at FF); the per-instance boundary table is in the specification (section Timing budgets). The top's floorplan check (after a fix that leaves fill cells out of its count), the target check and the hand-off views with their read-back pass on its final database, and its scan order stitches all nine chains (135 to 3,802 flops); the scan shift simulation of those chains was started and had not finished when this was written. Not run on it: drc, lvs.
+- **Top run top_route_9, ECO and checks** (`runs/top_route_9_eco.rst`). The marker ECO held at 213 to 225 violations under its obstructions and was stopped. The timing ECO, after three fixes to its script (clock pin moves before the estimate, setup repair without buffer removal, extraction in a session of its own), repaired setup to -33.8 ps and hold to +15.1 ps on its own estimate, but its reroute of 2,677 nets ended at 35 markers and the extraction read -111.6 ps and -50.1 ps of hold at FF, with the strip's clock root moved from M7 to M3 to M5; the final stage therefore takes the detailed route. Flat timing fails (-129.8 ps at SS into the far partitions' inputs, -33.2 ps of hold at FF); the per-instance boundary table is in the specification (section Timing budgets). The top's floorplan check (after a fix that leaves fill cells out of its count), the target check and the hand-off views with their read-back pass on its final database, and the scan shift passes on all nine chains (135 to 3,802 flops, 269 s). Not run on it: drc, lvs.
 - **Top run top_route_10** (`runs/top_route_10.rst`). A slew limit of 80 ps on the partitions' inputs, through run-time copies of the views, and the clock pin moves after the trees: placement added 5,357 repeaters and the global route overflowed by 854 (746 on M6), so the limit is off again. The nets into the far partitions need the upper layers by rule.
 - **Top run top_route_9** (`runs/top_route_9.rst`, commit 0fc5e3a). The top of top_route_8 from its floorplan again. The place stage removes the timing-driven global placement's buffers, which had stood up to 300 um north of the strip's selects they drove, and builds a two-level buffer tree on each net in the strip with more than 64 loads; the `m_axi_wready` paths then meet. The correlated wire values serve placement and the clock trees too. The strip's tree is driven from the root buffer's input and checked against the registers' mean (its median 12 ps after it on the tree stage's estimate), clock wires are repeated beyond 100 um, the band's foot blockage reaches 45 um into `u_bank1`, and the grid's M6 straps are centred on the partition rows' middles with M8 doubled. The final global route reads -14.7 ps at SS, the detailed route ends with 14 markers after twenty iterations (7,738 s), and the extraction reads -71.0 ps at SS and -44.1 ps of hold at FF. Sign-off's checks with --only: the drop passes (1.65%, 1.39%); setup -46.2 ps, output setup -69.8 ps, hold -44.8 ps, slew 0.890 ns on 334 pins (repeater chains down the column channel), port skew 68.5 ps at SS (now the band's gated AR queue entries, not the strip), clock slew 84.6 ps on 3 pins and the 14 markers stay open. The marker ECO and the timing ECO (which now starts with electrical repair) did not run, nor did drc, lvs, rtl, the function groups, flat timing, the scan shift, the target check and the hand-off views.
 - **Top run top_route_7d** (`runs/top_route_7.rst`). The top from synthesis of the current RTL (59,995 cells), with the memory port's register slices in a 10.8 um strip along the south edge, the partition of bank_route_7, the descriptor macros 21.6 um apart and the grid of commit 5e3423d, on a die of 252.0 x 395.3 um. The slice registers are moved under their pins after global placement together with the cells of their load selects; the first versions of that move stacked every register at the west edge (a clock pin was taken for a data pin) and then left the selects in the band, at -227.5 and -263.4 ps. The strip has a clock tree of its own, built in a session of its own (the second tree in one session stopped with CTS-0065). The strip's registers are clocked 27 ps after the band's median at SS, and the south partitions' pins 83 ps after the north ones'. The global route runs without a capacity cut, and setup is repaired again on its final route, because hold repair on the placement estimate had put a 163 ps delay cell on the `m_axi_wready` select tree. Its detailed route took 63 minutes and ends with 560 markers, 311 at the band's foot about the column channel (the funnel of top_route_4, where that run had 2,532) and 238 at the north edge where the linear port's lane 3 data pins meet its control pins. The marker ECO, the timing ECO, the final extraction, the GDS, the whole sign-off, flat timing, the top's scan shift and the target check on it are still to run. A timing ECO stage on the extracted routed database (`flow/top/eco_timing.tcl`, between the marker ECO and the final stage) is written and has not yet run.
