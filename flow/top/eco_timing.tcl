@@ -3,6 +3,18 @@
 # Hold and setup are repaired at both corners on the extracted wires, and
 # only the nets of new and resized cells are routed again. The cells that
 # are kept are locked around the legalization, so that nothing else moves.
+#
+# ECO_MODE full moves clock pins, then repairs slew, hold and setup. ECO_MODE
+# hold repairs hold alone, with the clock nets untouched: on run top_route_9
+# the full ECO routed 2,677 nets again, the incremental router put long nets
+# and the strip's clock root on M3 to M5 where the first route had them on
+# M7, and setup fell from -71.0 to -111.6 ps at SS once extracted
+# (runs/top_route_9_eco.rst). Hold delay cells sit on short nets beside the
+# registers that they pad.
+set full [expr {$::env(ECO_MODE) eq "full"}]
+if {!$full && $::env(ECO_MODE) ne "hold"} {
+  error "eco_timing: ECO_MODE is $::env(ECO_MODE), not full or hold"
+}
 source flow/common/setup.tcl
 
 # Extraction runs in a session of its own. Its wire segmentation stays in
@@ -45,9 +57,12 @@ global_route -start_incremental
 # below. The moves come before the estimate and the extracted parasitics
 # are read: made after them, repair stopped with EST-0104 (inconsistent
 # parasitics state).
-source flow/top/clock_balance.tcl
-set clock_nets [clock_sinks_to_leaves]
-lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+set clock_nets {}
+if {$full} {
+  source flow/top/clock_balance.tcl
+  set clock_nets [clock_sinks_to_leaves]
+  lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+}
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -61,8 +76,19 @@ set_false_path -setup -from [get_ports scan_en]
 # Electrical repair first. The global route stage repairs slew on the
 # placement estimate, and its routed wires left 81 pins over the limit
 # (run top_route_9, up to 760 ps at wire21467/A).
-repair_design
-report_corner_slack "eco_timing: after electrical repair,"
+if {$full} {
+  repair_design
+  report_corner_slack "eco_timing: after electrical repair,"
+} else {
+  set clock_net_list {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_net_list [get_nets -quiet [$net getName]]
+    }
+  }
+  set_dont_touch $clock_net_list
+  puts "eco_timing: [llength $clock_net_list] clock nets held"
+}
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
@@ -70,7 +96,9 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Buffer removal joins two nets whose routes the incremental router does
 # not hold: on run top_route_9 setup repair stopped at its first move with
 # GRT-0703 (no segment at a pin position).
-repair_timing -setup -setup_margin 0 -skip_buffer_removal
+if {$full} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal
+}
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "eco_timing: after repair, unchanged wires extracted,"
 

@@ -67,6 +67,13 @@ report_corner_slack "global_route: after hold repair, routed estimate,"
 # the incremental route did not see.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+# Electrical repair on the routed estimate as well. On the placement
+# estimate, which takes every signal wire as M6, run top_route_9 left 334
+# pins over the slew limit at SS once extracted (0.890 ns at wire21467/A),
+# on nets that the router put on M2 and M3, and brought 159 ps on average
+# to the partitions' inputs (537 ps at worst on this stage's estimate).
+repair_design
+report_corner_slack "global_route: after electrical repair, routed estimate,"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {200 120}

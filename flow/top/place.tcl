@@ -20,13 +20,19 @@ estimate_parasitics -placement
 # The timing-driven global placement leaves its own buffers, and those on
 # the strip's selects stood in the column channel, up to 300 um north of the
 # registers they drove. They go, and repair_design buffers from the cells'
-# placed positions.
+# placed positions. Its electrical repair names its buffers wire and
+# max_cap: on run top_route_9, 146 and 5 of them stayed where the band's
+# placement had put them, before the slice registers moved to the strip,
+# and the W slice's output m_axi_wdata[110] ran from its register 190 um
+# up the column channel to wire9478 and back to its port buffer beside the
+# register (-69.8 ps at SS in sign-off).
 set placement_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match place* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {[regexp {^(place|wire|max_cap)\d+$} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     lappend placement_buffers [$inst getName]
   }
 }
+puts "place: [llength $placement_buffers] buffers of the global placement removed"
 if {[llength $placement_buffers]} {
   remove_buffers {*}$placement_buffers
 }

@@ -32,8 +32,10 @@ BANK_TOP_HASH = $(if $(BANK_VIEWS_READY),$(shell cat $(BANK_TOP_LEF) $(BANK_TOP_
 # that the top's repair buffers the nets into the partitions
 # (scripts/liberty_pin_slew.py), limit in ps. Empty leaves the views as
 # they are. At 80 ps (run top_route_10) placement added 5,357 buffers and
-# the global route overflowed by 854, 746 of it on M6, so it is off.
-TOP_PARTITION_PIN_SLEW :=
+# the global route overflowed by 854, 746 of it on M6. At 200 ps, on the
+# routed estimate of run top_route_9's tree, 656 of the 2,320 inputs were
+# over (mean 159 ps, worst 537 ps), about one repeater a net.
+TOP_PARTITION_PIN_SLEW := 200
 TOP_PIN_LIBS := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_slow_pins.lib $(T)/milkfish_bank_fast_pins.lib)
 TOP_PIN_SLOW := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_slow_pins.lib,$(BANK_TOP_SLOW))
 TOP_PIN_FAST := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_fast_pins.lib,$(BANK_TOP_FAST))
@@ -285,13 +287,16 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 # fourteenth, which alone took over 20 minutes, so it was stopped; it stays
 # a target of its own (TOP_ECO_SOURCE=eco_route).
 TOP_ECO_SOURCE := routed
+# hold: hold repair alone, clock nets held; full: clock pins moved, then
+# slew, hold and setup repair (flow/top/eco_timing.tcl)
+TOP_ECO_MODE := hold
 top-eco-timing: $(T)/eco_timing.odb
 
 $(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ROUTE_THREADS))
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ECO_MODE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
-	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE))
+	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
