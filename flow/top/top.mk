@@ -32,10 +32,12 @@ BANK_TOP_HASH = $(if $(BANK_VIEWS_READY),$(shell cat $(BANK_TOP_LEF) $(BANK_TOP_
 # that the top's repair buffers the nets into the partitions
 # (scripts/liberty_pin_slew.py), limit in ps. Empty leaves the views as
 # they are. At 80 ps (run top_route_10) placement added 5,357 buffers and
-# the global route overflowed by 854, 746 of it on M6. At 200 ps, on the
-# routed estimate of run top_route_9's tree, 656 of the 2,320 inputs were
-# over (mean 159 ps, worst 537 ps), about one repeater a net.
-TOP_PARTITION_PIN_SLEW := 200
+# the global route overflowed by 854, 746 of it on M6. At 200 ps (trial
+# of run top_route_11) placement added 4,669 buffers, 2,312 more of them in
+# the channels, since on the placement estimate every long net into a
+# partition was repeated more closely. The slow inputs are buffered at their
+# pins after the global route instead (PIN_BUFFER_SLEW below).
+TOP_PARTITION_PIN_SLEW :=
 TOP_PIN_LIBS := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_slow_pins.lib $(T)/milkfish_bank_fast_pins.lib)
 TOP_PIN_SLOW := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_slow_pins.lib,$(BANK_TOP_SLOW))
 TOP_PIN_FAST := $(if $(TOP_PARTITION_PIN_SLEW),$(T)/milkfish_bank_fast_pins.lib,$(BANK_TOP_FAST))
@@ -116,6 +118,11 @@ TOP_GATE_DISTANCE := 150
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
+# After the global route, each partition input whose slew on the routed
+# estimate exceeds this (ps) gets a buffer of the partition's driving cell
+# at its pin (flow/top/global_route.tcl)
+TOP_PIN_BUFFER_SLEW := 100
+TOP_PIN_BUFFER := BUFx4_ASAP7_75t_L
 # Ten iterations, then the ECO stage. In run top_route_3 the router's count
 # fell from 37,981 to 159 in its first six iterations (about 70 minutes at
 # 12 threads). The next fourteen took about 2 h 10 min, mostly on one thread,
@@ -138,7 +145,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   STRIP_FANOUT_LIMIT=$(TOP_STRIP_FANOUT_LIMIT) STRIP_FANOUT_LEAF=$(TOP_STRIP_FANOUT_LEAF) \
   STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) \
   STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
-  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
+  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) PIN_BUFFER_SLEW=$(TOP_PIN_BUFFER_SLEW) PIN_BUFFER=$(TOP_PIN_BUFFER) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(TOP_PIN_FAST)"
 
 TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF))
@@ -255,7 +262,7 @@ top-global-route: $(T)/global_route.odb
 
 $(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(TOP_DONT_USE) $(TOP_THREADS))
+	  $(TOP_PIN_BUFFER_SLEW) $(TOP_PIN_BUFFER) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/global_route.odb: $(T)/global_route.stamp
 	$(call top_stage,flow/top/global_route.tcl,$(TOP_TWO_CORNERS))
