@@ -77,6 +77,10 @@ unset_case_analysis [get_ports scan_en]
 # gives the partition the slew that it was closed with, and the net to the
 # buffer's input, now a cell pin with the library's slew limit, is repaired
 # below as any net.
+# insert_buffer legalizes each buffer with the detailed placer, which
+# divides by zero (signal 8 in pointOffMacro) until the placer has been set
+# up in the session, so it is run once first.
+detailed_placement -max_displacement {200 120}
 set block [ord::get_db_block]
 set pin_buffers 0
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
