@@ -38,7 +38,7 @@ Stages
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-     - Global placement's buffers removed, tie cells, port buffers, two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
+     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
@@ -46,7 +46,7 @@ Stages
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and setup repaired on that route inside an incremental global route with legalization; the reports on the routed estimate
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and inside an incremental global route on that route: a ``BUFx4`` (``TOP_PIN_BUFFER``, the partition's driving cell) just outside the partition's edge at each partition input whose slew on the routed estimate is over ``TOP_PIN_BUFFER_SLEW`` (100 ps), electrical repair and setup repair, and legalization; the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``
@@ -58,7 +58,7 @@ Stages
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``); clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
+     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``). With ``TOP_ECO_MODE=hold`` (the default) hold repair alone at both corners on the extracted wires with every clock net held, then the legalization and reroute below. With ``full``: clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, detailed route); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -312,4 +312,4 @@ The two clocks are asynchronous. Every path between them, and every path from a 
      - 1000
      - held by the handshake for at least one ring cycle before they are read
 
-Each bound is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. The partitions' pins are timed against their Liberty views, which hold the partition's own input and output registers, so the top needs no budget of its own at those pins. Those views give each input a scalar setup and hold value, taken at the partition's own input slew, and no slew limit. On run ``top_route_9`` the top brought 165 ps of slew on average to the partitions' inputs and 510 ps to the worst of the fill inputs, where flat timing read -129.8 ps against -27.6 ps on the view. ``TOP_PARTITION_PIN_SLEW`` puts a limit on the inputs of run-time copies of the views (``scripts/liberty_pin_slew.py``); at 80 ps the global route overflowed (run ``top_route_10``), so it is off until the nets into the far partitions are held on the upper layers.
+Each bound is a ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold`` on the same paths. The partitions' pins are timed against their Liberty views, which hold the partition's own input and output registers, so the top needs no budget of its own at those pins. Those views give each input a scalar setup and hold value, taken at the partition's own input slew, and no slew limit. On run ``top_route_9`` the top brought 165 ps of slew on average to the partitions' inputs and 510 ps to the worst of the fill inputs, where flat timing read -129.8 ps against -27.6 ps on the view. ``TOP_PARTITION_PIN_SLEW`` puts a limit on the inputs of run-time copies of the views (``scripts/liberty_pin_slew.py``); at 80 ps the global route overflowed (run ``top_route_10``), and at 200 ps placement's repair on its estimate added 4,669 buffers (run ``top_route_11``), so it is off. Instead the global route stage buffers each input whose slew on the routed estimate is over 100 ps at its pin with the partition's driving cell, so that the partition sees the slew that its view was written at; on run ``top_route_11`` that was 1,881 of the 2,320 inputs.

@@ -69,3 +69,6 @@ top_route_9,milkfish_tla,final,-71.0,-1131.4,-44.1,,14,13668,,0fc5e3a
 top_route_9,milkfish_tla,eco_timing,-111.6,-5038.2,-50.1,,35,,,3e2d79d
 top_route_10,milkfish_tla,cts,-27.0,-2509.9,-9.3,,,,,0f81277
 top_route_10,milkfish_tla,global_route,,,,854,,,,0f81277
+top_route_11,milkfish_tla,place,-24.5,-257.6,13.2,,,,,07047fe
+top_route_11,milkfish_tla,cts,-32.5,-5383.8,11.0,,,,,07047fe
+top_route_11,milkfish_tla,global_route,-31.9,-485.7,-6.9,0,,,,07047fe

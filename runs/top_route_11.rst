@@ -1,0 +1,92 @@
+Run top_route_11: the global placement's leftover buffers, slow partition inputs buffered at the pin, slew repaired on the routed estimate
+=========================================================================================================================================
+
+This run takes the global placement of ``top_route_9`` (same synthesis, floorplan and grid, partition views of bank_route_7) and runs it again from the place stage with the flow of commit 07047fe (changes from commit 0ef32c6 on). Stages ran at 8 threads and the detailed route at 12. Figures are from the stage logs and reports under the run's build folder.
+
+Causes read from top_route_9
+----------------------------
+
+- **A detour on the memory port's outputs.** Sign-off's worst output path, ``u_memport.u_w.out_data_n[111]`` to ``m_axi_wdata[110]`` at -69.8 ps, ran from its register at (120.0, 1.1) um up the column channel through four repeaters to ``wire9478`` at (122.3, 193.3) um and back down 181 um of M7 to its port buffer at (120.8, 6.5) um, beside the register. ``wire9478`` was made by the electrical repair inside the timing-driven global placement, while the W slice's registers still stood in the band; the slice registers then moved to the strip, and the place stage removed only that placement's ``place`` buffers. Its ``wire`` and ``max_cap`` buffers (146 and 5, all ``BUFx16f`` and ``BUFx24``) stayed where the band's placement had put them.
+- **Slew at the partitions' inputs.** On the routed estimate of top_route_9's tree the top brought 159 ps of slew on average to the 2,320 partition inputs and 537 ps at worst (``u_bank3/wr_addr[0]``); 1,845 were over 100 ps and 86 over 300 ps. The view's input constraints are scalars taken at the partition's own input slew, the slew of the driving cell in the partition's SDC (``BUFx4``), so the view reads such paths as faster than they are (flat timing: -129.8 ps into ``u_bank3``'s fill inputs, -27.6 ps on the view).
+- **Electrical repair on the placement estimate only.** The global route stage repaired slew on the placement estimate, which takes every signal wire as M6. Its own routed estimate then read 81 pins over the limit (760 ps at ``wire21467/A``), and sign-off 334 pins (0.890 ns).
+
+Layer assignment was probed first on top_route_9's tree (routes of 500 to 567 s each at 4 threads): the router's ``-critical_nets_percentage`` at 0, 10 and 40, beside ``-resistance_aware``, gave the same slew at the partitions' inputs (mean 159.4, 159.4 and 160.7 ps; 86, 86 and 88 pins over 300 ps) and the same WNS (-68.1 ps before repair). The critical nets are chosen by slack, and on the view the nets into the partitions are not critical, so the option cannot hold them on the upper layers; it was not used.
+
+Changes
+-------
+
+- ``flow/top/place.tcl`` removes every buffer of the global placement's own repair (names ``place``, ``wire`` and ``max_cap``: 5,742 on this run), and repair_design buffers from the placed positions.
+- ``flow/top/global_route.tcl``, inside the last incremental route: each partition input whose slew on the routed estimate exceeds ``TOP_PIN_BUFFER_SLEW`` (100 ps) gets a ``BUFx4`` (the partition's driving cell, ``TOP_PIN_BUFFER``) just outside the partition's edge at the pin; then ``repair_design`` and setup repair. The net to each new buffer now ends on a cell input with the library's slew limit.
+- ``flow/top/eco_timing.tcl`` takes ``ECO_MODE``: ``hold`` (now the default, ``TOP_ECO_MODE``) repairs hold alone with every clock net held; ``full`` is the ECO of ``runs/top_route_9_eco.rst``.
+
+A first form of this run put the slew limit of 200 ps on the partitions' inputs in the views' run-time copies (``TOP_PARTITION_PIN_SLEW``) from placement on. It was stopped after placement: electrical repair on the placement estimate inserted 15,029 buffers in 2,385 nets (4,669 more than top_route_9, 5,292 long-wire repeaters in the channels against 2,980), WNS -35.1 ps and TNS -525.5 ps, the pattern of top_route_10, whose global route overflowed by 854. The limit stays off, and the slow inputs are found on the routed estimate instead.
+
+Placement, clock trees and global route
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top_route_9
+     - top_route_11
+   * - Global placement's buffers removed at placement
+     - 5,591 (``place`` only)
+     - 5,742 (``place``, ``wire``, ``max_cap``)
+   * - Buffers inserted by electrical repair at placement
+     - 10,360 in 2,281 nets
+     - 10,577 in 2,359 nets
+   * - Long-wire repeaters (``wire``) in the channels after placement
+     - 2,980
+     - 2,917
+   * - After placement, SS setup (placement estimate)
+     - -24.3 ps, TNS -267.0 ps
+     - -24.5 ps, TNS -257.6 ps
+   * - Design area after placement
+     - 77,124 um2
+     - 77,106 um2
+   * - Registers moved off inner tree nets (clock_balance)
+     - (not run)
+     - 13
+   * - Gates moved up their path (clock_balance)
+     - (not run)
+     - 3: the AR queue's two entries, 70.7 and 70.6 ps after the mean, and one AW queue entry, 37.1 ps
+   * - Strip median against the mean, tree estimate
+     - 12.1 ps after
+     - 11.7 ps after
+   * - After repair at the tree stage, SS setup
+     - -32.9 ps, TNS -3,921.7 ps
+     - -32.5 ps, TNS -5,383.8 ps
+   * - After repair at the tree stage, hold (SS, FF)
+     - +15.6 ps, +11.6 ps
+     - +15.6 ps, +11.0 ps
+   * - Global route overflow (both routes)
+     - 0, 0
+     - 0, 0
+   * - Partition inputs buffered at the pin (u_bank0 to u_bank3)
+     - (none)
+     - 402, 400, 541, 538
+   * - Slew violations found by repair on the routed estimate
+     - (not run)
+     - 54, 74 buffers
+   * - Pins over the slew limit on the routed estimate, after repair
+     - 81, worst 760.4 ps (``wire21467/A``)
+     - 43, worst 345.9 ps (a pin buffer's input)
+   * - After repair at the global route stage, SS setup (routed estimate)
+     - -14.7 ps, TNS -51.0 ps
+     - -31.9 ps, TNS -485.7 ps
+   * - After repair at the global route stage, hold (SS, FF)
+     - +0.3 ps, -9.1 ps
+     - +2.2 ps, -6.9 ps
+   * - Global route stage
+     - 1,584 s
+     - 3,671 s, of which about 35 min for the pin buffers (``insert_buffer`` legalizes each one)
+
+A probe on top_route_9's tree with the same pin buffers and repair, before setup repair, brought the inputs' slew from 159.4 ps on average to 28.9 ps (worst 537.3 to 155.6 ps, 1,845 over 100 ps to 28). Its WNS before setup repair was -338.2 ps; setup repair in the stage brought the run to the figure above.
+
+The worst path at the global route stage, -31.9 ps at SS, runs from ``u_memside.u_fill.fill_entry[1]`` to ``u_bank3/fill_data[162]``: twelve repeaters from the band's fill queue, then 111.3 ps in ``wire19447`` (``BUFx24``) and 137.5 ps to the output of the pin buffer, which is the last long leg that used to end on the partition's pin. The pin buffer adds its own delay to each such path, and the leg before it is still as long as before: repair in the incremental route estimates the nets that it changes from placement, where the leg looks short.
+
+Detailed route
+--------------
+
+(to be filled from the run)
