@@ -133,3 +133,37 @@ Next
 - The timing ECO must not reroute what it did not change, and what it reroutes must keep the global route stage's layer assignment. Candidates: the incremental global route with the resistance-aware setting, or routing the changed nets' guides from the global route stage's own route, and locking the clock nets' wires.
 - Limit the ECO's changes to what the reports call for: hold on the memory port's inputs, the W slice's output buffers, the B slice's select.
 - The partition inputs' slew: the limit at 80 ps (``runs/top_route_10.rst``) overflowed the global route; the nets into the far partitions need upper layers by rule rather than more repeaters.
+
+Hold alone, clock nets held (commit 0ef32c6)
+--------------------------------------------
+
+The ECO was run again on top_route_9's routed database with ``ECO_MODE=hold``: no clock pin moved, no electrical or setup repair, every one of the 1,653 clock nets set dont_touch, and hold repair at both corners on the extracted wires (4 threads, beside other runs, 7,427 s). The flow's final stage was then run on its database in a folder of its own (``FINISH_STAGE=eco_timing``, 4 threads).
+
+- On the extracted wires before repair: hold -22.0 ps at SS and -44.4 ps at FF, setup -67.7 ps at SS (TNS -1,099.5 ps). Repair found 1,225 endpoints and left +15.1 ps at SS and +15.0 ps at FF on its estimate, setup WNS unchanged.
+- 1,071 new cells, 2,141 nets routed again. The detailed route's violations by iteration: 1,372, 216, 214, 18, 14, 14, 11, 11, 11, 11, then 8 from the eleventh iteration to the twentieth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final stage's extraction)
+     - top_route_9 without ECO
+     - full ECO
+     - hold ECO
+   * - Setup at SS
+     - -71.0 ps, TNS -1,131 ps
+     - -111.6 ps, TNS -5,038 ps
+     - -70.6 ps, TNS -1,982.1 ps
+   * - Setup at FF
+     - (not recorded)
+     - (not recorded)
+     - +66.1 ps
+   * - Hold at SS, FF
+     - (not recorded), -44.1 ps
+     - -16.6 ps, -50.1 ps
+     - +16.1 ps, +14.2 ps
+   * - Router markers
+     - 14
+     - 35
+     - 8
+
+Holding the clock nets and leaving setup alone kept the route that the setup figure rests on, and the hold misses at the memory port's inputs are gone on the flow's extraction. Sign-off was not run on this database. The setup TNS grew by 851 ps over endpoints that were already failing, through delay cells on paths that share them. The timing ECO now runs in this mode by default (``TOP_ECO_MODE``), and the final stage takes the detailed route until a run's ECO is judged on its own extraction.
