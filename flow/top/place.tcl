@@ -38,6 +38,14 @@ if {[llength $placement_buffers]} {
 }
 
 buffer_ports
+# The far partitions' signals get a buffer pair on their own lane, so that
+# they cross the near partitions on M7 (flow/top/partition_buffers.tcl). On
+# a global route of this stage's result with ideal clocks, the far
+# partitions' inputs came to 83 ps of slew on average against 261 ps
+# without the pairs, and their nets' M2 and M3 fell from 45,563 um to
+# 15,590 um (trial on run top_route_11's global placement).
+source flow/top/partition_buffers.tcl
+far_buffer_pairs {u_bank2 u_bank3} $::env(FAR_LAUNCH_BUFFER) $::env(FAR_LAND_BUFFER)
 source flow/top/strip_fanout.tcl
 unset_case_analysis [get_ports scan_en]
 repair_design

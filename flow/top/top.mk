@@ -98,6 +98,11 @@ TOP_STRIP_FANOUT_LIMIT := 64
 TOP_STRIP_FANOUT_LEAF := 24
 TOP_STRIP_FANOUT_LEAF_BUFFER := BUFx6f_ASAP7_75t_L
 TOP_STRIP_FANOUT_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+# Each signal between the band and u_bank2 or u_bank3 gets a buffer in the
+# band's lowest rows above the far partition's pin and one at the pin; the
+# first drives the crossing (flow/top/partition_buffers.tcl)
+TOP_FAR_LAUNCH_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_FAR_LAND_BUFFER := BUFx4_ASAP7_75t_L
 
 # clock tree and repair (margins in ps)
 TOP_MIN_CLOCK_LAYER := M4
@@ -143,7 +148,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
   MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) BRANCH_CLOCK_BUFFER=$(TOP_BRANCH_CLOCK_BUFFER) \
   STRIP_FANOUT_LIMIT=$(TOP_STRIP_FANOUT_LIMIT) STRIP_FANOUT_LEAF=$(TOP_STRIP_FANOUT_LEAF) \
-  STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) \
+  STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) FAR_LAUNCH_BUFFER=$(TOP_FAR_LAUNCH_BUFFER) FAR_LAND_BUFFER=$(TOP_FAR_LAND_BUFFER) \
   STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
   DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) PIN_BUFFER_SLEW=$(TOP_PIN_BUFFER_SLEW) PIN_BUFFER=$(TOP_PIN_BUFFER) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(TOP_PIN_FAST)"
@@ -233,8 +238,8 @@ $(T)/global_place.odb: $(T)/global_place.stamp | $(TOP_PIN_LIBS)
 # repair and detailed placement
 top-place: $(T)/placed.odb
 
-$(T)/place.stamp: FORCE $(T)/global_place.odb $(TOP_PIN_LIBS) flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl $(TOP_SDC) $(TOP_COMMON)
-	$(call stamp,$(TOP_STRIP_FANOUT_LIMIT) $(TOP_STRIP_FANOUT_LEAF) $(TOP_STRIP_FANOUT_LEAF_BUFFER) $(TOP_STRIP_FANOUT_ROOT_BUFFER) \
+$(T)/place.stamp: FORCE $(T)/global_place.odb $(TOP_PIN_LIBS) flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl flow/top/partition_buffers.tcl $(TOP_SDC) $(TOP_COMMON)
+	$(call stamp,$(TOP_FAR_LAUNCH_BUFFER) $(TOP_FAR_LAND_BUFFER) $(TOP_STRIP_FANOUT_LIMIT) $(TOP_STRIP_FANOUT_LEAF) $(TOP_STRIP_FANOUT_LEAF_BUFFER) $(TOP_STRIP_FANOUT_ROOT_BUFFER) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/placed.odb: $(T)/place.stamp
@@ -260,7 +265,7 @@ $(T)/cts.odb: $(T)/cts.stamp
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/partition_buffers.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_PIN_BUFFER_SLEW) $(TOP_PIN_BUFFER) $(TOP_DONT_USE) $(TOP_THREADS))
 

@@ -1,4 +1,72 @@
-# milkfish_tla: the far partitions' signals cross the near partitions on M7
+# milkfish_tla buffers at the partitions' pins
+#
+# Cells are made and connected in the database, which the timing graph and
+# the incremental global route follow, and legalized by the stage's next
+# detailed placement. insert_buffer legalizes each buffer at once, and took
+# 35 min for 1,881 of them in the global route stage of run top_route_11.
+
+# A buffer of MASTER at each partition input whose slew is over LIMIT (ps)
+# on the current estimate, just outside the partition's edge at the pin.
+# The partition was closed with each input driven by its SDC's driving cell,
+# and its timing view's input constraints are scalars taken at that slew.
+# The slews are all read before the first buffer is made. Returns the count.
+proc partition_pin_buffers {banks limit master_name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "partition_pin_buffers: no master $master_name"
+  }
+  set slow {}
+  foreach bank $banks {
+    set inst [$block findInst $bank]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew [get_property [get_pins $bank/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend slow $iterm
+      }
+    }
+  }
+  set counts [dict create]
+  foreach iterm $slow {
+    set inst [$iterm getInst]
+    set bank [$inst getName]
+    set outline [$inst getBBox]
+    set shape [$iterm getBBox]
+    set x [$shape xCenter]
+    set y [$shape yCenter]
+    if {[$shape yMax] >= [$outline yMax]} {
+      set y [expr {[$outline yMax] + $dbu}]
+    } elseif {[$shape yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] - $dbu - [$master getHeight]}]
+    } elseif {[$shape xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] - $dbu - [$master getWidth]}]
+    } else {
+      set x [expr {[$outline xMax] + $dbu}]
+    }
+    set name "pin_[regsub -all {[^A-Za-z0-9_]} "${bank}_[[$iterm getMTerm] getName]" _]"
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $cell setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set leg [odb::dbNet_create $block ${name}_leg]
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $leg
+    $iterm connect $leg
+    dict incr counts $bank
+  }
+  foreach bank $banks {
+    puts "partition_pin_buffers: $bank: [expr {[dict exists $counts $bank] ? [dict get $counts $bank] : 0}] inputs over $limit ps buffered at the pin"
+  }
+  return [llength $slow]
+}
+
+# The far partitions' signals cross the near partitions on M7
 #
 # Every signal between the band and u_bank2 or u_bank3 gets a pair of
 # buffers on its own lane: one in the band's lowest rows straight above the
@@ -11,8 +79,7 @@
 # and 58 um of M4 and 30 um of M2 along the row channel on the net into
 # u_bank3/fill_data[162], 248.8 ps in its last two legs).
 #
-# Cells are made and connected in the database, which the timing graph
-# follows, and legalized by the detailed placement after repair. Nets from
+# Nets from
 # tie cells, clock nets, nets at a port and nets with a cell outside the
 # band are left alone. The buffer that drives the crossing is LAUNCH_MASTER, the
 # one at its far end LAND_MASTER. Returns the number of pairs.
@@ -85,6 +152,10 @@ proc far_buffer_pairs {far_banks launch_master land_master} {
       $edge_cell setLocation [expr {$pin_x - [$edge_master getWidth] / 2}] $land_y
       $band_cell setPlacementStatus PLACED
       $edge_cell setPlacementStatus PLACED
+      # kept by repair, whose estimate takes every wire as M6 at placement
+      # and sees no gain in the pair
+      $band_cell setDoNotTouch 1
+      $edge_cell setDoNotTouch 1
       set cross [odb::dbNet_create $block ${name}_cross]
       set leg [odb::dbNet_create $block ${name}_leg]
       $iterm disconnect
