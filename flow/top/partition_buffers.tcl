@@ -152,10 +152,6 @@ proc far_buffer_pairs {far_banks launch_master land_master} {
       $edge_cell setLocation [expr {$pin_x - [$edge_master getWidth] / 2}] $land_y
       $band_cell setPlacementStatus PLACED
       $edge_cell setPlacementStatus PLACED
-      # kept by repair, whose estimate takes every wire as M6 at placement
-      # and sees no gain in the pair
-      $band_cell setDoNotTouch 1
-      $edge_cell setDoNotTouch 1
       set cross [odb::dbNet_create $block ${name}_cross]
       set leg [odb::dbNet_create $block ${name}_leg]
       $iterm disconnect
@@ -174,6 +170,10 @@ proc far_buffer_pairs {far_banks launch_master land_master} {
         [$band_cell findITerm A] connect $cross
         [$band_cell findITerm Y] connect $net
       }
+      # kept by repair, whose estimate takes every wire as M6 at placement
+      # and sees no gain in the pair; set once connected (ODB-0369)
+      $band_cell setDoNotTouch 1
+      $edge_cell setDoNotTouch 1
       incr pairs
     }
   }
