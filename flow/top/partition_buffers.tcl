@@ -170,10 +170,6 @@ proc far_buffer_pairs {far_banks launch_master land_master} {
         [$band_cell findITerm A] connect $cross
         [$band_cell findITerm Y] connect $net
       }
-      # kept by repair, whose estimate takes every wire as M6 at placement
-      # and sees no gain in the pair; set once connected (ODB-0369)
-      $band_cell setDoNotTouch 1
-      $edge_cell setDoNotTouch 1
       incr pairs
     }
   }
