@@ -38,7 +38,7 @@ Stages
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
+     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, a buffer pair on each signal between the band and ``u_bank2`` or ``u_bank3`` (``flow/top/partition_buffers.tcl``: a ``BUFx12f`` in the band's lowest rows straight above the far partition's pin drives the crossing over the near partition, where only M6 and M7 are free, to a ``BUFx4`` at the pin, and the other way for the far partitions' outputs), two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
@@ -46,7 +46,7 @@ Stages
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and inside an incremental global route on that route: a ``BUFx4`` (``TOP_PIN_BUFFER``, the partition's driving cell) just outside the partition's edge at each partition input whose slew on the routed estimate is over ``TOP_PIN_BUFFER_SLEW`` (100 ps), electrical repair and setup repair, and legalization; the reports on the routed estimate
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and inside an incremental global route on that route: a ``BUFx4`` (``TOP_PIN_BUFFER``, the partition's driving cell) just outside the partition's edge at each partition input whose slew on the routed estimate is over ``TOP_PIN_BUFFER_SLEW`` (100 ps), made in the database (``flow/top/partition_buffers.tcl``), electrical repair and setup repair, and legalization; the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``

@@ -82,6 +82,8 @@ Placement, clock trees and global route
      - 1,584 s
      - 3,671 s, of which about 35 min for the pin buffers (``insert_buffer`` legalizes each one)
 
+The memory port's outputs no longer detour: on the global route stage's database, the longest path from a W slice register through its buffers to its ``m_axi_wdata`` pin, measured cell to cell in x and y, is 17.1 um over two cells (``m_axi_wdata[206]``), against 394.9 um over eight cells on top_route_9 (``m_axi_wdata[107]``).
+
 A probe on top_route_9's tree with the same pin buffers and repair, before setup repair, brought the inputs' slew from 159.4 ps on average to 28.9 ps (worst 537.3 to 155.6 ps, 1,845 over 100 ps to 28). Its WNS before setup repair was -338.2 ps; setup repair in the stage brought the run to the figure above.
 
 The worst path at the global route stage, -31.9 ps at SS, runs from ``u_memside.u_fill.fill_entry[1]`` to ``u_bank3/fill_data[162]``: twelve repeaters from the band's fill queue, then 111.3 ps in ``wire19447`` (``BUFx24``) and 137.5 ps to the output of the pin buffer, which is the last long leg that used to end on the partition's pin. The pin buffer adds its own delay to each such path, and the leg before it is still as long as before: repair in the incremental route estimates the nets that it changes from placement, where the leg looks short.
