@@ -73,3 +73,5 @@ top_route_11,milkfish_tla,place,-24.5,-257.6,13.2,,,,,07047fe
 top_route_11,milkfish_tla,cts,-32.5,-5383.8,11.0,,,,,07047fe
 top_route_11,milkfish_tla,global_route,-31.9,-485.7,-6.9,0,,,,07047fe
 top_route_9,milkfish_tla,eco_timing_hold,-70.6,-1982.1,14.2,,8,,,0ef32c6
+top_route_11,milkfish_tla,detail_route,,,,,0,,,07047fe
+top_route_11,milkfish_tla,final,-51.1,-994.0,-17.0,,0,,,07047fe

@@ -88,7 +88,37 @@ A probe on top_route_9's tree with the same pin buffers and repair, before setup
 
 The worst path at the global route stage, -31.9 ps at SS, runs from ``u_memside.u_fill.fill_entry[1]`` to ``u_bank3/fill_data[162]``: twelve repeaters from the band's fill queue, then 111.3 ps in ``wire19447`` (``BUFx24``) and 137.5 ps to the output of the pin buffer, which is the last long leg that used to end on the partition's pin. The pin buffer adds its own delay to each such path, and the leg before it is still as long as before: repair in the incremental route estimates the nets that it changes from placement, where the leg looks short.
 
-Detailed route
---------------
+Detailed route and final database
+---------------------------------
 
-(to be filled from the run)
+The detailed route converged to no violation in its seventeenth iteration and stopped there (3,265 s at 12 threads, against 7,738 s and 14 markers after twenty on top_route_9). Violations by iteration: 41,604, 6,179, 4,157, 413, 191, 143, 102, 98, 98, 11, 10, 10, 4, 3, 3, 3, 0 (top_route_9: 38,203, 7,449, 6,110, 1,751, 1,212, 992, 803, 659, 539, 346, then 138 to 14). The final stage takes the detailed route (fill, extraction, timing at both corners, 190 s); the GDS was streamed (34 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final stage's extraction)
+     - top_route_9
+     - top_route_11
+   * - Router markers
+     - 14
+     - 0
+   * - Setup at SS
+     - -71.0 ps, TNS -1,131.4 ps
+     - -51.1 ps, TNS -994.0 ps
+   * - Setup at FF
+     - (not recorded)
+     - +159.7 ps
+   * - Hold at SS, FF
+     - (not recorded), -44.1 ps
+     - -10.6 ps, -17.0 ps
+   * - Worst setup path
+     - (sign-off) ``u_memport.u_b.out_valid_n`` to ``u_memport.u_b.out_data_n[1]``
+     - ``u_memside.u_fill.fill_entry[1]`` to ``u_bank3`` (fill input), then the same register to ``u_bank2``
+   * - Worst hold path at FF
+     - ``m_axi_arready`` into the AR slice
+     - ``m_axi_wready`` into the W slice (``out_data_n[240]``)
+   * - Worst slew on the final report
+     - 890 ps (sign-off, ``wire21467/A``)
+     - 434 ps at a pin buffer's input
+
+The worst setup paths are the fill inputs of the far partitions, the long legs that the pin buffers end (above); the hold misses are at the memory port's inputs, which the hold ECO mended on top_route_9 (``runs/top_route_9_eco.rst``) and which has not yet run on this database.
