@@ -62,7 +62,7 @@ Stages
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
-     - Fill, extraction, final timing at both corners, on the detailed route (``TOP_FINAL_SOURCE``; the timing ECO's database made run ``top_route_9`` worse once extracted, so it is not in the chain)
+     - Fill, extraction, final timing at both corners, on the timing ECO's database (``TOP_FINAL_SOURCE``; on run ``top_route_9`` the full ECO made every figure worse once extracted, and the hold ECO took hold at FF from -44.1 to +14.2 ps with setup unchanged; ``routed`` takes the detailed route)
    * - ``top-gds``
      - ``flow/bank/stream.py``, ``flow/top/gds_place.py``
      - ``final.gds``

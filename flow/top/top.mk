@@ -313,10 +313,13 @@ $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
 
-# The final stage takes the detailed route. On run top_route_9 the timing
-# ECO's reroute made every figure worse once extracted (runs/top_route_9_eco.rst);
-# TOP_FINAL_SOURCE=eco_timing takes the ECO's database.
-TOP_FINAL_SOURCE := routed
+# The final stage takes the timing ECO's database. On run top_route_9 the
+# full ECO's reroute made every figure worse once extracted, and the hold
+# ECO (TOP_ECO_MODE=hold) took hold at FF from -44.1 to +14.2 ps with setup
+# at -70.6 ps against -71.0 ps and 8 markers against 14
+# (runs/top_route_9_eco.rst). TOP_FINAL_SOURCE=routed takes the detailed
+# route.
+TOP_FINAL_SOURCE := eco_timing
 
 $(T)/final.stamp: FORCE $(T)/$(TOP_FINAL_SOURCE).odb $(TOP_PIN_LIBS) flow/common/finish.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(FILL_CELLS) $(RCX_RULES) $(TOP_THREADS))
