@@ -77,8 +77,15 @@ unset_case_analysis [get_ports scan_en]
 # gives the partition the slew that it was closed with, and the net to the
 # buffer's input, now a cell pin with the library's slew limit, is repaired
 # below as any net.
+# The buffers are made in the database after the estimate, so their nets
+# are routed and the estimate made again before repair reads it: repair on
+# the old estimate stopped with EST-0104 (inconsistent parasitics state).
 source flow/top/partition_buffers.tcl
 partition_pin_buffers {u_bank0 u_bank1 u_bank2 u_bank3} $::env(PIN_BUFFER_SLEW) $::env(PIN_BUFFER)
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_slack "global_route: after the pin buffers, routed estimate,"
+global_route -start_incremental
 # Electrical repair on the routed estimate as well. On the placement
 # estimate, which takes every signal wire as M6, run top_route_9 left 334
 # pins over the slew limit at SS once extracted (0.890 ns at wire21467/A),
