@@ -122,3 +122,65 @@ The detailed route converged to no violation in its seventeenth iteration and st
      - 434 ps at a pin buffer's input
 
 The worst setup paths are the fill inputs of the far partitions, the long legs that the pin buffers end (above); the hold misses are at the memory port's inputs, which the hold ECO mended on top_route_9 (``runs/top_route_9_eco.rst``) and which has not yet run on this database.
+
+Sign-off checks on the final database
+-------------------------------------
+
+``signoff run signoff/milkfish_tla.toml -j 10 --only placement,grid,routing,power,ir,parasitics,corners,slack,clocks,electrical,structure,size --out ...`` on the final database above (the detailed route, without the ECO stages), 31 minutes; drc, lvs and the function groups were not run::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   7 of 13 items passed
+    FAIL  slack        35 of 43 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  clocks       15 of 17 items passed
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row milkfish_tla:routing:*: remove the row
+    SIGNOFF FAIL milkfish_tla (not signed off): 8 passed; failed: routing, slack, clocks; open: electrical
+
+slack, clocks and routing fail on pending rows that no longer have anything under them (output setup, clock slew, routing); those rows are removed. What the checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top_route_9 (sign-off, --only)
+     - top_route_11 (sign-off, --only)
+   * - Setup at SS, func
+     - -46.2 ps, 52 endpoints (B slice)
+     - -51.1 ps, 65 endpoints, 0.994 ns in all (``fill_entry[0]`` to ``u_bank3/fill_data[49]``)
+   * - Output setup
+     - -69.8 ps on 10 of 888 outputs (``m_axi_wdata``)
+     - met
+   * - Hold at FF, func and shift
+     - -44.8 ps, 86 endpoints (``m_axi_arready``)
+     - -17.2 ps, 24 endpoints (``m_axi_wready`` into the W slice); -7.9 ps at TT on 4; -10.8 ps at SS on ``scan_in[5]`` to a scan input
+   * - Slew at SS, TT, FF
+     - 0.890 ns; 334, 34, 15 pins over
+     - 0.434 ns (``pinbuf_89836022/A``); 459, 54, 46 pins over
+   * - Clock slew at TT
+     - 84.6 ps on 3 pins
+     - 52.0 ps, none over 60
+   * - Port skew, core_clk, at SS, TT, FF
+     - 68.5 ps (123 registers), 52.4 ps, pass
+     - 50.5 ps (5 registers, ``u_memport.u_r.skid_data[9]`` at 511 ps against a mean of 460.5 ps), 48.5 ps, 46.0 ps
+   * - Routing: rules, shorts, opens
+     - 14 rule misses, 6 shorts
+     - none
+   * - Static drop, VDD and VSS
+     - 1.65%, 1.39%
+     - 1.65%, 1.39% (estimates)
+
+Flat timing (``make flat-timing``, 844 s) reads -77.9 ps at SS in func (TNS -2,413.0 ps, 157 endpoints), -6.1 ps of hold at SS on one endpoint, -2.9 ps of hold at SS in shift and -4.8 ps of hold at FF in func on three (top_route_9: -129.8 ps and -33.2 ps).
+
+Next
+----
+
+- The far partitions' signals need the crossing on M7 (run top_route_12), so that the pin buffers are not left at the end of long legs along the channels.
+- The hold ECO on this run's routed database, then sign-off with it.
+- drc and lvs on this run's GDS.
