@@ -184,3 +184,10 @@ Next
 - The far partitions' signals need the crossing on M7 (run top_route_12), so that the pin buffers are not left at the end of long legs along the channels.
 - The hold ECO on this run's routed database, then sign-off with it.
 - drc and lvs on this run's GDS.
+
+Picture
+-------
+
+.. image:: top_route_11.png
+
+``runs/top_route_11.png`` was written by ``make runs/top_route.png`` (``flow/bank/route_picture.py``) from this run's ``final.def`` and copied under the run's name. It shows the partitions' outlines and the top's M5 (green), M6 (orange) and M7 (red): M7 covers the north partitions, where the nets between the band and the far partitions and the memory port cross, and M6 carries the band's own wires.
