@@ -190,4 +190,4 @@ Picture
 
 .. image:: top_route_11.png
 
-``runs/top_route_11.png`` was written by ``make runs/top_route.png`` (``flow/bank/route_picture.py``) from this run's ``final.def`` and copied under the run's name. It shows the partitions' outlines and the top's M5 (green), M6 (orange) and M7 (red): M7 covers the north partitions, where the nets between the band and the far partitions and the memory port cross, and M6 carries the band's own wires.
+``runs/top_route_11.png`` was written by ``make runs/top_route.png`` (``flow/bank/route_picture.py``) from this run's ``final.def`` and copied under the run's name. It shows the partitions' outlines and the top's M5 (green), M6 (orange) and M7 (red). The band and the channels are mostly M5; over the north partitions M7 is dense, where the nets between the band and the far partitions and the memory port cross.
