@@ -46,7 +46,7 @@ Stages
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
-     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and inside an incremental global route on that route: a ``BUFx4`` (``TOP_PIN_BUFFER``, the partition's driving cell) just outside the partition's edge at each partition input whose slew on the routed estimate is over ``TOP_PIN_BUFFER_SLEW`` (100 ps), made in the database (``flow/top/partition_buffers.tcl``), their nets routed and the estimate made again, electrical repair and setup repair, and legalization; the reports on the routed estimate
+     - FastRoute on M2 to M7 (clock M4 to M7) with resistance-aware layer assignment and no capacity cut, stopped at any overflow; M4 to M7 take the wire values correlated with extraction (``flow/top/layer_rc.tcl``); setup repair at both corners on that route, then electrical and hold repair on the placement estimate, the repaired netlist routed again, and inside an incremental global route on that route: a ``BUFx4`` (``TOP_PIN_BUFFER``, the partition's driving cell) just outside the partition's edge at each partition input whose slew on the routed estimate is over ``TOP_PIN_BUFFER_SLEW`` (100 ps),  electrical repair and setup repair, and legalization; the reports on the routed estimate
    * - ``top-detail-route``
      - ``flow/top/detail_route.tcl``
      - ``routed.odb``, ``route.guide``, ``reports/route_drc.rpt``

@@ -75,3 +75,5 @@ top_route_11,milkfish_tla,global_route,-31.9,-485.7,-6.9,0,,,,07047fe
 top_route_9,milkfish_tla,eco_timing_hold,-70.6,-1982.1,14.2,,8,,,0ef32c6
 top_route_11,milkfish_tla,detail_route,,,,,0,,,07047fe
 top_route_11,milkfish_tla,final,-51.1,-994.0,-17.0,,0,,,07047fe
+top_route_12,milkfish_tla,place,-23.2,-203.4,13.2,,,,,e0acdb0
+top_route_12,milkfish_tla,cts,-34.2,-2752.9,10.0,,,,,e0acdb0

@@ -77,15 +77,46 @@ unset_case_analysis [get_ports scan_en]
 # gives the partition the slew that it was closed with, and the net to the
 # buffer's input, now a cell pin with the library's slew limit, is repaired
 # below as any net.
-# The buffers are made in the database after the estimate, so their nets
-# are routed and the estimate made again before repair reads it: repair on
-# the old estimate stopped with EST-0104 (inconsistent parasitics state).
-source flow/top/partition_buffers.tcl
-partition_pin_buffers {u_bank0 u_bank1 u_bank2 u_bank3} $::env(PIN_BUFFER_SLEW) $::env(PIN_BUFFER)
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_corner_slack "global_route: after the pin buffers, routed estimate,"
-global_route -start_incremental
+# insert_buffer legalizes each buffer with the detailed placer, which
+# divides by zero (signal 8 in pointOffMacro) until the placer has been set
+# up in the session, so it is run once first.
+detailed_placement -max_displacement {200 120}
+set block [ord::get_db_block]
+set pin_buffers 0
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set inst [$block findInst $bank]
+  set outline [$inst getBBox]
+  set buffered 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins $bank/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(PIN_BUFFER_SLEW)} {
+      continue
+    }
+    # just outside the partition's edge at the pin
+    set shape [$iterm getBBox]
+    set x [expr {[$shape xCenter] / 1000.0}]
+    set y [expr {[$shape yCenter] / 1000.0}]
+    if {[$shape yMax] >= [$outline yMax]} {
+      set y [expr {[$outline yMax] / 1000.0 + 1.0}]
+    } elseif {[$shape yMin] <= [$outline yMin]} {
+      set y [expr {[$outline yMin] / 1000.0 - 1.0}]
+    } elseif {[$shape xMin] <= [$outline xMin]} {
+      set x [expr {[$outline xMin] / 1000.0 - 1.0}]
+    } else {
+      set x [expr {[$outline xMax] / 1000.0 + 1.0}]
+    }
+    insert_buffer -buffer_cell $::env(PIN_BUFFER) -net [$net getName] -load_pins $pin \
+      -location [list $x $y] -buffer_name pinbuf_$pin_buffers -net_name pinbuf_net_$pin_buffers
+    incr pin_buffers
+    incr buffered
+  }
+  puts "global_route: $bank: $buffered inputs over $::env(PIN_BUFFER_SLEW) ps buffered at the pin"
+}
 # Electrical repair on the routed estimate as well. On the placement
 # estimate, which takes every signal wire as M6, run top_route_9 left 334
 # pins over the slew limit at SS once extracted (0.890 ns at wire21467/A),

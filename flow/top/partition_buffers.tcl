@@ -1,70 +1,11 @@
 # milkfish_tla buffers at the partitions' pins
 #
-# Cells are made and connected in the database, which the timing graph and
-# the incremental global route follow, and legalized by the stage's next
-# detailed placement. insert_buffer legalizes each buffer at once, and took
-# 35 min for 1,881 of them in the global route stage of run top_route_11.
-
-# A buffer of MASTER at each partition input whose slew is over LIMIT (ps)
-# on the current estimate, just outside the partition's edge at the pin.
-# The partition was closed with each input driven by its SDC's driving cell,
-# and its timing view's input constraints are scalars taken at that slew.
-# The slews are all read before the first buffer is made. Returns the count.
-proc partition_pin_buffers {banks limit master_name} {
-  set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master eq "NULL"} {
-    error "partition_pin_buffers: no master $master_name"
-  }
-  set slow {}
-  foreach bank $banks {
-    set inst [$block findInst $bank]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set slew [get_property [get_pins $bank/[[$iterm getMTerm] getName]] slew_max]
-      if {$slew ne "" && $slew > $limit} {
-        lappend slow $iterm
-      }
-    }
-  }
-  set counts [dict create]
-  foreach iterm $slow {
-    set inst [$iterm getInst]
-    set bank [$inst getName]
-    set outline [$inst getBBox]
-    set shape [$iterm getBBox]
-    set x [$shape xCenter]
-    set y [$shape yCenter]
-    if {[$shape yMax] >= [$outline yMax]} {
-      set y [expr {[$outline yMax] + $dbu}]
-    } elseif {[$shape yMin] <= [$outline yMin]} {
-      set y [expr {[$outline yMin] - $dbu - [$master getHeight]}]
-    } elseif {[$shape xMin] <= [$outline xMin]} {
-      set x [expr {[$outline xMin] - $dbu - [$master getWidth]}]
-    } else {
-      set x [expr {[$outline xMax] + $dbu}]
-    }
-    set name "pin_[regsub -all {[^A-Za-z0-9_]} "${bank}_[[$iterm getMTerm] getName]" _]"
-    set cell [odb::dbInst_create $block $master $name]
-    $cell setLocation [expr {$x - [$master getWidth] / 2}] $y
-    $cell setPlacementStatus PLACED
-    set net [$iterm getNet]
-    set leg [odb::dbNet_create $block ${name}_leg]
-    $iterm disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $leg
-    $iterm connect $leg
-    dict incr counts $bank
-  }
-  foreach bank $banks {
-    puts "partition_pin_buffers: $bank: [expr {[dict exists $counts $bank] ? [dict get $counts $bank] : 0}] inputs over $limit ps buffered at the pin"
-  }
-  return [llength $slow]
-}
+# Cells are made and connected in the database, which the timing graph
+# follows, and legalized by the place stage's detailed placement after
+# repair. The global route stage's pin buffers use insert_buffer: made in
+# the database there, repair on the router's estimate after them stopped
+# with EST-0104 (inconsistent parasitics state) on run top_route_12, with
+# the estimate made again before it and without.
 
 # The far partitions' signals cross the near partitions on M7
 #

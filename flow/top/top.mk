@@ -265,7 +265,7 @@ $(T)/cts.odb: $(T)/cts.stamp
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/partition_buffers.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_PIN_BUFFER_SLEW) $(TOP_PIN_BUFFER) $(TOP_DONT_USE) $(TOP_THREADS))
 
