@@ -78,7 +78,7 @@ Placement, clock trees and global route
 
 The first attempt of the global route stage (4 threads) stopped with EST-0104 after the pin buffers. Before it stopped it read, on the routed estimate: -76.3 ps at SS before repair (top_route_11: -73.0 ps), +10.0 ps after setup repair, and -139.4 ps after hold repair on the placement estimate (top_route_11: -73.4 ps).
 
-The second attempt (8 threads), with the pin buffers' nets routed and the estimate made again before repair, read -137.8 ps at SS after hold repair, made 288 pin buffers (66, 148, 25, 49), read -173.6 ps on the routed estimate after them, and stopped with EST-0104 again in the electrical repair that follows. The pin buffers of the global route stage are therefore made by ``insert_buffer`` again, as in top_route_11, where that stage ran to its end (commit after e66444b); with the pairs there are about 290 of them, against 1,881.
+The second attempt (8 threads), with the pin buffers' nets routed and the estimate made again before repair, read -137.8 ps at SS after hold repair, made 288 pin buffers (66, 148, 25, 49), read -173.6 ps on the routed estimate after them, and stopped with EST-0104 again in the electrical repair that follows. The pin buffers of the global route stage are therefore made by ``insert_buffer`` again, as in top_route_11, where that stage ran to its end (commit 124dbaa); with the pairs there are about 290 of them, against 1,881.
 
 Result
 ------

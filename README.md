@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_11 (commit 07047fe), removes the global placement's leftover repeaters (which had sent `m_axi_wdata[110]` 190 um up the column channel and back), buffers each slow partition input at its pin after the global route and repairs slew on the routed estimate. Its detailed route ends with no marker after seventeen iterations (54 minutes), and sign-off's checks on its final database (run with --only, from the detailed route) pass the output budgets, the clock slew, the drop and the grid, and leave setup at -51.1 ps (the far partitions' fill inputs), hold at -17.2 ps at FF (`m_axi_wready`), slew up to 0.434 ns and port skew at 50.5 ps against 50 open. Flat timing of it reads -77.9 ps at SS (top_route_9: -129.8 ps). The hold ECO, which now makes the final database, mended hold on top_route_9 (-44.1 to +14.2 ps at FF on the flow's extraction) with setup unchanged (`runs/top_route_9_eco.rst`); it has not run on top_route_11. Run top_route_12 (commit e0acdb0 on) carries the far partitions' signals over the near partitions on M7 between a buffer pair, and is judged at its global route (`runs/top_route_12.rst`). The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_11 (commit 07047fe), removes the global placement's leftover repeaters (which had sent `m_axi_wdata[110]` 190 um up the column channel and back), buffers each slow partition input at its pin after the global route and repairs slew on the routed estimate. Its detailed route ends with no marker after seventeen iterations (54 minutes), and sign-off's checks on its final database (run with --only, from the detailed route) pass the output budgets, the clock slew, the drop and the grid, and leave setup at -51.1 ps (the far partitions' fill inputs), hold at -17.2 ps at FF (`m_axi_wready`), slew up to 0.434 ns and port skew at 50.5 ps against 50 open. Flat timing of it reads -77.9 ps at SS (top_route_9: -129.8 ps). The hold ECO, which now makes the final database, mended hold on top_route_9 (-44.1 to +14.2 ps at FF on the flow's extraction) with setup unchanged (`runs/top_route_9_eco.rst`); it has not run on top_route_11. Run top_route_12 (commit e0acdb0 on) carries the far partitions' signals over the near partitions on M7 between a buffer pair; it stopped in its global route stage on a script fault, now fixed (`runs/top_route_12.rst`). The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ What is open:
 
 - **Top run top_route_11** (`runs/top_route_11.rst`, commit 07047fe). The top of top_route_9 from its global placement again. The place stage removes every buffer of the global placement's own repair (its `wire` repeaters had stayed in the column channel after the slice registers moved to the strip), so the W slice's outputs run at most 17 um to their pins (394.9 um on top_route_9) and output setup is met. After the global route each partition input over 100 ps of slew on the routed estimate gets a `BUFx4`, the partition's driving cell, at its pin (1,881 of 2,320), and slew is repaired on the routed estimate. The detailed route ends with no marker after seventeen iterations (3,265 s). Sign-off's checks with --only: routing, the drop (1.65%, 1.39%), clock slew (52.0 ps) and output setup pass; setup -51.1 ps into the far partitions' fill inputs (65 endpoints), hold -17.2 ps at FF on `m_axi_wready`, slew 0.434 ns on 459 pins (the pin buffers' inputs, at the end of legs that still run along the channels) and port skew 50.5 ps against 50 on 5 registers stay open. Flat timing reads -77.9 ps at SS and -4.8 ps of hold at FF. Not run on it: the hold ECO, drc, lvs, the function groups, the target check, the scan shift and the hand-off views.
 - **Hold ECO on top_route_9** (`runs/top_route_9_eco.rst`). Hold repair alone on the extracted wires with every clock net held: 1,071 delay cells, 2,141 nets routed again, 8 markers after twenty iterations; the flow's extraction reads +14.2 ps of hold at FF against -44.1 ps and setup -70.6 ps against -71.0 ps. The final stage now takes this ECO's database (commit a1109f1). Sign-off was not run on it.
-- **Top run top_route_12** (`runs/top_route_12.rst`). Each of the 1,615 signals between the band and the far partitions gets a buffer pair at placement, a `BUFx12f` in the band's lowest rows above the far pin and a `BUFx4` at it, so that the crossing runs over the near partition, where only M6 and M7 are free. On a trial global route of the placed design the far partitions' inputs came to 83 ps of slew on average against 261 ps, and those nets' M2 and M3 fell from 45,563 to 15,590 um. The run is judged at its global route; its detailed route is still to run.
+- **Top run top_route_12** (`runs/top_route_12.rst`). Each of the 1,615 signals between the band and the far partitions gets a buffer pair at placement, a `BUFx12f` in the band's lowest rows above the far pin and a `BUFx4` at it, so that the crossing runs over the near partition, where only M6 and M7 are free. On a trial global route of the placed design the far partitions' inputs came to 83 ps of slew on average against 261 ps, and those nets' M2 and M3 fell from 45,563 to 15,590 um. The run stopped in its global route stage: repair after pin buffers made in the database stopped with EST-0104 twice, so those buffers are made by `insert_buffer` again (commit 124dbaa), and the stage is to run again.
 - **Top run top_route_9, ECO and checks** (`runs/top_route_9_eco.rst`). The marker ECO held at 213 to 225 violations under its obstructions and was stopped. The timing ECO, after three fixes to its script (clock pin moves before the estimate, setup repair without buffer removal, extraction in a session of its own), repaired setup to -33.8 ps and hold to +15.1 ps on its own estimate, but its reroute of 2,677 nets ended at 35 markers and the extraction read -111.6 ps and -50.1 ps of hold at FF, with the strip's clock root moved from M7 to M3 to M5; the final stage therefore takes the detailed route. Flat timing fails (-129.8 ps at SS into the far partitions' inputs, -33.2 ps of hold at FF); the per-instance boundary table is in the specification (section Timing budgets). The top's floorplan check (after a fix that leaves fill cells out of its count), the target check and the hand-off views with their read-back pass on its final database, and the scan shift passes on all nine chains (135 to 3,802 flops, 269 s). Not run on it: drc, lvs.
 - **Top run top_route_10** (`runs/top_route_10.rst`). A slew limit of 80 ps on the partitions' inputs, through run-time copies of the views, and the clock pin moves after the trees: placement added 5,357 repeaters and the global route overflowed by 854 (746 on M6), so the limit is off again. The nets into the far partitions need the upper layers by rule.
 - **Top run top_route_9** (`runs/top_route_9.rst`, commit 0fc5e3a). The top of top_route_8 from its floorplan again. The place stage removes the timing-driven global placement's buffers, which had stood up to 300 um north of the strip's selects they drove, and builds a two-level buffer tree on each net in the strip with more than 64 loads; the `m_axi_wready` paths then meet. The correlated wire values serve placement and the clock trees too. The strip's tree is driven from the root buffer's input and checked against the registers' mean (its median 12 ps after it on the tree stage's estimate), clock wires are repeated beyond 100 um, the band's foot blockage reaches 45 um into `u_bank1`, and the grid's M6 straps are centred on the partition rows' middles with M8 doubled. The final global route reads -14.7 ps at SS, the detailed route ends with 14 markers after twenty iterations (7,738 s), and the extraction reads -71.0 ps at SS and -44.1 ps of hold at FF. Sign-off's checks with --only: the drop passes (1.65%, 1.39%); setup -46.2 ps, output setup -69.8 ps, hold -44.8 ps, slew 0.890 ns on 334 pins (repeater chains down the column channel), port skew 68.5 ps at SS (now the band's gated AR queue entries, not the strip), clock slew 84.6 ps on 3 pins and the 14 markers stay open. The marker ECO and the timing ECO (which now starts with electrical repair) did not run, nor did drc, lvs, rtl, the function groups, flat timing, the scan shift, the target check and the hand-off views.
