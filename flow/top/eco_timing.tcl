@@ -58,11 +58,16 @@ global_route -start_incremental
 # are read: made after them, repair stopped with EST-0104 (inconsistent
 # parasitics state).
 set clock_nets {}
+source flow/top/clock_balance.tcl
+source flow/top/clock_skew.tcl
 if {$full} {
-  source flow/top/clock_balance.tcl
   set clock_nets [clock_sinks_to_leaves]
   lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
 }
+# In both modes, registers that launch failing setup paths and have slack
+# at their inputs move up their own clock path (flow/top/clock_skew.tcl).
+# Only their two nets a register change; the other clock nets stay held.
+lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) [clock_port_registers]]
 
 estimate_parasitics -placement
 foreach corner {slow fast} {

@@ -1,0 +1,129 @@
+# milkfish_tla useful skew for registers that launch failing setup paths
+#
+# A register whose output paths miss setup while its inputs have slack
+# moves its clock pin up its own path of clock buffers to an earlier net of
+# the same tree, so that it launches earlier. The walk stops at the first
+# cell that is not a buffer, so a register behind a clock gate stays behind
+# it. No cell is added. On the global route database of run top_route_12
+# the two fill queue select registers (u_memside.u_fill.fill_entry), which
+# start the worst paths into the far partitions' fill inputs, were clocked
+# at 517 ps behind the fill queue's gate, about 50 ps after the band's
+# registers, with 626 ps of setup slack at their inputs (placement
+# estimate).
+#
+# Registers at the linear and memory ports stay, since the port budgets
+# count from their clock (clock_port_registers in flow/top/clock_balance.tcl).
+# MARGIN (ps) is kept at the register's inputs and added to what its
+# outputs miss; DISTANCE (um) bounds the new branch. Hold at the register's
+# outputs is left to the hold repair that follows. Returns the nets whose
+# pins changed.
+proc clock_skew_early {margin distance ports} {
+  set changed {}
+  # The paths are read out first: other timing queries between them free
+  # the path ends (a crash in getProperty on this build).
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    lappend starts [get_full_name [get_property $path startpoint]] [get_property $path slack]
+  }
+  # A register's paths start at its output pin.
+  set worst [dict create]
+  foreach {name slack} $starts {
+    set start [get_pins -quiet $name]
+    if {$start eq "" || [get_property $start is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $start]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq "" || [string match "ICG*" [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_name [get_full_name $clock_pin]
+    if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
+      dict set worst $clock_name $slack
+    }
+  }
+  puts "clock_skew: [dict size $worst] registers launch failing setup paths"
+  set moved 0
+  dict for {name out_slack} $worst {
+    set clock_pin [get_pins $name]
+    set cell [get_cells -of_objects $clock_pin]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $ports $name]} {
+      puts "clock_skew: $cell_name is a port register: stays"
+      continue
+    }
+    set clocks [get_property $clock_pin clocks]
+    if {$clocks eq "" || [get_name $clocks] ne "core_clk"} {
+      continue
+    }
+    set in_slack 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        continue
+      }
+      set s [get_property $pin slack_max]
+      if {$s ne "" && $s < $in_slack} {
+        set in_slack $s
+      }
+    }
+    set need [expr {-$out_slack + $margin}]
+    set limit [expr {$in_slack - $margin}]
+    if {$limit <= 0} {
+      puts [format "clock_skew: %s misses %.1f ps at its outputs, %.1f ps of slack at its inputs: stays" \
+        $cell_name $out_slack $in_slack]
+      continue
+    }
+    set now [get_property $clock_pin arrival_max_rise]
+    set db_cell [sta::sta_to_db_inst $cell]
+    # up the register's own path: each buffer's input net, while within reach
+    set best ""
+    set best_advance 0
+    set net [get_nets -of_objects $clock_pin]
+    while {1} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set buffer [get_cells -quiet -of_objects $driver]
+      if {$buffer eq "" || ![string match "BUF*" [get_property $buffer ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+      set upstream [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$upstream eq ""} {
+        break
+      }
+      set upstream_cell [get_cells -quiet -of_objects $upstream]
+      lassign [$db_cell getLocation] ax ay
+      lassign [[sta::sta_to_db_inst $upstream_cell] getLocation] bx by
+      if {[ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]] > $distance} {
+        break
+      }
+      set advance [expr {$now - [get_property $upstream arrival_max_rise]}]
+      if {$advance > $limit} {
+        break
+      }
+      set best $net
+      set best_advance $advance
+      if {$advance >= $need} {
+        break
+      }
+    }
+    puts [format "clock_skew: %s misses %.1f ps at its outputs, %.1f ps of slack at its inputs, clock pin at %.1f ps" \
+      $cell_name $out_slack $in_slack $now]
+    if {$best eq ""} {
+      puts "clock_skew:   no earlier net within $distance um and $limit ps"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old [$iterm getNet]
+    set new [sta::sta_to_db_net $best]
+    $iterm disconnect
+    $iterm connect $new
+    lappend changed $old $new
+    incr moved
+    puts [format "clock_skew:   moved from %s to %s, %.1f ps earlier" [$old getName] [$new getName] $best_advance]
+  }
+  puts "clock_skew: $moved registers moved"
+  return [lsort -unique $changed]
+}
