@@ -127,3 +127,76 @@ proc clock_skew_early {margin distance ports} {
   puts "clock_skew: $moved registers moved"
   return [lsort -unique $changed]
 }
+
+# Port registers clocked late against the mean of all core_clk registers.
+# Sign-off bounds each port register's clock arrival to 50 ps from that
+# mean; in run top_route_11 five R slice skid registers stood 50.5 ps after
+# it at SS (u_memport.u_r.skid_data[9] at 511.0 ps, mean 460.5 ps). Each one
+# more than WINDOW (ps) after the mean moves up its own buffer path to the
+# net that brings it nearest the mean, within DISTANCE (um). Returns the
+# nets whose pins changed.
+proc clock_port_late {window distance ports} {
+  set changed {}
+  set arrivals [clock_balance_arrivals]
+  set mean [clock_balance_mean $arrivals]
+  set moved 0
+  set late 0
+  dict for {name arrival} $arrivals {
+    if {![dict exists $ports $name] || $arrival - $mean <= $window} {
+      continue
+    }
+    incr late
+    set clock_pin [get_pins $name]
+    set db_cell [sta::sta_to_db_inst [get_cells -of_objects $clock_pin]]
+    set best ""
+    set best_error [expr {$arrival - $mean}]
+    set best_arrival $arrival
+    set net [get_nets -of_objects $clock_pin]
+    while {1} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set buffer [get_cells -quiet -of_objects $driver]
+      if {$buffer eq "" || ![string match "BUF*" [get_property $buffer ref_name]]} {
+        break
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+      set upstream [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$upstream eq ""} {
+        break
+      }
+      lassign [$db_cell getLocation] ax ay
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $upstream]] getLocation] bx by
+      if {[ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]] > $distance} {
+        break
+      }
+      set up_arrival [get_property $upstream arrival_max_rise]
+      set error [expr {abs($up_arrival - $mean)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_arrival $up_arrival
+      }
+      if {$up_arrival < $mean} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps: no earlier net within %s um" \
+        $name $arrival $mean $distance]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old [$iterm getNet]
+    set new [sta::sta_to_db_net $best]
+    $iterm disconnect
+    $iterm connect $new
+    lappend changed $old $new
+    incr moved
+    puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps, moved from %s to %s, driver at %.1f ps" \
+      $name $arrival $mean [$old getName] [$new getName] $best_arrival]
+  }
+  puts "clock_skew: $late port registers over $window ps after the mean, $moved moved"
+  return [lsort -unique $changed]
+}

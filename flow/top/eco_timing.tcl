@@ -67,7 +67,9 @@ if {$full} {
 # In both modes, registers that launch failing setup paths and have slack
 # at their inputs move up their own clock path (flow/top/clock_skew.tcl).
 # Only their two nets a register change; the other clock nets stay held.
-lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) [clock_port_registers]]
+set port_registers [clock_port_registers]
+lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
+lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
