@@ -160,7 +160,16 @@ foreach net $clock_nets {
   }
 }
 puts "eco_timing: [llength $changed] new or resized cells, [llength $clock_nets] clock nets changed, [dict size $rerouted] nets routed again"
-global_route -end_incremental
+set kinds [dict create]
+foreach inst $changed {
+  dict incr kinds [[$inst getMaster] getName]
+}
+puts "eco_timing: new or resized cells by master: $kinds"
+# The routed database has no room to spare at the band's foot over the
+# column channel's mouth: on run top_route_12 the incremental route of
+# 2,182 nets stopped there with GRT-0116 (congestion). The detailed route
+# below takes what overflow is left.
+global_route -end_incremental -allow_congestion
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
