@@ -159,6 +159,56 @@ foreach net $clock_nets {
     }
   }
 }
+# The cells beside each new or resized one lose their nets' wires too. On
+# run top_route_12 the ECO's detailed route stopped with DRT-1231 (a pin
+# without access point, u_front.u_read_ctx.u_walk.rq_entry[170]_reg/SE) on a
+# register that the repair had not touched, beside a new delay cell; with
+# its old wires gone the router chooses the pin's access again.
+set buckets [dict create]
+set pitch [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set b [expr {[$box xMin] / $pitch}]} {$b <= [$box xMax] / $pitch} {incr b} {
+    dict lappend buckets "[$box yMin],$b" $inst
+  }
+}
+set reach [ord::microns_to_dbu 0.3]
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  for {set b [expr {$x0 / $pitch}]} {$b <= $x1 / $pitch} {incr b} {
+    if {![dict exists $buckets "[$box yMin],$b"]} {
+      continue
+    }
+    foreach other [dict get $buckets "[$box yMin],$b"] {
+      set obox [$other getBBox]
+      if {$other ne $inst && [$obox xMax] >= $x0 && [$obox xMin] <= $x1} {
+        dict set neighbours [$other getName] $other
+      }
+    }
+  }
+}
+set neighbour_nets 0
+dict for {name other} $neighbours {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} {
+      continue
+    }
+    dict set rerouted [$net getName] 1
+    incr neighbour_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco_timing: [dict size $neighbours] cells beside them, $neighbour_nets of their nets routed again"
 puts "eco_timing: [llength $changed] new or resized cells, [llength $clock_nets] clock nets changed, [dict size $rerouted] nets routed again"
 set kinds [dict create]
 foreach inst $changed {
@@ -174,7 +224,36 @@ global_route -end_incremental -allow_congestion
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.rpt
-detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+# Should a pin still have no access point, its net loses its wires and the
+# route runs again, up to three times. The router's Tcl error carries only
+# the message code, so the pin is read from the stage's log.
+set attempts 0
+set log_file [file join $::env(OUT_DIR) logs eco_timing.log]
+while {[catch {detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![file exists $log_file]} {
+    error $message
+  }
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set freed 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+      puts "eco_timing: $pin has no access point, [$net getName] routed again"
+    }
+  }
+  if {!$freed} {
+    error $message
+  }
+}
 if {![design_is_routed]} {
   error "eco_timing: some nets are not routed"
 }
