@@ -98,7 +98,12 @@ if {$full} {
 }
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# The ECO's own hold margin (ECO_HOLD_MARGIN) is smaller than the flow's:
+# on run top_route_11 this extraction read -17.0 ps of hold at FF and
+# sign-off -17.2 ps, and on run top_route_12 the flow's margin of 15 ps gave
+# 1,090 delay cells for a worst miss of -11.9 ps, whose reroute the
+# incremental global route could not fit (GRT-0116).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Buffer removal joins two nets whose routes the incremental router does
 # not hold: on run top_route_9 setup repair stopped at its first move with
@@ -130,6 +135,12 @@ if {[llength $changed] == 0 && [llength $clock_nets] == 0} {
   write_db [stage_db eco_timing]
   exit
 }
+# A site of padding on each side of the new cells, so that none abuts a
+# kept cell: on run top_route_12 a kept register beside a new delay cell had
+# a pin without access point (DRT-1231).
+if {[llength $changed]} {
+  set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
+}
 detailed_placement -max_displacement {200 120}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -159,56 +170,6 @@ foreach net $clock_nets {
     }
   }
 }
-# The cells beside each new or resized one lose their nets' wires too. On
-# run top_route_12 the ECO's detailed route stopped with DRT-1231 (a pin
-# without access point, u_front.u_read_ctx.u_walk.rq_entry[170]_reg/SE) on a
-# register that the repair had not touched, beside a new delay cell; with
-# its old wires gone the router chooses the pin's access again.
-set buckets [dict create]
-set pitch [ord::microns_to_dbu 2.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set b [expr {[$box xMin] / $pitch}]} {$b <= [$box xMax] / $pitch} {incr b} {
-    dict lappend buckets "[$box yMin],$b" $inst
-  }
-}
-set reach [ord::microns_to_dbu 0.3]
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  for {set b [expr {$x0 / $pitch}]} {$b <= $x1 / $pitch} {incr b} {
-    if {![dict exists $buckets "[$box yMin],$b"]} {
-      continue
-    }
-    foreach other [dict get $buckets "[$box yMin],$b"] {
-      set obox [$other getBBox]
-      if {$other ne $inst && [$obox xMax] >= $x0 && [$obox xMin] <= $x1} {
-        dict set neighbours [$other getName] $other
-      }
-    }
-  }
-}
-set neighbour_nets 0
-dict for {name other} $neighbours {
-  foreach iterm [$other getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set rerouted [$net getName] 1
-    incr neighbour_nets
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-puts "eco_timing: [dict size $neighbours] cells beside them, $neighbour_nets of their nets routed again"
 puts "eco_timing: [llength $changed] new or resized cells, [llength $clock_nets] clock nets changed, [dict size $rerouted] nets routed again"
 set kinds [dict create]
 foreach inst $changed {
