@@ -64,12 +64,21 @@ if {$full} {
   set clock_nets [clock_sinks_to_leaves]
   lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
 }
-# In both modes, registers that launch failing setup paths and have slack
-# at their inputs move up their own clock path (flow/top/clock_skew.tcl).
-# Only their two nets a register change; the other clock nets stay held.
-set port_registers [clock_port_registers]
-lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
-lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
+# With ECO_SKEW, in either mode, registers that launch failing setup paths
+# and have slack at their inputs move up their own clock path, and late
+# port registers toward the mean (flow/top/clock_skew.tcl). It is off by
+# default: on run top_route_12 it moved the two fill queue selects 53 ps
+# earlier onto their gate's output net (the fill paths from -45.2 to
+# -24.5 ps at SS) and two other registers onto the register tree's inner
+# nets clknet_3_4_0 and clknet_3_5_0, whose reroute on the routed database
+# left 153 markers on them and their neighbours and moved the clock of the
+# registers below them (hold -20.6 ps at FF on memside_wdata, setup
+# -33.6 ps from the W slice's ready). Such moves belong before the route.
+if {$::env(ECO_SKEW)} {
+  set port_registers [clock_port_registers]
+  lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
+  lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
+}
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
