@@ -58,10 +58,26 @@ global_route -start_incremental
 # are read: made after them, repair stopped with EST-0104 (inconsistent
 # parasitics state).
 set clock_nets {}
+source flow/top/clock_balance.tcl
+source flow/top/clock_skew.tcl
 if {$full} {
-  source flow/top/clock_balance.tcl
   set clock_nets [clock_sinks_to_leaves]
   lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+}
+# With ECO_SKEW, in either mode, registers that launch failing setup paths
+# and have slack at their inputs move up their own clock path, and late
+# port registers toward the mean (flow/top/clock_skew.tcl). It is off by
+# default: on run top_route_12 it moved the two fill queue selects 53 ps
+# earlier onto their gate's output net (the fill paths from -45.2 to
+# -24.5 ps at SS) and two other registers onto the register tree's inner
+# nets clknet_3_4_0 and clknet_3_5_0, whose reroute on the routed database
+# left 153 markers on them and their neighbours and moved the clock of the
+# registers below them (hold -20.6 ps at FF on memside_wdata, setup
+# -33.6 ps from the W slice's ready). Such moves belong before the route.
+if {$::env(ECO_SKEW)} {
+  set port_registers [clock_port_registers]
+  lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
+  lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
 }
 
 estimate_parasitics -placement
@@ -91,7 +107,12 @@ if {$full} {
 }
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0
+# The ECO's own hold margin (ECO_HOLD_MARGIN) is smaller than the flow's:
+# on run top_route_11 this extraction read -17.0 ps of hold at FF and
+# sign-off -17.2 ps, and on run top_route_12 the flow's margin of 15 ps gave
+# 1,090 delay cells for a worst miss of -11.9 ps, whose reroute the
+# incremental global route could not fit (GRT-0116).
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # Buffer removal joins two nets whose routes the incremental router does
 # not hold: on run top_route_9 setup repair stopped at its first move with
@@ -123,6 +144,12 @@ if {[llength $changed] == 0 && [llength $clock_nets] == 0} {
   write_db [stage_db eco_timing]
   exit
 }
+# A site of padding on each side of the new cells, so that none abuts a
+# kept cell: on run top_route_12 a kept register beside a new delay cell had
+# a pin without access point (DRT-1231).
+if {[llength $changed]} {
+  set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
+}
 detailed_placement -max_displacement {200 120}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -153,12 +180,50 @@ foreach net $clock_nets {
   }
 }
 puts "eco_timing: [llength $changed] new or resized cells, [llength $clock_nets] clock nets changed, [dict size $rerouted] nets routed again"
-global_route -end_incremental
+set kinds [dict create]
+foreach inst $changed {
+  dict incr kinds [[$inst getMaster] getName]
+}
+puts "eco_timing: new or resized cells by master: $kinds"
+# The routed database has no room to spare at the band's foot over the
+# column channel's mouth: on run top_route_12 the incremental route of
+# 2,182 nets stopped there with GRT-0116 (congestion). The detailed route
+# below takes what overflow is left.
+global_route -end_incremental -allow_congestion
 
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.rpt
-detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+# Should a pin still have no access point, its net loses its wires and the
+# route runs again, up to three times. The router's Tcl error carries only
+# the message code, so the pin is read from the stage's log.
+set attempts 0
+set log_file [file join $::env(OUT_DIR) logs eco_timing.log]
+while {[catch {detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![file exists $log_file]} {
+    error $message
+  }
+  set log [open $log_file]
+  set text [read $log]
+  close $log
+  set freed 0
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+      puts "eco_timing: $pin has no access point, [$net getName] routed again"
+    }
+  }
+  if {!$freed} {
+    error $message
+  }
+}
 if {![design_is_routed]} {
   error "eco_timing: some nets are not routed"
 }

@@ -120,6 +120,22 @@ TOP_STRIP_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # driver stands within the distance (um) (flow/top/clock_balance.tcl)
 TOP_GATE_WINDOW := 25
 TOP_GATE_DISTANCE := 150
+# Useful skew in the timing ECO: a register that launches failing setup
+# paths moves up its own clock path by what they miss plus the margin (ps),
+# keeping that margin at its inputs, to a net within the distance (um)
+# (flow/top/clock_skew.tcl)
+TOP_SKEW_MARGIN := 20
+TOP_SKEW_DISTANCE := 60
+# The moves above in the timing ECO: off (flow/top/eco_timing.tcl gives
+# the reason, run top_route_12)
+TOP_ECO_SKEW := 0
+# Port registers clocked more than this (ps) after the mean of all
+# registers move up their own clock path toward it in the timing ECO; the
+# sign-off bound is 50 ps (flow/top/clock_skew.tcl)
+TOP_PORT_SKEW_WINDOW := 40
+# Hold margin (ps) of the timing ECO on the extracted wires
+# (flow/top/eco_timing.tcl)
+TOP_ECO_HOLD_MARGIN := 5
 
 # routing
 TOP_ROUTE_OVERFLOW_LIMIT := 0
@@ -150,7 +166,7 @@ TOP_ENV := THREADS=$(TOP_THREADS) DESIGN=milkfish_tla OUT_DIR=$(T) SDC=$(TOP_SDC
   STRIP_FANOUT_LIMIT=$(TOP_STRIP_FANOUT_LIMIT) STRIP_FANOUT_LEAF=$(TOP_STRIP_FANOUT_LEAF) \
   STRIP_FANOUT_LEAF_BUFFER=$(TOP_STRIP_FANOUT_LEAF_BUFFER) STRIP_FANOUT_ROOT_BUFFER=$(TOP_STRIP_FANOUT_ROOT_BUFFER) FAR_LAUNCH_BUFFER=$(TOP_FAR_LAUNCH_BUFFER) FAR_LAND_BUFFER=$(TOP_FAR_LAND_BUFFER) \
   STRIP_CLOCK_WINDOW=$(TOP_STRIP_CLOCK_WINDOW) CLOCK_WIRE_LENGTH=$(TOP_CLOCK_WIRE_LENGTH) STRIP_DELAY_BUFFER=$(TOP_STRIP_DELAY_BUFFER) ROUTE_OVERFLOW_LIMIT=$(TOP_ROUTE_OVERFLOW_LIMIT) \
-  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) PIN_BUFFER_SLEW=$(TOP_PIN_BUFFER_SLEW) PIN_BUFFER=$(TOP_PIN_BUFFER) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE)
+  DETAIL_ROUTE_ITERATIONS=$(TOP_DETAIL_ROUTE_ITERATIONS) PIN_BUFFER_SLEW=$(TOP_PIN_BUFFER_SLEW) PIN_BUFFER=$(TOP_PIN_BUFFER) GATE_WINDOW=$(TOP_GATE_WINDOW) GATE_DISTANCE=$(TOP_GATE_DISTANCE) SKEW_MARGIN=$(TOP_SKEW_MARGIN) SKEW_DISTANCE=$(TOP_SKEW_DISTANCE) PORT_SKEW_WINDOW=$(TOP_PORT_SKEW_WINDOW) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SKEW=$(TOP_ECO_SKEW)
 TOP_TWO_CORNERS := FAST_LIB_FILES="$(FAST_CELL_LIBS) $(TOP_MACRO_LIB) $(TOP_PIN_FAST)"
 
 TOP_COMMON := flow/common/setup.tcl $(SLOW_LVT_LIBS) $(SLOW_SLVT_LIBS) $(if $(BANK_VIEWS_READY),,$(BANK_ABSTRACT_SLOW) $(BANK_ABSTRACT_LEF))
@@ -304,8 +320,8 @@ TOP_ECO_SOURCE := routed
 TOP_ECO_MODE := hold
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_ECO_MODE) $(TOP_ROUTE_THREADS))
+$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE))
