@@ -479,7 +479,7 @@ The core clock is 1.0 ns at SS, 0.63 V, 100 C with 5% OCV, and hold is also chec
 
 One set of partition budgets holds in all four placements because it is derived from the far banks. Their crossing is about 120 um on M6 and M7. With the PDK's layer RC that is about 1.4 kohm and 21 fF, about 15 ps of wire and about 60 ps for the buffer that drives it at SS. Into a partition, the top's register adds about 70 ps of clock to output, so the outside path is about 145 ps against its 550 ps, and the partition has 970 - 550 = 420 ps for about 50 ps from pin to register. Out of a partition, the output register and its pin take about 100 ps against 420 ps, and the outside path of wire, north or south select and R buffer write is about 200 ps against 550 ps. Both sides keep more than 300 ps, and the near banks have less wire, so no placement needs a budget of its own. Flat timing with extracted parasitics checks the real paths across both levels.
 
-Flat timing of run ``top_route_9`` (final database made from its detailed route, partition of bank_route_7, func mode at SS) measured the budgets as follows. "Outside" runs from the mean clock arrival at the partition's registers to the first pin inside (inputs), or from the last pin inside to the capture (outputs); "inside" is the partition's part.
+Flat timing of run ``top_route_12`` (final database made by its timing ECO, partition of bank_route_7, func mode at SS) measured the budgets as follows. "Outside" runs from the mean clock arrival at the partition's registers to the first pin inside (inputs), or from the last pin inside to the capture (outputs); "inside" is the partition's part.
 
 .. list-table::
    :header-rows: 1
@@ -488,19 +488,19 @@ Flat timing of run ``top_route_9`` (final database made from its detailed route,
      - Worst input: port, slack, outside, inside
      - Worst output: port, slack, outside, inside
    * - ``u_bank0``
-     - ``wr_data[33]``, -23.0 ps, 757.9 ps, 235.1 ps
-     - ``rd_data[109]``, +177.0 ps, 495.9 ps, 297.1 ps
+     - ``wr_data[255]``, +16.4 ps, 723.7 ps, 229.9 ps
+     - ``rd_data[89]``, +162.2 ps, 496.0 ps, 311.8 ps
    * - ``u_bank1``
-     - ``fill_data[44]``, -30.3 ps, 767.2 ps, 233.1 ps
-     - ``scan_out[0]``, +197.2 ps, 508.6 ps, 264.2 ps
+     - ``fill_data[1]``, -36.1 ps, 792.2 ps, 213.9 ps
+     - ``scan_out[0]``, +163.7 ps, 521.7 ps, 284.6 ps
    * - ``u_bank2``
-     - ``fill_data[142]``, -46.4 ps, 806.2 ps, 210.2 ps
-     - ``rd_data[175]``, +51.1 ps, 717.8 ps, 201.1 ps
+     - ``fill_data[184]``, -47.6 ps, 851.0 ps, 166.5 ps
+     - ``rd_data[140]``, +23.4 ps, 703.5 ps, 243.2 ps
    * - ``u_bank3``
-     - ``fill_data[32]``, -129.8 ps, 857.0 ps, 242.7 ps
-     - ``scan_out[0]``, +55.0 ps, 655.9 ps, 259.1 ps
+     - ``fill_data[2]``, -85.6 ps, 787.0 ps, 268.6 ps
+     - ``scan_out[0]``, +16.5 ps, 709.9 ps, 243.5 ps
 
-The inside parts stay within 420 ps in all four placements, but every input's outside part runs over its 550 ps, in the near banks too, and the far banks' outputs do. The derivation above assumed about 145 ps outside; the routed top takes 750 to 860 ps, because the nets into the partitions reach their pins over M2 and M3 along the channels (146 um of M3 and 65 um of M2 into ``u_bank3``'s ``fill_data[32]``, with 510 ps of slew at the pin), and the partition's view, whose input constraints are scalars at its own input slew, does not show it to the top's flow. So the budgets do not yet hold in the routed top; the fix belongs to the top's routing of these nets, not to one instance's budget. The read round trip from the top's bank request register to ``u_bank3`` and back takes 1,302.8 ps on its request and return legs together at SS, with 380.1 ps of slack on the request leg and 118.3 ps on the return. At FF the boundary's worst hold is -33.2 ps on the top's own ``m_axi_arready`` paths; the round trip's legs keep 28.5 ps or more of hold.
+The inside parts stay within 420 ps in all four placements, but every input's outside part runs over its 550 ps, in the near banks too, and the far banks' outputs do. The derivation above assumed about 145 ps outside; the routed top takes 720 to 850 ps. On run ``top_route_9`` the nets into the partitions reached their pins over M2 and M3 along the channels, with up to 510 ps of slew at the pin; from run ``top_route_12`` the far partitions' signals cross the near ones on M7 between a buffer pair, and the outside part of the fill data is still 787 to 851 ps: the fill queue's two select registers drive every fill data mux of the four partitions through a tree of about nine buffers, and each mux's output crosses the band and the die to its partition through six or more repeaters. So the budgets do not hold in the routed top; the fix belongs to the fill path's structure or to the budget of the fill inputs, not to one instance's budget. The read round trip from the top's bank request register to ``u_bank3`` and back takes 1,239.4 ps on its request and return legs together at SS, with 452.7 ps of slack on the request leg and 87.9 ps on the return (top_route_9: 1,302.8 ps). At FF the round trip's legs keep 23.7 ps or more of hold; the worst hold of the run, -20.6 ps, is inside the top, on the registers whose clock the run's ECO changed (``runs/top_route_12.rst``).
 
 Threshold voltages
 ------------------

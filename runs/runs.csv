@@ -77,3 +77,6 @@ top_route_11,milkfish_tla,detail_route,,,,,0,,,07047fe
 top_route_11,milkfish_tla,final,-51.1,-994.0,-17.0,,0,,,07047fe
 top_route_12,milkfish_tla,place,-23.2,-203.4,13.2,,,,,e0acdb0
 top_route_12,milkfish_tla,cts,-34.2,-2752.9,10.0,,,,,e0acdb0
+top_route_12,milkfish_tla,global_route,-21.7,-78.0,-11.2,0,,,,124dbaa
+top_route_12,milkfish_tla,detail_route,,,,,5,,,124dbaa
+top_route_12,milkfish_tla,final,-33.6,-406.7,-20.6,,153,,,fde1347
