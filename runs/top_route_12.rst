@@ -133,7 +133,7 @@ The timing ECO (``flow/top/eco_timing.tcl``, hold mode, 12 threads) ran three ti
 - Second, with the route allowed to end congested and the signal nets of the 1,124 cells beside the new ones routed again too (4,935 nets): the detailed route stopped first with DRT-1231 (``u_front.u_read_ctx.u_walk.rq_entry[170]_reg/SE`` without access point, a register that the repair had not touched); with that net's wires removed it ran again, read 14,563 violations after its first iteration and stayed at 5,647 from the fifth to the twelfth. It was stopped.
 - Third (commit fde1347), with the ECO's own hold margin of 5 ps, since the flow's extraction of top_route_11 read hold within 0.2 ps of sign-off (-17.0 against -17.2 ps at FF), a site of padding beside each new cell, and without the neighbours' reroute: 30 delay cells for 46 endpoints, hold +5.0 ps at FF on the repair's estimate, 63 nets and the 6 changed clock nets routed again. DRT-1231 came again on the same pin, before any neighbour could matter, so the access problem lies in the routed database itself; with that net's wires removed the route ran again and went from 328 violations to 153, where it stayed from the fourth iteration to the twentieth (2,748 s for the stage).
 
-The 153 markers (77 shorts, 48 end-of-line keep-outs, 19 spacing, 5 end-of-line spacing, 4 cut spacing; 61 on M2, 61 on M3) lie along the band (y 280 to 345 um), at the west edge and in the strip; the nets named most often are ``clknet_3_4_0_core_clk_regs`` (27) and ``clknet_3_5_0_core_clk_regs`` (18), the register tree's inner nets that two of the moves changed, which the ECO routed again whole on a full database.
+The router's 153 markers (77 shorts, 48 end-of-line keep-outs, 19 spacing, 5 end-of-line spacing, 4 cut spacing; 61 on M2, 61 on M3) lie along the band (y 280 to 345 um), at the west edge and in the strip; the nets named most often are ``clknet_3_4_0_core_clk_regs`` (27) and ``clknet_3_5_0_core_clk_regs`` (18), the register tree's inner nets that two of the moves changed, which the ECO routed again whole on a full database.
 
 The final stage (fill, extraction, timing, 207 s) on the ECO's database reads:
 
@@ -149,9 +149,9 @@ The final stage (fill, extraction, timing, 207 s) on the ECO's database reads:
    * - Hold at SS, at FF
      - (not read), -17.0 ps
      - +5.4 ps, -20.6 ps
-   * - Markers
-     - 0
-     - 153
+   * - Router's markers (sign-off's routing check)
+     - 0 (passes)
+     - 153 (5 rule misses, 1 short)
    * - Worst setup path
      - ``fill_entry[0]`` to ``u_bank3/fill_data[49]``
      - ``u_memport.u_w.in_ready_n`` to ``memside_wdata[140]``; the fill selects to ``u_bank2`` at -24.5 ps
@@ -186,7 +186,16 @@ Sign-off's checks on the final database (``signoff run signoff/milkfish_tla.toml
     PASS  power        4 of 4 items passed, 535 s
     PASS  ir           2 of 2 items passed, 850 s    (1.6527% on VDD, 1.3903% on VSS, at the descriptor macros)
 
-ROUTING_PLACEHOLDER
+The routing check (2,421 s) reads the five markers of the detailed route at the column channel's mouth, not the router's 153 after the ECO:
+
+::
+
+    FAIL  routing      4 of 7 items passed, 2421 s
+            fail rules/Metal_Spacing/M3: 4 in .../routing/violations.txt: VSS and _06814_ at 135.784 288.900 um, VSS and net19747 at 135.729 289.956 um, VSS and net19747 at 135.784 289.980 um and 1 more
+            fail rules/Short/M2: 1 in .../routing/violations.txt: net18761 and net19096 at 135.855 292.095 um
+            fail shorts: 1 shorts: net18761 to net19096 on M2 at 135.855 292.095 um
+
+The router's own report after the ECO (153) and sign-off's rule check therefore disagree; the partition showed the same kind of difference (the router's whole-block check counted 138 markers that sign-off did not list). The hotspot at (135.8, 290) um is where the detailed route itself stopped.
 
 Flat timing (``make flat-timing``, 246 s a session) reads -85.6 ps at SS in func (TNS -1,212.7 ps, 62 endpoints) and -20.6 ps of hold at FF in func and shift (90 endpoints); shift setup and SS hold pass. At the partitions' boundary the worst inputs are the fill data, whose top side takes 787.0 to 851.0 ps against the 550 ps budget (132 to 155%) while the inside uses 149 to 269 ps of its 420: ``u_bank0`` +16.4 ps (``wr_data[255]``), ``u_bank1`` -36.1 ps, ``u_bank2`` -47.6 ps, ``u_bank3`` -85.6 ps (``fill_data``). The round trip to ``u_bank3`` takes 1,239.4 ps on its request and return legs (top_route_9: 1,302.8 ps).
 
@@ -194,7 +203,8 @@ What this run settles and what it leaves:
 
 - The pairs work as meant: 290 pin buffers instead of 1,881, the global route's end at -21.7 ps against -31.9 ps, and the fill paths on the view at -45.2 ps before the ECO against -51.1 ps on top_route_11.
 - The fill data's top side does not fit its budget in any placement, on the view or flat; useful skew on the selects gains about 50 ps and the rest is the broadcast to four partitions across the die.
-- Useful skew belongs before the route: the ECO's reroute of tree nets on a full database left markers, slew and clock shifts. It is off in the ECO by default.
+- Useful skew belongs before the route: the ECO's reroute of tree nets on a full database left router markers, clock slew and clock shifts. It is off in the ECO by default.
+- The detailed route's hotspot at the column channel's mouth (150 repeaters in 8 x 10 um, against VSS on M3) is the routing check's only miss.
 - The hold ECO at a 5 ps margin is small (30 cells) and sign-off reads hold as the flow does, once the clock nets are not touched.
 
 Picture

@@ -71,7 +71,7 @@ if {$full} {
 # earlier onto their gate's output net (the fill paths from -45.2 to
 # -24.5 ps at SS) and two other registers onto the register tree's inner
 # nets clknet_3_4_0 and clknet_3_5_0, whose reroute on the routed database
-# left 153 markers on them and their neighbours and moved the clock of the
+# left 153 router markers on them and their neighbours and moved the clock of the
 # registers below them (hold -20.6 ps at FF on memside_wdata, setup
 # -33.6 ps from the W slice's ready). Such moves belong before the route.
 if {$::env(ECO_SKEW)} {

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_11 (commit 07047fe), removes the global placement's leftover repeaters (which had sent `m_axi_wdata[110]` 190 um up the column channel and back), buffers each slow partition input at its pin after the global route and repairs slew on the routed estimate. Its detailed route ends with no marker after seventeen iterations (54 minutes), and sign-off's checks on its final database (run with --only, from the detailed route) pass the output budgets, the clock slew, the drop and the grid, and leave setup at -51.1 ps (the far partitions' fill inputs), hold at -17.2 ps at FF (`m_axi_wready`), slew up to 0.434 ns and port skew at 50.5 ps against 50 open. Flat timing of it reads -77.9 ps at SS (top_route_9: -129.8 ps). The hold ECO, which now makes the final database, mended hold on top_route_9 (-44.1 to +14.2 ps at FF on the flow's extraction) with setup unchanged (`runs/top_route_9_eco.rst`); it has not run on top_route_11. Run top_route_12 (commit e0acdb0 on, `runs/top_route_12.rst`) carries the far partitions' signals over the near partitions on M7 between a buffer pair: its global route ends at -21.7 ps at SS (top_route_11: -31.9 ps) with 290 pin buffers instead of 1,881, and its detailed route with 5 markers after twenty iterations. Its timing ECO moved the fill queue's two select registers 53 ps earlier on their clock (the fill paths from -45.2 to -24.5 ps) and repaired hold with 30 delay cells, but it also moved two registers onto inner nets of the register tree, whose reroute on the full database left 153 markers and shifted the clock of the registers below them; sign-off's checks (--only) then read setup -33.6 ps, hold -20.6 ps at FF, output setup -16.7 ps on one scan output, slew 0.416 ns on 315 pins, clock slew 86.0 ps on the moved register and port skew 50.4 ps, and pass the drop (1.65%, 1.39%), the grid, power and placement. Those moves are now off in the ECO by default. Flat timing of it reads -85.6 ps at SS, into `u_bank3`'s fill inputs, whose top side takes 787 to 851 ps against the 550 ps budget in all four placements. On top_route_11's GDS sign-off's drc and lvs pass. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_11 (commit 07047fe), removes the global placement's leftover repeaters (which had sent `m_axi_wdata[110]` 190 um up the column channel and back), buffers each slow partition input at its pin after the global route and repairs slew on the routed estimate. Its detailed route ends with no marker after seventeen iterations (54 minutes), and sign-off's checks on its final database (run with --only, from the detailed route) pass the output budgets, the clock slew, the drop and the grid, and leave setup at -51.1 ps (the far partitions' fill inputs), hold at -17.2 ps at FF (`m_axi_wready`), slew up to 0.434 ns and port skew at 50.5 ps against 50 open. Flat timing of it reads -77.9 ps at SS (top_route_9: -129.8 ps). The hold ECO, which now makes the final database, mended hold on top_route_9 (-44.1 to +14.2 ps at FF on the flow's extraction) with setup unchanged (`runs/top_route_9_eco.rst`); it has not run on top_route_11. Run top_route_12 (commit e0acdb0 on, `runs/top_route_12.rst`) carries the far partitions' signals over the near partitions on M7 between a buffer pair: its global route ends at -21.7 ps at SS (top_route_11: -31.9 ps) with 290 pin buffers instead of 1,881, and its detailed route with 5 markers after twenty iterations. Its timing ECO moved the fill queue's two select registers 53 ps earlier on their clock (the fill paths from -45.2 to -24.5 ps) and repaired hold with 30 delay cells, but it also moved two registers onto inner nets of the register tree, whose reroute on the full database left 153 router markers and shifted the clock of the registers below them; sign-off's checks (--only) then read setup -33.6 ps, hold -20.6 ps at FF, output setup -16.7 ps on one scan output, slew 0.416 ns on 315 pins, clock slew 86.0 ps on the moved register, port skew 50.4 ps and 5 routing rule misses (the detailed route's own, at the column channel's mouth), and pass the drop (1.65%, 1.39%), the grid, power and placement. Those moves are now off in the ECO by default. Flat timing of it reads -85.6 ps at SS, into `u_bank3`'s fill inputs, whose top side takes 787 to 851 ps against the 550 ps budget in all four placements. On top_route_11's GDS sign-off's drc and lvs pass. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -20,13 +20,13 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, 35be99d |
 | One tile fill per 128 cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 120.582 x 133.110 um (16,050 um2, within the 16,100 of the outline goal), aspect 1.10, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_7 de15024 (`runs/bank_outline.rst`) |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; top_route_12 **5 router markers** after twenty iterations of its detailed route and **153** after its timing ECO, on the tree nets that the ECO routed again (`runs/top_route_12.rst`); **no marker** after seventeen iterations on top_route_11 (07047fe), and sign-off's routing check passes on it (no rule miss, short or open); **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; top_route_12 **5 router markers** after twenty iterations of its detailed route, 153 in the router's report after its timing ECO, and **5 rule misses** (1 short) in sign-off's routing check, at the column channel's mouth (`runs/top_route_12.rst`); **no marker** after seventeen iterations on top_route_11 (07047fe), and sign-off's routing check passes on it (no rule miss, short or open); **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.8% (1,032 of 21,509 cells without fill, taps and macros); top 8.78% (6,810 of 77,566); whole 6.69% (10,938 of 163,602), `make target-check`, which also passes the drop over both levels (2.43% on VDD, 2.18% on VSS) | bank_route_7; top_route_9 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top_route_12 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate); top_route_11 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate, 07047fe); top_route_9 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only) at 214.88 mW, worst at the descriptor macros (estimate, 0fc5e3a); earlier, top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 0ac9c97; top_route_7d; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.27% of lines, 98.83% of branches at the top; mutants 29 of 30 and 19 of 20 caught | sign-off `coverage` and `mutants` on the bench of 7629102; in CI |
-| Sign-off | on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins) and clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
+| Sign-off | on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) and routing (5 rule misses) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
 
@@ -48,7 +48,7 @@ What is open:
 
 - **Top run top_route_11** (`runs/top_route_11.rst`, commit 07047fe). The top of top_route_9 from its global placement again. The place stage removes every buffer of the global placement's own repair (its `wire` repeaters had stayed in the column channel after the slice registers moved to the strip), so the W slice's outputs run at most 17 um to their pins (394.9 um on top_route_9) and output setup is met. After the global route each partition input over 100 ps of slew on the routed estimate gets a `BUFx4`, the partition's driving cell, at its pin (1,881 of 2,320), and slew is repaired on the routed estimate. The detailed route ends with no marker after seventeen iterations (3,265 s). Sign-off's checks with --only: routing, the drop (1.65%, 1.39%), clock slew (52.0 ps) and output setup pass; setup -51.1 ps into the far partitions' fill inputs (65 endpoints), hold -17.2 ps at FF on `m_axi_wready`, slew 0.434 ns on 459 pins (the pin buffers' inputs, at the end of legs that still run along the channels) and port skew 50.5 ps against 50 on 5 registers stay open. Flat timing reads -77.9 ps at SS and -4.8 ps of hold at FF. Not run on it: the hold ECO, drc, lvs, the function groups, the target check, the scan shift and the hand-off views.
 - **Hold ECO on top_route_9** (`runs/top_route_9_eco.rst`). Hold repair alone on the extracted wires with every clock net held: 1,071 delay cells, 2,141 nets routed again, 8 markers after twenty iterations; the flow's extraction reads +14.2 ps of hold at FF against -44.1 ps and setup -70.6 ps against -71.0 ps. The final stage now takes this ECO's database (commit a1109f1). Sign-off was not run on it.
-- **Top run top_route_12** (`runs/top_route_12.rst`). Each of the 1,615 signals between the band and the far partitions gets a buffer pair at placement, a `BUFx12f` in the band's lowest rows above the far pin and a `BUFx4` at it, so that the crossing runs over the near partition on M7. The global route stage, with its pin buffers made by `insert_buffer` again, ran to its end at -21.7 ps at SS (TNS -78.0 ps) with 290 pin buffers; hold repair on the placement estimate still takes setup to -139.8 ps before the last setup repair, by a delay cell on the trunk of a select's fanout tree, and a trial with a setup margin for it and hold repair on the routed estimate ended worse (-62.0 ps) and was not kept. The detailed route ends with 5 markers after twenty iterations (4,685 s), all within 4 um of (135.8, 291) um among 150 repeaters at the column channel's mouth. The timing ECO needed three fixes to run: the incremental route may end congested (GRT-0116 with 1,090 delay cells at the flow's 15 ps margin), the ECO has its own 5 ps hold margin (the flow's extraction read hold within 0.2 ps of sign-off on top_route_11) and pads new cells by a site, and a pin without access point (DRT-1231 on a register that it did not touch) has its net routed again. It also ran the useful-skew moves of `flow/top/clock_skew.tcl`: the fill queue's selects 53 ps earlier (fill paths -45.2 to -24.5 ps), and two other registers onto inner tree nets, whose reroute left 153 markers, clock slew of 86.0 ps and the new worst setup and hold paths; the moves are off in the ECO by default now and belong before the route. Flat timing reads -85.6 ps at SS and -20.6 ps of hold at FF; the fill data's top side takes 787 to 851 ps against its 550 ps budget in all four placements, so the budget or the fill path's structure has to change.
+- **Top run top_route_12** (`runs/top_route_12.rst`). Each of the 1,615 signals between the band and the far partitions gets a buffer pair at placement, a `BUFx12f` in the band's lowest rows above the far pin and a `BUFx4` at it, so that the crossing runs over the near partition on M7. The global route stage, with its pin buffers made by `insert_buffer` again, ran to its end at -21.7 ps at SS (TNS -78.0 ps) with 290 pin buffers; hold repair on the placement estimate still takes setup to -139.8 ps before the last setup repair, by a delay cell on the trunk of a select's fanout tree, and a trial with a setup margin for it and hold repair on the routed estimate ended worse (-62.0 ps) and was not kept. The detailed route ends with 5 markers after twenty iterations (4,685 s), all within 4 um of (135.8, 291) um among 150 repeaters at the column channel's mouth. The timing ECO needed three fixes to run: the incremental route may end congested (GRT-0116 with 1,090 delay cells at the flow's 15 ps margin), the ECO has its own 5 ps hold margin (the flow's extraction read hold within 0.2 ps of sign-off on top_route_11) and pads new cells by a site, and a pin without access point (DRT-1231 on a register that it did not touch) has its net routed again. It also ran the useful-skew moves of `flow/top/clock_skew.tcl`: the fill queue's selects 53 ps earlier (fill paths -45.2 to -24.5 ps), and two other registers onto inner tree nets, whose reroute left 153 markers in the router's report (sign-off's routing check reads only the detailed route's 5), clock slew of 86.0 ps and the new worst setup and hold paths; the moves are off in the ECO by default now and belong before the route. Flat timing reads -85.6 ps at SS and -20.6 ps of hold at FF; the fill data's top side takes 787 to 851 ps against its 550 ps budget in all four placements, so the budget or the fill path's structure has to change.
 - **Top run top_route_9, ECO and checks** (`runs/top_route_9_eco.rst`). The marker ECO held at 213 to 225 violations under its obstructions and was stopped. The timing ECO, after three fixes to its script (clock pin moves before the estimate, setup repair without buffer removal, extraction in a session of its own), repaired setup to -33.8 ps and hold to +15.1 ps on its own estimate, but its reroute of 2,677 nets ended at 35 markers and the extraction read -111.6 ps and -50.1 ps of hold at FF, with the strip's clock root moved from M7 to M3 to M5; the final stage therefore takes the detailed route. Flat timing fails (-129.8 ps at SS into the far partitions' inputs, -33.2 ps of hold at FF); the per-instance boundary table is in the specification (section Timing budgets). The top's floorplan check (after a fix that leaves fill cells out of its count), the target check and the hand-off views with their read-back pass on its final database, and the scan shift passes on all nine chains (135 to 3,802 flops, 269 s). Not run on it: drc, lvs.
 - **Top run top_route_10** (`runs/top_route_10.rst`). A slew limit of 80 ps on the partitions' inputs, through run-time copies of the views, and the clock pin moves after the trees: placement added 5,357 repeaters and the global route overflowed by 854 (746 on M6), so the limit is off again. The nets into the far partitions need the upper layers by rule.
 - **Top run top_route_9** (`runs/top_route_9.rst`, commit 0fc5e3a). The top of top_route_8 from its floorplan again. The place stage removes the timing-driven global placement's buffers, which had stood up to 300 um north of the strip's selects they drove, and builds a two-level buffer tree on each net in the strip with more than 64 loads; the `m_axi_wready` paths then meet. The correlated wire values serve placement and the clock trees too. The strip's tree is driven from the root buffer's input and checked against the registers' mean (its median 12 ps after it on the tree stage's estimate), clock wires are repeated beyond 100 um, the band's foot blockage reaches 45 um into `u_bank1`, and the grid's M6 straps are centred on the partition rows' middles with M8 doubled. The final global route reads -14.7 ps at SS, the detailed route ends with 14 markers after twenty iterations (7,738 s), and the extraction reads -71.0 ps at SS and -44.1 ps of hold at FF. Sign-off's checks with --only: the drop passes (1.65%, 1.39%); setup -46.2 ps, output setup -69.8 ps, hold -44.8 ps, slew 0.890 ns on 334 pins (repeater chains down the column channel), port skew 68.5 ps at SS (now the band's gated AR queue entries, not the strip), clock slew 84.6 ps on 3 pins and the 14 markers stay open. The marker ECO and the timing ECO (which now starts with electrical repair) did not run, nor did drc, lvs, rtl, the function groups, flat timing, the scan shift, the target check and the hand-off views.
