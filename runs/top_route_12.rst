@@ -199,6 +199,8 @@ The router's own report after the ECO (153) and sign-off's rule check therefore 
 
 Flat timing (``make flat-timing``, 246 s a session) reads -85.6 ps at SS in func (TNS -1,212.7 ps, 62 endpoints) and -20.6 ps of hold at FF in func and shift (90 endpoints); shift setup and SS hold pass. At the partitions' boundary the worst inputs are the fill data, whose top side takes 787.0 to 851.0 ps against the 550 ps budget (132 to 155%) while the inside uses 149 to 269 ps of its 420: ``u_bank0`` +16.4 ps (``wr_data[255]``), ``u_bank1`` -36.1 ps, ``u_bank2`` -47.6 ps, ``u_bank3`` -85.6 ps (``fill_data``). The round trip to ``u_bank3`` takes 1,239.4 ps on its request and return legs (top_route_9: 1,302.8 ps).
 
+A fourth ECO on the same routed database with the flow as it now stands (commit 8bb07a7: no useful-skew moves, 5 ps hold margin, padding) added 28 delay cells (hold +5.0 ps at FF and setup -45.2 ps at SS on its estimate) and routed 53 nets again. DRT-1231 came again on ``rq_entry[170]_reg/SE``; after the retry the router's count read 143, then 73 from its second iteration to its fourth. That run was stopped before its final stage, so it has no extraction and no sign-off. Both ECO routes after a retry stayed at a fixed count that sign-off's routing check did not see (153 against 5 on the third ECO), which points at the retry inside one session: the next form of the stage should clear the pin's net before its first detailed route rather than after a failed one.
+
 What this run settles and what it leaves:
 
 - The pairs work as meant: 290 pin buffers instead of 1,881, the global route's end at -21.7 ps against -31.9 ps, and the fill paths on the view at -45.2 ps before the ECO against -51.1 ps on top_route_11.
