@@ -59,11 +59,11 @@ HOLD_MARGIN := 15
 
 # routing
 MIN_CLOCK_LAYER := M4
-# CUGR counts an overflow of about 500 on this floorplan after the tree and
-# 670 on the repaired netlist (trial e3 of runs/bank_outline.rst, run
-# bank_route_7), in the band's top rows under the pins on M4. The stages
-# stop on anything well above that.
-ROUTE_OVERFLOW_LIMIT := 800
+# CUGR counts an overflow of about 500 on the depth-4 floorplan after the
+# tree (run bank_route_7) and 1,673 on the depth-6 one (run bank_route_8),
+# in the band's top rows under the pins on M4, where FastRoute finds none on
+# the same placement. The stages stop on anything well above that.
+ROUTE_OVERFLOW_LIMIT := 2000
 DETAIL_ROUTE_ITERATIONS := 20
 # The ECO after detailed routing reroutes the nets of the router's last
 # markers (marked) or every SRAM net as well (sram)

@@ -13,7 +13,7 @@ package milkfish_pkg;
   localparam int WORD_BYTES = 32;
   localparam int LANES = 4;
   localparam int LANE_BITS = 64;
-  localparam int WMB_DEPTH = 4;
+  localparam int WMB_DEPTH = 6;
   localparam int FILL_DEPTH = 4;
   localparam int BANK_READ_LATENCY = 3;
 
