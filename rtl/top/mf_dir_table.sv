@@ -35,6 +35,8 @@ module mf_dir_table
   input  logic                            fill_done_valid,
   input  logic [SLOT_BITS-1:0]            fill_done_slot,
   input  logic                            fill_done_failed,
+  input  logic                            fill_fail_valid,
+  input  logic [SLOT_BITS-1:0]            fill_fail_slot,
 
   // writeback engine
   input  logic                            wb_start_ready,
@@ -74,6 +76,7 @@ module mf_dir_table
   logic [SLOTS-1:0][BLOCKS-1:0]     clean;
   logic [1:0][SLOTS-1:0][2:0]       pins;
   logic [SLOTS-1:0]                 fill_failed;
+  logic [SLOTS-1:0]                 fill_ended;
   logic [SLOTS-1:0]                 cleaning;
   logic [SLOTS-1:0]                 wb_failed;
   logic [SLOTS-1:0]                 dirty_any;
@@ -116,8 +119,10 @@ module mf_dir_table
   logic                 preclean_request;
   logic [SLOTS-1:0]     wb_select;
 
-  assign evict_request = (|miss_waiting) && no_clean_victim && !evict_busy && !(|cleaning)
-                         && (|(dirty_victim & dirty_candidate));
+  // The present clean candidates also gate the request, because in the cycle
+  // in which an eviction ends the registered no_clean_victim is still set.
+  assign evict_request = (|miss_waiting) && no_clean_victim && !(|clean_candidate) && !evict_busy
+                         && !(|cleaning) && (|(dirty_victim & dirty_candidate));
   assign preclean_request = fill_busy && (|(preclean_victim & preclean_candidate));
 
   always_comb begin
@@ -315,6 +320,7 @@ module mf_dir_table
         state[s] <= ST_INVALID;
         dirty_any[s] <= 1'b0;
         fill_failed[s] <= 1'b0;
+        fill_ended[s] <= 1'b0;
         cleaning[s] <= 1'b0;
         wb_failed[s] <= 1'b0;
       end else begin
@@ -323,18 +329,24 @@ module mf_dir_table
           state[s] <= ST_FILLING;
         end
 
+        if (fill_fail_valid && fill_fail_slot == SLOT_BITS'(s)) begin
+          fill_failed[s] <= 1'b1;
+        end
+
         if (fill_done_valid && fill_done_slot == SLOT_BITS'(s)) begin
           if (fill_done_failed) begin
             fill_failed[s] <= 1'b1;
+            fill_ended[s] <= 1'b1;
           end else begin
             state[s] <= ST_RESIDENT;
           end
         end
 
-        // a failed fill leaves once its last pin is gone
-        if (filling[s] && fill_failed[s] && !pinned[s]) begin
+        // a failed fill leaves once its engine has finished and its last pin is gone
+        if (filling[s] && fill_ended[s] && !pinned[s]) begin
           state[s] <= ST_INVALID;
           fill_failed[s] <= 1'b0;
+          fill_ended[s] <= 1'b0;
         end
 
         if ((|dirty_valid) && dirty_slot == SLOT_BITS'(s)) begin
@@ -369,6 +381,7 @@ module mf_dir_table
           dirty_any[s] <= 1'b0;
           wb_failed[s] <= 1'b0;
           fill_failed[s] <= 1'b0;
+          fill_ended[s] <= 1'b0;
         end
       end
     end

@@ -19,6 +19,8 @@ module mf_fill_engine
   output logic                                 done_valid,
   output logic [SLOT_BITS-1:0]                 done_slot,
   output logic                                 done_failed,
+  output logic                                 fail_valid,
+  output logic [SLOT_BITS-1:0]                 fail_slot,
   output logic                                 error_valid,
   output logic [TILE_BITS-1:0]                 error_tile,
   output logic                                 idle,
@@ -324,6 +326,19 @@ module mf_fill_engine
         end
         written[e] <= written[e] + 8'($countones(returned[e]));
       end
+    end
+  end
+
+  // A failing beat is reported to the directory as it enters the queue, so
+  // that its slot stops matching at once and no access waits for the rest of
+  // the burst. The slot still stays filling until the engine finishes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_valid <= 1'b0;
+      fail_slot <= '0;
+    end else begin
+      fail_valid <= push && m_axi_rresp[1];
+      fail_slot <= slot[m_axi_rid];
     end
   end
 

@@ -86,6 +86,8 @@ module mf_memside
   logic                            fill_done_valid;
   logic [SLOT_BITS-1:0]            fill_done_slot;
   logic                            fill_done_failed;
+  logic                            fill_fail_valid;
+  logic [SLOT_BITS-1:0]            fill_fail_slot;
   logic                            fill_idle;
   logic                            wb_start_ready;
   logic                            wb_start_valid;
@@ -136,6 +138,8 @@ module mf_memside
     .fill_done_valid     (fill_done_valid),
     .fill_done_slot      (fill_done_slot),
     .fill_done_failed    (fill_done_failed),
+    .fill_fail_valid     (fill_fail_valid),
+    .fill_fail_slot      (fill_fail_slot),
     .wb_start_ready      (wb_start_ready),
     .wb_start_valid      (wb_start_valid),
     .wb_start_slot       (wb_start_slot),
@@ -174,6 +178,8 @@ module mf_memside
     .done_valid       (fill_done_valid),
     .done_slot        (fill_done_slot),
     .done_failed      (fill_done_failed),
+    .fail_valid       (fill_fail_valid),
+    .fail_slot        (fill_fail_slot),
     .error_valid      (fill_error_valid),
     .error_tile       (fill_error_tile),
     .idle             (fill_idle),
