@@ -72,7 +72,7 @@ Memory port
 
 The memory port is an AXI manager with 256-bit data, one 32 B beat per cycle. Each of its five channels passes a two-entry register slice in a strip along the south edge beside the pins, so every output comes from a flop through one port buffer and every input goes to a flop or to the last select of a flop's load. The slices add one cycle in each direction. An AR, an AW or a W beat reaches the interconnect one cycle after the engine issues it, and an R beat or a B response reaches the engine one cycle after the interconnect sends it. The interconnect sees no change in protocol, and a burst is never split or merged by the slices.
 
-The aperture was sized for a memory that answers a read burst and a write burst within 64 cycles each. With that, a 128-beat fill takes 128 cycles of R and the rate is one tile per 128 cycles, with fully dirty and with alternately dirty victims alike. Up to 32 write bursts may be outstanding, each context on its own AWID, and B responses of one ID must return in order, as AXI requires.
+The aperture was sized for a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles, and returns the B of a write burst within 64 cycles of its last W beat. With that, a 128-beat fill takes 128 cycles of R and the rate is one tile per 128 cycles, with fully dirty and with alternately dirty victims alike. A memory that interleaves the beats of the four fills gives a lower rate (Milkfish-TLA specification, section Rates). Up to 32 write bursts may be outstanding, each context on its own AWID, and B responses of one ID must return in order, as AXI requires.
 
 Keep-out
 --------

@@ -27,7 +27,7 @@ Clocks and resets
 
 Each domain can be reset alone.
 
-A core reset clears the tile directory, the descriptor valid bits, the control and status registers and every buffer. While the synchronized core reset is asserted, and in the cycle in which it ends, every ``valid`` and ``ready`` output of both AXI ports is low. The first transfer can be accepted in the cycle after that. A reset cannot finish an AXI transfer, so transfers outstanding on either AXI port when the core reset asserts are abandoned and never answered. Software must quiesce the aperture before a core reset, or reset the connected AXI ports with it. During a core reset the ring node keeps forwarding packets. A request to this node that is waiting for the core, or that arrives while the core is in reset, is answered with an error response and never with an OKAY carrying cleared data. Descriptor fields other than the valid bits keep their values across a core reset, but they are unusable until software sets the valid bit again.
+A core reset clears the tile directory, the descriptor valid bits, the control and status registers and every buffer. While the synchronized core reset is asserted, and in the cycle in which it ends, every ``valid`` and ``ready`` output of both AXI ports is low. The first transfer can be accepted in the cycle after that. A reset cannot finish an AXI transfer, so transfers outstanding on either AXI port when the core reset asserts are abandoned and never answered. Software must quiesce the aperture before a core reset, or reset the connected AXI ports with it. During a core reset the ring node keeps forwarding packets. A request to this node arrives with its last byte and then waits for the core until the core's answer has crossed back to the node. It is answered with an error response, and never with an OKAY carrying cleared data, when ``core_rst_n`` falls while it waits, or when its last byte arrives while ``core_rst_n`` is low or at the first or second rising ``ring_clk`` edge after ``core_rst_n`` rises. The node sees the core reset through two ``ring_clk`` synchronizer stages of its own, so a last byte at the third edge may get either response, and from the fourth edge on the request is served. A read then returns the values as the reset left them. Descriptor fields other than the valid bits keep their values across a core reset, but they are unusable until software sets the valid bit again.
 
 A ring reset drops the packet that the ring node holds, and ``ring_out_valid`` is low while the synchronized ring reset is asserted. A request that has already crossed into the core completes there, but its response is not sent. The core keeps serving both AXI ports through a ring reset.
 
@@ -41,7 +41,7 @@ Address decode
 
 An address selects descriptor ``d = addr[30:26]``, so each surface has a fixed 64 MiB window, and the offset ``o = addr[25:0]`` inside it. With the descriptor's ``pitch_log2`` of p, the surface row is ``y = o >> p`` and the byte in the row is ``x = o mod 2^p``. The tile column is ``tx = x >> 7`` and the tile row is ``ty = y >> 5``, and the tile address (bits 39 to 12 of the memory address) is ``base_tile + ty * row_pitch_tiles + tx``, modulo 2^28.
 
-A beat is served only when all of the following hold. Otherwise it gets the response in the last column and never allocates a tile.
+A beat is served only when all of the following hold. Otherwise it gets the response of the first row that fails, and never allocates a tile.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ The checks are made for each beat, so one burst can get OKAY on some beats and S
 Bursts
 ~~~~~~
 
-Every AXI4 INCR burst is served: 1 to 256 beats, any ``size`` up to 64 bytes, aligned or not, that does not cross a 4 KiB boundary. FIXED and WRAP bursts are answered with SLVERR on every beat and move no data. Strobes are honoured per byte. Read data of a narrow beat is returned in its byte lanes of ``rdata``, and the other lanes hold undefined values.
+Every AXI4 INCR burst is served: 1 to 256 beats, any ``size`` up to 64 bytes, aligned or not, that does not cross a 4 KiB boundary. FIXED and WRAP bursts move no data and are answered with SLVERR on every beat, or DECERR where an earlier row of the table in Address decode fails. Strobes are honoured per byte. Read data of a narrow beat is returned in its byte lanes of ``rdata``, and the other lanes hold undefined values.
 
 All read bursts complete in the order in which they were accepted, and so do all write bursts. Bursts with the same ID therefore complete in order, as AXI requires. The port accepts a write burst's W beats only after its AW handshake.
 
@@ -157,7 +157,7 @@ A packet is seven bytes on seven consecutive cycles with ``valid`` high. Packets
 
 A node consumes a request whose node field equals its ``ring_node_id`` and forwards every other packet unchanged, one ``ring_clk`` cycle later. It answers each consumed request with one response packet. The ring controller keeps one request outstanding at a time on the whole ring, and sends the next request only after the response has come back to it. A packet that arrives while the node is sending its own response is held and forwarded after it.
 
-An error response is given for an address that is not in the register map, a write to a read-only register, a MAINT write while maintenance is busy, and any access during a core reset or cut by a core reset.
+An error response is given for an address that is not in the register map, a write to a read-only register, a MAINT write while maintenance is busy, and a request that meets a core reset as given in Clocks and resets.
 
 Registers
 ---------
@@ -244,7 +244,7 @@ A burst reads its descriptor once, when it is accepted. A descriptor write whose
 Maintenance
 -----------
 
-A MAINT write starts one operation on all resident tiles, or on the tiles of one descriptor. A tile belongs to descriptor d when ``off = tile - base_tile`` (modulo 2^28) gives ``off / row_pitch_tiles < height_tiles`` and ``off mod row_pitch_tiles < width_tiles``. This is by address, so two descriptors that alias one surface share its tiles, and a descriptor that covers part of a larger buffer does not reach the tiles outside its columns. The test matches the surface only when ``row_pitch_tiles`` is at least ``width_tiles``, which software must keep for every descriptor. A row pitch of zero selects no tile.
+A MAINT write starts one operation on all resident tiles, or on the tiles of one descriptor. A tile belongs to descriptor d when ``off = tile - base_tile`` (modulo 2^28) gives ``off / row_pitch_tiles < height_tiles`` and ``off mod row_pitch_tiles < width_tiles``. This is by address, so two descriptors that alias one surface share its tiles, and a descriptor that covers part of a larger buffer does not reach the tiles outside its columns. The test matches the surface only when ``row_pitch_tiles`` is at least ``width_tiles``, which software must keep for every descriptor. A row pitch of zero selects no tile. An operation by descriptor reads the descriptor once, before the MAINT response, so a later write to the descriptor does not change the tiles that it selects.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +276,8 @@ Where requests meet
      - The order is free. Each byte of the read returns the value either before or after the write. A read accepted after the write's B response returns the written value.
    * - AR and AW accepted in the same cycle
      - As the previous row. The two channels are independent.
+   * - Two reads of the same byte
+     - A read answered OKAY never returns an older value than a read accepted before it, except across an invalidate or a core reset, which drop data.
    * - Several beats of one burst on the same tile
      - One lookup serves them, and they issue in order.
    * - Accesses to a tile that is being filled
@@ -285,7 +287,7 @@ Where requests meet
    * - A fill word and an earlier write to the same bank word
      - The fill lands after the write, whether the write was partial or full. Writes and reads never meet a fill still in a bank, because beats issue to a tile only once every word of its fill is in the macros.
    * - A fill that meets a stream of reads on one sub-bank
-     - The bank asks for a gap in reads (``bank_hold``). The fill completes, and the read stream loses about one beat in eight.
+     - The bank asks for a gap in reads (``bank_hold``), and the fill completes. While the fill lasts, the read stream loses at most one beat in seven for each bank that serves its beats and has a fill or write word waiting for that sub-bank.
    * - Two lookups for the last free slot
      - The read context and the write context are served in turn. A context holds at most 6 slots, so neither can take all 16.
    * - A read stalled by ``s_axi_rready`` low

@@ -266,7 +266,7 @@ Each slice costs one cycle in its direction. An AR or an AW reaches memory one c
 Rates
 ~~~~~
 
-The memory port moves one 32 B beat per cycle, so a tile of 128 beats takes 128 cycles on the R channel, which sets the fill rate. We assume a memory that answers a read burst and a write burst within 64 cycles each. A fill then completes within about 64 + 128 = 192 cycles, so two fills in flight already keep the R channel busy and four leave room for bank back-pressure. The two cycles of the slices fall inside that room, and the slices carry a beat a cycle, so the rate holds with them.
+The memory port moves one 32 B beat per cycle, so a tile of 128 beats takes 128 cycles on the R channel, which sets the fill rate. We assume a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles, and returns the B of a write burst within 64 cycles of its last W beat. A fill then completes within about 64 + 128 = 192 cycles, so two fills in flight already keep the R channel busy and four leave room for bank back-pressure. The two cycles of the slices fall inside that room, and the slices carry a beat a cycle, so the rate holds with them. A memory that interleaves the beats of the four fills beat by beat is slower. The four fills then end together, and the next four wait out the latency with the R channel idle, so a tile takes about 135 cycles with alternately dirty victims and about 140 with fully dirty ones.
 
 Dirty victims go back on the W channel, which runs beside the R channel, and the cleaning ahead of need takes them off the path of the miss. A fully dirty victim is one 128-beat burst and takes 128 cycles of W. A victim with every second block dirty is 32 bursts of 2 beats, 64 beats of W. With 32 bursts outstanding all of them leave before the first B returns, and the last B arrives about 64 + 64 = 128 cycles after the first AW. With only 4 bursts outstanding the same victim would take 8 round trips of about 66 cycles, over 500 cycles, and the fill rate would fall to a quarter. The workload run measures the fill rate with fully dirty victims, and the evict run measures it with alternate blocks dirty. Both must hold 128 cycles per tile.
 
@@ -318,7 +318,7 @@ Fill words wait in a queue of ``FILL_DEPTH`` entries and are written in arrival 
 
 When accesses to one word meet in one cycle at the pins, a read is ordered before a write, so it returns the word without that write, and a write is ordered before a fill, so the word ends as the fill data.
 
-When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``bank_hold`` once, and not again until that sub-bank grants a drain or a fill. Within 3 cycles of seeing the pulse the top leaves one cycle without a read to that bank. The top blocks reads in the cycle that the pulse arrives, so the gap reaches the bank in the next cycle. A read stream that takes one sub-bank in every cycle then loses one beat in about eight (4 cycles of waiting, the reaction and the gap itself), and a concurrent fill still completes within 160 cycles. A partial write needs two such gaps, one for its read and one for its write, and reaches the macro within 28 cycles of entering the buffer. That loss is contention and lies outside the hit latency and rate targets.
+When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``bank_hold`` once, and not again until that sub-bank grants a drain or a fill. Within 3 cycles of seeing the pulse the top leaves one cycle without a read to that bank. The top blocks reads in the cycle that the pulse arrives, so the gap reaches the bank's pins in the next cycle and its input register one cycle later. A waiting drain or fill therefore gets its cycle after 4 lost cycles and 2 of reaction, and the pulses of one bank are at least 7 cycles apart. Each pulse costs a read stream one beat, and a concurrent fill still completes within 160 cycles. A partial write needs two such gaps, one for its read and one for its write, and reaches the macro within 28 cycles of entering the buffer. That loss is contention and lies outside the hit latency and rate targets.
 
 Write-merge depth
 ~~~~~~~~~~~~~~~~~
@@ -328,7 +328,7 @@ The write credit loop crosses four registers, so an entry comes back at least 4 
 Maintenance and quiesce
 -----------------------
 
-A MAINT write starts one operation, as defined in the Milkfish-TLA interface, section Maintenance. The engine visits the 16 slots in order, one at a time. For an operation on all tiles every slot that is not invalid is selected. For an operation on one descriptor the slot is tested by address. With ``off = tag - base_tile`` modulo 2^28, a serial divider gives ``q = off / row_pitch_tiles`` and ``r = off mod row_pitch_tiles`` one quotient bit per cycle, and the slot is selected when ``q < height_tiles`` and ``r < width_tiles``. A test takes about 30 cycles, about 500 cycles for all 16 slots, which is small beside the writebacks that follow. The divider picks exactly the tiles that accesses through the descriptor can reach only when ``row_pitch_tiles`` is at least ``width_tiles``, so software must set up descriptors that way. With a smaller pitch the tile rows overlap, and a tile at the end of one row is missed (base 0, pitch 1, width 2 and height 1 reach tiles 0 and 1, and the divider selects tile 0 only). A pitch of zero selects no tile.
+A MAINT write starts one operation, as defined in the Milkfish-TLA interface, section Maintenance. The engine visits the 16 slots in order, one at a time. For an operation on all tiles every slot that is not invalid is selected. For an operation on one descriptor the slot is tested by address. With ``off = tag - base_tile`` modulo 2^28, a serial divider gives ``q = off / row_pitch_tiles`` and ``r = off mod row_pitch_tiles`` one quotient bit every two cycles, and the slot is selected when ``q < height_tiles`` and ``r < width_tiles``. A test takes about 60 cycles, about 1,000 cycles for all 16 slots, which is small beside the writebacks that follow. The divider picks exactly the tiles that accesses through the descriptor can reach only when ``row_pitch_tiles`` is at least ``width_tiles``, so software must set up descriptors that way. With a smaller pitch the tile rows overlap, and a tile at the end of one row is missed (base 0, pitch 1, width 2 and height 1 reach tiles 0 and 1, and the divider selects tile 0 only). A pitch of zero selects no tile.
 
 While the engine looks at a selected slot it holds it, so the slot takes no new pin and, if invalid, is not allocated, and the tile that was tested is the tile that is acted on. The slot is acted on once it is neither filling nor writing back nor being cleaned. A clean waits only for the write context's pin, and readers keep theirs. It writes the dirty blocks back and leaves the slot resident and clean. An invalidate and a clean and invalidate wait for every pin. An invalidate drops the slot at once, dirty data included, so later reads see memory. A clean and invalidate writes back and then drops it. A waiting invalidate can therefore wait for a reader stalled on ``s_axi_rready``. ``maint_done`` is set when the last selected slot has been acted on and every writeback of the operation has had its last B, with ``maint_failed`` if any of them got an error response. In the running example a clean of descriptor 3 selects a slot tagged 0x803DF, because off = 991 gives q = 16 and r = 31.
 

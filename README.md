@@ -18,7 +18,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 35be99d |
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, 35be99d |
-| One tile fill per 128 cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
+| One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 120.582 x 133.110 um (16,050 um2, within the 16,100 of the outline goal), aspect 1.10, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_7 de15024 (`runs/bank_outline.rst`) |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; top_route_12 **5 router markers** after twenty iterations of its detailed route, 153 in the router's report after its timing ECO, and **5 rule misses** (1 short) in sign-off's routing check, at the column channel's mouth (`runs/top_route_12.rst`); **no marker** after seventeen iterations on top_route_11 (07047fe), and sign-off's routing check passes on it (no rule miss, short or open); **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
