@@ -20,8 +20,16 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 
-# Shift mode holds scan enable high, so every register loads from its chain.
-set_case_analysis 1 [get_ports scan_en]
+# scan enable
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+if {[llength $scan_flops]} {
+  # Shift mode holds scan enable high on the scan flops, so every register
+  # loads from its chain. The port stays free, because OpenSTA passes no
+  # rising clock edge through an ICG whose SE is held at 1, and every
+  # register behind a clock gate would then go untimed. The synthesized
+  # netlist has no scan flops yet, and there nothing is held.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # drivers and loads at the edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -70,6 +78,11 @@ set_input_delay {*}$ring_outside -max 5000 [get_ports {scan_in[8]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_outside -max 5000 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
+
+# Scan enable is static while the chains shift and takes their budget. It
+# still reaches the clock gates' SE pins, which are timed against it.
+set_input_delay {*}$core_outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # asynchronous resets
 # Each reset asserts through the asynchronous pins of its synchronizer only.

@@ -175,7 +175,7 @@ The sign-off command times the top with each partition as its Liberty view, so a
 
 The top's SDC for the mode is read once the clock tree counts as built, so ``at_mean_arrival`` propagates every clock. Note that in OpenSTA this mean covers every register and macro clock pin of both levels, and the report also gives the mean over the top's own registers. The SPEF files are read again after the SDC, because a load set after them is timed wrongly. Of the partition's SDC only its derates on library cells still apply flat. Its clock, case analysis, drivers, loads and port delays give way to the top's clock and the real paths, and its port delays, period and setup uncertainty are kept as the budgets. A command there that the script does not know fails the check, so a new constraint must be sorted into one group or the other.
 
-In shift mode the scan enable is held at 1 on the scan flops' ``SE`` pins rather than on the port. OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1, so with the port held every register behind a gate went untimed (3,156 endpoints).
+In shift mode the top's SDC holds ``scan_en`` at 1 on the ``SE`` pins of every scan flop it finds, and flat these include the partitions' flops, so every chain is timed across both levels.
 
 .. list-table::
    :header-rows: 1

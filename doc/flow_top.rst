@@ -279,8 +279,11 @@ The constraints are ``constraints/milkfish_tla.func.sdc`` and ``constraints/milk
    * - ``scan_in[8]``, ``scan_out[8]``, shift
      - ``ring_clk``
      - 5000, 0
+   * - ``scan_en``, shift
+     - ``core_clk``
+     - 5000, 0 (input)
 
-``core_clk`` runs at 1000 ps in function and 10,000 ps in shift, and ``ring_clk`` at 10,000 ps in both. The specification gives the scan ports no budget, so in function they take the 400 ps that sign-off holds every port without an entry of its own to. ``scan_en`` is held at 0 in function and at 1 in shift. The ring node number is tied at integration and read only in the ring domain, so it takes the ring budget and needs no exception.
+``core_clk`` runs at 1000 ps in function and 10,000 ps in shift, and ``ring_clk`` at 10,000 ps in both. The specification gives the scan ports no budget, so in function they take the 400 ps that sign-off holds every port without an entry of its own to. ``scan_en`` is held at 0 in function. In shift it is held at 1 on the ``SE`` pins of the scan flops and not on the port, because it also drives the ``SE`` pin of every ICG, and OpenSTA passes no rising clock edge through an ICG whose ``SE`` is held at 1. Held on the port, it would leave every register behind a clock gate untimed, and ``check_setup`` does not report such registers. The port takes the scan ports' shift budget instead, against which the gates' ``SE`` pins are timed. The synthesized netlist has no scan flops yet, so there nothing is held in shift. The ring node number is tied at integration and read only in the ring domain, so it takes the ring budget and needs no exception.
 
 The two clocks are asynchronous. Every path between them, and every path from a reset port, has a bound of its own, and none is cut by a clock group.
 

@@ -94,7 +94,7 @@ Scan
 Constraints and budgets
 -----------------------
 
-The hand-off carries the SDC of both modes (``constraints/milkfish_tla.func.sdc`` and ``constraints/milkfish_tla.shift.sdc``), in ps and fF. Port delays count from the registers' mean clock arrival, so the chip's clock tree must deliver ``core_clk`` to the block's pin with the latency that the chip's own flops see, within the chip's skew budget. The budgets that the chip must meet outside the block are those in the table under Connections: 400 ps of the 1 ns cycle for the linear port, 550 ps for the memory port, and 5 ns of the 10 ns ``ring_clk`` cycle for the ring. The paths between ``core_clk`` and ``ring_clk`` inside the block are bounded by ``set_max_delay`` and need nothing from the chip. The partitions' own budgets are internal to the block and are given in the Milkfish-TLA specification, section Timing budgets.
+The hand-off carries the SDC of both modes (``constraints/milkfish_tla.func.sdc`` and ``constraints/milkfish_tla.shift.sdc``), in ps and fF. Port delays count from the registers' mean clock arrival, so the chip's clock tree must deliver ``core_clk`` to the block's pin with the latency that the chip's own flops see, within the chip's skew budget. The budgets that the chip must meet outside the block are those in the table under Connections: 400 ps of the 1 ns cycle for the linear port, 550 ps for the memory port, and 5 ns of the 10 ns ``ring_clk`` cycle for the ring. In the ``shift`` SDC ``scan_en`` is held at 1 on the block's scan flops rather than on the port, so that the registers behind its clock gates are timed, and the port has the scan ports' 5 ns input delay on ``core_clk``. The paths between ``core_clk`` and ``ring_clk`` inside the block are bounded by ``set_max_delay`` and need nothing from the chip. The partitions' own budgets are internal to the block and are given in the Milkfish-TLA specification, section Timing budgets.
 
 Hand-off views
 --------------

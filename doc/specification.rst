@@ -372,7 +372,7 @@ Both clocks enter on the west edge and are asynchronous to each other. A ring ac
 
 A reset cannot finish an AXI transfer, so software quiesces the aperture before a core reset, or the connected AXI ports are reset with it.
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Clock gates are ASAP7 ICG cells behind ``mf_clock_gate``, with the test enable on ``scan_en``. Each partition has two scan chains. The top has nine. Chain c from 0 to 7 runs through one eighth of the top's core flops and then through chain c mod 2 of partition c / 2 (rounded down), and chain 8 holds the ring domain, so that no chain crosses between the two clocks.
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Clock gates are ASAP7 ICG cells behind ``mf_clock_gate``, with the test enable on ``scan_en``. The shift constraints hold ``scan_en`` at 1 on the scan flops rather than on the port, so that the registers behind the clock gates are timed in shift as well. Each partition has two scan chains. The top has nine. Chain c from 0 to 7 runs through one eighth of the top's core flops and then through chain c mod 2 of partition c / 2 (rounded down), and chain 8 holds the ring domain, so that no chain crosses between the two clocks.
 
 Floorplan
 ---------

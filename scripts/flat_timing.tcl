@@ -221,28 +221,6 @@ if {[llength $warnings]} {
   fail "constraints: $top_sdc gave [llength $warnings] warnings, first: [lindex $warnings 0]"
 }
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
-# shift mode the registers behind every clock gate went untimed (3,156
-# endpoints). The shift value goes on the scan flops' SE pins instead, and
-# the gates' SE pins stay free.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input"]
-  set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables {get_full_name $pin}] */SE]
-  if {[llength $scan_enables] == 0} {
-    stop "constraints: no scan flop SE pin found for shift mode"
-  }
-  set_case_analysis 1 [get_pins $scan_enables]
-  say "shift: scan enable held at 1 on [llength $scan_enables] scan flop SE pins, clock gates free"
-  # With its case analysis moved to the flops, scan_en still drives the
-  # clock gates' SE pins, which check_setup found unconstrained (91 pins
-  # and the port, in the run of top_route_3). The port is static in shift
-  # and takes the budget that the shift constraints give the scan ports.
-  set_input_delay {*}[at_mean_arrival core_clk] -max 5000 [get_ports scan_en]
-  set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
-  say "shift: scan_en given the scan ports' shift budget, 5000 ps max and 0 ps min"
-}
-
 # Partition constraints, read apart. Flat, only its derates on library cells
 # still apply. Its clock, case analysis, drivers, loads and port delays are
 # replaced by the top's clock and the real paths, and its port delays and
