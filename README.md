@@ -14,7 +14,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | --- | --- | --- |
 | Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +15.6 ps routed and extracted (sign-off below); top_route_12 **-33.6 ps** in sign-off's slack check (21 endpoints, registers below two tree nets that its ECO changed; the fill paths -24.5 ps after the selects' clock move), output setup **-16.7 ps** on one scan output, flat timing **-85.6 ps** at SS (`runs/top_route_12.rst`); top_route_11 **-51.1 ps** in sign-off's slack check (65 endpoints, the far partitions' fill inputs), output setup met, flat timing **-77.9 ps** at SS (`runs/top_route_11.rst`); top_route_9 **-46.2 ps** in sign-off's slack check (B slice), output setup **-69.8 ps** (`m_axi_wdata`), -14.7 ps on its final global route (`runs/top_route_9.rst`); flat timing of top_route_9 **-129.8 ps** (into `u_bank3`'s `fill_data`, 163 endpoints), hold -33.2 ps at FF (`runs/top_route_9_eco.rst`); earlier, top **-117.0 ps** in sign-off of top_route_4 (`m_axi_rdata` to the fill queue; -106.4 ps to `m_axi_wdata`), the paths that the memory port's register slices now end beside the pins; flat -210.7 ps on top_route_4; top_route_7d +4.2 ps at SS on its final global route (routed estimate) and **-215.0 ps** once its routed database was extracted (strip to band, and the strip's 208 um root wire); top_route_8 **-122.4 ps** at SS on its final global route with wire values correlated with extraction, every failing path from `m_axi_wready` into the W slice (`runs/top_route_8.rst`) | bank_route_7 de15024; top_route_11 07047fe; top_route_9 0fc5e3a; top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Hold at FF, 8 ps uncertainty | partition +9.3 ps routed and extracted; top_route_12 **-20.6 ps** at FF in sign-off's slack check (90 endpoints into `memside_wdata`, below the same tree nets) after a hold ECO of 30 delay cells; top_route_11 **-17.2 ps** at FF in sign-off's slack check (`m_axi_wready` into the W slice, 24 endpoints) and -10.8 ps at SS on a scan input, flat timing -4.8 ps at FF; the hold ECO on top_route_9's routed database read +14.2 ps at FF on the flow's extraction (`runs/top_route_9_eco.rst`, not signed off); top_route_9 **-44.8 ps** at FF in sign-off's slack check (`m_axi_arready` into the AR slice, 86 endpoints); earlier, top **-6.2 ps** in sign-off of top_route_4 (10 endpoints on `m_axi_rdata`, at SS); flat -0.8 ps at SS, +8.6 ps at FF on top_route_4; top_route_7d -4.1 ps at FF on three `m_axi_wready` paths at its final global route (routed estimate) and -78.0 ps at FF once extracted; top_route_8 -17.9 ps at FF on its final global route | bank_route_7 de15024; top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes; the partition's sign-off passes both | sign-off of bank_route_6, fa34015 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels; the partition's sign-off passes both. In `shift` the top holds `scan_en` at 1 on its 16,701 scan flops and not on the port, so the registers behind its 91 clock gates are timed (13,340 had no clock before); sign-off's early run passes on the top's synthesized netlist and floorplan. Sign-off's `shift` slack has not run on a routed top with these constraints | sign-off of bank_route_6, fa34015; top synthesis and floorplan, 3218940 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 35be99d |
 | One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, 35be99d |
