@@ -323,7 +323,7 @@ When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``ba
 Write-merge depth
 ~~~~~~~~~~~~~~~~~
 
-The write credit loop crosses four registers, so an entry comes back at least 4 cycles after it was used. A write burst along a row sends each bank one word every second cycle, so full words need at least 2 entries with nothing to spare. A partial word holds its entry for the read, the merge and the write as well, and a stream of partial words needs at least 4. The requirement allows 2 to 6, and the choice is between 4 and 6. Trial synthesis at both depths gives the partition's cells for each, the bursts and contention runs show whether 4 holds the write rates, and we keep the smallest depth that holds them. The run records carry the figures. ``WMB_DEPTH`` is 4 until then.
+The write credit loop has eight registers: the top's ``bank_wr_valid``, the partition's input register, the entry's valid bit, the drain candidate register, ``owed`` and ``wr_credit`` in the partition, and the top's ``credit_seen`` and credit count. An entry used in one cycle can therefore take a new word 8 cycles later at the earliest, and one that holds a partial word for its read and merge 10 cycles later. A write burst along a row sends each bank one word every second cycle, which keeps 4 entries busy with full words and 5 with partial words. Where y[1] changes, the last beat of one row and the first of the next reach the same bank pair in consecutive cycles, which takes one entry more. ``WMB_DEPTH`` is therefore 6, the most that the requirement allows, so that a write stream on resident tiles never waits for a credit while no read takes its sub-bank.
 
 Maintenance and quiesce
 -----------------------
@@ -516,8 +516,8 @@ Sizes and margins
    * - Item
      - Estimate
      - Limit
-   * - Cells per partition (``WMB_DEPTH`` 4)
-     - 21,000
+   * - Cells per partition (``WMB_DEPTH`` 6)
+     - 25,500 after synthesis (21,000 planned at depth 4)
      - 42,000
    * - Cells of the top's own
      - 54,000 (first estimate 18,000)
