@@ -191,6 +191,72 @@ if {[string trim $setup_log] ne ""} {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 move_slices $slices $strip_bottom $strip_rows $row_height $centre
 
+# Logic between the slice registers and the ports that the moves leave in
+# the band goes to the strip too: a cell whose every neighbour is in the
+# strip or is a memory port pin moves to their mean position. On run
+# top_route_13 an inverter of the B slice's ready stayed at y = 279 um
+# between its register and its two loads beside m_axi_bready, and repair
+# strung ten buffers up to it and back (-135.8 ps at placement).
+proc pull_stranded {strip_top} {
+  set block [ord::get_db_block]
+  set pulled 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"
+        || [lindex [$inst getLocation] 1] < $strip_top} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set stranded 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$net getName] in {core_clk scan_en} || [llength [$net getITerms]] > 16} {
+        set stranded 0
+        break
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {![string match "m_axi_*" [$bterm getName]] || !$found} {
+          set stranded 0
+          break
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst} {
+          continue
+        }
+        lassign [$cell getLocation] x y
+        if {$y >= $strip_top || [[$cell getMaster] isBlock]} {
+          set stranded 0
+          break
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      if {!$stranded} {
+        break
+      }
+    }
+    if {$stranded && [llength $xs]} {
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setLocation $x $y
+      incr pulled
+    }
+  }
+  return $pulled
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  puts "global_place: [pull_stranded $strip_top] cells between the slices and the ports pulled into the strip"
+}
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 1
