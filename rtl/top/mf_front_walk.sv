@@ -84,9 +84,11 @@ module mf_front_walk
   assign bq_empty = bq_count == '0;
   assign new_burst = bq_empty ? in_burst : bq_entry[bq_head];
 
-  // run generator: the walk state of the current burst
+  // Run generator. It holds the start and the beats left of the next run, and
+  // the tile, column and row of the run loaded last, which it steps as it
+  // gives the next run. A new burst thus loads its second run's start at once,
+  // with no adder behind the tile sum of the address generator.
   logic                 gen_valid;
-  logic                 gen_advance;
   logic [TILE_BITS-1:0] gen_tile;
   logic [18:0]          gen_tx;
   logic [4:0]           gen_y;
@@ -101,9 +103,11 @@ module mf_front_walk
   logic [15:0]          gen_width;
 
   logic [8:0]           gen_beats;
+  logic                 gen_run_wrap;
+  logic [TILE_BITS-1:0] gen_run_tile;
+  logic [18:0]          gen_run_tx;
+  logic [4:0]           gen_run_y;
   logic [11:0]          step_addr;
-  logic                 step_wrap;
-  logic [TILE_BITS-1:0] step_tile;
   logic [1:0]           gen_run_resp;
 
   always_comb begin
@@ -114,20 +118,21 @@ module mf_front_walk
   end
 
   // next run starts a new surface row when the pitch is under a page
-  assign step_addr = {gen_addr[11:7] + 5'd1, 7'd0};
-
   always_comb begin
-    step_wrap = 1'b0;
+    gen_run_wrap = 1'b0;
     if (gen_pitch_log2 < 5'd12) begin
-      step_wrap = (step_addr[10:7] & ~(4'hf << (gen_pitch_log2 - 5'd7))) == 4'd0;
+      gen_run_wrap = (gen_addr[10:7] & ~(4'hf << (gen_pitch_log2 - 5'd7))) == 4'd0;
     end
   end
-  assign step_tile = gen_tile + TILE_BITS'(1) - (step_wrap ? (TILE_BITS'(1) << (gen_pitch_log2 - 5'd7)) : '0);
+  assign gen_run_tile = gen_tile + TILE_BITS'(1) - (gen_run_wrap ? (TILE_BITS'(1) << (gen_pitch_log2 - 5'd7)) : '0);
+  assign gen_run_tx = gen_run_wrap ? '0 : gen_tx + 19'd1;
+  assign gen_run_y = gen_y + 5'(gen_run_wrap);
+  assign step_addr = {gen_addr[11:7] + 5'd1, 7'd0};
 
   always_comb begin
     if (gen_resp != RESP_OKAY) begin
       gen_run_resp = gen_resp;
-    end else if ((gen_tx < 19'(gen_width)) & (gen_tile < gen_limit)) begin
+    end else if ((gen_run_tx < 19'(gen_width)) & (gen_run_tile < gen_limit)) begin
       gen_run_resp = RESP_OKAY;
     end else begin
       gen_run_resp = RESP_SLVERR;
@@ -282,7 +287,7 @@ module mf_front_walk
   logic load_new;
 
   assign run_free = ~run_valid | run_move;
-  assign load_from_gen = run_free & gen_valid & ~gen_advance;
+  assign load_from_gen = run_free & gen_valid;
   assign load_new = run_free & ~gen_valid & (~bq_empty | in_valid);
 
   assign rq_push = flight_done & ~from_flight;
@@ -292,11 +297,14 @@ module mf_front_walk
   assign release_burst = load_new;
 
   // first run of a new burst
+  logic [8:0] new_chunk;
   logic [8:0] new_beats;
 
+  assign new_chunk = chunk_beats(new_burst.start, new_burst.size);
+
   always_comb begin
-    new_beats = chunk_beats(new_burst.start, new_burst.size);
-    if (new_burst.single | (new_burst.beats < new_beats)) begin
+    new_beats = new_chunk;
+    if (new_burst.single | (new_burst.beats < new_chunk)) begin
       new_beats = new_burst.beats;
     end
   end
@@ -310,19 +318,21 @@ module mf_front_walk
   logic [11:0]          gen_addr_next;
   logic [8:0]           gen_left_next;
 
-  assign gen_load = load_new | (gen_valid & gen_advance) | load_from_gen;
+  assign gen_load = load_new | load_from_gen;
 
+  // The beats left after the first run count only when there is a second
+  // run, so they skip the clamp of new_beats.
   always_comb begin
     if (!gen_valid) begin
       gen_tile_next = new_burst.tile;
       gen_tx_next = new_burst.tx;
       gen_y_next = new_burst.y;
-      gen_addr_next = new_burst.start;
-      gen_left_next = new_burst.beats;
+      gen_addr_next = {new_burst.start[11:7] + 5'd1, 7'd0};
+      gen_left_next = new_burst.beats - new_chunk;
     end else begin
-      gen_tile_next = step_tile;
-      gen_tx_next = step_wrap ? '0 : gen_tx + 19'd1;
-      gen_y_next = gen_y + 5'(step_wrap);
+      gen_tile_next = gen_run_tile;
+      gen_tx_next = gen_run_tx;
+      gen_y_next = gen_run_y;
       gen_addr_next = step_addr;
       gen_left_next = gen_left - gen_beats;
     end
@@ -355,13 +365,13 @@ module mf_front_walk
       run_id_next = new_burst.id;
       run_last_next = new_burst.single | (new_burst.beats == new_beats);
     end else begin
-      run_tile_next = gen_tile;
+      run_tile_next = gen_run_tile;
       run_base_resp_next = gen_run_resp;
       run_limit_sum_next = 1'b0;
       run_limit_wrap_next = 1'b0;
       run_beats_next = gen_beats;
       run_addr_next = gen_addr;
-      run_y_next = gen_y;
+      run_y_next = gen_run_y;
       run_row_per_chunk_next = gen_pitch_log2 == 5'd7;
       run_size_next = gen_size;
       run_id_next = gen_id;
@@ -381,7 +391,6 @@ module mf_front_walk
       rq_tail <= '0;
       rq_count <= '0;
       gen_valid <= 1'b0;
-      gen_advance <= 1'b0;
       run_valid <= 1'b0;
       flight_valid <= 1'b0;
       flight_retry <= 1'b0;
@@ -411,11 +420,6 @@ module mf_front_walk
       // generator
       if (load_new | load_from_gen) begin
         gen_valid <= ~run_last_next;
-      end
-      if (load_new) begin
-        gen_advance <= 1'b1;
-      end else if (gen_valid & gen_advance) begin
-        gen_advance <= 1'b0;
       end
 
       // run register
@@ -492,6 +496,8 @@ module mf_front_walk
     .gated_clk   (flight_clk)
   );
 
+  // The generator's tile equals run_tile, but run_tile drives the directory
+  // compare, so the tile step reads a copy on a gate of its own.
   mf_clock_gate u_gen_gate (
     .clk         (clk),
     .enable      (gen_load),
