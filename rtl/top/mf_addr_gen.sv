@@ -22,6 +22,7 @@ module mf_addr_gen
   output logic                        desc_rd_valid,
   output logic [DESC_INDEX_BITS-1:0]  desc_rd_index,
   input  logic [DESC_BITS-1:0]        desc_rd_data,
+  input  logic                        desc_rd_hold,
 
   input  logic [1:0]                  context_release,
 
@@ -49,8 +50,9 @@ module mf_addr_gen
   logic       read_ok;
   logic       write_ok;
 
-  assign read_ok = ar_valid & (credit[0] != 2'd0);
-  assign write_ok = aw_valid & (credit[1] != 2'd0);
+  // no burst while the store gives the read port to the register block
+  assign read_ok = ar_valid & (credit[0] != 2'd0) & ~desc_rd_hold;
+  assign write_ok = aw_valid & (credit[1] != 2'd0) & ~desc_rd_hold;
   assign grant_read = read_ok & (~write_ok | last_write);
   assign grant_write = write_ok & ~grant_read;
   assign ar_pop = grant_read;

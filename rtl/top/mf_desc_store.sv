@@ -9,8 +9,9 @@ module mf_desc_store
   input  logic                       desc_rd_valid,
   input  logic [DESC_INDEX_BITS-1:0] desc_rd_index,
   output descriptor_t                desc_rd_data,
+  output logic                       desc_rd_hold,
 
-  // register block read, granted in cycles the front leaves free
+  // register block read, granted within two cycles
   input  logic                       reg_rd_request,
   input  logic [DESC_INDEX_BITS-1:0] reg_rd_index,
   output logic                       reg_rd_grant,
@@ -34,6 +35,17 @@ module mf_desc_store
   assign read = desc_rd_valid || reg_rd_request;
   assign read_index = desc_rd_valid ? desc_rd_index : reg_rd_index;
   assign reg_rd_grant = reg_rd_request && !desc_rd_valid;
+
+  // A register read that has lost the port once holds the front off in the next cycle, so that
+  // a stream of bursts cannot keep it waiting. The register block keeps its request up until
+  // the grant, so the hold always meets a request.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_rd_hold <= 1'b0;
+    end else begin
+      desc_rd_hold <= reg_rd_request && !reg_rd_grant;
+    end
+  end
 
   assign write_mask = wr_mask;
   assign write_data = wr_data;

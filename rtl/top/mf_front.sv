@@ -40,6 +40,7 @@ module mf_front
   output logic                                   desc_rd_valid,
   output logic [DESC_INDEX_BITS-1:0]             desc_rd_index,
   input  logic [DESC_BITS-1:0]                   desc_rd_data,
+  input  logic                                   desc_rd_hold,
 
   // quiesce
   input  logic                                   quiesce_req,
@@ -148,6 +149,7 @@ module mf_front
     .desc_rd_valid   (desc_rd_valid),
     .desc_rd_index   (desc_rd_index),
     .desc_rd_data    (desc_rd_data),
+    .desc_rd_hold    (desc_rd_hold),
     .context_release (release_burst),
     .out_valid       (gen_valid),
     .out_write       (gen_write),

@@ -1,7 +1,7 @@
 // Register block in the core domain. A synchronized request from the ring node is captured,
 // decoded and executed, and the acknowledge is raised with the response held until the
-// request drops. Descriptor reads and maintenance starts first read the descriptor store in a
-// cycle that the front leaves free.
+// request drops. Descriptor reads and maintenance starts on one descriptor first read the
+// descriptor store, which grants the read within two cycles.
 module mf_regs
   import milkfish_pkg::*;
 (
@@ -168,8 +168,11 @@ module mf_regs
         EXECUTE: begin
           if (!error && !write && desc_hit) begin
             state <= READ;
-          end else if (!error && maint_start) begin
+          end else if (!error && maint_start && response_data[8]) begin
             state <= READ;
+          end else if (!error && maint_start) begin
+            state <= DATA;
+            maint_valid <= 1'b1;
           end else if (!request) begin
             state <= IDLE;
           end else begin
@@ -316,7 +319,7 @@ module mf_regs
   assign maint_width_tiles = store_rd_data.width_tiles;
   assign maint_height_tiles = store_rd_data.height_tiles;
 
-  // descriptor store read, for a register read or a maintenance start
+  // descriptor store read, for a register read or a maintenance start on one descriptor
   assign store_rd_request = state == READ;
   assign store_rd_index = write ? maint_descriptor : addr[9:5];
 

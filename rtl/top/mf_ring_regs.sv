@@ -21,6 +21,7 @@ module mf_ring_regs
   input  logic                       desc_rd_valid,
   input  logic [DESC_INDEX_BITS-1:0] desc_rd_index,
   output logic [DESC_BITS-1:0]       desc_rd_data,
+  output logic                       desc_rd_hold,
 
   // quiesce
   output logic                       quiesce_req,
@@ -144,6 +145,7 @@ module mf_ring_regs
     .desc_rd_valid  (desc_rd_valid),
     .desc_rd_index  (desc_rd_index),
     .desc_rd_data   (desc_rd_data),
+    .desc_rd_hold   (desc_rd_hold),
     .reg_rd_request (store_rd_request),
     .reg_rd_index   (store_rd_index),
     .reg_rd_grant   (store_rd_grant),

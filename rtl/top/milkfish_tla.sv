@@ -82,6 +82,7 @@ module milkfish_tla
   logic                                 desc_rd_valid;
   logic [DESC_INDEX_BITS-1:0]           desc_rd_index;
   logic [DESC_BITS-1:0]                 desc_rd_data;
+  logic                                 desc_rd_hold;
   logic                                 quiesce_req;
   logic                                 front_idle;
   logic                                 mem_idle;
@@ -221,6 +222,7 @@ module milkfish_tla
     .desc_rd_valid         (desc_rd_valid),
     .desc_rd_index         (desc_rd_index),
     .desc_rd_data          (desc_rd_data),
+    .desc_rd_hold          (desc_rd_hold),
     .quiesce_req           (quiesce_req),
     .front_idle            (front_idle),
     .maint_valid           (maint_valid),
@@ -276,6 +278,7 @@ module milkfish_tla
     .desc_rd_valid      (desc_rd_valid),
     .desc_rd_index      (desc_rd_index),
     .desc_rd_data       (desc_rd_data),
+    .desc_rd_hold       (desc_rd_hold),
     .quiesce_req        (quiesce_req),
     .front_idle         (front_idle),
     .lkp_valid          (lkp_valid),
