@@ -21,6 +21,7 @@ package mf_tb_pkg;
     bit [63:0] lanes [$];
     bit [511:0] expect_data [$];
     bit [1:0] bresp;
+    string rule;
 
     // progress
     longint t_accept;
@@ -30,6 +31,9 @@ package mf_tb_pkg;
     longint t_w_last;
     int beats_done;
     int w_beats;
+    longint t_r [$];
+    longint t_w [$];
+    bit [1:0] bresp_seen;
     bit done;
     bit abandoned;
   endclass

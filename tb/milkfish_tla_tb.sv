@@ -532,6 +532,7 @@ module milkfish_tla_tb;
           b.wstrb.push_back('1);
         end
         b.w_beats++;
+        b.t_w.push_back(cyc);
         w_beats_total++;
         if (b.w_beats == b.len) begin
           b.t_w_last = cyc;
@@ -553,6 +554,7 @@ module milkfish_tla_tb;
             copy_fifo.push_back(s_axi_rdata);
           end
           b.beats_done++;
+          b.t_r.push_back(cyc);
           r_beats_total++;
           if (watch_gaps) begin
             gap_beats.push_back(cyc);
@@ -588,9 +590,10 @@ module milkfish_tla_tb;
             fail($sformatf("B of write %0d at cycle %0d before its last W beat", b.number, cyc));
           end
           if (s_axi_bid !== b.id || s_axi_bresp !== b.bresp) begin
-            fail($sformatf("B of write %0d at %08h: bid %0h bresp %0d, expected %0h %0d", b.number, b.addr,
-              s_axi_bid, s_axi_bresp, b.id, b.bresp));
+            fail($sformatf("B of write %0d at %08h: bid %0h bresp %0d, expected %0h %0d%s", b.number, b.addr,
+              s_axi_bid, s_axi_bresp, b.id, b.bresp, b.rule));
           end
+          b.bresp_seen = s_axi_bresp;
           apply_write(b);
           if (trace_tile >= 0) begin
             for (int n = 0; n < b.len; n++) begin
@@ -680,7 +683,7 @@ module milkfish_tla_tb;
     return b;
   endfunction
 
-  // strobe patterns: 0 full, 1 random, 2 low 32 lanes, 3 one lane in eight
+  // strobe patterns: 0 full, 1 random, 2 low 32 lanes, 3 one lane in eight, 4 partial in both halves
   function automatic burst_c write(bit [31:0] addr, int len, int size = 6, int strobe_mode = 0,
                                    bit [1:0] kind = 2'b01, int data_mode = 0);
     burst_c b = new_burst(1'b1, addr, len, size, kind);
@@ -697,6 +700,7 @@ module milkfish_tla_tb;
         0: strobes = lanes;
         1: strobes = lanes & {$urandom, $urandom};
         2: strobes = lanes & 64'h0000_0000_FFFF_FFFF;
+        4: strobes = lanes & ({$urandom, $urandom} | 64'h0000_0001_0000_0001) & 64'h7FFF_FFFF_7FFF_FFFF;
         default: strobes = lanes & (64'h0101_0101_0101_0101 << (n % 8));
       endcase
       b.wdata.push_back(data);
@@ -757,6 +761,7 @@ module milkfish_tla_tb;
   int refills_after_b = 0;
   bit allowed_tiles [longint];
   bit must_hit [longint];
+  string resident_rule = "";
   bit [27:0] fill_order [$];
 
   function automatic int mem_outstanding();
@@ -813,7 +818,7 @@ module milkfish_tla_tb;
           refills_after_b++;
         end
         if (must_hit.exists(longint'(f.tile))) begin
-          fail($sformatf("fill of tile %07h at cycle %0d, which must still be resident", f.tile, cyc));
+          fail($sformatf("fill of tile %07h at cycle %0d, which must still be resident%s", f.tile, cyc, resident_rule));
         end
         if (track_allocation && !allowed_tiles.exists(longint'(f.tile))) begin
           fail($sformatf("fill of tile %07h, which no access may allocate", f.tile));
@@ -1126,10 +1131,18 @@ module milkfish_tla_tb;
   // maintenance and its completion
   bit maint_skip [longint];
 
+  function automatic bit [31:0] maint_value(int op, bit all, int d);
+    return {11'd0, 5'(d), 7'd0, !all, 6'd0, 2'(op)};
+  endfunction
+
   task automatic maint(int op, bit all, int d, bit expect_failed = 1'b0, bit check_memory = 1'b1);
+    reg_write(REG_MAINT, maint_value(op, all, d));
+    maint_wait(op, all, d, expect_failed, check_memory);
+  endtask
+
+  task automatic maint_wait(int op, bit all, int d, bit expect_failed = 1'b0, bit check_memory = 1'b1);
     bit [31:0] status;
     int polls = 0;
-    reg_write(REG_MAINT, {11'd0, 5'(d), 7'd0, !all, 6'd0, 2'(op)});
     do begin
       reg_read(REG_STATUS, status);
       polls++;
@@ -1264,11 +1277,96 @@ module milkfish_tla_tb;
     return ceil_div(fill_done[last] - fill_done[first], longint'(last - first));
   endfunction
 
-  // ------------------------------------------------------------------
-  // tests
-
   // uncontended hit latency, AR handshake edge to first R handshake edge
   localparam int HIT_LATENCY = 10;
+
+  // beat spacing of bursts and streams
+  localparam string RATE_SECTION = "the interface, Hit latency and throughput";
+
+  function automatic string beat_times(burst_c b, bit write, output int slip);
+    longint times [$] = write ? b.t_w : b.t_r;
+    slip = 0;
+    for (int n = 1; n < times.size(); n++) begin
+      if (times[n] != times[n - 1] + 1) begin
+        slip = n;
+        return $sformatf("beat %0d taken %0d cycles after beat %0d", n, times[n] - times[n - 1], n - 1);
+      end
+    end
+    return "";
+  endfunction
+
+  // one line for all bursts of a set whose beats did not follow one per cycle
+  function automatic void check_bursts(string rule, string what, burst_c bursts [$], bit write);
+    int slipped = 0;
+    string first = "";
+    foreach (bursts[i]) begin
+      int slip;
+      string text = beat_times(bursts[i], write, slip);
+      if (slip != 0) begin
+        if (slipped == 0) begin
+          first = $sformatf("burst %0d at %08h (%0d beats of size %0d): %s", bursts[i].number, bursts[i].addr,
+            bursts[i].len, bursts[i].size, text);
+        end
+        slipped++;
+      end
+    end
+    $display("%s: %0d of %0d bursts with a lost cycle", what, slipped, bursts.size());
+    if (slipped != 0) begin
+      fail($sformatf("%s (%s): %0d of %0d %s did not, first %s", rule, RATE_SECTION, slipped, bursts.size(), what,
+        first));
+    end
+  endfunction
+
+  // uncontended hit latency of isolated reads
+  function automatic void check_first_beats(string what, burst_c bursts [$]);
+    foreach (bursts[i]) begin
+      if (bursts[i].t_first - bursts[i].t_accept != HIT_LATENCY) begin
+        fail($sformatf("the hit latency is exactly %0d cycles (%s): %s, burst %0d at %08h took %0d", HIT_LATENCY,
+          RATE_SECTION, what, bursts[i].number, bursts[i].addr, bursts[i].t_first - bursts[i].t_accept));
+        return;
+      end
+    end
+  endfunction
+
+  // Every beat of a stream of bursts from its first beat to its last, one per cycle
+  function automatic void check_stream(string rule, string what, burst_c bursts [$], bit write, string figure = "");
+    longint times [$];
+    longint cycles;
+    real rate;
+    int gaps = 0;
+    longint first_gap = 0;
+    foreach (bursts[i]) begin
+      if (write) begin
+        foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
+      end else begin
+        foreach (bursts[i].t_r[n]) times.push_back(bursts[i].t_r[n]);
+      end
+    end
+    if (times.size() == 0) begin
+      fail($sformatf("%s: no beats", what));
+      return;
+    end
+    times.sort();
+    for (int n = 1; n < times.size(); n++) begin
+      if (times[n] != times[n - 1] + 1) begin
+        if (gaps == 0) first_gap = n;
+        gaps++;
+      end
+    end
+    cycles = times[times.size() - 1] - times[0] + 1;
+    rate = real'(times.size()) / real'(cycles);
+    if (figure != "") begin
+      $display("FIGURE %s %0.3f", figure, rate);
+    end
+    $display("%s: %0d %s beats in %0d cycles, %0.3f a cycle", what, times.size(), write ? "W" : "R", cycles, rate);
+    if (gaps != 0) begin
+      fail($sformatf("%s (%s): %s took %0d beats in %0d cycles, %0.3f beats a cycle, with %0d gaps, the first after beat %0d",
+        rule, RATE_SECTION, what, times.size(), cycles, rate, gaps, first_gap - 1));
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // tests
 
   longint latency_min = 1000;
   longint latency_max = -1;
@@ -1328,6 +1426,128 @@ module milkfish_tla_tb;
     end
     return read(a, len, size);
   endfunction
+
+  localparam string RULE_READ_BURST = "beats of a burst on resident tiles follow one per cycle";
+  localparam string RULE_READ_STREAM = "a stream of bursts on resident tiles keeps one beat per cycle";
+  localparam string RULE_WRITE_BURST = "a write burst on resident tiles accepts one W beat per cycle";
+  localparam string RULE_WRITE_STREAM = "a stream of write bursts on resident tiles keeps one W beat per cycle";
+
+  // A surface of 8 by 2 tiles with 1 KiB rows, all 16 tiles resident and nothing else
+  task automatic row_surface(int d, bit [27:0] base);
+    set_desc(d, base, base + 16, 8, 8, 2, 10);
+    maint(3, 1'b1, 0);
+    void'(read(lin(d, 0, 0), 16));
+    void'(read(lin(d, 0, 32), 16));
+    wait_idle(20);
+  endtask
+
+  // Bursts whose first beat is the last beat of its tile row and that go on into the next tile
+  task automatic tile_edge_bursts(int d);
+    int sizes [3] = '{6, 5, 3};
+    burst_c isolated [$];
+    burst_c stream [$];
+    burst_c b;
+    foreach (sizes[k]) begin
+      int size = sizes[k];
+      int x = 128 - (1 << size);
+      string shape = $sformatf("2-beat reads of size %0d at x = %0d + 128 tx", 1 << size, x);
+      isolated.delete();
+      for (int i = 0; i < 8; i++) begin
+        b = read(lin(d, x + 128 * (i % 7), (5 + 9 * i) % 64), 2, size);
+        wait_burst(b);
+        isolated.push_back(b);
+        repeat (12) @(posedge core_clk);
+      end
+      check_first_beats({"isolated ", shape}, isolated);
+      check_bursts(RULE_READ_BURST, {"isolated ", shape}, isolated, 1'b0);
+      stream.delete();
+      for (int i = 0; i < 48; i++) begin
+        stream.push_back(read(lin(d, x + 128 * (i % 7), (5 + 3 * i) % 64), 2, size));
+      end
+      wait_idle(10);
+      check_stream(RULE_READ_STREAM, {"back-to-back ", shape}, stream, 1'b0);
+    end
+
+    // eight full beats from the middle of a tile row
+    isolated.delete();
+    for (int i = 0; i < 8; i++) begin
+      b = write(lin(d, 64 + 128 * (i % 4), (5 + 9 * i) % 64), 8, 6, 0);
+      wait_burst(b);
+      isolated.push_back(b);
+      repeat (12) @(posedge core_clk);
+    end
+    check_bursts(RULE_WRITE_BURST, "isolated 8-beat full-strobe writes at x = 64 + 128 tx", isolated, 1'b1);
+  endtask
+
+  // W beats of write bursts on resident tiles
+  task automatic write_bursts(int d);
+    burst_c bursts [$];
+    burst_c b;
+
+    // whole rows back to back
+    for (int y = 0; y < 64; y++) begin
+      bursts.push_back(write(lin(d, 0, y), 16, 6, 0));
+    end
+    wait_idle(10);
+    check_bursts(RULE_WRITE_BURST, "back-to-back 16-beat full-strobe writes of whole rows", bursts, 1'b1);
+    check_stream(RULE_WRITE_STREAM, "back-to-back 16-beat full-strobe writes of whole rows", bursts, 1'b1,
+      "write_stream_rows_beats_per_cycle");
+
+    // partial strobes in both halves of every beat, from a tile boundary
+    bursts.delete();
+    for (int len = 2; len <= 16; len++) begin
+      int last_tx = 8 - (len + 1) / 2;
+      for (int k = 0; k < (last_tx > 0 ? 2 : 1); k++) begin
+        int tx = k * last_tx;
+        b = write(lin(d, 128 * tx, (len * 7 + tx) % 64), len, 6, 4);
+        wait_burst(b);
+        bursts.push_back(b);
+        repeat (12) @(posedge core_clk);
+      end
+    end
+    check_bursts(RULE_WRITE_BURST, "isolated writes of 2 to 16 beats with partial strobes in both halves", bursts,
+      1'b1);
+  endtask
+
+  // W beat rates of streams of short write bursts, with reads of the same shapes beside them
+  task automatic write_stream_rates(int d);
+    burst_c bursts [$];
+    burst_c reads [$];
+
+    // single full beats back to back, at random on the surface
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] a = lin(d, 64 * ($urandom % 16), $urandom % 64);
+      bursts.push_back(write(a, 1, 6, 0));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes", bursts, 1'b1,
+      "write_stream_single_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads", reads, 1'b0);
+
+    // random runs of whole tiles back to back
+    bursts.delete();
+    reads.delete();
+    for (int i = 0; i < 64; i++) begin
+      int tx = int'($urandom % 8);
+      int tiles = 1 + int'($urandom % (8 - tx));
+      int y = int'($urandom % 64);
+      bursts.push_back(write(lin(d, 128 * tx, y), 2 * tiles, 6, 0));
+      reads.push_back(new_burst(1'b0, lin(d, 128 * tx, y), 2 * tiles, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_WRITE_STREAM, "back-to-back full-strobe writes of random runs of whole tiles", bursts, 1'b1,
+      "write_stream_tile_runs_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back reads of random runs of whole tiles", reads, 1'b0);
+  endtask
 
   task automatic test_workload();
     longint spacing;
@@ -1440,6 +1660,12 @@ module milkfish_tla_tb;
     wait_idle(10);
     maint(1, 1'b1, 0);
     reg_read(REG_STATUS, status);
+
+    // rates on a surface of 1 KiB rows
+    row_surface(2, 28'h0900);
+    tile_edge_bursts(2);
+    write_bursts(2);
+    maint(1, 1'b1, 0);
   endtask
 
   task automatic test_maint();
@@ -1586,6 +1812,11 @@ module milkfish_tla_tb;
       void'(read(lin(9, 0, 32 + r * 3), 16));
     end
     wait_idle(5);
+    maint(1, 1'b1, 0);
+
+    // streams of writes on resident tiles
+    row_surface(10, 28'h5200);
+    write_stream_rates(10);
     maint(1, 1'b1, 0);
   endtask
 
@@ -1891,6 +2122,38 @@ module milkfish_tla_tb;
     read_tile(21, 5);
     read_tile(21, 6);
     wait_idle(5);
+
+    // A write accepted 40 cycles after the failing first beat of a fill, with most of the failed burst
+    // still to come, misses and fills the tile again.
+    begin
+      longint tile = longint'(28'h8010);
+      int first = fill_start.size();
+      int fills_before;
+      longint failed_at;
+      burst_c later;
+      read_latency = 40;
+      fill_error_beat[tile] = 0;
+      poisoned[tile] = 1'b1;
+      void'(read(tile_addr(21, 16), 1));
+      while (fill_start.size() == first) @(posedge core_clk);
+      failed_at = fill_start[first];
+      fills_before = fills_total;
+      while (cyc < failed_at + 39) @(posedge core_clk);
+      poisoned.delete();
+      later = write(lin(21, 64, 16 * 32 + 5), 1, 6, 0);
+      later.rule = ", since an access to the tile that arrives after a fill failure misses and starts a new fill (the interface, Memory port)";
+      wait_burst(later);
+      $display("write to a tile accepted %0d cycles after its fill failed on beat 0: B %0d, %0d fills since",
+        later.t_accept - failed_at, later.bresp_seen, fills_total - fills_before);
+      if (later.bresp_seen != OKAY || fills_total == fills_before) begin
+        fail($sformatf("an access to the tile that arrives after the failure misses and starts a new fill (the interface, Memory port): a write accepted %0d cycles after fill beat 0 of tile %07h failed got response %0d with %0d new fills",
+          later.t_accept - failed_at, tile, later.bresp_seen, fills_total - fills_before));
+      end
+      void'(read(lin(21, 0, 16 * 32 + 5), 1));
+      wait_idle(5);
+      read_tile(21, 16);
+      wait_idle(5);
+    end
   endtask
 
   // one packet of another node passes through unchanged
@@ -1916,8 +2179,8 @@ module milkfish_tla_tb;
   endtask
 
   // Single-beat read hits on tile 0 of a surface, offered back to back until stream_on falls.
-  // Every AR reads its descriptor, so the stream keeps the descriptor read port from register
-  // reads, which the reference read in test_ring confirms from the ring.
+  // Every AR reads its descriptor, so the stream competes with register reads for the descriptor
+  // read port.
   bit stream_on = 1'b0;
   longint stream_end = 0;
 
@@ -1938,6 +2201,40 @@ module milkfish_tla_tb;
     stream_on = 1'b0;
     while (ar_q.size() != 0 || ar_cur != null) @(posedge core_clk);
     stream_end = ring_cyc;
+  endtask
+
+  // A ring access 300 cycles into a stream of 3,000 single-beat hits offered in every cycle over
+  // tiles 0 to 7 of descriptor 8. Its answer must not wait for the stream to end.
+  localparam int RING_ANSWER_BOUND = 1000;
+  bit [31:0] stream_value;
+
+  task automatic ring_in_stream(bit write, bit [15:0] addr, bit [31:0] data, string what);
+    burst_c first;
+    burst_c last;
+    bit got;
+    bit [1:0] status;
+    longint sent;
+    longint latency;
+    for (int n = 0; n < 3000; n++) begin
+      last = read(lin(8, 64 * (n % 2), (n / 2) % 256), 1);
+      if (n == 0) first = last;
+    end
+    while (!first.accepted) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    sent = cyc;
+    ring_access(write, addr, data, got, status, stream_value, 600);
+    latency = cyc - sent;
+    $display("%s 300 cycles into a stream of 3000 single-beat hits: answered after %0d core cycles, with %0d reads of the stream still to be accepted",
+      what, latency, ar_q.size() + (ar_cur != null ? 1 : 0));
+    if (!got) begin
+      fail($sformatf("%s in a stream of single-beat hits got no response", what));
+    end else if (status != 2'b00) begin
+      fail($sformatf("%s in a stream of single-beat hits: status %0d", what, status));
+    end else if (latency > RING_ANSWER_BOUND || last.accepted) begin
+      fail($sformatf("the node answers each consumed request, and the ring holds one request at a time, so the answer must not wait for a stream on the linear port to end (the interface, Register ring): %s 300 cycles into a stream of 3000 single-beat hits was answered after %0d core cycles (bound %0d), %0s",
+        what, latency, RING_ANSWER_BOUND, last.accepted ? "after the stream's last AR" : "before the stream's last AR"));
+    end
+    wait_idle(5);
   endtask
 
   task automatic test_ring();
@@ -2145,36 +2442,29 @@ module milkfish_tla_tb;
       set_desc_register(2, 0, first_read);
     end
 
-    // Ring reset while a descriptor read waits for the port behind a stream of hits. The core
-    // finishes the cut read without a response, so the first request after the release must
-    // be answered with its own data and never with the cut read's.
+    // register accesses that need the descriptor port, in a stream of single-beat hits
     set_desc(8, 28'h9400, 28'h9410, 1, 1, 16, 7);
     reg_write(desc_addr(9, 1), held);
     reg_write(desc_addr(10, 2), other);
-    read_tile(8, 0);
-    wait_idle(5);
-
-    // reference read, answered only after the stream
-    fork
-      hit_stream(8);
-    join_none
-    repeat (20) @(posedge core_clk);
-    @(posedge ring_clk);
-    ring_tx_q.push_back(packet(2, node_id, desc_addr(9, 1), 32'h0));
-    repeat (40) @(posedge ring_clk);
-    if (ring_rx_q.size() != 0) begin
-      fail("descriptor read answered while single-beat hits kept the descriptor read port busy");
-    end
-    stop_stream();
-    ring_receive(100, got, pkt, t);
-    if (!got || pkt != packet(3, node_id, desc_addr(9, 1), held, 0)) begin
-      fail($sformatf("descriptor read delayed by a stream of hits answered with %014h", got ? pkt : 56'h0));
+    for (int ty = 0; ty < 8; ty++) begin
+      read_tile(8, ty);
     end
     wait_idle(5);
+    maint(1, 1'b1, 0);
+    ring_in_stream(1'b0, desc_addr(0, 0), 32'h0, "read of DESC_BASE of descriptor 0");
+    if (stream_value != desc_register(0, 0)) begin
+      fail($sformatf("DESC_BASE of descriptor 0 read %08h in a stream of hits, expected %08h", stream_value,
+        desc_register(0, 0)));
+    end
+    ring_in_stream(1'b1, REG_MAINT, maint_value(1, 1'b0, 8), "MAINT write of a clean of descriptor 8");
+    maint_wait(1, 1'b0, 8);
+    ring_in_stream(1'b1, REG_MAINT, maint_value(1, 1'b1, 0), "MAINT write of a clean of all tiles");
+    maint_wait(1, 1'b1, 0);
 
-    // Even steps read REG_ID next and odd steps another descriptor field, and the last step
-    // writes. REG_ID and the write never need the descriptor port, so an answer after the
-    // stream has stopped shows that the cut read was still waiting when they crossed.
+    // Ring resets cut a descriptor read sent into a stream of hits. The core finishes the cut
+    // read without a response, so the first request after the release must be answered with its
+    // own data and never with the cut read's. Even steps read REG_ID next and odd steps another
+    // descriptor field, and the last step writes.
     for (int k = 0; k < 7; k++) begin
       real cut_ns = 6.3 + 7.0 * k;
       bit write_next = k == 6;
@@ -2212,32 +2502,28 @@ module milkfish_tla_tb;
       answered = ring_cyc;
       wait_idle(5);
       if (!got) begin
-        fail($sformatf("no response to the %s of %04h after a ring reset %0.1f ns into a waiting descriptor read",
+        fail($sformatf("no response to the %s of %04h after a ring reset %0.1f ns into a descriptor read",
           write_next ? string'("write") : string'("read"), next_addr, cut_ns));
       end else if (status != 2'b00) begin
-        fail($sformatf("%s of %04h after a ring reset %0.1f ns into a waiting descriptor read: status %0d",
+        fail($sformatf("%s of %04h after a ring reset %0.1f ns into a descriptor read: status %0d",
           write_next ? string'("write") : string'("read"), next_addr, cut_ns, status));
       end else if (!write_next && value == held) begin
-        fail($sformatf("read of %04h after a ring reset %0.1f ns into a waiting descriptor read returned %08h, the cut read's value",
+        fail($sformatf("read of %04h after a ring reset %0.1f ns into a descriptor read returned %08h, the cut read's value",
           next_addr, cut_ns, value));
       end else if (!write_next && value != next_value) begin
-        fail($sformatf("read of %04h after a ring reset %0.1f ns into a waiting descriptor read returned %08h, expected %08h",
+        fail($sformatf("read of %04h after a ring reset %0.1f ns into a descriptor read returned %08h, expected %08h",
           next_addr, cut_ns, value, next_value));
-      end
-      if (got && answered <= stream_end) begin
-        fail($sformatf("request after a ring reset %0.1f ns into a descriptor read answered before the stream stopped, so the read was not waiting",
-          cut_ns));
       end
       if (write_next) begin
         reg_read(next_addr, value);
         if (value != next_value) begin
-          fail($sformatf("write of %08h to %04h after a ring reset %0.1f ns into a waiting descriptor read was lost, the register reads %08h",
+          fail($sformatf("write of %08h to %04h after a ring reset %0.1f ns into a descriptor read was lost, the register reads %08h",
             next_value, next_addr, cut_ns, value));
         end
         set_desc_register(10, 2, value);
       end
-      $display("ring reset %0.1f ns into a waiting descriptor read: %s of %04h answered %0d ring cycles after the last AR",
-        cut_ns, write_next ? string'("write") : string'("read"), next_addr, answered - stream_end);
+      $display("ring reset %0.1f ns into a descriptor read: %s of %04h answered at ring cycle %0d, the stream's last AR at %0d",
+        cut_ns, write_next ? string'("write") : string'("read"), next_addr, answered, stream_end);
       repeat (20) @(posedge ring_clk);
       if (ring_rx_q.size() != 0) begin
         fail($sformatf("packet %014h after a ring reset %0.1f ns into a descriptor read, which no request asked for",
@@ -2872,6 +3158,52 @@ module milkfish_tla_tb;
         fail($sformatf("one context took %0d fills in a row while the other waited", longest));
       end
     end
+
+    // Sixteen dirty tiles in a known order of use, and one miss with no fill in flight. Only the
+    // least recently used tile leaves. The next one may be cleaned ahead of need during the fill,
+    // but it stays resident, so reads of the other 15 tiles must all hit.
+    maint(3, 1'b1, 0);
+    for (int i = 0; i < 16; i++) begin
+      resident[i] = 28'(224 + i);
+      b = read(tile_addr(23, 224 + i), 1);
+      wait_burst(b);
+    end
+    resident_rule = ", since a miss with no clean victim writes back and replaces only the least recently used dirty tile (the interface, Memory port)";
+    begin
+      int rounds_refilled = 0;
+      for (int r = 0; r < 12; r++) begin
+        read_latency = 1 + r % 6;
+        write_latency = 1 + (r * 5 + r / 6) % 6;
+        foreach (resident[i]) begin
+          b = write(tile_addr(23, int'(resident[i])) + 32'(64 * ((r + i) % 64)), 1, 6, 0);
+          wait_burst(b);
+        end
+        wait_idle(2);
+        for (int i = 1; i < 16; i++) begin
+          must_hit[longint'(28'hD000 + resident[i])] = 1'b1;
+        end
+        fills_before = fills_total;
+        void'(read(tile_addr(23, 240 + r), 1));
+        wait_idle(5);
+        for (int i = 1; i < 16; i++) begin
+          void'(read(tile_addr(23, int'(resident[i])), 1));
+        end
+        wait_idle(5);
+        if (fills_total != fills_before + 1) begin
+          rounds_refilled++;
+        end
+        must_hit.delete();
+        for (int i = 0; i < 15; i++) begin
+          resident[i] = resident[i + 1];
+        end
+        resident[15] = 28'(240 + r);
+      end
+      $display("one miss over sixteen dirty tiles: a second tile refilled in %0d of 12 rounds", rounds_refilled);
+    end
+    resident_rule = "";
+    read_latency = 8;
+    write_latency = 8;
+    maint(1, 1'b1, 0);
 
     // A core reset clears the valid bit of every descriptor. Words 0 to 3
     // are not reset and hold whatever the macros powered up with, so each
