@@ -192,11 +192,16 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 move_slices $slices $strip_bottom $strip_rows $row_height $centre
 
 # Logic between the slice registers and the ports that the moves leave in
-# the band goes to the strip too: a cell whose every neighbour is in the
-# strip or is a memory port pin moves to their mean position. On run
-# top_route_13 an inverter of the B slice's ready stayed at y = 279 um
-# between its register and its two loads beside m_axi_bready, and repair
-# strung ten buffers up to it and back (-135.8 ps at placement).
+# the band goes to the strip too: a cell whose every load is in the strip
+# or is a memory port pin, and which has an input from the strip, moves to
+# the mean position of its neighbours there, so that its signal crosses the
+# die once. On run top_route_13 an inverter of the B slice's ready stayed at
+# y = 279 um, where the timing-driven pass had put it before its register
+# moved to the strip, while its register and both of its loads stood beside
+# m_axi_bready (-135.8 ps at placement, ten buffers up to it and back), and
+# the AND of the R slice's valid with the fill queue's ready stayed beside
+# the ready's register in the band while it selects the slice's data in the
+# strip (-36.5 ps).
 proc pull_stranded {strip_top} {
   set block [ord::get_db_block]
   set pulled 0
@@ -209,14 +214,20 @@ proc pull_stranded {strip_top} {
     set xs {}
     set ys {}
     set stranded 1
+    set strip_input 0
+    set loads 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      if {[$net getName] in {core_clk scan_en} || [llength [$net getITerms]] > 16} {
+      if {[$net getName] in {core_clk scan_en}} {
         set stranded 0
         break
+      }
+      set output [$iterm isOutputSignal]
+      if {!$output && [llength [$net getITerms]] > 16} {
+        continue
       }
       foreach bterm [$net getBTerms] {
         lassign [$bterm getFirstPinLocation] found x y
@@ -226,25 +237,42 @@ proc pull_stranded {strip_top} {
         }
         lappend xs $x
         lappend ys $y
+        if {$output} {
+          incr loads
+        } else {
+          set strip_input 1
+        }
       }
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {$cell eq $inst} {
+        if {$cell eq $inst || ($output && ![$other isInputSignal]) || (!$output && ![$other isOutputSignal])} {
           continue
         }
         lassign [$cell getLocation] x y
-        if {$y >= $strip_top || [[$cell getMaster] isBlock]} {
+        if {[[$cell getMaster] isBlock]} {
           set stranded 0
           break
         }
+        if {$y >= $strip_top} {
+          if {$output} {
+            set stranded 0
+            break
+          }
+          continue
+        }
         lappend xs $x
         lappend ys $y
+        if {$output} {
+          incr loads
+        } else {
+          set strip_input 1
+        }
       }
       if {!$stranded} {
         break
       }
     }
-    if {$stranded && [llength $xs]} {
+    if {$stranded && $loads && $strip_input} {
       set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
       set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
       $inst setLocation $x $y
