@@ -37,6 +37,14 @@ if {[llength $placement_buffers]} {
   remove_buffers {*}$placement_buffers
 }
 
+# With the placement's buffers gone, cells that drove the strip through
+# them are pulled there as well (the R slice's valid and ready AND on run
+# top_route_13 drove a buffer of the timing-driven pass in the band).
+source flow/top/strip_pull.tcl
+set block [ord::get_db_block]
+set strip_top [tcl::mathfunc::min [[[$block findInst u_bank2] getBBox] yMin] [[[$block findInst u_bank3] getBBox] yMin]]
+pull_stranded_passes $strip_top place
+
 buffer_ports
 # The far partitions' signals get a buffer pair on their own lane, so that
 # they cross the near partitions on M7 (flow/top/partition_buffers.tcl). On

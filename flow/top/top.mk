@@ -245,7 +245,7 @@ $(T)/power.odb: $(T)/power.stamp | $(TOP_PIN_LIBS)
 # global placement
 top-global-place: $(T)/global_place.odb
 
-$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
+$(T)/global_place.stamp: FORCE $(T)/power.odb flow/top/global_place.tcl flow/top/strip_pull.tcl flow/top/pins.tcl flow/top/scan_stitch.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(TOP_PLACE_DENSITY) $(TOP_DONT_USE) $(TOP_THREADS))
 
 $(T)/global_place.odb: $(T)/global_place.stamp | $(TOP_PIN_LIBS)
@@ -254,7 +254,7 @@ $(T)/global_place.odb: $(T)/global_place.stamp | $(TOP_PIN_LIBS)
 # repair and detailed placement
 top-place: $(T)/placed.odb
 
-$(T)/place.stamp: FORCE $(T)/global_place.odb $(TOP_PIN_LIBS) flow/top/place.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl flow/top/partition_buffers.tcl $(TOP_SDC) $(TOP_COMMON)
+$(T)/place.stamp: FORCE $(T)/global_place.odb $(TOP_PIN_LIBS) flow/top/place.tcl flow/top/strip_pull.tcl flow/top/layer_rc.tcl flow/top/strip_fanout.tcl flow/top/partition_buffers.tcl $(TOP_SDC) $(TOP_COMMON)
 	$(call stamp,$(TOP_FAR_LAUNCH_BUFFER) $(TOP_FAR_LAND_BUFFER) $(TOP_STRIP_FANOUT_LIMIT) $(TOP_STRIP_FANOUT_LEAF) $(TOP_STRIP_FANOUT_LEAF_BUFFER) $(TOP_STRIP_FANOUT_ROOT_BUFFER) \
 	  $(TOP_DONT_USE) $(TOP_THREADS))
 
