@@ -1,8 +1,11 @@
 # Cells of the memory port's slices left in the band, pulled into the strip
 
-# A cell in the band whose every load is in the strip or is a memory port
-# pin, and which has an input from the strip, moves to the mean position of
-# its neighbours there, so that its signal crosses the die once. On run
+# A cell in the band whose every load is in the strip, and which has an
+# input from the strip or a memory port pin, moves to the mean position of
+# its neighbours there, so that its signal crosses the die once. A cell that
+# drives a port stays: the output gates of the reset's AND with each valid
+# and ready, pulled beside their pins, left the crossing to the reset's
+# buffer tree (m_axi_awvalid at -99.9 ps on run top_route_13). On run
 # top_route_13 an inverter of the B slice's ready stayed at y = 279 um,
 # where the timing-driven pass had put it before its register moved to the
 # strip, while its register and both of its loads stood beside m_axi_bready
@@ -39,17 +42,13 @@ proc pull_stranded {strip_top} {
       }
       foreach bterm [$net getBTerms] {
         lassign [$bterm getFirstPinLocation] found x y
-        if {![string match "m_axi_*" [$bterm getName]] || !$found} {
+        if {$output || ![string match "m_axi_*" [$bterm getName]] || !$found} {
           set stranded 0
           break
         }
         lappend xs $x
         lappend ys $y
-        if {$output} {
-          incr loads
-        } else {
-          set strip_input 1
-        }
+        set strip_input 1
       }
       foreach other [$net getITerms] {
         set cell [$other getInst]
