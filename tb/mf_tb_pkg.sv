@@ -34,6 +34,7 @@ package mf_tb_pkg;
     longint t_r [$];
     longint t_w [$];
     bit [1:0] bresp_seen;
+    bit [1:0] rresp_seen;
     bit done;
     bit abandoned;
   endclass

@@ -546,6 +546,7 @@ module milkfish_tla_tb;
           fail($sformatf("R beat at cycle %0d with no read outstanding", cyc));
         end else begin
           b = rd_q[0];
+          b.rresp_seen = worst(b.rresp_seen, s_axi_rresp);
           check_r_beat(b);
           if (b.beats_done == 0) begin
             b.t_first = cyc;
@@ -754,6 +755,7 @@ module milkfish_tla_tb;
   longint fill_done [$];
   longint fill_start [$];
   longint fill_ar [$];
+  longint fill_failed [$];
   int fills_total = 0;
   int writebacks_total = 0;
   bit track_allocation = 1'b0;
@@ -842,6 +844,9 @@ module milkfish_tla_tb;
         if (r_sel.beat == 0) begin
           r_sel.t_first = cyc;
           fill_start.push_back(cyc);
+        end
+        if (r_sel.beat == r_sel.error_beat) begin
+          fill_failed.push_back(cyc);
         end
         r_sel.beat++;
         if (r_sel.beat == 128) begin
@@ -1430,7 +1435,72 @@ module milkfish_tla_tb;
   localparam string RULE_READ_BURST = "beats of a burst on resident tiles follow one per cycle";
   localparam string RULE_READ_STREAM = "a stream of bursts on resident tiles keeps one beat per cycle";
   localparam string RULE_WRITE_BURST = "a write burst on resident tiles accepts one W beat per cycle";
-  localparam string RULE_WRITE_STREAM = "a stream of write bursts on resident tiles keeps one W beat per cycle";
+  localparam string RULE_WRITE_STREAM = {"a stream of write bursts on resident tiles keeps one W beat per cycle ",
+    "while no bank receives more than six words in eight cycles"};
+  localparam string RULE_WRITE_CREDIT = {"beyond six words a bank in eight cycles the W channel waits for a credit, so ",
+    "single-beat writes keep 6 W beats in 8 cycles even when all reach one bank pair"};
+
+  // cycles in which a bank takes at most six words before the W channel waits for a credit
+  localparam int BANK_WINDOW = 8;
+  localparam int BANK_WORDS = 6;
+
+  // A full beat of the row surface on bank pair x[6] ^ y[1]. A word of the last 16 beats is not
+  // taken again, because a write that merges into an open entry gives its credit back early and
+  // the stream would run faster than the credits allow.
+  function automatic bit [31:0] stream_beat(int d, int pair, ref bit [31:0] recent [$]);
+    bit [31:0] a;
+    bit again;
+    do begin
+      int tx = int'($urandom % 8);
+      int y = int'($urandom % 64);
+      int half = pair ^ ((y >> 1) & 1);
+      a = lin(d, 128 * tx + 64 * half, y);
+      again = 1'b0;
+      foreach (recent[i]) begin
+        if (recent[i] == a) again = 1'b1;
+      end
+    end while (again);
+    recent.push_back(a);
+    if (recent.size() > 16) void'(recent.pop_front());
+    return a;
+  endfunction
+
+  // W beats of a stream that may wait for write credits: at least six in every eight cycles
+  // from its first beat to its last
+  function automatic void check_credit_stream(string what, burst_c bursts [$], string figure);
+    longint times [$];
+    longint cycles;
+    real rate;
+    int fewest = BANK_WINDOW;
+    longint fewest_at = 0;
+    foreach (bursts[i]) begin
+      foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
+    end
+    times.sort();
+    if (times.size() < BANK_WINDOW) begin
+      fail($sformatf("%s: only %0d W beats", what, times.size()));
+      return;
+    end
+    cycles = times[times.size() - 1] - times[0] + 1;
+    rate = real'(times.size()) / real'(cycles);
+    for (longint start = times[0]; start + BANK_WINDOW - 1 <= times[times.size() - 1]; start++) begin
+      int beats = 0;
+      foreach (times[n]) begin
+        if (times[n] >= start && times[n] < start + BANK_WINDOW) beats++;
+      end
+      if (beats < fewest) begin
+        fewest = beats;
+        fewest_at = start;
+      end
+    end
+    $display("FIGURE %s %0.3f", figure, rate);
+    $display("%s: %0d W beats in %0d cycles, %0.3f a cycle, at least %0d in any %0d cycles", what, times.size(),
+      cycles, rate, fewest, BANK_WINDOW);
+    if (fewest < BANK_WORDS) begin
+      fail($sformatf("%s (%s): %s took %0d beats in %0d cycles, %0.3f beats a cycle, and only %0d in the %0d cycles from %0d cycles after its first beat",
+        RULE_WRITE_CREDIT, RATE_SECTION, what, times.size(), cycles, rate, fewest, BANK_WINDOW, fewest_at - times[0]));
+    end
+  endfunction
 
   // A surface of 8 by 2 tiles with 1 KiB rows, all 16 tiles resident and nothing else
   task automatic row_surface(int d, bit [27:0] base);
@@ -1513,8 +1583,44 @@ module milkfish_tla_tb;
   task automatic write_stream_rates(int d);
     burst_c bursts [$];
     burst_c reads [$];
+    bit [31:0] recent [$];
+
+    // single full beats that take turns between the bank pairs
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] a = stream_beat(d, i % 2, recent);
+      bursts.push_back(write(a, 1, 6, 0));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes on alternate bank pairs", bursts,
+      1'b1, "write_stream_alternate_pairs_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on alternate bank pairs", reads, 1'b0);
+
+    // single full beats that all reach bank pair 0
+    bursts.delete();
+    reads.delete();
+    recent.delete();
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] a = stream_beat(d, 0, recent);
+      bursts.push_back(write(a, 1, 6, 0));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_credit_stream("back-to-back single-beat full-strobe writes on one bank pair", bursts,
+      "write_stream_one_pair_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on one bank pair", reads, 1'b0);
 
     // single full beats back to back, at random on the surface
+    bursts.delete();
+    reads.delete();
     for (int i = 0; i < 256; i++) begin
       bit [31:0] a = lin(d, 64 * ($urandom % 16), $urandom % 64);
       bursts.push_back(write(a, 1, 6, 0));
@@ -1525,9 +1631,9 @@ module milkfish_tla_tb;
       ar_q.push_back(reads[i]);
     end
     wait_idle(10);
-    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes", bursts, 1'b1,
+    check_credit_stream("back-to-back single-beat full-strobe writes at random", bursts,
       "write_stream_single_beats_per_cycle");
-    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads", reads, 1'b0);
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads at random", reads, 1'b0);
 
     // random runs of whole tiles back to back
     bursts.delete();
@@ -2054,6 +2160,64 @@ module milkfish_tla_tb;
     end
   endtask
 
+  // An access whose AR or AW handshake comes this many cycles after the R handshake of the failing
+  // beat of a fill, or later, misses and starts a new fill. The value is negative because the
+  // access looks its tile up a few cycles after its handshake, and the failed fill stops matching
+  // by then. One accepted two cycles before the beat may still get SLVERR.
+  localparam int REFILL_DELAY = -1;
+
+  // A read miss whose fill fails on one beat, then a write or read of the tile with its handshake
+  // placed a number of cycles after that beat's R handshake. An undisturbed fill takes beat n
+  // read_latency + 1 + n cycles after its AR.
+  task automatic refill_after_failure(int ty, int beat, bit is_write, int delay);
+    longint tile = longint'(desc[21].base_tile) + ty;
+    int request = fill_ar.size();
+    int failure = fill_failed.size();
+    int refills = 0;
+    longint failed_at;
+    longint placed;
+    bit [1:0] response;
+    burst_c later;
+    fill_error_beat[tile] = beat;
+    poisoned[tile] = 1'b1;
+    void'(read(tile_addr(21, ty), 1));
+    while (fill_ar.size() == request) @(posedge core_clk);
+    while (cyc < fill_ar[request] + read_latency + beat + delay) @(posedge core_clk);
+    poisoned.delete();
+    if (is_write) begin
+      later = write(lin(21, 64, ty * 32 + 5), 1, 6, 0);
+      later.rule = $sformatf(", since an access %0d cycles after a failing fill beat misses and starts a new fill (the interface, Memory port)",
+        delay);
+    end else begin
+      later = read(lin(21, 64, ty * 32 + 5), 1);
+    end
+    wait_burst(later);
+    if (fill_failed.size() == failure) begin
+      fail($sformatf("fill of tile %07h did not take its failing beat %0d", tile, beat));
+      return;
+    end
+    failed_at = fill_failed[failure];
+    placed = later.t_accept - failed_at;
+    response = is_write ? later.bresp_seen : later.rresp_seen;
+    for (int i = request + 1; i < fill_order.size(); i++) begin
+      if (longint'(fill_order[i]) == tile) refills++;
+    end
+    $display("%s of a tile accepted %0d cycles after its fill failed on beat %0d: response %0d, %0d new fills",
+      is_write ? "write" : "read", placed, beat, response, refills);
+    if (placed != delay) begin
+      fail($sformatf("%s of tile %07h accepted %0d cycles after its failing fill beat, where the test places it at %0d",
+        is_write ? "write" : "read", tile, placed, delay));
+    end else if (response != OKAY || refills == 0) begin
+      fail($sformatf({"an access whose AR or AW handshake comes %0d or more cycles after the R handshake of the failing ",
+        "beat misses and starts a new fill (the interface, Memory port): a %s of tile %07h accepted %0d cycles after ",
+        "fill beat %0d failed got response %0d with %0d new fills of the tile"},
+        REFILL_DELAY, is_write ? "write" : "read", tile, placed, beat, response, refills));
+    end
+    wait_idle(5);
+    read_tile(21, ty);
+    wait_idle(5);
+  endtask
+
   task automatic test_errors();
     read_latency = 40;
     write_latency = 16;
@@ -2123,37 +2287,17 @@ module milkfish_tla_tb;
     read_tile(21, 6);
     wait_idle(5);
 
-    // A write accepted 40 cycles after the failing first beat of a fill, with most of the failed burst
-    // still to come, misses and fills the tile again.
-    begin
-      longint tile = longint'(28'h8010);
-      int first = fill_start.size();
-      int fills_before;
-      longint failed_at;
-      burst_c later;
-      read_latency = 40;
-      fill_error_beat[tile] = 0;
-      poisoned[tile] = 1'b1;
-      void'(read(tile_addr(21, 16), 1));
-      while (fill_start.size() == first) @(posedge core_clk);
-      failed_at = fill_start[first];
-      fills_before = fills_total;
-      while (cyc < failed_at + 39) @(posedge core_clk);
-      poisoned.delete();
-      later = write(lin(21, 64, 16 * 32 + 5), 1, 6, 0);
-      later.rule = ", since an access to the tile that arrives after a fill failure misses and starts a new fill (the interface, Memory port)";
-      wait_burst(later);
-      $display("write to a tile accepted %0d cycles after its fill failed on beat 0: B %0d, %0d fills since",
-        later.t_accept - failed_at, later.bresp_seen, fills_total - fills_before);
-      if (later.bresp_seen != OKAY || fills_total == fills_before) begin
-        fail($sformatf("an access to the tile that arrives after the failure misses and starts a new fill (the interface, Memory port): a write accepted %0d cycles after fill beat 0 of tile %07h failed got response %0d with %0d new fills",
-          later.t_accept - failed_at, tile, later.bresp_seen, fills_total - fills_before));
-      end
-      void'(read(lin(21, 0, 16 * 32 + 5), 1));
-      wait_idle(5);
-      read_tile(21, 16);
-      wait_idle(5);
-    end
+    // Accesses from the first cycle at which a failed fill no longer serves them, and one
+    // accepted 40 cycles after the failing first beat, with most of the failed burst still to come
+    refill_after_failure(16, 0, 1'b1, 40);
+    refill_after_failure(20, 0, 1'b1, REFILL_DELAY);
+    refill_after_failure(21, 0, 1'b1, REFILL_DELAY + 1);
+    refill_after_failure(22, 0, 1'b0, REFILL_DELAY);
+    refill_after_failure(23, 0, 1'b0, REFILL_DELAY + 1);
+    refill_after_failure(24, 127, 1'b1, REFILL_DELAY);
+    refill_after_failure(25, 127, 1'b1, REFILL_DELAY + 1);
+    refill_after_failure(26, 127, 1'b0, REFILL_DELAY);
+    refill_after_failure(27, 127, 1'b0, REFILL_DELAY + 1);
   endtask
 
   // one packet of another node passes through unchanged
