@@ -77,7 +77,7 @@ A B response means that the write is visible to every access that is accepted th
 Hit latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 10 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A write burst on resident tiles accepts one W beat per cycle.
+The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 10 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A write burst on resident tiles accepts one W beat per cycle with any strobes, and a stream of such bursts does too while no bank receives more than six words in eight cycles. Each bank has six write-merge entries, and an entry comes back 8 cycles after it was used, 10 after a partial word. Beyond that the W channel waits for a credit, so single-beat writes that all reach one bank pair keep 6 W beats in 8 cycles.
 
 When a tile is missing, its beats wait for the fill, and beats of other resident tiles in later bursts still wait behind them, since bursts complete in order.
 
@@ -114,7 +114,7 @@ A miss takes a free slot when there is one. Otherwise it replaces the least rece
 
 A writeback writes only the dirty 64 B blocks of a tile. Block ``b`` covers offsets ``64b`` to ``64b+63`` and is two beats. Each run of consecutive dirty blocks is one burst of up to 128 beats (``awlen`` is twice the run length less one). At most 32 write bursts are outstanding, on at most 4 AWIDs, and B responses of one ID return in order.
 
-A fill beat with an SLVERR or DECERR response fails the fill. Every access that was already waiting for that tile then completes with SLVERR (read beats with undefined data, write beats dropped), the tile is never resident, the ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. An access to the tile that arrives after the failure misses and starts a new fill. A writeback burst with an error response sets ``wb_error`` and records the tile in ``WB_ERROR_TILE``, and a clean that included it reports failed. The tile stays resident with its dirty blocks, so no data is lost, and the next clean or eviction of the tile writes them back again.
+A fill beat with an SLVERR or DECERR response fails the fill. Every access that was already waiting for that tile then completes with SLVERR (read beats with undefined data, write beats dropped), the tile is never resident, the ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. An access to the tile whose AR or AW handshake comes in the cycle before the R handshake of the failing beat, or later, misses and starts a new fill. An earlier one may complete with SLVERR. A writeback burst with an error response sets ``wb_error`` and records the tile in ``WB_ERROR_TILE``, and a clean that included it reports failed. The tile stays resident with its dirty blocks, so no data is lost, and the next clean or eviction of the tile writes them back again.
 
 Register ring
 -------------
@@ -297,7 +297,7 @@ Where requests meet
    * - Maintenance and accesses to the same tile
      - A clean waits until no write uses the tile, an invalidate until no access uses it, then each acts. After an invalidate, later accesses miss and refill.
    * - A fill that fails while a second access to the tile arrives
-     - Accesses that were waiting get SLVERR. A later access misses and fills the tile again.
+     - Accesses that were waiting get SLVERR. A later access misses and fills the tile again, as given in Memory port.
    * - A core reset in mid-traffic
      - Outstanding transfers on both AXI ports are abandoned. A pending ring access gets an error response.
    * - A ring reset in mid-traffic

@@ -273,7 +273,7 @@ Dirty victims go back on the W channel, which runs beside the R channel, and the
 Memory errors
 ~~~~~~~~~~~~~
 
-A fill beat with an SLVERR or DECERR response fails the fill. The engine still takes every beat of the burst, and the slot never becomes resident. The slot stops matching lookups at once, so a new access to the tile misses and fills another slot. Every access that pinned the failed slot before that completes with SLVERR (read beats with undefined data, write beats dropped, B with SLVERR). The slot becomes invalid when its last pin has dropped and every fill word already sent to a bank has returned its credit. The ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. A failed slot must stop matching because a reader stalled on ``s_axi_rready`` may keep its pin for a long time, and a writer of the same tile would otherwise wait behind it.
+A fill beat with an SLVERR or DECERR response fails the fill. The engine still takes every beat of the burst, and the slot never becomes resident. The engine reports the failing beat to the directory as the beat enters its queue, and the slot stops matching lookups at once, so a new access to the tile misses and fills another slot (the Milkfish-TLA interface, section Memory port, gives the first cycle). Every access that pinned the failed slot before that completes with SLVERR (read beats with undefined data, write beats dropped, B with SLVERR). The slot becomes invalid when its last pin has dropped and every fill word already sent to a bank has returned its credit. The ``fill_error`` status bit is set and ``FILL_ERROR_TILE`` records the tile. A failed slot must stop matching because a reader stalled on ``s_axi_rready`` may keep its pin for a long time, and a writer of the same tile would otherwise wait behind it.
 
 A writeback burst with an error response sets ``wb_error``, records the tile in ``WB_ERROR_TILE`` and makes the maintenance operation that started it report ``maint_failed``. The slot keeps its data and returns to resident with its dirty bits still set, after an eviction too, and it is not cleaned ahead of need again. A later clean, or an eviction when no clean victim exists, tries the writeback again. The last B still ends the writeback, so an error never stalls the directory.
 
@@ -545,7 +545,7 @@ These rules in the sections above were settled by the models:
 
 - a fill waits for every earlier write to its word, not only for partial ones,
 - a partial write under a saturating read stream reaches the macro within 28 cycles,
-- a slot whose fill failed stops matching lookups at once,
+- a slot whose fill failed stops matching lookups at the failing beat,
 - a failed writeback keeps its dirty data,
 - a clean lets readers in and holds writers back,
 - maintenance holds the slot that it tests,
@@ -555,7 +555,7 @@ These rules in the sections above were settled by the models:
 Measured figures
 ----------------
 
-The workload run of the testbench prints these lines, which the top's limits hold as goals.
+The workload run of the testbench prints these lines, which the top's limits hold as goals. The copy run prints ``write_stream_single_beats_per_cycle`` and the rates of its other write streams as well, which it checks against the write credit rule of the Milkfish-TLA interface (section Hit latency and throughput).
 
 .. list-table::
    :header-rows: 1
@@ -578,3 +578,6 @@ The workload run of the testbench prints these lines, which the top's limits hol
    * - ``FIGURE fill_cycles_per_tile N``
      - Steady-state cycles between tile fill completions on a miss stream whose victims are fully dirty
      - at most 128
+   * - ``FIGURE write_stream_rows_beats_per_cycle R``
+     - W beats per cycle over back-to-back 16-beat full-strobe writes of whole rows
+     - 1.000
