@@ -80,3 +80,10 @@ top_route_12,milkfish_tla,cts,-34.2,-2752.9,10.0,,,,,e0acdb0
 top_route_12,milkfish_tla,global_route,-21.7,-78.0,-11.2,0,,,,124dbaa
 top_route_12,milkfish_tla,detail_route,,,,,5,,,124dbaa
 top_route_12,milkfish_tla,final,-33.6,-406.7,-20.6,,153,,,fde1347
+bank_route_8,milkfish_bank,cts,63.3,0.0,13.4,,,,,5371f83
+bank_route_8,milkfish_bank,global_route,23.1,0.0,1.7,1673,,,,5371f83
+bank_route_8,milkfish_bank,detail_route,,,,1515,0,,,5371f83
+bank_route_8,milkfish_bank,final,21.7,0.0,8.3,,0,3894.7,25507,5371f83
+top_route_13,milkfish_tla,place,-99.9,-706.5,13.0,,,,,94b81d7
+top_route_13,milkfish_tla,cts,-83.3,-16514.7,-14.6,,,,,94b81d7
+top_route_13,milkfish_tla,global_route,-43.8,-241.6,1.2,0,,,,94b81d7

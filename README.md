@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` signs off: on its 52% outline (120.58 x 133.11 um, run bank_route_7, rebuilt from the committed files at commit 1a7a426) its whole sign-off run reads SIGNOFF PASS with the outline goal met. The top `milkfish_tla` was last signed off whole in run top_route_4, which fails. Its current run, top_route_11 (commit 07047fe), removes the global placement's leftover repeaters (which had sent `m_axi_wdata[110]` 190 um up the column channel and back), buffers each slow partition input at its pin after the global route and repairs slew on the routed estimate. Its detailed route ends with no marker after seventeen iterations (54 minutes), and sign-off's checks on its final database (run with --only, from the detailed route) pass the output budgets, the clock slew, the drop and the grid, and leave setup at -51.1 ps (the far partitions' fill inputs), hold at -17.2 ps at FF (`m_axi_wready`), slew up to 0.434 ns and port skew at 50.5 ps against 50 open. Flat timing of it reads -77.9 ps at SS (top_route_9: -129.8 ps). The hold ECO, which now makes the final database, mended hold on top_route_9 (-44.1 to +14.2 ps at FF on the flow's extraction) with setup unchanged (`runs/top_route_9_eco.rst`); it has not run on top_route_11. Run top_route_12 (commit e0acdb0 on, `runs/top_route_12.rst`) carries the far partitions' signals over the near partitions on M7 between a buffer pair: its global route ends at -21.7 ps at SS (top_route_11: -31.9 ps) with 290 pin buffers instead of 1,881, and its detailed route with 5 markers after twenty iterations. Its timing ECO moved the fill queue's two select registers 53 ps earlier on their clock (the fill paths from -45.2 to -24.5 ps) and repaired hold with 30 delay cells, but it also moved two registers onto inner nets of the register tree, whose reroute on the full database left 153 router markers and shifted the clock of the registers below them; sign-off's checks (--only) then read setup -33.6 ps, hold -20.6 ps at FF, output setup -16.7 ps on one scan output, slew 0.416 ns on 315 pins, clock slew 86.0 ps on the moved register, port skew 50.4 ps and 5 routing rule misses (the detailed route's own, at the column channel's mouth), and pass the drop (1.65%, 1.39%), the grid, power and placement. Those moves are now off in the ECO by default. Flat timing of it reads -85.6 ps at SS, into `u_bank3`'s fill inputs, whose top side takes 787 to 851 ps against the 550 ps budget in all four placements. On top_route_11's GDS sign-off's drc and lvs pass. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The RTL carries five repairs of beat rates, eviction, fill errors and register reads that new testbench checks found after the freeze (section RTL freeze), with the write-merge depth raised to 6, and the top's shift constraints now time every register behind a clock gate. The partition `milkfish_bank` at depth 6 (run bank_route_8, 130.95 x 133.11 um) routes with no marker, and its whole sign-off run reads BANK_VERDICT; its outline goal, derived from the depth-4 RTL, is pending until it is derived again. The top on this RTL (run top_route_13, `runs/top_route_13.rst`) has reached its global route at -43.8 ps at SS on the routed estimate, with the far partitions' fill inputs, the reset's gates on the memory port's outputs and the strip's clock (45.4 ps after the mean) still to fix; its detailed route and sign-off have not run. The top's routed figures in the table come from run top_route_12 on the depth-4 RTL of commit fde1347, which has since changed: sign-off's checks (--only) read setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses there, and passed the drop (1.65%, 1.39%), grid, power and placement; flat timing read -85.6 ps at SS. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -17,20 +17,20 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels; the partition's sign-off passes both. In `shift` the top holds `scan_en` at 1 on its 16,701 scan flops and not on the port, so the registers behind its 91 clock gates are timed (13,340 had no clock before); sign-off's early run passes on the top's synthesized netlist and floorplan. Sign-off's `shift` slack has not run on a routed top with these constraints | sign-off of bank_route_6, fa34015; top synthesis and floorplan, 3218940 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 35be99d |
-| One 64 B beat per cycle on resident tiles | 2,048 beats in 2,048 cycles | sign-off bench, 35be99d |
+| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, streams of row and tile-run bursts and single beats that alternate bank pairs 1.000 W beats per cycle; **miss**: a stream of writes that gives one bank more than six words in eight cycles waits for write credits (single beats all to one bank pair 0.757, single beats at random addresses 0.981 W beats per cycle), as the interface states | sign-off bench, 3eb6307 |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
-| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 120.582 x 133.110 um (16,050 um2, within the 16,100 of the outline goal), aspect 1.10, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_7 de15024 (`runs/bank_outline.rst`) |
+| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um at write-merge depth 6 (17,431 um2, **over** the outline goal of 16,100 um2 that was derived from the depth-4 RTL; pending until the goal is derived again from 3,367.9 um2 of cells), aspect 1.02, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_8, 5371f83 (`runs/bank_route_8.rst`) |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; top_route_12 **5 router markers** after twenty iterations of its detailed route, 153 in the router's report after its timing ECO, and **5 rule misses** (1 short) in sign-off's routing check, at the column channel's mouth (`runs/top_route_12.rst`); **no marker** after seventeen iterations on top_route_11 (07047fe), and sign-off's routing check passes on it (no rule miss, short or open); **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | top_place_8 203e332 (floorplan check) |
 | SLVT at most 35% of cells | partition 4.8% (1,032 of 21,509 cells without fill, taps and macros); top 8.78% (6,810 of 77,566); whole 6.69% (10,938 of 163,602), `make target-check`, which also passes the drop over both levels (2.43% on VDD, 2.18% on VSS) | bank_route_7; top_route_9 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.25% on VDD and VSS (estimate); top_route_12 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate); top_route_11 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate, 07047fe); top_route_9 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only) at 214.88 mW, worst at the descriptor macros (estimate, 0fc5e3a); earlier, top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
-| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 21,426 routed on bank_route_6; top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_6; top synthesis 0ac9c97; top_route_7d; top_route_4 |
+| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,515 after synthesis at depth 6 (21,426 routed at depth 4 on bank_route_6); top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_8; top synthesis 0ac9c97; top_route_7d; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.27% of lines, 98.83% of branches at the top; mutants 29 of 30 and 19 of 20 caught | sign-off `coverage` and `mutants` on the bench of 7629102; in CI |
 | Sign-off | on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) and routing (5 rule misses) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only. Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e).
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only. Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`).
 
 ## Status
 
