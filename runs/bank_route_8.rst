@@ -36,6 +36,8 @@ Stage times: synthesis 19 s, global placement 116 s, tree 70 s, global route 83 
 
 Sign-off's layout groups on the final database (``--only``, 6 jobs) pass: size, structure, placement, grid, equiv, lvs, parasitics, electrical, slack (+21.7 ps setup, +8.3 ps hold), corners, macros, routing, crossings, rtl, exceptions, clocks, constrained, sdc and drc (on 40 of 196 windows). ``goals`` fails on ``die_area_um2`` at 17,431 um2 against the 16,100 derived from the depth-4 RTL, which stands in ``signoff/pending`` until the goal is derived again from the new area.
 
+The whole sign-off run on the same database, after the RTL and testbench of commit 1da8e62 (``signoff run signoff/milkfish_bank.toml --record``, 12 jobs, about 35 minutes), reads ``SIGNOFF OPEN milkfish_bank: 25 passed; open: ir, goals``. The static drop is 1.149% on VDD and 1.049% on VSS against the partition's 1.0% share (8.05 mV at the SRAM clock buffer ``sram_clkbuf_lane1`` at (43.4, 48.3) um, between the west group's macro rows at its inner corner, between the M5 straps at x = 41.37 and 49.51 um), where bank_route_7 passed; its cause has not been analyzed yet, and it stands in ``signoff/pending``. The bench, gate-level simulation, coverage and mutants pass on the partition, and the run wrote its figures to ``runs/signoff.csv``.
+
 .. image:: bank_route.png
 
 .. image:: bank_congestion.png

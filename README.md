@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_7d: band of the top logic along the north edge, the four partitions below, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The RTL carries five repairs of beat rates, eviction, fill errors and register reads that new testbench checks found after the freeze (section RTL freeze), with the write-merge depth raised to 6, and the top's shift constraints now time every register behind a clock gate. The partition `milkfish_bank` at depth 6 (run bank_route_8, 130.95 x 133.11 um) routes with no marker, and its whole sign-off run passes 25 groups and fails `ir` (1.149% on VDD against its 1.0% share, at an SRAM clock buffer beside the west macro group) and `record` (its figures differ from those recorded for the depth-4 partition); its outline goal, derived from the depth-4 RTL, is pending until it is derived again. The top on this RTL (run top_route_13, `runs/top_route_13.rst`) has reached its global route at -43.8 ps at SS on the routed estimate, with the far partitions' fill inputs, the reset's gates on the memory port's outputs and the strip's clock (45.4 ps after the mean) still to fix; its detailed route and sign-off have not run. The top's routed figures in the table come from run top_route_12 on the depth-4 RTL of commit fde1347, which has since changed: sign-off's checks (--only) read setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses there, and passed the drop (1.65%, 1.39%), grid, power and placement; flat timing read -85.6 ps at SS. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The RTL carries five repairs of beat rates, eviction, fill errors and register reads that new testbench checks found after the freeze (section RTL freeze), with the write-merge depth raised to 6, and the top's shift constraints now time every register behind a clock gate. The partition `milkfish_bank` at depth 6 (run bank_route_8, 130.95 x 133.11 um) routes with no marker, and its whole sign-off run (with `--record`) reads SIGNOFF OPEN: 25 groups pass, and `ir` (1.149% on VDD against its 1.0% share, at an SRAM clock buffer beside the west macro group) and its outline goal, derived from the depth-4 RTL, stand in `signoff/pending`. The top on this RTL (run top_route_13, `runs/top_route_13.rst`) has reached its global route at -43.8 ps at SS on the routed estimate, with the far partitions' fill inputs, the reset's gates on the memory port's outputs and the strip's clock (45.4 ps after the mean) still to fix; its detailed route and sign-off have not run. The top's routed figures in the table come from run top_route_12 on the depth-4 RTL of commit fde1347, which has since changed: sign-off's checks (--only) read setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses there, and passed the drop (1.65%, 1.39%), grid, power and placement; flat timing read -85.6 ps at SS. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -26,7 +26,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition **1.149% on VDD, 1.049% on VSS** at depth 6 in its whole sign-off run (bank_route_8, estimate, over its 1.0% share, cause not yet analyzed), 0.25% at depth 4 (estimate); top_route_12 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate); top_route_11 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate, 07047fe); top_route_9 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only) at 214.88 mW, worst at the descriptor macros (estimate, 0fc5e3a); earlier, top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,515 after synthesis at depth 6 (21,426 routed at depth 4 on bank_route_6); top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_8; top synthesis 0ac9c97; top_route_7d; top_route_4 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.52% of lines, 99.17% of branches at the top; mutants 28 of 30 and 16 of 20 caught (survivors in `mf_dir_table`, `mf_bank_lane` and `mf_wb_engine`, without a better test yet); the partition's coverage and mutants pass in its whole run | sign-off `coverage` and `mutants` on the bench of 34e11a3; bank_route_8; in CI |
-| Sign-off | partition at depth 6 (bank_route_8, 1da8e62): whole run **SIGNOFF FAIL**, 25 groups passed, `ir` and `record` failed, `goals` open (die area); on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) and routing (5 rule misses) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
+| Sign-off | partition at depth 6 (bank_route_8, 1da8e62): whole run with `--record` **SIGNOFF OPEN**, 25 groups passed, `ir` and `goals` (die area) open in `signoff/pending`; on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) and routing (5 rule misses) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
 
@@ -46,7 +46,7 @@ What is done:
 
 What is open:
 
-- **Partition at depth 6** (`runs/bank_route_8.rst`). Routed with no marker after seven iterations, +21.7 ps setup at SS and +8.3 ps hold at FF extracted. Its whole sign-off run fails `ir` (1.149% on VDD, 1.049% on VSS against the 1.0% share, at an SRAM clock buffer between the west group's macro rows) and `record` (runs/signoff.csv holds the depth-4 figures), and its outline goal is open at 17,431 um2 against the 16,100 derived from the depth-4 RTL.
+- **Partition at depth 6** (`runs/bank_route_8.rst`). Routed with no marker after seven iterations, +21.7 ps setup at SS and +8.3 ps hold at FF extracted. Its whole sign-off run (with `--record`, which wrote its figures to `runs/signoff.csv`) reads SIGNOFF OPEN: `ir` at 1.149% on VDD and 1.049% on VSS against the 1.0% share, at an SRAM clock buffer between the west group's macro rows, and the outline goal at 17,431 um2 against the 16,100 derived from the depth-4 RTL.
 - **Top run top_route_13** (`runs/top_route_13.rst`). The repaired RTL to the global route: -43.8 ps at SS on the routed estimate (the far partitions' fill inputs, and the reset's gates on the memory port's outputs), overflow 0, the strip's clock 45.4 ps after the mean. Not run: detailed route onward, sign-off, flat timing, scan shift, hand-off views.
 - **Top run top_route_11** (`runs/top_route_11.rst`, commit 07047fe). The top of top_route_9 from its global placement again. The place stage removes every buffer of the global placement's own repair (its `wire` repeaters had stayed in the column channel after the slice registers moved to the strip), so the W slice's outputs run at most 17 um to their pins (394.9 um on top_route_9) and output setup is met. After the global route each partition input over 100 ps of slew on the routed estimate gets a `BUFx4`, the partition's driving cell, at its pin (1,881 of 2,320), and slew is repaired on the routed estimate. The detailed route ends with no marker after seventeen iterations (3,265 s). Sign-off's checks with --only: routing, the drop (1.65%, 1.39%), clock slew (52.0 ps) and output setup pass; setup -51.1 ps into the far partitions' fill inputs (65 endpoints), hold -17.2 ps at FF on `m_axi_wready`, slew 0.434 ns on 459 pins (the pin buffers' inputs, at the end of legs that still run along the channels) and port skew 50.5 ps against 50 on 5 registers stay open. Flat timing reads -77.9 ps at SS and -4.8 ps of hold at FF. Not run on it: the hold ECO, drc, lvs, the function groups, the target check, the scan shift and the hand-off views.
 - **Hold ECO on top_route_9** (`runs/top_route_9_eco.rst`). Hold repair alone on the extracted wires with every clock net held: 1,071 delay cells, 2,141 nets routed again, 8 markers after twenty iterations; the flow's extraction reads +14.2 ps of hold at FF against -44.1 ps and setup -70.6 ps against -71.0 ps. The final stage now takes this ECO's database (commit a1109f1). Sign-off was not run on it.
