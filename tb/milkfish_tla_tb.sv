@@ -1440,9 +1440,9 @@ module milkfish_tla_tb;
   localparam string RULE_WRITE_CREDIT = {"beyond six words a bank in eight cycles the W channel waits for a credit, so ",
     "single-beat writes keep 6 W beats in 8 cycles even when all reach one bank pair"};
 
-  // cycles in which a bank takes at most six words before the W channel waits for a credit
-  localparam int BANK_WINDOW = 8;
+  // write-merge entries of a bank, and the cycles before the entry of a full word comes back
   localparam int BANK_WORDS = 6;
+  localparam int BANK_WINDOW = 8;
 
   // A full beat of the row surface on bank pair x[6] ^ y[1]. A word of the last 16 beats is not
   // taken again, because a write that merges into an open entry gives its credit back early and
@@ -1465,18 +1465,23 @@ module milkfish_tla_tb;
     return a;
   endfunction
 
-  // W beats of a stream that may wait for write credits: at least six in every eight cycles
-  // from its first beat to its last
+  // W beats of a stream in time order
+  function automatic void w_times(burst_c bursts [$], ref longint times [$]);
+    foreach (bursts[i]) begin
+      foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
+    end
+    times.sort();
+  endfunction
+
+  // W beats of a stream that may wait for write credits: at least six in every eight cycles from
+  // its first beat to its last
   function automatic void check_credit_stream(string what, burst_c bursts [$], string figure);
     longint times [$];
     longint cycles;
     real rate;
     int fewest = BANK_WINDOW;
     longint fewest_at = 0;
-    foreach (bursts[i]) begin
-      foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
-    end
-    times.sort();
+    w_times(bursts, times);
     if (times.size() < BANK_WINDOW) begin
       fail($sformatf("%s: only %0d W beats", what, times.size()));
       return;
@@ -1500,6 +1505,16 @@ module milkfish_tla_tb;
       fail($sformatf("%s (%s): %s took %0d beats in %0d cycles, %0.3f beats a cycle, and only %0d in the %0d cycles from %0d cycles after its first beat",
         RULE_WRITE_CREDIT, RATE_SECTION, what, times.size(), cycles, rate, fewest, BANK_WINDOW, fewest_at - times[0]));
     end
+  endfunction
+
+  // rate of a stream that no rule bounds
+  function automatic void report_stream(string what, burst_c bursts [$], string figure);
+    longint times [$];
+    longint cycles;
+    w_times(bursts, times);
+    cycles = times[times.size() - 1] - times[0] + 1;
+    $display("FIGURE %s %0.3f", figure, real'(times.size()) / real'(cycles));
+    $display("%s: %0d W beats in %0d cycles", what, times.size(), cycles);
   endfunction
 
   // A surface of 8 by 2 tiles with 1 KiB rows, all 16 tiles resident and nothing else
@@ -1563,6 +1578,15 @@ module milkfish_tla_tb;
     check_stream(RULE_WRITE_STREAM, "back-to-back 16-beat full-strobe writes of whole rows", bursts, 1'b1,
       "write_stream_rows_beats_per_cycle");
 
+    // the same with partial strobes in both halves of every beat
+    bursts.delete();
+    for (int y = 0; y < 64; y++) begin
+      bursts.push_back(write(lin(d, 0, y), 16, 6, 4));
+    end
+    wait_idle(10);
+    check_bursts(RULE_WRITE_BURST, "back-to-back 16-beat partial writes of whole rows", bursts, 1'b1);
+    check_stream(RULE_WRITE_STREAM, "back-to-back 16-beat partial writes of whole rows", bursts, 1'b1);
+
     // partial strobes in both halves of every beat, from a tile boundary
     bursts.delete();
     for (int len = 2; len <= 16; len++) begin
@@ -1600,6 +1624,23 @@ module milkfish_tla_tb;
       1'b1, "write_stream_alternate_pairs_beats_per_cycle");
     check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on alternate bank pairs", reads, 1'b0);
 
+    // the same with partial strobes in both halves
+    bursts.delete();
+    reads.delete();
+    recent.delete();
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] a = stream_beat(d, i % 2, recent);
+      bursts.push_back(write(a, 1, 6, 4));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat partial writes on alternate bank pairs", bursts, 1'b1,
+      "write_stream_alternate_pairs_partial_beats_per_cycle");
+
     // single full beats that all reach bank pair 0
     bursts.delete();
     reads.delete();
@@ -1617,6 +1658,25 @@ module milkfish_tla_tb;
     check_credit_stream("back-to-back single-beat full-strobe writes on one bank pair", bursts,
       "write_stream_one_pair_beats_per_cycle");
     check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on one bank pair", reads, 1'b0);
+
+    // Partial words on one bank pair, where the bank's entries would overrun without the write
+    // credits. Each word reads and writes its sub-bank, and the sub-banks are shared unevenly, so
+    // the stream runs below 6 beats in 10 cycles and only its data and rate are checked.
+    bursts.delete();
+    reads.delete();
+    recent.delete();
+    for (int i = 0; i < 256; i++) begin
+      bit [31:0] a = stream_beat(d, 0, recent);
+      bursts.push_back(write(a, 1, 6, 4));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    report_stream("back-to-back single-beat partial writes on one bank pair", bursts,
+      "write_stream_one_pair_partial_beats_per_cycle");
 
     // single full beats back to back, at random on the surface
     bursts.delete();
