@@ -2358,6 +2358,43 @@ module milkfish_tla_tb;
     refill_after_failure(25, 127, 1'b1, REFILL_DELAY + 1);
     refill_after_failure(26, 127, 1'b0, REFILL_DELAY);
     refill_after_failure(27, 127, 1'b0, REFILL_DELAY + 1);
+
+    // A failed fill on each slot in turn: 16 resident tiles in an empty directory, then for each a
+    // failing miss that replaces the least recently used of them and a good tile that takes the
+    // slot once it is free. The slot is freed only after the banks have taken the rest of the
+    // failed burst, so the good tile waits 40 cycles after the last R beat.
+    set_desc(22, 28'h8100, 28'h8140, 1, 1, 64, 7);
+    maint(3, 1'b1, 0);
+    for (int ty = 0; ty < 16; ty++) begin
+      void'(read(tile_addr(22, ty), 1));
+    end
+    wait_idle(5);
+    for (int i = 0; i < 16; i++) begin
+      fill_error_beat[longint'(28'h8110 + i)] = 8 * i;
+      poisoned[longint'(28'h8110 + i)] = 1'b1;
+      void'(read(tile_addr(22, 16 + i), 1));
+      wait_idle(40);
+      poisoned.delete();
+      void'(read(tile_addr(22, 32 + i), 1));
+      wait_idle(5);
+    end
+
+    // every slot is free again, so 16 new tiles all stay resident
+    for (int ty = 48; ty < 64; ty++) begin
+      void'(read(tile_addr(22, ty), 1));
+    end
+    wait_idle(5);
+    resident_rule = {", since a slot whose fill failed becomes invalid once its accesses have completed ",
+      "(the specification, Memory errors) and 16 tiles fit in the directory"};
+    for (int ty = 48; ty < 64; ty++) begin
+      must_hit[longint'(28'h8100 + ty)] = 1'b1;
+    end
+    for (int ty = 48; ty < 64; ty++) begin
+      void'(read(tile_addr(22, ty), 1));
+    end
+    wait_idle(5);
+    must_hit.delete();
+    resident_rule = "";
   endtask
 
   // one packet of another node passes through unchanged
