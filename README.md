@@ -17,7 +17,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels; the partition's sign-off passes both. In `shift` the top holds `scan_en` at 1 on its 16,701 scan flops and not on the port, so the registers behind its 91 clock gates are timed (13,340 had no clock before); sign-off's early run passes on the top's synthesized netlist and floorplan. Sign-off's `shift` slack has not run on a routed top with these constraints | sign-off of bank_route_6, fa34015; top synthesis and floorplan, 3218940 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC; pins on their edges (floorplan check); the memory port's paths miss (above) | top_route_4 3979a11 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 35be99d |
-| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, streams of row and tile-run bursts and single beats that alternate bank pairs 1.000 W beats per cycle; **miss**: a stream of writes that gives one bank more than six words in eight cycles waits for write credits (single beats all to one bank pair 0.757, single beats at random addresses 0.981 W beats per cycle), as the interface states | sign-off bench, 3eb6307 |
+| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, streams of row and tile-run bursts and single beats that alternate bank pairs 1.000 W beats per cycle; **miss**: a stream of writes that gives one bank more than six words in eight cycles waits for write credits (single full-strobe beats all to one bank pair 0.757, partial-strobe ones 0.583, single beats at random addresses 0.966 W beats per cycle), as the interface states | sign-off bench, 3eb6307 |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty, both checked | sign-off bench, 35be99d |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um at write-merge depth 6 (17,431 um2, **over** the outline goal of 16,100 um2 that was derived from the depth-4 RTL; pending until the goal is derived again from 3,367.9 um2 of cells), aspect 1.02, 52.0% starting utilization, M1 to M5, all signal pins north on M3; eight macros in two groups at the south corners, a 34 um band under the pins | bank_route_8, 5371f83 (`runs/bank_route_8.rst`) |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; top_route_12 **5 router markers** after twenty iterations of its detailed route, 153 in the router's report after its timing ECO, and **5 rule misses** (1 short) in sign-off's routing check, at the column channel's mouth (`runs/top_route_12.rst`); **no marker** after seventeen iterations on top_route_11 (07047fe), and sign-off's routing check passes on it (no rule miss, short or open); **14 router markers** after twenty iterations on top_route_9 (0fc5e3a), at the column channel's mouth; earlier **2,559 router markers** in the band above the column channel on top_route_4; **560** on top_route_7d (311 at the band's foot, 238 at the north edge's pins); **95** after ten iterations on top_route_8, none at the north edge; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_4 3979a11; top_route_7d 00a90d7; top_route_8 36f1c45 |
@@ -25,7 +25,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | SLVT at most 35% of cells | partition 4.8% (1,032 of 21,509 cells without fill, taps and macros); top 8.78% (6,810 of 77,566); whole 6.69% (10,938 of 163,602), `make target-check`, which also passes the drop over both levels (2.43% on VDD, 2.18% on VSS) | bank_route_7; top_route_9 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition **1.149% on VDD, 1.049% on VSS** at depth 6 in its whole sign-off run (bank_route_8, estimate, over its 1.0% share, cause not yet analyzed), 0.25% at depth 4 (estimate); top_route_12 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate); top_route_11 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only, estimate, 07047fe); top_route_9 **1.65% on VDD, 1.39% on VSS** in sign-off's ir check (--only) at 214.88 mW, worst at the descriptor macros (estimate, 0fc5e3a); earlier, top **7.37% on VDD, 8.86% on VSS**, worst at a descriptor macro at the band's west end; the rebuilt grid reads 2.45% on VDD and 1.64% on VSS in trial analyses on that run's database, 1.07% with the descriptor macros at the specification's 0.4 mW (`runs/top_grid_1.rst`, estimates); on top_route_8 sign-off's ir check (run with --only) reads **2.60% on VDD, 2.63% on VSS** at 210.4 mW, worst over `u_bank1` | sign-off of bank_route_6; of top_route_4; trials for 5e3423d; top_route_8 36f1c45 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,515 after synthesis at depth 6 (21,426 routed at depth 4 on bank_route_6); top 59,995 after synthesis with the memory port slices (11% over the planned size, within the 108,000 limit), 72,060 placed after the tree on top_route_7d, 65,022 routed on top_route_4; 32 + 3 macros | bank_route_8; top synthesis 0ac9c97; top_route_7d; top_route_4 |
-| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.52% of lines, 99.17% of branches at the top; mutants 28 of 30 and 16 of 20 caught (survivors in `mf_dir_table`, `mf_bank_lane` and `mf_wb_engine`, without a better test yet); the partition's coverage and mutants pass in its whole run | sign-off `coverage` and `mutants` on the bench of 34e11a3; bank_route_8; in CI |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | 99.52% of lines, 99.17% of branches at the top; mutants 29 of 30 and 17 of 20 caught (survivors in `mf_rbuf`, `mf_dir_table`, `mf_bank_lane` and `mf_wb_engine`, without a better test yet); the partition's coverage and mutants pass in its whole run | sign-off `coverage` and `mutants` on the bench of df30667; bank_route_8; in CI |
 | Sign-off | partition at depth 6 (bank_route_8, 1da8e62): whole run with `--record` **SIGNOFF OPEN**, 25 groups passed, `ir` and `goals` (die area) open in `signoff/pending`; on top_route_12 (fde1347) runs of sign-off with --only pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps), electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps on one moved register, port skew 50.4 ps) and routing (5 rule misses) open; on top_route_11's GDS sign-off's drc (208 of 1,040 windows drawn) and lvs pass; on top_route_11 (07047fe) a run of sign-off with --only (31 min at 10 jobs) passes size, structure, placement, grid, parasitics, corners, power, ir (1.65% on VDD, 1.39% on VSS) and routing, and leaves slack (setup -51.1 ps, hold -17.2 ps), electrical (0.434 ns slew on 459 pins) and clocks (port skew 50.5 ps against 50 at SS on 5 registers; clock slew passes at 52.0 ps) open; on top_route_9 (0fc5e3a) a run of sign-off with --only passes lock, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, macros, sdc, constrained and exceptions, and another passes size, structure, placement, grid, parasitics, corners, power and the drop, and leaves slack, electrical (0.890 ns slew on 334 pins), clocks (port skew 68.5 ps against 50, clock slew 84.6 ps on 3 pins) and routing (14 rule misses) open; partition **SIGNOFF PASS** (29 groups passed; frozen, antenna, rebuilt, levels and faults not applicable), the outline goal at 16,051 um2 within 16,100; top **SIGNOFF FAIL** on top_route_4 (19 groups passed; failed equiv, rtl, crossings, ir, drc, clocks; open routing, lvs, slack, electrical), since then `crossings` and `equiv` pass in runs of their own; on top_route_8 a run of sign-off with --only passes size, structure, placement, grid, parasitics, corners and power, leaves slack, electrical and ir open, and leaves routing open (95 rule misses, all at the band's foot in x 157 to 163 um) and fails clocks (the strip's registers 123 ps after the mean against 50; clock slew 112.8 ps against 60); drc, lvs, rtl and the function groups were not run on it | bank_route_7 rebuilt at 1a7a426; top_route_4 3979a11; crossings b93c362, equiv 2acf35b; top_route_8 36f1c45 |
 
 ## RTL freeze
