@@ -148,12 +148,31 @@ proc clock_port_registers {} {
   return $registers
 }
 
+# Clock pins of the registers that launch the far partitions' fill inputs.
+# The fill queue's entry selects fan out to every data bit and stand behind
+# their own gate: on run top_route_13 they were clocked 65 ps after the mean
+# and the paths into u_bank3's fill_data read -43.8 ps at the global route.
+proc clock_far_fill_registers {} {
+  set registers [dict create]
+  set fill_pins [get_pins -quiet {u_bank2/fill_* u_bank3/fill_*} -filter "direction == input"]
+  if {![llength $fill_pins]} {
+    error "clock_balance: no fill inputs on u_bank2 and u_bank3"
+  }
+  foreach pin [get_fanin -to $fill_pins -flat -startpoints_only] {
+    if {![get_property $pin is_port]} {
+      dict set registers [get_full_name $pin] 1
+    }
+  }
+  return $registers
+}
+
 # The builder sets a gate's clock pin at about the registers' insertion
 # delay, and the gate and its own tree then come on top: in run
 # top_route_9's sign-off the AR queue's gated entries stood 68.5 ps after the
 # mean of all registers, against 50 at a port. A late gate's clock pin moves
 # up its own path to the net whose driver's arrival brings the group nearest
-# to the mean. Only gates with a port register below them move: moving every
+# to the mean. Only gates with one of the given registers below them move
+# (those at the ports and the far partitions' fill launchers): moving every
 # late group took the mean 4.7 ps earlier on that run and put the strip's
 # registers outside the window instead. WINDOW in ps, DISTANCE in um.
 proc clock_balance_gates {window distance ports} {

@@ -52,7 +52,7 @@ proc strip_offset {} {
 source flow/top/clock_balance.tcl
 estimate_parasitics -placement
 clock_sinks_to_leaves
-clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]
+clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [dict merge [clock_port_registers] [clock_far_fill_registers]]
 
 set strip_clkbuf [$block findInst strip_clkbuf]
 lassign [$strip_clkbuf getLocation] strip_x strip_y
@@ -74,6 +74,41 @@ for {set delay 0} {1} {incr delay} {
   foreach net [list [$block findNet $input_net] [[$strip_clkbuf findITerm A] getNet]] {
     $net setSigType CLOCK
   }
+}
+# A strip that is late with no delay buffer gets them on the other side:
+# ahead of every other load of the strip driver's input net (the register
+# trees' root, and through it the partitions' and the descriptor macros'
+# branches), so that all but the strip are clocked later. On run
+# top_route_13 the strip's median stood 45.4 ps after the mean with none.
+set strip_driver [$block findInst strip_clkdrv]
+for {set late 0} {$median > $mean + $::env(STRIP_CLOCK_WINDOW)} {incr late} {
+  if {$late == 8} {
+    error "cts: eight delay buffers ahead of the register trees left the strip's median [format %.1f [expr {$median - $mean}]] ps after the mean"
+  }
+  set shared_net [[$strip_driver findITerm A] getNet]
+  set others {}
+  set other_iterms {}
+  foreach iterm [$shared_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $strip_driver} {
+      lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend other_iterms $iterm
+    }
+  }
+  if {![llength $others]} {
+    error "cts: the strip driver's input net [$shared_net getName] has no other load"
+  }
+  lassign [[[lindex $other_iterms 0] getInst] getLocation] other_x other_y
+  insert_buffer -buffer_cell $::env(STRIP_DELAY_BUFFER) -net [$shared_net getName] \
+    -load_pins $others \
+    -location [list [ord::dbu_to_microns $other_x] [ord::dbu_to_microns $other_y]] \
+    -buffer_name trees_clkdelay_$late -net_name trees_clkdelay_net_$late
+  $shared_net setSigType CLOCK
+  foreach iterm $other_iterms {
+    [$iterm getNet] setSigType CLOCK
+  }
+  lassign [strip_offset] mean median first last
+  puts [format "cts: tree delay buffers %d, registers' mean arrival %.1f ps, strip %.1f to %.1f ps, median %.1f ps" \
+    [expr {$late + 1}] $mean $first $last $median]
 }
 if {$median > $mean + $::env(STRIP_CLOCK_WINDOW)} {
   puts [format "cts: strip median %.1f ps after the mean, more than the window" [expr {$median - $mean}]]

@@ -62,7 +62,7 @@ source flow/top/clock_balance.tcl
 source flow/top/clock_skew.tcl
 if {$full} {
   set clock_nets [clock_sinks_to_leaves]
-  lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [clock_port_registers]]
+  lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [dict merge [clock_port_registers] [clock_far_fill_registers]]]
 }
 # With ECO_SKEW, in either mode, registers that launch failing setup paths
 # and have slack at their inputs move up their own clock path, and late

@@ -45,6 +45,34 @@ set block [ord::get_db_block]
 set strip_top [tcl::mathfunc::min [[[$block findInst u_bank2] getBBox] yMin] [[[$block findInst u_bank3] getBBox] yMin]]
 pull_stranded_passes $strip_top place
 
+# The core reset's synchronizer goes to the column channel's north mouth,
+# between the band and the memory port. Its output gates every valid and
+# ready of both ports, at the north and the south edge, and the band's
+# registers. The timing-driven placement left it at the band's west end
+# beside the core_rst_n pin, 490 um of buffered wire from m_axi_awvalid
+# (-99.9 ps at placement and -32.9 ps at the global route on run
+# top_route_13). Its asynchronous input from the pin has 1000 ps, and the
+# repair below buffers its output tree from the new position.
+set band_bottom [tcl::mathfunc::max [[[$block findInst u_bank0] getBBox] yMax] [[[$block findInst u_bank1] getBBox] yMax]]
+set channel_x [expr {([[[$block findInst u_bank0] getBBox] xMax] + [[[$block findInst u_bank1] getBBox] xMin]) / 2}]
+set reset_moved 0
+set reset_registers {}
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] in {core_rst_sync_n_reg u_core_reset.stage[0]_reg}} {
+    lappend reset_registers $inst
+  }
+}
+if {[llength $reset_registers] != 2} {
+  error "place: [llength $reset_registers] core reset synchronizer registers found, two expected"
+}
+foreach inst $reset_registers {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {$channel_x - $width / 2 + $reset_moved * $width}] [expr {$band_bottom + [ord::microns_to_dbu 0.540]}]
+  $inst setPlacementStatus PLACED
+  incr reset_moved
+}
+puts "place: core reset synchronizer moved to ([ord::dbu_to_microns $channel_x], [ord::dbu_to_microns $band_bottom]) um"
+
 buffer_ports
 # The far partitions' signals get a buffer pair on their own lane, so that
 # they cross the near partitions on M7 (flow/top/partition_buffers.tcl). On
