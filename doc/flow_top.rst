@@ -38,11 +38,11 @@ Stages
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, a buffer pair on each signal between the band and ``u_bank2`` or ``u_bank3`` (``flow/top/partition_buffers.tcl``: a ``BUFx12f`` in the band's lowest rows straight above the far partition's pin drives the crossing over the near partition, where only M6 and M7 are free, to a ``BUFx4`` at the pin, and the other way for the far partitions' outputs), two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
+     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, a buffer pair on each signal between the band and ``u_bank2`` or ``u_bank3`` (``flow/top/partition_buffers.tcl``: a ``BUFx12f`` in the band's lowest rows straight above the far partition's pin drives the crossing over the near partition, where only M6 and M7 are free, to a ``BUFx4`` at the pin, and the other way for the far partitions' outputs), two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), the core reset's synchronizer moved to the column channel's north mouth (its output gates every valid and ready of both ports, and from the band's west end it was 490 um of wire from ``m_axi_awvalid`` on run ``top_route_13``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Register trees of both clocks, the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, clock wires repeated beyond 100 um, then in a session of its own the strip's tree from a ``BUFx12`` at the strip's centre, driven from the root buffer's input by a ``BUFx12`` of its own, without dummy loads, and delay buffers ahead of it until its median arrival is within 10 ps of the registers' mean; repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - Register trees of both clocks, the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, clock wires repeated beyond 100 um, then in a session of its own the strip's tree from a ``BUFx12`` at the strip's centre, driven from the root buffer's input by a ``BUFx12`` of its own, without dummy loads, and delay buffers ahead of it until its median arrival is within 10 ps of the registers' mean, or, when the strip is late already, delay buffers ahead of every other load of its driver's input (the register trees' root) until it is within that window; before that, a clock gate whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean and include a port register or a register that launches the far partitions' fill inputs has its clock pin moved up its own path toward the mean (``flow/top/clock_balance.tcl``, as in the timing ECO's ``full`` mode); repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
@@ -58,7 +58,7 @@ Stages
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``). With ``TOP_ECO_SKEW=1`` (off by default, since on run ``top_route_12`` the reroute of the tree's inner nets that it changed left 153 router markers and clock slew of 86 ps), first the useful-skew moves of ``flow/top/clock_skew.tcl``: a register (not at a port) that launches failing setup paths, with slack at its inputs, has its clock pin moved up its own path of clock buffers (never past a clock gate), to the net that launches it earlier by what its outputs miss plus ``TOP_SKEW_MARGIN`` (20 ps), keeping that margin at its inputs, within ``TOP_SKEW_DISTANCE`` (60 um); and a port register more than ``TOP_PORT_SKEW_WINDOW`` (40 ps) after the mean arrival of all ``core_clk`` registers moves up its own path toward the mean. With ``TOP_ECO_MODE=hold`` (the default) hold repair alone at both corners on the extracted wires, at its own margin ``TOP_ECO_HOLD_MARGIN`` (5 ps), with every other clock net held, then the legalization and reroute below. With ``full``: clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, with a site of padding on each side, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, which allows congestion, then the detailed route; a pin that the router finds without access point, DRT-1231, has its net's wires removed and the detailed route runs again, up to three times); a repair that changes no cell and no clock net passes the database through
+     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``). With ``TOP_ECO_SKEW=1`` (off by default, since on run ``top_route_12`` the reroute of the tree's inner nets that it changed left 153 router markers and clock slew of 86 ps), first the useful-skew moves of ``flow/top/clock_skew.tcl``: a register (not at a port) that launches failing setup paths, with slack at its inputs, has its clock pin moved up its own path of clock buffers (never past a clock gate), to the net that launches it earlier by what its outputs miss plus ``TOP_SKEW_MARGIN`` (20 ps), keeping that margin at its inputs, within ``TOP_SKEW_DISTANCE`` (60 um); and a port register more than ``TOP_PORT_SKEW_WINDOW`` (40 ps) after the mean arrival of all ``core_clk`` registers moves up its own path toward the mean. With ``TOP_ECO_MODE=hold`` (the default) hold repair alone at both corners on the extracted wires, at its own margin ``TOP_ECO_HOLD_MARGIN`` (5 ps), with every other clock net held, then the legalization and reroute below. With ``full``: clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register or a launcher of the far partitions' fill inputs below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, with a site of padding on each side, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, which allows congestion, then the detailed route; a pin that the router finds without access point, DRT-1231, has its net's wires removed and the detailed route runs again, up to three times); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``
@@ -154,7 +154,7 @@ The partition's signal pins are all on M3. The east partitions are mirrored, and
      - MY
      - south-east, below ``u_bank1``
 
-The three ``fakeregfile_32x46`` descriptor macros stand in a row at the band's west end, 2 um from the edge and 4 um apart, mirrored so that their M4 pins face east into the gaps. The ring node and the reset synchronizers are placed next to them by the placer, since the ring and reset pins are on the west edge beside the band.
+The three ``fakeregfile_32x46`` descriptor macros stand in a row at the band's west end, 2 um from the edge and 4 um apart, mirrored so that their M4 pins face east into the gaps. The ring node and the ring clock's reset synchronizers are placed next to them by the placer, since the ring and reset pins are on the west edge beside the band. The core reset's synchronizer is moved to the column channel's north mouth at the place stage, between the band and the strip, because its output gates the valids and readies of both ports.
 
 The keep-out is the 30 x 30 um square at the die's north-east corner. Its rows are removed, and it carries a hard placement blockage, routing obstructions on M1 to M5 and a pin exclusion. The top's supply straps from M6 upwards cross it.
 
@@ -202,7 +202,7 @@ The pins are grouped by interface. Positions are from the placed database of run
      - 35
      - west, M4
      - beside the band, y 311.6 to 394.0 um
-     - the ring node, the reset synchronizers and the clock roots sit at the band's west end
+     - the ring node, the ring clock's reset synchronizers and the clock roots sit at the band's west end
    * - ``scan_out``
      - 9
      - west, M6

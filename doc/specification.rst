@@ -422,7 +422,7 @@ The top's own logic has a band along the north edge, and the four partitions for
      - MY
      - north, the row channel
 
-Banks 0 and 2 hold the low half of every beat and sit on the west, banks 1 and 3 the high half on the east. Bank 2 has the orientation of bank 0 and bank 3 that of bank 1, so each lane's pins in the south row line up with the same lane in the north row. Each lane's north or south select, R buffer slice, W buffer slice and port registers sit in the band directly above its column, with the linear port's data pins above them. No data bus crosses the die except the fill bus, the writeback path and the memory port. The mirrored east banks put all four groups of control pins near the centre line, where the address generator and directory sit. The descriptor macros, the ring node and the reset synchronizers sit at the west end of the band. The three descriptor macros stand 21.6 um apart, about one bump pitch and exactly two M7 strap pitches, because sign-off draws 5.9 mW from each and, 4 um apart, they set the top's worst drop.
+Banks 0 and 2 hold the low half of every beat and sit on the west, banks 1 and 3 the high half on the east. Bank 2 has the orientation of bank 0 and bank 3 that of bank 1, so each lane's pins in the south row line up with the same lane in the north row. Each lane's north or south select, R buffer slice, W buffer slice and port registers sit in the band directly above its column, with the linear port's data pins above them. No data bus crosses the die except the fill bus, the writeback path and the memory port. The mirrored east banks put all four groups of control pins near the centre line, where the address generator and directory sit. The descriptor macros, the ring node and the ring clock's reset synchronizers sit at the west end of the band. The core reset's synchronizer sits at the foot of the band above the column channel, between the linear port's valids and readies at the north edge and the memory port's at the south edge, which its output gates. The three descriptor macros stand 21.6 um apart, about one bump pitch and exactly two M7 strap pitches, because sign-off draws 5.9 mW from each and, 4 um apart, they set the top's worst drop.
 
 Banks 2 and 3 are the far banks. Their pins face the row channel, where their signals climb to M6 and M7 and run north over banks 0 and 1, about 143 um (a partition height and the channel), to the band. A partition's 841 signals take about 56% of the 1,500 M7 tracks over the partition above, before the power straps. The row channel also holds power, the clock trunk and repeaters, and is the densest place on the die, so it is judged at the first global route of the top.
 
