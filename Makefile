@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: FORCE all synth floorplan power global_place place picture ci-flow \
   check-floorplan test-checks clean-bank cts global_route detail_route eco_route final gds \
-  views scan-order bank-pictures
+  views scan-order bank-pictures bank-drop-picture
 
 THREADS ?= 8
 
@@ -224,6 +224,17 @@ runs/bank_congestion.png: $(B)/global_route.odb flow/bank/congestion.py flow/ban
 runs/bank_route.png: $(B)/final.def flow/bank/route_picture.py
 	@DEF=$< PICTURE=$@ LEFS="$(LEF_FILES)" TECH=$(KLAYOUT_TECH) klayout -b -r flow/bank/route_picture.py > $(B)/logs/route_picture.log 2>&1
 	ls -l $@
+
+# Static drop map from a sign-off run's voltage file. DROP_WINDOW (x0 y0 x1
+# y1 in um) shows a part of the die.
+DROP_VOLTAGE ?= build/so_ir/ir/VDD.voltage.csv
+DROP_PICTURE ?= runs/bank_drop.png
+DROP_WINDOW ?=
+
+bank-drop-picture: $(B)/final.def flow/bank/drop_picture.py
+	@VOLTAGE=$(DROP_VOLTAGE) DEF=$< LEFS="$(LEF_FILES)" PICTURE=$(DROP_PICTURE) WINDOW="$(DROP_WINDOW)" \
+	  klayout -b -r flow/bank/drop_picture.py
+	ls -l $(DROP_PICTURE)
 
 # layout picture of the placed partition
 picture: runs/bank_place.png

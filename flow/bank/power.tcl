@@ -49,6 +49,51 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
+
+# The rows between the groups end 2 um short of the inner pin edges, and the
+# pitch above leaves their rails' last 6.4 um (west) and 5.8 um (east) with
+# no strap. The lower lanes' SRAM clock buffers are legalized onto those
+# ends, and each draws about 40 uA along them (8.05 mV on run bank_route_8).
+# A pair on the first and on the last sites of these rows feeds the ends.
+set logic_west [lindex $columns 1 1]
+set logic_east [lindex $columns 2 0]
+set rows_west {}
+set rows_east {}
+set rows_top {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_west [ord::dbu_to_microns [$box xMin]]
+  set row_east [ord::dbu_to_microns [$box xMax]]
+  if {$row_west >= $logic_west && $row_east <= $logic_east} {
+    lappend rows_west $row_west
+    lappend rows_east $row_east
+    lappend rows_top [ord::dbu_to_microns [$box yMax]]
+  }
+}
+set rows_west [tcl::mathfunc::min {*}$rows_west]
+set rows_east [tcl::mathfunc::max {*}$rows_east]
+set rows_top [tcl::mathfunc::max {*}$rows_top]
+set end_inset 0.24
+set west_pair [expr {$rows_west + $end_inset}]
+set east_pair [expr {$rows_east - $end_inset - $pair_width}]
+puts "power: M5 pairs at x $west_pair and $east_pair um for the rows' ends, up to y $rows_top um"
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch [expr {$east_pair - $west_pair}] -offset [expr {$west_pair + $strap_width / 2 - $core_x}] \
+  -number_of_straps 2
+
+# pdngen cannot stop a strap short, so an M5 blockage over the band holds
+# these pairs below it while the grid is made. Above the rows' top the rails
+# cross the regular straps, and vias here would sit under the north-edge pins,
+# which are kept clear only of straps that reach the edge.
+set m5 [[ord::get_db_tech] findLayer M5]
+set band_bottom [ord::microns_to_dbu [expr {$rows_top + 0.27}]]
+set die_top [[$block getDieArea] yMax]
+set band_blockages {}
+foreach pair [list $west_pair $east_pair] {
+  lappend band_blockages [odb::dbObstruction_create $block $m5 [ord::microns_to_dbu [expr {$pair - 0.1}]] \
+    $band_bottom [ord::microns_to_dbu [expr {$pair + $pair_width + 0.1}]] $die_top]
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -58,6 +103,9 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAME
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+foreach blockage $band_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 # every supply pin on its net, every net whole
 set unconnected 0
