@@ -76,39 +76,68 @@ for {set delay 0} {1} {incr delay} {
   }
 }
 # A strip that is late with no delay buffer gets them on the other side:
-# ahead of every other load of the strip driver's input net (the register
-# trees' root, and through it the partitions' and the descriptor macros'
-# branches), so that all but the strip are clocked later. On run
-# top_route_13 the strip's median stood 45.4 ps after the mean with none.
+# ahead of every load that leaves the strip's trunk, on each net from the
+# strip driver's input back to the clock port. Those are the gated trees'
+# root, the ungated register tree's delay chain (which the wire repeaters
+# put on an earlier net), and below them the partitions' and the descriptor
+# macros' branches, so that all but the strip are clocked later by the same
+# buffer. Delayed on the driver's own net alone (run top_route_14's first
+# tree), the gated trees moved 79 ps and the ungated ones not at all, and
+# setup read -182.6 ps before repair.
+proc trunk_branches {driver} {
+  set branches {}
+  set inst $driver
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads]} {
+      lappend branches $net $loads
+    }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || $source eq ""} {
+      break
+    }
+    set inst [$source getInst]
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  return $branches
+}
+
 set strip_driver [$block findInst strip_clkdrv]
 for {set late 0} {$median > $mean + $::env(STRIP_CLOCK_WINDOW)} {incr late} {
   if {$late == 8} {
     error "cts: eight delay buffers ahead of the register trees left the strip's median [format %.1f [expr {$median - $mean}]] ps after the mean"
   }
-  set shared_net [[$strip_driver findITerm A] getNet]
-  set others {}
-  set other_iterms {}
-  foreach iterm [$shared_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $strip_driver} {
-      lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      lappend other_iterms $iterm
+  set level 0
+  foreach {shared_net loads} [trunk_branches $strip_driver] {
+    set pins {}
+    foreach iterm $loads {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
+    lassign [[[lindex $loads 0] getInst] getLocation] other_x other_y
+    insert_buffer -buffer_cell $::env(STRIP_DELAY_BUFFER) -net [$shared_net getName] \
+      -load_pins $pins \
+      -location [list [ord::dbu_to_microns $other_x] [ord::dbu_to_microns $other_y]] \
+      -buffer_name trees_clkdelay_${late}_$level -net_name trees_clkdelay_net_${late}_$level
+    $shared_net setSigType CLOCK
+    foreach iterm $loads {
+      [$iterm getNet] setSigType CLOCK
+    }
+    incr level
   }
-  if {![llength $others]} {
-    error "cts: the strip driver's input net [$shared_net getName] has no other load"
-  }
-  lassign [[[lindex $other_iterms 0] getInst] getLocation] other_x other_y
-  insert_buffer -buffer_cell $::env(STRIP_DELAY_BUFFER) -net [$shared_net getName] \
-    -load_pins $others \
-    -location [list [ord::dbu_to_microns $other_x] [ord::dbu_to_microns $other_y]] \
-    -buffer_name trees_clkdelay_$late -net_name trees_clkdelay_net_$late
-  $shared_net setSigType CLOCK
-  foreach iterm $other_iterms {
-    [$iterm getNet] setSigType CLOCK
+  if {!$level} {
+    error "cts: the strip's trunk has no other load"
   }
   lassign [strip_offset] mean median first last
-  puts [format "cts: tree delay buffers %d, registers' mean arrival %.1f ps, strip %.1f to %.1f ps, median %.1f ps" \
-    [expr {$late + 1}] $mean $first $last $median]
+  puts [format "cts: tree delay buffers %d on %d nets of the trunk, registers' mean arrival %.1f ps, strip %.1f to %.1f ps, median %.1f ps" \
+    [expr {$late + 1}] $level $mean $first $last $median]
 }
 if {$median > $mean + $::env(STRIP_CLOCK_WINDOW)} {
   puts [format "cts: strip median %.1f ps after the mean, more than the window" [expr {$median - $mean}]]
