@@ -68,7 +68,7 @@ The checks are made for each beat, so one burst can get OKAY on some beats and S
 Bursts
 ~~~~~~
 
-Every AXI4 INCR burst is served: 1 to 256 beats, any ``size`` up to 64 bytes, aligned or not, that does not cross a 4 KiB boundary. FIXED and WRAP bursts move no data and are answered with SLVERR on every beat, or DECERR where an earlier row of the table in Address decode fails. Strobes are honoured per byte. Read data of a narrow beat is returned in its byte lanes of ``rdata``, and the other lanes hold undefined values.
+Every AXI4 INCR burst is served: 1 to 256 beats, any ``size`` up to 64 bytes, aligned or not, that does not cross a 4 KiB boundary. FIXED and WRAP bursts move no data and are answered with SLVERR on every beat, or DECERR where an earlier row of the table in Address decode fails. Strobes are honoured per byte. Read data of a narrow beat is returned in its byte lanes of ``rdata``, and the other lanes hold undefined values. While ``rvalid`` is low, ``rid``, ``rdata``, ``rresp`` and ``rlast`` keep the values of the last R beat. After a core reset ``rresp`` and ``rlast`` are 0, and ``rid`` and ``rdata`` are undefined until the first beat.
 
 All read bursts complete in the order in which they were accepted, and so do all write bursts. Bursts with the same ID therefore complete in order, as AXI requires. The port accepts a write burst's W beats only after its AW handshake.
 

@@ -665,6 +665,37 @@ module milkfish_tla_tb;
     end
   end
 
+  // R payload held between beats, and response and last cleared by a core reset
+  localparam int R_HOLD_FROM = 6;
+
+  logic [520:0] r_payload;
+  logic [520:0] r_payload_last;
+  int r_settled = 0;
+
+  assign r_payload = {s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast};
+
+  always @(posedge core_clk) begin
+    string rdata_note;
+    if (core_rst_n !== 1'b1) begin
+      r_settled = 0;
+    end else begin
+      if (r_settled == R_HOLD_FROM && (s_axi_rresp !== 2'b00 || s_axi_rlast !== 1'b0)) begin
+        fail($sformatf("rresp %0d and rlast %0b at cycle %0d after a core reset, before any R beat", s_axi_rresp,
+          s_axi_rlast, cyc));
+      end
+      if (r_settled > R_HOLD_FROM && s_axi_rvalid === 1'b0 && r_payload !== r_payload_last) begin
+        rdata_note = (r_payload_last[514:3] === s_axi_rdata) ? "held" : "changed";
+        fail($sformatf("R payload changed at cycle %0d while rvalid was low: rid %0h to %0h, rresp %0d to %0d, rlast %0b to %0b, rdata %s",
+          cyc, r_payload_last[520:515], s_axi_rid, r_payload_last[2:1], s_axi_rresp, r_payload_last[0], s_axi_rlast,
+          rdata_note));
+      end
+      if (r_settled <= R_HOLD_FROM) begin
+        r_settled++;
+      end
+    end
+    r_payload_last = r_payload;
+  end
+
   // burst requests
   function automatic burst_c new_burst(bit write, bit [31:0] addr, int len, int size, bit [1:0] kind = 2'b01);
     burst_c b = new();
@@ -3143,6 +3174,21 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // A write burst along a row of a wide surface sends each bank of a pair one word every second cycle,
+  // all on one sub-bank. Behind a read stream on that sub-bank, which lets a drain through only at a
+  // hold gap, its partial words fill all six write-merge entries of both banks before the first one
+  // is written. The burst is read back once its B has returned.
+  task automatic depth_round(int d, int x, int y);
+    for (int i = 0; i < 120; i++) begin
+      void'(read(lin(d, x, y), 1));
+    end
+    repeat (20) @(posedge core_clk);
+    void'(write(lin(d, 128, y), 16, 6, 4));
+    wait_idle(5);
+    void'(read(lin(d, 128, y), 16));
+    wait_idle(5);
+  endtask
+
   task automatic test_forward();
     set_desc(22, 28'hC000, 28'hC040, 1, 1, 64, 7);
     read_latency = 8;
@@ -3169,6 +3215,18 @@ module milkfish_tla_tb;
     // hold gaps of one bank, on each sub-bank
     for (int low = 0; low < 2; low++) begin
       hold_round(22, 0, low);
+    end
+
+    // every write-merge entry in use, on each bank and sub-bank
+    set_desc(23, 28'hC100, 28'hC120, 32, 32, 1, 12);
+    for (int tx = 0; tx < 9; tx++) begin
+      void'(read(lin(23, tx * 128, 0), 1));
+    end
+    wait_idle(5);
+    for (int x = 0; x < 128; x += 64) begin
+      for (int y = 0; y < 4; y++) begin
+        depth_round(23, x, y);
+      end
     end
 
     maint(1, 1'b1, 0);
