@@ -142,7 +142,7 @@ The pins are placed once in the floorplan and again after the first global place
 Power grid
 ----------
 
-The grid has M1 and M2 rails on every row and M5 straps of 0.12 um at a pitch of 5.536 um across the whole block, placed so that none falls in a channel (see Routing room). The straps run over the macros, which block only M1 to M4, and a macro grid with ``add_pdn_connect`` puts vias from the straps to the macros' M4 supply pins. The straps are the partition's supply pins (VDD and VSS on M5), and nothing of the grid goes above M5. The stage fails if any supply pin of a cell or macro has no net, and ``check_power_grid`` must find both nets whole.
+The grid has M1 and M2 rails on every row and M5 strap pairs of 0.12 um across the whole block, at a pitch that puts one pair just west and the next just east of each channel, so that none falls in a channel (see Routing room). On the depth-6 outline the pitch is 8.143 um. The rows between the two macro groups end 2 um short of the macros' inner pin edges, and that pitch left their last 6.4 um (west) and 5.8 um (east) with no strap above them. The SRAM clock buffers of the lower lanes are legalized onto exactly those ends, and the drop there read 1.149% on run bank_route_8. One more pair on the first and on the last site of those rows feeds them (0.51% on run bank_route_9). It stops at the top of the rows, because vias above would sit under the north edge's pins, so the stage holds it there with an M5 obstruction over the band while the grid is made. The straps run over the macros, which block only M1 to M4, and a macro grid with ``add_pdn_connect`` puts vias from the straps to the macros' M4 supply pins. The straps are the partition's supply pins (VDD and VSS on M5), and nothing of the grid goes above M5. The stage fails if any supply pin of a cell or macro has no net, and ``check_power_grid`` must find both nets whole.
 
 Scan
 ----

@@ -42,7 +42,7 @@ Stages
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
-     - Register trees of both clocks, the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, clock wires repeated beyond 100 um, then in a session of its own the strip's tree from a ``BUFx12`` at the strip's centre, driven from the root buffer's input by a ``BUFx12`` of its own, without dummy loads, and delay buffers ahead of it until its median arrival is within 10 ps of the registers' mean, or, when the strip is late already, delay buffers ahead of every other load of its driver's input (the register trees' root) until it is within that window; before that, a clock gate whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean and include a port register or a register that launches the far partitions' fill inputs has its clock pin moved up its own path toward the mean (``flow/top/clock_balance.tcl``, as in the timing ECO's ``full`` mode); repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
+     - Register trees of both clocks, the partitions and descriptor macros hung on the root net through ``BUFx12`` branches, clock wires repeated beyond 100 um, then in a session of its own the strip's tree from a ``BUFx12`` at the strip's centre, driven from the root buffer's input by a ``BUFx12`` of its own, without dummy loads, and delay buffers ahead of it until its median arrival is within 10 ps of the registers' mean, or, when the strip is late already, one delay buffer a step ahead of every load that leaves the strip's trunk, on each net from its driver back to the clock port (the gated trees' root, the ungated register tree's delay chain, and below them the partitions' and the descriptor macros' branches), until it is within that window; before that, a clock gate whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean and include a port register or a register that launches the far partitions' fill inputs has its clock pin moved up its own path toward the mean (``flow/top/clock_balance.tcl``, as in the timing ECO's ``full`` mode); repair at SS and FF with the SDC read again: electrical, setup, hold with the HB delay cells free for it alone, electrical again and hold again
    * - ``top-global-route``
      - ``flow/top/global_route.tcl``, ``flow/top/fastroute.tcl``
      - ``global_route.odb``, ``reports/global_route_*.rpt``
