@@ -87,3 +87,10 @@ bank_route_8,milkfish_bank,final,21.7,0.0,8.3,,0,3894.7,25507,5371f83
 top_route_13,milkfish_tla,place,-99.9,-706.5,13.0,,,,,94b81d7
 top_route_13,milkfish_tla,cts,-83.3,-16514.7,-14.6,,,,,94b81d7
 top_route_13,milkfish_tla,global_route,-43.8,-241.6,1.2,0,,,,94b81d7
+bank_route_9,milkfish_bank,cts,63.3,0.0,13.4,,,,,e65bf31
+bank_route_9,milkfish_bank,global_route,25.2,0.0,-0.7,1658,,,,e65bf31
+bank_route_9,milkfish_bank,detail_route,,,,1563,0,,,e65bf31
+bank_route_9,milkfish_bank,final,30.9,0.0,10.3,,0,3900.5,25507,e65bf31
+top_route_14,milkfish_tla,place,-71.8,-767.7,13.5,,,,,c756a8a
+top_route_14,milkfish_tla,cts,-22.1,-240.8,10.9,,,,,c756a8a
+top_route_14,milkfish_tla,global_route,-12.2,-16.1,-11.4,0,,,,c756a8a
