@@ -12,6 +12,8 @@ Placement
 
 Placement with ideal clocks read -71.8 ps at SS (TNS -767.7 ps) and +13.5 ps of hold, at 82,685 um2 (79% of the rows). Every failing path runs from ``core_rst_sync_n_reg`` to the memory port's outputs on the south edge, about 290 um away, through the reset net's buffer tree: 422 ps from the register to ``m_axi_bready`` against the 420 ps that the 550 ps budget leaves inside. The same flow on the partition of bank_route_8 had met these paths at placement (-34.2 ps on the walkers), so the distance leaves no margin either way.
 
+.. image:: top_place.png
+
 Clock tree
 ----------
 

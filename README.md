@@ -2,7 +2,7 @@
 
 Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fabric of a mobile application processor. Clients read and write tiled surfaces through linear 64 MiB windows on a 512-bit AXI4 slave, while the surfaces stay in memory as 4 KiB tiles. Up to 16 tiles are kept resident in four bank partitions, missing tiles are filled over a 256-bit AXI4 master, and dirty blocks are written back. It is built in ASAP7 for 1.0 GHz as one top level, `milkfish_tla`, with four instances of one hardened partition, `milkfish_bank`, and 35 SRAM macros.
 
-![The placed top level of run top_route_7d: the band of the top logic along the north edge, the four partitions below it, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
+![The placed top level of run top_route_14: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
 The design is **not signed off**. The partition `milkfish_bank` (run bank_route_9) reads SIGNOFF OPEN in its whole sign-off run: 27 groups pass, and only its outline goal, which was derived from the depth-4 RTL, stands in `signoff/pending`. The top on the repaired RTL (run top_route_14) met timing within 12.2 ps at SS and 11.4 ps of hold at FF on its global route's routed estimate, with no overflow, and its detailed route had not ended when this record was written, so it has no extraction, GDS or sign-off yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
 
