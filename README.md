@@ -51,7 +51,7 @@ Scripts that earlier runs used and the present flow does not call stay in the tr
 
 ## RTL freeze
 
-The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only. Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`).
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`).
 
 ## Layout of the repository
 
