@@ -66,8 +66,11 @@ Stage times, beside the partition's run and its sign-off: synthesis 96 s, floorp
 Detailed route
 --------------
 
-The detailed route (12 threads) started at 06:06 beside the partition's sign-off run and a CI run. Its violations after the first iterations: 48,169 and 11,153 (top_route_12: 43,368 and 8,238), at 46 and about 20 minutes an iteration.
+The detailed route (12 threads, beside the partition's sign-off run and a CI run for most of its time) was stopped unfinished after its ninth iteration, 118 minutes in, with no database written. Its violations after each iteration, against top_route_12's at the same iteration::
 
-@@DR@@
+    top_route_14:  48169 11153 9134 2733 1541 1187 822 714 574
+    top_route_12:  43368  8238 5820 1147  764  535 375 356 294
+
+It converges about twice as slowly as top_route_12's, whose twenty iterations took 4,685 s and ended at 5 markers at the column channel's north mouth. The core reset synchronizer and its first buffers now stand at that mouth, which is a likely cause and is to be checked in the router's marker report of the next route.
 
 Not run on this run: the timing ECO, the final extraction, the GDS, every sign-off check of the top, flat timing, the scan shift, the target check and the hand-off views.

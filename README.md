@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_14: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_9) reads SIGNOFF OPEN in its whole sign-off run: 27 groups pass, and only its outline goal, which was derived from the depth-4 RTL, stands in `signoff/pending`. The top on the repaired RTL (run top_route_14) met timing within 12.2 ps at SS and 11.4 ps of hold at FF on its global route's routed estimate, with no overflow, and its detailed route had not ended when this record was written, so it has no extraction, GDS or sign-off yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_9) reads SIGNOFF OPEN in its whole sign-off run: 27 groups pass, and only its outline goal, which was derived from the depth-4 RTL, stands in `signoff/pending`. The top on the repaired RTL (run top_route_14) reads -12.2 ps of setup at SS and -11.4 ps of hold at FF on its global route's routed estimate, with no overflow, and its detailed route was stopped unfinished after nine iterations (574 violations), so it has no extraction, GDS or sign-off yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and streams of row bursts, tile-run bursts and single beats that alternate bank pairs 1.000 W beats per cycle; **miss**: a stream of writes that gives one bank more than six words in eight cycles waits for write credits (single full-strobe beats all to one bank pair 0.757, partial-strobe ones 0.583, single beats at random addresses 0.966 W beats per cycle), as the interface states | sign-off bench, 49c1a9d |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 49c1a9d |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, **over** the outline goal of 16,100 um2, which was derived from the depth-4 RTL and stands in `signoff/pending` until it is derived again from the depth-6 cells, 3,367.9 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_9, e65bf31 |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_14 has no overflow at its global route, and its detailed route was still running (11,153 violations after its second iteration, against 8,238 on top_route_12) when this record was written; top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_14, top_route_12 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_14 has no overflow at its global route, and its detailed route was stopped unfinished after nine iterations (574 violations, against 294 at the same iteration of top_route_12); top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_14, top_route_12 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
 | SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_9 and top_route_14 | bank_route_7; top_route_9, 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.53% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_9, e65bf31; top_route_12, fde1347 |
@@ -40,7 +40,7 @@ What is done:
 
 What is open:
 
-- **Top run top_route_14** (`runs/top_route_14.rst`, commit c756a8a). Its detailed route, the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run on it. The core reset synchronizer now stands at the column channel's north mouth, and a strip that is clocked late delays every other branch of its trunk, which took the tree stage from -83.3 to -22.1 ps.
+- **Top run top_route_14** (`runs/top_route_14.rst`, commit c756a8a). Its detailed route (stopped after nine iterations at 574 violations, converging about half as fast as top_route_12's), the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run on it. The core reset synchronizer now stands at the column channel's north mouth, and a strip that is clocked late delays every other branch of its trunk, which took the tree stage from -83.3 to -22.1 ps.
 - **Top sign-off.** The last figures are those of top_route_12 on the depth-4 RTL (`runs/top_route_12.rst`): setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns on 315 pins, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses, each in `signoff/pending`. Flat timing read -85.6 ps at SS there, and the fill data's top side took 787 to 851 ps against its 550 ps budget.
 - **Partition outline goal.** The partition's die is 17,431 um2 against the goal of 16,100 um2, which was derived at 52% from the depth-4 RTL's 2,654 um2 of synthesized cells. At depth 6 the cells are 3,367.9 um2, and the outline at 52% is 130.95 x 133.11 um. The goal stands in `signoff/pending` until it is derived again.
 - **Write streams on one bank pair.** A stream of writes that gives one bank more than six words in eight cycles waits for write credits (0.757 W beats per cycle with full strobes, 0.583 with partial ones), as the interface states. This is a listed miss of the beat-rate target.
