@@ -94,3 +94,7 @@ bank_route_9,milkfish_bank,final,30.9,0.0,10.3,,0,3900.5,25507,e65bf31
 top_route_14,milkfish_tla,place,-71.8,-767.7,13.5,,,,,c756a8a
 top_route_14,milkfish_tla,cts,-22.1,-240.8,10.9,,,,,c756a8a
 top_route_14,milkfish_tla,global_route,-12.2,-16.1,-11.4,0,,,,c756a8a
+bank_route_10,milkfish_bank,cts,88.9,0.0,14.2,,,,,5dd434a
+bank_route_10,milkfish_bank,global_route,33.4,0.0,0.1,1550,,,,5dd434a
+bank_route_10,milkfish_bank,detail_route,,,,,0,,,5dd434a
+bank_route_10,milkfish_bank,final,48.3,0.0,6.4,,0,3895.7,25451,5dd434a
