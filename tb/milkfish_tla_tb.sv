@@ -1465,25 +1465,19 @@ module milkfish_tla_tb;
 
   localparam string RULE_READ_BURST = "beats of a burst on resident tiles follow one per cycle";
   localparam string RULE_READ_STREAM = "a stream of bursts on resident tiles keeps one beat per cycle";
-  localparam string RULE_WRITE_BURST = "a write burst on resident tiles accepts one W beat per cycle";
-  localparam string RULE_WRITE_STREAM = {"a stream of write bursts on resident tiles keeps one W beat per cycle ",
-    "while no bank receives more than six words in eight cycles"};
-  localparam string RULE_WRITE_CREDIT = {"beyond six words a bank in eight cycles the W channel waits for a credit, so ",
-    "single-beat writes keep 6 W beats in 8 cycles even when all reach one bank pair"};
+  localparam string RULE_WRITE_BURST = "a write burst on resident tiles accepts one W beat per cycle with any strobes";
+  localparam string RULE_WRITE_STREAM = {"a stream of full-strobe write bursts with no reads beside it keeps one W beat ",
+    "per cycle whatever banks it reaches"};
 
-  // write-merge entries of a bank, and the cycles before the entry of a full word comes back
-  localparam int BANK_WORDS = 6;
-  localparam int BANK_WINDOW = 8;
-
-  // A full beat of the row surface on bank pair x[6] ^ y[1]. A word of the last 16 beats is not
-  // taken again, because a write that merges into an open entry gives its credit back early and
-  // the stream would run faster than the credits allow.
-  function automatic bit [31:0] stream_beat(int d, int pair, ref bit [31:0] recent [$]);
+  // A full beat of the row surface on bank pair x[6] ^ y[1], in a row that y_mask allows. A word of
+  // the last 16 beats is not taken again, so that every beat takes an entry of its own instead of
+  // merging into an open one, which hands its credit straight back.
+  function automatic bit [31:0] stream_beat(int d, int pair, int y_mask, ref bit [31:0] recent [$]);
     bit [31:0] a;
     bit again;
     do begin
       int tx = int'($urandom % 8);
-      int y = int'($urandom % 64);
+      int y = int'($urandom % 64) & y_mask;
       int half = pair ^ ((y >> 1) & 1);
       a = lin(d, 128 * tx + 64 * half, y);
       again = 1'b0;
@@ -1502,40 +1496,6 @@ module milkfish_tla_tb;
       foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
     end
     times.sort();
-  endfunction
-
-  // W beats of a stream that may wait for write credits: at least six in every eight cycles from
-  // its first beat to its last
-  function automatic void check_credit_stream(string what, burst_c bursts [$], string figure);
-    longint times [$];
-    longint cycles;
-    real rate;
-    int fewest = BANK_WINDOW;
-    longint fewest_at = 0;
-    w_times(bursts, times);
-    if (times.size() < BANK_WINDOW) begin
-      fail($sformatf("%s: only %0d W beats", what, times.size()));
-      return;
-    end
-    cycles = times[times.size() - 1] - times[0] + 1;
-    rate = real'(times.size()) / real'(cycles);
-    for (longint start = times[0]; start + BANK_WINDOW - 1 <= times[times.size() - 1]; start++) begin
-      int beats = 0;
-      foreach (times[n]) begin
-        if (times[n] >= start && times[n] < start + BANK_WINDOW) beats++;
-      end
-      if (beats < fewest) begin
-        fewest = beats;
-        fewest_at = start;
-      end
-    end
-    $display("FIGURE %s %0.3f", figure, rate);
-    $display("%s: %0d W beats in %0d cycles, %0.3f a cycle, at least %0d in any %0d cycles", what, times.size(),
-      cycles, rate, fewest, BANK_WINDOW);
-    if (fewest < BANK_WORDS) begin
-      fail($sformatf("%s (%s): %s took %0d beats in %0d cycles, %0.3f beats a cycle, and only %0d in the %0d cycles from %0d cycles after its first beat",
-        RULE_WRITE_CREDIT, RATE_SECTION, what, times.size(), cycles, rate, fewest, BANK_WINDOW, fewest_at - times[0]));
-    end
   endfunction
 
   // rate of a stream that no rule bounds
@@ -1609,14 +1569,15 @@ module milkfish_tla_tb;
     check_stream(RULE_WRITE_STREAM, "back-to-back 16-beat full-strobe writes of whole rows", bursts, 1'b1,
       "write_stream_rows_beats_per_cycle");
 
-    // the same with partial strobes in both halves of every beat
+    // The same with partial strobes in both halves of every beat. Each bank takes a partial word every
+    // second cycle on one sub-bank, four accesses in four cycles, so the rate is only reported.
     bursts.delete();
     for (int y = 0; y < 64; y++) begin
       bursts.push_back(write(lin(d, 0, y), 16, 6, 4));
     end
     wait_idle(10);
-    check_bursts(RULE_WRITE_BURST, "back-to-back 16-beat partial writes of whole rows", bursts, 1'b1);
-    check_stream(RULE_WRITE_STREAM, "back-to-back 16-beat partial writes of whole rows", bursts, 1'b1);
+    report_stream("back-to-back 16-beat partial writes of whole rows", bursts,
+      "write_stream_rows_partial_beats_per_cycle");
 
     // partial strobes in both halves of every beat, from a tile boundary
     bursts.delete();
@@ -1634,7 +1595,7 @@ module milkfish_tla_tb;
       1'b1);
   endtask
 
-  // W beat rates of streams of short write bursts, with reads of the same shapes beside them
+  // W beat rates of streams of short write bursts, with reads of the same shapes after them
   task automatic write_stream_rates(int d);
     burst_c bursts [$];
     burst_c reads [$];
@@ -1642,7 +1603,7 @@ module milkfish_tla_tb;
 
     // single full beats that take turns between the bank pairs
     for (int i = 0; i < 256; i++) begin
-      bit [31:0] a = stream_beat(d, i % 2, recent);
+      bit [31:0] a = stream_beat(d, i % 2, 63, recent);
       bursts.push_back(write(a, 1, 6, 0));
       reads.push_back(new_burst(1'b0, a, 1, 6));
     end
@@ -1655,12 +1616,13 @@ module milkfish_tla_tb;
       1'b1, "write_stream_alternate_pairs_beats_per_cycle");
     check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on alternate bank pairs", reads, 1'b0);
 
-    // the same with partial strobes in both halves
+    // The same with partial strobes in both halves. Two partial words of one bank in four cycles often
+    // share a sub-bank, beyond the bounds, so only the data is checked and the rate reported.
     bursts.delete();
     reads.delete();
     recent.delete();
     for (int i = 0; i < 256; i++) begin
-      bit [31:0] a = stream_beat(d, i % 2, recent);
+      bit [31:0] a = stream_beat(d, i % 2, 63, recent);
       bursts.push_back(write(a, 1, 6, 4));
       reads.push_back(new_burst(1'b0, a, 1, 6));
     end
@@ -1669,7 +1631,7 @@ module milkfish_tla_tb;
       ar_q.push_back(reads[i]);
     end
     wait_idle(10);
-    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat partial writes on alternate bank pairs", bursts, 1'b1,
+    report_stream("back-to-back single-beat partial writes on alternate bank pairs", bursts,
       "write_stream_alternate_pairs_partial_beats_per_cycle");
 
     // single full beats that all reach bank pair 0
@@ -1677,7 +1639,7 @@ module milkfish_tla_tb;
     reads.delete();
     recent.delete();
     for (int i = 0; i < 256; i++) begin
-      bit [31:0] a = stream_beat(d, 0, recent);
+      bit [31:0] a = stream_beat(d, 0, 63, recent);
       bursts.push_back(write(a, 1, 6, 0));
       reads.push_back(new_burst(1'b0, a, 1, 6));
     end
@@ -1686,18 +1648,36 @@ module milkfish_tla_tb;
       ar_q.push_back(reads[i]);
     end
     wait_idle(10);
-    check_credit_stream("back-to-back single-beat full-strobe writes on one bank pair", bursts,
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes on one bank pair", bursts, 1'b1,
       "write_stream_one_pair_beats_per_cycle");
     check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on one bank pair", reads, 1'b0);
 
+    // 400 single full beats at x[6] = 0 in rows with y[1] = 0, so every beat takes banks 0 and 1
+    bursts.delete();
+    reads.delete();
+    recent.delete();
+    for (int i = 0; i < 400; i++) begin
+      bit [31:0] a = stream_beat(d, 0, 61, recent);
+      bursts.push_back(write(a, 1, 6, 0));
+      reads.push_back(new_burst(1'b0, a, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes on banks 0 and 1", bursts, 1'b1,
+      "write_stream_banks_0_1_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads on banks 0 and 1", reads, 1'b0);
+
     // Partial words on one bank pair, where the bank's entries would overrun without the write
     // credits. Each word reads and writes its sub-bank, and the sub-banks are shared unevenly, so
-    // the stream runs below 6 beats in 10 cycles and only its data and rate are checked.
+    // only the data is checked and the rate reported.
     bursts.delete();
     reads.delete();
     recent.delete();
     for (int i = 0; i < 256; i++) begin
-      bit [31:0] a = stream_beat(d, 0, recent);
+      bit [31:0] a = stream_beat(d, 0, 63, recent);
       bursts.push_back(write(a, 1, 6, 4));
       reads.push_back(new_burst(1'b0, a, 1, 6));
     end
@@ -1722,7 +1702,7 @@ module milkfish_tla_tb;
       ar_q.push_back(reads[i]);
     end
     wait_idle(10);
-    check_credit_stream("back-to-back single-beat full-strobe writes at random", bursts,
+    check_stream(RULE_WRITE_STREAM, "back-to-back single-beat full-strobe writes at random", bursts, 1'b1,
       "write_stream_single_beats_per_cycle");
     check_stream(RULE_READ_STREAM, "back-to-back single-beat reads at random", reads, 1'b0);
 
