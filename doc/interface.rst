@@ -77,7 +77,7 @@ A B response means that the write is visible to every access that is accepted th
 Hit latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 10 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A write burst on resident tiles accepts one W beat per cycle with any strobes, and a stream of such bursts does too while no bank receives more than six words in eight cycles. Each bank has six write-merge entries, and an entry comes back 8 cycles after it was used, 10 after a partial word. Beyond that the W channel waits for a credit, so single-beat full-strobe writes that all reach one bank pair keep 6 W beats in 8 cycles, and such partial-strobe writes, whose entries come back after 10 cycles, fewer.
+The hit latency counts ``core_clk`` rising edges from the edge of the AR handshake to the edge of the first R handshake, with ``s_axi_rready`` held high. For a read whose first tile is resident and that meets no earlier burst, no maintenance, no bank hold and no fill in its banks, the latency is exactly 10 cycles, for every bank and both halves of the beat. Beats of a burst on resident tiles then follow one per cycle, and a stream of such bursts keeps one 64 B beat per cycle. A stream loses one cycle to each register access that reads a descriptor (a read of a descriptor register, or a MAINT write that starts an operation by descriptor). A write burst on resident tiles accepts one W beat per cycle with any strobes. A stream of full-strobe write bursts with no reads beside it keeps one W beat per cycle whatever banks it reaches, because each bank has six write-merge entries and an entry comes back 6 cycles after a full word used it. A partial word takes two cycles of its single-port sub-bank, a read and, two cycles later, the write, and its entry comes back 8 cycles after use. A stream of writes with partial words therefore keeps one W beat per cycle while no bank receives more than six words in eight cycles, no sub-bank more than three macro accesses in four cycles (a partial word counts two), and no word is written again within three cycles of its last write. Beyond that the W channel can wait for a credit.
 
 When a tile is missing, its beats wait for the fill, and beats of other resident tiles in later bursts still wait behind them, since bursts complete in order.
 

@@ -97,7 +97,7 @@ costs up to 4 lost cycles, the ``bank_hold`` pulse and the gap within 3
 cycles. With reads to sub-bank 0 in every allowed cycle and one partial
 write there, the write reaches the macro at most 28 cycles after it enters
 the buffer, and a limit of 27 cycles fails. Seen at the pins this is about
-30 cycles from ``wr_valid`` to ``wr_credit``.
+29 cycles from ``wr_valid`` to ``wr_credit``.
 
 Decisions
 ---------
@@ -111,7 +111,9 @@ Decisions
   which waits until the older one has been written.
 - A write merges into the open entry of its word, unless that entry is
   written to the macro in the same cycle. A merged write returns its credit
-  at once. Credits owed are counted and returned one pulse per cycle.
+  at once. A credit freed in a cycle is on ``wr_credit`` in the next one, and
+  further credits freed in the same cycle are counted and follow one pulse per
+  cycle.
 - Drains and fills are chosen one cycle ahead per sub-bank and granted when
   no read needs the sub-bank. The entry granted in a cycle is not chosen
   again for the next one, and an entry whose read-modify-write data arrives

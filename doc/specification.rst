@@ -296,7 +296,7 @@ A partition is one assembly bank of two sub-banks, each of four 256x64 single-po
    * - Write
      - ``wr_valid``, ``wr_addr[8:0]``, ``wr_data[255:0]``, ``wr_strb[31:0]``
      - ``wr_credit``
-     - The top sends a write only with a credit. It starts with ``WMB_DEPTH`` credits. ``wr_credit`` pulses once for each entry freed and once for each write merged into an open entry, at most once per cycle. A write with no strobe set is never sent.
+     - The top sends a write only with a credit. It starts with ``WMB_DEPTH`` credits. ``wr_credit`` pulses once for each entry freed and once for each write merged into an open entry, at most once per cycle, the first of them in the cycle after the entry is freed or the write merged. A write with no strobe set is never sent.
    * - Fill
      - ``fill_valid``, ``fill_addr[8:0]``, ``fill_data[255:0]``
      - ``fill_credit``
@@ -323,7 +323,7 @@ When a fill or a drain has lost 4 cycles in a row to reads, the bank pulses ``ba
 Write-merge depth
 ~~~~~~~~~~~~~~~~~
 
-The write credit loop has eight registers: the top's ``bank_wr_valid``, the partition's input register, the entry's valid bit, the drain candidate register, ``owed`` and ``wr_credit`` in the partition, and the top's ``credit_seen`` and credit count. An entry used in one cycle can therefore take a new word 8 cycles later at the earliest, and one that holds a partial word for its read and merge 10 cycles later. A write burst along a row sends each bank one word every second cycle, which keeps 4 entries busy with full words and 5 with partial words. Where y[1] changes, the last beat of one row and the first of the next reach the same bank pair in consecutive cycles, which takes one entry more. ``WMB_DEPTH`` is therefore 6, the most that the requirement allows, so that a write stream on resident tiles never waits for a credit while no read takes its sub-bank.
+The write credit loop has six registers: the top's ``bank_wr_valid``, the partition's input register, the entry's valid bit, the drain candidate register, ``wr_credit`` in the partition, and the top's credit count. The partition puts a freed entry's credit on ``wr_credit`` in the next cycle, and only a second credit freed in the same cycle waits in the ``owed`` count. The top counts ``wr_credit`` straight from the partition's pin, with no register of its own. An entry used in one cycle can therefore take a new word 6 cycles later at the earliest, and one that holds a partial word for its read and merge 8 cycles later. A bank receives at most one word per cycle, so six entries carry a stream of full words to one bank at that rate. ``WMB_DEPTH`` is therefore 6, the most that the requirement allows, and a stream of full-word writes on resident tiles never waits for a credit while no read takes its sub-banks. A partial word also needs two cycles of its sub-bank, so a stream with partial words keeps that rate only under the condition that the Milkfish-TLA interface gives (section Hit latency and throughput).
 
 Maintenance and quiesce
 -----------------------

@@ -426,15 +426,15 @@ begin
     endif;
   endfor;
 
-  -- write credits, one pulse per cycle
+  -- write credits, one pulse per cycle, the first freed one at once
   if merged then
     freed := freed + 1;
   endif;
-  n.wr_credit := b.credits_owed > 0;
-  if b.credits_owed > 0 then
-    n.credits_owed := b.credits_owed - 1 + freed;
+  n.wr_credit := b.credits_owed + freed > 0;
+  if b.credits_owed + freed > 0 then
+    n.credits_owed := b.credits_owed + freed - 1;
   else
-    n.credits_owed := freed;
+    n.credits_owed := 0;
   endif;
 
   -- forward select, taken while the macro samples the read address

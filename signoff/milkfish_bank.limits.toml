@@ -26,8 +26,8 @@ uncertainty_ns = [0.008, 0.030]
 macro_mw.fakeram_256x64 = 1.5
 
 # The outline at 52% starting utilization, counting cells and macros against
-# the core: (2,654 um2 of synthesized cells at RTL freeze + 8 x 702 um2 of
-# macros) / 0.52, with the die's margins.
+# the core: (3,367.9 um2 of synthesized cells at write-merge depth 6 + 8 x 702
+# um2 of macros) / 0.52 = 17,277 um2 of core, with the die's margins.
 [[goal]]
 figure = "die_area_um2"
-max = 16100
+max = 17450

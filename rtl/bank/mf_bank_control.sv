@@ -364,13 +364,18 @@ module mf_bank_control
     end
   end
 
+  // An entry freed in this cycle sends its credit at once. Only a second one in the same cycle waits in owed.
+  logic credit_next;
+
+  assign credit_next = (owed != 0) | (returned != 0);
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       owed <= '0;
       wr_credit <= 1'b0;
     end else begin
-      owed <= owed - OWED_BITS'(owed != 0) + returned;
-      wr_credit <= owed != 0;
+      owed <= owed + returned - OWED_BITS'(credit_next);
+      wr_credit <= credit_next;
     end
   end
 

@@ -112,8 +112,8 @@ module mf_bank_issue
     tag_wb_bank <= wb_rd_bank;
   end
 
-  // write credits
-  logic [BANKS-1:0]                   credit_seen;
+  // Write credits count straight from the partitions' registered credit pins. A register on that
+  // path would hold each entry two cycles longer than six entries allow at one word per cycle.
   logic [BANKS-1:0][CREDIT_BITS-1:0]  credit;
   logic [BANKS-1:0]                   send;
 
@@ -126,16 +126,14 @@ module mf_bank_issue
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_seen <= '0;
       bank_wr_valid <= '0;
       for (int b = 0; b < BANKS; b++) begin
         credit[b] <= CREDIT_BITS'(WMB_DEPTH);
       end
     end else begin
-      credit_seen <= bank_wr_credit;
       bank_wr_valid <= send;
       for (int b = 0; b < BANKS; b++) begin
-        credit[b] <= credit[b] - CREDIT_BITS'(send[b]) + CREDIT_BITS'(credit_seen[b]);
+        credit[b] <= credit[b] - CREDIT_BITS'(send[b]) + CREDIT_BITS'(bank_wr_credit[b]);
       end
     end
   end
