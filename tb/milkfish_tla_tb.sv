@@ -715,7 +715,8 @@ module milkfish_tla_tb;
     return b;
   endfunction
 
-  // strobe patterns: 0 full, 1 random, 2 low 32 lanes, 3 one lane in eight, 4 partial in both halves
+  // strobe patterns: 0 full, 1 random, 2 low 32 lanes, 3 one lane in eight, 4 partial in both halves,
+  // 5 partial in the low half only, 6 partial in the high half only
   function automatic burst_c write(bit [31:0] addr, int len, int size = 6, int strobe_mode = 0,
                                    bit [1:0] kind = 2'b01, int data_mode = 0);
     burst_c b = new_burst(1'b1, addr, len, size, kind);
@@ -733,6 +734,8 @@ module milkfish_tla_tb;
         1: strobes = lanes & {$urandom, $urandom};
         2: strobes = lanes & 64'h0000_0000_FFFF_FFFF;
         4: strobes = lanes & ({$urandom, $urandom} | 64'h0000_0001_0000_0001) & 64'h7FFF_FFFF_7FFF_FFFF;
+        5: strobes = lanes & ({32'hFFFF_FFFF, $urandom} | 64'h1) & 64'hFFFF_FFFF_7FFF_FFFF;
+        6: strobes = lanes & ({$urandom, 32'hFFFF_FFFF} | 64'h0000_0001_0000_0000) & 64'h7FFF_FFFF_FFFF_FFFF;
         default: strobes = lanes & (64'h0101_0101_0101_0101 << (n % 8));
       endcase
       b.wdata.push_back(data);
@@ -1468,6 +1471,16 @@ module milkfish_tla_tb;
   localparam string RULE_WRITE_BURST = "a write burst on resident tiles accepts one W beat per cycle with any strobes";
   localparam string RULE_WRITE_STREAM = {"a stream of full-strobe write bursts with no reads beside it keeps one W beat ",
     "per cycle whatever banks it reaches"};
+  localparam string RULE_PARTIAL_STREAM = {"a stream of writes with partial words keeps one W beat per cycle while no ",
+    "bank receives more than six words in eight cycles, no sub-bank more than three macro accesses in four cycles ",
+    "(a partial word counts two), and no word is written again within three cycles of its last write"};
+
+  // bounds of a write stream with partial words
+  localparam int BANK_WORDS = 6;
+  localparam int BANK_WINDOW = 8;
+  localparam int SUB_BANK_ACCESSES = 3;
+  localparam int SUB_BANK_WINDOW = 4;
+  localparam int REWRITE_CYCLES = 3;
 
   // A full beat of the row surface on bank pair x[6] ^ y[1], in a row that y_mask allows. A word of
   // the last 16 beats is not taken again, so that every beat takes an entry of its own instead of
@@ -1496,6 +1509,83 @@ module milkfish_tla_tb;
       foreach (bursts[i].t_w[n]) times.push_back(bursts[i].t_w[n]);
     end
     times.sort();
+  endfunction
+
+  // Single beats of the row surface with full and partial words, each drawn so that the stream stays
+  // within the bounds for partial words when beat n reaches the banks in cycle n. The low half of a
+  // beat goes to bank {x[6] ^ y[1], 0} and the high half to bank {x[6] ^ y[1], 1}, both in sub-bank
+  // y[0]. A quarter of the draws repeat the address of a beat 4 to 11 beats back, the earliest that
+  // the bounds allow. When 64 draws miss the bounds, full beats are drawn until one fits.
+  function automatic void bounded_partial_beats(int d, int beats, ref burst_c bursts [$]);
+    int modes [4] = '{0, 4, 5, 6};
+    int access [];
+    bit [31:0] addr [];
+    int partial_words = 0;
+    int full_words = 0;
+    int repeats = 0;
+    access = new[beats * 8];
+    addr = new[beats];
+    foreach (access[i]) access[i] = 0;
+    for (int n = 0; n < beats; n++) begin
+      bit placed = 1'b0;
+      for (int attempt = 0; attempt < 1000 && !placed; attempt++) begin
+        int pick = int'($urandom % 4);
+        int back = 4 + int'($urandom % 8);
+        int mode = (attempt < 64) ? modes[pick] : 0;
+        bit [31:0] a;
+        int y;
+        int pair;
+        int sub;
+        bit fits = 1'b1;
+        if (n >= 12 && $urandom % 4 == 0) begin
+          a = addr[n - back];
+        end else begin
+          a = lin(d, 128 * ($urandom % 8) + 64 * ($urandom % 2), $urandom % 64);
+        end
+        y = int'(a[25:0] >> desc[d].pitch_log2);
+        pair = a[6] ^ ((y >> 1) & 1);
+        sub = y & 1;
+        for (int h = 0; h < 2; h++) begin
+          int bank = 2 * pair + h;
+          bit partial = (mode == 4) || (mode == 5 && h == 0) || (mode == 6 && h == 1);
+          int words = 1;
+          int used = partial ? 2 : 1;
+          for (int m = n - BANK_WINDOW + 1; m < n; m++) begin
+            if (m >= 0 && access[(m * 4 + bank) * 2] + access[(m * 4 + bank) * 2 + 1] != 0) words++;
+          end
+          for (int m = n - SUB_BANK_WINDOW + 1; m < n; m++) begin
+            if (m >= 0) used += access[(m * 4 + bank) * 2 + sub];
+          end
+          if (words > BANK_WORDS || used > SUB_BANK_ACCESSES) fits = 1'b0;
+        end
+        for (int m = n - REWRITE_CYCLES; m < n; m++) begin
+          if (m >= 0 && addr[m] == a) fits = 1'b0;
+        end
+        if (fits) begin
+          for (int h = 0; h < 2; h++) begin
+            bit partial = (mode == 4) || (mode == 5 && h == 0) || (mode == 6 && h == 1);
+            access[(n * 4 + 2 * pair + h) * 2 + sub] = partial ? 2 : 1;
+            if (partial) partial_words++;
+            else full_words++;
+          end
+          for (int m = n - 16; m < n; m++) begin
+            if (m >= 0 && addr[m] == a) begin
+              repeats++;
+              break;
+            end
+          end
+          addr[n] = a;
+          bursts.push_back(write(a, 1, 6, mode));
+          placed = 1'b1;
+        end
+      end
+      if (!placed) begin
+        fail($sformatf("no beat within the bounds for partial words found for beat %0d", n));
+        return;
+      end
+    end
+    $display("bounded partial stream: %0d beats, %0d partial and %0d full words, %0d beats again within 16",
+      beats, partial_words, full_words, repeats);
   endfunction
 
   // rate of a stream that no rule bounds
@@ -1688,6 +1778,23 @@ module milkfish_tla_tb;
     wait_idle(10);
     report_stream("back-to-back single-beat partial writes on one bank pair", bursts,
       "write_stream_one_pair_partial_beats_per_cycle");
+
+    // full and partial words drawn within the bounds for partial words
+    bursts.delete();
+    reads.delete();
+    bounded_partial_beats(d, 400, bursts);
+    foreach (bursts[i]) begin
+      reads.push_back(new_burst(1'b0, bursts[i].addr, 1, 6));
+    end
+    wait_idle(10);
+    foreach (reads[i]) begin
+      ar_q.push_back(reads[i]);
+    end
+    wait_idle(10);
+    check_stream(RULE_PARTIAL_STREAM, "back-to-back single-beat writes with partial words within the bounds", bursts,
+      1'b1, "write_stream_bounded_partial_beats_per_cycle");
+    check_stream(RULE_READ_STREAM, "back-to-back single-beat reads after partial words within the bounds", reads,
+      1'b0);
 
     // single full beats back to back, at random on the surface
     bursts.delete();
