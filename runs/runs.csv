@@ -98,3 +98,6 @@ bank_route_10,milkfish_bank,cts,88.9,0.0,14.2,,,,,5dd434a
 bank_route_10,milkfish_bank,global_route,33.4,0.0,0.1,1550,,,,5dd434a
 bank_route_10,milkfish_bank,detail_route,,,,,0,,,5dd434a
 bank_route_10,milkfish_bank,final,48.3,0.0,6.4,,0,3895.7,25451,5dd434a
+top_route_15,milkfish_tla,place,-47.4,-3915.1,15.6,,,,,d52bf56
+top_route_15,milkfish_tla,cts,-60.4,-4301.6,11.3,,,,,d52bf56
+top_route_15,milkfish_tla,global_route,-17.9,-83.4,0.2,0,,,,d52bf56

@@ -1,0 +1,65 @@
+Run top_route_15: the top on the six-register write credit loop
+===============================================================
+
+The top from synthesis at commit d52bf56 (60,583 cells), on the partition of run bank_route_10, with the floorplan and flow of top_route_14, ``make`` at eight threads and the detailed route at twelve. The RTL differs from top_route_14's in the write credit count (``mf_bank_issue``), which now takes each partition's ``wr_credit`` pin straight into the count, without the ``credit_seen`` register, and in the partition's credit return. Run top_route_14 was not finished and is not continued: its detailed route started again on its own global route at the start of this run, reached its third iteration and was stopped, since the RTL had changed.
+
+Placement
+---------
+
+Placement with ideal clocks read -47.4 ps at SS (TNS -3,915.1 ps) and +15.6 ps of hold, at 82,715 um2 (79% of the rows). The worst endpoints are the descriptor macro's write mask (-47.4 ps), the W slice's data and ready registers in the south strip (-32.9 and -28.3 ps), the directory's pin counts and the address generator.
+
+.. image:: top_place.png
+
+Clock tree
+----------
+
+::
+
+    cts: strip delay buffers 0, registers' mean arrival 499.9 ps, strip 506.2 to 519.6 ps, median 508.9 ps
+    cts: u_bank0/core_clk arrival 245.3 ps ... u_bank3/core_clk arrival 308.7 ps
+    cts: before repair, slow: setup WNS -231.9 ps, TNS -41872.8 ps, hold WNS -84.8 ps
+    cts: after repair, slow: setup WNS -60.4 ps, TNS -4301.6 ps, hold WNS 15.7 ps
+    cts: after repair, fast: setup WNS 155.2 ps, TNS 0.0 ps, hold WNS 11.3 ps
+
+The strip came within its window without delay buffers. After the tree's repair the worst path ends at the linear port's ``s_axi_wready_q`` register (-45.9 ps from ``s_axi_wlast``), whose clock arrives at 377.4 ps, 122 ps ahead of the registers' mean. The register hangs on a leaf of the ungated register tree (``clknet_leaf_88_core_clk_regs``). The next endpoints are the memory port's AW slice registers in the strip (-43.5 ps from ``m_axi_awready``, through a hold buffer and five load buffers) and the far partitions' fill data (-45.2 ps into ``u_bank1/fill_data[35]``). The tree stage was -22.1 ps on top_route_14.
+
+Global route
+------------
+
+::
+
+    global_route: after the tree, uncut: total wire overflow 0
+    global_route: before repair, slow: setup WNS -74.3 ps, TNS -7549.3 ps, hold WNS 6.6 ps
+    global_route: after setup repair, routed estimate, slow: setup WNS 10.0 ps, TNS 0.0 ps
+    global_route: after hold repair, routed estimate, slow: setup WNS -63.5 ps, TNS -5489.5 ps, hold WNS 6.2 ps
+    global_route: u_bank2: 13 inputs over 100 ps buffered at the pin (39 on u_bank3)
+    global_route: after repair, routed estimate, slow: setup WNS -17.9 ps, TNS -83.4 ps, hold WNS 6.7 ps
+    global_route: after repair, routed estimate, fast: setup WNS 156.7 ps, TNS 0.0 ps, hold WNS 0.2 ps
+
+As on top_route_14, hold repair took setup from +10.0 to -63.5 ps on the way and the last setup repair brought most of it back. A report on the stage's database with global-route parasitics puts the worst register endpoints of ``core_clk`` at +6.7 ps (the read walker's ``gen_valid``, and the write walker's ``run_beats``) and the worst hold at +5.9 ps at FF (a scan input of the read walker's burst queue). The credit count's new path from the partitions' ``wr_credit`` pins is not among the worst endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS setup / FF hold
+     - top_route_14
+     - top_route_15
+   * - Placement, ideal clocks
+     - -71.8 / +13.5 ps
+     - -47.4 / +15.6 ps
+   * - Tree, repaired
+     - -22.1 / +10.9 ps
+     - -60.4 / +11.3 ps
+   * - Global route, repaired, routed estimate
+     - -12.2 / -11.4 ps
+     - -17.9 / +0.2 ps
+   * - Overflow
+     - 0
+     - 0
+
+Stage times, beside the partition's sign-off runs and testbench runs: synthesis 104 s, floorplan 22 s, grid 183 s, global placement 900 s, place 1,161 s, tree 121 s and 2,117 s, global route 2,248 s.
+
+Detailed route
+--------------
+
+The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area in the lowest 2.7 um west of the soft blockage over the band's foot. The route of this run starts from the same flow.

@@ -2,9 +2,9 @@
 
 Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fabric of a mobile application processor. Clients read and write tiled surfaces through linear 64 MiB windows on a 512-bit AXI4 slave, while the surfaces stay in memory as 4 KiB tiles. Up to 16 tiles are kept resident in four bank partitions, missing tiles are filled over a 256-bit AXI4 master, and dirty blocks are written back. It is built in ASAP7 for 1.0 GHz as one top level, `milkfish_tla`, with four instances of one hardened partition, `milkfish_bank`, and 35 SRAM macros.
 
-![The placed top level of run top_route_14: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
+![The placed top level of run top_route_15: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_9) reads SIGNOFF OPEN in its whole sign-off run: 27 groups pass, and only its outline goal, which was derived from the depth-4 RTL, stands in `signoff/pending`. The top on the repaired RTL (run top_route_14) reads -12.2 ps of setup at SS and -11.4 ps of hold at FF on its global route's routed estimate, with no overflow, and its detailed route was stopped unfinished after nine iterations (574 violations), so it has no extraction, GDS or sign-off yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15) reads -17.9 ps of setup at SS and +0.2 ps of hold at FF on its global route's routed estimate, with no overflow. Its detailed route, extraction, GDS and sign-off have not run to the end yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,21 +12,21 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +30.9 ps routed and extracted (sign-off's slack check passes); top on run top_route_14 **-12.2 ps** at SS on its global route's routed estimate (the read walker's `gen_valid`, and -3.8 ps from `u_bank2` to the R buffer), not yet extracted; the last sign-off of the top, run top_route_12 on the depth-4 RTL, read **-33.6 ps** in sign-off's slack check, output setup **-16.7 ps** on one scan output, and flat timing **-85.6 ps** (`runs/top_route_12.rst`) | bank_route_9, e65bf31; top_route_14, c756a8a; top_route_12, fde1347 |
-| Hold at FF, 8 ps uncertainty | partition +10.3 ps routed and extracted (sign-off's slack check passes); top on run top_route_14 **-11.4 ps** at FF on its global route's routed estimate (the read walker's burst queue), not yet extracted; top_route_12 **-20.6 ps** at FF in sign-off's slack check | bank_route_9; top_route_12 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes; the top's early sign-off run passes on its synthesized netlist and floorplan in both modes, and sign-off's shift-mode slack has not run on a routed top with these constraints | bank_route_9; top_route_12 |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; on run top_route_14 the memory port's outputs that the reset gates meet on the global route's estimate (they failed by 32.9 ps on top_route_13); not yet extracted | top_route_14 |
-| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 49c1a9d |
-| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and streams of row bursts, tile-run bursts and single beats that alternate bank pairs 1.000 W beats per cycle; **miss**: a stream of writes that gives one bank more than six words in eight cycles waits for write credits (single full-strobe beats all to one bank pair 0.757, partial-strobe ones 0.583, single beats at random addresses 0.966 W beats per cycle), as the interface states | sign-off bench, 49c1a9d |
-| One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 49c1a9d |
-| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, **over** the outline goal of 16,100 um2, which was derived from the depth-4 RTL and stands in `signoff/pending` until it is derived again from the depth-6 cells, 3,367.9 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_9, e65bf31 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +48.3 ps routed and extracted (sign-off's slack check passes); top on run top_route_15 **-17.9 ps** at SS on its global route's routed estimate, not yet extracted; the last sign-off of the top, run top_route_12 on the depth-4 RTL, read **-33.6 ps** in sign-off's slack check, output setup **-16.7 ps** on one scan output, and flat timing **-85.6 ps** (`runs/top_route_12.rst`) | bank_route_10, 5dd434a; top_route_15, d52bf56; top_route_12, fde1347 |
+| Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top on run top_route_15 +0.2 ps at FF on its global route's routed estimate, not yet extracted; top_route_12 **-20.6 ps** at FF in sign-off's slack check | bank_route_10; top_route_15; top_route_12 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes; the top's early sign-off run passes on its synthesized netlist and floorplan in both modes, and sign-off's shift-mode slack has not run on a routed top with these constraints | bank_route_10; top_route_12 |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; run top_route_15 not yet extracted (its global route's estimate, -17.9 ps at worst, includes the port paths) | top_route_15 |
+| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 04162fa |
+| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench, 04162fa |
+| One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 04162fa |
+| Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, within the outline goal of 17,450 um2; synthesized cells 3,368.6 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_10, 5dd434a |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_14 has no overflow at its global route, and its detailed route was stopped unfinished after nine iterations (574 violations, against 294 at the same iteration of top_route_12); top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_14, top_route_12 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
-| SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_9 and top_route_14 | bank_route_7; top_route_9, 0fc5e3a |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.53% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_9, e65bf31; top_route_12, fde1347 |
-| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,507 after synthesis; top 60,609 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_9; top synthesis, c756a8a |
-| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 27 of 30 with one proved equivalent (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 49c1a9d |
-| Sign-off | partition whole run with `--record` **SIGNOFF OPEN**: 27 groups pass, `goals` (outline) open in `signoff/pending`; top top_route_14 not yet signed off; on top_route_12 (fde1347) runs of sign-off with --only passed size, structure, placement, grid, parasitics, corners, power and ir, and left slack, electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps, port skew 50.4 ps) and routing (5 rule misses) open, each in `signoff/pending` | bank_route_9; top_route_12 |
+| SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_10 and top_route_15 | bank_route_7; top_route_9, 0fc5e3a |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_10, 5dd434a; top_route_12, fde1347 |
+| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 27 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa |
+| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top top_route_15 not yet signed off; on top_route_12 (fde1347) runs of sign-off with --only passed size, structure, placement, grid, parasitics, corners, power and ir, and left slack, electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps, port skew 50.4 ps) and routing (5 rule misses) open, each in `signoff/pending` | bank_route_10, 04162fa; top_route_12 |
 
 ## Status
 
@@ -34,24 +34,22 @@ What is done:
 
 - The specification (`doc/specification.rst`), the interface (`doc/interface.rst`), the integration notes, the design review table and the flow documents.
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
-- The RTL and the self-checking testbench, which pass at both levels, with the five repairs of section RTL freeze. Coverage and mutants run in CI.
-- The partition at write-merge depth 6 (run bank_route_9, `runs/bank_route_9.rst`): routed with no marker, +30.9 ps of setup at SS and +10.3 ps of hold at FF extracted, and a whole sign-off run that reads SIGNOFF OPEN with only its outline goal open.
-- The top on the repaired RTL and that partition (run top_route_14, `runs/top_route_14.rst`) through synthesis, floorplan, grid, placement, clock trees and global route, with no overflow and -12.2 ps at SS on the routed estimate.
+- The RTL and the self-checking testbench, which pass at both levels, with the repairs of section RTL freeze. Coverage and mutants run in CI.
+- The partition on the present RTL (run bank_route_10, `runs/bank_route_10.rst`): routed with no marker, +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, and a whole sign-off run that reads SIGNOFF PASS.
+- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through synthesis, floorplan, grid, placement, clock trees and global route, with no overflow, -17.9 ps at SS and +0.2 ps of hold at FF on the routed estimate.
 
 What is open:
 
-- **Top run top_route_14** (`runs/top_route_14.rst`, commit c756a8a). Its detailed route (stopped after nine iterations at 574 violations, converging about half as fast as top_route_12's), the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run on it. The core reset synchronizer now stands at the column channel's north mouth, and a strip that is clocked late delays every other branch of its trunk, which took the tree stage from -83.3 to -22.1 ps.
+- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). Its detailed route, the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run to the end. On top_route_14, whose RTL differed only in the write credit loop, the detailed route converged about half as fast as on top_route_12, and its violations at the fifth iteration lay in the 10 um of the band above the north partitions' pins, between x 70 and 190 um, where about a thousand wire repeaters stand. At the tree stage the linear port's `s_axi_wready_q` register is clocked 122 ps ahead of the registers' mean.
 - **Top sign-off.** The last figures are those of top_route_12 on the depth-4 RTL (`runs/top_route_12.rst`): setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns on 315 pins, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses, each in `signoff/pending`. Flat timing read -85.6 ps at SS there, and the fill data's top side took 787 to 851 ps against its 550 ps budget.
-- **Partition outline goal.** The partition's die is 17,431 um2 against the goal of 16,100 um2, which was derived at 52% from the depth-4 RTL's 2,654 um2 of synthesized cells. At depth 6 the cells are 3,367.9 um2, and the outline at 52% is 130.95 x 133.11 um. The goal stands in `signoff/pending` until it is derived again.
-- **Write streams on one bank pair.** A stream of writes that gives one bank more than six words in eight cycles waits for write credits (0.757 W beats per cycle with full strobes, 0.583 with partial ones), as the interface states. This is a listed miss of the beat-rate target.
-- **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition five survivors in `mf_bank_control` and `mf_bank_lane` have not been analysed.
-- **Partition hold inside the top.** Hold at FF is +10.3 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_9.
+- **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition five survivors in `mf_bank_control` (the hazard table's `head_blocked`, `blocked`, `older` and `same_word` terms) and `mf_bank_lane` (the read-return select) have not been analysed.
+- **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
 
-Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran on top_route_12 at commit fde1347; it has not run on top_route_14.
+Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran on top_route_12 at commit fde1347; it has not run on top_route_15.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`).
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`). Commit 5dd434a shortens the write credit loop from eight registers to six, because 400 single-beat full-strobe writes that all reached one bank pair took 530 cycles (0.757 W beats per cycle).
 
 ## Layout of the repository
 
