@@ -62,4 +62,4 @@ Stage times, beside the partition's sign-off runs and testbench runs: synthesis 
 Detailed route
 --------------
 
-The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area in the lowest 2.7 um west of the soft blockage over the band's foot. The route of this run starts from the same flow.
+The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area between y 290.2 and 292.9 um, west of the soft blockage over the band's foot (x 60 to 80 um). The route of this run starts from the same flow.
