@@ -87,7 +87,7 @@ First review
    * - m3
      - With ``WMB_DEPTH`` of 2 or 3 the credit loop cannot carry a write burst at one beat per cycle.
      - minor
-     - The depth is 6, for a loop of eight registers (specification, Write-merge depth).
+     - The depth is 6, for a loop of six registers (specification, Write-merge depth).
      - ``test=workload``: a full-strobe write burst at one beat per cycle
      - passes in ``test=workload``
    * - m4
