@@ -62,16 +62,16 @@ fourth runs the fill rule as the plan first stated it and must fail.
 ====================  ====================================  =========  =====  ========================
 Configuration         Size                                  States     Time   Result
 ====================  ====================================  =========  =====  ========================
-``data``              1 word, 2 entries, 2 fill slots       173,654    4 s    no error
-``data_two_words``    2 words, 2 entries, 1 fill slot,      2,931,504  164 s  no error
+``data``              1 word, 2 entries, 2 fill slots       178,646    4 s    no error
+``data_two_words``    2 words, 2 entries, 1 fill slot,      3,086,348  141 s  no error
                       data on the low lane only
-``order``             2 words, 2 entries, 1 fill slot,      1,612,596  92 s   no error
+``order``             2 words, 2 entries, 1 fill slot,      1,659,085  77 s   no error
                       data fixed, starvation watched
-``plan_fill_rule``    as ``data``, with the fill waiting    6,321      0 s    order error, as expected
+``plan_fill_rule``    as ``data``, with the fill waiting    1,737      0 s    order error, as expected
                       for partial entries only
 ====================  ====================================  =========  =====  ========================
 
-The times are for two threads, and the script takes about 5 minutes in all.
+The figures are those of the model at commit 5dd434a, run at four threads, and the script takes about 5 minutes in all.
 What the cut leaves out: the high lane carries data only in the one-word run,
 and the two-word runs have one fill slot. With two words each sub-bank holds
 one word, so a drain and a fill of different words never compete for one
