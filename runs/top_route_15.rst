@@ -1,7 +1,7 @@
 Run top_route_15: the top on the six-register write credit loop
 ===============================================================
 
-The top from synthesis at commit d52bf56 (60,583 cells), on the partition of run bank_route_10, with the floorplan and flow of top_route_14, ``make`` at eight threads and the detailed route at twelve. The RTL differs from top_route_14's in the write credit count (``mf_bank_issue``), which now takes each partition's ``wr_credit`` pin straight into the count, without the ``credit_seen`` register, and in the partition's credit return. Run top_route_14 was not finished and is not continued: its detailed route started again on its own global route at the start of this run, reached its third iteration and was stopped, since the RTL had changed.
+The top from synthesis at commit d52bf56 (60,583 cells), on the partition of run bank_route_10, with the floorplan and flow of top_route_14, ``make`` at eight threads and the detailed route at twelve. The RTL differs from top_route_14's in the write credit count (``mf_bank_issue``), which now takes each partition's ``wr_credit`` pin straight into the count, without the ``credit_seen`` register, and in the partition's credit return. Run top_route_14 was not finished and is not continued: its detailed route started again on its own global route at the start of this run, was stopped during its third iteration, since the RTL had changed.
 
 Placement
 ---------
@@ -62,4 +62,12 @@ Stage times, beside the partition's sign-off runs and testbench runs: synthesis 
 Detailed route
 --------------
 
-The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area between y 290.2 and 292.9 um, west of the soft blockage over the band's foot (x 60 to 80 um). The route of this run starts from the same flow.
+The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area between y 290.2 and 292.9 um, west of the soft blockage over the band's foot (x 60 to 80 um). The route of this run starts from the same flow, at twelve threads, beside a CI run for part of its time. It was stopped unfinished after its eighth iteration, 92 minutes in, when the session ended, with no database written. Its violations after each iteration, against those of the earlier runs::
+
+    top_route_15:  45294  9457 7444 1829 1193  887  705  617
+    top_route_14:  48169 11153 9134 2733 1541 1187  822  714  574
+    top_route_12:  43368  8238 5820 1147  764  535  375  356  294
+
+It converges between top_route_12's route, which ended at 5 markers after twenty iterations, and top_route_14's.
+
+Not run on this run: the end of the detailed route, the timing ECO, the final extraction, the GDS, every sign-off check of the top, flat timing, the scan shift, the target check and the hand-off views.

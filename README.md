@@ -20,7 +20,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench, 04162fa |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 04162fa |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, within the outline goal of 17,450 um2; synthesized cells 3,368.6 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_10, 5dd434a |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_14 has no overflow at its global route, and its detailed route was stopped unfinished after nine iterations (574 violations, against 294 at the same iteration of top_route_12); top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_14, top_route_12 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_15 has no overflow at its global route, and its detailed route was stopped unfinished after eight iterations (617 violations, against 356 at the same iteration of top_route_12); top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15, top_route_12 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
 | SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_10 and top_route_15 | bank_route_7; top_route_9, 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_10, 5dd434a; top_route_12, fde1347 |
@@ -40,7 +40,7 @@ What is done:
 
 What is open:
 
-- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). Its detailed route, the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run to the end. On top_route_14, whose RTL differed only in the write credit loop, the detailed route converged about half as fast as on top_route_12, and its violations at the fifth iteration lay in the 10 um of the band above the north partitions' pins, between x 70 and 190 um, where about a thousand wire repeaters stand. At the tree stage the linear port's `s_axi_wready_q` register is clocked 122 ps ahead of the registers' mean.
+- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). Its detailed route was stopped unfinished after eight iterations (617 violations), and the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run. On top_route_14, whose RTL differed only in the write credit loop, the detailed route converged about half as fast as on top_route_12, and its violations at the fifth iteration lay in the 10 um of the band above the north partitions' pins, between x 70 and 190 um, where about a thousand wire repeaters stand. At the tree stage the linear port's `s_axi_wready_q` register is clocked 122 ps ahead of the registers' mean.
 - **Top sign-off.** The last figures are those of top_route_12 on the depth-4 RTL (`runs/top_route_12.rst`): setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns on 315 pins, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses, each in `signoff/pending`. Flat timing read -85.6 ps at SS there, and the fill data's top side took 787 to 851 ps against its 550 ps budget.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition five survivors in `mf_bank_control` (the hazard table's `head_blocked`, `blocked`, `older` and `same_word` terms) and `mf_bank_lane` (the read-return select) have not been analysed.
 - **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
