@@ -2123,6 +2123,48 @@ module milkfish_tla_tb;
     end
   endtask
 
+  // Bank 0, sub-bank 0 holds x[5] = 0, x[6] = y[1] and y even. A read stream there holds the sub-bank,
+  // so the entries of its words leave only at gaps and in their age order.
+  task automatic bank0_stream(int d, int x, int y, int reads);
+    for (int i = 0; i < reads; i++) begin
+      void'(read(lin(d, x, y), 1));
+    end
+    repeat (20) @(posedge core_clk);
+  endtask
+
+  // A refill of the slot of a write that still waits in the last write-merge entry, on a surface 16 tiles
+  // wide. A burst along row 0 puts partial words of tiles 10 to 15 into bank 0, behind a read stream on
+  // tile 1. The first of them leaves at a gap that the burst makes, and the other five hold entries 0 to
+  // 4. The next burst writes a partial word to row 0 of tile 0, which takes entry 5, and then bank 2
+  // words of every other tile, so tile 0 is the oldest dirty tile when a write miss needs a slot. The
+  // refill's first bank 0 word is the word of entry 5 and must wait for it.
+  task automatic refill_behind_entry(int d);
+    burst_c b;
+    maint(3, 1'b1, 0);
+    read_latency = 1;
+    write_latency = 1;
+    b = write(lin(d, 0, 2), 32, 6, 0);
+    wait_idle(5);
+    bank0_stream(d, 128, 0, 300);
+    b = write(lin(d, 10 * 128, 0), 12, 6, 0);
+    for (int n = 0; n < 12; n++) begin
+      b.wstrb[n] = (n % 2 == 0) ? 64'h0000_0000_0101_0101 : 64'h0;
+    end
+    b = write(lin(d, 0, 0), 32, 6, 0);
+    for (int n = 0; n < 32; n++) begin
+      b.wstrb[n] = (n == 0) ? 64'h0000_0000_0F0F_0F0F : (n % 2 == 1) ? 64'h0000_0000_FFFF_FFFF : 64'h0;
+    end
+    void'(write(lin(d, 64, 32), 1, 5, 0));
+    wait_idle(5);
+    read_latency = 8;
+    write_latency = 8;
+    for (int y = 0; y < 2; y++) begin
+      void'(read(lin(d, 0, 32 + y), 2));
+      void'(read(lin(d, 0, y), 32));
+    end
+    wait_idle(5);
+  endtask
+
   task automatic test_hazard();
     int first;
     set_desc(10, 28'h6000, 28'h6040, 1, 1, 64, 7);
@@ -2212,6 +2254,10 @@ module milkfish_tla_tb;
     void'(write(tile_addr(10, 61), 1, 6, 1));
     stream_fill(first);
     wait_idle(5);
+
+    // a write-merge entry against a refill of its slot
+    set_desc(12, 28'h7000, 28'h7020, 16, 16, 2, 11);
+    refill_behind_entry(12);
     maint(1, 1'b1, 0);
   endtask
 
