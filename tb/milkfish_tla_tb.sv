@@ -2165,6 +2165,33 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // Entry 3 taken again while entry 5 waits, on the surface of refill_behind_entry. A read stream holds
+  // bank 0, sub-bank 1. The first burst opens with four beats without strobes, so that its partial words
+  // of tiles 5 to 7 in row 1 take entries 0 to 2 after the gaps that both bursts make as they start, and
+  // each of them needs two hold gaps to leave. The second burst puts partial words of tiles 14 and 15 in
+  // row 0 into entries 3 and 4 on the free sub-bank 0 and a word of tile 0 in row 1 into entry 5. Its beat
+  // 6 writes tile 1 in row 1 after entry 3 has drained and before entry 0 has, so it takes entry 3. Entries
+  // 5 and 3 then wait together on sub-bank 1 and must be written one at a time, oldest first.
+  task automatic entry_reuse_order(int d);
+    burst_c b;
+    maint(3, 1'b1, 0);
+    b = write(lin(d, 0, 2), 32, 6, 0);
+    wait_idle(5);
+    bank0_stream(d, 9 * 128, 1, 300);
+    b = write(lin(d, 5 * 128 - 4 * 64, 1), 9, 6, 0);
+    for (int n = 0; n < 9; n++) begin
+      b.wstrb[n] = (n >= 4 && n % 2 == 0) ? 64'h0000_0000_0101_0101 : 64'h0;
+    end
+    b = write(lin(d, 14 * 128, 0), 7, 6, 0);
+    for (int n = 0; n < 7; n++) begin
+      b.wstrb[n] = (n < 4 && n % 2 == 0) ? 64'h0000_0000_0101_0101 : (n == 4 || n == 6) ? 64'h0000_0000_FFFF_FFFF : 64'h0;
+    end
+    wait_idle(5);
+    void'(read(lin(d, 5 * 128, 1), 5));
+    void'(read(lin(d, 14 * 128, 0), 7));
+    wait_idle(5);
+  endtask
+
   task automatic test_hazard();
     int first;
     set_desc(10, 28'h6000, 28'h6040, 1, 1, 64, 7);
@@ -2258,6 +2285,9 @@ module milkfish_tla_tb;
     // a write-merge entry against a refill of its slot
     set_desc(12, 28'h7000, 28'h7020, 16, 16, 2, 11);
     refill_behind_entry(12);
+
+    // two entries of one sub-bank whose age order is set when the younger takes a lower entry
+    entry_reuse_order(12);
     maint(1, 1'b1, 0);
   endtask
 
