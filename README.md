@@ -25,7 +25,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_10 and top_route_15 | bank_route_7; top_route_9, 0fc5e3a |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_10, 5dd434a; top_route_12, fde1347 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
-| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 27 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa (partition mutants fbdf578) |
 | Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top top_route_15 not yet signed off; on top_route_12 (fde1347) runs of sign-off with --only passed size, structure, placement, grid, parasitics, corners, power and ir, and left slack, electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps, port skew 50.4 ps) and routing (5 rule misses) open, each in `signoff/pending` | bank_route_10, 04162fa; top_route_12 |
 
 ## Status
@@ -42,14 +42,14 @@ What is open:
 
 - **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). Its detailed route was stopped unfinished after eight iterations (617 violations), and the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run. On top_route_14, whose RTL differed only in the write credit loop, the detailed route converged about half as fast as on top_route_12, and its violations at the fifth iteration lay in the 10 um of the band above the north partitions' pins, between x 70 and 190 um, where about a thousand wire repeaters stand. At the tree stage the linear port's `s_axi_wready_q` register is clocked 122 ps ahead of the registers' mean.
 - **Top sign-off.** The last figures are those of top_route_12 on the depth-4 RTL (`runs/top_route_12.rst`): setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns on 315 pins, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses, each in `signoff/pending`. Flat timing read -85.6 ps at SS there, and the fill data's top side took 787 to 851 ps against its 550 ps budget.
-- **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition five survivors in `mf_bank_control` (the hazard table's `head_blocked`, `blocked`, `older` and `same_word` terms) and `mf_bank_lane` (the read-return select) have not been analysed.
+- **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
 - **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
 
 Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran on top_route_12 at commit fde1347; it has not run on top_route_15.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`). Commit 5dd434a shortens the write credit loop from eight registers to six, because 400 single-beat full-strobe writes that all reached one bank pair took 530 cycles (0.757 W beats per cycle).
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`). Commit 5dd434a shortens the write credit loop from eight registers to six, because 400 single-beat full-strobe writes that all reached one bank pair took 530 cycles (0.757 W beats per cycle). Commits 4c527cf and fbdf578 changed the testbench only: their scenes in `test=hazard` (a refill of a slot whose word still waits in the last write-merge entry, and a reused entry that must keep its age against an older one of the same sub-bank) catch two partition mutants that had survived.
 
 ## Layout of the repository
 
