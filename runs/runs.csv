@@ -101,4 +101,5 @@ bank_route_10,milkfish_bank,final,48.3,0.0,6.4,,0,3895.7,25451,5dd434a
 top_route_15,milkfish_tla,place,-47.4,-3915.1,15.6,,,,,d52bf56
 top_route_15,milkfish_tla,cts,-60.4,-4301.6,11.3,,,,,d52bf56
 top_route_15,milkfish_tla,global_route,-17.9,-83.4,0.2,0,,,,d52bf56
-top_route_15,milkfish_tla,detail_route,,,,,617,,,d52bf56
+top_route_15,milkfish_tla,detail_route,,,,,13,,,d52bf56
+top_route_15,milkfish_tla,final,-69.3,-1301.2,-34.2,,13,13857.9,85450,d52bf56

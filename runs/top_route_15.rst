@@ -62,12 +62,56 @@ Stage times, beside the partition's sign-off runs and testbench runs: synthesis 
 Detailed route
 --------------
 
-The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area between y 290.2 and 292.9 um, west of the soft blockage over the band's foot (x 60 to 80 um). The route of this run starts from the same flow, at twelve threads, beside a CI run for part of its time. It was stopped unfinished after its eighth iteration, 92 minutes in, when the session ended, with no database written. Its violations after each iteration, against those of the earlier runs::
+The detailed route of top_route_14, stopped after nine iterations, had left a report of its fifth iteration: 1,187 violations, every one of them in the band's lowest 10 um (y 288 to 298 um) above the north partitions' pins, between x 70 and 120 um over ``u_bank0`` and x 140 and 190 um over ``u_bank1``. They are shorts, end-of-line keep-outs and spacing on M2 to M4, on the supply rails and on the partitions' read data nets and their repeaters. That run's global route database holds 1,021 wire repeaters, 141 load buffers and 130 pin buffers in that strip of the band, and the cells there stand at up to 86% of the row area between y 290.2 and 292.9 um, west of the soft blockage over the band's foot (x 60 to 80 um). The route of this run started again from the global route database at twelve threads (``make top-detail-route``) and ran its twenty iterations in 10,655 s, beside the partition's mutants and bench runs on two threads. Its violations after each iteration, against those of the earlier runs::
 
-    top_route_15:  45294  9457 7444 1829 1193  887  705  617
-    top_route_14:  48169 11153 9134 2733 1541 1187  822  714  574
-    top_route_12:  43368  8238 5820 1147  764  535  375  356  294
+    top_route_15:  45294  9457 7444 1829 1193  887  705  617  476  431  253  167  140  78  53  41  24  24  13  13
+    top_route_12:  43368  8238 5820 1147  764  535  375  356  294  182   93   82   41  41  11  11   5   5   5   5
 
-It converges between top_route_12's route, which ended at 5 markers after twenty iterations, and top_route_14's.
+The first eight iterations repeated those of the unfinished route exactly. The last iterations took six to eight minutes each on one or two busy threads. The 13 markers left are eleven within 4 um of (114, 293) um, at the band's foot above ``u_bank0``'s read data pins, and two M3 spacing misses against VSS at x 130.4 and 162.8 um on the same row. The nets are the partition's ``bank_rd_data`` bits and the repeaters beside them.
 
-Not run on this run: the end of the detailed route, the timing ECO, the final extraction, the GDS, every sign-off check of the top, flat timing, the scan shift, the target check and the hand-off views.
+.. image:: top_route.png
+
+Timing ECO
+----------
+
+The hold ECO (``make top-final``, source ``eco_timing``) extracted the routed database and read, before repair::
+
+    eco_timing: extracted, before repair, slow: setup WNS -69.3 ps, TNS -1596.1 ps, hold WNS 13.8 ps
+    eco_timing: extracted, before repair, fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS -13.3 ps
+    eco_timing: after repair, unchanged wires extracted, fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS 5.1 ps
+    eco_timing: 103 new or resized cells, 0 clock nets changed, 206 nets routed again
+
+Its detailed route went 217, 25, 14, 13, 13 in five iterations of four to five minutes each, on the same hotspot. It was stopped there, since its fifteen remaining iterations would not have left time for sign-off in the session, and the final stage was made from the detailed route instead (``TOP_FINAL_SOURCE=routed``, 302 s, GDS 60 s). The ECO's own extraction read hold at FF 21 ps better than the final stage and sign-off do (-13.3 against -34.2 and -34.6 ps), which was not looked into further.
+
+Final database
+--------------
+
+::
+
+    finish: extracted, slow: setup WNS -69.3 ps, TNS -1301.2 ps, hold WNS -15.4 ps
+    finish: extracted, fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS -34.2 ps
+
+The top's own cells are 85,450 (tap cells included, fill left out), 13,857.9 um2 of standard cells beside the four partitions and three descriptor macros.
+
+The setup misses have three causes. The partitions' ``rst_n`` pins are driven from the end of the core reset's buffer tree: from ``core_rst_sync_n_reg``, clocked at 439 ps, the reset passes ten buffers and an inverter with a fanout of 60 and reaches ``u_bank3/rst_n`` at 1,255.5 ps, against 1,186.3 ps required (-69.3 ps; ``u_bank2`` -68.8, ``u_bank1`` -33.6, ``u_bank0`` -31.0). The fill data into ``u_bank3`` misses by up to 53.0 ps, as on the earlier runs. The writeback engine's job registers (-41.7 ps), the W and R buffers' entries (up to -33.0 ps) and the linear port's ``s_axi_wready_q`` (-19.7 ps) follow.
+
+Hold misses only on the memory port's inputs. From ``m_axi_awready`` into the AW slice, the budget counts from the registers' mean arrival, which at FF is 259.9 ps, while the strip's registers are clocked at 334.4 ps, so the input path needs 74.5 ps of delay beyond the cells it has (-34.6 ps at FF, 36 endpoints). On top_route_12, after its hold ECO, no input port was among the hold misses.
+
+Sign-off
+--------
+
+Sign-off's checks on the final database, with --only: ``size,structure,placement,grid,parasitics,corners,slack,electrical,clocks,power,ir`` (8 jobs), ``routing`` (4 jobs) and ``drc,lvs`` (3 jobs), side by side::
+
+SIGNOFF_LINES
+
+Open after this run, in ``signoff/pending``: setup, hold, slew and the unbuffered ``scan_en`` port, SIGNOFF_OPEN the 13 routing rule misses and the six shorts that lvs traces at the same place. The row for output setup is removed, since that check passes.
+
+Next
+----
+
+- Hold: the timing ECO on this routed database, with fewer route iterations, or from a route that ends clean.
+- The partitions' reset: a buffer chain of its own from ``core_rst_sync_n_reg`` to the four ``rst_n`` pins, apart from the reset tree of the top's own registers.
+- ``scan_en``: a buffer at the port by ``insert_buffer`` in the place stage, since ``buffer_ports`` skips an input under case analysis.
+- The band's foot above ``u_bank0``'s read data pins, where this route and top_route_14's stopped.
+
+Not run on this run: the end of the timing ECO, flat timing, the scan shift, the target check, the hand-off views, and sign-off's function groups and a whole run of the top.

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_15: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15) reads -17.9 ps of setup at SS and +0.2 ps of hold at FF on its global route's routed estimate, with no overflow. Its detailed route, extraction, GDS and sign-off have not run to the end yet. The last sign-off figures of the top come from run top_route_12, on the depth-4 RTL of commit fde1347, and stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15) is routed with 13 rule misses left at one place, and sign-off's checks with --only read **-69.3 ps** of setup at SS and **-34.6 ps** of hold at FF on its final database, which was made from the detailed route without the timing ECO. Its misses stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,18 +12,18 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +48.3 ps routed and extracted (sign-off's slack check passes); top on run top_route_15 **-17.9 ps** at SS on its global route's routed estimate, not yet extracted; the last sign-off of the top, run top_route_12 on the depth-4 RTL, read **-33.6 ps** in sign-off's slack check, output setup **-16.7 ps** on one scan output, and flat timing **-85.6 ps** (`runs/top_route_12.rst`) | bank_route_10, 5dd434a; top_route_15, d52bf56; top_route_12, fde1347 |
-| Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top on run top_route_15 +0.2 ps at FF on its global route's routed estimate, not yet extracted; top_route_12 **-20.6 ps** at FF in sign-off's slack check | bank_route_10; top_route_15; top_route_12 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes; the top's early sign-off run passes on its synthesized netlist and floorplan in both modes, and sign-off's shift-mode slack has not run on a routed top with these constraints | bank_route_10; top_route_12 |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; run top_route_15 not yet extracted (its global route's estimate, -17.9 ps at worst, includes the port paths) | top_route_15 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +48.3 ps routed and extracted (sign-off's slack check passes); top **-69.3 ps** at SS in sign-off's slack check (107 endpoints: the partitions' `rst_n` at the end of the core reset's tree, the fill data into `u_bank3` at -53.0 ps, the writeback engine's job registers), output setup met; flat timing not run on this run | bank_route_10, 5dd434a; top_route_15, d52bf56 |
+| Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top **-34.6 ps** at FF, -30.0 ps at TT and -17.2 ps at SS in sign-off's slack check, all on the memory port's inputs into the strip, with no hold repair on the extracted wires | bank_route_10; top_route_15 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes. On the routed top, sign-off's slack check passes setup in `shift` and misses hold there on the same memory port inputs as in `func` | bank_route_10; top_route_15 |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; output setup passes, hold misses on the memory port's inputs (above), `s_axi_wready_q` -19.7 ps of setup | top_route_15 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 04162fa |
 | One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench, 04162fa |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 04162fa |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, within the outline goal of 17,450 um2; synthesized cells 3,368.6 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_10, 5dd434a |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7; run top_route_15 has no overflow at its global route, and its detailed route was stopped unfinished after eight iterations (617 violations, against 356 at the same iteration of top_route_12); top_route_12 ended with **5 router markers** and **5 rule misses** in sign-off's routing check, at the column channel's mouth; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15, top_route_12 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7 with no global route overflow; the detailed route ended with **13 markers** after twenty iterations, and sign-off's routing check reads the same **13 rule misses** (9 shorts, which lvs traces too), at the band's foot above `u_bank0`'s read data pins; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
 | SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_10 and top_route_15 | bank_route_7; top_route_9, 0fc5e3a |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.65% on VDD, 1.39% on VSS in sign-off's ir check of top_route_12 (--only, estimate) | bank_route_10, 5dd434a; top_route_12, fde1347 |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.64% on VDD, 1.39% on VSS in sign-off's ir check (--only, estimate) | bank_route_10, 5dd434a; top_route_15, d52bf56 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa (partition mutants fbdf578) |
 | Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top top_route_15 not yet signed off; on top_route_12 (fde1347) runs of sign-off with --only passed size, structure, placement, grid, parasitics, corners, power and ir, and left slack, electrical (0.416 ns on 315 pins), clocks (clock slew 86.0 ps, port skew 50.4 ps) and routing (5 rule misses) open, each in `signoff/pending` | bank_route_10, 04162fa; top_route_12 |
@@ -36,16 +36,16 @@ What is done:
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The RTL and the self-checking testbench, which pass at both levels, with the repairs of section RTL freeze. Coverage and mutants run in CI.
 - The partition on the present RTL (run bank_route_10, `runs/bank_route_10.rst`): routed with no marker, +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, and a whole sign-off run that reads SIGNOFF PASS.
-- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through synthesis, floorplan, grid, placement, clock trees and global route, with no overflow, -17.9 ps at SS and +0.2 ps of hold at FF on the routed estimate.
+- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through every stage to its GDS, with no overflow at global route. Its final database comes from the detailed route (`make top-final TOP_FINAL_SOURCE=routed`). Sign-off's size, structure, placement, grid, parasitics, corners, power and ir checks pass on it with --only.
 
 What is open:
 
-- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). Its detailed route was stopped unfinished after eight iterations (617 violations), and the timing ECO, the final extraction, the GDS, sign-off, flat timing, the scan shift, the target check and the hand-off views are still to run. On top_route_14, whose RTL differed only in the write credit loop, the detailed route converged about half as fast as on top_route_12, and its violations at the fifth iteration lay in the 10 um of the band above the north partitions' pins, between x 70 and 190 um, where about a thousand wire repeaters stand. At the tree stage the linear port's `s_axi_wready_q` register is clocked 122 ps ahead of the registers' mean.
-- **Top sign-off.** The last figures are those of top_route_12 on the depth-4 RTL (`runs/top_route_12.rst`): setup -33.6 ps, output setup -16.7 ps, hold -20.6 ps at FF, slew 0.416 ns on 315 pins, clock slew 86.0 ps, port skew 50.4 ps and 5 routing rule misses, each in `signoff/pending`. Flat timing read -85.6 ps at SS there, and the fill data's top side took 787 to 851 ps against its 550 ps budget.
+- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). The detailed route ended after twenty iterations with 13 markers, eleven of them within 4 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins. The timing ECO repaired hold on its own extraction (+5.1 ps at FF, 103 delay cells) but was stopped during its reroute for lack of time, so the final database has no hold repair on the extracted wires.
+- **Top sign-off** (--only, on top_route_15), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, the fill data into `u_bank3`, the writeback engine's job registers), hold -34.6 ps at FF on the memory port's inputs into the strip, whose registers are clocked 74.5 ps after the mean there, slew 0.451 ns on 193 pins, `scan_en` without a port buffer, CLOCKS_SUMMARY, 13 routing rule misses and 6 shorts in lvs, DRC_SUMMARY. Sign-off's function groups and a whole run of the top have not run on this layout, nor have flat timing, the scan shift, the target check or the hand-off views.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
 - **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
 
-Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran on top_route_12 at commit fde1347; it has not run on top_route_15.
+Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran to its end on top_route_12 at commit fde1347; on top_route_15 it was stopped during its reroute.
 
 ## RTL freeze
 
