@@ -102,9 +102,37 @@ Sign-off
 
 Sign-off's checks on the final database, with --only: ``size,structure,placement,grid,parasitics,corners,slack,electrical,clocks,power,ir`` (8 jobs), ``routing`` (4 jobs) and ``drc,lvs`` (3 jobs), side by side::
 
-SIGNOFF_LINES
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 75 s
+    PASS  placement    4 of 4 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 694 s
+    PASS  parasitics   3 of 3 items passed, 779 s
+    OPEN  electrical   6 of 13 items passed, 780 s
+            fail slew/func/SS: 193 pins over; worst _071865_/B1 0.4507 ns (at most 0.32), _069290_/A2 0.447 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
+    FAIL  slack        35 of 43 items passed, 783 s
+            fail pending/output_setup/*: nothing fails under the pending row milkfish_tla:slack:output_setup/*: remove the row
+            fail setup/func/SS: -0.069251 ns (at least 0), core_rst_sync_n_reg/QN to u_bank3/rst_n; 107 of 36092 endpoints miss, by 1.301 ns in all
+            fail hold/func/SS: -0.017201 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 2 of 36092 endpoints miss
+            fail hold/func/TT: -0.029957 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 14 of 36092 endpoints miss
+            fail hold/func/FF: -0.034579 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 36 of 36092 endpoints miss
+            (shift: the same hold lines; setup passes)
+    PASS  corners      11 of 11 items passed, 783 s
+    PASS  power        4 of 4 items passed, 1193 s
+    PASS  ir           2 of 2 items passed, 1532 s    (1.64% on VDD, 1.39% on VSS; estimate)
+    FAIL  clocks       14 of 17 items passed, 2756 s
+            fail pending/slew/*: nothing fails under the pending row milkfish_tla:clocks:slew/*: remove the row
+            fail port_skew/func/SS/core_clk: 0.072163 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.5252, mean 0.453; 9 of 4555 port registers over
+            fail port_skew/func/TT/core_clk: 0.051622 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.3937, mean 0.342; 1 of 4555 port registers over
+    OPEN  routing      4 of 12 items passed, 1129 s
+            fail rules/Short/M2: 5 ... at 112.5 to 115.1, 291.4 to 292.2 um
+            fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VSS and bank_rd_data[81] at 162.784 292.697 um, VSS and net19457 at 130.385 292.156 um
+            fail shorts: 9 shorts: net18172 to net18174 on M2 at 112.498 292.185 um, bank_rd_data[739] to net18278 on M2 at 113.589 291.717 um, ...
+    FAIL  lvs          6 of 7 items passed, 980 s
+            fail shorts: 6 shorts: VDD to bank_rd_data[232] to bank_rd_data[529] to net17521, VSS to bank_rd_data[756], net18172 to net18174, ...
+DRC_RESULT
 
-Open after this run, in ``signoff/pending``: setup, hold, slew and the unbuffered ``scan_en`` port, SIGNOFF_OPEN the 13 routing rule misses and the six shorts that lvs traces at the same place. The row for output setup is removed, since that check passes.
+Open after this run, in ``signoff/pending``: setup, hold, slew and the unbuffered ``scan_en`` port, port skew (72.2 ps at SS on 9 port registers, the worst ``u_memside.status_tag[79]``, which ``scan_in[3]`` reaches), the 13 routing rule misses and the six shorts that lvs traces at the same place. The rows for output setup and clock slew are removed, since those checks pass.
 
 Next
 ----
