@@ -81,7 +81,7 @@ The hold ECO (``make top-final``, source ``eco_timing``) extracted the routed da
     eco_timing: after repair, unchanged wires extracted, fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS 5.1 ps
     eco_timing: 103 new or resized cells, 0 clock nets changed, 206 nets routed again
 
-Its detailed route went 217, 25, 14, 13, 13 in five iterations of four to five minutes each, on the same hotspot. It was stopped there, since its fifteen remaining iterations would not have left time for sign-off in the session, and the final stage was made from the detailed route instead (``TOP_FINAL_SOURCE=routed``, 302 s, GDS 60 s). The ECO's own extraction read hold at FF 21 ps better than the final stage and sign-off do (-13.3 against -34.2 and -34.6 ps), which was not looked into further.
+Its detailed route went 217, 25, 14, 13, 13 in five iterations of four to five minutes each, on the same hotspot. It was stopped there, since its fifteen remaining iterations would have left no time for sign-off, and the final stage was made from the detailed route instead (``TOP_FINAL_SOURCE=routed``, 302 s, GDS 60 s). The ECO's own extraction read hold at FF 21 ps better than the final stage and sign-off do (-13.3 against -34.2 and -34.6 ps), which was not looked into further.
 
 Final database
 --------------
@@ -130,7 +130,8 @@ Sign-off's checks on the final database, with --only: ``size,structure,placement
             fail shorts: 9 shorts: net18172 to net18174 on M2 at 112.498 292.185 um, bank_rd_data[739] to net18278 on M2 at 113.589 291.717 um, ...
     FAIL  lvs          6 of 7 items passed, 980 s
             fail shorts: 6 shorts: VDD to bank_rd_data[232] to bank_rd_data[529] to net17521, VSS to bank_rd_data[756], net18172 to net18174, ...
-DRC_RESULT
+
+Sign-off's drc check ran with 3 jobs beside the others and was stopped unfinished after 65 minutes, with 85 of its 219 windows done, for lack of time; it gave no result.
 
 Open after this run, in ``signoff/pending``: setup, hold, slew and the unbuffered ``scan_en`` port, port skew (72.2 ps at SS on 9 port registers, the worst ``u_memside.status_tag[79]``, which ``scan_in[3]`` reaches), the 13 routing rule misses and the six shorts that lvs traces at the same place. The rows for output setup and clock slew are removed, since those checks pass.
 

@@ -26,7 +26,7 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.64% on VDD, 1.39% on VSS in sign-off's ir check (--only, estimate) | bank_route_10, 5dd434a; top_route_15, d52bf56 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa (partition mutants fbdf578) |
-| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top not signed off: runs of sign-off with --only on top_route_15 pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -69.3 ps, hold -34.6 ps), electrical (0.451 ns on 193 pins, `scan_en` unbuffered), clocks (port skew 72.2 ps), routing (13 rule misses) and lvs (6 shorts) open, each in `signoff/pending`; DRC_TABLE | bank_route_10, 04162fa; top_route_15, d52bf56 |
+| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top not signed off: runs of sign-off with --only on top_route_15 pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -69.3 ps, hold -34.6 ps), electrical (0.451 ns on 193 pins, `scan_en` unbuffered), clocks (port skew 72.2 ps), routing (13 rule misses) and lvs (6 shorts) open, each in `signoff/pending`; the top's drc check has not run to its end on this layout | bank_route_10, 04162fa; top_route_15, d52bf56 |
 
 ## Status
 
@@ -41,7 +41,7 @@ What is done:
 What is open:
 
 - **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). The detailed route ended after twenty iterations with 13 markers, eleven of them within 4 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins. The timing ECO repaired hold on its own extraction (+5.1 ps at FF, 103 delay cells) but was stopped during its reroute for lack of time, so the final database has no hold repair on the extracted wires.
-- **Top sign-off** (--only, on top_route_15), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, the fill data into `u_bank3`, the writeback engine's job registers), hold -34.6 ps at FF on the memory port's inputs into the strip, whose registers are clocked 74.5 ps after the mean there, slew 0.451 ns on 193 pins, `scan_en` without a port buffer, port skew 72.2 ps at SS on 9 port registers (clock slew passes), 13 routing rule misses and 6 shorts in lvs, DRC_SUMMARY. Sign-off's function groups and a whole run of the top have not run on this layout, nor have flat timing, the scan shift, the target check or the hand-off views.
+- **Top sign-off** (--only, on top_route_15), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, the fill data into `u_bank3`, the writeback engine's job registers), hold -34.6 ps at FF on the memory port's inputs into the strip, whose registers are clocked 74.5 ps after the mean there, slew 0.451 ns on 193 pins, `scan_en` without a port buffer, port skew 72.2 ps at SS on 9 port registers (clock slew passes), 13 routing rule misses and 6 shorts in lvs, and sign-off's drc check was stopped unfinished (85 of 219 windows in 65 minutes). Sign-off's function groups and a whole run of the top have not run on this layout, nor have flat timing, the scan shift, the target check or the hand-off views.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
 - **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
 
