@@ -29,6 +29,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
+# The SDC counts the port budgets from a register clocked at the mean
+# arrival, which it picks when it is read, so the parasitics go in first
+# and again after it, as in the final stage. Read before them, on run
+# top_route_15, the SDC picked another register and this stage read
+# -13.3 ps of hold at FF where the final stage and sign-off read -34.2
+# and -34.6 ps on m_axi_awready.
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 read_sdc $::env(SDC)
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
@@ -88,6 +97,20 @@ report_corner_slack "eco_timing: after the clock pins moved,"
 set_stage_dont_use 1
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# scan_en port buffer
+# The place stage's buffer_ports skips an input held by case analysis, so
+# on run top_route_15 the scan_en pin drove 22 scan flops and a repair
+# buffer directly. Its buffer, the SDC's driving cell, stands inside the
+# west edge beside the pin.
+set scan_en_net [$block findNet scan_en]
+if {[$scan_en_net getITermCount] > 0 && [$block findInst scan_en_port_buffer] eq "NULL"} {
+  set pin_box [[$block findBTerm scan_en] getBBox]
+  set core_box [$block getCoreArea]
+  insert_buffer -buffer_cell $::env(PIN_BUFFER) -net scan_en -buffer_name scan_en_port_buffer \
+    -location [list [ord::dbu_to_microns [expr {[$core_box xMin] + [ord::microns_to_dbu 1.0]}]] [ord::dbu_to_microns [$pin_box yMin]]]
+  puts "eco_timing: scan_en buffered by scan_en_port_buffer"
+}
 
 # Electrical repair first. The global route stage repairs slew on the
 # placement estimate, and its routed wires left 81 pins over the limit
@@ -199,7 +222,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # the message code, so the pin is read from the stage's log.
 set attempts 0
 set log_file [file join $::env(OUT_DIR) logs eco_timing.log]
-while {[catch {detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1} message]} {
+while {[catch {detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
   incr attempts
   if {$attempts > 3 || ![file exists $log_file]} {
     error $message

@@ -318,13 +318,17 @@ TOP_ECO_SOURCE := routed
 # hold: hold repair alone, clock nets held; full: clock pins moved, then
 # slew, hold and setup repair (flow/top/eco_timing.tcl)
 TOP_ECO_MODE := hold
+# The ECO's own detailed route. On run top_route_15 it went 217, 25, 14, 13
+# and 13 markers in its first five iterations, about 4 to 5 minutes each,
+# and the 13 left were those of the detailed route.
+TOP_ECO_ROUTE_ITERATIONS := 10
 top-eco-timing: $(T)/eco_timing.odb
 
 $(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ROUTE_THREADS))
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
-	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE))
+	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
