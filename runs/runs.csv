@@ -103,3 +103,8 @@ top_route_15,milkfish_tla,cts,-60.4,-4301.6,11.3,,,,,d52bf56
 top_route_15,milkfish_tla,global_route,-17.9,-83.4,0.2,0,,,,d52bf56
 top_route_15,milkfish_tla,detail_route,,,,,13,,,d52bf56
 top_route_15,milkfish_tla,final,-69.3,-1301.2,-34.2,,13,13857.9,85450,d52bf56
+top_route_15,milkfish_tla,eco_timing,-69.3,-1337.5,5.0,,6,,,ccc5442
+top_route_15,milkfish_tla,final_eco,-69.3,-1365.3,5.1,,6,,,ccc5442
+top_route_16,milkfish_tla,place,-23.1,-715.6,15.6,,,,,964d02f
+top_route_16,milkfish_tla,cts,-47.5,-2591.9,8.4,,,,,964d02f
+top_route_16,milkfish_tla,global_route,-19.2,-124.3,3.1,0,,,,964d02f

@@ -28,22 +28,33 @@ milkfish_bank,synth_cells,25451
 milkfish_bank,timed_endpoints,18104
 milkfish_bank,wire_length_um,295442
 milkfish_tla,bench_fill_cycles_per_tile,128
+milkfish_tla,bench_fill_cycles_per_tile_alternate,128
 milkfish_tla,bench_hit_beats,2048
 milkfish_tla,bench_hit_cycles,2048
 milkfish_tla,bench_hit_latency_max_cycles,10
 milkfish_tla,bench_hit_latency_min_cycles,10
-milkfish_tla,cell_area_um2,11100.9
-milkfish_tla,core_area_um2,109330
-milkfish_tla,die_area_um2,109976
+milkfish_tla,bench_write_stream_alternate_pairs_beats_per_cycle,1
+milkfish_tla,bench_write_stream_alternate_pairs_partial_beats_per_cycle,1
+milkfish_tla,bench_write_stream_banks_0_1_beats_per_cycle,1
+milkfish_tla,bench_write_stream_bounded_partial_beats_per_cycle,1
+milkfish_tla,bench_write_stream_one_pair_beats_per_cycle,1
+milkfish_tla,bench_write_stream_one_pair_partial_beats_per_cycle,0.683
+milkfish_tla,bench_write_stream_rows_beats_per_cycle,1
+milkfish_tla,bench_write_stream_rows_partial_beats_per_cycle,1
+milkfish_tla,bench_write_stream_single_beats_per_cycle,1
+milkfish_tla,bench_write_stream_tile_runs_beats_per_cycle,1
+milkfish_tla,cell_area_um2,13712.5
+milkfish_tla,core_area_um2,105050
+milkfish_tla,die_area_um2,105679
 milkfish_tla,excepted_endpoints,360
 milkfish_tla,exceptions,26
 milkfish_tla,hit_beat_rate,1
 milkfish_tla,hit_latency_spread_cycles,0
-milkfish_tla,hold_slack_ns,-0.00621
+milkfish_tla,hold_slack_ns,0.004702
 milkfish_tla,max_delays_ns,1
 milkfish_tla,period_ns,1
-milkfish_tla,power_mw,205.377
-milkfish_tla,setup_slack_ns,-0.117002
-milkfish_tla,synth_cells,54782
-milkfish_tla,timed_endpoints,69156
-milkfish_tla,wire_length_um,1.08617e+06
+milkfish_tla,power_mw,218.254
+milkfish_tla,setup_slack_ns,-0.069251
+milkfish_tla,synth_cells,60576
+milkfish_tla,timed_endpoints,74067
+milkfish_tla,wire_length_um,1.24965e+06

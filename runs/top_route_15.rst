@@ -74,73 +74,84 @@ The first eight iterations repeated those of the unfinished route exactly. The l
 Timing ECO
 ----------
 
-The hold ECO (``make top-final``, source ``eco_timing``) extracted the routed database and read, before repair::
+The first hold ECO (commit d52bf56) read hold at FF 21 ps better on its own extraction than the final stage and sign-off did (-13.3 against -34.2 and -34.6 ps), repaired it on that reading with 103 delay cells, and was stopped during its reroute for lack of time. The misses are on input ports, whose budgets the SDC counts from a register clocked at the mean arrival of all registers. The SDC picks that register when it is read, and the ECO read it before the parasitics, so it counted from another register. The ECO now reads the parasitics before the SDC and again after it, as the final stage does, gives the vias the platform's resistance in its extraction, which sign-off's extraction also does, puts a port buffer on ``scan_en``, and has ten route iterations of its own (``TOP_ECO_ROUTE_ITERATIONS``, commit ccc5442). It ran again from the routed database (``make top-final``, 4,880 s, the route at twelve threads)::
 
-    eco_timing: extracted, before repair, slow: setup WNS -69.3 ps, TNS -1596.1 ps, hold WNS 13.8 ps
-    eco_timing: extracted, before repair, fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS -13.3 ps
-    eco_timing: after repair, unchanged wires extracted, fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS 5.1 ps
-    eco_timing: 103 new or resized cells, 0 clock nets changed, 206 nets routed again
+    eco_timing: extracted, before repair, slow: setup WNS -69.3 ps, TNS -1301.2 ps, hold WNS -15.4 ps
+    eco_timing: extracted, before repair, fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS -34.2 ps
+    eco_timing: scan_en buffered by scan_en_port_buffer
+    [INFO RSZ-0046] Found 111 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 62 hold buffers.
+    eco_timing: after repair, unchanged wires extracted, slow: setup WNS -69.3 ps, TNS -1337.5 ps, hold WNS 15.1 ps
+    eco_timing: after repair, unchanged wires extracted, fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS 5.0 ps
+    eco_timing: 63 new or resized cells, 0 clock nets changed, 126 nets routed again
 
-Its detailed route went 217, 25, 14, 13, 13 in five iterations of four to five minutes each, on the same hotspot. It was stopped there, since its fifteen remaining iterations would have left no time for sign-off, and the final stage was made from the detailed route instead (``TOP_FINAL_SOURCE=routed``, 302 s, GDS 60 s). The ECO's own extraction read hold at FF 21 ps better than the final stage and sign-off do (-13.3 against -34.2 and -34.6 ps), which was not looked into further.
+Its readings before repair now agree with the final stage's on the routed database. Its detailed route took 64 minutes for eleven iterations and ended with 6 markers, all at the hotspot of the detailed route::
+
+    eco_timing:    148 45 30 13 13 8 8 6 6 6 6
 
 Final database
 --------------
 
-::
+The final stage took the ECO's database (``make top-final top-gds``, 300 s and 68 s)::
 
-    finish: extracted, slow: setup WNS -69.3 ps, TNS -1301.2 ps, hold WNS -15.4 ps
-    finish: extracted, fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS -34.2 ps
+    finish: extracted, slow: setup WNS -69.3 ps, TNS -1365.3 ps, hold WNS 15.1 ps
+    finish: extracted, fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS 5.1 ps
 
-The top's own cells are 85,450 (tap cells included, fill left out), 13,857.9 um2 of standard cells beside the four partitions and three descriptor macros.
+The setup misses have three causes. The partitions' ``rst_n`` pins are driven from the end of the core reset's buffer tree: from ``core_rst_sync_n_reg``, clocked at 439 ps, the reset passes ten buffers and an inverter with a fanout of 60 and reaches ``u_bank3/rst_n`` at 1,255.5 ps, against 1,186.3 ps required (-69.3 ps; ``u_bank2`` -68.8, ``u_bank1`` -33.6, ``u_bank0`` -31.0). The synchronizer stands at the column channel's north mouth (135.7, 288.1) um, within 12 um of the north partitions' ``rst_n`` pins, but the tree's inverter stands at (41.5, 308.6) um, where the global placement had left it, so the reset runs 95 um west and back. The writeback engine's job registers (-41.7 ps) are at the end of the same tree. The fill data into ``u_bank3`` misses by up to 53.0 ps, as on the earlier runs. The W and R buffers' entries (up to -33.0 ps) and the linear port's ``s_axi_wready_q`` (-19.7 ps) follow.
 
-The setup misses have three causes. The partitions' ``rst_n`` pins are driven from the end of the core reset's buffer tree: from ``core_rst_sync_n_reg``, clocked at 439 ps, the reset passes ten buffers and an inverter with a fanout of 60 and reaches ``u_bank3/rst_n`` at 1,255.5 ps, against 1,186.3 ps required (-69.3 ps; ``u_bank2`` -68.8, ``u_bank1`` -33.6, ``u_bank0`` -31.0). The fill data into ``u_bank3`` misses by up to 53.0 ps, as on the earlier runs. The writeback engine's job registers (-41.7 ps), the W and R buffers' entries (up to -33.0 ps) and the linear port's ``s_axi_wready_q`` (-19.7 ps) follow.
-
-Hold misses only on the memory port's inputs. From ``m_axi_awready`` into the AW slice, the budget counts from the registers' mean arrival, which at FF is 259.9 ps, while the strip's registers are clocked at 334.4 ps, so the input path needs 74.5 ps of delay beyond the cells it has (-34.6 ps at FF, 36 endpoints). On top_route_12, after its hold ECO, no input port was among the hold misses.
+The slew misses are long nets without a repeater, on three kinds of net. A far partition's read data leaves its buffer pair at the band's foot on a ``BUFx4`` and runs to the other half of the crossbar (``bank_rd_data[700]``: from ``far_u_bank2_rd_data_188__band`` at x 63.6 um to loads at x 187.5 and 206.1 um, 0.452 ns at SS). A near partition's output pin drives the same distance alone (``bank_rd_data[2]``, from ``u_bank0`` to loads at x 173.4 and 195.3 um). The R buffer's output registers stand up to 100 um from their ports' buffers (``u_front.u_rbuf.out_inverted[227]`` at x 202.5 um for ``s_axi_rdata[218]`` at x 102.1 um). The global route stage's electrical repair did not see them on its estimate.
 
 Sign-off
 --------
 
-Sign-off's checks on the final database, with --only: ``size,structure,placement,grid,parasitics,corners,slack,electrical,clocks,power,ir`` (8 jobs), ``routing`` (4 jobs) and ``drc,lvs`` (3 jobs), side by side::
+Before the ECO ran to its end, sign-off's checks ran with --only on the final database made from the detailed route (``TOP_FINAL_SOURCE=routed``). They read hold -34.6 ps at FF, -30.0 ps at TT and -17.2 ps at SS on the memory port's inputs, slew 0.451 ns on 193 pins, ``scan_en`` without a port buffer, 13 routing rule misses and 6 shorts in lvs, and their drc check was stopped after 85 of its 219 windows.
 
-    PASS  size         2 of 2 items passed, 48 s
-    PASS  structure    7 of 7 items passed, 75 s
-    PASS  placement    4 of 4 items passed, 75 s
-    PASS  grid         7 of 7 items passed, 694 s
-    PASS  parasitics   3 of 3 items passed, 779 s
-    OPEN  electrical   6 of 13 items passed, 780 s
-            fail slew/func/SS: 193 pins over; worst _071865_/B1 0.4507 ns (at most 0.32), _069290_/A2 0.447 ns (at most 0.32)
-            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_en
-    FAIL  slack        35 of 43 items passed, 783 s
-            fail pending/output_setup/*: nothing fails under the pending row milkfish_tla:slack:output_setup/*: remove the row
-            fail setup/func/SS: -0.069251 ns (at least 0), core_rst_sync_n_reg/QN to u_bank3/rst_n; 107 of 36092 endpoints miss, by 1.301 ns in all
-            fail hold/func/SS: -0.017201 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 2 of 36092 endpoints miss
-            fail hold/func/TT: -0.029957 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 14 of 36092 endpoints miss
-            fail hold/func/FF: -0.034579 ns (at least 0), m_axi_awready to u_memport.u_aw.skid_valid_reg/D; 36 of 36092 endpoints miss
-            (shift: the same hold lines; setup passes)
-    PASS  corners      11 of 11 items passed, 783 s
-    PASS  power        4 of 4 items passed, 1193 s
-    PASS  ir           2 of 2 items passed, 1532 s    (1.64% on VDD, 1.39% on VSS; estimate)
-    FAIL  clocks       14 of 17 items passed, 2756 s
-            fail pending/slew/*: nothing fails under the pending row milkfish_tla:clocks:slew/*: remove the row
-            fail port_skew/func/SS/core_clk: 0.072163 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.5252, mean 0.453; 9 of 4555 port registers over
-            fail port_skew/func/TT/core_clk: 0.051622 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.3937, mean 0.342; 1 of 4555 port registers over
-    OPEN  routing      4 of 12 items passed, 1129 s
-            fail rules/Short/M2: 5 ... at 112.5 to 115.1, 291.4 to 292.2 um
-            fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VSS and bank_rd_data[81] at 162.784 292.697 um, VSS and net19457 at 130.385 292.156 um
-            fail shorts: 9 shorts: net18172 to net18174 on M2 at 112.498 292.185 um, bank_rd_data[739] to net18278 on M2 at 113.589 291.717 um, ...
-    FAIL  lvs          6 of 7 items passed, 980 s
-            fail shorts: 6 shorts: VDD to bank_rd_data[232] to bank_rd_data[529] to net17521, VSS to bank_rd_data[756], net18172 to net18174, ...
+The whole sign-off run on the ECO's final database (``signoff run signoff/milkfish_tla.toml -j 7 --record``, 8,350 s, beside the clock tree, global route and detailed route of top_route_16)::
 
-Sign-off's drc check ran with 3 jobs beside the others and was stopped unfinished after 65 minutes, with 85 of its 219 windows done, for lack of time; it gave no result.
+    PASS  lock, size, structure, design, crossings, equiv, grid, coverage, bench (16 of 16), placement, parasitics,
+          corners, power, macros, gatesim (24 of 24), rtl, ir, exceptions, constrained, sdc, mutants, drc, levels, goals
+    N/A   frozen, rebuilt, antenna, faults, record
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 193 pins over; worst _071865_/B1 0.452 ns (at most 0.32), _069290_/A2 0.4483 ns
+            (TT 29 pins, FF 21 pins, and the same in shift)
+    FAIL  slack        41 of 43 items passed
+            fail pending/hold/*: nothing fails under the pending row milkfish_tla:slack:hold/*: remove the row
+            fail setup/func/SS: -0.069251 ns (at least 0), core_rst_sync_n_reg/QN to u_bank3/rst_n; 116 of 36092 endpoints miss, by 1.375 ns in all
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 3 shorts: VDD to bank_rd_data[232] to bank_rd_data[529] to bank_rd_data[81], VSS to bank_rd_data[756], net18174 to net22485
+    OPEN  clocks       14 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.072162 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.5252, mean 0.453; 9 of 4555 port registers over
+            fail port_skew/func/TT/core_clk: 0.051623 ns (at most 0.05), u_memside.status_tag[79]_reg/CLK at 0.3937, mean 0.342; 1 of 4555 port registers over
+    OPEN  routing      4 of 10 items passed
+            fail shorts: 5 shorts: net18174 to net22485 on M2 at 112.498 292.329 um, VDD to bank_rd_data[232] on M3 at 114.281 294.030 um, ...
+            (and one M3 spacing, VSS and net19189 at 114.184 292.140 um)
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+    SIGNOFF FAIL milkfish_tla (not signed off): 24 passed; failed: slack; open: routing, lvs, clocks, electrical
 
-Open after this run, in ``signoff/pending``: setup, hold, slew and the unbuffered ``scan_en`` port, port skew (72.2 ps at SS on 9 port registers, the worst ``u_memside.status_tag[79]``, which ``scan_in[3]`` reaches), the 13 routing rule misses and the six shorts that lvs traces at the same place. The rows for output setup and clock slew are removed, since those checks pass.
+Hold passes in every mode and corner, so the run failed only on the pending row for hold, which had nothing under it and is removed. The mutants group passes with two survivors noted (``mf_dir_table.sv:297`` and ``mf_wb_engine.sv:129``, as before). The bench reads 10 cycles of hit latency at minimum and maximum, 2,048 beats in 2,048 cycles and 128 cycles per tile fill.
+
+Own checks on the same final database: ``make top-check`` passes (95.4% of the cells in the band and strip, band utilization 0.527), ``make top-scan-shift`` passes on all nine chains (531 s), and ``make target-check`` passes (IR drop 0.507% + 1.641% = 2.147% on VDD and 1.894% on VSS over both levels, estimate; SLVT 8.50% of the top's cells and 5.92% in all; 188,267 cells and 35 macros). ``make flat-timing`` fails on setup and passes hold::
+
+    mode   corner check   WNS (ps)    TNS (ps)  violating
+    func   slow   setup     -103.4    -10822.5        396
+    func   slow   hold        15.1         0.0          0
+    shift  slow   setup      321.6         0.0          0
+    shift  slow   hold        15.1         0.0          0
+    func   fast   setup      155.1         0.0          0
+    func   fast   hold         5.1         0.0          0
+    shift  fast   setup      583.0         0.0          0
+    shift  fast   hold         5.1         0.0          0
+
+Flat, the reset reaches the far partitions' pins 726 ps after the mean clock arrival at their registers, against the input budget of 550 ps (``u_bank2`` and ``u_bank3`` -103.4 ps, ``u_bank1`` -68.9 ps, ``u_bank0`` -66.3 ps), and the fill data into ``u_bank3`` reads -80.1 ps. The partitions use 82 to 83% of their own share of the reset's budget, so the misses are the top's.
+
+Open after this run, in ``signoff/pending``: setup, slew, port skew, the 6 routing rule misses and the 3 shorts that lvs traces at the same place, and flat timing (under its own key).
 
 Next
 ----
 
-- Hold: the timing ECO on this routed database, with fewer route iterations, or from a route that ends clean.
-- The partitions' reset: a buffer chain of its own from ``core_rst_sync_n_reg`` to the four ``rst_n`` pins, apart from the reset tree of the top's own registers.
-- ``scan_en``: a buffer at the port by ``insert_buffer`` in the place stage, since ``buffer_ports`` skips an input under case analysis.
-- The band's foot above ``u_bank0``'s read data pins, where this route and top_route_14's stopped.
+Run top_route_16 gives the partitions' reset a net of its own and ``scan_en`` its port buffer in the place stage (``runs/top_route_16.rst``). Still to do:
 
-Not run on this run: the end of the timing ECO, flat timing, the scan shift, the target check, the hand-off views, and sign-off's function groups and a whole run of the top.
+- The core reset tree's own inverter, which feeds the writeback engine's job registers (-41.7 ps), next to the synchronizer as well.
+- Repeaters on the long read data nets and a place for the R buffer's output registers near their ports, for slew.
+- The band's foot above ``u_bank0``'s read data pins, where this route, its ECO and top_route_14's stopped. The cells there in the ECO's database take 54% of the rows' area between x 108 and 120 um and y 287.5 and 298 um; twenty of them are the ``BUFx12f`` launch buffers of ``u_bank2``'s fill data, which stand straight above ``u_bank0``'s pins.

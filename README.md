@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_15: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15) is routed with 13 rule misses left at one place, and sign-off's checks with --only read **-69.3 ps** of setup at SS and **-34.6 ps** of hold at FF on its final database, which was made from the detailed route without the timing ECO. Its misses stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15, with its timing ECO) is routed with 6 rule misses left at one place, and its whole sign-off run passes hold in every mode and corner, drc, the bench, gatesim, equivalence, coverage and mutants, and misses setup by **-69.3 ps** at SS, slew, port skew, routing and lvs at that place. Its misses stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -12,21 +12,21 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
-| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +48.3 ps routed and extracted (sign-off's slack check passes); top **-69.3 ps** at SS in sign-off's slack check (107 endpoints: the partitions' `rst_n` at the end of the core reset's tree, the fill data into `u_bank3` at -53.0 ps, the writeback engine's job registers), output setup met; flat timing not run on this run | bank_route_10, 5dd434a; top_route_15, d52bf56 |
-| Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top **-34.6 ps** at FF, -30.0 ps at TT and -17.2 ps at SS in sign-off's slack check, all on the memory port's inputs into the strip, with no hold repair on the extracted wires | bank_route_10; top_route_15 |
-| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes. On the routed top, sign-off's slack check passes setup in `shift` and misses hold there on the same memory port inputs as in `func` | bank_route_10; top_route_15 |
-| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; output setup passes, hold misses on the memory port's inputs (above), `s_axi_wready_q` -19.7 ps of setup | top_route_15 |
+| Setup at 1.0 GHz, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | partition +48.3 ps routed and extracted (sign-off's slack check passes); top **-69.3 ps** at SS in sign-off's whole run (116 endpoints: the partitions' `rst_n` at the end of the core reset's tree, the fill data into `u_bank3` at -53.0 ps, the writeback engine's job registers), output setup met; flat timing **-103.4 ps** at SS on the far partitions' reset | bank_route_10, 5dd434a; top_route_15, d52bf56, ECO ccc5442 |
+| Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top +5.1 ps at FF after the timing ECO (62 delay cells), and sign-off's whole run passes hold at SS, TT and FF in both modes; flat timing +5.1 ps at FF | bank_route_10; top_route_15, ECO ccc5442 |
+| Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes. On the routed top, sign-off's whole run passes setup and hold in `shift` | bank_route_10; top_route_15, ECO ccc5442 |
+| Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; output setup and every port's hold pass, `s_axi_wready_q` -19.7 ps of setup; port skew 72.2 ps at SS against 50 on 9 of 4,555 port registers | top_route_15, ECO ccc5442 |
 | Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 04162fa |
 | One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench, 04162fa |
 | One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 04162fa |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, within the outline goal of 17,450 um2; synthesized cells 3,368.6 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_10, 5dd434a |
-| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7 with no global route overflow; the detailed route ended with **13 markers** after twenty iterations, and sign-off's routing check reads the same **13 rule misses** (9 shorts, which lvs traces too), at the band's foot above `u_bank0`'s read data pins; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15 |
+| Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7 with no global route overflow; the detailed route ended with 13 markers and the timing ECO's route with **6**, which sign-off's routing check reads as **6 rule misses** (5 shorts, 3 of which lvs traces), all at the band's foot above `u_bank0`'s read data pins; drc passes; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15, ECO ccc5442 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
-| SLVT at most 35% of cells | partition 4.8% and top 8.78% on the last runs that `make target-check` read (bank_route_7 and top_route_9, commit 0fc5e3a); not yet read on bank_route_10 and top_route_15 | bank_route_7; top_route_9, 0fc5e3a |
-| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.64% on VDD, 1.39% on VSS in sign-off's ir check (--only, estimate) | bank_route_10, 5dd434a; top_route_15, d52bf56 |
+| SLVT at most 35% of cells | partition 3.99%, top 8.50% and 5.92% of all 188,267 cells (`make target-check`) | bank_route_10; top_route_15, ECO ccc5442 |
+| Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.64% on VDD, 1.39% on VSS in its whole sign-off run (estimate); both levels together 2.147% on VDD and 1.894% on VSS (`make target-check`) | bank_route_10, 5dd434a; top_route_15, ECO ccc5442 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa (partition mutants fbdf578) |
-| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top not signed off: runs of sign-off with --only on top_route_15 pass size, structure, placement, grid, parasitics, corners, power and ir, and leave slack (setup -69.3 ps, hold -34.6 ps), electrical (0.451 ns on 193 pins, `scan_en` unbuffered), clocks (port skew 72.2 ps), routing (13 rule misses) and lvs (6 shorts) open, each in `signoff/pending`; the top's drc check has not run to its end on this layout | bank_route_10, 04162fa; top_route_15, d52bf56 |
+| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top not signed off: its whole run with `--record` passes 24 groups, among them drc, bench, gatesim, equiv, coverage and mutants, and leaves slack (setup -69.3 ps), electrical (slew 0.452 ns on 193 pins), clocks (port skew 72.2 ps), routing (6 rule misses) and lvs (3 shorts) open, each in `signoff/pending`. It read SIGNOFF FAIL only because the pending row for hold had nothing under it, and that row is removed | bank_route_10, 04162fa; top_route_15, ECO ccc5442 |
 
 ## Status
 
@@ -36,16 +36,16 @@ What is done:
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The RTL and the self-checking testbench, which pass at both levels, with the repairs of section RTL freeze. Coverage and mutants run in CI.
 - The partition on the present RTL (run bank_route_10, `runs/bank_route_10.rst`): routed with no marker, +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, and a whole sign-off run that reads SIGNOFF PASS.
-- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through every stage to its GDS, with no overflow at global route. Its final database comes from the detailed route (`make top-final TOP_FINAL_SOURCE=routed`). Sign-off's size, structure, placement, grid, parasitics, corners, power and ir checks pass on it with --only.
+- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through every stage and its timing ECO to its GDS, with no overflow at global route. Its whole sign-off run passes 24 groups, hold among them, and the own checks `top-check`, `top-scan-shift` and `target-check` pass on it.
 
 What is open:
 
-- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56). The detailed route ended after twenty iterations with 13 markers, eleven of them within 4 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins. The timing ECO repaired hold on its own extraction (+5.1 ps at FF, 103 delay cells) but was stopped during its reroute for lack of time, so the final database has no hold repair on the extracted wires.
-- **Top sign-off** (--only, on top_route_15), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, the fill data into `u_bank3`, the writeback engine's job registers), hold -34.6 ps at FF on the memory port's inputs into the strip, whose registers are clocked 74.5 ps after the mean there, slew 0.451 ns on 193 pins, `scan_en` without a port buffer, port skew 72.2 ps at SS on 9 port registers (clock slew passes), 13 routing rule misses and 6 shorts in lvs, and sign-off's drc check was stopped unfinished (85 of 219 windows in 65 minutes). Sign-off's function groups and a whole run of the top have not run on this layout, nor have flat timing, the scan shift, the target check or the hand-off views.
+- **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56, timing ECO at commit ccc5442). The ECO's route ended with 6 markers, all within 2 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins.
+- **Top sign-off** (whole run on top_route_15 after its ECO), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, whose inverter stands 95 um west of the synchronizer, the fill data into `u_bank3`, the writeback engine's job registers), slew 0.452 ns on 193 pins on long read data nets and the R buffer's output nets, port skew 72.2 ps at SS on 9 port registers, 6 routing rule misses and 3 shorts in lvs at the one place. Flat timing (`make flat-timing`) misses setup by -103.4 ps on the far partitions' reset and passes hold in both modes, +5.1 ps at FF over both levels with the partitions' own paths. The hand-off views have not been read back on this layout.
+- **Top run top_route_16** (`runs/top_route_16.rst`, commit 964d02f). The place stage gives the partitions' reset a net of its own from the synchronizer and `scan_en` its port buffer. On the placement estimate the reset pins of the global route database went from +4.7 to +479.1 ps (`u_bank3`). Its detailed route has not finished, so nothing of it is signed off.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
-- **Partition hold inside the top.** Hold at FF is +6.4 ps alone; flat timing, which read a partition's hold 4 to 6 ps worse elsewhere, has not run on bank_route_10.
 
-Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran to its end on top_route_12 at commit fde1347; on top_route_15 it was stopped during its reroute.
+Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran to its end on top_route_15 at commit ccc5442.
 
 ## RTL freeze
 
