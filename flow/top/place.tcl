@@ -73,6 +73,62 @@ foreach inst $reset_registers {
 }
 puts "place: core reset synchronizer moved to ([ord::dbu_to_microns $channel_x], [ord::dbu_to_microns $band_bottom]) um"
 
+# The partitions' reset pins get an inverter of their own beside the
+# synchronizer, driven from its QN. On run top_route_15 they hung at the
+# end of the core reset's tree, whose inverter the global placement had
+# left at the band's west end, 95 um from the synchronizer, and
+# u_bank3/rst_n read -69.3 ps at SS in sign-off. The far partitions' pins
+# get their buffer pairs below. The old net must be the synchronizer's QN
+# through buffers and one inverter, so that the new one carries the same
+# value.
+set sync_register [$block findInst core_rst_sync_n_reg]
+set sync_output [[$sync_register findITerm QN] getNet]
+set old_reset [[[$block findInst u_bank0] findITerm rst_n] getNet]
+set inversions 0
+set net $old_reset
+while {$net ne $sync_output} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "place: the partitions' reset net [$old_reset getName] has no driver on its way to core_rst_sync_n_reg/QN"
+  }
+  set master [[$driver getInst] getMaster]
+  switch -glob [$master getName] {
+    BUF* {}
+    INV* - CKINV* {incr inversions}
+    default {
+      error "place: [[$driver getInst] getName] ([$master getName]) lies between core_rst_sync_n_reg/QN and the partitions' reset pins"
+    }
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$inversions != 1} {
+  error "place: $inversions inversions between core_rst_sync_n_reg/QN and the partitions' reset pins, one expected"
+}
+set bank_reset [odb::dbNet_create $block bank_rst_n]
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set pin [[$block findInst $bank] findITerm rst_n]
+  if {[$pin getNet] ne $old_reset} {
+    error "place: $bank/rst_n is not on [$old_reset getName]"
+  }
+  $pin disconnect
+  $pin connect $bank_reset
+}
+set reset_master [[ord::get_db] findMaster $::env(RESET_INVERTER)]
+set inverter [odb::dbInst_create $block $reset_master bank_reset_inverter]
+[$inverter findITerm A] connect $sync_output
+[$inverter findITerm Y] connect $bank_reset
+$inverter setLocation [expr {$channel_x - [$reset_master getWidth] / 2}] [expr {$band_bottom + [ord::microns_to_dbu 0.540] + [$reset_master getHeight]}]
+$inverter setPlacementStatus PLACED
+puts "place: the partitions' reset pins moved from [$old_reset getName] to bank_rst_n, driven by bank_reset_inverter"
+
+# scan_en is lifted from its case analysis here already, or buffer_ports
+# leaves it without a port buffer (run top_route_15).
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 # The far partitions' signals get a buffer pair on their own lane, so that
 # they cross the near partitions on M7 (flow/top/partition_buffers.tcl). On
@@ -83,7 +139,6 @@ buffer_ports
 source flow/top/partition_buffers.tcl
 far_buffer_pairs {u_bank2 u_bank3} $::env(FAR_LAUNCH_BUFFER) $::env(FAR_LAND_BUFFER)
 source flow/top/strip_fanout.tcl
-unset_case_analysis [get_ports scan_en]
 repair_design
 read_sdc $::env(SDC)
 
