@@ -38,7 +38,7 @@ Stages
    * - ``top-place``
      - ``flow/top/place.tcl``
      - ``placed.odb``, ``placed.def``, ``reports/place_*.rpt``
-     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers, a buffer pair on each signal between the band and ``u_bank2`` or ``u_bank3`` (``flow/top/partition_buffers.tcl``: a ``BUFx12f`` in the band's lowest rows straight above the far partition's pin drives the crossing over the near partition, where only M6 and M7 are free, to a ``BUFx4`` at the pin, and the other way for the far partitions' outputs), two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), the core reset's synchronizer moved to the column channel's north mouth (its output gates every valid and ready of both ports, and from the band's west end it was 490 um of wire from ``m_axi_awvalid`` on run ``top_route_13``), ``repair_design``, detailed placement, timing at SS with the correlated wire values
+     - Every buffer of the global placement's own repair removed (``place``, ``wire`` and ``max_cap``; its long-wire repeaters stayed where the band's placement had put them once the slice registers moved to the strip, and made the 190 um detour of ``m_axi_wdata[110]`` in run ``top_route_9``), tie cells, port buffers (``scan_en`` among them, with its case analysis lifted first), a buffer pair on each signal between the band and ``u_bank2`` or ``u_bank3`` (``flow/top/partition_buffers.tcl``: a ``BUFx12f`` in the band's lowest rows straight above the far partition's pin drives the crossing over the near partition, where only M6 and M7 are free, to a ``BUFx4`` at the pin, and the other way for the far partitions' outputs), two-level buffer trees on the strip's wide selects (``flow/top/strip_fanout.tcl``), the core reset's synchronizer moved to the column channel's north mouth (its output gates every valid and ready of both ports, and from the band's west end it was 490 um of wire from ``m_axi_awvalid`` on run ``top_route_13``), the partitions' ``rst_n`` pins on a net of their own from an inverter (``TOP_RESET_INVERTER``) on the synchronizer's QN beside it, before the buffer pairs (on run ``top_route_15`` they hung at the end of the reset tree, whose inverter stood 95 um west of the synchronizer), ``repair_design``, detailed placement, timing at SS with the correlated wire values
    * - ``top-cts``
      - ``flow/top/clock_tree.tcl``, ``flow/top/cts.tcl``
      - ``clock_tree.odb``, ``cts_tree.odb``, ``cts.odb``, ``reports/cts_*.rpt``
