@@ -134,3 +134,21 @@ The top of run top_route_9
     handoff_check timing milkfish_tla slow shift: setup WNS 502.0 ps, hold WNS -35.6 ps
 
 The slow and fast figures equal the final stage's report of that database (-71.0 ps, -44.1 ps at FF). They are the misses that ``signoff/pending`` lists: the views are written from a top that is not signed off. The LEF keeps the 30 x 30 um keep-out free below M6 and carries the M8 and M9 supply, as the check reads it.
+
+The top of run top_route_15 after its timing ECO
+------------------------------------------------
+
+``make handoff`` wrote both levels' views again, the partition's from bank_route_10 (commit 5dd434a) and the top's from the final database of top_route_15 after its timing ECO (commit ccc5442), beside the detailed route of top_route_16. The top's Liberty views took 218 to 239 s a session and its SDC 179 and 210 s; the partition's 76 to 83 s and 59 and 62 s. ``make handoff-check`` read every view back (10 passed, 0 failed)::
+
+    read build/handoff/milkfish_tla/milkfish_tla.lef: milkfish_tla, class BLOCK, 272.754 x 387.450 um
+    read VDD: POWER, 84 ports, 332 rects on M8 M9
+    read signal pins by layer: M4 42 M7 1247 M6 3 M5 595
+    read keep-out 242.754 357.450 272.754 387.450 on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5
+    handoff_check timing milkfish_bank slow func: setup WNS 48.3 ps, hold WNS 15.7 ps
+    handoff_check timing milkfish_bank fast func: setup WNS 214.1 ps, hold WNS 6.4 ps
+    handoff_check timing milkfish_tla slow func: setup WNS -69.3 ps, hold WNS 15.1 ps
+    handoff_check timing milkfish_tla typical func: setup WNS 94.3 ps, hold WNS 11.5 ps
+    handoff_check timing milkfish_tla fast func: setup WNS 128.2 ps, hold WNS 5.1 ps
+    handoff_check timing milkfish_tla slow shift: setup WNS 345.7 ps, hold WNS 15.1 ps
+
+The partition reads as in its sign-off (+48.3 ps at SS, +6.4 ps hold at FF), and the top as its final stage (-69.3 ps at SS, +5.1 ps hold at FF). The top's setup miss is the one that ``signoff/pending`` lists, so these views come from a top that is not signed off. The points under "What was not checked" above hold for these views too.
