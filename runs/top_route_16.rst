@@ -66,3 +66,5 @@ Detailed route
 --------------
 
 The detailed route started from this global route at twelve threads, at a lower priority than the sign-off of top_route_15 beside it.
+
+A placement trial from the same global placement moved the cell of the core reset's own tree that drives it (the inverter ``_056410_``, the only cell between the synchronizer's QN and the tree) beside the synchronizer as well, since the writeback engine's job registers at the end of that tree read -41.7 ps at SS on top_route_15. The job registers left the list of failing endpoints on the placement estimate (top_route_16: ``u_memside.u_wb.job_slot[4]`` -17.0 ps), but the memory port's valid and ready outputs, which the reset gates, went from -63.5 ps (``m_axi_bready``) to -171.1 ps (``m_axi_awvalid``), and the stage from -23.1 to -124.4 ps (TNS -6,847.2 ps). The change was not kept.
