@@ -108,3 +108,4 @@ top_route_15,milkfish_tla,final_eco,-69.3,-1365.3,5.1,,6,,,ccc5442
 top_route_16,milkfish_tla,place,-23.1,-715.6,15.6,,,,,964d02f
 top_route_16,milkfish_tla,cts,-47.5,-2591.9,8.4,,,,,964d02f
 top_route_16,milkfish_tla,global_route,-19.2,-124.3,3.1,0,,,,964d02f
+top_route_16,milkfish_tla,detail_route,,,,,2,,,964d02f

@@ -65,6 +65,11 @@ Stage times, beside the timing ECO and the sign-off of top_route_15: place 1,300
 Detailed route
 --------------
 
-The detailed route started from this global route at twelve threads, at a lower priority than the sign-off of top_route_15 beside it.
+The detailed route started from this global route at twelve threads (``make top-detail-route``), at a lower priority than the sign-off and hand-off views of top_route_15 beside it, and ran its twenty iterations in 10,013 s. Its violations after each iteration, against top_route_15's::
+
+    top_route_16:  46325  9049 6312 1227  660  515  446  417  287  199  121   68   29  23  23  23   3   3   3   2   2
+    top_route_15:  45294  9457 7444 1829 1193  887  705  617  476  431  253  167  140  78  53  41  24  24  13  13
+
+The two markers left are an M2 short between ``_021815_`` and ``bank_rd_data[79]`` at (81.8, 298.3) um, in the band above ``u_bank0``, and an M5 spacing miss between ``u_bank1``'s outline and ``bank_wr_addr[15]`` at (142.5, 287.6) um. Nothing of this run has been extracted or signed off yet: the timing ECO, the final stage and sign-off come next, from ``build/milkfish_tla/routed.odb`` of this run.
 
 A placement trial from the same global placement moved the cell of the core reset's own tree that drives it (the inverter ``_056410_``, the only cell between the synchronizer's QN and the tree) beside the synchronizer as well, since the writeback engine's job registers at the end of that tree read -41.7 ps at SS on top_route_15. The job registers left the list of failing endpoints on the placement estimate (top_route_16: ``u_memside.u_wb.job_slot[4]`` -17.0 ps), but the memory port's valid and ready outputs, which the reset gates, went from -63.5 ps (``m_axi_bready``) to -171.1 ps (``m_axi_awvalid``), and the stage from -23.1 to -124.4 ps (TNS -6,847.2 ps). The change was not kept.
