@@ -304,6 +304,9 @@ module milkfish_tla_tb;
   int gap_pct = 0;
   int copy_window = 16;
 
+  // W beats held back while AW is still offered
+  bit w_hold = 1'b0;
+
   // measurement
   bit measure_hit = 1'b0;
   longint hit_first = -1;
@@ -638,7 +641,7 @@ module milkfish_tla_tb;
       end
 
       // W beats follow their AW request; a copy waits for read data
-      if (w_q.size() > 0 && cyc >= master_hold_until) begin
+      if (w_q.size() > 0 && cyc >= master_hold_until && !w_hold) begin
         b = w_q[0];
         if (b.copy_target) begin
           s_axi_wvalid <= copy_fifo.size() > 0;
@@ -3688,6 +3691,242 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // Descriptor 0 and descriptor 1 cover the surface at SCENE_BASE, descriptor 2 the one SCENE_MOVE tiles above
+  localparam bit [27:0] SCENE_BASE = 28'hE000;
+  localparam bit [27:0] SCENE_MOVE = 28'h0800;
+  localparam int SCENE_BURSTS = 14;
+  localparam int SCENE_SETTLE = 100;
+  localparam string RULE_DESCRIPTOR = {"a burst reads its descriptor once, when it is accepted, and keeps those fields ",
+    "(the interface, Descriptors)"};
+
+  // R data in completion order
+  bit scene_watch = 1'b0;
+  bit [511:0] scene_beats [$];
+
+  always @(posedge core_clk) begin
+    if (scene_watch && s_axi_rvalid && s_axi_rready && !offer_in_reset) begin
+      scene_beats.push_back(s_axi_rdata);
+    end
+  end
+
+  // distinct 64 B beats over the four tiles
+  function automatic bit [31:0] scene_addr(int d, int n);
+    return lin(d, 128 * (n % 2) + 64 * ((n / 4) % 2), 32 * ((n / 2) % 2) + n);
+  endfunction
+
+  // bytes that the model holds for a full beat decoded with descriptor d
+  function automatic bit [511:0] beat_bytes(desc_t d, bit [31:0] addr);
+    beat_decode_t dec = decode(d, addr, 1'b0, 1'b1);
+    return {visible_word(longint'(dec.key) | 2), visible_word(longint'(dec.key))};
+  endfunction
+
+  function automatic bit [27:0] beat_tile(desc_t d, bit [31:0] addr);
+    beat_decode_t dec = decode(d, addr, 1'b0, 1'b1);
+    return dec.tile;
+  endfunction
+
+  function automatic int count_accepted(burst_c bursts [$], output longint latest);
+    int accepted = 0;
+    latest = -1;
+    foreach (bursts[i]) begin
+      if (bursts[i].accepted) begin
+        accepted++;
+        if (bursts[i].t_accept > latest) latest = bursts[i].t_accept;
+      end
+    end
+    return accepted;
+  endfunction
+
+  // SCENE_SETTLE cycles after the port stopped taking the bursts
+  task automatic wait_accept_stop(burst_c bursts [$]);
+    longint latest;
+    int accepted;
+    do begin
+      @(posedge core_clk);
+      accepted = count_accepted(bursts, latest);
+    end while (accepted == 0 || cyc - latest < SCENE_SETTLE);
+  endtask
+
+  // Descriptor 0 is moved to the second set by two ring writes. A burst accepted between them
+  // could see either value of each field, so the scene needs the port to stay full until both
+  // responses are back.
+  task automatic move_descriptor(string what, burst_c bursts [$], output longint moved_at);
+    longint latest;
+    longint sent;
+    longint base_answer;
+    int accepted = count_accepted(bursts, latest);
+    int waiting = 0;
+    foreach (bursts[i]) begin
+      if (bursts[i].accepted && !bursts[i].done) waiting++;
+    end
+
+    moved_at = cyc;
+    reg_write(desc_addr(0, 0), {4'd0, SCENE_BASE + SCENE_MOVE});
+    base_answer = cyc - moved_at;
+    sent = cyc;
+    reg_write(desc_addr(0, 1), {4'd0, SCENE_BASE + SCENE_MOVE + 28'd4});
+    $display("descriptor %s: %0d of %0d handshakes before the DESC_BASE write at cycle %0d, the last at cycle %0d, %0d bursts unanswered; DESC_BASE answered after %0d and DESC_LIMIT after %0d core cycles",
+      what, accepted, bursts.size(), moved_at, latest, waiting, base_answer, cyc - sent);
+
+    if (waiting < 2) begin
+      fail($sformatf("descriptor %s: only %0d bursts were unanswered at the DESC_BASE write, so the scene checks too little",
+        what, waiting));
+    end
+    if (count_accepted(bursts, latest) != accepted) begin
+      fail($sformatf("descriptor %s: a burst was accepted at cycle %0d between the two descriptor writes, so its fields cannot be judged",
+        what, latest));
+    end
+  endtask
+
+  task automatic restore_descriptor();
+    reg_write(desc_addr(0, 0), {4'd0, SCENE_BASE});
+    reg_write(desc_addr(0, 1), {4'd0, SCENE_BASE + 28'd4});
+  endtask
+
+  // single-beat reads waiting behind s_axi_rready low
+  task automatic descriptor_reads();
+    burst_c bursts [$];
+    desc_t home = desc[0];
+    desc_t moved;
+    longint moved_at;
+    longint beats_before;
+    rready_mode = 1;
+    rready_pct = 0;
+    repeat (2) @(posedge core_clk);
+    scene_beats.delete();
+    scene_watch = 1'b1;
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      bursts.push_back(read(scene_addr(0, n), 1));
+    end
+    wait_accept_stop(bursts);
+
+    beats_before = r_beats_total;
+    move_descriptor("reads", bursts, moved_at);
+    moved = desc[0];
+    if (r_beats_total != beats_before || s_axi_rready !== 1'b0) begin
+      fail("descriptor reads: an R beat was taken before both descriptor writes were answered");
+    end
+
+    rready_mode = 0;
+    wait_idle(5);
+    scene_watch = 1'b0;
+
+    // bytes of the tile decoded at each AR handshake
+    if (scene_beats.size() != bursts.size()) begin
+      fail($sformatf("descriptor reads: %0d R beats for %0d reads", scene_beats.size(), bursts.size()));
+    end
+    foreach (bursts[n]) begin
+      bit early = bursts[n].t_accept < moved_at;
+      desc_t used = early ? home : moved;
+      desc_t other = early ? moved : home;
+      bit [31:0] a = bursts[n].addr;
+      if (n >= scene_beats.size()) break;
+      if (bursts[n].rresp_seen != OKAY) begin
+        fail($sformatf("descriptor reads: read %0d at %08h, accepted at cycle %0d, got rresp %0d", n, a,
+          bursts[n].t_accept, bursts[n].rresp_seen));
+      end else if (scene_beats[n] != beat_bytes(used, a)) begin
+        fail($sformatf("%s: read %0d of %0d at %08h, accepted at cycle %0d %s the DESC_BASE write at cycle %0d, returned %s, expected the bytes of tile %07h",
+          RULE_DESCRIPTOR, n, bursts.size(), a, bursts[n].t_accept, early ? "before" : "after", moved_at,
+          scene_beats[n] == beat_bytes(other, a) ? $sformatf("the bytes of tile %07h", beat_tile(other, a))
+                                                 : "bytes of neither tile", beat_tile(used, a)));
+      end
+    end
+    restore_descriptor();
+  endtask
+
+  // single-beat writes whose W beats are held back
+  task automatic descriptor_writes();
+    burst_c bursts [$];
+    bit [511:0] home_old [$];
+    bit [511:0] moved_old [$];
+    longint moved_at;
+    longint beats_before;
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      home_old.push_back(beat_bytes(desc[1], scene_addr(1, n)));
+      moved_old.push_back(beat_bytes(desc[2], scene_addr(2, n)));
+    end
+
+    w_hold = 1'b1;
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      bursts.push_back(write(scene_addr(0, n), 1));
+    end
+    wait_accept_stop(bursts);
+
+    beats_before = w_beats_total;
+    move_descriptor("writes", bursts, moved_at);
+    if (w_beats_total != beats_before) begin
+      fail("descriptor writes: a W beat was taken while they were held back");
+    end
+
+    w_hold = 1'b0;
+    wait_idle(5);
+    foreach (bursts[n]) begin
+      if (bursts[n].bresp_seen != OKAY) begin
+        fail($sformatf("descriptor writes: write %0d at %08h, accepted at cycle %0d, got bresp %0d", n,
+          bursts[n].addr, bursts[n].t_accept, bursts[n].bresp_seen));
+      end
+    end
+
+    // read back through descriptor 1 at SCENE_BASE and descriptor 2 above it
+    scene_beats.delete();
+    scene_watch = 1'b1;
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      void'(read(scene_addr(1, n), 1));
+    end
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      void'(read(scene_addr(2, n), 1));
+    end
+    wait_idle(5);
+    scene_watch = 1'b0;
+
+    if (scene_beats.size() != 2 * SCENE_BURSTS) begin
+      fail($sformatf("descriptor writes: %0d R beats for %0d reads", scene_beats.size(), 2 * SCENE_BURSTS));
+    end else begin
+      foreach (bursts[n]) begin
+        bit early = bursts[n].t_accept < moved_at;
+        bit [511:0] data = bursts[n].wdata[0];
+        bit home_ok = scene_beats[n] == (early ? data : home_old[n]);
+        bit moved_ok = scene_beats[SCENE_BURSTS + n] == (early ? moved_old[n] : data);
+        if (!home_ok || !moved_ok) begin
+          fail($sformatf("%s: write %0d of %0d at %08h, accepted at cycle %0d %s the DESC_BASE write at cycle %0d, landed %s, expected tile %07h",
+            RULE_DESCRIPTOR, n, bursts.size(), bursts[n].addr, bursts[n].t_accept, early ? "before" : "after",
+            moved_at, scene_beats[SCENE_BURSTS + n] == data ? $sformatf("in tile %07h", beat_tile(desc[2], scene_addr(2, n)))
+                    : scene_beats[n] == data ? $sformatf("in tile %07h", beat_tile(desc[1], scene_addr(1, n)))
+                    : "in neither tile", beat_tile(desc[early ? 1 : 2], scene_addr(early ? 1 : 2, n))));
+        end
+      end
+    end
+
+    maint(1, 1'b1, 0);
+    restore_descriptor();
+  endtask
+
+  task automatic test_descriptor();
+    set_desc(0, SCENE_BASE, SCENE_BASE + 28'd4, 2, 2, 2, 8);
+    set_desc(1, SCENE_BASE, SCENE_BASE + 28'd4, 2, 2, 2, 8);
+    set_desc(2, SCENE_BASE + SCENE_MOVE, SCENE_BASE + SCENE_MOVE + 28'd4, 2, 2, 2, 8);
+
+    // both sets resident and clean
+    read_surface(1);
+    read_surface(2);
+    wait_idle(5);
+    for (int n = 0; n < SCENE_BURSTS; n++) begin
+      if (beat_bytes(desc[1], scene_addr(1, n)) == beat_bytes(desc[2], scene_addr(2, n))) begin
+        fail($sformatf("descriptor scene: beat %0d holds the same bytes in both surfaces", n));
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      must_hit[longint'(SCENE_BASE + 28'(t))] = 1'b1;
+      must_hit[longint'(SCENE_BASE + SCENE_MOVE + 28'(t))] = 1'b1;
+    end
+    resident_rule = ", since both surfaces were made resident before the scene and nothing evicts them";
+
+    descriptor_reads();
+    descriptor_writes();
+    must_hit.delete();
+    resident_rule = "";
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -3719,7 +3958,10 @@ module milkfish_tla_tb;
       "maint": test_maint();
       "copy": test_copy();
       "hazard": test_hazard();
-      "bounds": test_bounds();
+      "bounds": begin
+        test_bounds();
+        test_descriptor();
+      end
       "errors": test_errors();
       "ring": test_ring();
       "reset": test_reset();
