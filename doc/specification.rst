@@ -138,7 +138,9 @@ Units
      - ``milkfish_bank``
      - Two sub-banks of four 256x64 macros, write-merge buffer, read-modify-write, hazard table, fill ordering
 
-A descriptor is 138 bits held in three 32x46 1R1W macros, one word in each, as laid out in the Milkfish-TLA interface, section Descriptors. The valid bits are 32 flops of their own, so that a core reset can clear them, and ``mf_ring_regs`` returns the valid flop in place of word 0 bit 44 in the cycle after the read. The front and the register block share the descriptor read port. The front wins a cycle in which both ask, and a register read that has lost once takes the port in the next cycle, in which the address generator accepts no burst and does not read. A register read therefore waits at most one cycle, and a stream of bursts loses one cycle to it. A register read of a descriptor and a maintenance operation by descriptor each read the port once, and an operation on all tiles reads no descriptor.
+A descriptor is 138 bits held in three 32x46 1R1W macros, one word in each, as laid out in the Milkfish-TLA interface, section Descriptors. The valid bits are 32 flops of their own, so that a core reset can clear them, and ``mf_ring_regs`` returns the valid flop in place of word 0 bit 44 in the cycle after the read. The front and the register block share the descriptor read port. The front wins a cycle in which both ask, and a register read that has lost once takes the port in the next cycle, in which the address generator pops no burst that still has to read its descriptor. A register read therefore waits at most one cycle, and a stream of bursts loses one cycle to it.
+
+Each burst reads its descriptor in the cycle after its AR or AW handshake, or as soon after it as the port is free. A burst that leaves its two-entry address queue in that cycle takes the fields straight from the macros, which is the hit pipeline below. A burst that waits in the queue, for a context's burst queue or behind an older entry, keeps the fields in its entry and leaves with them later, so a descriptor write after its handshake never reaches it. The read can come a cycle or two late when AR and AW are accepted together or the register block holds the port. A descriptor write therefore stays in the register block's execute state while an entry accepted before it is unread, and from the second cycle of that wait the front accepts no AR or AW. The queues hold four entries and the port reads one a cycle, so the write waits at most four cycles and never on the linear port. A register read of a descriptor and a maintenance operation by descriptor each read the port once, and an operation on all tiles reads no descriptor.
 
 Each aperture is one node on the register ring and answers only requests whose node field equals its ``ring_node_id``. Without a node number the first aperture on the ring would consume every request, and the second could never be reached. Chip integration ties the two apertures to different numbers.
 

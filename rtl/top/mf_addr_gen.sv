@@ -1,9 +1,10 @@
 // Address generator shared by the read and write contexts. A queued AR or AW
-// burst reads its descriptor, then the split stage shifts the offset into
-// x, y, tx and ty and starts the ty * row_pitch_tiles tree, and the multiply
-// stage finishes the tile address of the first run with its checks. The
-// result is registered by the owning context, so that its directory lookup
-// starts three edges after the descriptor read.
+// burst pops with the descriptor that its queue entry read after the
+// handshake, or reads it in the cycle of the pop, then the split stage shifts
+// the offset into x, y, tx and ty and starts the ty * row_pitch_tiles tree,
+// and the multiply stage finishes the tile address of the first run with its
+// checks. The result is registered by the owning context, so that its
+// directory lookup starts three edges after the pop.
 module mf_addr_gen
   import milkfish_pkg::*;
   import mf_front_pkg::*;
@@ -14,15 +15,28 @@ module mf_addr_gen
 
   input  logic                        ar_valid,
   input  addr_req_t                   ar_data,
+  input  logic                        ar_stored,
   output logic                        ar_pop,
+  input  burst_desc_t                 ar_popped_desc,
+  input  logic                        ar_read_valid,
+  input  logic                        ar_read_more,
+  input  logic [DESC_INDEX_BITS-1:0]  ar_read_index,
+  output logic                        ar_read_grant,
   input  logic                        aw_valid,
   input  addr_req_t                   aw_data,
+  input  logic                        aw_stored,
   output logic                        aw_pop,
+  input  burst_desc_t                 aw_popped_desc,
+  input  logic                        aw_read_valid,
+  input  logic                        aw_read_more,
+  input  logic [DESC_INDEX_BITS-1:0]  aw_read_index,
+  output logic                        aw_read_grant,
 
   output logic                        desc_rd_valid,
   output logic [DESC_INDEX_BITS-1:0]  desc_rd_index,
   input  logic [DESC_BITS-1:0]        desc_rd_data,
   input  logic                        desc_rd_hold,
+  output logic                        desc_wr_hold,
 
   input  logic [1:0]                  context_release,
 
@@ -49,17 +63,33 @@ module mf_addr_gen
   logic       grant_write;
   logic       read_ok;
   logic       write_ok;
+  logic       pop;
+  logic       pop_read;
+  logic       read_port;
 
-  // no burst while the store gives the read port to the register block
-  assign read_ok = ar_valid & (credit[0] != 2'd0) & ~desc_rd_hold;
-  assign write_ok = aw_valid & (credit[1] != 2'd0) & ~desc_rd_hold;
+  // A head that has not read its descriptor reads it as it pops, so it waits while the store
+  // gives the read port to the register block.
+  assign read_ok = ar_valid & (credit[0] != 2'd0) & (ar_stored | ~desc_rd_hold);
+  assign write_ok = aw_valid & (credit[1] != 2'd0) & (aw_stored | ~desc_rd_hold);
   assign grant_read = read_ok & (~write_ok | last_write);
   assign grant_write = write_ok & ~grant_read;
   assign ar_pop = grant_read;
   assign aw_pop = grant_write;
+  assign pop = grant_read | grant_write;
 
-  assign desc_rd_valid = grant_read | grant_write;
-  assign desc_rd_index = grant_read ? ar_data.addr[30:26] : aw_data.addr[30:26];
+  // otherwise the port reads for the oldest unread entry, AR first
+  assign pop_read = (grant_read & ~ar_stored) | (grant_write & ~aw_stored);
+  assign read_port = ~pop_read & ~desc_rd_hold;
+  assign ar_read_grant = (grant_read & ~ar_stored) | (read_port & ar_read_valid);
+  assign aw_read_grant = (grant_write & ~aw_stored) | (read_port & ~ar_read_valid & aw_read_valid);
+
+  assign desc_rd_valid = ar_read_grant | aw_read_grant;
+  assign desc_rd_index = ar_read_grant ? ar_read_index : aw_read_index;
+
+  // A descriptor write waits while an entry that was accepted before it is left unread,
+  // since that burst must keep the old fields. The front stops accepting bursts meanwhile.
+  assign desc_wr_hold = ar_read_more | aw_read_more | (ar_read_valid & aw_read_valid)
+                      | ((ar_read_valid | aw_read_valid) & ~desc_rd_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,13 +108,14 @@ module mf_addr_gen
   // descriptor read stage
   logic      s1_valid;
   logic      s1_write;
+  logic      s1_stored;
   addr_req_t s1_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= desc_rd_valid;
+      s1_valid <= pop;
     end
   end
 
@@ -94,7 +125,7 @@ module mf_addr_gen
 
   mf_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (desc_rd_valid),
+    .enable      (pop),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
@@ -108,11 +139,12 @@ module mf_addr_gen
 
   always_ff @(posedge s1_clk) begin
     s1_write <= grant_write;
+    s1_stored <= grant_read ? ar_stored : aw_stored;
     s1_req <= grant_read ? ar_data : aw_data;
   end
 
   // split stage
-  descriptor_t desc;
+  burst_desc_t desc;
   logic [25:0] offset;
   logic [4:0]  pitch_log2;
   logic [13:0] ty;
@@ -120,14 +152,22 @@ module mf_addr_gen
   logic [18:0] tx_mask;
   logic [4:0]  y;
   logic        pitch_ok;
-  logic        enable;
   logic [1:0]  resp;
   logic [W-1:0] operand [16];
   logic [W-1:0] level1 [11];
   logic [W-1:0] level2 [8];
   logic [W-1:0] level3 [6];
 
-  assign desc = descriptor_t'(desc_rd_data);
+  always_comb begin
+    if (!s1_stored) begin
+      desc = burst_desc(descriptor_t'(desc_rd_data), s1_write);
+    end else if (s1_write) begin
+      desc = aw_popped_desc;
+    end else begin
+      desc = ar_popped_desc;
+    end
+  end
+
   assign offset = s1_req.addr[25:0];
   assign pitch_log2 = desc.pitch_log2;
 
@@ -142,13 +182,12 @@ module mf_addr_gen
   assign tx = offset[25:7] & tx_mask;
 
   assign pitch_ok = (pitch_log2 >= 5'd7) & (pitch_log2 <= 5'd26);
-  assign enable = s1_write ? desc.write_enable : desc.read_enable;
 
   // first failing check wins, DECERR ahead of SLVERR
   always_comb begin
     if (s1_req.addr[31] | ~desc.valid) begin
       resp = RESP_DECERR;
-    end else if (~pitch_ok | ~enable | (s1_req.burst != 2'b01) | (s1_req.size > 3'd6)) begin
+    end else if (~pitch_ok | ~desc.enable | (s1_req.burst != 2'b01) | (s1_req.size > 3'd6)) begin
       resp = RESP_SLVERR;
     end else begin
       resp = RESP_OKAY;

@@ -41,6 +41,8 @@ module mf_front
   output logic [DESC_INDEX_BITS-1:0]             desc_rd_index,
   input  logic [DESC_BITS-1:0]                   desc_rd_data,
   input  logic                                   desc_rd_hold,
+  input  logic                                   desc_wr_request,
+  output logic                                   desc_wr_hold,
 
   // quiesce
   input  logic                                   quiesce_req,
@@ -85,12 +87,26 @@ module mf_front
   // address channels
   addr_req_t ar_in;
   addr_req_t aw_in;
-  addr_req_t ar_head;
-  addr_req_t aw_head;
-  logic      ar_head_valid;
-  logic      aw_head_valid;
-  logic      ar_pop;
-  logic      aw_pop;
+  addr_req_t   ar_head;
+  addr_req_t   aw_head;
+  logic        ar_head_valid;
+  logic        aw_head_valid;
+  logic        ar_stored;
+  logic        aw_stored;
+  logic        ar_pop;
+  logic        aw_pop;
+  burst_desc_t ar_popped_desc;
+  burst_desc_t aw_popped_desc;
+  logic        ar_read_valid;
+  logic        aw_read_valid;
+  logic        ar_read_more;
+  logic        aw_read_more;
+  logic [DESC_INDEX_BITS-1:0] ar_read_index;
+  logic [DESC_INDEX_BITS-1:0] aw_read_index;
+  logic        ar_read_grant;
+  logic        aw_read_grant;
+  logic        write_wait;
+  logic        accept_block;
 
   assign ar_in.id = s_axi_arid;
   assign ar_in.addr = s_axi_araddr;
@@ -103,30 +119,59 @@ module mf_front
   assign aw_in.size = s_axi_awsize;
   assign aw_in.burst = s_axi_awburst;
 
-  mf_front_addr_queue u_ar_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (s_axi_arvalid),
-    .in_data   (ar_in),
-    .in_ready  (s_axi_arready),
-    .block     (quiesce_req),
-    .out_valid (ar_head_valid),
-    .out_data  (ar_head),
-    .out_pop   (ar_pop)
+  // no burst is accepted while a descriptor write waits for the reads of earlier ones
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_wait <= 1'b0;
+    end else begin
+      write_wait <= desc_wr_request & desc_wr_hold;
+    end
+  end
+
+  assign accept_block = quiesce_req | write_wait;
+
+  mf_front_addr_queue #(
+    .WRITE (1'b0)
+  ) u_ar_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (s_axi_arvalid),
+    .in_data     (ar_in),
+    .in_ready    (s_axi_arready),
+    .block       (accept_block),
+    .out_valid   (ar_head_valid),
+    .out_data    (ar_head),
+    .out_stored  (ar_stored),
+    .out_pop     (ar_pop),
+    .popped_desc (ar_popped_desc),
+    .read_valid  (ar_read_valid),
+    .read_more   (ar_read_more),
+    .read_index  (ar_read_index),
+    .read_grant  (ar_read_grant),
+    .read_data   (descriptor_t'(desc_rd_data))
   );
 
-  mf_front_addr_queue u_aw_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (s_axi_awvalid),
-    .in_data   (aw_in),
-    .in_ready  (s_axi_awready),
-    .block     (quiesce_req),
-    .out_valid (aw_head_valid),
-    .out_data  (aw_head),
-    .out_pop   (aw_pop)
+  mf_front_addr_queue #(
+    .WRITE (1'b1)
+  ) u_aw_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .in_valid    (s_axi_awvalid),
+    .in_data     (aw_in),
+    .in_ready    (s_axi_awready),
+    .block       (accept_block),
+    .out_valid   (aw_head_valid),
+    .out_data    (aw_head),
+    .out_stored  (aw_stored),
+    .out_pop     (aw_pop),
+    .popped_desc (aw_popped_desc),
+    .read_valid  (aw_read_valid),
+    .read_more   (aw_read_more),
+    .read_index  (aw_read_index),
+    .read_grant  (aw_read_grant),
+    .read_data   (descriptor_t'(desc_rd_data))
   );
 
   // descriptor, split and multiply
@@ -142,14 +187,27 @@ module mf_front
     .scan_en         (scan_en),
     .ar_valid        (ar_head_valid),
     .ar_data         (ar_head),
+    .ar_stored       (ar_stored),
     .ar_pop          (ar_pop),
+    .ar_popped_desc  (ar_popped_desc),
+    .ar_read_valid   (ar_read_valid),
+    .ar_read_more    (ar_read_more),
+    .ar_read_index   (ar_read_index),
+    .ar_read_grant   (ar_read_grant),
     .aw_valid        (aw_head_valid),
     .aw_data         (aw_head),
+    .aw_stored       (aw_stored),
     .aw_pop          (aw_pop),
+    .aw_popped_desc  (aw_popped_desc),
+    .aw_read_valid   (aw_read_valid),
+    .aw_read_more    (aw_read_more),
+    .aw_read_index   (aw_read_index),
+    .aw_read_grant   (aw_read_grant),
     .desc_rd_valid   (desc_rd_valid),
     .desc_rd_index   (desc_rd_index),
     .desc_rd_data    (desc_rd_data),
     .desc_rd_hold    (desc_rd_hold),
+    .desc_wr_hold    (desc_wr_hold),
     .context_release (release_burst),
     .out_valid       (gen_valid),
     .out_write       (gen_write),

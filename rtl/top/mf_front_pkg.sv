@@ -21,6 +21,31 @@ package mf_front_pkg;
     logic [1:0] burst;
   } addr_req_t;
 
+  // descriptor fields that a burst uses, with the enable of its direction
+  typedef struct packed {
+    logic valid;
+    logic enable;
+    logic [4:0] pitch_log2;
+    logic [TILE_BITS-1:0] base_tile;
+    logic [TILE_BITS-1:0] limit_tile;
+    logic [TILE_BITS-1:0] row_pitch_tiles;
+    logic [15:0] width_tiles;
+    logic [15:0] height_tiles;
+  } burst_desc_t;
+
+  function automatic burst_desc_t burst_desc(descriptor_t desc, logic write);
+    burst_desc_t fields;
+    fields.valid = desc.valid;
+    fields.enable = write ? desc.write_enable : desc.read_enable;
+    fields.pitch_log2 = desc.pitch_log2;
+    fields.base_tile = desc.base_tile;
+    fields.limit_tile = desc.limit_tile;
+    fields.row_pitch_tiles = desc.row_pitch_tiles;
+    fields.width_tiles = desc.width_tiles;
+    fields.height_tiles = desc.height_tiles;
+    return fields;
+  endfunction
+
   // burst after descriptor read, split and tile multiply
   typedef struct packed {
     logic [S_ID_BITS-1:0] id;

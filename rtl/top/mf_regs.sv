@@ -22,6 +22,8 @@ module mf_regs
   output logic [DESC_INDEX_BITS-1:0] store_rd_index,
   input  logic                       store_rd_grant,
   input  descriptor_t                store_rd_data,
+  output logic                       store_wr_request,
+  input  logic                       store_wr_hold,
   output logic                       store_wr_valid,
   output logic [DESC_INDEX_BITS-1:0] store_wr_index,
   output descriptor_t                store_wr_mask,
@@ -166,7 +168,9 @@ module mf_regs
         end
 
         EXECUTE: begin
-          if (!error && !write && desc_hit) begin
+          if (store_wr_request && store_wr_hold) begin
+            state <= EXECUTE;
+          end else if (!error && !write && desc_hit) begin
             state <= READ;
           end else if (!error && maint_start && response_data[8]) begin
             state <= READ;
@@ -323,8 +327,10 @@ module mf_regs
   assign store_rd_request = state == READ;
   assign store_rd_index = write ? maint_descriptor : addr[9:5];
 
-  // descriptor store write, one field per register
-  assign store_wr_valid = (state == EXECUTE) && write && desc_hit;
+  // Descriptor store write, one field per register. It waits in EXECUTE while the front still
+  // has bursts accepted before it whose descriptor is unread.
+  assign store_wr_request = (state == EXECUTE) && write && desc_hit;
+  assign store_wr_valid = store_wr_request && !store_wr_hold;
   assign store_wr_index = addr[9:5];
 
   always_comb begin

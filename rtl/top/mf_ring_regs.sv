@@ -17,11 +17,13 @@ module mf_ring_regs
   output logic                       ring_out_valid,
   output logic [7:0]                 ring_out_data,
 
-  // descriptor store read port for the front, data in the next cycle
+  // descriptor store ports for the front, read data in the next cycle
   input  logic                       desc_rd_valid,
   input  logic [DESC_INDEX_BITS-1:0] desc_rd_index,
   output logic [DESC_BITS-1:0]       desc_rd_data,
   output logic                       desc_rd_hold,
+  output logic                       desc_wr_request,
+  input  logic                       desc_wr_hold,
 
   // quiesce
   output logic                       quiesce_req,
@@ -117,6 +119,8 @@ module mf_ring_regs
     .store_rd_index        (store_rd_index),
     .store_rd_grant        (store_rd_grant),
     .store_rd_data         (desc_rd_data),
+    .store_wr_request      (desc_wr_request),
+    .store_wr_hold         (desc_wr_hold),
     .store_wr_valid        (store_wr_valid),
     .store_wr_index        (store_wr_index),
     .store_wr_mask         (store_wr_mask),

@@ -83,6 +83,8 @@ module milkfish_tla
   logic [DESC_INDEX_BITS-1:0]           desc_rd_index;
   logic [DESC_BITS-1:0]                 desc_rd_data;
   logic                                 desc_rd_hold;
+  logic                                 desc_wr_request;
+  logic                                 desc_wr_hold;
   logic                                 quiesce_req;
   logic                                 front_idle;
   logic                                 mem_idle;
@@ -223,6 +225,8 @@ module milkfish_tla
     .desc_rd_index         (desc_rd_index),
     .desc_rd_data          (desc_rd_data),
     .desc_rd_hold          (desc_rd_hold),
+    .desc_wr_request       (desc_wr_request),
+    .desc_wr_hold          (desc_wr_hold),
     .quiesce_req           (quiesce_req),
     .front_idle            (front_idle),
     .maint_valid           (maint_valid),
@@ -279,6 +283,8 @@ module milkfish_tla
     .desc_rd_index      (desc_rd_index),
     .desc_rd_data       (desc_rd_data),
     .desc_rd_hold       (desc_rd_hold),
+    .desc_wr_request    (desc_wr_request),
+    .desc_wr_hold       (desc_wr_hold),
     .quiesce_req        (quiesce_req),
     .front_idle         (front_idle),
     .lkp_valid          (lkp_valid),
