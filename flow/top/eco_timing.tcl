@@ -5,7 +5,7 @@
 # are kept are locked around the legalization, so that nothing else moves.
 #
 # ECO_MODE full moves clock pins, then repairs slew, hold and setup. ECO_MODE
-# hold repairs hold alone, with the clock nets untouched: on run top_route_9
+# hold repairs slew and hold, with the clock nets untouched: on run top_route_9
 # the full ECO routed 2,677 nets again, the incremental router put long nets
 # and the strip's clock root on M3 to M5 where the first route had them on
 # M7, and setup fell from -71.0 to -111.6 ps at SS once extracted
@@ -112,13 +112,13 @@ if {[$scan_en_net getITermCount] > 0 && [$block findInst scan_en_port_buffer] eq
   puts "eco_timing: scan_en buffered by scan_en_port_buffer"
 }
 
-# Electrical repair first. The global route stage repairs slew on the
-# placement estimate, and its routed wires left 81 pins over the limit
-# (run top_route_9, up to 760 ps at wire21467/A).
-if {$full} {
-  repair_design
-  report_corner_slack "eco_timing: after electrical repair,"
-} else {
+# Electrical repair first, in both modes. The global route stage repairs
+# slew on its own estimate, and the routed wires left 81 pins over the
+# limit on run top_route_9 (up to 760 ps at wire21467/A) and 193 on run
+# top_route_15 (up to 452 ps on bank_rd_data[700], which a far partition's
+# band buffer drives 140 um to the other half of the crossbar). In hold
+# mode the clock nets are held, so only data nets get buffers.
+if {!$full} {
   set clock_net_list {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -128,6 +128,8 @@ if {$full} {
   set_dont_touch $clock_net_list
   puts "eco_timing: [llength $clock_net_list] clock nets held"
 }
+repair_design
+report_corner_slack "eco_timing: after electrical repair,"
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The ECO's own hold margin (ECO_HOLD_MARGIN) is smaller than the flow's:

@@ -318,7 +318,7 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 # fourteenth, which alone took over 20 minutes, so it was stopped; it stays
 # a target of its own (TOP_ECO_SOURCE=eco_route).
 TOP_ECO_SOURCE := routed
-# hold: hold repair alone, clock nets held; full: clock pins moved, then
+# hold: slew and hold repair, clock nets held; full: clock pins moved, then
 # slew, hold and setup repair (flow/top/eco_timing.tcl)
 TOP_ECO_MODE := hold
 # The ECO's own detailed route. On run top_route_15 it went 217, 25, 14, 13
