@@ -258,6 +258,7 @@ module milkfish_tla_tb;
   // handshake counts per port
   longint linear_handshakes = 0;
   longint memory_handshakes = 0;
+  longint paired_handshakes = 0;
 
   always @(posedge core_clk) begin
     linear_handshakes <= linear_handshakes + longint'(s_axi_arvalid && s_axi_arready) + longint'(s_axi_awvalid && s_axi_awready)
@@ -266,6 +267,7 @@ module milkfish_tla_tb;
     memory_handshakes <= memory_handshakes + longint'(m_axi_arvalid && m_axi_arready) + longint'(m_axi_awvalid && m_axi_awready)
                        + longint'(m_axi_wvalid && m_axi_wready) + longint'(m_axi_rvalid && m_axi_rready)
                        + longint'(m_axi_bvalid && m_axi_bready);
+    paired_handshakes <= paired_handshakes + longint'(s_axi_arvalid && s_axi_arready && s_axi_awvalid && s_axi_awready);
   end
 
   // After a core reset the directory is empty, so the memory port stays idle until an access can miss.
@@ -306,6 +308,10 @@ module milkfish_tla_tb;
 
   // W beats held back while AW is still offered
   bit w_hold = 1'b0;
+
+  // Address requests are raised in every cycle (0), AR in even cycles and AW in odd ones (1),
+  // or both in even cycles only (2). A raised request stays offered until its handshake.
+  int offer_pattern = 0;
 
   // measurement
   bit measure_hit = 1'b0;
@@ -615,10 +621,10 @@ module milkfish_tla_tb;
 
       // next requests
       if (cyc >= master_hold_until) begin
-        if (ar_cur == null && ar_q.size() > 0 && ($urandom % 100) >= gap_pct) begin
+        if (ar_cur == null && ar_q.size() > 0 && ($urandom % 100) >= gap_pct && (offer_pattern == 0 || cyc % 2 == 0)) begin
           ar_cur = ar_q.pop_front();
         end
-        if (aw_cur == null && aw_q.size() > 0 && ($urandom % 100) >= gap_pct) begin
+        if (aw_cur == null && aw_q.size() > 0 && ($urandom % 100) >= gap_pct && (offer_pattern == 0 || cyc % 2 == longint'(offer_pattern == 1))) begin
           aw_cur = aw_q.pop_front();
           w_q.push_back(aw_cur);
         end
@@ -2675,6 +2681,89 @@ module milkfish_tla_tb;
     wait_idle(5);
   endtask
 
+  // beat k of tiles 0 to 7 of descriptor 8
+  function automatic bit [31:0] mix_addr(int k);
+    return lin(8, 64 * (k % 2), (k / 2) % 256);
+  endfunction
+
+  // A ring access 300 cycles into a stream of single-beat reads and full-strobe single-beat writes
+  // on tiles 0 to 7 of descriptor 8. The bursts are queued at once, so each channel is offered as
+  // often as offer_pattern allows. Write n lands on beat n and read n takes beat n + 256, so most
+  // reads return data of a write whose B has already been seen.
+  task automatic ring_in_mix(int reads, int writes, string mix, bit ring_write, bit [15:0] addr, bit [31:0] data,
+                             string what);
+    burst_c first;
+    burst_c last_read;
+    burst_c last_write;
+    bit got;
+    bit [1:0] status;
+    bit [31:0] value;
+    bit finished;
+    longint sent;
+    longint latency;
+    longint paired_before = paired_handshakes;
+    int fills_before = fills_total;
+    int d = int'((addr - REG_DESC) >> 5);
+    int field = int'(addr[4:2]);
+    string stream = reads == 0 ? $sformatf("a stream of %0d single-beat writes", writes)
+                  : $sformatf("a stream of %0d single-beat reads and %0d single-beat writes %s", reads, writes, mix);
+
+    for (int n = 0; n < reads || n < writes; n++) begin
+      if (n < writes) begin
+        last_write = write(mix_addr(n), 1);
+        if (n == 0) first = last_write;
+      end
+      if (n < reads) begin
+        last_read = read(mix_addr(n + 256), 1);
+        if (n == 0 && writes == 0) first = last_read;
+      end
+    end
+    while (!first.accepted) @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+
+    sent = cyc;
+    ring_access(ring_write, addr, data, got, status, value, 600);
+    latency = cyc - sent;
+    finished = (reads == 0 || last_read.accepted) && (writes == 0 || last_write.accepted);
+    $display("%s 300 cycles into %s: answered after %0d core cycles, with %0d reads and %0d writes still to be accepted",
+      what, stream, latency, ar_q.size() + (ar_cur != null ? 1 : 0), aw_q.size() + (aw_cur != null ? 1 : 0));
+    if (!got) begin
+      fail($sformatf("%s in %s got no response", what, stream));
+    end else if (status != 2'b00) begin
+      fail($sformatf("%s in %s: status %0d", what, stream, status));
+    end else if (latency > RING_ANSWER_BOUND || finished) begin
+      fail($sformatf("the node answers each consumed request, and the ring holds one request at a time, so the answer must not wait for a stream on the linear port to end (the interface, Register ring): %s 300 cycles into %s was answered after %0d core cycles (bound %0d), %0s",
+        what, stream, latency, RING_ANSWER_BOUND, finished ? "after the stream's last address handshake" : "before the stream's last address handshake"));
+    end
+    if (got && status == 2'b00 && ring_write) begin
+      set_desc_register(d, field, data);
+    end
+    wait_idle(5);
+    $display("%s: %0d cycles with AR and AW handshakes together", stream, paired_handshakes - paired_before);
+
+    // register value
+    if (got && status == 2'b00 && !ring_write && value != desc_register(d, field)) begin
+      fail($sformatf("%s in %s returned %08h, expected %08h", what, stream, value, desc_register(d, field)));
+    end
+    if (ring_write) begin
+      reg_read(addr, value);
+      if (value != desc_register(d, field)) begin
+        fail($sformatf("%s in %s: the register reads %08h afterwards, expected %08h", what, stream, value,
+          desc_register(d, field)));
+      end
+    end
+
+    // written beats read back
+    for (int ty = 0; ty < 8; ty++) begin
+      read_tile(8, ty);
+    end
+    wait_idle(5);
+    if (fills_total != fills_before) begin
+      fail($sformatf("%s made %0d fills, though its tiles were resident and nothing evicts them", stream,
+        fills_total - fills_before));
+    end
+  endtask
+
   task automatic test_ring();
     bit [31:0] value;
     bit [31:0] held = 32'h0A5A_1234;
@@ -2969,6 +3058,25 @@ module milkfish_tla_tb;
       end
     end
     reg_expect(REG_ID, ID_VALUE);
+
+    // Descriptor accesses in mixed streams. The stream uses descriptor 8 and the ring accesses
+    // others, so the check is on the answer time and the values alone.
+    ring_in_mix(1500, 1500, "offered together", 1'b0, desc_addr(0, 0), 32'h0, "read of DESC_BASE of descriptor 0");
+    ring_in_mix(1500, 1500, "offered together", 1'b1, desc_addr(11, 0), 32'h0123_4567,
+      "write of DESC_BASE of descriptor 11");
+    offer_pattern = 1;
+    ring_in_mix(1500, 1500, "offered in alternate cycles", 1'b0, desc_addr(9, 1), 32'h0,
+      "read of DESC_LIMIT of descriptor 9");
+    ring_in_mix(1500, 1500, "offered in alternate cycles", 1'b1, desc_addr(11, 1), 32'h0765_4321,
+      "write of DESC_LIMIT of descriptor 11");
+    offer_pattern = 2;
+    ring_in_mix(1500, 1500, "raised together in every other cycle", 1'b0, desc_addr(0, 2), 32'h0,
+      "read of DESC_ROW_PITCH of descriptor 0");
+    ring_in_mix(1500, 1500, "raised together in every other cycle", 1'b1, desc_addr(11, 2), 32'h0ACE_0123,
+      "write of DESC_ROW_PITCH of descriptor 11");
+    offer_pattern = 0;
+    ring_in_mix(0, 2500, "", 1'b0, desc_addr(10, 2), 32'h0, "read of DESC_ROW_PITCH of descriptor 10");
+    ring_in_mix(0, 2500, "", 1'b1, desc_addr(11, 3), 32'h0030_0050, "write of DESC_SIZE of descriptor 11");
   endtask
 
   task automatic revalidate(int d);
