@@ -3800,9 +3800,12 @@ module milkfish_tla_tb;
   endtask
 
   // Descriptor 0 and descriptor 1 cover the surface at SCENE_BASE, descriptor 2 the one SCENE_MOVE tiles above
+  // and descriptor 3 the one 2 * SCENE_MOVE tiles above
   localparam bit [27:0] SCENE_BASE = 28'hE000;
   localparam bit [27:0] SCENE_MOVE = 28'h0800;
   localparam int SCENE_BURSTS = 14;
+  localparam int SIDE_READS = 24;
+  localparam int SIDE_OFFSETS = 6;
   localparam int SCENE_SETTLE = 100;
   localparam string RULE_DESCRIPTOR = {"a burst reads its descriptor once, when it is accepted, and keeps those fields ",
     "(the interface, Descriptors)"};
@@ -3891,6 +3894,30 @@ module milkfish_tla_tb;
     reg_write(desc_addr(0, 1), {4'd0, SCENE_BASE + 28'd4});
   endtask
 
+  // bytes of the tile decoded at each AR handshake
+  function automatic void check_scene_reads(string what, burst_c bursts [$], desc_t home, desc_t moved,
+                                            longint moved_at);
+    if (scene_beats.size() != bursts.size()) begin
+      fail($sformatf("%s: %0d R beats for %0d reads", what, scene_beats.size(), bursts.size()));
+    end
+    foreach (bursts[n]) begin
+      bit early = bursts[n].t_accept < moved_at;
+      desc_t used = early ? home : moved;
+      desc_t other = early ? moved : home;
+      bit [31:0] a = bursts[n].addr;
+      if (n >= scene_beats.size()) break;
+      if (bursts[n].rresp_seen != OKAY) begin
+        fail($sformatf("%s: read %0d at %08h, accepted at cycle %0d, got rresp %0d", what, n, a,
+          bursts[n].t_accept, bursts[n].rresp_seen));
+      end else if (scene_beats[n] != beat_bytes(used, a)) begin
+        fail($sformatf("%s: read %0d of %0d at %08h (%s), accepted at cycle %0d %s the DESC_BASE write at cycle %0d, returned %s, expected the bytes of tile %07h",
+          RULE_DESCRIPTOR, n, bursts.size(), a, what, bursts[n].t_accept, early ? "before" : "after", moved_at,
+          scene_beats[n] == beat_bytes(other, a) ? $sformatf("the bytes of tile %07h", beat_tile(other, a))
+                                                 : "bytes of neither tile", beat_tile(used, a)));
+      end
+    end
+  endfunction
+
   // single-beat reads waiting behind s_axi_rready low
   task automatic descriptor_reads();
     burst_c bursts [$];
@@ -3919,26 +3946,7 @@ module milkfish_tla_tb;
     wait_idle(5);
     scene_watch = 1'b0;
 
-    // bytes of the tile decoded at each AR handshake
-    if (scene_beats.size() != bursts.size()) begin
-      fail($sformatf("descriptor reads: %0d R beats for %0d reads", scene_beats.size(), bursts.size()));
-    end
-    foreach (bursts[n]) begin
-      bit early = bursts[n].t_accept < moved_at;
-      desc_t used = early ? home : moved;
-      desc_t other = early ? moved : home;
-      bit [31:0] a = bursts[n].addr;
-      if (n >= scene_beats.size()) break;
-      if (bursts[n].rresp_seen != OKAY) begin
-        fail($sformatf("descriptor reads: read %0d at %08h, accepted at cycle %0d, got rresp %0d", n, a,
-          bursts[n].t_accept, bursts[n].rresp_seen));
-      end else if (scene_beats[n] != beat_bytes(used, a)) begin
-        fail($sformatf("%s: read %0d of %0d at %08h, accepted at cycle %0d %s the DESC_BASE write at cycle %0d, returned %s, expected the bytes of tile %07h",
-          RULE_DESCRIPTOR, n, bursts.size(), a, bursts[n].t_accept, early ? "before" : "after", moved_at,
-          scene_beats[n] == beat_bytes(other, a) ? $sformatf("the bytes of tile %07h", beat_tile(other, a))
-                                                 : "bytes of neither tile", beat_tile(used, a)));
-      end
-    end
+    check_scene_reads("descriptor reads", bursts, home, moved, moved_at);
     restore_descriptor();
   endtask
 
@@ -4009,14 +4017,100 @@ module milkfish_tla_tb;
     restore_descriptor();
   endtask
 
+  // Full-strobe single-beat writes over the four tiles of descriptor 3, kept queued until
+  // side_stream_on falls, so that AW takes a burst in every cycle.
+  bit side_stream_on = 1'b0;
+  burst_c side_writes [$];
+
+  task automatic side_write_stream();
+    int n = 0;
+    side_stream_on = 1'b1;
+    while (side_stream_on) begin
+      if (aw_q.size() < 4) begin
+        side_writes.push_back(write(lin(3, 64 * (n % 4), (n / 4) % 64), 1));
+        n++;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Reads on descriptor 0 start a few cycles into the write stream. Each AW burst takes the
+  // descriptor read port as it leaves the queue, so reads that arrive once the read side is full
+  // wait in the AR queue with their descriptor still unread.
+  task automatic descriptor_reads_beside_writes(int offset);
+    burst_c bursts [$];
+    desc_t home = desc[0];
+    desc_t moved;
+    longint moved_at;
+    longint beats_before;
+    longint latest;
+    int writes_before;
+    int writes_between;
+    int early = 0;
+    string what = $sformatf("reads %0d cycles into a write stream", offset);
+
+    rready_mode = 1;
+    rready_pct = 0;
+    repeat (2) @(posedge core_clk);
+    side_writes.delete();
+    fork
+      side_write_stream();
+    join_none
+    while (side_writes.size() == 0 || !side_writes[0].accepted) @(posedge core_clk);
+    repeat (offset) @(posedge core_clk);
+
+    scene_beats.delete();
+    scene_watch = 1'b1;
+    for (int n = 0; n < SIDE_READS; n++) begin
+      bursts.push_back(read(scene_addr(0, n), 1));
+    end
+    wait_accept_stop(bursts);
+
+    // the stream must still be taking writes on both sides of the move
+    writes_before = count_accepted(side_writes, latest);
+    beats_before = r_beats_total;
+    move_descriptor(what, bursts, moved_at);
+    moved = desc[0];
+    writes_between = count_accepted(side_writes, latest) - writes_before;
+    foreach (bursts[n]) begin
+      if (bursts[n].accepted && bursts[n].t_accept < moved_at) early++;
+    end
+    $display("descriptor %s: %0d reads accepted while the stream ran and before the DESC_BASE write, %0d writes accepted before it and %0d during the move",
+      what, early, writes_before, writes_between);
+    if (r_beats_total != beats_before || s_axi_rready !== 1'b0) begin
+      fail($sformatf("descriptor %s: an R beat was taken before both descriptor writes were answered", what));
+    end
+    if (writes_between == 0 || cyc - latest > 2) begin
+      fail($sformatf("descriptor %s: the write stream stopped at cycle %0d, before the move ended at cycle %0d, so the scene checks too little",
+        what, latest, cyc));
+    end
+
+    side_stream_on = 1'b0;
+    while (aw_q.size() != 0 || aw_cur != null) @(posedge core_clk);
+    rready_mode = 0;
+    wait_idle(5);
+    scene_watch = 1'b0;
+
+    check_scene_reads($sformatf("descriptor %s", what), bursts, home, moved, moved_at);
+    foreach (side_writes[n]) begin
+      if (side_writes[n].bresp_seen != OKAY) begin
+        fail($sformatf("descriptor %s: write %0d at %08h, accepted at cycle %0d, got bresp %0d", what, n,
+          side_writes[n].addr, side_writes[n].t_accept, side_writes[n].bresp_seen));
+      end
+    end
+    restore_descriptor();
+  endtask
+
   task automatic test_descriptor();
     set_desc(0, SCENE_BASE, SCENE_BASE + 28'd4, 2, 2, 2, 8);
     set_desc(1, SCENE_BASE, SCENE_BASE + 28'd4, 2, 2, 2, 8);
     set_desc(2, SCENE_BASE + SCENE_MOVE, SCENE_BASE + SCENE_MOVE + 28'd4, 2, 2, 2, 8);
+    set_desc(3, SCENE_BASE + 2 * SCENE_MOVE, SCENE_BASE + 2 * SCENE_MOVE + 28'd4, 2, 2, 2, 8);
 
-    // both sets resident and clean
+    // every set resident and clean
     read_surface(1);
     read_surface(2);
+    read_surface(3);
     wait_idle(5);
     for (int n = 0; n < SCENE_BURSTS; n++) begin
       if (beat_bytes(desc[1], scene_addr(1, n)) == beat_bytes(desc[2], scene_addr(2, n))) begin
@@ -4026,11 +4120,20 @@ module milkfish_tla_tb;
     for (int t = 0; t < 4; t++) begin
       must_hit[longint'(SCENE_BASE + 28'(t))] = 1'b1;
       must_hit[longint'(SCENE_BASE + SCENE_MOVE + 28'(t))] = 1'b1;
+      must_hit[longint'(SCENE_BASE + 2 * SCENE_MOVE + 28'(t))] = 1'b1;
     end
-    resident_rule = ", since both surfaces were made resident before the scene and nothing evicts them";
+    resident_rule = ", since every surface of the scene was made resident before it and nothing evicts them";
 
     descriptor_reads();
     descriptor_writes();
+    for (int offset = 0; offset < SIDE_OFFSETS; offset++) begin
+      descriptor_reads_beside_writes(offset);
+    end
+
+    // written beats read back, then cleaned
+    read_surface(3);
+    wait_idle(5);
+    maint(1, 1'b1, 0);
     must_hit.delete();
     resident_rule = "";
   endtask
