@@ -1,0 +1,60 @@
+Run top_route_17: the top with each burst's descriptor read at its handshake
+==========================================================================
+
+The top from synthesis at commit 0b17f4b, whose address queues read each burst's descriptor in the cycle after its AR or AW handshake and keep the fields until the burst leaves, with a descriptor write held in the register block while an entry accepted before it is unread. It stands on the partition of run bank_route_10, built again from the same commit's files at eight threads, which came out with the same figures (+48.3 ps of setup at SS and +6.4 ps of hold at FF, extracted). The flow is that of top_route_16 (the place stage of commit 964d02f), ``make top-global-route`` at eight threads from synthesis, with a floorplan, grid and global placement of its own.
+
+Synthesis counts 63,665 cells against 60,583 for top_route_15 and top_route_16 (commit d52bf56). The queue entries hold 4 x 123 descriptor bits in flops behind clock gates, and the split stage selects between the macro output and the entry that popped.
+
+Placement and clock tree
+------------------------
+
+::
+
+    place: the partitions' reset pins moved from _020897_ to bank_rst_n, driven by bank_reset_inverter
+    worst slack max -162.4
+    tns max -7087.2
+    Design area 83128 um^2 78% utilization.
+    cts: band core_clk registers 15878, arrival 272.6 to 626.4 ps, median 505.1 ps
+    cts: strip core_clk registers 1201, arrival 510.0 to 530.5 ps, median 513.9 ps
+    cts: before repair, slow: setup WNS -247.2 ps, TNS -75035.9 ps, hold WNS -118.4 ps
+    cts: after repair, slow: setup WNS -53.5 ps, TNS -3174.5 ps, hold WNS 20.4 ps
+    cts: after repair, fast: setup WNS 81.2 ps, TNS 0.0 ps, hold WNS 9.2 ps
+
+The placement estimate's worst endpoints are the memory port's valid and ready outputs (``m_axi_bready`` -162.4 ps, ``m_axi_awvalid`` -161.8 ps). Each is ANDed with ``core_rst_sync_n`` in the strip along the south edge, and the path runs from the synchronizer in the band through ten buffers of the core reset's tree and a 48 fF wire across the die. After the tree's repair ``m_axi_bready`` is still the worst endpoint, at -51.0 ps. Next come the descriptor macros' write masks (-94.9 ps at placement, one decoded mask net buffered as a chain of 30 BUFx6f along the macro's pins) and the walkers' tile and beat counts.
+
+Global route
+------------
+
+::
+
+    global_route: after the tree, uncut: total wire overflow 0
+    global_route: before repair, slow: setup WNS -62.9 ps, TNS -6561.3 ps, hold WNS 11.3 ps
+    global_route: after hold repair, routed estimate, slow: setup WNS -106.4 ps, TNS -26033.4 ps, hold WNS 11.3 ps
+    global_route: u_bank0: 102 inputs over 100 ps buffered at the pin
+    global_route: u_bank1: 124 inputs over 100 ps buffered at the pin
+    global_route: repaired netlist: total wire overflow 0
+    global_route: after repair, routed estimate, slow: setup WNS -13.1 ps, TNS -70.3 ps, hold WNS -9.3 ps
+    global_route: after repair, routed estimate, fast: setup WNS 129.2 ps, TNS 0.0 ps, hold WNS -22.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, SS setup / FF hold
+     - top_route_16
+     - top_route_17
+   * - Placement, ideal clocks
+     - -23.1 ps (TNS -715.6) / +15.6 ps
+     - -162.4 ps (TNS -7,087.2) / +14.1 ps
+   * - Tree, repaired
+     - -47.5 ps (TNS -2,591.9) / +8.4 ps
+     - -53.5 ps (TNS -3,174.5) / +9.2 ps
+   * - Global route, repaired, routed estimate
+     - -19.2 ps (TNS -124.3) / +3.1 ps
+     - -13.1 ps (TNS -70.3) / -22.6 ps
+   * - Overflow
+     - 0
+     - 0
+
+Setup at the routed estimate now misses only at two partition inputs (``u_bank2`` -13.1 ps, ``u_bank1`` -7.4 ps). Hold, which the stage's hold repair had at +3.1 ps at FF, reads -22.6 ps after the setup repair that follows the electrical repair. Every one of the ten worst hold endpoints is a register of the write walker behind its clock gate ``u_run_gate`` (``run_beats[5]`` -22.6 ps), which the tree clocks 120 ps after the walker's own ungated registers that launch into it (258.6 against 378.8 ps at FF). The timing ECO repairs hold on the extracted wires after the detailed route, and from commit fb21189 it repairs slew there as well, in both modes.
+
+Stage times on this machine at eight threads: synthesis 67 s, floorplan 11 s, grid 127 s, global placement 635 s, place 935 s, tree 79 s and 3,606 s, global route 1,980 s.

@@ -2,9 +2,9 @@
 
 Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fabric of a mobile application processor. Clients read and write tiled surfaces through linear 64 MiB windows on a 512-bit AXI4 slave, while the surfaces stay in memory as 4 KiB tiles. Up to 16 tiles are kept resident in four bank partitions, missing tiles are filled over a 256-bit AXI4 master, and dirty blocks are written back. It is built in ASAP7 for 1.0 GHz as one top level, `milkfish_tla`, with four instances of one hardened partition, `milkfish_bank`, and 35 SRAM macros.
 
-![The placed top level of run top_route_15: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
+![The placed top level of run top_route_17: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL (run top_route_15, with its timing ECO) is routed with 6 rule misses left at one place, and its whole sign-off run passes hold in every mode and corner, drc, the bench, gatesim, equivalence, coverage and mutants, and misses setup by **-69.3 ps** at SS, slew, port skew, routing and lvs at that place. Its misses stand in `signoff/pending`. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), is laid out as run top_route_17 through its global route, with no overflow; its detailed route, timing ECO and sign-off have not run. The last finished layout of the top is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it, and its misses stand in `signoff/pending`: setup **-69.3 ps** at SS, slew, port skew, routing and lvs at one place. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -36,20 +36,21 @@ What is done:
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The RTL and the self-checking testbench, which pass at both levels, with the repairs of section RTL freeze. Coverage and mutants run in CI.
 - The partition on the present RTL (run bank_route_10, `runs/bank_route_10.rst`): routed with no marker, +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, and a whole sign-off run that reads SIGNOFF PASS.
-- The top on the present RTL and that partition (run top_route_15, `runs/top_route_15.rst`) through every stage and its timing ECO to its GDS, with no overflow at global route. Its whole sign-off run passes 24 groups, hold among them, and the own checks `top-check`, `top-scan-shift` and `target-check` pass on it.
+- The top on the RTL before commit 0b17f4b and that partition (run top_route_15, `runs/top_route_15.rst`) through every stage and its timing ECO to its GDS, with no overflow at global route. Its whole sign-off run passes 24 groups, hold among them, and the own checks `top-check`, `top-scan-shift` and `target-check` pass on it. Its netlist lacks the descriptor repair of commit 0b17f4b.
 
 What is open:
 
+- **Top run top_route_17** (`runs/top_route_17.rst`, synthesis at commit 0b17f4b with the place stage of top_route_16). Through global route: -13.1 ps of setup at SS and -22.6 ps of hold at FF on the routed estimate, no overflow. Its detailed route, timing ECO, final stage, sign-off and hand-off views are next. Nothing of it is signed off.
 - **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56, timing ECO at commit ccc5442). The ECO's route ended with 6 markers, all within 2 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins.
 - **Top sign-off** (whole run on top_route_15 after its ECO), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, whose inverter stands 95 um west of the synchronizer, the fill data into `u_bank3`, the writeback engine's job registers), slew 0.452 ns on 193 pins on long read data nets and the R buffer's output nets, port skew 72.2 ps at SS on 9 port registers, 6 routing rule misses and 3 shorts in lvs at the one place. Flat timing (`make flat-timing`) misses setup by -103.4 ps on the far partitions' reset and passes hold in both modes, +5.1 ps at FF over both levels with the partitions' own paths. The hand-off views of both levels were written from these databases and read back (`make handoff handoff-check`, 10 of 10, `runs/handoff_views.rst`).
-- **Top run top_route_16** (`runs/top_route_16.rst`, commit 964d02f). The place stage gives the partitions' reset a net of its own from the synchronizer and `scan_en` its port buffer. On the placement estimate the reset pins of the global route database went from +4.7 to +479.1 ps (`u_bank3`). Its detailed route ended with 2 markers after twenty iterations (top_route_15: 13); its timing ECO, final stage and sign-off have not run, so nothing of it is signed off. From that commit on, `make` builds the top with this place stage, so the figures of top_route_15 above come from the flow at commits d52bf56 and ccc5442.
+- **Top run top_route_16** (`runs/top_route_16.rst`, commit 964d02f). The place stage gives the partitions' reset a net of its own from the synchronizer and `scan_en` its port buffer. On the placement estimate the reset pins of the global route database went from +4.7 to +479.1 ps (`u_bank3`). Its detailed route ended with 2 markers after twenty iterations (top_route_15: 13). It is not continued, since the RTL changed at commit 0b17f4b, and top_route_17 runs with its place stage; nothing of it is signed off. From that commit on, `make` builds the top with this place stage, so the figures of top_route_15 above come from the flow at commits d52bf56 and ccc5442.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
 
 Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran to its end on top_route_15 at commit ccc5442.
 
 ## RTL freeze
 
-The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`). Commit 5dd434a shortens the write credit loop from eight registers to six, because 400 single-beat full-strobe writes that all reached one bank pair took 530 cycles (0.757 W beats per cycle). Commits 4c527cf and fbdf578 changed the testbench only: their scenes in `test=hazard` (a refill of a slot whose word still waits in the last write-merge entry, and a reused entry that must keep its age against an older one of the same sub-bank) catch two partition mutants that had survived.
+The RTL is frozen at commit 7b26d83. Any later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit. Commit f9d596c after it changed the testbench only, and so did commit 49c1a9d, whose two checks catch mutants of the R buffer and of the write-merge entries that had survived, with a sentence on the R payload between beats added to the interface (section Bursts). Commit 696dfec made the queue entries that load through per-entry clock gates packed arrays, because sign-off's `rtl` read of run top_route_4 left seven such arrays as memories that Yosys cannot map (write ports on different clocks); the sign-off bench passes 16 of 16 runs on it. Commit e421877 put a register slice on each channel of the memory port (`u_memport`), because the sign-off report of run top_route_4 missed setup by 117.0 ps from `m_axi_rdata` to the fill queue and by 106.4 ps to `m_axi_wdata`, with every memory-side register 250 to 290 um from the pins. Commit 128cdec holds the AXI valid and ready outputs low from the moment `core_rst_n` asserts, because the testbench's reset run found a memory-port transfer taken on the first clock edge of a core reset. Commit 0ac9c97 lets the register block finish an access whose request a ring reset dropped without acknowledging it, because a ring reset during an access that waited for the descriptor port answered the next request with that access's response (the testbench's `ring` run, commit 4206e4e). Five repairs followed checks that the testbench gained in commit ffbcbb7, each of which failed before its repair. Commit de34443 loads a new burst's second run into the walker's generator at once, because a burst whose first beat was the last of its tile row lost a cycle before its second beat (`test=workload`). Commit 5371f83 raises `WMB_DEPTH` from 4 to 6, because the write credit loop has eight registers and write bursts along rows lost W cycles at row changes and with partial strobes (`test=workload`). Commit dde3371 gates the directory's eviction request by the present clean candidates, because one miss over sixteen dirty tiles evicted two of them (`test=policy`), and reports a fill's failing beat to the directory at once, because an access to the tile up to 127 cycles after the failure was answered with SLVERR instead of filling again (`test=errors`). Commit aa8e470 lets a register read that has lost the descriptor read port once take the next cycle, and reads no descriptor for a maintenance operation on all tiles, because a ring read of a descriptor waited as long as a stream of single-beat bursts lasted (`test=ring`). Commit 5dd434a shortens the write credit loop from eight registers to six, because 400 single-beat full-strobe writes that all reached one bank pair took 530 cycles (0.757 W beats per cycle). Commits 4c527cf and fbdf578 changed the testbench only: their scenes in `test=hazard` (a refill of a slot whose word still waits in the last write-merge entry, and a reused entry that must keep its age against an older one of the same sub-bank) catch two partition mutants that had survived. Commit 0b17f4b makes each burst read its descriptor in the cycle after its AR or AW handshake and keep the fields in its address queue entry, and holds a descriptor write in the register block while a burst accepted before it has not read, because bursts that waited in the address queues read a descriptor that a later ring write had changed (the descriptor scenes of `test=bounds`, commit 55fb8e3, which fail on the RTL before it).
 
 ## Layout of the repository
 
