@@ -48,3 +48,5 @@ The whole sign-off run (``signoff run signoff/milkfish_bank.toml --record``, 6 j
 The bench, gate-level simulation, coverage (100% of lines and branches) and mutants (27 of 30 caught, 18 of 20 in control logic) pass as well. The run wrote its figures to ``runs/signoff.csv``. The three survivors of all mutants and two of the control mutants are hazard-table terms of ``mf_bank_control`` and the read-return select of ``mf_bank_lane``.
 
 .. image:: bank_route.png
+
+The partition was built again from the same files at commit 0b17f4b (``make all`` at eight threads, on another machine of the same kind), and came out with the same figures: +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, the same cell count and outline. Its whole sign-off run on that build (``signoff run signoff/milkfish_bank.toml -j 4 --record``, beside the top's flow, about 5,700 s) reads ``SIGNOFF PASS milkfish_bank: 28 passed`` again, with the same figures in ``runs/signoff.csv``. The testbench at that commit holds the descriptor scenes of ``test=bounds``.

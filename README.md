@@ -8,7 +8,7 @@ The design is **not signed off**. The partition `milkfish_bank` (run bank_route_
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and power and drop on the stated macro power, so those figures are estimates. Earlier runs and their figures are in their run records.
+Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and power and drop on the stated macro power, so those figures are estimates. Earlier runs and their figures are in their run records. The top's layout figures below are of run top_route_15, the last finished layout of the top, whose netlist lacks the descriptor repair of commit 0b17f4b.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
@@ -16,17 +16,17 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Hold at FF, 8 ps uncertainty | partition +6.4 ps routed and extracted (sign-off's slack check passes); top +5.1 ps at FF after the timing ECO (62 delay cells), and sign-off's whole run passes hold at SS, TT and FF in both modes; flat timing +5.1 ps at FF | bank_route_10; top_route_15, ECO ccc5442 |
 | Ring clock 100 MHz, asynchronous, 5 ns port budgets; modes `func` and `shift` | constrained in both modes at both levels. In `shift` the top holds `scan_en` at 1 on its scan flops and not on the port, so the registers behind its clock gates are timed. The partition's sign-off passes both modes. On the routed top, sign-off's whole run passes setup and hold in `shift` | bank_route_10; top_route_15, ECO ccc5442 |
 | Linear port north, 400 ps; memory port south, 550 ps | budgets in the SDC, pins on their edges; output setup and every port's hold pass, `s_axi_wready_q` -19.7 ps of setup; port skew 72.2 ps at SS against 50 on 9 of 4,555 port registers | top_route_15, ECO ccc5442 |
-| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench, 04162fa |
-| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench, 04162fa |
-| One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench, 04162fa |
+| Read hit latency at most 10 cycles, the same for every bank | 10 cycles minimum and maximum over all banks and halves | sign-off bench with --only, 3a9b8cf |
+| One 64 B beat per cycle on resident tiles | reads: 2,048 beats in 2,048 cycles, and bursts whose first beat ends its tile row keep one beat per cycle; writes: every burst one W beat per cycle with any strobes, and every full-strobe stream 1.000 W beats per cycle whatever banks it reaches (rows, tile runs, single beats on alternate pairs, on one pair, at random, and 400 single beats all on banks 0 and 1); a stream of 400 single beats that mixes full and partial words within the interface's bounds 1.000; streams of partial words beyond those bounds are reported, not held (one bank pair 0.683, rows and alternate pairs 1.000) | sign-off bench with --only, 3a9b8cf |
+| One tile fill per 128 cycles, from a memory that answers a read burst within 64 cycles of its AR and then sends its 128 beats on consecutive cycles | 128 cycles per tile with every block of the victims dirty, 128 with alternate blocks dirty | sign-off bench with --only, 3a9b8cf |
 | Partition: rectangle, aspect 1.0 to 1.4, 52% starting utilization, M1 to M5, pins on one edge | 130.95 x 133.11 um (17,431 um2, within the outline goal of 17,450 um2; synthesized cells 3,368.6 um2), aspect 1.02, 52.0% starting utilization, M1 to M5, every signal pin north on M3 | bank_route_10, 5dd434a |
 | Top: routing to M7, plain channels at most 12 um, M8 and M9 for power | routed on M2 to M7 with no global route overflow; the detailed route ended with 13 markers and the timing ECO's route with **6**, which sign-off's routing check reads as **6 rule misses** (5 shorts, 3 of which lvs traces), all at the band's foot above `u_bank0`'s read data pins; drc passes; channels 9.99 um; grid to M9 fed at 182 bump sites | top_route_15, ECO ccc5442 |
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
 | SLVT at most 35% of cells | partition 3.99%, top 8.50% and 5.92% of all 188,267 cells (`make target-check`) | bank_route_10; top_route_15, ECO ccc5442 |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top 1.64% on VDD, 1.39% on VSS in its whole sign-off run (estimate); both levels together 2.147% on VDD and 1.894% on VSS (`make target-check`) | bank_route_10, 5dd434a; top_route_15, ECO ccc5442 |
 | Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,583 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top synthesis of top_route_15, d52bf56 |
-| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.17% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | sign-off `coverage` and `mutants` with --only, 04162fa (partition mutants fbdf578) |
-| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups; top not signed off: its whole run with `--record` passes 24 groups, among them drc, bench, gatesim, equiv, coverage and mutants, and leaves slack (setup -69.3 ps), electrical (slew 0.452 ns on 193 pins), clocks (port skew 72.2 ps), routing (6 rule misses) and lvs (3 shorts) open, each in `signoff/pending`. It read SIGNOFF FAIL only because the pending row for hold had nothing under it, and that row is removed | bank_route_10, 04162fa; top_route_15, ECO ccc5442 |
+| Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.18% of branches, partition 100% of both; mutants at the top 30 of 30 caught (control 18 of 20), at the partition 29 of 30 (control 18 of 20) | top: sign-off `coverage` and `mutants` with --only, 3a9b8cf; partition: its whole sign-off run at 0b17f4b |
+| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups, again on the partition built anew at commit 0b17f4b; top not signed off: its whole run with `--record` passes 24 groups, among them drc, bench, gatesim, equiv, coverage and mutants, and leaves slack (setup -69.3 ps), electrical (slew 0.452 ns on 193 pins), clocks (port skew 72.2 ps), routing (6 rule misses) and lvs (3 shorts) open, each in `signoff/pending`. It read SIGNOFF FAIL only because the pending row for hold had nothing under it, and that row is removed | bank_route_10, 04162fa; top_route_15, ECO ccc5442 |
 
 ## Status
 
