@@ -58,3 +58,13 @@ Global route
 Setup at the routed estimate now misses only at two partition inputs (``u_bank2`` -13.1 ps, ``u_bank1`` -7.4 ps). Hold, which the stage's hold repair had at +3.1 ps at FF, reads -22.6 ps after the setup repair that follows the electrical repair. Every one of the ten worst hold endpoints is a register of the write walker behind its clock gate ``u_run_gate`` (``run_beats[5]`` -22.6 ps), which the tree clocks 120 ps after the walker's own ungated registers that launch into it (258.6 against 378.8 ps at FF). The timing ECO repairs hold on the extracted wires after the detailed route, and from commit fb21189 it repairs slew there as well, in both modes.
 
 Stage times on this machine at eight threads: synthesis 67 s, floorplan 11 s, grid 127 s, global placement 635 s, place 935 s, tree 79 s and 3,606 s, global route 1,980 s.
+
+Detailed route
+--------------
+
+``make top-detail-route`` at twelve threads from the global route, beside the testbench's sign-off runs on three threads, ran its twenty iterations in 6,221 s. Its violations after each iteration, against top_route_16's::
+
+    top_route_17:  43133  8059 5966 1402  823  677  533  509  369  349  199  166   44  25  25  25  11  11  11   9
+    top_route_16:  46325  9049 6312 1227  660  515  446  417  287  199  121   68   29  23  23  23   3   3   3   2   2
+
+The nine markers left all lie at the band's foot above ``u_bank0``'s pins, between x 92.6 and 114.5 um and y 287.5 and 294.1 um: seven shorts (M2, M4 and M5) and two M3 spacing misses. Six of them involve ``VDD``, ``VSS`` or the crossing nets of ``u_bank2``'s fill data (``far_u_bank2_fill_data_230__cross`` and its neighbours), whose launch buffers stand in that strip of the band, and one is a short between such a net and ``u_bank0``'s outline on M5 at (110.7, 287.5) um. This is the place where top_route_15 ended with its 13 markers and 3 lvs shorts. The timing ECO's own route comes next, from this database.
