@@ -68,3 +68,20 @@ Detailed route
     top_route_16:  46325  9049 6312 1227  660  515  446  417  287  199  121   68   29  23  23  23   3   3   3   2   2
 
 The nine markers left all lie at the band's foot above ``u_bank0``'s pins, between x 92.6 and 114.5 um and y 287.5 and 294.1 um: seven shorts (M2, M4 and M5) and two M3 spacing misses. Six of them involve ``VDD``, ``VSS`` or the crossing nets of ``u_bank2``'s fill data (``far_u_bank2_fill_data_230__cross`` and its neighbours), whose launch buffers stand in that strip of the band, and one is a short between such a net and ``u_bank0``'s outline on M5 at (110.7, 287.5) um. This is the place where top_route_15 ended with its 13 markers and 3 lvs shorts. The timing ECO's own route comes next, from this database.
+
+Timing ECO
+----------
+
+``make top-final`` started the timing ECO (``TOP_ECO_MODE=hold``, with the electrical repair of commit fb21189) from the routed database at twelve threads. Its own extraction and repair read::
+
+    eco_timing: extracted, before repair, slow: setup WNS -86.0 ps, TNS -372.4 ps, hold WNS -8.3 ps
+    eco_timing: extracted, before repair, fast: setup WNS 73.1 ps, TNS 0.0 ps, hold WNS -28.9 ps
+    eco_timing: 1615 clock nets held
+    [INFO RSZ-0034] Found 67 slew violations.
+    [INFO RSZ-0038] Inserted 68 buffers in 67 nets.
+    eco_timing: after electrical repair, slow: setup WNS -37.5 ps, TNS -292.1 ps, hold WNS -8.3 ps
+    eco_timing: after repair, unchanged wires extracted, slow: setup WNS -37.5 ps, TNS -620.4 ps, hold WNS 10.1 ps
+    eco_timing: after repair, unchanged wires extracted, fast: setup WNS 131.0 ps, TNS 0.0 ps, hold WNS 5.5 ps
+    eco_timing: 78 new or resized cells, 0 clock nets changed, 152 nets routed again
+
+The electrical repair took the worst setup from -86.0 to -37.5 ps, because the worst paths were the slow edges on the nets that it buffered. After it, two pins stay over the slew limit on this extraction, 377 ps at ``far_u_bank2_fill_data_210__edge/A`` (the crossing net of a far partition's buffer pair) and 328 ps at ``wire23658/A``. These figures are the ECO's own extraction with the new cells' nets on the placement estimate, and nothing after the reroute has been extracted yet.
