@@ -85,3 +85,32 @@ Timing ECO
     eco_timing: 78 new or resized cells, 0 clock nets changed, 152 nets routed again
 
 The electrical repair took the worst setup from -86.0 to -37.5 ps, because the worst paths were the slow edges on the nets that it buffered. After it, two pins stay over the slew limit on this extraction, 377 ps at ``far_u_bank2_fill_data_210__edge/A`` (the crossing net of a far partition's buffer pair) and 328 ps at ``wire23658/A``. These figures are the ECO's own extraction with the new cells' nets on the placement estimate, and nothing after the reroute has been extracted yet.
+
+Its reroute of those nets went 2689, 171, 76, 19, 16, 16, 1, 1 and 0 violations and stopped at none after nine iterations, so the nine markers of the detailed route are gone as well (3,000 s for the whole ECO). The final stage (``make top-final top-gds``, 240 s and 55 s) then read::
+
+    finish: extracted, slow: setup WNS -37.6 ps, TNS -600.0 ps, hold WNS 10.1 ps
+    finish: extracted, fast: setup WNS 139.8 ps, TNS 0.0 ps, hold WNS 5.5 ps
+    Design area 84442 um^2 79% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final, extracted
+     - top_route_15 after its ECO
+     - top_route_17 after its ECO
+   * - Setup at SS
+     - -69.3 ps (TNS -1,365.3)
+     - -37.6 ps (TNS -600.0)
+   * - Hold at FF
+     - +5.1 ps
+     - +5.5 ps
+   * - Router markers
+     - 6
+     - 0
+   * - Worst slew (final stage's report)
+     - 0.452 ns in sign-off
+     - 0.377 ns
+
+The worst setup path is now the fill data into ``u_bank2`` (-37.6 ps), launched by ``u_memside.u_fill.fill_entry[1]_reg`` behind the fill engine's clock gate, whose clock arrives at 541.9 ps, through a chain of ten buffers. Next is the R buffer's ``out_inverted[140]`` register (-32.8 ps). The partitions' reset pins no longer appear among the failing endpoints. Eight pins stay over the slew limit of 320 ps, the worst 377 ps at ``far_u_bank2_fill_data_210__edge/A`` and 344 ps on two R buffer output gates.
+
+Not run on this database yet: the whole sign-off run, the own checks (``top-check``, ``top-scan-shift``, ``flat-timing``, ``target-check``) and the hand-off views. They come next, and until they pass nothing of this run is signed off.
