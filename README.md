@@ -4,11 +4,11 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_17: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), is laid out as run top_route_17 through its timing ECO to its GDS: no router marker left, and on the final stage's extraction -37.6 ps of setup at SS and +5.5 ps of hold at FF. Its sign-off, own checks and hand-off views have not run, so nothing of it is signed off. The last finished layout of the top is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it, and its misses stand in `signoff/pending`: setup **-69.3 ps** at SS, slew, port skew, routing and lvs at one place. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), is laid out as run top_route_17 through its timing ECO to its GDS: no router marker left, and on the final stage's extraction -37.6 ps of setup at SS and +5.5 ps of hold at FF. Its sign-off, own checks and hand-off views have not run, so nothing of it is signed off. The last layout of the top with a whole sign-off run, from which the hand-off views were written, is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it, and its misses stand in `signoff/pending`: setup **-69.3 ps** at SS, slew, port skew, routing and lvs at one place. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and power and drop on the stated macro power, so those figures are estimates. Earlier runs and their figures are in their run records. The top's layout figures below are of run top_route_15, the last finished layout of the top, whose netlist lacks the descriptor repair of commit 0b17f4b.
+Figures name the run that made them (records in `runs/`, table in `runs/runs.csv`, sign-off figures in `runs/signoff.csv`) and the commit of its inputs. Timing that involves the SRAMs rests on their typical-only view with a 10% derate, and power and drop on the stated macro power, so those figures are estimates. Earlier runs and their figures are in their run records. The top's layout figures below are of run top_route_15, the last layout of the top with a whole sign-off run, whose netlist lacks the descriptor repair of commit 0b17f4b. Run top_route_17, on the repaired RTL, is described under Status.
 
 | Target | Measured | Run, commit |
 | --- | --- | --- |
