@@ -114,3 +114,20 @@ Its reroute of those nets went 2689, 171, 76, 19, 16, 16, 1, 1 and 0 violations 
 The worst setup path is now the fill data into ``u_bank2`` (-37.6 ps), launched by ``u_memside.u_fill.fill_entry[1]_reg`` behind the fill engine's clock gate, whose clock arrives at 541.9 ps, through a chain of ten buffers. Next is the R buffer's ``out_inverted[140]`` register (-32.8 ps). The partitions' reset pins no longer appear among the failing endpoints. Eight pins stay over the slew limit of 320 ps, the worst 377 ps at ``far_u_bank2_fill_data_210__edge/A`` and 344 ps on two R buffer output gates.
 
 Not run on this database yet: the whole sign-off run, the own checks (``top-check``, ``top-scan-shift``, ``flat-timing``, ``target-check``) and the hand-off views. They come next, and until they pass nothing of this run is signed off.
+
+Sign-off groups with --only
+---------------------------
+
+On the final database, ``signoff run signoff/milkfish_tla.toml --only routing,lvs`` (``-j 4``, 868 s) and ``--only clocks,electrical,slack`` (``-j 4``, beside it) read::
+
+    FAIL  lvs          7 of 8 items passed, 617 s
+            fail pending/shorts: nothing fails under the pending row milkfish_tla:lvs:shorts: remove the row
+    FAIL  routing      6 of 7 items passed, 868 s
+            fail pending/*: nothing fails under the pending row milkfish_tla:routing:*: remove the row
+    OPEN  electrical   7 of 13 items passed, 752 s
+            fail slew/func/SS: 10 pins over; worst far_u_bank2_fill_data_210__edge/A 0.377 ns (at most 0.32), _075283_/B 0.3441 ns (at most 0.32)
+    FAIL  slack        40 of 42 items passed, 754 s
+            fail output_setup/func/SS: -0.015548 ns (at least 0), u_bank2/scan_out[0] to scan_out[4]; 2 of 888 endpoints miss, by 0.0218 ns in all
+            fail setup/func/SS: -0.03763 ns (at least 0), u_memside.u_fill.fill_entry[1]_reg/QN to u_bank2/fill_data[210]; 43 of 37100 endpoints miss, by 0.5826 ns in all
+
+Routing and lvs pass, with no rule miss and no short, so their pending rows are removed. Hold passes in every mode and corner that the slack group times. The output setup miss is new: a partition's scan output reaches its port 15.5 ps late in func mode, where the ports without a budget of their own are held to the linear port's 400 ps. The clocks group (port skew) had not reported when this record was written, and the drc, power, ir and every other group, the own checks and the hand-off views have not run on this run.
