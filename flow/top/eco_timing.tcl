@@ -5,15 +5,17 @@
 # are kept are locked around the legalization, so that nothing else moves.
 #
 # ECO_MODE full moves clock pins, then repairs slew, hold and setup. ECO_MODE
-# hold repairs slew and hold, with the clock nets untouched: on run top_route_9
+# hold repairs slew and hold, and ECO_MODE setup slew, setup and then hold,
+# both with the clock nets untouched: on run top_route_9
 # the full ECO routed 2,677 nets again, the incremental router put long nets
 # and the strip's clock root on M3 to M5 where the first route had them on
 # M7, and setup fell from -71.0 to -111.6 ps at SS once extracted
 # (runs/top_route_9_eco.rst). Hold delay cells sit on short nets beside the
 # registers that they pad.
 set full [expr {$::env(ECO_MODE) eq "full"}]
-if {!$full && $::env(ECO_MODE) ne "hold"} {
-  error "eco_timing: ECO_MODE is $::env(ECO_MODE), not full or hold"
+set setup_first [expr {$::env(ECO_MODE) eq "setup"}]
+if {!$full && !$setup_first && $::env(ECO_MODE) ne "hold"} {
+  error "eco_timing: ECO_MODE is $::env(ECO_MODE), not full, setup or hold"
 }
 source flow/common/setup.tcl
 
@@ -130,6 +132,17 @@ if {!$full} {
 }
 repair_design
 report_corner_slack "eco_timing: after electrical repair,"
+
+# Setup ahead of hold in setup mode. Only moves that change a cell's master
+# or add a buffer are allowed, because the reroute below takes the nets of
+# new and resized cells only: a pin swap or a cloned gate would leave the
+# wires of a kept cell on its old pins. On run top_route_17 the hold mode
+# left 43 setup misses at SS (-37.6 ps), the fill data into u_bank2 and the
+# R buffer's output registers, and an output miss on scan_out[4].
+if {$setup_first} {
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  report_corner_slack "eco_timing: after setup repair,"
+}
 
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The ECO's own hold margin (ECO_HOLD_MARGIN) is smaller than the flow's:

@@ -318,9 +318,10 @@ $(T)/eco_route.odb: $(T)/eco_route.stamp
 # fourteenth, which alone took over 20 minutes, so it was stopped; it stays
 # a target of its own (TOP_ECO_SOURCE=eco_route).
 TOP_ECO_SOURCE := routed
-# hold: slew and hold repair, clock nets held; full: clock pins moved, then
-# slew, hold and setup repair (flow/top/eco_timing.tcl)
-TOP_ECO_MODE := hold
+# hold: slew and hold repair, clock nets held; setup: slew, setup and hold
+# repair, clock nets held; full: clock pins moved, then slew, hold and setup
+# repair (flow/top/eco_timing.tcl)
+TOP_ECO_MODE := setup
 # The ECO's own detailed route. On run top_route_15 it went 217, 25, 14, 13
 # and 13 markers in its first five iterations, about 4 to 5 minutes each,
 # and the 13 left were those of the detailed route.
