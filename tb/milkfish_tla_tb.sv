@@ -807,6 +807,7 @@ module milkfish_tla_tb;
   bit allowed_tiles [longint];
   bit must_hit [longint];
   string resident_rule = "";
+  string allocation_rule = "";
   bit [27:0] fill_order [$];
 
   function automatic int mem_outstanding();
@@ -866,7 +867,7 @@ module milkfish_tla_tb;
           fail($sformatf("fill of tile %07h at cycle %0d, which must still be resident%s", f.tile, cyc, resident_rule));
         end
         if (track_allocation && !allowed_tiles.exists(longint'(f.tile))) begin
-          fail($sformatf("fill of tile %07h, which no access may allocate", f.tile));
+          fail($sformatf("fill of tile %07h, which no access may allocate%s", f.tile, allocation_rule));
         end
         if (fill_error_beat.exists(longint'(f.tile))) begin
           f.error_beat = fill_error_beat[longint'(f.tile)];
@@ -2300,6 +2301,48 @@ module milkfish_tla_tb;
     maint(1, 1'b1, 0);
   endtask
 
+  // Row pitches that are not powers of two, on tile rows with several low bits set, so that the
+  // partial products of ty * row_pitch_tiles overlap and carry. Each beat is read from memory,
+  // written, and read back through its own descriptor and through a one-tile descriptor at the
+  // tile that the model decodes.
+  task automatic odd_pitch_tiles();
+    int surface [4] = '{24, 24, 24, 25};
+    longint x [4] = '{64, 0, 64, 448};
+    longint y [4] = '{7 * 32 + 5, 56 * 32 + 18, 16382 * 32 + 31, 4095 * 32 + 2};
+    bit [31:0] addr [4];
+    bit [27:0] tile [4];
+    set_desc(24, 28'h20000, 28'hCBFD5, 28'h2B, 1, 16384, 7);
+    set_desc(25, 28'h30000, 28'h100000, 28'h6D, 4, 4096, 9);
+    foreach (addr[k]) begin
+      addr[k] = lin(surface[k], x[k], y[k]);
+      tile[k] = beat_tile(desc[surface[k]], addr[k]);
+    end
+
+    // fills of the decoded tiles only
+    track_allocation = 1'b1;
+    allowed_tiles.delete();
+    foreach (tile[k]) allowed_tiles[longint'(tile[k])] = 1'b1;
+    allocation_rule = ", since the scene reaches only the tiles base_tile + ty * row_pitch_tiles + tx of its beats";
+    foreach (addr[k]) void'(read(addr[k], 1));
+    wait_idle(5);
+
+    // written, then read back through both mappings
+    foreach (addr[k]) void'(write(addr[k], 1, 6, 1));
+    wait_idle(5);
+    foreach (addr[k]) begin
+      set_desc(26 + k, tile[k], tile[k] + 28'd1, 1, 1, 1, 7);
+      void'(read(addr[k], 1));
+      void'(read(lin(26 + k, x[k] % 128, y[k] % 32), 1));
+    end
+
+    // tile row 16383 is the limit tile
+    void'(read(lin(24, 64, 16383 * 32), 1));
+    void'(write(lin(24, 0, 16383 * 32 + 9), 1, 6, 1));
+    wait_idle(5);
+    track_allocation = 1'b0;
+    allocation_rule = "";
+  endtask
+
   task automatic test_bounds();
     int lengths [$];
     bit [31:0] value;
@@ -2373,6 +2416,8 @@ module milkfish_tla_tb;
     void'(read(lin(12, 0, 4), 2, 6));
     wait_idle(5);
     track_allocation = 1'b0;
+
+    odd_pitch_tiles();
 
     // lengths, sizes and starts inside one 4 KiB page of a 128 B pitch surface
     for (int l = 1; l <= 16; l++) lengths.push_back(l);
