@@ -45,6 +45,8 @@ What is open:
 - **Top sign-off** (whole run on top_route_15 after its ECO), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, whose inverter stands 95 um west of the synchronizer, the fill data into `u_bank3`, the writeback engine's job registers), slew 0.452 ns on 193 pins on long read data nets and the R buffer's output nets, port skew 72.2 ps at SS on 9 port registers, 6 routing rule misses and 3 shorts in lvs at the one place. Flat timing (`make flat-timing`) misses setup by -103.4 ps on the far partitions' reset and passes hold in both modes, +5.1 ps at FF over both levels with the partitions' own paths. The hand-off views of both levels were written from these databases and read back (`make handoff handoff-check`, 10 of 10, `runs/handoff_views.rst`).
 - **Top run top_route_16** (`runs/top_route_16.rst`, commit 964d02f). The place stage gives the partitions' reset a net of its own from the synchronizer and `scan_en` its port buffer. On the placement estimate the reset pins of the global route database went from +4.7 to +479.1 ps (`u_bank3`). Its detailed route ended with 2 markers after twenty iterations (top_route_15: 13). It is not continued, since the RTL changed at commit 0b17f4b, and top_route_17 runs with its place stage; nothing of it is signed off. From that commit on, `make` builds the top with this place stage, so the figures of top_route_15 above come from the flow at commits d52bf56 and ccc5442.
 - **Surviving mutants.** At the top, `mf_dir_table.sv:297` (the present clean candidates stuck at none) survives. It only starts an eviction one cycle earlier in a case that the specification gives no timing for, and no run of the bench reaches that case. `mf_wb_engine.sv:129` survives and is equivalent (`run_open` implies `plan_busy`, proved by induction with Yosys on a copy of the module). At the partition three survive (sign-off's mutants group with --only at fbdf578). Two are in the hazard table of `mf_bank_control`: `blocked` stuck at 0 for entry 0 (line 104) and `allocate[3]` stuck at 1 in `same_word` (line 206). Reading the RTL, neither changes data: entries of one word always sit on one sub-bank, and the pick takes the oldest eligible entry there, so a lost block lets the younger entry drain only after its older partner, and an extra block only delays a drain. They move the cycle of a `wr_credit` pulse, and no run of the bench tells such cycles apart. The third is the read-return select of `mf_bank_lane` (line 172), which lets `rd_data` change in cycles where `rd_data_valid` is low. The specification does not define `rd_data` between valid cycles, and the top reads it only with its valid tag, so no port of the top changes. These are reasoned, not proved, and no test catches them.
+- **Reference model, row pitch of zero.** The model's membership test for a maintenance operation by descriptor (`member` in `model/milkfish_ref_pkg.sv`) takes a descriptor whose `row_pitch_tiles` is zero to select the tiles from its base up to `width_tiles`, while the interface (section Maintenance) says that such a descriptor selects no tile. The RTL's divider selects none, as the interface says. No run of the bench sends a maintenance operation through such a descriptor, so no test has failed on it, and the model is not yet corrected.
+- **Address generator, thin test points.** `test=bounds` checks tile addresses on row pitches that are not powers of two (0x2B and 0x6D) at tile rows 7, 56, 4,095 and 16,382. A bit-level model of the address tree, run once outside the repository, showed that dropping any one sum or carry of its three carry-save levels moves at least one of these beats to another tile, which the data check then sees. On these pitches the limit compare is reached by one beat placed exactly on `limit_tile` and by none at `limit_tile - 1`, and bit 13 of the tile row only at rows 16,382 and 16,383.
 
 Scripts that earlier runs used and the present flow does not call stay in the tree. `flow/top/eco_route.tcl` (target `top-eco-route`, the marker ECO) ran on top_route_9 at commit 0fc5e3a. `flow/top/clock_skew.tcl` moves registers up their clock paths for useful skew and ran inside the timing ECO of top_route_12 at commit fde1347; the ECO sources it still, with the moves off (`TOP_ECO_SKEW`). The timing ECO itself (`flow/top/eco_timing.tcl`, target `top-eco-timing`) is the final stage's default source and last ran to its end on top_route_15 at commit ccc5442.
 
