@@ -4101,7 +4101,9 @@ module milkfish_tla_tb;
     fork
       side_write_stream();
     join_none
-    while (side_writes.size() == 0 || !side_writes[0].accepted) @(posedge core_clk);
+    // two loops, because Verilator makes this || a bitwise OR and reads side_writes[0] when empty
+    while (side_writes.size() == 0) @(posedge core_clk);
+    while (!side_writes[0].accepted) @(posedge core_clk);
     repeat (offset) @(posedge core_clk);
 
     scene_beats.delete();
