@@ -161,23 +161,41 @@ if {$full} {
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "eco_timing: after repair, unchanged wires extracted,"
 
-# Only new and resized cells are legalized
+# Only new and resized cells are legalized. A cell swapped to another
+# threshold voltage of the same size keeps its place and its wires, because
+# the platform's LEFs of the flavors differ only in their implant layers. On
+# run top_route_18 the reroute of such swaps put the crossing net of
+# far_u_bank2_fill_data_177__edge on lower layers, and the path through it
+# went from +2.3 ps on this stage's estimate to -54.9 ps extracted.
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set old [dict get $masters $name]
+  if {$old ne $master} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $old {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
+      lappend changed $inst
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco_timing: $swapped cells swapped to another threshold voltage keep their wires"
 if {[llength $changed] == 0 && [llength $clock_nets] == 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco_timing: repair changed no cell, the routed database is passed on unchanged"
+  puts "eco_timing: repair changed no cell's size, the routed wires are passed on unchanged"
   global_route -end_incremental
   write_db [stage_db eco_timing]
   exit
