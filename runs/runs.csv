@@ -115,3 +115,9 @@ top_route_17,milkfish_tla,global_route,-13.1,-70.3,-22.6,0,,,,0b17f4b
 top_route_17,milkfish_tla,detail_route,,,,,9,,,0b17f4b
 top_route_17,milkfish_tla,eco_timing,-37.5,-620.4,5.5,,0,,,b2e672b
 top_route_17,milkfish_tla,final_eco,-37.6,-600.0,5.5,,0,,,b2e672b
+top_route_18,milkfish_tla,place,-162.4,-7087.2,14.1,,,,,0b17f4b
+top_route_18,milkfish_tla,cts,-53.5,-3174.5,9.2,,,,,0b17f4b
+top_route_18,milkfish_tla,global_route,-7.2,-39.2,-22.1,0,,,,0b17f4b
+top_route_18,milkfish_tla,detail_route,,,,,19,,,0b17f4b
+top_route_18,milkfish_tla,eco_timing,2.3,0.0,3.7,,4,,,8b98bef
+top_route_18,milkfish_tla,final_eco,-54.9,-108.7,5.1,,4,,,8b98bef

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_17: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), is laid out as run top_route_17 through its timing ECO to its GDS: no router marker left, and on the final stage's extraction -37.6 ps of setup at SS and +5.5 ps of hold at FF. Its sign-off, own checks and hand-off views have not run, so nothing of it is signed off. The last layout of the top with a whole sign-off run, from which the hand-off views were written, is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it. The rows of `signoff/pending` hold top_route_17's figures where its sign-off groups have run (setup **-37.6 ps** at SS, output setup -15.5 ps, slew 0.377 ns) and top_route_15's where they have not (port skew 72.2 ps, flat timing -103.4 ps). The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), was laid out as run top_route_17 and again, on an empty build folder, as run top_route_18, whose timing ECO also repairs setup. Neither has had a whole sign-off run, so nothing of them is signed off. On top_route_18 sign-off's groups with --only read setup **-54.9 ps** at SS on 15 endpoints (top_route_17: -37.6 ps on 43), output setup and hold met, slew 0.369 ns on 2 pins, 4 routing rule misses and 2 lvs shorts, and flat timing reads -83.8 ps. Its worst path runs through a far partition's crossing net that the ECO routed again after a threshold-voltage swap, which the ECO no longer does from commit c4b39bf (not yet run). The last layout of the top with a whole sign-off run, from which the hand-off views were written, is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it. The rows of `signoff/pending` hold top_route_18's figures where its sign-off groups have run and top_route_15's where they have not. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
@@ -40,6 +40,7 @@ What is done:
 
 What is open:
 
+- **Top run top_route_18** (`runs/top_route_18.rst`, the flow of top_route_17 with the timing ECO in its setup mode of commit 8b98bef). Synthesis, placement and the tree repeat top_route_17 exactly, and the global route differs slightly (-7.2 ps of setup at SS and -22.1 ps of hold at FF on the routed estimate, no overflow). The detailed route ended with 19 markers at the band's foot above `u_bank0`'s and `u_bank1`'s pins. The ECO's setup repair met every endpoint on its own extraction (+2.3 ps) with 28 swaps to SLVT and two larger cells, and its reroute ended with 4 markers. The final stage reads -54.9 ps of setup at SS (TNS -108.7 ps) and +5.1 ps of hold at FF. Sign-off's groups with --only read setup -54.9 ps on 15 endpoints, output setup and hold met, slew 0.369 ns on 2 pins at SS, 4 routing rule misses and 2 lvs shorts, and `make flat-timing` reads -83.8 ps at SS and passes hold. The worst path is the fill data into `u_bank2` through `far_u_bank2_fill_data_177__edge` (158.4 ps in that buffer), whose crossing net the reroute took after the buffer's swap to SLVT and laid mostly on M2 to M5. Its whole sign-off run, `top-check`, `top-scan-shift`, `target-check` and the hand-off views have not run. Picture: `runs/top_route_18.png`.
 - **Top run top_route_17** (`runs/top_route_17.rst`, synthesis at commit 0b17f4b with the place stage of top_route_16). Global route: -13.1 ps of setup at SS and -22.6 ps of hold at FF on the routed estimate, no overflow. The detailed route ended with 9 markers, 7 of them shorts, all between x 92.6 and 114.5 um at the band's foot above `u_bank0`'s pins, among the crossing nets of `u_bank2`'s fill data, whose band buffers stand straight above `u_bank0`'s pins of the same lane. The timing ECO's own extraction read -86.0 ps of setup at SS and -28.9 ps of hold at FF before repair, and -37.5 ps and +5.5 ps after its slew and hold repair with 78 new or resized cells. Its reroute ended with no marker. The final stage reads -37.6 ps of setup at SS (the fill data into `u_bank2`, then an R buffer output register) and +5.5 ps of hold at FF, with 8 pins over the slew limit (0.377 ns at worst). Sign-off's routing and lvs groups with --only pass on it (no rule miss and no short, so those pending rows are removed), the electrical group reads 10 pins over the slew limit at SS (0.377 ns at worst), and the slack group reads setup -37.6 ps at SS on 43 endpoints and a new miss of output setup, -15.5 ps from `u_bank2/scan_out[0]` to the port `scan_out[4]`, with hold passing. Its whole sign-off run, the own checks and the hand-off views are next. Nothing of it is signed off.
 - **Top run top_route_15** (`runs/top_route_15.rst`, commit d52bf56, timing ECO at commit ccc5442). The ECO's route ended with 6 markers, all within 2 um of (114, 293) um at the band's foot above `u_bank0`'s read data pins.
 - **Top sign-off** (whole run on top_route_15 after its ECO), each miss in `signoff/pending`: setup -69.3 ps at SS (the partitions' `rst_n` at the end of the core reset's buffer tree, whose inverter stands 95 um west of the synchronizer, the fill data into `u_bank3`, the writeback engine's job registers), slew 0.452 ns on 193 pins on long read data nets and the R buffer's output nets, port skew 72.2 ps at SS on 9 port registers, 6 routing rule misses and 3 shorts in lvs at the one place. Flat timing (`make flat-timing`) misses setup by -103.4 ps on the far partitions' reset and passes hold in both modes, +5.1 ps at FF over both levels with the partitions' own paths. The hand-off views of both levels were written from these databases and read back (`make handoff handoff-check`, 10 of 10, `runs/handoff_views.rst`).
