@@ -103,4 +103,13 @@ The output setup row is removed, since ``scan_out[4]`` now meets its budget, and
      - not run
      - -83.8 ps
 
+The clocks group (2,648 s) read::
+
+    FAIL  clocks       12 of 16 items passed, 2648 s
+            fail slew/func/TT: 62.179 ps (at most 60), u_front.u_ar_queue.entry[42]_reg/CLK; 1 of 17211 pins over
+            fail port_skew/func/SS/core_clk: 0.071504 ns (at most 0.05), u_front.u_read_ctx.u_walk.gen_id[5]_reg/CLK at 0.536, mean 0.4645; 319 of 4559 port registers over
+            fail port_skew/func/TT/core_clk: 0.051629 ns (at most 0.05), u_front.u_read_ctx.u_walk.gen_id[5]_reg/CLK at 0.4015, mean 0.3498; 24 of 4559 port registers over
+
+Port skew (71.5 ps at SS) is as top_route_15's (72.2 ps) and worse than top_route_12's (50.4 ps), and one clock pin of the AR queue is 2.2 ps over the clock slew limit at TT. Both have rows in ``signoff/pending``.
+
 Not run on this database: the whole sign-off run, ``top-check``, ``top-scan-shift``, ``target-check`` and the hand-off views.

@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The placed top level of run top_route_17: the band of the top logic and the three descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge, the keep-out at the north-east corner](runs/top_place.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), was laid out as run top_route_17 and again, on an empty build folder, as run top_route_18, whose timing ECO also repairs setup. Neither has had a whole sign-off run, so nothing of them is signed off. On top_route_18 sign-off's groups with --only read setup **-54.9 ps** at SS on 15 endpoints (top_route_17: -37.6 ps on 43), output setup and hold met, slew 0.369 ns on 2 pins, 4 routing rule misses and 2 lvs shorts, and flat timing reads -83.8 ps. Its worst path runs through a far partition's crossing net that the ECO routed again after a threshold-voltage swap, which the ECO no longer does from commit c4b39bf (not yet run). The last layout of the top with a whole sign-off run, from which the hand-off views were written, is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it. The rows of `signoff/pending` hold top_route_18's figures where its sign-off groups have run and top_route_15's where they have not. The table and the status below say what is measured and what is still open.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run, with all 28 groups passing. The top on the present RTL, in which a burst keeps the descriptor fields that it read after its handshake (commit 0b17f4b), was laid out as run top_route_17 and again, on an empty build folder, as run top_route_18, whose timing ECO also repairs setup. Neither has had a whole sign-off run, so nothing of them is signed off. On top_route_18 sign-off's groups with --only read setup **-54.9 ps** at SS on 15 endpoints (top_route_17: -37.6 ps on 43), output setup and hold met, slew 0.369 ns on 2 pins, 4 routing rule misses, 2 lvs shorts, port skew 71.5 ps and clock slew 62.2 ps at TT on one pin, and flat timing reads -83.8 ps. Its worst path runs through a far partition's crossing net that the ECO routed again after a threshold-voltage swap, which the ECO no longer does from commit c4b39bf (not yet run). The last layout of the top with a whole sign-off run, from which the hand-off views were written, is run top_route_15 (synthesis at commit d52bf56, timing ECO at commit ccc5442). Its netlist lacks that repair, so a burst that waits in an address queue can still read a descriptor written after its handshake. The top's layout figures in the table and the hand-off views come from it. The rows of `signoff/pending` hold top_route_18's figures where its sign-off groups have run and top_route_15's where they have not. The table and the status below say what is measured and what is still open.
 
 ## Targets and results
 
