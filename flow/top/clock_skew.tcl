@@ -190,8 +190,15 @@ proc clock_port_late {window distance ports} {
     set iterm [sta::sta_to_db_pin $clock_pin]
     set old [$iterm getNet]
     set new [sta::sta_to_db_net $best]
+    # The routed database holds the tree's nets as dont_touch.
+    set held [$old isDoNotTouch]
+    set new_held [$new isDoNotTouch]
+    $old setDoNotTouch 0
+    $new setDoNotTouch 0
     $iterm disconnect
     $iterm connect $new
+    $old setDoNotTouch $held
+    $new setDoNotTouch $new_held
     lappend changed $old $new
     incr moved
     puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps, moved from %s to %s, driver at %.1f ps" \

@@ -75,9 +75,9 @@ if {$full} {
   set clock_nets [clock_sinks_to_leaves]
   lappend clock_nets {*}[clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [dict merge [clock_port_registers] [clock_far_fill_registers]]]
 }
-# With ECO_SKEW, in either mode, registers that launch failing setup paths
-# and have slack at their inputs move up their own clock path, and late
-# port registers toward the mean (flow/top/clock_skew.tcl). It is off by
+# With ECO_SKEW, in any mode, registers that launch failing setup paths
+# and have slack at their inputs move up their own clock path
+# (flow/top/clock_skew.tcl). It is off by
 # default: on run top_route_12 it moved the two fill queue selects 53 ps
 # earlier onto their gate's output net (the fill paths from -45.2 to
 # -24.5 ps at SS) and two other registers onto the register tree's inner
@@ -86,10 +86,30 @@ if {$full} {
 # registers below them (hold -20.6 ps at FF on memside_wdata, setup
 # -33.6 ps from the W slice's ready). Such moves belong before the route.
 if {$::env(ECO_SKEW)} {
-  set port_registers [clock_port_registers]
-  lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
-  lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
+  lappend clock_nets {*}[clock_skew_early $::env(SKEW_MARGIN) $::env(SKEW_DISTANCE) [clock_port_registers]]
 }
+# With ECO_PORT_SKEW, in every mode, the port registers are brought toward
+# the mean arrival of all core_clk registers, which the port budgets count
+# from: early gated groups and leaves with port registers get delay buffers
+# after their driver (GATE_WINDOW, LEAF_WINDOW, LEAF_TARGET,
+# PORT_DELAY_MARGIN), and port registers late by more than PORT_SKEW_WINDOW move up
+# their own clock path (flow/top/clock_delay.tcl, flow/top/clock_skew.tcl).
+# On run top_route_18 sign-off read 71.5 ps of port skew at SS, the write
+# buffer's gated entries up to 67.1 ps before the mean and one read walk
+# register 71.5 ps after it. Only the gates' clock nets, the new buffers'
+# nets and the nets of the moved clock pins are routed again.
+if {$::env(ECO_PORT_SKEW)} {
+  source flow/top/clock_delay.tcl
+  set port_registers [clock_skew_port_registers]
+  lappend clock_nets {*}[clock_delay_early_groups $::env(GATE_WINDOW) $::env(LEAF_WINDOW) $::env(LEAF_TARGET) \
+    $::env(PORT_DELAY_MARGIN) $::env(PORT_DELAY_BUFFER) $port_registers]
+  lappend clock_nets {*}[clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers]
+  set delay_cells [get_cells -quiet port_skew_delay_*]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
+}
+set clock_nets [lsort -unique $clock_nets]
 
 estimate_parasitics -placement
 foreach corner {slow fast} {
@@ -253,33 +273,100 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Should a pin still have no access point, its net loses its wires and the
 # route runs again, up to three times. The router's Tcl error carries only
 # the message code, so the pin is read from the stage's log.
-set attempts 0
-set log_file [file join $::env(OUT_DIR) logs eco_timing.log]
-while {[catch {detailed_route -output_drc $reports/eco_timing_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
-  incr attempts
-  if {$attempts > 3 || ![file exists $log_file]} {
-    error $message
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  set attempts 0
+  set log_file [file join $::env(OUT_DIR) logs eco_timing.log]
+  while {[catch {detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1} message]} {
+    incr attempts
+    if {$attempts > 3 || ![file exists $log_file]} {
+      error $message
+    }
+    set log [open $log_file]
+    set text [read $log]
+    close $log
+    set freed 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+        puts "eco_timing: $pin has no access point, [$net getName] routed again"
+      }
+    }
+    if {!$freed} {
+      error $message
+    }
   }
-  set log [open $log_file]
-  set text [read $log]
-  close $log
-  set freed 0
-  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+}
+eco_detailed_route $reports/eco_timing_drc.rpt
+
+# Markers that the route leaves: the signal nets that they name lose their
+# wires and are routed again, in up to ECO_CLEAN_ROUNDS rounds. On run
+# top_route_18 this stage's ten iterations left 4 markers at the band's
+# foot above u_bank1's pins, two of them shorts (bank_wr_credit[1] with
+# VDD on M3, far_u_bank3_rd_addr_2__cross with another net on M2) that
+# lvs read too. The report names nets as the router prints them, with
+# escaped brackets.
+proc drc_marker_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+proc drc_marker_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+for {set round 1} {$round <= $::env(ECO_CLEAN_ROUNDS)} {incr round} {
+  set report $reports/eco_timing_drc.rpt
+  if {![file exists $report]} {
+    error "eco_timing: the route wrote no marker report $report"
+  }
+  set markers [drc_marker_count $report]
+  if {$markers == 0} {
+    break
+  }
+  set freed {}
+  foreach name [drc_marker_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"\\" ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco_timing: marker net $name not found"
+    }
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
-      incr freed
-      puts "eco_timing: $pin has no access point, [$net getName] routed again"
+      lappend freed $name
     }
   }
-  if {!$freed} {
-    error $message
+  puts "eco_timing: clean round $round, $markers markers, nets routed again: $freed"
+  if {![llength $freed]} {
+    break
   }
+  eco_detailed_route $report
 }
+puts "eco_timing: [drc_marker_count $reports/eco_timing_drc.rpt] markers left"
 if {![design_is_routed]} {
   error "eco_timing: some nets are not routed"
 }

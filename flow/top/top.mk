@@ -132,6 +132,18 @@ TOP_SKEW_DISTANCE := 60
 # The moves above in the timing ECO: off (flow/top/eco_timing.tcl gives
 # the reason, run top_route_12)
 TOP_ECO_SKEW := 0
+# Port skew in the timing ECO, on (1) or off (0): early gated groups at the
+# ports get delay buffers of this type before their gate, and late port
+# registers move up their clock path (flow/top/eco_timing.tcl)
+TOP_ECO_PORT_SKEW := 1
+TOP_PORT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+# A leaf with a port register more than this (ps) before the mean gets
+# delay buffers until that register is within the target, and no group's
+# paths to output ports keep less than the margin (ps) (flow/top/clock_delay.tcl).
+# The ECO's extraction reads arrivals about 7% longer than sign-off's.
+TOP_LEAF_WINDOW := 47
+TOP_LEAF_TARGET := 30
+TOP_PORT_DELAY_MARGIN := 10
 # Port registers clocked more than this (ps) after the mean of all
 # registers move up their own clock path toward it in the timing ECO; the
 # sign-off bound is 50 ps (flow/top/clock_skew.tcl)
@@ -326,13 +338,18 @@ TOP_ECO_MODE := setup
 # and 13 markers in its first five iterations, about 4 to 5 minutes each,
 # and the 13 left were those of the detailed route.
 TOP_ECO_ROUTE_ITERATIONS := 10
+# Rounds in which the signal nets at the markers that the ECO's route
+# leaves lose their wires and are routed again (flow/top/eco_timing.tcl)
+TOP_ECO_CLEAN_ROUNDS := 3
 top-eco-timing: $(T)/eco_timing.odb
 
-$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
+$(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl flow/top/clock_delay.tcl $(TOP_SDC) $(TOP_CLOCKED)
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_PORT_SKEW) $(TOP_PORT_DELAY_BUFFER) $(TOP_ECO_CLEAN_ROUNDS) $(TOP_LEAF_WINDOW) $(TOP_LEAF_TARGET) $(TOP_PORT_DELAY_MARGIN))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
-	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS))
+	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
+	  ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) PORT_DELAY_BUFFER=$(TOP_PORT_DELAY_BUFFER) ECO_CLEAN_ROUNDS=$(TOP_ECO_CLEAN_ROUNDS) \
+	  LEAF_WINDOW=$(TOP_LEAF_WINDOW) LEAF_TARGET=$(TOP_LEAF_TARGET) PORT_DELAY_MARGIN=$(TOP_PORT_DELAY_MARGIN))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
