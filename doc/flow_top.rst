@@ -58,7 +58,7 @@ Stages
    * - ``top-eco-timing``
      - ``flow/top/eco_timing.tcl``
      - ``eco_timing.odb``, ``eco_timing.spef``, ``reports/eco_timing_drc.rpt``
-     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``), with the platform's via resistances set first, as sign-off's extraction has them. The parasitics are read before the SDC and again after it, because the SDC picks the register at the mean clock arrival, from which the port budgets count, when it is read (read first, on run ``top_route_15``, it made hold at FF 21 ps too good). A port buffer (``TOP_PIN_BUFFER``) on ``scan_en`` where the place stage left none. With ``TOP_ECO_SKEW=1`` (off by default, since on run ``top_route_12`` the reroute of the tree's inner nets that it changed left 153 router markers and clock slew of 86 ps), first the useful-skew moves of ``flow/top/clock_skew.tcl``: a register (not at a port) that launches failing setup paths, with slack at its inputs, has its clock pin moved up its own path of clock buffers (never past a clock gate), to the net that launches it earlier by what its outputs miss plus ``TOP_SKEW_MARGIN`` (20 ps), keeping that margin at its inputs, within ``TOP_SKEW_DISTANCE`` (60 um). With ``TOP_ECO_PORT_SKEW=1`` (the default), in every mode, the port registers are brought toward the mean arrival of all ``core_clk`` registers, from which the port budgets count, before any repair. The port registers are those at the linear and memory ports and the scan chains' first and last registers, whose ``scan_in`` and ``scan_out`` paths sign-off counts as port paths too. A clock gate with a port register below it whose registers' mean lies more than ``TOP_GATE_WINDOW`` (25 ps) before that mean gets buffers of type ``TOP_PORT_DELAY_BUFFER`` after its gate until its mean is within half a buffer's delay of it; then, on the new mean, a leaf buffer whose earliest port register lies more than ``TOP_LEAF_WINDOW`` (47 ps, on this stage's extraction, which reads arrivals about 7% longer than sign-off's) before it gets buffers of its own type until that register is within ``TOP_LEAF_TARGET`` (30 ps); four a group at most, and none that would leave the group's paths to output ports with less than ``TOP_PORT_DELAY_MARGIN`` (10 ps) of setup slack, since repair cannot shorten a path into a port's budget. Each buffer goes between the driver's output and the net that it drove, so that only that net and the new one are routed again (``flow/top/clock_delay.tcl``). Then a port register more than ``TOP_PORT_SKEW_WINDOW`` (40 ps) after the mean moves up its own path toward the mean (``flow/top/clock_skew.tcl``). With ``TOP_ECO_MODE=hold`` electrical repair of the data nets, with every clock net held, then hold repair at both corners on the extracted wires, at its own margin ``TOP_ECO_HOLD_MARGIN`` (5 ps), then the legalization and reroute below. With ``setup`` (the default) the same, with setup repair at both corners between the electrical and the hold repair, limited to resizing and buffering (no pin swap, no gate cloning, no buffer removal), because the reroute takes only the nets of new and resized cells. A cell swapped to another threshold voltage of the same size keeps its place and its wires, since the flavors' LEFs differ only in their implant layers. In both modes the legalization and reroute below follow, and their detailed route runs ``TOP_ECO_ROUTE_ITERATIONS`` (10) iterations. With ``full``: clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register or a launcher of the far partitions' fill inputs below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, with a site of padding on each side, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, which allows congestion, then the detailed route; a pin that the router finds without access point, DRT-1231, has its net's wires removed and the detailed route runs again, up to three times; then, in up to ``TOP_ECO_CLEAN_ROUNDS`` (3) rounds, the signal nets that the route's remaining markers name have their wires removed and the detailed route runs again); a repair that changes no cell and no clock net passes the database through
+     - Starts from ``routed.odb``. Extraction in a session of its own (``flow/top/eco_extract.tcl``), with the platform's via resistances set first, as sign-off's extraction has them. The parasitics are read before the SDC and again after it, because the SDC picks the register at the mean clock arrival, from which the port budgets count, when it is read (read first, on run ``top_route_15``, it made hold at FF 21 ps too good). A port buffer (``TOP_PIN_BUFFER``) on ``scan_en`` where the place stage left none. With ``TOP_ECO_SKEW=1`` (off by default, since on run ``top_route_12`` the reroute of the tree's inner nets that it changed left 153 router markers and clock slew of 86 ps), first the useful-skew moves of ``flow/top/clock_skew.tcl``: a register (not at a port) that launches failing setup paths, with slack at its inputs, has its clock pin moved up its own path of clock buffers (never past a clock gate), to the net that launches it earlier by what its outputs miss plus ``TOP_SKEW_MARGIN`` (20 ps), keeping that margin at its inputs, within ``TOP_SKEW_DISTANCE`` (60 um). With ``TOP_ECO_PORT_SKEW=1`` (off by default: on a trial on run ``top_route_18``'s routed database the write buffer's later clock took 385 hold delay cells and the ECO's route ended with 225 markers at the band's foot, against none without it), in every mode, the port registers are brought toward the mean arrival of all ``core_clk`` registers, from which the port budgets count, before any repair. The port registers are those at the linear and memory ports and the scan chains' first and last registers, whose ``scan_in`` and ``scan_out`` paths sign-off counts as port paths too. A clock gate with a port register below it whose registers' mean lies more than ``TOP_GATE_WINDOW`` (25 ps) before that mean gets buffers of type ``TOP_PORT_DELAY_BUFFER`` after its gate until its mean is within half a buffer's delay of it; then, on the new mean, a leaf buffer whose earliest port register lies more than ``TOP_LEAF_WINDOW`` (47 ps, on this stage's extraction, which reads arrivals about 7% longer than sign-off's) before it gets buffers of its own type until that register is within ``TOP_LEAF_TARGET`` (30 ps); four a group at most, and none that would leave the group's paths to output ports with less than ``TOP_PORT_DELAY_MARGIN`` (10 ps) of setup slack, since repair cannot shorten a path into a port's budget. Each buffer goes between the driver's output and the net that it drove, so that only that net and the new one are routed again (``flow/top/clock_delay.tcl``). Then a port register more than ``TOP_PORT_SKEW_WINDOW`` (40 ps) after the mean moves up its own path toward the mean (``flow/top/clock_skew.tcl``). With ``TOP_ECO_MODE=hold`` electrical repair of the data nets, with every clock net held, then hold repair at both corners on the extracted wires, at its own margin ``TOP_ECO_HOLD_MARGIN`` (5 ps), then the legalization and reroute below. With ``setup`` (the default) the same, with setup repair at both corners between the electrical and the hold repair, limited to resizing and buffering (no pin swap, no gate cloning, no buffer removal), because the reroute takes only the nets of new and resized cells. A cell swapped to another threshold voltage of the same size keeps its place and its wires, since the flavors' LEFs differ only in their implant layers. In both modes the legalization and reroute below follow, and their detailed route runs ``TOP_ECO_ROUTE_ITERATIONS`` (10) iterations. With ``full``: clock pins moved between tree nets (``flow/top/clock_balance.tcl``): registers that the tree builder hung on an inner net beside leaf buffers go to the nearest of those leaves, and a clock gate with a port register or a launcher of the far partitions' fill inputs below it whose registers lie more than ``TOP_GATE_WINDOW`` (25 ps) after the mean arrival of all ``core_clk`` registers has its clock pin moved up its own path, to the net within ``TOP_GATE_DISTANCE`` (150 um) whose driver's arrival brings the group nearest to the mean; then electrical repair, hold and setup repair at both corners on the extracted wires with the kept cells locked, legalization of new and resized cells, with a site of padding on each side, the wires of their nets and of the changed clock nets removed and routed again (incremental global route, which allows congestion, then the detailed route; a pin that the router finds without access point, DRT-1231, has its net's wires removed and the detailed route runs again, up to three times; then, in up to ``TOP_ECO_CLEAN_ROUNDS`` (3) rounds, the signal nets that the route's remaining markers name have their wires removed and the detailed route runs again); a repair that changes no cell and no clock net passes the database through
    * - ``top-final``
      - ``flow/common/finish.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``

@@ -132,10 +132,14 @@ TOP_SKEW_DISTANCE := 60
 # The moves above in the timing ECO: off (flow/top/eco_timing.tcl gives
 # the reason, run top_route_12)
 TOP_ECO_SKEW := 0
-# Port skew in the timing ECO, on (1) or off (0): early gated groups at the
-# ports get delay buffers of this type before their gate, and late port
-# registers move up their clock path (flow/top/eco_timing.tcl)
-TOP_ECO_PORT_SKEW := 1
+# Port skew in the timing ECO, on (1) or off (0): early gated groups and
+# leaves at the ports get delay buffers after their driver, and late port
+# registers move up their clock path (flow/top/eco_timing.tcl). Off: on a
+# trial on top_route_18's routed database it added 16 delay buffers and
+# moved one register, but the write buffer's later clock took 385 hold
+# delay cells, and the ECO's route ended with 225 markers at the band's
+# foot, against 0 without it.
+TOP_ECO_PORT_SKEW := 0
 TOP_PORT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 # A leaf with a port register more than this (ps) before the mean gets
 # delay buffers until that register is within the target, and no group's
