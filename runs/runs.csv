@@ -121,3 +121,5 @@ top_route_18,milkfish_tla,global_route,-7.2,-39.2,-22.1,0,,,,0b17f4b
 top_route_18,milkfish_tla,detail_route,,,,,19,,,0b17f4b
 top_route_18,milkfish_tla,eco_timing,2.3,0.0,3.7,,4,,,8b98bef
 top_route_18,milkfish_tla,final_eco,-54.9,-108.7,5.1,,4,,,8b98bef
+top_route_18_eco,milkfish_tla,eco_timing,2.3,0.0,3.7,,0,,,c4e88da
+top_route_18_eco,milkfish_tla,final_eco,-15.7,-42.7,5.1,,0,,,c4e88da

@@ -43,18 +43,17 @@ milkfish_tla,bench_write_stream_rows_beats_per_cycle,1
 milkfish_tla,bench_write_stream_rows_partial_beats_per_cycle,1
 milkfish_tla,bench_write_stream_single_beats_per_cycle,1
 milkfish_tla,bench_write_stream_tile_runs_beats_per_cycle,1
-milkfish_tla,cell_area_um2,13712.5
-milkfish_tla,core_area_um2,105050
-milkfish_tla,die_area_um2,105679
+milkfish_tla,cell_area_um2,14260.6
+milkfish_tla,core_area_um2,106225
+milkfish_tla,die_area_um2,106857
 milkfish_tla,excepted_endpoints,360
 milkfish_tla,exceptions,26
 milkfish_tla,hit_beat_rate,1
 milkfish_tla,hit_latency_spread_cycles,0
-milkfish_tla,hold_slack_ns,0.004702
+milkfish_tla,hold_slack_ns,0.005111
 milkfish_tla,max_delays_ns,1
 milkfish_tla,period_ns,1
-milkfish_tla,power_mw,218.254
-milkfish_tla,setup_slack_ns,-0.069251
-milkfish_tla,synth_cells,60576
-milkfish_tla,timed_endpoints,74067
-milkfish_tla,wire_length_um,1.24965e+06
+milkfish_tla,setup_slack_ns,-0.015702
+milkfish_tla,synth_cells,63658
+milkfish_tla,timed_endpoints,76087
+milkfish_tla,wire_length_um,1.29257e+06
