@@ -218,3 +218,28 @@ proc clock_skew_port_registers {} {
   }
   return $registers
 }
+
+# the port register furthest from the mean arrival of all core_clk
+# registers, on the parasitics last estimated; LABEL starts the line
+proc port_skew_report {label port_registers} {
+  set arrivals [clock_balance_arrivals]
+  set mean [clock_balance_mean $arrivals]
+  set worst 0.0
+  set worst_name ""
+  set over 0
+  dict for {name arrival} $arrivals {
+    if {![dict exists $port_registers $name]} {
+      continue
+    }
+    set offset [expr {$arrival - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+    if {abs($offset) > 50.0} {
+      incr over
+    }
+  }
+  puts [format "%s %d port registers, mean arrival %.1f ps, worst %s %+.1f ps, %d over 50 ps" \
+    $label [dict size $port_registers] $mean $worst_name $worst $over]
+}

@@ -53,6 +53,39 @@ source flow/top/clock_balance.tcl
 estimate_parasitics -placement
 clock_sinks_to_leaves
 clock_balance_gates $::env(GATE_WINDOW) $::env(GATE_DISTANCE) [dict merge [clock_port_registers] [clock_far_fill_registers]]
+source flow/top/clock_skew.tcl
+source flow/top/clock_delay.tcl
+# Port skew: the builder leaves some groups of port registers early and a
+# few late. Sign-off holds each register at a linear or memory port, and
+# each scan chain's first and last register, within 50 ps of the mean
+# arrival of all core_clk registers. On run top_route_18 it read 71.5 ps at
+# SS: the write buffer's gated entries up to 67.1 ps before the mean, the
+# read buffer's pointers 45 to 49 ps before it on leaves of the register
+# tree, and u_front.u_read_ctx.u_walk.gen_id[5], a scan chain's end, 71.5 ps
+# after it. With TREE_PORT_SKEW, early gated groups and leaves with port
+# registers get delay buffers after their driver (GATE_WINDOW, LEAF_WINDOW,
+# LEAF_TARGET, PORT_DELAY_MARGIN), and port registers late by more than
+# PORT_SKEW_WINDOW move up their own clock path (flow/top/clock_delay.tcl,
+# flow/top/clock_skew.tcl). Made in the timing ECO on that run's routed
+# database, the same moves took 385 hold delay cells, which the ECO's route
+# could not fit at the band's foot (225 markers). Here they come before the
+# strip's balance to the new mean and before the hold repair, so that the
+# hold cells are placed ahead of the global route.
+estimate_parasitics -placement
+set port_registers [clock_skew_port_registers]
+port_skew_report "cts: port skew after the builder," $port_registers
+if {$::env(TREE_PORT_SKEW)} {
+  clock_delay_early_groups $::env(GATE_WINDOW) $::env(LEAF_WINDOW) $::env(LEAF_TARGET) \
+    $::env(PORT_DELAY_MARGIN) $::env(PORT_DELAY_BUFFER) $port_registers
+  estimate_parasitics -placement
+  clock_port_late $::env(PORT_SKEW_WINDOW) $::env(SKEW_DISTANCE) $port_registers
+  set delay_cells [get_cells -quiet port_skew_delay_*]
+  if {[llength $delay_cells]} {
+    set_dont_touch $delay_cells
+  }
+  estimate_parasitics -placement
+  port_skew_report "cts: port skew after the moves," $port_registers
+}
 
 set strip_clkbuf [$block findInst strip_clkbuf]
 lassign [$strip_clkbuf getLocation] strip_x strip_y
@@ -214,6 +247,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 report_corner_slack "cts: after repair,"
+port_skew_report "cts: port skew after repair," $port_registers
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt

@@ -132,6 +132,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 report_corner_slack "global_route: after repair, routed estimate,"
+source flow/top/clock_balance.tcl
+source flow/top/clock_skew.tcl
+source flow/top/clock_delay.tcl
+port_skew_report "global_route: port skew, routed estimate," [clock_skew_port_registers]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/global_route_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt

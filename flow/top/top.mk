@@ -132,6 +132,11 @@ TOP_SKEW_DISTANCE := 60
 # The moves above in the timing ECO: off (flow/top/eco_timing.tcl gives
 # the reason, run top_route_12)
 TOP_ECO_SKEW := 0
+# Port skew in the tree stage, on (1) or off (0): the same moves as
+# TOP_ECO_PORT_SKEW below, on the placement estimate after the trees are
+# built, ahead of the strip's balance and the hold repair
+# (flow/top/cts.tcl).
+TOP_TREE_PORT_SKEW := 1
 # Port skew in the timing ECO, on (1) or off (0): early gated groups and
 # leaves at the ports get delay buffers after their driver, and late port
 # registers move up their clock path (flow/top/eco_timing.tcl). Off: on a
@@ -290,17 +295,19 @@ $(T)/clock_tree.stamp: FORCE $(T)/placed.odb $(TOP_PIN_LIBS) flow/top/clock_tree
 $(T)/clock_tree.odb: $(T)/clock_tree.stamp
 	$(call top_stage,flow/top/clock_tree.tcl,$(TOP_TWO_CORNERS))
 
-$(T)/cts.stamp: FORCE $(T)/clock_tree.odb $(TOP_PIN_LIBS) flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/cts.stamp: FORCE $(T)/clock_tree.odb $(TOP_PIN_LIBS) flow/top/cts.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl flow/top/clock_delay.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(TOP_STRIP_CLOCK_WINDOW) $(TOP_STRIP_DELAY_BUFFER) $(TOP_CLOCK_WIRE_LENGTH) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS))
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_MIN_CLOCK_LAYER) $(TOP_DONT_USE) $(TOP_THREADS) \
+	  $(TOP_TREE_PORT_SKEW) $(TOP_PORT_DELAY_BUFFER) $(TOP_LEAF_WINDOW) $(TOP_LEAF_TARGET) $(TOP_PORT_DELAY_MARGIN) $(TOP_PORT_SKEW_WINDOW) $(TOP_SKEW_DISTANCE))
 
 $(T)/cts.odb: $(T)/cts.stamp
-	$(call top_stage,flow/top/cts.tcl,$(TOP_TWO_CORNERS))
+	$(call top_stage,flow/top/cts.tcl,$(TOP_TWO_CORNERS) TREE_PORT_SKEW=$(TOP_TREE_PORT_SKEW) PORT_DELAY_BUFFER=$(TOP_PORT_DELAY_BUFFER) \
+	  LEAF_WINDOW=$(TOP_LEAF_WINDOW) LEAF_TARGET=$(TOP_LEAF_TARGET) PORT_DELAY_MARGIN=$(TOP_PORT_DELAY_MARGIN))
 
 # global route, repair on its wires
 top-global-route: $(T)/global_route.odb
 
-$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
+$(T)/global_route.stamp: FORCE $(T)/cts.odb $(TOP_PIN_LIBS) flow/top/global_route.tcl flow/top/fastroute.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl flow/top/clock_delay.tcl flow/top/layer_rc.tcl $(TOP_SDC) $(TOP_CLOCKED)
 	$(call stamp,$(BANK_TOP_HASH) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_OVERFLOW_LIMIT) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(TOP_PIN_BUFFER_SLEW) $(TOP_PIN_BUFFER) $(TOP_DONT_USE) $(TOP_THREADS))
 
