@@ -4,7 +4,7 @@ Milkfish-TLA is a tiled-to-linear surface aperture for the display and camera fa
 
 ![The routed top level of run top_route_18_eco: the band of the top logic and the descriptor macros along the north edge, the four partitions below it with the column and row channels, the memory port's slices in the strip along the south edge; M5 to M7 and the partitions' outlines](runs/top_route_18_eco.png)
 
-The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run. The top's layout is run top_route_18_eco (`runs/top_route_18_eco.rst`): synthesis at commit 0b17f4b, which holds the descriptor repair, the routed database of run top_route_18, and the timing ECO of commit c4e88da. Its whole sign-off run passes 21 groups, drc, lvs, routing, equivalence, gate-level simulation, bench, coverage and mutants among them. Setup misses by 15.7 ps at SS on 11 fill data endpoints, port skew reads 71.5 ps against 50, clock slew 62.2 ps against 60 on one pin and slew 0.363 ns against 0.32 on one pin, and flat timing reads -60.4 ps. Sign-off's `power`, `ir` and `levels` groups and `make target-check` have not run on this layout, because they read the partition's whole sign-off report, which the build folder lacked. The hand-off views of both levels come from these databases. Each open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The partition `milkfish_bank` (run bank_route_10) reads SIGNOFF PASS in its whole sign-off run. The top's layout is run top_route_18_eco (`runs/top_route_18_eco.rst`): synthesis at commit 0b17f4b, which holds the descriptor repair, the routed database of run top_route_18, and the timing ECO of commit c4e88da. Its whole sign-off run passes 21 groups, drc, equivalence, gate-level simulation, bench, coverage and mutants among them; in the same run lvs finds no short and routing no rule miss, and those two groups failed only on pending rows that had nothing left under them, which are removed. Setup misses by 15.7 ps at SS on 11 fill data endpoints, port skew reads 71.5 ps against 50, clock slew 62.2 ps against 60 on one pin and slew 0.363 ns against 0.32 on one pin, and flat timing reads -60.4 ps. Sign-off's `power`, `ir` and `levels` groups and `make target-check` have not run on this layout, because they read the partition's whole sign-off report, which the build folder lacked. The hand-off views of both levels come from these databases. Each open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -24,9 +24,9 @@ Figures name the run that made them (records in `runs/`, table in `runs/runs.csv
 | Keep-out 30 x 30 um at the north-east corner | no cells, pins or supply wires below M6, routing blockage M1 to M5 | floorplan check of the placed top, top_place_8, 203e332 |
 | SLVT at most 35% of cells | partition 3.99%, top not measured on this layout (`make target-check` needs the partition's whole sign-off report, which this build folder lacks); 8.50% of the top's cells on top_route_15 (`make target-check`) | bank_route_10; top_route_18_eco |
 | Static IR drop within 3% per rail (1.0% partition, 2.0% top) | partition 0.51% on VDD, 0.50% on VSS in its whole sign-off run (estimate); top not measured on this layout: sign-off's `ir` and `power` groups need the partition's whole sign-off report, which this build folder lacked, and stopped (1.64% on VDD, 1.39% on VSS on top_route_15, estimate) | bank_route_10, 5dd434a; top_route_18_eco |
-| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 60,576 after synthesis (12% over the planned size, within the limit of 108,000); 32 + 3 macros | bank_route_10; top_route_18_eco |
+| Cells: about 21,000 per partition and 54,000 of the top's own (the planned size that trial synthesis corrected from 18,000), 35 macros | partition 25,451 after synthesis; top 63,665 after synthesis at 0b17f4b (sign-off's whole run recorded 63,658; 18% over the planned 54,000, within the limit of 108,000); 32 + 3 macros | bank_route_10; top_route_18_eco |
 | Testbench coverage (90% of lines and branches, in CI from RTL freeze) | top 99.52% of lines, 99.18% of branches (sign-off `coverage` passes), partition 100% of both; mutants at the top pass (sign-off `mutants`), at the partition 29 of 30 (control 18 of 20) | top_route_18_eco, whole sign-off run; partition: its whole sign-off run at 0b17f4b |
-| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups (bank_route_10, at commit 0b17f4b); top **not signed off**: its whole run with `--record` passes 21 groups, among them drc, lvs (no short), equiv, gatesim, bench, coverage and mutants; slack (setup -15.7 ps at SS), clocks (port skew 71.5 ps, clock slew 62.2 ps at TT on one pin) and electrical (slew 0.363 ns on one pin) stay open in `signoff/pending`; lvs and routing fail only because their pending rows had nothing under them, and those rows are removed; `power`, `ir` and `levels` stopped because the partition's whole sign-off report was missing from the build folder, so they have not run on this layout | bank_route_10; top_route_18_eco |
+| Sign-off | partition whole run with `--record` **SIGNOFF PASS**, 28 groups (bank_route_10, at commit 0b17f4b); top **not signed off**: its whole run with `--record` passes 21 groups, among them drc, equiv, gatesim, bench, coverage and mutants; slack (setup -15.7 ps at SS), clocks (port skew 71.5 ps, clock slew 62.2 ps at TT on one pin) and electrical (slew 0.363 ns on one pin) stay open in `signoff/pending`; lvs and routing fail only because their pending rows had nothing under them, and those rows are removed; `power`, `ir` and `levels` stopped because the partition's whole sign-off report was missing from the build folder, so they have not run on this layout | bank_route_10; top_route_18_eco |
 
 ## Status
 
@@ -36,7 +36,7 @@ What is done:
 - The two Murphi protocol models of the directory and of the bank pipeline, run by `make model`.
 - The RTL and the self-checking testbench, which pass at both levels. Coverage and mutants run in CI.
 - The partition (run bank_route_10): routed with no marker, +48.3 ps of setup at SS and +6.4 ps of hold at FF extracted, SIGNOFF PASS.
-- The top (run top_route_18_eco) through every stage to its GDS: no global route overflow, no router marker after the timing ECO, no short in lvs, drc passing. Its whole sign-off run passes 21 groups, among them drc, lvs, routing, equiv, gatesim, bench, coverage and mutants. The own checks `top-check`, `top-scan-shift` (nine chains) and (not `target-check`, which needs the partition's whole sign-off report) pass on it, and `make handoff handoff-check` wrote its hand-off views and read them back (10 of 10).
+- The top (run top_route_18_eco) through every stage to its GDS: no global route overflow, no router marker after the timing ECO, no short in lvs, drc passing. Its whole sign-off run passes 21 groups, among them drc, equiv, gatesim, bench, coverage and mutants; lvs finds no short and routing no rule miss, and those two groups failed only on their stale pending rows. The own checks `top-check` and `top-scan-shift` (nine chains) pass on it; `target-check` did not run, because it needs the partition's whole sign-off report, which the build folder lacked; and `make handoff handoff-check` wrote its hand-off views and read them back (10 of 10).
 
 What is open (each in `signoff/pending`):
 
