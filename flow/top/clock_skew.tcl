@@ -207,3 +207,97 @@ proc clock_port_late {window distance ports} {
   puts "clock_skew: $late port registers over $window ps after the mean, $moved moved"
   return [lsort -unique $changed]
 }
+
+# Port registers clocked early against the mean of all core_clk registers,
+# that no delay buffer of their group could move. On the tree of run
+# top_route_19 the reset synchronizer's output register,
+# core_rst_sync_n_reg, stood 52.7 ps before the mean after repair (placement
+# estimate): its leaf's paths to output ports had no slack for a delay
+# buffer before repair. Two skid registers of the R slice that the tree
+# stage had moved up their path, 42 ps late on the placement estimate, read
+# 53 ps early at the global route. Each port register more than WINDOW (ps) before the
+# mean moves its clock pin to a leaf of its own tree (a net driven by a
+# buffer clkbuf_leaf_N_SUFFIX, of the same SUFFIX as its net) within
+# DISTANCE (um), the one whose driver's arrival brings it nearest to TARGET
+# (ps) before the mean, so long as its setup paths keep MARGIN (ps) of slack
+# after the shift. Hold at its inputs is left to the hold repair that
+# follows. Returns the nets whose pins changed.
+proc clock_port_early {window target margin distance ports} {
+  set changed {}
+  set arrivals [clock_balance_arrivals]
+  set mean [clock_balance_mean $arrivals]
+  set early 0
+  set moved 0
+  set goal [expr {$mean - $target}]
+  dict for {name arrival} $arrivals {
+    if {![dict exists $ports $name] || $mean - $arrival <= $window} {
+      continue
+    }
+    incr early
+    set clock_pin [get_pins $name]
+    set cell [get_cells -of_objects $clock_pin]
+    set db_cell [sta::sta_to_db_inst $cell]
+    set net [get_nets -of_objects $clock_pin]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    set driver_cell [get_cells -quiet -of_objects $driver]
+    # The tree's nets are named clknet_leaf_N_SUFFIX and clknet_L_N__leaf_SUFFIX
+    # for the inner ones, to which clock_port_late may have moved the pin.
+    if {$driver_cell eq "" || ![regexp {_leaf_(?:[0-9]+_)?(.+)$} [get_full_name $net] -> suffix]} {
+      puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps: not on a net of a tree" $name $arrival $mean]
+      continue
+    }
+    # the pin's own wire delay, carried to the new leaf as an estimate
+    set wire [expr {$arrival - [get_property $driver arrival_max_rise]}]
+    set paths [find_timing_paths -from $cell -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set out_slack 1e9
+    if {[llength $paths]} {
+      set out_slack [get_property [lindex $paths 0] slack]
+    }
+    set latest [expr {$arrival + $out_slack - $margin}]
+    set best ""
+    set best_error [expr {abs($arrival - $goal)}]
+    set best_arrival $arrival
+    foreach leaf [get_cells -quiet clkbuf_leaf_*_$suffix] {
+      if {[get_full_name $leaf] eq [get_full_name $driver_cell]} {
+        continue
+      }
+      if {[clock_balance_distance $db_cell [sta::sta_to_db_inst $leaf]] > $distance} {
+        continue
+      }
+      set out [get_pins [get_full_name $leaf]/Y]
+      set estimate [expr {[get_property $out arrival_max_rise] + $wire}]
+      if {$estimate > $latest} {
+        continue
+      }
+      set error [expr {abs($estimate - $goal)}]
+      if {$error < $best_error} {
+        set best [get_nets -of_objects $out]
+        set best_error $error
+        set best_arrival $estimate
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps, setup slack %.1f ps: no later leaf within %s um" \
+        $name $arrival $mean $out_slack $distance]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set old [$iterm getNet]
+    set new [sta::sta_to_db_net $best]
+    # The routed database holds the tree's nets as dont_touch.
+    set held [$old isDoNotTouch]
+    set new_held [$new isDoNotTouch]
+    $old setDoNotTouch 0
+    $new setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $new
+    $old setDoNotTouch $held
+    $new setDoNotTouch $new_held
+    lappend changed $old $new
+    incr moved
+    puts [format "clock_skew: port register %s at %.1f ps, mean %.1f ps, setup slack %.1f ps, moved from %s to %s, about %.1f ps" \
+      $name $arrival $mean $out_slack [$old getName] [$new getName] $best_arrival]
+  }
+  puts "clock_skew: $early port registers over $window ps before the mean, $moved moved"
+  return [lsort -unique $changed]
+}

@@ -109,6 +109,21 @@ if {$::env(ECO_PORT_SKEW)} {
     set_dont_touch $delay_cells
   }
 }
+# With ECO_PORT_EARLY, in every mode, port registers more than
+# PORT_EARLY_WINDOW (ps) before the mean move their clock pin to a later
+# leaf of their own tree, toward PORT_EARLY_TARGET before it, keeping
+# PORT_DELAY_MARGIN of setup slack on their paths (clock_port_early in
+# flow/top/clock_skew.tcl). On run top_route_19 the tree stage left the
+# reset synchronizer's output register and two R slice skid registers 53
+# to 56 ps before the mean at the global route. Only the two nets of each
+# moved pin are routed again.
+source flow/top/clock_delay.tcl
+set port_registers [clock_skew_port_registers]
+port_skew_report "eco_timing: port skew, extracted," $port_registers
+if {$::env(ECO_PORT_EARLY)} {
+  lappend clock_nets {*}[clock_port_early $::env(PORT_EARLY_WINDOW) $::env(PORT_EARLY_TARGET) \
+    $::env(PORT_DELAY_MARGIN) $::env(SKEW_DISTANCE) $port_registers]
+}
 set clock_nets [lsort -unique $clock_nets]
 
 estimate_parasitics -placement

@@ -146,6 +146,13 @@ TOP_TREE_PORT_SKEW := 1
 # foot, against 0 without it.
 TOP_ECO_PORT_SKEW := 0
 TOP_PORT_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+# Early port registers in the timing ECO, on (1) or off (0): each one more
+# than the window (ps) before the mean moves its clock pin to a later leaf
+# of its own tree, toward the target (ps) before the mean, keeping
+# TOP_PORT_DELAY_MARGIN on its setup paths (flow/top/clock_skew.tcl)
+TOP_ECO_PORT_EARLY := 1
+TOP_PORT_EARLY_WINDOW := 45
+TOP_PORT_EARLY_TARGET := 30
 # A leaf with a port register more than this (ps) before the mean gets
 # delay buffers until that register is within the target, and no group's
 # paths to output ports keep less than the margin (ps) (flow/top/clock_delay.tcl).
@@ -355,12 +362,13 @@ TOP_ECO_CLEAN_ROUNDS := 3
 top-eco-timing: $(T)/eco_timing.odb
 
 $(T)/eco_timing.stamp: FORCE $(T)/$(TOP_ECO_SOURCE).odb $(TOP_PIN_LIBS) flow/top/eco_timing.tcl flow/top/eco_extract.tcl flow/top/clock_balance.tcl flow/top/clock_skew.tcl flow/top/clock_delay.tcl $(TOP_SDC) $(TOP_CLOCKED)
-	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_PORT_SKEW) $(TOP_PORT_DELAY_BUFFER) $(TOP_ECO_CLEAN_ROUNDS) $(TOP_LEAF_WINDOW) $(TOP_LEAF_TARGET) $(TOP_PORT_DELAY_MARGIN))
+	$(call stamp,$(BANK_TOP_HASH) $(RCX_RULES) $(SETUP_MARGIN) $(HOLD_MARGIN) $(TOP_DONT_USE) $(TOP_GATE_WINDOW) $(TOP_GATE_DISTANCE) $(TOP_SKEW_MARGIN) $(TOP_SKEW_DISTANCE) $(TOP_PORT_SKEW_WINDOW) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SKEW) $(TOP_ECO_MODE) $(TOP_ECO_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_ECO_PORT_SKEW) $(TOP_PORT_DELAY_BUFFER) $(TOP_ECO_CLEAN_ROUNDS) $(TOP_LEAF_WINDOW) $(TOP_LEAF_TARGET) $(TOP_PORT_DELAY_MARGIN) $(TOP_ECO_PORT_EARLY) $(TOP_PORT_EARLY_WINDOW) $(TOP_PORT_EARLY_TARGET))
 
 $(T)/eco_timing.odb: $(T)/eco_timing.stamp
 	$(call top_stage,flow/top/eco_timing.tcl,$(TOP_TWO_CORNERS) THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=$(TOP_ECO_SOURCE) ECO_MODE=$(TOP_ECO_MODE) ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS) \
 	  ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) PORT_DELAY_BUFFER=$(TOP_PORT_DELAY_BUFFER) ECO_CLEAN_ROUNDS=$(TOP_ECO_CLEAN_ROUNDS) \
-	  LEAF_WINDOW=$(TOP_LEAF_WINDOW) LEAF_TARGET=$(TOP_LEAF_TARGET) PORT_DELAY_MARGIN=$(TOP_PORT_DELAY_MARGIN))
+	  LEAF_WINDOW=$(TOP_LEAF_WINDOW) LEAF_TARGET=$(TOP_LEAF_TARGET) PORT_DELAY_MARGIN=$(TOP_PORT_DELAY_MARGIN) \
+	  ECO_PORT_EARLY=$(TOP_ECO_PORT_EARLY) PORT_EARLY_WINDOW=$(TOP_PORT_EARLY_WINDOW) PORT_EARLY_TARGET=$(TOP_PORT_EARLY_TARGET))
 
 # fill, final database, netlist, parasitics and the final timing report
 top-final: $(T)/final.odb
