@@ -123,3 +123,9 @@ top_route_18,milkfish_tla,eco_timing,2.3,0.0,3.7,,4,,,8b98bef
 top_route_18,milkfish_tla,final_eco,-54.9,-108.7,5.1,,4,,,8b98bef
 top_route_18_eco,milkfish_tla,eco_timing,2.3,0.0,3.7,,0,,,c4e88da
 top_route_18_eco,milkfish_tla,final_eco,-15.7,-42.7,5.1,,0,,,c4e88da
+top_route_19,milkfish_tla,place,-162.4,-7087.2,14.1,,,,,927f12f
+top_route_19,milkfish_tla,cts,-45.9,-2369.5,9.2,,,,,927f12f
+top_route_19,milkfish_tla,global_route,-20.5,-92.6,-35.6,0,,,,927f12f
+top_route_19,milkfish_tla,detail_route,,,,,31,,,6f76b7e
+top_route_19,milkfish_tla,eco_timing,0.8,0.0,-30.6,,0,,,6f76b7e
+top_route_19,milkfish_tla,final_eco,-26.5,-476.6,-29.4,,0,,,6f76b7e
