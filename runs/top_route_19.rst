@@ -66,4 +66,6 @@ Detailed route, timing ECO and final stage
 
 The hold repair found 71 endpoints and added one delay cell (RSZ-0064: it could not repair them all). The worst hold paths, at FF, run from the input ``m_axi_arready`` into the AR slice's registers in the strip (``u_memport.u_ar.out_data_n[34]`` at -29.4 ps, then ``[33]`` and ``[32]``). The worst setup path at SS runs from ``u_front.u_xbar.side[2]_reg`` to ``u_front.u_rbuf.out_inverted[296]_reg`` (-26.5 ps). Both are worse than top_route_18_eco (-15.7 ps of setup, +5.1 ps of hold) and than the hold listed before any repair (-20.6 ps); their causes have not been read further.
 
-Not run on this database: sign-off, the own checks and the hand-off views. It is a run in progress and nothing of it is signed off. The present layout of the top stays top_route_18_eco. Picture: ``runs/top_route_19.png`` (M5 to M7 and the partitions' outlines), from ``make top-picture`` on this final database.
+Sign-off's ``power``, ``ir`` and ``levels`` groups ran with --only on this final database (``-j 8``, with the partition's whole sign-off report in place): ``power`` passes (218.7 mW, an estimate, since the macros' power is only what their Liberty and stated power give) and ``levels`` passes, but ``ir`` stops with an error: the 28 delay buffers that the tree stage added (``port_skew_delay_0`` and on) have their supply pins on no supply net. ``clock_delay_insert`` in ``flow/top/clock_delay.tcl`` creates them in the database without a global connection, and nothing after it in the tree stage connects them. This is a fault of the flow at commits 927f12f and 6f76b7e, and it is not mended yet: the tree stage needs a ``global_connect`` after the moves, and the run must be made again from the tree stage.
+
+Not run on this database: the rest of sign-off, the own checks and the hand-off views. It is a run in progress and nothing of it is signed off. The present layout of the top stays top_route_18_eco. Picture: ``runs/top_route_19.png`` (M5 to M7 and the partitions' outlines), from ``make top-picture`` on this final database.

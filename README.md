@@ -40,7 +40,7 @@ What is done:
 
 What is open (each in `signoff/pending`):
 
-- **Run in progress, top_route_19** (`runs/top_route_19.rst`, flow of commits 927f12f and 6f76b7e on the same synthesis): the tree stage now makes the port skew moves before the hold repair (`TOP_TREE_PORT_SKEW`), and the timing ECO moves a port register that is still early to a later leaf (`TOP_ECO_PORT_EARLY`). On the ECO's extraction every port register lies within 50 ps of the mean (worst 46.1 ps, `core_rst_sync_n_reg`); sign-off has not read it. Its final stage reads -26.5 ps of setup at SS and -29.4 ps of hold at FF (from `m_axi_arready` into the AR slice), worse than top_route_18_eco, and sign-off, the own checks and the hand-off views have not run on it. It is not the present layout and nothing of it is signed off. `make top-gds` at this commit builds this run's flow; the present layout's flow is that of commit 52913f0.
+- **Run in progress, top_route_19** (`runs/top_route_19.rst`, flow of commits 927f12f and 6f76b7e on the same synthesis): the tree stage now makes the port skew moves before the hold repair (`TOP_TREE_PORT_SKEW`), and the timing ECO moves a port register that is still early to a later leaf (`TOP_ECO_PORT_EARLY`). On the ECO's extraction every port register lies within 50 ps of the mean (worst 46.1 ps, `core_rst_sync_n_reg`); sign-off has not read it. Its final stage reads -26.5 ps of setup at SS and -29.4 ps of hold at FF (from `m_axi_arready` into the AR slice), worse than top_route_18_eco, and sign-off's `ir` group stops on it because the tree stage's 28 delay buffers have their supply pins on no supply net (a fault of the flow at these commits, not yet mended: the tree stage lacks a `global_connect` after the moves); `power` (218.7 mW, estimate) and `levels` pass with --only, and the rest of sign-off, the own checks and the hand-off views have not run on it. It is not the present layout and nothing of it is signed off. `make top-gds` at this commit builds this run's flow; the present layout's flow is that of commit 52913f0.
 - **Setup** -15.7 ps at SS on 11 endpoints, the fill data from `u_memside.u_fill.fill_entry[0]` into the far partitions (sign-off's whole run); flat timing -60.4 ps at SS on the same data into `u_bank2`, hold passes.
 - **Port skew** 71.5 ps at SS and 51.6 ps at TT against 50: the write buffer's gated entries lie up to 67.1 ps before the mean clock arrival and `u_front.u_read_ctx.u_walk.gen_id[5]` 71.5 ps after it. Moving them on the routed database cost 385 hold delay cells and 225 router markers (`runs/top_route_18_eco.rst`), so the cure belongs to the clock tree stage, before the route.
 - **Clock slew** 62.2 ps against 60 at TT on `u_front.u_ar_queue.entry[42]_reg/CLK`; **slew** 0.363 ns against 0.32 on `wire21904/A`.
